@@ -15,7 +15,7 @@ if {![info exists ::env(SLICE_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [get_ports {aring_* dring_*} -filter "direction == output"]
-set_load 15 [get_ports {lane_* bank_* scan_out*} -filter "direction == output"]
+set_load 5 [get_ports {lane_* bank_* scan_out*} -filter "direction == output"]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -27,31 +27,31 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 set outside [at_mean_arrival clk]
 
 # scan chains
-set_input_delay {*}$outside -max 2080 [get_ports scan_in*]
-set_input_delay {*}$outside -min -20 [get_ports scan_in*]
-set_output_delay {*}$outside -max 2080 [get_ports scan_out*]
-set_output_delay {*}$outside -min -20 [get_ports scan_out*]
+set_input_delay {*}$outside -max 2045 [get_ports scan_in*]
+set_input_delay {*}$outside -min -40 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2045 [get_ports scan_out*]
+set_output_delay {*}$outside -min -40 [get_ports scan_out*]
 
 # lane port
 set lane_inputs [get_ports lane_* -filter "direction == input"]
 set lane_outputs [get_ports lane_* -filter "direction == output"]
-set_input_delay {*}$outside -max 455 $lane_inputs
-set_input_delay {*}$outside -min -20 $lane_inputs
-set_output_delay {*}$outside -max 455 $lane_outputs
-set_output_delay {*}$outside -min -20 $lane_outputs
+set_input_delay {*}$outside -max 420 $lane_inputs
+set_input_delay {*}$outside -min -40 $lane_inputs
+set_output_delay {*}$outside -max 420 $lane_outputs
+set_output_delay {*}$outside -min -40 $lane_outputs
 
 # bank port
 set bank_inputs [get_ports bank_* -filter "direction == input"]
 set bank_outputs [get_ports bank_* -filter "direction == output"]
-set_input_delay {*}$outside -max 550 $bank_inputs
-set_input_delay {*}$outside -min -20 $bank_inputs
-set_output_delay {*}$outside -max 550 $bank_outputs
-set_output_delay {*}$outside -min -20 $bank_outputs
+set_input_delay {*}$outside -max 515 $bank_inputs
+set_input_delay {*}$outside -min -40 $bank_inputs
+set_output_delay {*}$outside -max 515 $bank_outputs
+set_output_delay {*}$outside -min -40 $bank_outputs
 
 # ring hops to the neighbouring slices
 set ring_inputs [get_ports {aring_* dring_*} -filter "direction == input"]
 set ring_outputs [get_ports {aring_* dring_*} -filter "direction == output"]
-set_input_delay {*}$outside -max 350 $ring_inputs
+set_input_delay {*}$outside -max 355 $ring_inputs
 set_input_delay {*}$outside -min 0 $ring_inputs
 set_output_delay {*}$outside -max 600 $ring_outputs
 set_output_delay {*}$outside -min -20 $ring_outputs

@@ -1,0 +1,231 @@
+Budgets
+=======
+
+The slice is hardened once and placed eight times, so it is timed alone
+against budgets at its pins. Every budget is a port delay counted from the mean
+clock arrival at the registers of the level being timed, at each corner, as the
+sign-off command counts it. A ``-max`` figure is the time that the outside of
+the level takes out of the cycle, and a ``-min`` figure is the earliest change
+that the outside can show, both relative to that mean. The slice's constraint
+files carry these figures, and its sign-off configuration holds them as limits.
+
+All figures below are in picoseconds.
+
+.. list-table:: Common figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - period of ``clk`` in ``func``
+     - 937
+   * - uncertainty, setup and hold
+     - 28 and 10
+   * - on-chip variation, cells and nets, early and late
+     - 5%, and 10% on the SRAM, which has only a typical view
+   * - ``clk`` port to every slice clock pin
+     - 220 at SS, all pins within 15 at SS and at FF
+   * - slice clock pin to every flop and SRAM clock pin
+     - 230 at SS, within a window of 40
+   * - spine sinks other than the ring stops
+     - within 40 of the mean arrival at the slices' sinks
+   * - channel between neighbouring slices
+     - at most 10 um (4.008 um planned)
+
+Lane and bank ports
+-------------------
+
+The top's lane and bank ports lie directly over the slice pins that they serve,
+and the slice spans the full height of the block, so the top adds only the pin
+stub and its vias between the block edge and the slice pin, under 5 ps. The
+larger term is the reference. The top's budgets count from the mean arrival at
+the top's own registers, which are spine sinks, while the slice counts from
+the mean at its own sinks. The clock plan holds the spine sinks within 40 ps of
+the slices' mean. Every lane and bank budget of the slice is therefore the
+top's budget plus 45 ps, and every ``-min`` figure is the top's less 40 ps.
+
+.. list-table:: Lane and bank budgets
+   :header-rows: 1
+
+   * - interface
+     - top, ``-max``
+     - slice, ``-max``
+     - top, ``-min``
+     - slice, ``-min``
+     - left inside the slice
+   * - ``lane_``, in and out
+     - 375
+     - 420
+     - 0
+     - -40
+     - 489
+   * - ``bank_``, in and out
+     - 470
+     - 515
+     - 0
+     - -40
+     - 394
+
+The last column is the period less the uncertainty and the slice's budget,
+which is what a register path from or to the pin may take. The bank input has
+the least because the response is registered at the port and checked in the
+next cycle.
+
+Ring pins
+---------
+
+A ring hop runs from the stop register of one slice to the stop register of
+its neighbour. The register stands at the edge where its leg enters the slice
+and drives straight across to the far pin, so a hop is made of:
+
+1. the launch register and the slice's width of wire to its far pin (67.4 um),
+   timed by the launching slice against its output budget;
+2. the channel, at most 10 um, which neither slice sees;
+3. the neighbour's stop logic (taking its own slot, inserting into a free one)
+   and its capture register, timed by the capturing slice against its input
+   budget.
+
+Each slice's own run charges the full uncertainty and measures its registers
+against its own mean, so the two budgets must leave room for what only the
+flat design sees: the channel, the 15 ps between two slice clock pins, and
+the derate on the part of the top's clock tree that the two pins do not share.
+Two neighbours share at least the root, so that part is at most the 220 ps to
+a pin, and a 5% derate at each end makes 22 ps at SS. At FF, where the tree is
+faster, it is 13 ps.
+
+Setup at SS requires
+
+   output budget + input budget >= 937 - 28 + 5 + 15 + 22 = 951
+
+where 5 ps covers the channel's wire and the load that it adds to the
+launching buffer. Hold at FF requires that the earliest change at the far pin,
+which the launching slice guarantees by its ``-min`` output figure and its
+hold uncertainty, less the pin mismatch and the FF derate, is no earlier than
+the input ``-min`` figure of the neighbour:
+
+   20 + 10 - 15 - 13 = 2 >= 0
+
+.. list-table:: Ring budgets, all ``aring_`` and ``dring_`` pins
+   :header-rows: 1
+
+   * - pins
+     - ``-max``
+     - ``-min``
+     - left inside the slice
+   * - inputs (``*_outward_in`` at the near edge, ``*_inward_in`` at the far
+       edge)
+     - 355
+     - 0
+     - 554
+   * - outputs (``*_outward_out`` at the far edge, ``*_inward_out`` at the near
+       edge)
+     - 600
+     - -20
+     - 309
+
+The sum is 955, 4 ps over the requirement. The split follows the work on each
+side. On the launch side, a ``DFFHQNx1`` at SS switches in 77 to 90 ps, and a
+``BUFx4`` driving the 67.4 um of M4 or M6 (about 13 fF) adds about 55 ps and
+the wire about 9 ps. With the derate and a launch register that lies up to
+20 ps after the slice's mean, this is about 175 ps of the 309. On the capture
+side the stop logic selects each slot's next value from the input, the slice's
+own element and the take decision, whose select fans out to the 95 bits of a
+slot, and leaves about 550 ps for that. For hold, the launch side needs a far
+pin that changes no earlier than 30 ps after its mean, which the register and
+the wire across the slice give at FF (about 60 ps, less 20 ps for an early
+launch register). The capture side takes a change at its mean, so a capture
+register that lies late in the slice's window may need a hold buffer.
+
+The hops between the spine's stops and slices 3 and 4 are inside the top and
+are timed there, against the slice's timing views.
+
+Other inputs
+------------
+
+.. list-table:: Other slice inputs
+   :header-rows: 1
+
+   * - pin
+     - ``-max``
+     - ``-min``
+     - reason
+   * - ``rst_n``
+     - 400
+     - 0
+     - the spine's synchronized reset, a register in the spine, up to 280 um
+       of corridor with about three repeaters (about 330 ps at SS with the
+       derate), and the 40 ps between a spine sink and the slices' mean
+   * - ``slice_id``
+     - 100
+     - 0
+     - tied at the top by cells beside the pins
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 2,045
+     - -40
+     - the top's scan budget of 2,000 ps (a fifth of the 10 ns shift period)
+       plus the same 45 ps as the lane and bank ports
+   * - ``scan_in`` in ``func``
+     - held at 0
+     -
+     - never sampled while ``scan_en`` is 0
+   * - ``scan_en``
+     - held at 0 in ``func`` and 1 in ``shift``
+     -
+     -
+
+Drivers and loads
+-----------------
+
+.. list-table:: Drivers and loads
+   :header-rows: 1
+
+   * - level
+     - ports
+     - driver or load
+   * - both
+     - every input, clocks included
+     - ``BUFx4_ASAP7_75t_R`` (drive 4)
+   * - top
+     - every output
+     - 4 fF: a ``BUFx4`` input (0.5 fF) and about 20 um of wire
+   * - slice
+     - ring outputs
+     - 4 fF: the channel (1.9 fF at 10 um), the neighbour's pin stub and its
+       first cell
+   * - slice
+     - lane, bank and scan outputs
+     - 5 fF: the top's port load and the pin stub
+
+The slice's timing views are written without the driving cells, because a
+driver on the clock pin would be counted into every arc of the views. The
+slice's constraint files leave them out when the environment variable
+``SLICE_VIEWS`` is set.
+
+Clock latency at the slice clock pin
+------------------------------------
+
+The top delivers ``clk`` to every slice clock pin 220 ps after the ``clk``
+port at SS, all eight pins within 15 ps of each other at SS and at FF, and the
+slice's own tree reaches every flop and SRAM clock pin 230 ps after its clock
+pin, within 40 ps. The mean insertion delay is therefore 450 ps at SS. The
+budget holds in all eight placements because every path from the root to a
+slice pin passes the same buffers and the same wire, and mirroring changes
+nothing inside the slice (see Clocking, "Why the budget holds in every
+placement").
+
+Because every port budget counts from the mean arrival at the level's own
+registers, the insertion delay cancels out of the slice's constraints, and
+they carry no clock latency. What the budgets depend on is the spread: the
+ring figures above assume the 15 ps between pins and a slice window of 40 ps
+(a register up to 20 ps on either side of the mean), and the lane and bank
+figures assume the 40 ps between the spine's sinks and the slices' mean. A
+slice tree or a top trunk that misses these windows makes the budgets
+optimistic by the excess.
+
+What checks them
+----------------
+
+The slice's sign-off run holds its constraint files to the figures of this
+chapter, and times each level against them. Neither level's run sees the
+channel, the pin mismatch or the derate on the top's tree, so the ring hops
+and the lane and bank paths are also timed flat across both levels by the
+project's own script, for setup at SS and hold at SS and FF.
