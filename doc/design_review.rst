@@ -170,8 +170,8 @@ two cycles longer than a load's, the latency stages add up to the stated 24
 cycles, credit return takes six cycles, and scan shift works with synchronous
 reset and ``scan_en`` on every clock gate's test enable.
 
-Review of the specification
----------------------------
+Second review
+-------------
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,158 @@
+Integration notes
+=================
+
+Pulpit-VLSU is delivered as one hard block, ``pulpit_vlsu``, of
+624.984 x 125.000 um. It is placed with its north edge towards the core's
+lane array and its south edge towards the L2 banks. Lane ``k`` connects above
+slice ``k`` and bank ``k`` below it, slice 0 being the westmost. The
+sequencer link, the register port, both clocks, both resets and ``scan_en``
+enter at the north edge of the spine, in the middle of the block. The block
+has no pins on its east and west edges.
+
+.. list-table:: Block pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - north, over each slice
+     - ``lane_*`` of that slice (133)
+     - 1,064
+   * - north, over the spine
+     - ``seq_*`` (99), ``reg_*`` (71), ``clk``, ``rst_n``, ``reg_clk``,
+       ``reg_rst_n``, ``scan_en``
+     - 175
+   * - south, under each slice
+     - ``bank_*`` of that slice (174), its 16 bits of ``scan_in`` and of
+       ``scan_out``
+     - 1,648
+   * - south, under the spine
+     - the spine's 13 bits of ``scan_in`` and of ``scan_out``
+     - 26
+   * - total
+     -
+     - 2,913
+
+Signal pins are on M5. VDD and VSS are the block's M9 straps. The block uses
+every layer from M1 to M9 over its whole outline, so nothing of the chip may
+be placed or routed inside it.
+
+Clocks
+------
+
+``clk`` must be 1.067 GHz (0.937 ns) in functional mode and ``reg_clk``
+100 MHz. The two are asynchronous to each other, and the block makes no
+assumption about their phase. In scan shift both run at 10 ns. Both clocks
+must run whenever either reset is asserted.
+
+The block's insertion delay from the ``clk`` pin to its registers is about
+450 ps and at most 600 ps. The port budgets (Budgets chapter) are counted from
+the mean clock arrival at the block's port registers, not from the ``clk``
+pin, so the chip must clock the lane, L2 and sequencer registers that face the
+block with the same latency, or take the difference out of its own share of
+the budget.
+
+No path runs from an input to an output inside the block, apart from the
+gating of ``scan_out`` by ``scan_en``.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and each must be
+held for at least four cycles of its own clock. They may be asserted and
+released in any order, and either may be asserted alone. The block
+synchronizes each in its own domain, so its reaction follows the pin by a few
+cycles (Interface, section Resets).
+
+After a core reset the sequencer and the lanes start afresh, since every
+operation and element in flight is lost. Before ``rst_n`` is released, every
+L2 bank must have returned all the reads that it accepted from the block. A
+response that arrives while ``rst_n`` is low is dropped. A register access
+that meets a core reset waits and completes after it.
+
+Sequencer, lanes and L2 banks
+-----------------------------
+
+The protocols are specified in the Interface chapter. What the surroundings
+must provide is summarized here.
+
+* The sequencer offers operations on a valid and ready handshake and must
+  hold an offer until it is taken. An operation id can be offered again at
+  any time. Each operation completes with one pulse of ``seq_done`` for its
+  id.
+* A lane may hold ``lane_load_ready`` low for any time. It must offer its
+  store elements in element order, operation after operation, and may offer
+  them before or after the store operation is sent. Up to 128 elements per
+  lane are buffered.
+* An L2 bank must perform the requests of its port in the order it takes
+  them, store the 72-bit word as written, and return read data in request
+  order, no earlier than 4 cycles after the request. Responses have no
+  ready, and the block never has more than 8 reads outstanding at one bank.
+  The sustained rate and the load latency of the specification assume a
+  bank that takes a request every cycle and answers in 4 cycles.
+
+Scan
+----
+
+The block has 141 scan chains, 16 per slice and 13 in the spine. In
+functional mode ``scan_en`` must be held at 0, and ``scan_out`` is then 0. In
+shift mode ``scan_en`` is 1, both clocks run at 10 ns and every clock gate is
+open. No chain is longer than 500 flops, so 500 shift cycles load every chain.
+The chain map is in the Clocking chapter, section Scan.
+
+Power
+-----
+
+The block takes VDD and VSS on its M9 straps. Its static drop limit of 2.5%
+per rail is counted from those straps, so the chip grid's own drop up to the
+straps comes on top of it and is the chip's to budget. The block is analysed
+on its workload with 1.5 mW added to each of its 16 SRAMs.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed databases and collects them
+in ``build/views/``. Every figure that depends on the SRAMs rests on the kit's
+single typical SRAM view and is an estimate.
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``pulpit_vlsu.gds``
+     - the whole block, slices and SRAMs merged
+   * - abstract
+     - ``pulpit_vlsu.lef``
+     - outline, pins, obstructions on M1 to M9
+   * - timing
+     - ``pulpit_vlsu_ss.lib``, ``pulpit_vlsu_ff.lib``
+     - timing model of the routed block at SS and FF
+   * - netlist
+     - ``pulpit_vlsu.v``, ``vlsu_slice.v``
+     - routed netlists of the top and the slice
+   * - parasitics
+     - ``pulpit_vlsu_<corner>.spef``, ``vlsu_slice_<corner>.spef``
+     - extracted parasitics of both levels, at each corner
+   * - constraints
+     - ``pulpit_vlsu_func.sdc``, ``pulpit_vlsu_shift.sdc``
+     - clocks, port budgets and exceptions by mode
+   * - reports
+     - flat skew, insertion delay, sustained rate
+     - figures of the last sign-off run
+
+Limits for the integrator
+-------------------------
+
+* Place nothing inside the outline and route nothing over it.
+* Connect each lane, bank and scan port at the edge above or below the slice
+  that it belongs to, on M5, and approach the pin from outside the block.
+* Feed VDD and VSS on every M9 strap of the block.
+* Keep ``scan_en`` at 0 outside scan shift, and keep both clocks running
+  through every reset.
+* Clock the registers that face the block to the block's mean register
+  arrival, or budget the difference.
+* Do not release ``rst_n`` while an L2 bank still owes the block a read
+  response.
