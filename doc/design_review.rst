@@ -33,7 +33,7 @@ Review of the plan
        store behind the first breaks write order in the same way.
      - A store enters the hazard table as it leaves the hazard stage, before
        any of its groups issues, and leaves it with its last acknowledge.
-     - ordering run; message model
+     - ordering run, message model
    * - R2
      - high
      - A unit-stride load at word offset 1, then a chained store at offset 3.
@@ -42,7 +42,7 @@ Review of the plan
        arrive meanwhile on a ring that cannot stall. Nothing holds them.
      - A store-command queue in every slice, covered by per-lane command
        credits that return in the status field.
-     - ordering run; overflow assertion on the command queue
+     - ordering run, overflow assertion on the command queue
    * - R3
      - high
      - With one tag per group, a load of 12 elements followed by another load
@@ -63,7 +63,7 @@ Review of the plan
        counted per id. The ordering rules now say that a load reaches its
        bank before every later store, and that stores are ordered only by the
        hazard table.
-     - ordering run; message model
+     - ordering run, message model
    * - R5
      - high
      - An arrival bit of the group table sits behind a clock gate whose enable
@@ -71,7 +71,7 @@ Review of the plan
        set and the lane receives an old element. At power-up the bit is X.
      - State that reset must clear never sits behind a clock gate that the
        reset does not open.
-     - core_reset run; four-state reset simulation (planned)
+     - core_reset run, four-state reset simulation (planned)
    * - R6
      - high
      - The hop from a spine stop into slice 3 has about 61 ps of data path at
@@ -82,7 +82,7 @@ Review of the plan
      - The spine's ring-stop registers are clocked through a replica of a
        slice path. Every slice clock pin and the replica leaf are within
        15 ps at SS and at FF.
-     - flat timing of every ring hop, hold at SS and FF (planned); hold-buffer
+     - flat timing of every ring hop, hold at SS and FF (planned), hold-buffer
        area script (planned)
    * - R7
      - medium
@@ -114,7 +114,7 @@ Review of the plan
      - The bank response register, SEC-DED check and ring insertion shared one
        cycle after a 470 ps input delay.
      - Response register at the port, check and correction in the next cycle.
-     - placed timing of the slice (planned); latency figure of the workload
+     - placed timing of the slice (planned), latency figure of the workload
        run
    * - R11
      - medium
@@ -122,14 +122,14 @@ Review of the plan
        path but round the half loop, seven hops for slices 3 and 4.
      - A local write port into the landing buffer, and into the bank queue
        for local stores.
-     - workload run (aligned unit stride); stride run
+     - workload run (aligned unit stride), stride run
    * - R12
      - medium
      - The spine's cells are held to the top's IR limit too, so a top grid
        that spends the whole 1.5% at the slice pins fails at the spine.
      - The top grid holds the slice pins to 1.2%, read from the top's voltage
        file by a script.
-     - IR sign-off of both levels; slice-pin drop script (planned)
+     - IR sign-off of both levels, slice-pin drop script (planned)
    * - R13
      - low
      - The outline summed to 8 x 66 + 55 + 8 x 4 = 615 um, not 600, with no
@@ -190,7 +190,7 @@ Second review
        before the load's last request, and the load would read the new value.
      - Fixed in the specification: no request of a later group enters the
        address ring before every request of the current group has.
-     - ordering run; message model
+     - ordering run, message model
    * - S2
      - high
      - An operation id is offered again while an earlier store of that id is
@@ -199,7 +199,7 @@ Second review
        later load of its words can read old data.
      - Fixed: an operation waits at the head of the operation queue while its
        id is busy, and completion is reported per id on ``seq_done``.
-     - ordering run; message model
+     - ordering run, message model
    * - S3
      - medium
      - A store stream at full rate into bank ``l`` fills slot ``l`` of a
@@ -220,7 +220,7 @@ Second review
        accepted before ``rst_n`` rises, and a response during the reset is
        dropped.
      - core_reset run, with an L2 model that still holds reads when the reset
-       begins; message model
+       begins, message model
    * - S5
      - medium
      - The top-level IR analysis counted the top's own cells but not the

@@ -22,8 +22,8 @@ The slice area is estimated from 21,000 cells and the two SRAMs. About 6,000
 of the cells are flops: one register for each of the 1,737 ring bits that
 cross the slice, the bank queue (24 entries of about 94 bits), the landing
 buffer (8 entries of 74 bits), the command queue (16 entries of 38 bits), the
-group table, the response buffer and the port registers. Every flop is a scan
-flop. The other cells are taken at 0.080 um², between a two-input NAND
+group table, the response buffer and the port registers. Each is counted as a
+scan flop. The other cells are taken at 0.080 um², between a two-input NAND
 (0.058 um²) and an AO22 (0.131 um²).
 
 .. list-table:: Slice area
@@ -240,13 +240,13 @@ the data ring 8 x 95 = 760 bits.
      - 1,737
    * - north
      - M5
-     - lane port 133 (``lane_load_*`` 67, ``lane_store_*`` 66); ``clk``,
+     - lane port 133 (``lane_load_*`` 67, ``lane_store_*`` 66), ``clk``,
        ``rst_n``, ``scan_en``
      - 136
    * - south
      - M5
-     - bank port 174 (``bank_req_*`` 101, ``bank_rsp_*`` 73); ``scan_in`` 16,
-       ``scan_out`` 16; ``slice_id`` 3
+     - bank port 174 (``bank_req_*`` 101, ``bank_rsp_*`` 73), ``scan_in`` 16,
+       ``scan_out`` 16, ``slice_id`` 3
      - 209
    * - total
      -
@@ -295,11 +295,11 @@ the main congestion risk of the slice.
 
 Pins are placed by these rules:
 
-* a data-ring pair, or an address-ring bit, takes the lowest free place on M4
-  or M6, so consecutive groups alternate between the layers;
-* at least one free track separates groups on the same layer;
-* within the SRAMs' band (y = 88.56 to 122.16 um) only M6 is used;
-* no pin lies below y = 1 um or above y = 122 um.
+* A data-ring pair, or an address-ring bit, takes the lowest free place on M4
+  or M6, so consecutive groups alternate between the layers.
+* At least one free track separates groups on the same layer.
+* Within the SRAMs' band (y = 88.56 to 122.16 um) only M6 is used.
+* No pin lies below y = 1 um or above y = 122 um.
 
 At the closest spacing the 1,737 pins fill the edge up to y = 78.6 um (1,034
 on M4 and 703 on M6). The pin script spreads them evenly between 1 and 122 um
