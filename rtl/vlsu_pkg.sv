@@ -94,4 +94,8 @@ package vlsu_pkg;
   localparam int FIELD_TAG_LSB = 0;
   localparam int FIELD_ERROR_BIT = TAG_BITS;
 
+  // spine word addresses (byte address bits 31:3) and operation queue depth
+  localparam int ELEMENT_ADDRESS_BITS = 32 - 3;
+  localparam int OPERATION_QUEUE_DEPTH = 4;
+
 endpackage
