@@ -55,7 +55,7 @@ Packed per-lane vectors hold slice ``k`` (which serves lane ``k`` and bank
    * - ``scan_out``
      - out
      - 141
-     - scan chain outputs, same order; 0 in functional mode
+     - scan chain outputs, same order; 0 while ``scan_en`` is 0
 
 .. list-table:: Sequencer link
    :header-rows: 1
@@ -217,7 +217,8 @@ Packed per-lane vectors hold slice ``k`` (which serves lane ``k`` and bank
 Both handshakes (``*_valid`` with ``*_ready``) transfer in a cycle in which
 both are high. A sender keeps ``valid`` and the payload unchanged until the
 transfer, except through a reset. A receiver may drive ``ready`` whatever
-``valid`` is. The unit drives no output combinationally from an input.
+``valid`` is. The unit drives no output combinationally from an input,
+except ``scan_out``, which is gated by ``scan_en``.
 
 Addressing
 ----------
@@ -446,10 +447,12 @@ Core reset (``rst_n`` low) alone:
 
 * empties every queue, buffer, table and ring slot, returns every credit and
   clears ``CONTROL`` to its reset value and every counter to 0;
-* drops ``seq_ready``, ``lane_load_valid``, ``lane_store_ready``,
-  ``bank_req_valid``, ``seq_done``, ``seq_load_delivered`` and
-  ``seq_store_accepted`` to 0 within 3 cycles of ``rst_n`` falling and holds
-  them there until it ends; no port accepts a transfer meanwhile;
+* drops ``seq_ready``, ``seq_done``, ``seq_load_delivered`` and
+  ``seq_store_accepted`` to 0 within 4 cycles of ``rst_n`` falling, and
+  ``lane_load_valid``, ``lane_store_ready`` and ``bank_req_valid`` within 6
+  cycles (the slices register the reset twice more), and holds them there
+  until it ends; no port accepts a transfer while the logic behind it is in
+  reset;
 * ignores ``bank_rsp_valid``;
 * loses every operation, store element and lane element in flight; the
   sequencer and lanes must start afresh;
