@@ -66,7 +66,7 @@ set_output_delay {*}$outside -max 470 $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs
 
 # register port
-set reg_inputs [get_ports reg_* -filter "direction == input"]
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set reg_outputs [get_ports reg_* -filter "direction == output"]
 set_input_delay {*}$outside_register -max 4000 $reg_inputs
 set_input_delay {*}$outside_register -min 0 $reg_inputs
