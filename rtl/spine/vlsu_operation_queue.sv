@@ -21,6 +21,7 @@ module vlsu_operation_queue
   output logic [ELEMENT_ADDRESS_BITS-1:0] head_base,
   output logic [ELEMENT_ADDRESS_BITS-1:0] head_stride,
   output logic [LAST_INDEX_BITS-1:0]      head_last_index,
+  output logic [3:0]                      head_exponent,
 
   output logic [IDS-1:0]                  queued_ids,
   output logic                            empty
@@ -65,8 +66,20 @@ module vlsu_operation_queue
 
   assign accepted = offer_seen && ready_seen;
 
+  // bound exponent, the number of bits of last_index, ahead of the range stage
+  logic [3:0] offer_exponent;
+
+  always_comb begin
+    offer_exponent = '0;
+    for (int bit_index = 0; bit_index < LAST_INDEX_BITS; bit_index++) begin
+      if (offer_last_index[bit_index]) begin
+        offer_exponent = 4'(bit_index + 1);
+      end
+    end
+  end
+
   // entries
-  localparam int ENTRY_BITS = 1 + ID_BITS + 2 * ELEMENT_ADDRESS_BITS + LAST_INDEX_BITS;
+  localparam int ENTRY_BITS = 1 + ID_BITS + 2 * ELEMENT_ADDRESS_BITS + LAST_INDEX_BITS + 4;
 
   logic [ENTRY_BITS-1:0]            offer;
   logic [ENTRY_BITS-1:0]            entry [OPERATION_QUEUE_DEPTH];
@@ -75,7 +88,7 @@ module vlsu_operation_queue
   logic [POINTER_BITS-1:0]          read_pointer;
   logic [COUNT_BITS-1:0]            stored;
 
-  assign offer = {offer_store, offer_id, offer_base, offer_stride, offer_last_index};
+  assign offer = {offer_store, offer_id, offer_base, offer_stride, offer_last_index, offer_exponent};
 
   // an accepted offer is written at the write pointer even when it leaves at
   // once, which keeps the late head_take out of the gate enables
@@ -101,15 +114,28 @@ module vlsu_operation_queue
   end
 
   // head
-  logic stored_any;
-  logic head_valid;
-  logic bypass;
-  logic push;
-  logic pop;
+  // the head choice is kept one-hot in flops, the last bit for the offer
+  // register, so that the range stage starts from a plain and-or
+  logic [OPERATION_QUEUE_DEPTH:0] head_select;
+  logic [ENTRY_BITS-1:0]          head;
+  logic                           head_valid;
+  logic                           stored_any;
+  logic                           bypass;
+  logic                           push;
+  logic                           pop;
+  logic [POINTER_BITS-1:0]        read_pointer_next;
+  logic [COUNT_BITS-1:0]          stored_next;
 
-  assign stored_any = stored != '0;
+  always_comb begin
+    head = head_select[OPERATION_QUEUE_DEPTH] ? offer : '0;
+    for (int index = 0; index < OPERATION_QUEUE_DEPTH; index++) begin
+      head = head | (head_select[index] ? entry[index] : '0);
+    end
+  end
+
+  assign {head_store, head_id, head_base, head_stride, head_last_index, head_exponent} = head;
+  assign stored_any = !head_select[OPERATION_QUEUE_DEPTH];
   assign head_valid = stored_any || accepted;
-  assign {head_store, head_id, head_base, head_stride, head_last_index} = stored_any ? entry[read_pointer] : offer;
 
   // an operation waits at the head while its id is still in use
   assign head_take = head_valid && !id_active[head_id] && range_ready;
@@ -117,24 +143,26 @@ module vlsu_operation_queue
   assign bypass = head_take && !stored_any;
   assign push = accepted && !bypass;
   assign pop = head_take && stored_any;
+  assign read_pointer_next = pop ? read_pointer + 1'b1 : read_pointer;
+  assign stored_next = stored + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
+      head_select <= '0;
+      head_select[OPERATION_QUEUE_DEPTH] <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+      read_pointer <= read_pointer_next;
+      stored <= stored_next;
+      for (int index = 0; index < OPERATION_QUEUE_DEPTH; index++) begin
+        head_select[index] <= stored_next != '0 && read_pointer_next == POINTER_BITS'(index);
       end
-      if (push && !pop) begin
-        stored <= stored + 1'b1;
-      end else if (pop && !push) begin
-        stored <= stored - 1'b1;
-      end
+      head_select[OPERATION_QUEUE_DEPTH] <= stored_next == '0;
     end
   end
 
@@ -171,6 +199,7 @@ module vlsu_operation_queue
   assign empty = !head_valid;
 
   // checks
+  head_choice: assert property (@(posedge clk) disable iff (!rst_n) head_select != '0 && (head_select & (head_select - 1'b1)) == '0 && stored_any == (stored != '0));
   stored_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(accepted && stored == COUNT_BITS'(OPERATION_QUEUE_DEPTH)));
 
 endmodule

@@ -11,6 +11,7 @@ module vlsu_range_unit
   input  logic [ELEMENT_ADDRESS_BITS-1:0] head_base,
   input  logic [ELEMENT_ADDRESS_BITS-1:0] head_stride,
   input  logic [LAST_INDEX_BITS-1:0]      head_last_index,
+  input  logic [3:0]                      head_exponent,
   output logic                            range_ready,
 
   input  logic                            hazard_clear,
@@ -30,7 +31,6 @@ module vlsu_range_unit
   localparam int FAR_BITS = SPAN_BITS + 1;
 
   // shift bound: the stride times the power of two above last_index
-  logic [3:0]                      exponent;
   logic [SPAN_BITS-1:0]            stride_wide;
   logic [SPAN_BITS-1:0]            span;
   logic [FAR_BITS-1:0]             far;
@@ -39,17 +39,8 @@ module vlsu_range_unit
   logic [ELEMENT_ADDRESS_BITS-1:0] high;
   logic                            whole;
 
-  always_comb begin
-    exponent = '0;
-    for (int bit_index = 0; bit_index < LAST_INDEX_BITS; bit_index++) begin
-      if (head_last_index[bit_index]) begin
-        exponent = 4'(bit_index + 1);
-      end
-    end
-  end
-
   assign stride_wide = {{(SPAN_BITS - ELEMENT_ADDRESS_BITS){head_stride[ELEMENT_ADDRESS_BITS-1]}}, head_stride};
-  assign span = stride_wide << exponent;
+  assign span = stride_wide << head_exponent;
   assign far = {{(FAR_BITS - ELEMENT_ADDRESS_BITS){1'b0}}, head_base} + {span[SPAN_BITS-1], span};
 
   // word addresses keep bits 2:0 of the byte range implicit, so the range
