@@ -1,0 +1,133 @@
+module vlsu_bank_queue
+  import vlsu_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset_n,
+  input  logic                         scan_en,
+
+  // writers, in queue order within a cycle
+  input  aring_slot_t                  request,
+  input  dring_slot_t                  outward_store,
+  input  dring_slot_t                  inward_store,
+  input  dring_slot_t                  local_store,
+
+  input  logic                         pop,
+  output logic                         head_valid,
+  output logic                         head_write,
+  output logic [WORD_ADDRESS_BITS-1:0] head_address,
+  output logic [ID_BITS-1:0]           head_id,
+  output logic [ELEMENT_BITS-1:0]      head_data,
+  output logic [INDEX_BITS-1:0]        head_lane,
+  output logic [TAG_BITS-1:0]          head_tag
+);
+
+  localparam int PORTS = 4;
+  localparam int DEPTH = BANK_QUEUE_DEPTH;
+  localparam int ENTRY_BITS = 1 + WORD_ADDRESS_BITS + ID_BITS + ELEMENT_BITS;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] pointer, input int amount);
+    logic [2*DEPTH-1:0] doubled;
+    doubled = {pointer, pointer};
+    return doubled[DEPTH-amount +: DEPTH];
+  endfunction
+
+  logic [PORTS-1:0] write_valid;
+  logic [PORTS-1:0][ENTRY_BITS-1:0] write_entry;
+  logic [PORTS-1:0][DEPTH-1:0] position;
+  logic [DEPTH-1:0] write_pointer;
+  logic [PORTS-1:0] filled;
+  logic [DEPTH-1:0] load;
+  logic [DEPTH-1:0] read_pointer;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] written;
+  logic [DEPTH-1:0][ENTRY_BITS-1:0] entries;
+  logic [ENTRY_BITS-1:0] head;
+
+  // a load request keeps its lane and tag where store data goes
+  assign write_valid[0] = request.valid && request.kind == ARING_LOAD;
+  assign write_entry[0] = {1'b0, request.address, request.id, ELEMENT_BITS'({request.index, request.tag})};
+  assign write_valid[1] = outward_store.valid && outward_store.kind == DRING_STORE;
+  assign write_entry[1] = {1'b1, outward_store.field, outward_store.id, outward_store.data};
+  assign write_valid[2] = inward_store.valid && inward_store.kind == DRING_STORE;
+  assign write_entry[2] = {1'b1, inward_store.field, inward_store.id, inward_store.data};
+  assign write_valid[3] = local_store.valid;
+  assign write_entry[3] = {1'b1, local_store.field, local_store.id, local_store.data};
+
+  // writers fill consecutive entries from the write pointer
+  always_comb begin
+    written = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      position[port] = rotate(write_pointer, int'(written));
+      written = written + COUNT_BITS'(write_valid[port]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= DEPTH'(1);
+      read_pointer <= DEPTH'(1);
+      count <= '0;
+    end else begin
+      write_pointer <= rotate(write_pointer, int'(written));
+      read_pointer <= pop ? rotate(read_pointer, 1) : read_pointer;
+      count <= count + written - COUNT_BITS'(pop);
+    end
+  end
+
+  // entries loaded this cycle, kept apart from the wide data selects
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      filled[port] = written > COUNT_BITS'(port);
+    end
+    load = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      load = load | (rotate(write_pointer, port) & {DEPTH{filled[port]}});
+    end
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic [PORTS-1:0] select;
+    logic [ENTRY_BITS-1:0] next;
+    logic [ENTRY_BITS-1:0] value;
+    logic entry_clk;
+
+    always_comb begin
+      next = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        select[port] = write_valid[port] && position[port][index];
+        next = next | (write_entry[port] & {ENTRY_BITS{select[port]}});
+      end
+    end
+
+    vlsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= next;
+    end
+
+    assign entries[index] = value;
+  end
+
+  // head
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head = head | (entries[index] & {ENTRY_BITS{read_pointer[index]}});
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign {head_write, head_address, head_id, head_data} = head;
+  assign head_lane = head_data[TAG_BITS +: INDEX_BITS];
+  assign head_tag = head_data[TAG_BITS-1:0];
+
+  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 32'(count) + 32'(written) - 32'(pop) <= DEPTH);
+  underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(pop && count == '0));
+
+endmodule

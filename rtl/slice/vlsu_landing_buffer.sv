@@ -1,0 +1,146 @@
+module vlsu_landing_buffer
+  import vlsu_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    scan_en,
+
+  // writers: both ring legs and the own bank
+  input  dring_slot_t             outward_arrival,
+  input  dring_slot_t             inward_arrival,
+  input  dring_slot_t             local_arrival,
+  output logic                    outward_taken,
+  output logic                    inward_taken,
+  output logic                    local_taken,
+
+  // the head drains every cycle
+  output logic                    head_valid,
+  output logic [ELEMENT_BITS-1:0] head_data,
+  output logic [TAG_BITS-1:0]     head_tag,
+  output logic                    head_error,
+  output logic [ID_BITS-1:0]      head_id
+);
+
+  localparam int DEPTH = LANDING_BUFFER_DEPTH;
+  localparam int PORTS = 3;
+  localparam int ENTRY_BITS = ELEMENT_BITS + 1 + TAG_BITS + ID_BITS;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int ROOM_BITS = $clog2(DEPTH + 2);
+
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] pointer, input int amount);
+    logic [2*DEPTH-1:0] doubled;
+    doubled = {pointer, pointer};
+    return doubled[DEPTH-amount +: DEPTH];
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] entry_of(input dring_slot_t slot);
+    return {slot.data, slot.field[FIELD_ERROR_BIT], slot.field[FIELD_TAG_LSB +: TAG_BITS], slot.id};
+  endfunction
+
+  logic outward_valid;
+  logic inward_valid;
+  logic local_valid;
+  logic [COUNT_BITS-1:0] count;
+  logic [ROOM_BITS-1:0] room;
+  logic outward_behind;
+  logic inward_behind;
+  logic [PORTS-1:0] write_valid;
+  logic [PORTS-1:0][ENTRY_BITS-1:0] write_entry;
+  logic [PORTS-1:0][DEPTH-1:0] position;
+  logic [COUNT_BITS-1:0] written;
+  logic [DEPTH-1:0] write_pointer;
+  logic [PORTS-1:0] filled;
+  logic [DEPTH-1:0] load;
+  logic [DEPTH-1:0] read_pointer;
+  logic [DEPTH-1:0][ENTRY_BITS-1:0] entries;
+  logic [ENTRY_BITS-1:0] head;
+
+  assign outward_valid = outward_arrival.valid && outward_arrival.kind == DRING_LOAD;
+  assign inward_valid = inward_arrival.valid && inward_arrival.kind == DRING_LOAD;
+  assign local_valid = local_arrival.valid;
+
+  // room counts the entry that drains this cycle
+  assign room = ROOM_BITS'(DEPTH) - ROOM_BITS'(count) + ROOM_BITS'(head_valid);
+
+  // bounced elements first, then ring elements, then the own bank
+  assign outward_behind = inward_valid && inward_arrival.bounce && !outward_arrival.bounce;
+  assign inward_behind = outward_valid && (outward_arrival.bounce || !inward_arrival.bounce);
+  assign outward_taken = outward_valid && room > ROOM_BITS'(outward_behind);
+  assign inward_taken = inward_valid && room > ROOM_BITS'(inward_behind);
+  assign local_taken = local_valid && room > ROOM_BITS'(outward_valid) + ROOM_BITS'(inward_valid);
+
+  assign write_valid = {local_taken, inward_taken, outward_taken};
+  assign write_entry = {entry_of(local_arrival), entry_of(inward_arrival), entry_of(outward_arrival)};
+
+  always_comb begin
+    written = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      position[port] = rotate(write_pointer, int'(written));
+      written = written + COUNT_BITS'(write_valid[port]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= DEPTH'(1);
+      read_pointer <= DEPTH'(1);
+      count <= '0;
+    end else begin
+      write_pointer <= rotate(write_pointer, int'(written));
+      read_pointer <= head_valid ? rotate(read_pointer, 1) : read_pointer;
+      count <= count + written - COUNT_BITS'(head_valid);
+    end
+  end
+
+  // entries loaded this cycle, kept apart from the wide data selects
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      filled[port] = written > COUNT_BITS'(port);
+    end
+    load = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      load = load | (rotate(write_pointer, port) & {DEPTH{filled[port]}});
+    end
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic [PORTS-1:0] select;
+    logic [ENTRY_BITS-1:0] next;
+    logic [ENTRY_BITS-1:0] value;
+    logic entry_clk;
+
+    always_comb begin
+      next = '0;
+      for (int port = 0; port < PORTS; port++) begin
+        select[port] = write_valid[port] && position[port][index];
+        next = next | (write_entry[port] & {ENTRY_BITS{select[port]}});
+      end
+    end
+
+    vlsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= next;
+    end
+
+    assign entries[index] = value;
+  end
+
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head = head | (entries[index] & {ENTRY_BITS{read_pointer[index]}});
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign {head_data, head_error, head_tag, head_id} = head;
+
+  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 32'(count) + 32'(written) - 32'(head_valid) <= DEPTH);
+
+endmodule

@@ -1,0 +1,76 @@
+module vlsu_slice_fifo #(
+  parameter int WIDTH = 16,
+  parameter int DEPTH = 8
+) (
+  input  logic                           clk,
+  input  logic                           reset_n,
+  input  logic                           scan_en,
+  input  logic                           capture,
+  input  logic                           push,
+  input  logic [WIDTH-1:0]               push_data,
+  input  logic                           pop,
+  output logic                           head_valid,
+  output logic [WIDTH-1:0]               head_data,
+  output logic [$clog2(DEPTH+1)-1:0]     count
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_BITS'(push);
+      read_pointer <= read_pointer + POINTER_BITS'(pop);
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  // entries: the one at the write pointer may capture without a push, because it is free
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic load;
+    logic [WIDTH-1:0] value;
+
+    assign load = capture && write_pointer == POINTER_BITS'(index);
+
+    if (WIDTH >= 16) begin : g_gated
+      logic entry_clk;
+
+      vlsu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= push_data;
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
+        if (load) begin
+          value <= push_data;
+        end
+      end
+    end
+
+    assign entries[index] = value;
+  end
+
+  assign head_valid = count != '0;
+  assign head_data = entries[read_pointer];
+
+  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  capture_into_full : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(capture && !pop && count == COUNT_BITS'(DEPTH)));
+  capture_covers_push : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && !capture));
+  underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(pop && count == '0));
+
+endmodule
