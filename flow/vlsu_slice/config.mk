@@ -1,0 +1,53 @@
+SLICE_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+SCAN_DIR := $(abspath $(SLICE_DIR)/../scan)
+
+export DESIGN_NAME = vlsu_slice
+export DESIGN_NICKNAME = vlsu_slice
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
+export SDC_FILE = $(SLICE_SDC)
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# floorplan
+export SLICE_HEIGHT = 125.0
+export SLICE_UTILIZATION = 48
+export SLICE_MARGIN_X = 0.432
+# offset of the M5 tracks that the platform lays
+export SLICE_M5_OFFSET = 0.012
+export SLICE_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export PRE_FLOORPLAN_TCL = $(SLICE_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(SCAN_DIR)/swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# macros, pins and the clock corridor
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(SLICE_DIR)/corridor.tcl
+export POST_PDN_TCL = $(SLICE_DIR)/pins.tcl
+export SLICE_CORRIDOR = 2.0
+export SLICE_ARING_SLOT_BITS = 40
+export SLICE_STATUS_BITS = 13
+export SLICE_DRING_SLOT_BITS = 95
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export SLICE_SRAM_GAP = 10.8
+
+# taps and power grid
+export TAPCELL_TCL = $(SLICE_DIR)/tapcell.tcl
+export SLICE_TAP_DISTANCE = 25
+export PDN_TCL = $(SLICE_DIR)/pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_DIR)/stitch.tcl
+export SLICE_SCAN_CHAIN_LIMIT = 500
+export SLICE_SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell $(SLICE_PORT_BUFFER)
