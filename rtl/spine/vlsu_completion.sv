@@ -95,9 +95,9 @@ module vlsu_completion
     end
 
     // checks
-    start_while_active: assert property (@(posedge clk) disable iff (!rst_n) !(begins && (id_active[id] || increment[id] != '0)));
-    events_beyond_length: assert property (@(posedge clk) disable iff (!rst_n) !(id_active[id] && LENGTH_BITS'(increment[id]) > remaining[id]));
-    events_while_idle: assert property (@(posedge clk) disable iff (!rst_n) !(!id_active[id] && increment[id] != '0));
+    start_while_active: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(begins && (id_active[id] || increment[id] != '0)));
+    events_beyond_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(id_active[id] && LENGTH_BITS'(increment[id]) > remaining[id]));
+    events_while_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(!id_active[id] && increment[id] != '0));
   end
 
 endmodule

@@ -66,7 +66,7 @@ module vlsu_hazard_table
 
   // checks
   for (genvar id = 0; id < IDS; id++) begin : g_check
-    entry_reused: assert property (@(posedge clk) disable iff (!rst_n) !(enter[id] && (entry_valid[id] || release_id[id])));
+    entry_reused: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(enter[id] && (entry_valid[id] || release_id[id])));
   end
 
 endmodule

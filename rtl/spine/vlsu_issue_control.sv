@@ -185,13 +185,13 @@ module vlsu_issue_control
     end
 
     // checks
-    skew_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(loaded[lane] && !skew_take && skew_count[lane] == SKEW_BITS'(OUTSTANDING_GROUPS)));
-    bank_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(bank_credit[lane] && !bank_take[lane] && bank_count[lane] == BANK_BITS'(BANK_QUEUE_DEPTH)));
-    command_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(command_credit[lane] && !store_take && command_count[lane] == COMMAND_BITS'(COMMAND_QUEUE_DEPTH)));
-    data_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(stored[lane] && !store_take && data_count[lane] == DATA_BITS'(STORE_BUFFER_DEPTH)));
-    skew_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(skew_take && skew_count[lane] == '0));
-    bank_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(bank_take[lane] && bank_count[lane] == '0));
-    store_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(store_take && (command_count[lane] == '0 || data_count[lane] == '0)));
+    skew_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(loaded[lane] && !skew_take && skew_count[lane] == SKEW_BITS'(OUTSTANDING_GROUPS)));
+    bank_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_credit[lane] && !bank_take[lane] && bank_count[lane] == BANK_BITS'(BANK_QUEUE_DEPTH)));
+    command_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(command_credit[lane] && !store_take && command_count[lane] == COMMAND_BITS'(COMMAND_QUEUE_DEPTH)));
+    data_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stored[lane] && !store_take && data_count[lane] == DATA_BITS'(STORE_BUFFER_DEPTH)));
+    skew_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(skew_take && skew_count[lane] == '0));
+    bank_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_take[lane] && bank_count[lane] == '0));
+    store_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store_take && (command_count[lane] == '0 || data_count[lane] == '0)));
   end
 
   // address-ring requests, slot k for slice k
@@ -229,7 +229,7 @@ module vlsu_issue_control
   end
 
   // checks
-  pending_without_operation: assert property (@(posedge clk) disable iff (!rst_n) active == (pending != '0));
-  load_while_busy: assert property (@(posedge clk) disable iff (!rst_n) !(load && !issue_ready));
+  pending_without_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active == (pending != '0));
+  load_while_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load && !issue_ready));
 
 endmodule

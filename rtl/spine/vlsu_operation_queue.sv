@@ -199,7 +199,7 @@ module vlsu_operation_queue
   assign empty = !head_valid;
 
   // checks
-  head_choice: assert property (@(posedge clk) disable iff (!rst_n) head_select != '0 && (head_select & (head_select - 1'b1)) == '0 && stored_any == (stored != '0));
-  stored_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(accepted && stored == COUNT_BITS'(OPERATION_QUEUE_DEPTH)));
+  head_choice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_select != '0 && (head_select & (head_select - 1'b1)) == '0 && stored_any == (stored != '0));
+  stored_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accepted && stored == COUNT_BITS'(OPERATION_QUEUE_DEPTH)));
 
 endmodule
