@@ -4,7 +4,6 @@ module vlsu_bank_port
   input  logic                         clk,
   input  logic                         reset_n,
   input  logic                         scan_en,
-  input  logic                         port_enable,
   input  logic                         correct_enable,
 
   // bank queue head
@@ -58,7 +57,8 @@ module vlsu_bank_port
     .code (code)
   );
 
-  assign bank_req_valid = request_valid && port_enable;
+  // the port closes as soon as the slice enters reset, a cycle before the request register clears
+  assign bank_req_valid = request_valid && reset_n;
   assign request_taken = bank_req_valid && bank_req_ready;
   assign request_free = !request_valid || request_taken;
   assign head_pop = head_valid && request_free && (head_write || outstanding < OUTSTANDING_BITS'(RESPONSE_BUFFER_DEPTH));
@@ -96,7 +96,7 @@ module vlsu_bank_port
   logic [READ_BITS-1:0] read_head;
   logic [OUTSTANDING_BITS-1:0] read_count;
 
-  assign response_arrived = bank_rsp_valid && port_enable;
+  assign response_arrived = bank_rsp_valid && reset_n;
 
   vlsu_slice_fifo #(
     .WIDTH (READ_BITS),

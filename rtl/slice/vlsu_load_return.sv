@@ -4,7 +4,6 @@ module vlsu_load_return
   input  logic                    clk,
   input  logic                    reset_n,
   input  logic                    scan_en,
-  input  logic                    port_enable,
 
   // landing buffer head, taken every cycle
   input  logic                    head_valid,
@@ -175,7 +174,8 @@ module vlsu_load_return
   logic [OUTPUT_DEPTH-1:0] output_error;
   logic [OUTPUT_DEPTH-1:0][PAYLOAD_BITS-1:0] output_payload;
 
-  assign lane_load_valid = output_valid[0] && port_enable;
+  // the port closes as soon as the slice enters reset, a cycle before the valid bits clear
+  assign lane_load_valid = output_valid[0] && reset_n;
   assign dequeue = lane_load_valid && lane_load_ready;
   assign {lane_load_data, loaded_id} = output_payload[0];
   assign lane_load_error = output_error[0];

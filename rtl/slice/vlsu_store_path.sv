@@ -4,7 +4,6 @@ module vlsu_store_path
   input  logic                    clk,
   input  logic                    reset_n,
   input  logic                    scan_en,
-  input  logic                    port_enable,
   input  logic                    ready_enable,
 
   // lane port
@@ -41,7 +40,7 @@ module vlsu_store_path
   logic read;
 
   // store buffer fill, written straight from the lane port
-  assign lane_store_ready = ready && port_enable;
+  assign lane_store_ready = ready;
   assign accepted = lane_store_valid && lane_store_ready;
   assign stored = accepted;
 
