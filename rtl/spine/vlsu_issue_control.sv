@@ -195,21 +195,22 @@ module vlsu_issue_control
   end
 
   // address-ring requests, slot k for slice k
-  // the payload loads whenever a pending element maps to the slot, so the
-  // credit check only reaches the valid bit
+  // a load goes to the slot of its bank and a store command to the slot of
+  // its lane, both through one and-or, so that the element sums meet a
+  // single level of choice on their way to the spine stops
   logic [LANES-1:0]             select [LANES];
-  logic [WORD_ADDRESS_BITS-1:0] load_address [LANES];
+  logic [WORD_ADDRESS_BITS-1:0] request_address [LANES];
   logic [INDEX_BITS-1:0]        load_lane [LANES];
   logic [TAG_BITS-1:0]          load_tag [LANES];
 
   always_comb begin
     for (int slot = 0; slot < LANES; slot++) begin
-      select[slot] = candidate & bank_match[slot];
-      load_address[slot] = '0;
+      select[slot] = store ? LANES'(1) << slot : candidate & bank_match[slot];
+      request_address[slot] = '0;
       load_lane[slot] = '0;
       load_tag[slot] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        load_address[slot] = load_address[slot] | ({WORD_ADDRESS_BITS{select[slot][lane]}} & element_address[lane][ELEMENT_ADDRESS_BITS-1:INDEX_BITS]);
+        request_address[slot] = request_address[slot] | ({WORD_ADDRESS_BITS{select[slot][lane]}} & element_address[lane][ELEMENT_ADDRESS_BITS-1:INDEX_BITS]);
         load_lane[slot] = load_lane[slot] | ({INDEX_BITS{select[slot][lane]}} & INDEX_BITS'(lane));
         load_tag[slot] = load_tag[slot] | ({TAG_BITS{select[slot][lane]}} & lane_tag[lane]);
       end
@@ -220,7 +221,7 @@ module vlsu_issue_control
     for (int slot = 0; slot < LANES; slot++) begin
       request[slot].valid = store ? go[slot] : bank_take[slot];
       request[slot].kind = store ? ARING_STORE : ARING_LOAD;
-      request[slot].address = store ? element_address[slot][ELEMENT_ADDRESS_BITS-1:INDEX_BITS] : load_address[slot];
+      request[slot].address = request_address[slot];
       request[slot].index = store ? bank[slot] : load_lane[slot];
       request[slot].tag = store ? TAG_BITS'(store_pointer[slot]) : load_tag[slot];
       request[slot].id = id;
