@@ -26,25 +26,15 @@ module vlsu_completion
   localparam int LENGTH_BITS = LAST_INDEX_BITS + 1;
 
   // per-lane counts to the sequencer
-  logic [LANES-1:0] delivered;
-  logic [LANES-1:0] accepted;
-  logic [IDS-1:0]   done;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      delivered <= '0;
-      accepted <= '0;
+      seq_load_delivered <= '0;
+      seq_store_accepted <= '0;
     end else begin
-      delivered <= loaded;
-      accepted <= stored;
+      seq_load_delivered <= loaded;
+      seq_store_accepted <= stored;
     end
   end
-
-  // the outputs also take the synchronized reset itself, because a flop that
-  // it clears drops a cycle too late for the three-cycle limit
-  assign seq_load_delivered = delivered & {LANES{rst_n}};
-  assign seq_store_accepted = accepted & {LANES{rst_n}};
-  assign seq_done = done & {IDS{rst_n}};
 
   // events per id, one cycle behind the spine stops
   logic [IDS-1:0]        store_kind;
@@ -72,10 +62,10 @@ module vlsu_completion
       if (!rst_n) begin
         increment[id] <= '0;
         id_active[id] <= 1'b0;
-        done[id] <= 1'b0;
+        seq_done[id] <= 1'b0;
       end else begin
         increment[id] <= store_kind[id] ? store_events : load_events;
-        done[id] <= release_id[id];
+        seq_done[id] <= release_id[id];
         if (begins) begin
           id_active[id] <= 1'b1;
         end else if (release_id[id]) begin
