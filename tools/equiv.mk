@@ -9,7 +9,8 @@ EQUIV_SLICE_LIBRARIES ?= build/synth/vlsu_slice/libraries.txt
 
 .PHONY: equiv-slice
 
-# scan outputs are compared in no mode: the layout rewires them, so they are taken off both sides
+# scan outputs are compared in no mode, since the layout rewires them, so they are taken off both sides,
+# and where the reference holds an x (a read past the end of an array) the netlist may give any value
 equiv-slice: $(EQUIV_SLICE_NETLIST)
 	rm -rf $(EQUIV_OUT)/vlsu_slice
 	mkdir -p $(EQUIV_OUT)/vlsu_slice/in
@@ -19,6 +20,7 @@ equiv-slice: $(EQUIV_SLICE_NETLIST)
 	python3 tools/drop_ports.py $(EQUIV_SLICE_NETLIST) vlsu_slice scan_out > $(EQUIV_OUT)/vlsu_slice/in/net.v
 	cp -r $(EQUIV_SLICE_STAGES) $(EQUIV_OUT)/vlsu_slice/in/stages
 	sed -e 's|@TOP@|vlsu_slice|' \
+	  -e "s|@GOLDEN_X@|$$(grep -q '^x ' $(EQUIV_OUT)/vlsu_slice/ref.findings && echo dont_care || echo free)|" \
 	  -e "s|@LIBRARIES@|$$(sed "s/.*/'&'/" $(EQUIV_SLICE_LIBRARIES) | paste -sd, - | sed 's/,/, /g')|" \
 	  tools/equiv.job > $(EQUIV_OUT)/vlsu_slice/job.yaml
 	cd $(EQUIV_OUT)/vlsu_slice && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; \

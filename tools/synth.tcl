@@ -65,7 +65,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # latency, which would move every port delay by its depth, is replaced by none
 set_clock_latency 0 [all_clocks]
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
