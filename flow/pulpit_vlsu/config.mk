@@ -1,0 +1,43 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = pulpit_vlsu
+export DESIGN_NICKNAME = pulpit_vlsu
+export PLATFORM = asap7
+
+# inputs
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+export ADDITIONAL_LEFS = $(firstword $(wildcard $(SLICE_VIEWS)/*.lef))
+export ADDITIONAL_LIBS = $(firstword $(wildcard $(SLICE_VIEWS)/*SS*.lib $(SLICE_VIEWS)/*ss*.lib))
+export TOP_FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(firstword $(wildcard $(SLICE_VIEWS)/*FF*.lib $(SLICE_VIEWS)/*ff*.lib))
+
+# corner and cells
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# floorplan
+export TOP_CHANNEL_WIDTH = 4.0
+export TOP_END_CHANNEL_WIDTH = 2.0
+export TOP_EDGE_MARGIN = 1.0
+export TOP_SPINE_UTILIZATION = 0.50
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0
+export MACRO_PLACE_HALO = 0.5 0
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_size.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/place_slices.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# clock trunk
+export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
+
+# placement
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/trunk.tcl

@@ -1,0 +1,67 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+proc um { value } {
+  return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+
+# M7 feeds the slices' M6 straps and the rails of the spine and channels;
+# every stretch of rows gets its own set so that each channel is crossed
+set strap_width 0.544
+set strap_spacing 0.2
+set strap_pitch 4.32
+set stretches {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend stretches [list [$box xMin] [$box xMax]]
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "BLOCK" } {
+    set box [$inst getBBox]
+    lappend stretches [list [$box xMin] [$box xMax]]
+  }
+}
+set merged {}
+foreach stretch [lsort -integer -index 0 [lsort -unique $stretches]] {
+  lassign $stretch low high
+  if { [llength $merged] && $low <= [lindex $merged end 1] } {
+    lset merged end 1 [expr { max($high, [lindex $merged end 1]) }]
+  } else {
+    lappend merged $stretch
+  }
+}
+set pair [expr { 2 * $strap_width + $strap_spacing }]
+foreach stretch $merged {
+  lassign $stretch low high
+  set width [um [expr { $high - $low }]]
+  set count [expr { max(1, int(($width - $pair) / $strap_pitch) + 1) }]
+  set offset [expr { [um [expr { $low - [$core xMin] }]] + ($width - ($count - 1) * $strap_pitch - $pair) / 2 }]
+  add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset [format %.3f $offset] -number_of_straps $count
+}
+
+# M8 and M9 carry power only
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0 -extend_to_boundary
+
+# cut pitches keep V6 and V7 cuts 45 nm apart and V8 cuts 57 nm apart
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.12 0.12}
+
+set slice_masters [lsort -unique [lmap inst [$block getInsts] {
+  expr { [[$inst getMaster] getType] eq "BLOCK" ? [[$inst getMaster] getName] : [continue] }
+}]]
+define_pdn_grid -name slices -macro -cells $slice_masters -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}

@@ -1,0 +1,53 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../tools/pnr_top.mk
+
+TOP_CONFIG := $(abspath flow/pulpit_vlsu/config.mk)
+TOP_WORK := $(abspath build/flow/pulpit_vlsu)
+TOP_RESULTS := $(TOP_WORK)/results/asap7/pulpit_vlsu/base
+TOP_SCRIPTS := $(abspath flow/pulpit_vlsu)
+TOP_STAGE ?= 3_place
+
+# inputs
+TOP_NETLIST ?= $(abspath build/synth/pulpit_vlsu/synth.v)
+TOP_SDC ?= $(abspath constraints/pulpit_vlsu_func.sdc)
+SLICE_VIEWS ?= $(abspath build/flow/vlsu_slice/views)
+
+# the netlist comes from synthesis, so the flow's own synthesis targets count as done
+TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_OPEN = $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) run
+
+.PHONY: floorplan-top place-top top-def check-top-floorplan image-top report-top-trunk
+
+floorplan-top:
+	mkdir -p $(TOP_RESULTS)
+	cp -p $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp -p $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) clean_floorplan
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) floorplan
+	$(MAKE) --no-print-directory -f flow/top.mk top-def check-top-floorplan TOP_STAGE=2_floorplan
+
+place-top: floorplan-top
+	$(TOP_FLOW) clean_place
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) place
+	$(MAKE) --no-print-directory -f flow/top.mk top-def check-top-floorplan image-top report-top-trunk TOP_STAGE=3_place
+
+top-def:
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/write_def.tcl \
+		RUN_LOG_NAME_STEM=$(TOP_STAGE)_def TOP_STAGE=$(TOP_STAGE)
+
+report-top-trunk:
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_trunk.tcl \
+		RUN_LOG_NAME_STEM=$(TOP_STAGE)_trunk_slow TOP_STAGE=$(TOP_STAGE) TOP_TRUNK_CORNER=slow
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_trunk.tcl \
+		RUN_LOG_NAME_STEM=$(TOP_STAGE)_trunk_fast TOP_STAGE=$(TOP_STAGE) TOP_TRUNK_CORNER=fast
+
+check-top-floorplan:
+	$(TOP_OPEN) RUN_SCRIPT=$(abspath flow/check_top_floorplan.tcl) \
+		RUN_LOG_NAME_STEM=$(TOP_STAGE)_check TOP_STAGE=$(TOP_STAGE)
+
+image-top:
+	QT_QPA_PLATFORM=offscreen $(TOP_OPEN) RUN_SCRIPT=$(TOP_SCRIPTS)/image.tcl \
+		RUN_LOG_NAME_STEM=$(TOP_STAGE)_image TOP_STAGE=$(TOP_STAGE)
+	python3 $(TOP_SCRIPTS)/shrink_image.py $(TOP_RESULTS)/$(TOP_STAGE)_wide.png $(TOP_RESULTS)/$(TOP_STAGE).png 3
