@@ -40,7 +40,6 @@ module vlsu_bank_port
   localparam int READ_BITS = INDEX_BITS + TAG_BITS + ID_BITS;
   localparam int ELEMENT_ENTRY_BITS = ELEMENT_BITS + 1 + READ_BITS;
   localparam int OUTSTANDING_BITS = $clog2(RESPONSE_BUFFER_DEPTH + 1);
-  localparam int BUFFER_COUNT_BITS = $clog2(RESPONSE_BUFFER_DEPTH + 1);
 
   logic request_valid;
   logic request_taken;
@@ -167,7 +166,7 @@ module vlsu_bank_port
   logic [ELEMENT_ENTRY_BITS-1:0] waiting_head;
   logic [ELEMENT_ENTRY_BITS-1:0] candidate;
   logic waiting_valid;
-  logic [BUFFER_COUNT_BITS-1:0] waiting_count;
+  logic [OUTSTANDING_BITS-1:0] waiting_count;
   logic [ELEMENT_BITS-1:0] candidate_data;
   logic candidate_error;
   logic [TAG_BITS-1:0] candidate_tag;
