@@ -9,8 +9,8 @@ design_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 SLICE_SOURCES := $(call design_sources,designs/vlsu_slice.json)
 TOP_SOURCES := $(call design_sources,designs/pulpit_vlsu.json)
 
-# the top reads the slice by its Liberty once the layout has written one, else as a black box
-SLICE_LIB ?=
+# the top reads the slice by its slow Liberty once the layout has written one, else as a black box
+SLICE_LIB ?= $(wildcard build/flow/vlsu_slice/views/vlsu_slice_SS.lib)
 
 .PHONY: synth-slice synth-top
 
