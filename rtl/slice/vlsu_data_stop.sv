@@ -51,7 +51,7 @@ module vlsu_data_stop
     logic store_target;
     logic valid;
     logic slot_clk;
-    dring_slot_t passing;
+    logic [SLOT_BITS-2:0] passing;
     logic [SLOT_BITS-2:0] next;
     logic [SLOT_BITS-2:0] payload;
 
@@ -63,14 +63,11 @@ module vlsu_data_stop
     assign store_here[slot] = free && store_target && !response_target;
 
     // an element left in its own slot has passed its destination
-    always_comb begin
-      passing = slot_in[slot];
-      passing.bounce = slot_in[slot].bounce || own_slot[slot];
-    end
+    assign passing = {slot_in[slot].data, slot_in[slot].field, slot_in[slot].id, slot_in[slot].bounce || own_slot[slot], slot_in[slot].kind};
 
     always_comb begin
       if (slot_in[slot].valid) begin
-        next = passing[SLOT_BITS-1:1];
+        next = passing;
       end else if (response_target) begin
         next = response[SLOT_BITS-1:1];
       end else begin
