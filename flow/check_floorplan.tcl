@@ -1,5 +1,6 @@
 # targets of the specification
 set target_utilization 48.0
+# placement adds repair buffers to the 48% that the outline is sized for
 set utilization_tolerance 3.0
 set target_chains 16
 set chain_limit 500

@@ -19,7 +19,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SLICE_SDC=$(abspath $(SLICE_SDC)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4*'
 
-.PHONY: floorplan-slice place-slice views-slice picture-slice check-floorplan check-floorplan-fault early-slice FORCE
+.PHONY: floorplan-slice place-slice views-slice picture-slice report-slice check-floorplan check-floorplan-fault early-slice FORCE
 
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_place.def
@@ -35,9 +35,9 @@ endef
 
 SLICE_FLOORPLAN_FILES = $(SLICE_NETLIST) $(SLICE_SDC) tools/pnr.mk flow/scan/twin.tcl flow/scan/swap.tcl \
   $(addprefix flow/vlsu_slice/,outline.tcl macros.tcl corridor.tcl pins.tcl tapcell.tcl pdn.tcl)
-SLICE_PLACE_FILES = $(SLICE_STAMPS)/floorplan.sum flow/scan/stitch.tcl
+SLICE_PLACE_FILES = $(SLICE_STAMPS)/floorplan.sum flow/scan/stitch.tcl flow/vlsu_slice/regions.tcl
 
-$(SLICE_STAMPS)/floorplan.sum: FORCE
+$(SLICE_STAMPS)/floorplan.sum: $(SLICE_NETLIST) FORCE
 	$(call stamp,$@,$(SLICE_FLOORPLAN_FILES),$(call config_section,netlist|floorplan|macros|taps))
 
 $(SLICE_STAMPS)/place.sum: $(SLICE_STAMPS)/floorplan.sum FORCE
@@ -68,7 +68,7 @@ views-slice: $(SLICE_VIEW_FILES)
 
 $(SLICE_VIEWS_DIR)/vlsu_slice.lef: $(SLICE_VIEWS_DIR)/vlsu_slice_SS.lib
 
-$(SLICE_VIEWS_DIR)/vlsu_slice_%.lib: $(SLICE_RESULTS)/3_place.odb flow/vlsu_slice/views.tcl $(SLICE_SDC)
+$(SLICE_VIEWS_DIR)/vlsu_slice_%.lib: $(SLICE_RESULTS)/3_place.odb flow/vlsu_slice/views.tcl flow/vlsu_slice/liberty.tcl $(SLICE_SDC)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	SLICE_VIEWS=1 SLICE_CORNER=$* PLATFORM_DIR=$(SLICE_PLATFORM) SLICE_RESULTS=$(SLICE_RESULTS) SLICE_SDC=$(SLICE_SDC) \
 	  SLICE_VIEWS_DIR=$(SLICE_VIEWS_DIR) SLICE_CORRIDOR=$(shell sed -n 's/^export SLICE_CORRIDOR = //p' $(SLICE_CONFIG)) \
@@ -103,3 +103,14 @@ check-floorplan-fault: $(SLICE_RESULTS)/3_place.def
 # constraints and taps of the placed slice, before routing
 early-slice: $(SLICE_RESULTS)/3_place.def
 	signoff run signoff/vlsu_slice.toml --early $< --out build/signoff_slice_early
+
+# timing and cell mix at placement, at the slow corner
+SLICE_REPORT := $(SLICE_BUILD)/place_report.txt
+
+report-slice: $(SLICE_REPORT)
+
+$(SLICE_REPORT): $(SLICE_RESULTS)/3_place.odb flow/vlsu_slice/report.tcl flow/vlsu_slice/liberty.tcl
+	SLICE_CORNER=SS SLICE_RESULTS=$(SLICE_RESULTS) SLICE_SDC=$(SLICE_SDC) PLATFORM_DIR=$(SLICE_PLATFORM) \
+	  SLICE_PATHS=$(SLICE_BUILD)/place_paths.json SLICE_PATH_REPORT=$(SLICE_PATH_REPORT) \
+	  $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/report.tcl > $@ 2>&1 \
+	  || (tail -20 $@; exit 1)

@@ -44,6 +44,8 @@ export SLICE_TAP_DISTANCE = 25
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/regions.tcl
+export SLICE_RING_REGION_FILL = 0.5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_DIR)/stitch.tcl
 export SLICE_SCAN_CHAIN_LIMIT = 500
 export SLICE_SCAN_OUT_GATE = AND2x2_ASAP7_75t_R

@@ -1,15 +1,6 @@
 # one corner per session, so that each view keeps its own clock-to-output
 set corner $::env(SLICE_CORNER)
-set libraries $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach file [glob $libraries/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] {
-      read_liberty $file
-    }
-  }
-}
-read_liberty $libraries/fakeregfile_128x64.lib
-
+source [file join [file dirname [info script]] liberty.tcl]
 read_db $::env(SLICE_RESULTS)/3_place.odb
 read_sdc $::env(SLICE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

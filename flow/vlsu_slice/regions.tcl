@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] .. scan twin.tcl]
+
+# Each ring register stands in a band along the edge where its leg enters, so that a hop is the
+# register, the wire across the slice and the channel, and the next slice's input logic.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+proc register_behind {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_scan_flop $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV)x} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+foreach {side ports} {west {aring_outward_out dring_outward_out} east {aring_inward_out dring_inward_out}} {
+  set registers {}
+  set area 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[lsearch -exact [lmap port $ports {string first "$port\[" $name}] 0] < 0} {
+      continue
+    }
+    set register [register_behind [$bterm getNet]]
+    if {$register ne "" && $register ni $registers} {
+      lappend registers $register
+      set master [$register getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+
+  set row [lindex [$block getRows] 0]
+  set site [[$row getSite] getWidth]
+  set width [expr {int(ceil($area / $::env(SLICE_RING_REGION_FILL) / [$core dy] / $site)) * $site}]
+  set region [odb::dbRegion_create $block ring_$side]
+  $region setRegionType INCLUSIVE
+  if {$side eq "west"} {
+    odb::dbBox_create $region [$core xMin] [$core yMin] [expr {[$core xMin] + $width}] [$core yMax]
+  } else {
+    odb::dbBox_create $region [expr {[$core xMax] - $width}] [$core yMin] [$core xMax] [$core yMax]
+  }
+  foreach register $registers {
+    $region addInst $register
+  }
+  utl::report [format "ring registers: %d in a band of %.3f um along the %s edge" \
+    [llength $registers] [$block dbuToMicrons $width] $side]
+}
