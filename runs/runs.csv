@@ -1,0 +1,3 @@
+run,design,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,record
+slice-place-1,vlsu_slice,placement,0.00,0.00,-47.35,,,4625.1,2026-12-20-slice-place-1.rst
+slice-place-2,vlsu_slice,placement,-1.26,-1.26,-47.35,,,4628.5,2026-12-20-slice-place-2.rst
