@@ -149,6 +149,18 @@ foreach bterm [$block getBTerms] {
   if { $side ne $expected || $x < $low || $x > $high } {
     fail "port $name is on the $side edge at x [um $x] um, expected the $expected edge of $where"
   }
+  if { $owner ne "" } {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm getInst] eq $owner } {
+        set pin [$iterm getBBox]
+        set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+        set pin_layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+        if { ([$pin xMin] + [$pin xMax]) / 2 != $x || [[$box getTechLayer] getName] ne $pin_layer } {
+          fail "port $name is not straight above or below [$owner getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
 }
 
 # routing layers: signals up to M7, slices inside M1 to M6
