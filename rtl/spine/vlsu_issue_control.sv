@@ -47,6 +47,8 @@ module vlsu_issue_control
   end
 
   // credits
+  // lane_open and bank_open are kept in flops from the next counter values,
+  // so that the credit check starts the issue cycle from a register
   logic [SKEW_BITS-1:0]    skew_count [LANES];
   logic [BANK_BITS-1:0]    bank_count [LANES];
   logic [COMMAND_BITS-1:0] command_count [LANES];
@@ -55,11 +57,6 @@ module vlsu_issue_control
   logic [POINTER_BITS-1:0] store_pointer [LANES];
   logic [LANES-1:0]        lane_open;
   logic [LANES-1:0]        bank_open;
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_open
-    assign bank_open[lane] = bank_count[lane] != '0;
-    assign lane_open[lane] = store ? command_count[lane] != '0 && data_count[lane] != '0 : skew_count[lane] != '0;
-  end
 
   // element selection
   // each bank takes at most one element a cycle, the lowest pending one, so
@@ -127,9 +124,20 @@ module vlsu_issue_control
     end
   end
 
+  logic store_next;
+
+  assign store_next = load ? load_store : store;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store <= 1'b0;
+    end else begin
+      store <= store_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      store <= load_store;
       id <= load_id;
       groups_left <= load_last_index[LAST_INDEX_BITS-1:INDEX_BITS];
       last_mask <= load_mask;
@@ -140,11 +148,42 @@ module vlsu_issue_control
 
   // credit counters, lane tags and store-buffer pointers
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic skew_take;
-    logic store_take;
+    logic                    skew_take;
+    logic                    store_take;
+    logic [SKEW_BITS-1:0]    skew_next;
+    logic [BANK_BITS-1:0]    bank_next;
+    logic [COMMAND_BITS-1:0] command_next;
+    logic [DATA_BITS-1:0]    data_next;
 
     assign skew_take = go[lane] && !store;
     assign store_take = go[lane] && store;
+
+    always_comb begin
+      skew_next = skew_count[lane];
+      if (loaded[lane] && !skew_take) begin
+        skew_next = skew_count[lane] + 1'b1;
+      end else if (skew_take && !loaded[lane]) begin
+        skew_next = skew_count[lane] - 1'b1;
+      end
+      bank_next = bank_count[lane];
+      if (bank_credit[lane] && !bank_take[lane]) begin
+        bank_next = bank_count[lane] + 1'b1;
+      end else if (bank_take[lane] && !bank_credit[lane]) begin
+        bank_next = bank_count[lane] - 1'b1;
+      end
+      command_next = command_count[lane];
+      if (command_credit[lane] && !store_take) begin
+        command_next = command_count[lane] + 1'b1;
+      end else if (store_take && !command_credit[lane]) begin
+        command_next = command_count[lane] - 1'b1;
+      end
+      data_next = data_count[lane];
+      if (stored[lane] && !store_take) begin
+        data_next = data_count[lane] + 1'b1;
+      end else if (store_take && !stored[lane]) begin
+        data_next = data_count[lane] - 1'b1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -152,29 +191,17 @@ module vlsu_issue_control
         bank_count[lane] <= BANK_BITS'(BANK_QUEUE_DEPTH);
         command_count[lane] <= COMMAND_BITS'(COMMAND_QUEUE_DEPTH);
         data_count[lane] <= '0;
+        lane_open[lane] <= 1'b1;
+        bank_open[lane] <= 1'b1;
         lane_tag[lane] <= '0;
         store_pointer[lane] <= '0;
       end else begin
-        if (loaded[lane] && !skew_take) begin
-          skew_count[lane] <= skew_count[lane] + 1'b1;
-        end else if (skew_take && !loaded[lane]) begin
-          skew_count[lane] <= skew_count[lane] - 1'b1;
-        end
-        if (bank_credit[lane] && !bank_take[lane]) begin
-          bank_count[lane] <= bank_count[lane] + 1'b1;
-        end else if (bank_take[lane] && !bank_credit[lane]) begin
-          bank_count[lane] <= bank_count[lane] - 1'b1;
-        end
-        if (command_credit[lane] && !store_take) begin
-          command_count[lane] <= command_count[lane] + 1'b1;
-        end else if (store_take && !command_credit[lane]) begin
-          command_count[lane] <= command_count[lane] - 1'b1;
-        end
-        if (stored[lane] && !store_take) begin
-          data_count[lane] <= data_count[lane] + 1'b1;
-        end else if (store_take && !stored[lane]) begin
-          data_count[lane] <= data_count[lane] - 1'b1;
-        end
+        skew_count[lane] <= skew_next;
+        bank_count[lane] <= bank_next;
+        command_count[lane] <= command_next;
+        data_count[lane] <= data_next;
+        lane_open[lane] <= store_next ? command_next != '0 && data_next != '0 : skew_next != '0;
+        bank_open[lane] <= bank_next != '0;
         if (skew_take) begin
           lane_tag[lane] <= lane_tag[lane] == TAG_BITS'(TAG_MODULUS - 1) ? '0 : lane_tag[lane] + 1'b1;
         end
@@ -230,6 +257,17 @@ module vlsu_issue_control
   end
 
   // checks
+  logic [LANES-1:0] open_expected;
+  logic [LANES-1:0] bank_expected;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      open_expected[lane] = store ? command_count[lane] != '0 && data_count[lane] != '0 : skew_count[lane] != '0;
+      bank_expected[lane] = bank_count[lane] != '0;
+    end
+  end
+
+  open_flags: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_open == open_expected && bank_open == bank_expected);
   pending_without_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active == (pending != '0));
   load_while_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load && !issue_ready));
 
