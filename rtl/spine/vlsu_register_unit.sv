@@ -89,7 +89,8 @@ module vlsu_register_unit
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic [EVENT_BITS-1:0] increment;
-    logic [32:0]           sum;
+    logic                  low_carry;
+    logic                  saturate;
     logic                  clear;
     logic                  counter_clk;
     logic [31:0]           value;
@@ -102,7 +103,10 @@ module vlsu_register_unit
       end
     end
 
-    assign sum = {1'b0, counter[index]} + 33'(increment);
+    // an increment is at most 8, so the count can only pass its top while
+    // bits 31:4 are all ones, which decides saturation without the full carry
+    assign low_carry = 5'(value[3:0]) + 5'(increment) > 5'd15;
+    assign saturate = &value[31:4] && low_carry;
     assign clear = write_access && access_address == ECC_CORRECTED + 4'(index);
 
     // the gate opens in reset so that the counter clears
@@ -116,10 +120,10 @@ module vlsu_register_unit
     always_ff @(posedge counter_clk) begin
       if (!rst_n || clear) begin
         value <= '0;
-      end else if (sum[32]) begin
+      end else if (saturate) begin
         value <= '1;
       end else begin
-        value <= sum[31:0];
+        value <= value + 32'(increment);
       end
     end
 
