@@ -12,53 +12,43 @@ module vlsu_address_generator
   output logic [LANES-1:0][ELEMENT_ADDRESS_BITS-1:0] element_address
 );
 
-  // stride multiples, computed once per operation
-  logic [ELEMENT_ADDRESS_BITS-1:0] triple;
-  logic [ELEMENT_ADDRESS_BITS-1:0] quintuple;
-  logic [ELEMENT_ADDRESS_BITS-1:0] septuple;
+  // stride of the current operation
   logic [ELEMENT_ADDRESS_BITS-1:0] stride;
-  logic [ELEMENT_ADDRESS_BITS-1:0] stride_triple;
-  logic [ELEMENT_ADDRESS_BITS-1:0] stride_quintuple;
-  logic [ELEMENT_ADDRESS_BITS-1:0] stride_septuple;
-  logic                            multiple_clk;
+  logic                            stride_clk;
 
-  assign triple = load_stride + (load_stride << 1);
-  assign quintuple = load_stride + (load_stride << 2);
-  assign septuple = (load_stride << 3) - load_stride;
-
-  vlsu_clock_gate u_multiple_gate (
+  vlsu_clock_gate u_stride_gate (
     .clk         (clk),
     .enable      (load),
     .test_enable (scan_en),
-    .gated_clk   (multiple_clk)
+    .gated_clk   (stride_clk)
   );
 
-  always_ff @(posedge multiple_clk) begin
+  always_ff @(posedge stride_clk) begin
     stride <= load_stride;
-    stride_triple <= triple;
-    stride_quintuple <= quintuple;
-    stride_septuple <= septuple;
   end
 
-  // running group base
-  logic [ELEMENT_ADDRESS_BITS-1:0] group_base;
+  // first group: the base plus the multiples 0 to 7 of the stride
+  logic [LANES-1:0][ELEMENT_ADDRESS_BITS-1:0] first;
 
+  assign first[0] = load_base;
+  assign first[1] = load_base + load_stride;
+  assign first[2] = load_base + (load_stride << 1);
+  assign first[3] = load_base + (load_stride << 1) + load_stride;
+  assign first[4] = load_base + (load_stride << 2);
+  assign first[5] = load_base + (load_stride << 2) + load_stride;
+  assign first[6] = load_base + (load_stride << 2) + (load_stride << 1);
+  assign first[7] = load_base + (load_stride << 3) - load_stride;
+
+  // element addresses of the current group, held in flops so that the sums
+  // stay off the issue cycle, and advanced by eight strides per group
   always_ff @(posedge clk) begin
-    if (load) begin
-      group_base <= load_base;
-    end else if (advance) begin
-      group_base <= group_base + (stride << 3);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (load) begin
+        element_address[lane] <= first[lane];
+      end else if (advance) begin
+        element_address[lane] <= element_address[lane] + (stride << 3);
+      end
     end
   end
-
-  // element addresses of the current group
-  assign element_address[0] = group_base;
-  assign element_address[1] = group_base + stride;
-  assign element_address[2] = group_base + (stride << 1);
-  assign element_address[3] = group_base + stride_triple;
-  assign element_address[4] = group_base + (stride << 2);
-  assign element_address[5] = group_base + stride_quintuple;
-  assign element_address[6] = group_base + (stride_triple << 1);
-  assign element_address[7] = group_base + stride_septuple;
 
 endmodule
