@@ -1,0 +1,668 @@
+package pulpit_vlsu_tb_pkg;
+
+  import vlsu_reference_pkg::*;
+
+  localparam int LANES = 8;
+  localparam int IDS = 4;
+  localparam int STORE_BUFFER_ELEMENTS = 128;
+  localparam int ERRORS_SHOWN = 40;
+  localparam int ERRORS_ENDING_RUN = 400;
+
+  // register indexes
+  localparam bit [3:0] CONTROL = 4'd0;
+  localparam bit [3:0] STATUS = 4'd1;
+  localparam bit [3:0] ECC_CORRECTED = 4'd2;
+  localparam bit [3:0] ECC_UNCORRECTABLE = 4'd3;
+  localparam bit [3:0] BOUNCES = 4'd4;
+  localparam bit [3:0] WAIT_EVENTS = 4'd5;
+  localparam bit [3:0] IDENTIFICATION = 4'd6;
+
+  localparam bit [31:0] CONTROL_RESET = 32'h0000_0081;
+
+  function automatic int rank(int slice);
+    return (slice < 4) ? 3 - slice : slice - 4;
+  endfunction
+
+  class bench_random;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = mix64(seed);
+      if (state == 0) state = 1;
+    endfunction
+
+    function bit [63:0] next();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return state * 64'h2545_f491_4f6c_dd1d;
+    endfunction
+
+    function int below(int count);
+      if (count <= 1) return 0;
+      return int'(next() % longint'(count));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      if (percent >= 100) return 1;
+      if (percent <= 0) return 0;
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  class operation_record;
+    operation_t op;
+    int number;
+    int elements;
+    int handshake_cycle;
+    int transferred;
+    int last_cycle;
+    bit abandoned;
+    store_journal journal;
+    int lane_base[LANES];
+
+    // store elements not yet taken by a bank, by word
+    element_t pending[word_index_t][$];
+    int pending_count;
+
+    function new();
+      handshake_cycle = -1;
+      last_cycle = -1;
+      transferred = 0;
+      abandoned = 0;
+      pending_count = 0;
+    endfunction
+
+    function string describe();
+      return $sformatf("operation %0d (%s, id %0d, base %08h, stride %08h, %0d elements)",
+                       number, op.store ? "store" : "load", op.id, op.base, op.stride, elements);
+    endfunction
+  endclass
+
+  class expected_delivery;
+    operation_record record;
+    expected_element element;
+  endclass
+
+  typedef struct packed {
+    element_t data;
+    int unsigned gate;
+  } store_offer_t;
+
+  class register_access;
+    bit write;
+    bit [3:0] index;
+    bit [31:0] wdata;
+    bit [31:0] rdata;
+    bit done;
+    bit abandoned;
+    bit after_core_reset;
+    bit spanned_core_reset;
+    bit acknowledged_in_core_reset;
+    int start_cycle;
+    int ack_cycle;
+  endclass
+
+  class vlsu_bench;
+    string test;
+    int seed;
+    bit trace;
+    bit started;
+    int cycle;
+    int register_cycle;
+    int errors;
+    bench_random random;
+    vlsu_reference_model model;
+
+    // stimulus settings
+    int load_ready_percent[LANES];
+    int store_valid_percent[LANES];
+    int bank_ready_percent[LANES];
+    int bank_extra_latency;
+    int sequencer_gap_percent;
+    bit bank_hold[LANES];
+    bit lane_load_hold[LANES];
+    bit lane_store_hold[LANES];
+    bit stimulus_hold;
+
+    // number of operations
+    int next_number;
+    operation_record sequencer_queue[$];
+    operation_record in_flight[IDS][$];
+    operation_record stores[$];
+    int handshakes;
+    int done_pulses;
+
+    // lanes
+    expected_delivery expected[LANES][$];
+    int expected_total[LANES];
+    store_offer_t offers[LANES][$];
+    element_t unused_offers[LANES][$];
+    int loads_received[LANES];
+    int stores_taken[LANES];
+    int delivered_waiting[LANES][$];
+    int accepted_waiting[LANES][$];
+    int delivered_delay_max[LANES];
+    int accepted_delay_max[LANES];
+    int first_valid[LANES];
+
+    // l2 image as the banks hold it
+    codeword_t l2[word_index_t];
+
+    // throughput windows
+    bit measuring;
+    int load_cycles[$];
+    int store_cycles[$];
+    int write_cycles[$];
+
+    // resets
+    int epoch;
+    bit core_reset_active;
+    bit core_reset_pin_low;
+    int core_reset_fall;
+    int core_reset_rise;
+    int core_reset_planned_rise;
+    realtime core_rise_time;
+    int first_seq_ready;
+    int first_store_ready;
+    int first_store_transfer;
+    int register_reset_rise;
+    int register_reset_cycles;
+    bit register_reset_pin_low;
+
+    // register port
+    register_access register_queue[$];
+
+    int last_progress;
+
+    function new(string test_name, int seed_value);
+      test = test_name;
+      seed = seed_value;
+      trace = $test$plusargs("trace");
+      cycle = 1;
+      register_cycle = 1;
+      errors = 0;
+      random = new(64'(seed_value) * 64'd7919 + 64'd17);
+      model = new();
+      for (int lane = 0; lane < LANES; lane++) begin
+        load_ready_percent[lane] = 100;
+        store_valid_percent[lane] = 100;
+        bank_ready_percent[lane] = 100;
+        bank_hold[lane] = 0;
+        lane_load_hold[lane] = 0;
+        lane_store_hold[lane] = 0;
+        expected_total[lane] = 0;
+        loads_received[lane] = 0;
+        stores_taken[lane] = 0;
+        delivered_delay_max[lane] = 0;
+        accepted_delay_max[lane] = 0;
+        first_valid[lane] = 0;
+      end
+      bank_extra_latency = 0;
+      sequencer_gap_percent = 0;
+      stimulus_hold = 0;
+      next_number = 0;
+      handshakes = 0;
+      done_pulses = 0;
+      measuring = 0;
+      epoch = 0;
+      core_reset_active = 0;
+      core_reset_pin_low = 0;
+      core_reset_fall = -100;
+      core_reset_rise = -100;
+      core_reset_planned_rise = -100;
+      core_rise_time = 0;
+      first_seq_ready = -1;
+      first_store_ready = -1;
+      first_store_transfer = -1;
+      register_reset_rise = -1;
+      register_reset_cycles = 0;
+      register_reset_pin_low = 0;
+      last_progress = 0;
+      started = 0;
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= ERRORS_SHOWN) $display("BENCH ERROR [%s] cycle %0d: %s", test, cycle, message);
+      if (errors == ERRORS_SHOWN + 1) $display("BENCH ERROR [%s] further errors are counted only", test);
+    endfunction
+
+    function void end_run();
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL [%s] %0d errors", test, errors);
+      $finish(0);
+    endfunction
+
+    function void note(string message);
+      $display("NOTE [%s] cycle %0d: %s", test, cycle, message);
+    endfunction
+
+    // stimulus settings
+    function void all_ready();
+      for (int lane = 0; lane < LANES; lane++) begin
+        load_ready_percent[lane] = 100;
+        store_valid_percent[lane] = 100;
+        bank_ready_percent[lane] = 100;
+        bank_hold[lane] = 0;
+        lane_load_hold[lane] = 0;
+        lane_store_hold[lane] = 0;
+      end
+      bank_extra_latency = 0;
+      sequencer_gap_percent = 0;
+    endfunction
+
+    function void back_pressure(int load_ready, int store_valid, int bank_ready, int extra_latency, int gap);
+      for (int lane = 0; lane < LANES; lane++) begin
+        load_ready_percent[lane] = load_ready;
+        store_valid_percent[lane] = store_valid;
+        bank_ready_percent[lane] = bank_ready;
+      end
+      bank_extra_latency = extra_latency;
+      sequencer_gap_percent = gap;
+    endfunction
+
+    // operations
+    function operation_record issue(operation_t op, operation_record chained_load = null);
+      operation_record record;
+      record = new();
+      record.op = op;
+      record.number = next_number++;
+      record.elements = int'(op.last_index) + 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        record.lane_base[lane] = expected_total[lane];
+      end
+      if (op.store) begin
+        element_t data[$];
+        for (int e = 0; e < record.elements; e++) begin
+          int lane;
+          element_t value;
+          word_index_t index;
+          lane = e % LANES;
+          if (unused_offers[lane].size() > 0) begin
+            value = unused_offers[lane].pop_front();
+          end else begin
+            store_offer_t offer;
+            value = random.next();
+            offer.data = value;
+            offer.gate = 0;
+            if (chained_load != null && e < chained_load.elements) begin
+              offer.gate = chained_load.lane_base[lane] + e / LANES + 1;
+            end
+            offers[lane].push_back(offer);
+          end
+          data.push_back(value);
+          index = word_index(element_address(op, e));
+          record.pending[index].push_back(value);
+          record.pending_count++;
+        end
+        record.journal = model.store(op, data);
+      end else begin
+        model.load(op);
+        foreach (model.loaded[i]) begin
+          expected_delivery delivery;
+          delivery = new();
+          delivery.record = record;
+          delivery.element = model.loaded[i];
+          expected[delivery.element.lane].push_back(delivery);
+          expected_total[delivery.element.lane]++;
+        end
+      end
+      sequencer_queue.push_back(record);
+      return record;
+    endfunction
+
+    // store data that a lane offers ahead of the stores that will use it
+    function void offer_ahead(int lane, int count);
+      for (int i = 0; i < count; i++) begin
+        store_offer_t offer;
+        offer.data = random.next();
+        offer.gate = 0;
+        offers[lane].push_back(offer);
+        unused_offers[lane].push_back(offer.data);
+      end
+    endfunction
+
+    function void handshake(operation_record record, int at);
+      if (sequencer_queue.size() == 0 || sequencer_queue[0] != record) begin
+        fail($sformatf("sequencer transfer of %s out of order", record.describe()));
+      end
+      record.handshake_cycle = at;
+      in_flight[record.op.id].push_back(record);
+      if (record.op.store) stores.push_back(record);
+      handshakes++;
+      last_progress = at;
+    endfunction
+
+    // lane ports
+    function void lane_load_transfer(int lane, logic [63:0] data, logic error, int at);
+      expected_delivery delivery;
+      lane_value_t seen;
+      last_progress = at;
+      loads_received[lane]++;
+      delivered_waiting[lane].push_back(at);
+      if (measuring) load_cycles.push_back(at);
+      if (expected[lane].size() == 0) begin
+        fail($sformatf("lane %0d took load element %h (error %b) when none was due", lane, data, error));
+        return;
+      end
+      delivery = expected[lane].pop_front();
+      if ($isunknown({error, data})) begin
+        fail($sformatf("lane %0d load element %0d of %s is unknown (%h, error %b)",
+                       lane, delivery.element.element, delivery.record.describe(), data, error));
+      end
+      seen.data = data;
+      seen.error = error;
+      if (!delivery.element.accepts(seen)) begin
+        fail($sformatf("lane %0d element %0d of %s at %08h: expected %h error %b%s, seen %h error %b",
+                       lane, delivery.element.element, delivery.record.describe(), delivery.element.address,
+                       delivery.element.values[0].data, delivery.element.values[0].error,
+                       delivery.element.values.size() > 1 ? " (or another written value)" : "",
+                       data, error));
+      end
+      if (delivery.record.handshake_cycle < 0) begin
+        fail($sformatf("lane %0d received an element of %s before its sequencer transfer",
+                       lane, delivery.record.describe()));
+      end
+      delivery.record.transferred++;
+      delivery.record.last_cycle = at;
+    endfunction
+
+    function void lane_store_transfer(int lane, int at);
+      last_progress = at;
+      stores_taken[lane]++;
+      accepted_waiting[lane].push_back(at);
+      if (lane == 0 && first_store_transfer < 0 && at > core_reset_rise) first_store_transfer = at;
+      if (measuring) store_cycles.push_back(at);
+    endfunction
+
+    // bank ports
+    function codeword_t read_word(word_index_t index);
+      if (l2.exists(index)) return l2[index];
+      return model.initial_word(index);
+    endfunction
+
+    function void plant(word_index_t index, codeword_t word);
+      l2[index] = word;
+      model.plant(index, word);
+    endfunction
+
+    function void bank_write(int bank, logic [25:0] address, logic [71:0] word, int at);
+      word_index_t index;
+      element_t data;
+      bit found;
+      last_progress = at;
+      if (measuring) write_cycles.push_back(at);
+      if ($isunknown({address, word})) begin
+        fail($sformatf("bank %0d write with unknown bits: address %h data %h", bank, address, word));
+        return;
+      end
+      index = {address, 3'(bank)};
+      data = word[63:0];
+      if (word !== model.encode(data)) begin
+        fail($sformatf("bank %0d write at %h: %h is not the codeword of its data (expected %h)",
+                       bank, address, word, model.encode(data)));
+      end
+      l2[index] = word;
+      if (core_reset_active) return;
+      found = 0;
+      for (int i = 0; i < stores.size() && !found; i++) begin
+        if (stores[i].pending.exists(index)) begin
+          int position;
+          position = -1;
+          for (int k = 0; k < stores[i].pending[index].size(); k++) begin
+            if (position < 0 && stores[i].pending[index][k] == data) position = k;
+          end
+          if (position >= 0) begin
+            stores[i].pending[index].delete(position);
+            if (stores[i].pending[index].size() == 0) stores[i].pending.delete(index);
+            stores[i].pending_count--;
+            stores[i].transferred++;
+            stores[i].last_cycle = at;
+            found = 1;
+          end
+        end
+      end
+      if (!found) begin
+        bit known;
+        known = 0;
+        foreach (stores[other]) begin
+          if (stores[other].pending.exists(index)) known = 1;
+        end
+        if (known) begin
+          fail($sformatf("bank %0d write at word %h (byte %08h) carries %h, which no outstanding store element holds",
+                         bank, address, {index, 3'b000}, data));
+        end else begin
+          fail($sformatf("bank %0d write at word %h (byte %08h) with %h: no outstanding store writes that word",
+                         bank, address, {index, 3'b000}, data));
+        end
+      end
+    endfunction
+
+    // sequencer outputs
+    function void done_pulse(int id, int at);
+      operation_record record;
+      int delay;
+      if (core_reset_active) return;
+      if (in_flight[id].size() == 0) begin
+        fail($sformatf("seq_done[%0d] with no operation of that id in flight", id));
+        return;
+      end
+      record = in_flight[id].pop_front();
+      done_pulses++;
+      if (record.op.store) begin
+        foreach (stores[i]) begin
+          if (stores[i] == record) begin
+            stores.delete(i);
+            break;
+          end
+        end
+      end
+      if (record.transferred < record.elements) begin
+        fail($sformatf("seq_done[%0d] for %s after only %0d of its elements", id, record.describe(),
+                       record.transferred));
+        return;
+      end
+      delay = at - record.last_cycle;
+      if (delay < 3 || delay > 8) begin
+        fail($sformatf("seq_done[%0d] for %s came %0d cycles after its last transfer (3 to 8)",
+                       id, record.describe(), delay));
+      end
+    endfunction
+
+    function void delivered_pulse(int lane, int at);
+      int delay;
+      if (core_reset_active) return;
+      if (delivered_waiting[lane].size() == 0) begin
+        fail($sformatf("seq_load_delivered[%0d] without a load handshake", lane));
+        return;
+      end
+      delay = at - delivered_waiting[lane].pop_front();
+      if (delay > delivered_delay_max[lane]) delivered_delay_max[lane] = delay;
+      if (delay < 3 || delay > 3 + rank(lane)) begin
+        fail($sformatf("seq_load_delivered[%0d] came %0d cycles after the handshake (3 to %0d)",
+                       lane, delay, 3 + rank(lane)));
+      end
+    endfunction
+
+    function void accepted_pulse(int lane, int at);
+      int delay;
+      if (core_reset_active) return;
+      if (accepted_waiting[lane].size() == 0) begin
+        fail($sformatf("seq_store_accepted[%0d] without a store handshake", lane));
+        return;
+      end
+      delay = at - accepted_waiting[lane].pop_front();
+      if (delay > accepted_delay_max[lane]) accepted_delay_max[lane] = delay;
+      if (delay < 3 || delay > 3 + rank(lane)) begin
+        fail($sformatf("seq_store_accepted[%0d] came %0d cycles after the handshake (3 to %0d)",
+                       lane, delay, 3 + rank(lane)));
+      end
+    endfunction
+
+    // pulses and completions that are overdue
+    function void check_overdue(int at);
+      if (core_reset_active) return;
+      for (int id = 0; id < IDS; id++) begin
+        if (in_flight[id].size() > 0) begin
+          operation_record record;
+          record = in_flight[id][0];
+          if (record.transferred >= record.elements && at - record.last_cycle > 8) begin
+            fail($sformatf("no seq_done[%0d] within 8 cycles of the last transfer of %s", id, record.describe()));
+            void'(in_flight[id].pop_front());
+          end
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (delivered_waiting[lane].size() > 0 && at - delivered_waiting[lane][0] > 3 + rank(lane)) begin
+          fail($sformatf("no seq_load_delivered[%0d] for the load handshake of cycle %0d",
+                         lane, delivered_waiting[lane][0]));
+          void'(delivered_waiting[lane].pop_front());
+        end
+        if (accepted_waiting[lane].size() > 0 && at - accepted_waiting[lane][0] > 3 + rank(lane)) begin
+          fail($sformatf("no seq_store_accepted[%0d] for the store handshake of cycle %0d",
+                         lane, accepted_waiting[lane][0]));
+          void'(accepted_waiting[lane].pop_front());
+        end
+      end
+    endfunction
+
+    // core reset: everything in flight is lost
+    function void core_reset_begin(int at, int planned_length);
+      epoch++;
+      core_reset_active = 1;
+      core_reset_pin_low = 1;
+      core_reset_fall = at;
+      core_reset_planned_rise = at + planned_length;
+      for (int id = 0; id < IDS; id++) begin
+        for (int i = 0; i < in_flight[id].size(); i++) begin
+          in_flight[id][i].abandoned = 1;
+          if (in_flight[id][i].op.store) model.abandon(in_flight[id][i].journal);
+        end
+        in_flight[id].delete();
+      end
+      foreach (sequencer_queue[waiting]) begin
+        if (sequencer_queue[waiting].op.store) model.abandon(sequencer_queue[waiting].journal);
+      end
+      sequencer_queue.delete();
+      stores.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        expected[lane].delete();
+        offers[lane].delete();
+        unused_offers[lane].delete();
+        delivered_waiting[lane].delete();
+        accepted_waiting[lane].delete();
+        expected_total[lane] = 0;
+        loads_received[lane] = 0;
+      end
+      model.clear_counts();
+    endfunction
+
+    function void core_reset_end(int at, realtime now);
+      core_reset_pin_low = 0;
+      core_reset_rise = at;
+      core_rise_time = now;
+      first_seq_ready = -1;
+      first_store_ready = -1;
+      first_store_transfer = -1;
+    endfunction
+
+    function bit quiet();
+      if (sequencer_queue.size() > 0) return 0;
+      for (int id = 0; id < IDS; id++) begin
+        if (in_flight[id].size() > 0) return 0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (expected[lane].size() > 0) return 0;
+        if (delivered_waiting[lane].size() > 0) return 0;
+        if (accepted_waiting[lane].size() > 0) return 0;
+      end
+      return 1;
+    endfunction
+
+    function void report_state();
+      string text;
+      text = $sformatf("queued %0d, in flight", sequencer_queue.size());
+      for (int id = 0; id < IDS; id++) begin
+        text = {text, $sformatf(" %0d", in_flight[id].size())};
+        if (in_flight[id].size() > 0) begin
+          text = {text, $sformatf(" [%s, %0d transferred]", in_flight[id][0].describe(), in_flight[id][0].transferred)};
+        end
+      end
+      $display("STATE [%s] cycle %0d: %s", test, cycle, text);
+      for (int lane = 0; lane < LANES; lane++) begin
+        $display("STATE [%s] lane %0d: %0d loads due, %0d store elements to offer, %0d received, %0d taken",
+                 test, lane, expected[lane].size(), offers[lane].size(), loads_received[lane], stores_taken[lane]);
+      end
+    endfunction
+
+    // memory image against the model
+    function void check_memory();
+      word_index_t indexes[$];
+      int mismatches;
+      mismatches = 0;
+      foreach (model.memory[index]) indexes.push_back(index);
+      foreach (indexes[i]) begin
+        codeword_t held;
+        held = read_word(indexes[i]);
+        if (!model.holds(indexes[i], held)) begin
+          mismatches++;
+          if (mismatches <= 10) begin
+            fail($sformatf("memory word at byte %08h (bank %0d) holds %h, expected %h%s",
+                           {indexes[i], 3'b000}, indexes[i][2:0], held, model.memory[indexes[i]].values[0],
+                           model.memory[indexes[i]].values.size() > 1 ? " or another candidate" : ""));
+          end
+        end
+      end
+      foreach (l2[written]) begin
+        bit stray;
+        stray = 0;
+        if (!model.memory.exists(written)) stray = l2[written] != model.initial_word(written);
+        if (stray) begin
+          mismatches++;
+          if (mismatches <= 10) begin
+            fail($sformatf("memory word at byte %08h (bank %0d) was written but no store covers it",
+                           {written, 3'b000}, written[2:0]));
+          end
+        end
+      end
+      if (mismatches > 0) fail($sformatf("%0d memory words differ from the model", mismatches));
+      $display("NOTE [%s] memory image: %0d words compared", test, indexes.size());
+    endfunction
+
+    function void list_gaps(int cycles[$], int skip_head, int skip_tail, string what);
+      int count[int];
+      int shown;
+      shown = 0;
+      for (int i = skip_head; i < cycles.size() - skip_tail; i++) count[cycles[i]]++;
+      for (int at = cycles[skip_head]; at < cycles[cycles.size() - skip_tail - 1] && shown < 60; at++) begin
+        if (!count.exists(at)) begin
+          $display("TRACE %s cycle %0d: none", what, at);
+          shown++;
+        end else if (count[at] < LANES) begin
+          $display("TRACE %s cycle %0d: %0d", what, at, count[at]);
+          shown++;
+        end
+      end
+    endfunction
+
+    // elements per cycle over the part of a stream between skip_head and skip_tail elements from its ends
+    function real rate(int cycles[$], int skip_head, int skip_tail);
+      int first;
+      int last;
+      if (skip_tail < 1 || cycles.size() <= skip_head + skip_tail + 1) return 0.0;
+      first = skip_head;
+      last = cycles.size() - skip_tail;
+      if (cycles[last] == cycles[first]) return 0.0;
+      return real'(last - first) / real'(cycles[last] - cycles[first]);
+    endfunction
+  endclass
+
+  vlsu_bench bench;
+
+endpackage

@@ -1,0 +1,945 @@
+module vlsu_test_program
+  import vlsu_reference_pkg::*;
+  import pulpit_vlsu_tb_pkg::*;
+(
+  input  logic clk,
+  input  logic reg_clk,
+  output logic rst_n
+);
+
+  localparam int CYCLE_LIMIT = 120000;
+  localparam int POWER_UP_RESET_CYCLES = 12;
+  localparam int STARVED_LOAD_LIMIT = 300;
+
+  string test = "workload";
+  int seed = 1;
+  int next_id = 0;
+
+  // operations
+  function automatic operation_t operation(bit store, int id, bit [31:0] base, bit [31:0] stride, int length);
+    operation_t op;
+    op.store = store;
+    op.id = 2'(id);
+    op.base = base;
+    op.stride = stride;
+    op.last_index = 10'(length - 1);
+    return op;
+  endfunction
+
+  function automatic int take_id(int id);
+    if (id >= 0) return id;
+    next_id = (next_id + 1) % IDS;
+    return next_id;
+  endfunction
+
+  function automatic operation_record load(bit [31:0] base, bit [31:0] stride, int length, int id = -1);
+    return bench.issue(operation(0, take_id(id), base, stride, length));
+  endfunction
+
+  function automatic operation_record store(bit [31:0] base, bit [31:0] stride, int length, int id = -1,
+                                            operation_record chained = null);
+    return bench.issue(operation(1, take_id(id), base, stride, length), chained);
+  endfunction
+
+  // regions 1 MiB apart keep unrelated operations out of each other's hazard range
+  function automatic bit [31:0] region(int number);
+    return 32'h0010_0000 * (number + 1);
+  endfunction
+
+  function automatic bit [31:0] random_stride();
+    int pick;
+    int words;
+    pick = bench.random.below(100);
+    if (pick < 40) return 32'd8;
+    if (pick < 48) return 32'd0;
+    if (pick < 60) begin
+      words = 2 * bench.random.range(0, 7) + 1;
+      return bench.random.chance(50) ? 32'(8 * words) : -32'(8 * words);
+    end
+    if (pick < 72) begin
+      words = 2 * bench.random.range(1, 8);
+      return bench.random.chance(50) ? 32'(8 * words) : -32'(8 * words);
+    end
+    if (pick < 78) return -32'd8;
+    if (pick < 84) return 32'd64;
+    if (pick < 88) return 32'(bench.random.next());
+    return 32'(8 * bench.random.range(-300, 300)) | 32'(bench.random.below(8));
+  endfunction
+
+  function automatic int random_length();
+    int pick;
+    pick = bench.random.below(100);
+    if (pick < 30) return bench.random.range(1, 17);
+    if (pick < 70) return bench.random.range(18, 256);
+    if (pick < 92) return bench.random.range(257, 1023);
+    return 1024;
+  endfunction
+
+  // a random operation in one of a few regions, so that ranges meet often
+  function automatic operation_record random_operation(int regions, int first_region, operation_record previous);
+    bit [31:0] base;
+    bit [31:0] stride;
+    int length;
+    base = region(first_region + bench.random.below(regions)) + 32'(8 * bench.random.range(0, 511))
+           + 32'(bench.random.below(8));
+    stride = random_stride();
+    length = random_length();
+    if (bench.random.chance(45)) begin
+      if (previous != null && !previous.op.store && bench.random.chance(30)) begin
+        return store(base, stride, length, bench.random.below(IDS), previous);
+      end
+      return store(base, stride, length, bench.random.below(IDS));
+    end
+    return load(base, stride, length, bench.random.below(IDS));
+  endfunction
+
+  // waiting
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_quiet(int limit = 40000);
+    int start;
+    start = bench.cycle;
+    while (!bench.quiet()) begin
+      @(negedge clk);
+      if (bench.cycle - start > limit) begin
+        bench.fail($sformatf("operations still outstanding after %0d cycles", limit));
+        bench.report_state();
+        bench.end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_sent();
+    while (bench.sequencer_queue.size() > 0) @(negedge clk);
+  endtask
+
+  // register port
+  function automatic register_access queue_access(bit write, bit [3:0] index, bit [31:0] data);
+    register_access access;
+    access = new();
+    access.write = write;
+    access.index = index;
+    access.wdata = data;
+    bench.register_queue.push_back(access);
+    return access;
+  endfunction
+
+  task automatic wait_access(register_access access);
+    int start;
+    start = bench.register_cycle;
+    while (!access.done) begin
+      @(negedge reg_clk);
+      if (bench.register_cycle - start > 400) begin
+        bench.fail($sformatf("register access to %0d never completed", access.index));
+        bench.end_run();
+      end
+    end
+  endtask
+
+  task automatic read_register(bit [3:0] index, output bit [31:0] value);
+    register_access access;
+    access = queue_access(0, index, 0);
+    wait_access(access);
+    value = access.rdata;
+  endtask
+
+  task automatic write_register(bit [3:0] index, bit [31:0] value);
+    register_access access;
+    access = queue_access(1, index, value);
+    wait_access(access);
+  endtask
+
+  task automatic expect_register(bit [3:0] index, bit [31:0] mask, bit [31:0] expected, string what);
+    bit [31:0] value;
+    read_register(index, value);
+    if ((value & mask) != (expected & mask)) begin
+      bench.fail($sformatf("register %0d (%s) reads %08h, expected %08h under mask %08h",
+                           index, what, value, expected, mask));
+    end
+  endtask
+
+  task automatic set_control(bit [31:0] value);
+    write_register(CONTROL, value);
+    bench.model.correct_enable = value[0];
+    cycles(30);
+  endtask
+
+  task automatic check_ecc_counters(string when);
+    bit [31:0] corrected;
+    bit [31:0] uncorrectable;
+    read_register(ECC_CORRECTED, corrected);
+    read_register(ECC_UNCORRECTABLE, uncorrectable);
+    $display("NOTE [%s] %s: ECC_CORRECTED %0d (model %0d to %0d), ECC_UNCORRECTABLE %0d (model %0d to %0d)",
+             test, when, corrected, bench.model.corrected_low, bench.model.corrected_high,
+             uncorrectable, bench.model.uncorrectable_low, bench.model.uncorrectable_high);
+    if (longint'(corrected) < bench.model.corrected_low || longint'(corrected) > bench.model.corrected_high) begin
+      bench.fail($sformatf("%s: ECC_CORRECTED is %0d, model %0d to %0d", when, corrected,
+                           bench.model.corrected_low, bench.model.corrected_high));
+    end
+    if (longint'(uncorrectable) < bench.model.uncorrectable_low
+        || longint'(uncorrectable) > bench.model.uncorrectable_high) begin
+      bench.fail($sformatf("%s: ECC_UNCORRECTABLE is %0d, model %0d to %0d", when, uncorrectable,
+                           bench.model.uncorrectable_low, bench.model.uncorrectable_high));
+    end
+  endtask
+
+  task automatic clear_ecc_counters();
+    write_register(ECC_CORRECTED, 32'(bench.random.next()));
+    write_register(ECC_UNCORRECTABLE, 32'(bench.random.next()));
+    bench.model.clear_counts();
+  endtask
+
+  // core reset in the middle of whatever is running
+  task automatic core_reset(int length, int release_before = 0);
+    @(negedge clk);
+    rst_n = 0;
+    bench.core_reset_begin(bench.cycle, length);
+    bench.stimulus_hold = 1;
+    repeat (length - release_before) @(negedge clk);
+    bench.stimulus_hold = 0;
+    repeat (release_before) @(negedge clk);
+    rst_n = 1;
+    bench.core_reset_end(bench.cycle, $realtime);
+    bench.core_reset_active = 0;
+  endtask
+
+  // end of every run
+  task automatic finish_run(bit check_counters = 1);
+    bit [31:0] value;
+    wait_quiet();
+    cycles(20);
+    expect_register(STATUS, 32'h1f, 32'h10, "idle, no id busy");
+    if (check_counters) check_ecc_counters("end of run");
+    read_register(BOUNCES, value);
+    $display("NOTE [%s] BOUNCES %0d", test, value);
+    read_register(WAIT_EVENTS, value);
+    $display("NOTE [%s] WAIT_EVENTS %0d", test, value);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (bench.offers[lane].size() > 0) begin
+        bench.fail($sformatf("lane %0d still holds %0d store elements that the unit did not take",
+                             lane, bench.offers[lane].size()));
+      end
+    end
+    if (bench.epoch == 1 && bench.handshakes != bench.done_pulses) begin
+      bench.fail($sformatf("%0d operations sent, %0d seq_done pulses", bench.handshakes, bench.done_pulses));
+    end
+    bench.check_memory();
+    bench.end_run();
+  endtask
+
+  // SEC-DED vectors from tests/cases, against the model's code
+  task automatic check_code_vectors();
+    logic [139:0] vectors[128];
+    int checked;
+    foreach (vectors[i]) vectors[i] = 'x;
+    $readmemh("tests/cases/secded_vectors.hex", vectors);
+    checked = 0;
+    foreach (vectors[i]) begin
+      if (!$isunknown(vectors[i])) begin
+        lane_value_t value;
+        ecc_outcome_t outcome;
+        checked++;
+        outcome = bench.model.decode(vectors[i][71:0], 1, value);
+        if (int'(outcome) != int'(vectors[i][139:136]) || value.data != vectors[i][135:72]
+            || value.error != (vectors[i][139:136] == 2)) begin
+          bench.fail($sformatf("model decodes %h as outcome %0d data %h error %b, vector says %0d data %h",
+                               vectors[i][71:0], outcome, value.data, value.error, vectors[i][139:136],
+                               vectors[i][135:72]));
+        end
+        outcome = bench.model.decode(vectors[i][71:0], 0, value);
+        if (value.data != vectors[i][63:0] || value.error != (vectors[i][139:136] != 0)) begin
+          bench.fail($sformatf("model without correction gives %h error %b for %h", value.data, value.error,
+                               vectors[i][71:0]));
+        end
+        if (vectors[i][139:136] == 0 && bench.model.encode(vectors[i][63:0]) != vectors[i][71:0]) begin
+          bench.fail($sformatf("model codeword of %h is %h, vector says %h", vectors[i][63:0],
+                               bench.model.encode(vectors[i][63:0]), vectors[i][71:0]));
+        end
+      end
+    end
+    if (checked < 100) bench.fail($sformatf("only %0d code vectors read from tests/cases", checked));
+  endtask
+
+  // an error of the given kind planted in a codeword
+  function automatic codeword_t with_error(codeword_t word, int kind);
+    int first;
+    int second;
+    first = bench.random.below(64);
+    case (kind)
+      1: word[first] ^= 1'b1;
+      2: word[64 + first % 7] ^= 1'b1;
+      3: word[71] ^= 1'b1;
+      4: begin
+        first = bench.random.below(72);
+        second = (first + 1 + bench.random.below(71)) % 72;
+        word[first] ^= 1'b1;
+        word[second] ^= 1'b1;
+      end
+      5: begin
+        // syndrome 72 with odd parity: beyond the word
+        word[70] ^= 1'b1;
+        word[67] ^= 1'b1;
+        word[71] ^= 1'b1;
+      end
+      6: begin
+        // three check bits: syndrome 112, odd parity
+        word[70] ^= 1'b1;
+        word[69] ^= 1'b1;
+        word[68] ^= 1'b1;
+      end
+      7: begin
+        word[first] ^= 1'b1;
+        word[71] ^= 1'b1;
+      end
+      default: ;
+    endcase
+    return word;
+  endfunction
+
+  function automatic void plant_errors(bit [31:0] base, int words);
+    for (int i = 0; i < words; i++) begin
+      word_index_t index;
+      index = word_index(base + 32'(8 * i));
+      // kinds rotate across banks, so every bank sees every kind
+      if ((i + i / 8) % 8 != 0) bench.plant(index, with_error(bench.model.initial_word(index), (i + i / 8) % 8));
+    end
+  endfunction
+
+  // loads that keep every bank busy while bank 1 stops, then a load whose lane 2 data comes
+  // from its own bank while bank 1 still drains lane 2's backlog
+  task automatic bounce_pattern(int first_region);
+    bench.all_ready();
+    void'(load(region(first_region) + 32'(7 * 8), 8, 1024));
+    void'(load(region(first_region + 1), 8, 1024));
+    void'(load(region(first_region + 2) + 32'(1 * 8), 8, 1024));
+    cycles(40);
+    bench.bank_hold[1] = 1;
+    cycles(150);
+    bench.bank_hold[1] = 0;
+    wait_quiet();
+  endtask
+
+  // a one-group load behind a full-rate stream of stores that fills the data ring
+  task automatic starvation_pattern(int first_region, int stores, output int load_cycles);
+    operation_record probe;
+    bench.all_ready();
+    probe = load(region(first_region) + 32'(2 * 8), 8, 8);
+    for (int i = 0; i < stores; i++) begin
+      void'(store(region(first_region + 1 + i) + 32'(5 * 8), 8, 1024));
+    end
+    wait_quiet();
+    load_cycles = probe.last_cycle - probe.handshake_cycle;
+  endtask
+
+  // run 1: sustained rate, latency and credit return
+  task automatic test_workload();
+    int load_offsets[16] = '{0, 1, 2, 3, 4, 5, 6, 7, 1, 0, 3, 2, 5, 4, 7, 6};
+    int store_offsets[12] = '{3, 5, 0, 7, 2, 6, 1, 4, 0, 1, 7, 0};
+    real load_rate;
+    real store_rate;
+    real write_rate;
+    int latency[2];
+    int worst_latency;
+    int credit_return;
+    bit [31:0] bounces;
+    operation_record probe;
+
+    bench.all_ready();
+    bench.measuring = 1;
+    foreach (load_offsets[i]) begin
+      void'(load(32'h0100_0000 + 32'(i * 'h4000 + load_offsets[i] * 8), 8, 1024));
+    end
+    wait_quiet();
+    // every lane has met its farthest bank in the first eight loads, so the window starts after them
+    load_rate = bench.rate(bench.load_cycles, 8 * 1024, 1024);
+    if (bench.trace) bench.list_gaps(bench.load_cycles, 8 * 1024, 1024, "load handshakes");
+
+    foreach (store_offsets[i]) begin
+      void'(store(32'h0200_0000 + 32'(i * 'h4000 + store_offsets[i] * 8), 8, 1024));
+    end
+    wait_quiet();
+    store_rate = bench.rate(bench.store_cycles, 4 * 1024, 1024);
+    write_rate = bench.rate(bench.write_cycles, 4 * 1024, 1024);
+    bench.measuring = 0;
+
+    for (int i = 0; i < 12; i += 3) begin
+      void'(load(32'h0200_0000 + 32'(i * 'h4000 + store_offsets[i] * 8), 8, 1024));
+    end
+    void'(store(32'h0200_0000 + 32'(5 * 'h4000 + 6 * 8), 8, 1024));
+    void'(load(32'h0200_0000 + 32'(5 * 'h4000 + 6 * 8), 8, 1024));
+    wait_quiet();
+
+    // idle unit: bank 0 to lane 7, then bank 7 to lane 0
+    cycles(20);
+    bench.first_valid[7] = -1;
+    probe = load(32'h0300_0008, 8, 8);
+    wait_quiet();
+    latency[0] = bench.first_valid[7] - probe.handshake_cycle;
+    cycles(20);
+    bench.first_valid[0] = -1;
+    probe = load(32'h0300_0138, 8, 1);
+    wait_quiet();
+    latency[1] = bench.first_valid[0] - probe.handshake_cycle;
+    worst_latency = (latency[0] > latency[1]) ? latency[0] : latency[1];
+    credit_return = bench.delivered_delay_max[0];
+    if (bench.delivered_delay_max[7] > credit_return) credit_return = bench.delivered_delay_max[7];
+
+    cycles(20);
+    read_register(BOUNCES, bounces);
+    $display("NOTE [%s] latency bank 0 to lane 7: %0d, bank 7 to lane 0: %0d; bank writes per cycle %0.3f",
+             test, latency[0], latency[1], write_rate);
+    $display("FIGURE load_elements_per_cycle %0.3f", load_rate);
+    $display("FIGURE store_elements_per_cycle %0.3f", store_rate);
+    $display("FIGURE load_latency_cycles %0d", worst_latency);
+    $display("FIGURE credit_return_cycles %0d", credit_return);
+    $display("FIGURE bounces %0d", bounces);
+    if (load_rate < 8.0) bench.fail($sformatf("load rate %0.3f elements per cycle, below 8.0", load_rate));
+    if (store_rate < 8.0) bench.fail($sformatf("store rate %0.3f elements per cycle, below 8.0", store_rate));
+    if (worst_latency > 26) bench.fail($sformatf("load latency %0d cycles, above 26", worst_latency));
+    if (credit_return > 6) bench.fail($sformatf("credit return %0d cycles, above 6", credit_return));
+    finish_run();
+  endtask
+
+  // run 2: strides, stride 0, bank conflicts, the top of the address space
+  task automatic test_strides();
+    bit [31:0] strides[$] = '{32'd0, 32'd8, -32'd8, 32'd16, -32'd16, 32'd24, -32'd24, 32'd32, 32'd48,
+                             32'd56, 32'd64, -32'd64, 32'd72, 32'd128, 32'd1016, -32'd8000, 32'h0010_0000,
+                             32'h2000_0000, 32'h8000_0000, 32'hffff_fff8, 32'd13, 32'd7, 32'hffff_ffff,
+                             32'd40, -32'd48};
+    bench.all_ready();
+    foreach (strides[i]) begin
+      bit [31:0] base;
+      int length;
+      base = region(i) + 32'(8 * bench.random.range(0, 63)) + 32'(bench.random.below(8));
+      length = (i % 5 == 4) ? 1024 : bench.random.range(1, 200);
+      void'(store(base, strides[i], length));
+      void'(load(base, strides[i], length));
+      void'(load(base - 32'd64, 8, 64));
+    end
+
+    // stride 0: the word keeps one of the stored values, and every load element gets the word
+    void'(store(region(40) + 32'h28, 0, 16));
+    void'(load(region(40) + 32'h28, 0, 8));
+    void'(load(region(40), 8, 16));
+
+    // near the top of the address space, and ranges that wrap past 2^32
+    void'(store(32'hffff_ff00, 8, 100));
+    void'(load(32'hffff_fe00, 8, 80));
+    void'(load(32'h0000_0000, 8, 80));
+    void'(store(32'h0000_0010, -32'd8, 40));
+    void'(load(32'hffff_ff00, 8, 64));
+    void'(load(32'h0000_0000, 8, 8));
+    void'(store(32'hffff_fff8, 32'h2000_0000, 24));
+    void'(load(32'hffff_fff8, 32'h2000_0000, 16));
+    void'(store(32'hffff_e000, 32'd24, 1024));
+    void'(load(32'hffff_e000, 32'd24, 1024));
+    void'(load(32'hfffe_0000, 32'd8, 1024));
+    wait_quiet();
+
+    // bank conflicts under lane stalls
+    bench.back_pressure(60, 80, 100, 0, 0);
+    for (int words = 2; words <= 16; words += 2) begin
+      void'(load(region(50 + words), 32'(8 * words), 256));
+      void'(store(region(50 + words) + 32'h400, -32'(8 * words), 128));
+    end
+    wait_quiet();
+    finish_run();
+  endtask
+
+  // run 3: lengths 1 to 17, and store data offered ahead of the stores
+  task automatic test_lengths();
+    bench.all_ready();
+
+    // the unit holds 128 unused store elements per lane, and no more
+    for (int lane = 0; lane < LANES; lane++) bench.offer_ahead(lane, 130);
+    cycles(300);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (bench.stores_taken[lane] != STORE_BUFFER_ELEMENTS) begin
+        bench.fail($sformatf("lane %0d: the unit took %0d store elements with no store sent (expected %0d)",
+                             lane, bench.stores_taken[lane], STORE_BUFFER_ELEMENTS));
+      end
+    end
+
+    for (int length = 1; length <= 17; length++) begin
+      void'(load(region(1) + 32'(length * 'h400 + 8 * bench.random.below(8)), 8, length));
+    end
+    for (int length = 1; length <= 17; length++) begin
+      void'(store(region(2) + 32'(length * 'h400 + 8 * bench.random.below(8)), 8, length));
+    end
+    for (int length = 1; length <= 17; length++) begin
+      void'(load(region(3) + 32'(length * 'h400 + 8 * bench.random.below(8)), 8, length));
+      void'(store(region(4) + 32'(length * 'h400 + 8 * bench.random.below(8)), 8, length));
+    end
+    void'(load(region(5) + 32'h28, 8, 12));
+    void'(load(region(5) + 32'h800, 8, 20));
+    void'(store(region(6) + 32'h18, 8, 1024));
+    wait_quiet();
+
+    for (int length = 1; length <= 17; length++) begin
+      void'(load(region(2) + 32'(length * 'h400), 8, 24));
+      void'(load(region(4) + 32'(length * 'h400), 8, 24));
+    end
+    void'(load(region(6), 8, 1024));
+    bench.back_pressure(50, 50, 70, 2, 30);
+    for (int length = 17; length >= 1; length--) begin
+      void'(store(region(7) + 32'(length * 'h100 + 8 * bench.random.below(8)), 8, length));
+      void'(load(region(7) + 32'(length * 'h100), 8, 18));
+    end
+    wait_quiet();
+    finish_run();
+  endtask
+
+  // run 4: ordering between operations
+  task automatic test_ordering();
+    operation_record first;
+    bit [31:0] base;
+    bit [31:0] value;
+    int offsets[16] = '{1, 0, 0, 1, 7, 0, 0, 7, 3, 4, 4, 3, 2, 6, 6, 2};
+    bench.all_ready();
+
+    // load, dependent store, load of the stored range, and a second store behind the first
+    first = load(region(1) + 32'h18, 8, 64);
+    void'(store(region(2) + 32'h28, 8, 64, -1, first));
+    void'(store(region(2) + 32'h28 + 32'h80, 8, 64));
+    void'(load(region(2) + 32'h28, 8, 128));
+    wait_quiet();
+
+    // disjoint stores meeting on bank 0, then a load of the first one's word on bank 0
+    for (int round = 0; round < 4; round++) begin
+      base = region(3 + round) + 32'h08;
+      void'(store(base, 8, 8));
+      void'(store(region(8 + round), 8, 8));
+      void'(load(base + 32'h38, 8, 1));
+      void'(load(base, 8, 8));
+    end
+    wait_quiet();
+
+    // a store right behind a load of the same bank: the load returns the old word
+    for (int hit = 0; hit < 8; hit++) begin
+      base = region(12 + hit) + 32'(8 * bench.random.below(8));
+      void'(load(base, 64, 8));
+      void'(store(base + 32'd448 - 32'(8 * hit), 8, 8));
+      void'(load(base, 64, 8));
+    end
+    wait_quiet();
+
+    // ids used again while an operation of that id is in flight
+    void'(load(region(21), 8, 1024, 1));
+    void'(load(region(22), 8, 1, 1));
+    void'(store(region(23), 8, 8, 1));
+    void'(load(region(23), 8, 8, 1));
+    void'(store(region(24), 8, 1024, 2));
+    void'(load(region(24) + 32'h1ff8, 8, 1, 2));
+    void'(load(region(25), 8, 300, 3));
+    void'(store(region(25), 8, 300, 3));
+    void'(load(region(25), 8, 300, 3));
+    wait_quiet();
+    bench.lane_load_hold[5] = 1;
+    void'(load(region(26), 8, 200, 0));
+    void'(load(region(27), 8, 16, 0));
+    void'(store(region(27), 8, 16, 0));
+    cycles(200);
+    bench.lane_load_hold[5] = 0;
+    wait_quiet();
+
+    // load at offset 1, then a store at offset 3 chained to it: the store data crosses the load's slots
+    first = load(region(28) + 32'h08, 8, 1024);
+    void'(store(region(29) + 32'h18, 8, 1024, -1, first));
+    void'(load(region(29) + 32'h18, 8, 1024));
+    wait_quiet();
+
+    // alternating alignments back to back meet no bounce
+    write_register(BOUNCES, 0);
+    foreach (offsets[i]) void'(load(region(30) + 32'(i * 'h1000 + offsets[i] * 8), 8, 256));
+    wait_quiet();
+    cycles(20);
+    read_register(BOUNCES, value);
+    $display("FIGURE bounces %0d", value);
+    if (value != 0) bench.fail($sformatf("BOUNCES is %0d after alternating unit-stride loads", value));
+    finish_run();
+  endtask
+
+  // run 5: back-pressure from banks and lanes
+  task automatic test_backpressure();
+    operation_record previous;
+    bit [31:0] value;
+    bench.back_pressure(70, 70, 70, 5, 20);
+    for (int i = 0; i < 40; i++) begin
+      previous = random_operation(6, 1, previous);
+      if (i % 10 == 9) begin
+        bench.back_pressure(bench.random.range(20, 90), bench.random.range(20, 90), bench.random.range(20, 90),
+                            bench.random.range(0, 8), bench.random.range(0, 50));
+        wait_sent();
+      end
+    end
+    wait_quiet(80000);
+
+    // every bank but one stops in turn for a while
+    bench.all_ready();
+    for (int bank = 0; bank < LANES; bank++) begin
+      void'(load(region(10 + bank) + 32'(8 * bank), 8, 512));
+      void'(store(region(20 + bank) + 32'(8 * bank), 8, 256));
+    end
+    for (int bank = 0; bank < LANES; bank++) begin
+      cycles(20);
+      bench.bank_hold[bank] = 1;
+      cycles(60);
+      bench.bank_hold[bank] = 0;
+    end
+    wait_quiet();
+
+    bounce_pattern(30);
+    read_register(BOUNCES, value);
+    $display("FIGURE bounces %0d", value);
+    finish_run();
+  endtask
+
+  // run 6: SEC-DED
+  task automatic test_ecc();
+    bit [31:0] base;
+    check_code_vectors();
+    base = region(5);
+    plant_errors(base, 128);
+    bench.all_ready();
+
+    // correction on, the reset state
+    void'(load(base, 8, 128));
+    void'(load(base + 32'h08, 0, 8));
+    void'(load(base + 32'h20, 0, 8));
+    void'(load(base + 32'h28, -32'd64, 16));
+    wait_quiet();
+    check_ecc_counters("correction on");
+
+    // correction off: correctable words arrive as read, flagged
+    set_control(32'h80);
+    void'(load(base, 8, 128));
+    void'(load(base + 32'h18, 0, 4));
+    wait_quiet();
+    check_ecc_counters("correction off");
+
+    // correction on again, and stores write fresh codewords over the faulty words
+    set_control(CONTROL_RESET);
+    void'(store(base + 32'h40, 8, 32));
+    void'(load(base, 8, 128));
+    bench.back_pressure(60, 60, 60, 3, 10);
+    void'(load(base + 32'h200, 24, 40));
+    void'(load(base + 32'h3f8, -32'd8, 100));
+    wait_quiet();
+    check_ecc_counters("after stores");
+
+    // writes clear the counters whatever the data
+    clear_ecc_counters();
+    check_ecc_counters("after clearing");
+    void'(load(base + 32'h100, 8, 64));
+    wait_quiet();
+    check_ecc_counters("counting again");
+    finish_run();
+  endtask
+
+  // run 7: core reset alone in mid-traffic
+  task automatic test_core_reset();
+    register_access in_progress;
+    register_access during;
+    register_access write_during;
+    operation_record first_operation;
+    operation_record previous;
+
+    // first reset: loads and stores in flight, a register read in progress, fresh stimulus at the end
+    set_control(32'h41);
+    bench.back_pressure(90, 90, 90, 2, 0);
+    for (int i = 0; i < 6; i++) begin
+      void'(store(region(1 + i) + 32'(8 * i), 8, 1024));
+      void'(load(region(10 + i) + 32'(8 * (7 - i)), 8, 1024));
+    end
+    void'(load(region(1) + 32'h100, 8, 200));
+    wait_sent();
+    cycles(40);
+    if (bench.quiet()) bench.note("nothing was in flight at the first core reset");
+    in_progress = queue_access(0, CONTROL, 0);
+    while (in_progress.start_cycle == 0 && !in_progress.done) @(negedge reg_clk);
+    @(negedge reg_clk);
+    fork
+      core_reset(120, 4);
+      begin
+        cycles(110);
+        first_operation = store(region(30), 8, 8);
+        void'(load(region(30), 8, 8));
+      end
+    join
+    // performed before the reset, its acknowledge may still arrive in it; otherwise it waits for the end
+    wait_access(in_progress);
+    if (in_progress.acknowledged_in_core_reset && in_progress.rdata != 32'h41) begin
+      bench.fail($sformatf("CONTROL read in progress at the core reset completed during it with %08h (41 if performed before it)",
+                           in_progress.rdata));
+    end
+    if (!in_progress.acknowledged_in_core_reset && in_progress.rdata != CONTROL_RESET) begin
+      bench.fail($sformatf("CONTROL read in progress at the core reset completed after it with %08h, expected %08h",
+                           in_progress.rdata, CONTROL_RESET));
+    end
+    wait_quiet();
+    $display("NOTE [%s] core reset ended at cycle %0d; seq_ready high at %0d, lane_store_ready at %0d",
+             test, bench.core_reset_rise, bench.first_seq_ready, bench.first_store_ready);
+    if (first_operation.handshake_cycle != bench.first_seq_ready) begin
+      bench.fail($sformatf("sequencer transfer at cycle %0d, seq_ready first high at %0d",
+                           first_operation.handshake_cycle, bench.first_seq_ready));
+    end
+    if (bench.first_store_transfer != bench.first_store_ready) begin
+      bench.fail($sformatf("lane 0 store transfer at cycle %0d, lane_store_ready first high at %0d",
+                           bench.first_store_transfer, bench.first_store_ready));
+    end
+    expect_register(CONTROL, 32'hffff_ffff, CONTROL_RESET, "after the core reset");
+
+    // traffic over the words that the lost stores may or may not have written
+    bench.back_pressure(80, 80, 80, 2, 10);
+    for (int i = 0; i < 6; i += 2) void'(load(region(1 + i), 8, 1024));
+    for (int i = 0; i < 12; i++) previous = random_operation(4, 1, previous);
+    set_control(32'h41);
+    wait_sent();
+    cycles(40);
+
+    // second reset: register accesses that start while it lasts
+    if (bench.quiet()) bench.note("nothing was in flight at the second core reset");
+    fork
+      core_reset(120, 0);
+      begin
+        cycles(20);
+        during = queue_access(0, CONTROL, 0);
+        during.after_core_reset = 1;
+        write_during = queue_access(1, CONTROL, 32'h31);
+        write_during.after_core_reset = 1;
+      end
+    join
+    wait_access(during);
+    wait_access(write_during);
+    if (during.rdata != CONTROL_RESET) begin
+      bench.fail($sformatf("CONTROL read started in the core reset gave %08h, expected %08h",
+                           during.rdata, CONTROL_RESET));
+    end
+    expect_register(CONTROL, 32'hffff_ffff, 32'h31, "written during the core reset");
+    set_control(CONTROL_RESET);
+
+    for (int i = 0; i < 12; i++) previous = random_operation(4, 1, previous);
+    wait_quiet();
+    finish_run();
+  endtask
+
+  // run 8: register reset alone in mid-traffic
+  task automatic test_register_reset();
+    register_access abandoned;
+    register_access first;
+    operation_record previous;
+
+    plant_errors(region(9), 64);
+    set_control(32'h51);
+    bench.back_pressure(85, 85, 85, 2, 10);
+    void'(load(region(9), 8, 64));
+    for (int i = 0; i < 20; i++) previous = random_operation(4, 1, previous);
+    void'(load(region(9), 8, 64));
+    cycles(100);
+    for (int i = 0; i < 3; i++) void'(queue_access(0, IDENTIFICATION, 0));
+    abandoned = queue_access(1, CONTROL, 32'h31);
+    while (abandoned.start_cycle == 0) @(negedge reg_clk);
+    @(negedge reg_clk);
+    @(negedge reg_clk);
+    bench.register_reset_cycles = 6;
+    @(negedge reg_clk);
+    first = queue_access(0, CONTROL, 0);
+    wait_access(first);
+    if (!abandoned.abandoned) bench.note("the write to CONTROL completed before the register reset");
+    if (first.start_cycle != bench.register_reset_rise) begin
+      bench.fail($sformatf("the access after the register reset started at reg cycle %0d, the reset ended at %0d",
+                           first.start_cycle, bench.register_reset_rise));
+    end
+    if (first.rdata != 32'h51 && first.rdata != 32'h31) begin
+      bench.fail($sformatf("CONTROL after the register reset reads %08h (expected 51 or 31)", first.rdata));
+    end
+    $display("NOTE [%s] abandoned write of CONTROL kept: %0d; first access from reg cycle %0d to %0d",
+             test, first.rdata == 32'h31, first.start_cycle, first.ack_cycle);
+    expect_register(IDENTIFICATION, 32'hffff_00ff, 32'h5653_0030, "after the register reset");
+    for (int i = 0; i < 10; i++) previous = random_operation(4, 1, previous);
+    set_control(CONTROL_RESET);
+    wait_quiet();
+    finish_run();
+  endtask
+
+  // run 9: every register
+  task automatic test_registers();
+    bit [31:0] value;
+    int load_cycles;
+    register_access burst[$];
+
+    // reset values
+    expect_register(CONTROL, 32'hffff_ffff, CONTROL_RESET, "reset value");
+    expect_register(STATUS, 32'h1f, 32'h10, "reset value");
+    expect_register(ECC_CORRECTED, 32'hffff_ffff, 0, "reset value");
+    expect_register(ECC_UNCORRECTABLE, 32'hffff_ffff, 0, "reset value");
+    expect_register(BOUNCES, 32'hffff_ffff, 0, "reset value");
+    expect_register(WAIT_EVENTS, 32'hffff_ffff, 0, "reset value");
+    expect_register(IDENTIFICATION, 32'hffff_00ff, 32'h5653_0030, "reset value");
+    for (int index = 7; index < 16; index++) begin
+      expect_register(4'(index), 32'hffff_ffff, 0, "reserved");
+    end
+
+    // control fields, other bits read 0
+    write_register(CONTROL, 32'hffff_ffff);
+    expect_register(CONTROL, 32'hffff_ffff, 32'h0000_00f1, "all ones written");
+    write_register(CONTROL, 32'h0000_0000);
+    expect_register(CONTROL, 32'hffff_ffff, 32'h0000_0000, "zero written");
+    write_register(CONTROL, 32'h1234_5a5a);
+    expect_register(CONTROL, 32'hffff_ffff, 32'h0000_0050, "pattern written");
+    write_register(CONTROL, CONTROL_RESET);
+
+    // writes to read-only and reserved registers are ignored
+    write_register(STATUS, 32'hffff_ffff);
+    write_register(IDENTIFICATION, 32'h0000_0000);
+    for (int index = 7; index < 16; index++) begin
+      write_register(4'(index), 32'(bench.random.next()));
+    end
+    for (int index = 7; index < 16; index++) begin
+      expect_register(4'(index), 32'hffff_ffff, 0, "reserved after a write");
+    end
+    expect_register(STATUS, 32'h1f, 32'h10, "after a write");
+    expect_register(IDENTIFICATION, 32'hffff_00ff, 32'h5653_0030, "after a write");
+    expect_register(CONTROL, 32'hffff_ffff, CONTROL_RESET, "after writes elsewhere");
+
+    // back to back, with reg_req held high between accesses
+    for (int i = 0; i < 8; i++) begin
+      burst.push_back(queue_access(i % 2, (i % 2) ? CONTROL : IDENTIFICATION, (i % 4 == 1) ? 32'h61 : 32'h81));
+    end
+    foreach (burst[i]) wait_access(burst[i]);
+    foreach (burst[i]) begin
+      if (!burst[i].write && burst[i].rdata[31:16] != 16'h5653) begin
+        bench.fail($sformatf("IDENTIFICATION in a burst read %08h", burst[i].rdata));
+      end
+    end
+    expect_register(CONTROL, 32'hffff_ffff, CONTROL_RESET, "after the burst");
+
+    // busy and idle
+    bench.all_ready();
+    for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 1;
+    void'(load(region(2), 8, 64, 2));
+    cycles(60);
+    expect_register(STATUS, 32'h1f, 32'h04, "one load of id 2 in flight");
+    for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 0;
+    wait_quiet();
+    cycles(20);
+    expect_register(STATUS, 32'h1f, 32'h10, "idle again");
+
+    // counters: make each count, then clear it
+    plant_errors(region(3), 64);
+    void'(load(region(3), 8, 64));
+    void'(load(region(3) + 32'h08, 0, 3));
+    wait_quiet();
+    check_ecc_counters("after faulty words");
+    starvation_pattern(10, 3, load_cycles);
+    bounce_pattern(20);
+    cycles(20);
+    read_register(WAIT_EVENTS, value);
+    $display("NOTE [%s] WAIT_EVENTS %0d before clearing", test, value);
+    if (value == 0) bench.fail("WAIT_EVENTS did not count behind the store stream");
+    read_register(BOUNCES, value);
+    $display("NOTE [%s] BOUNCES %0d before clearing", test, value);
+    if (value == 0) bench.note("no bounce was provoked, so clearing BOUNCES is tested from 0 only");
+    for (int index = ECC_CORRECTED; index <= WAIT_EVENTS; index++) begin
+      write_register(4'(index), 32'(bench.random.next()));
+      expect_register(4'(index), 32'hffff_ffff, 0, "cleared by a write");
+    end
+    bench.model.clear_counts();
+    finish_run();
+  endtask
+
+  // runs 10 and 11: random mixed traffic
+  task automatic test_random();
+    operation_record previous;
+    for (int phase = 0; phase < 3; phase++) begin
+      bench.back_pressure(bench.random.range(30, 100), bench.random.range(30, 100), bench.random.range(30, 100),
+                          bench.random.range(0, 6), bench.random.range(0, 40));
+      for (int i = 0; i < 20; i++) previous = random_operation(5, 8 * phase, previous);
+      wait_sent();
+      if (phase == 1) begin
+        set_control(32'h31);
+        set_control(CONTROL_RESET);
+      end
+    end
+    wait_quiet(80000);
+    finish_run();
+  endtask
+
+  // run 12: a load kept off the data ring by a full-rate store stream
+  task automatic test_starvation();
+    int load_cycles;
+    bit [31:0] value;
+    starvation_pattern(1, 6, load_cycles);
+    cycles(20);
+    read_register(WAIT_EVENTS, value);
+    $display("FIGURE starved_load_cycles %0d", load_cycles);
+    $display("NOTE [%s] WAIT_EVENTS %0d with wait_limit 8", test, value);
+    if (load_cycles > STARVED_LOAD_LIMIT) begin
+      bench.fail($sformatf("the load behind the store stream took %0d cycles (limit %0d)",
+                           load_cycles, STARVED_LOAD_LIMIT));
+    end
+    if (value == 0) bench.fail("WAIT_EVENTS did not count while the load waited for a ring slot");
+
+    // wait_limit 0 turns the pause off: no event is counted and the load still completes
+    set_control(32'h01);
+    write_register(WAIT_EVENTS, 0);
+    starvation_pattern(20, 4, load_cycles);
+    cycles(20);
+    read_register(WAIT_EVENTS, value);
+    $display("NOTE [%s] wait_limit 0: load took %0d cycles, WAIT_EVENTS %0d", test, load_cycles, value);
+    if (value != 0) bench.fail($sformatf("WAIT_EVENTS counted %0d with wait_limit 0", value));
+    set_control(CONTROL_RESET);
+    finish_run();
+  endtask
+
+  // run selection and power-up
+  initial begin
+    rst_n = 0;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    bench = new(test, seed);
+    bench.core_reset_begin(1, POWER_UP_RESET_CYCLES);
+    bench.register_reset_cycles = 4;
+    bench.stimulus_hold = 1;
+    bench.started = 1;
+    $display("NOTE [%s] seed %0d", test, seed);
+
+    repeat (POWER_UP_RESET_CYCLES) @(negedge clk);
+    rst_n = 1;
+    bench.core_reset_end(bench.cycle, $realtime);
+    bench.core_reset_active = 0;
+    bench.stimulus_hold = 0;
+    while (bench.register_reset_cycles > 0 || bench.register_reset_pin_low) @(negedge clk);
+    cycles(10);
+
+    case (test)
+      "workload": test_workload();
+      "strides": test_strides();
+      "lengths": test_lengths();
+      "ordering": test_ordering();
+      "backpressure": test_backpressure();
+      "ecc": test_ecc();
+      "core_reset": test_core_reset();
+      "register_reset": test_register_reset();
+      "registers": test_registers();
+      "random": test_random();
+      "starvation": test_starvation();
+      default: begin
+        bench.fail($sformatf("no test named %s", test));
+        bench.end_run();
+      end
+    endcase
+  end
+
+  // watchdog
+  always @(negedge clk) begin
+    if (bench != null && bench.started && bench.cycle > CYCLE_LIMIT) begin
+      bench.fail($sformatf("watchdog: the run passed %0d cycles", CYCLE_LIMIT));
+      bench.report_state();
+      bench.end_run();
+    end
+  end
+
+endmodule
