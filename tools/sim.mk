@@ -1,0 +1,2 @@
+# four-state runs of the bench with Poppy, compiled afresh for every run
+TB_SIM_TOOL_COMMAND = poppy sim -f $(TB_BUILD)/files.f --top $(TB_TOP) --timescale 1ns/1ps --threads 1 --seed 1
