@@ -381,7 +381,7 @@ An access starts when ``reg_req`` is high and ends in the cycle in which
 ``reg_ack`` is high. The requester keeps ``reg_req``, ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` unchanged from the start to that cycle, and
 may keep ``reg_req`` high after it to start the next access. For a read,
-``reg_rdata`` holds the value in the ``reg_ack`` cycle and is 0 at other
+``reg_rdata`` holds the value in the ``reg_ack`` cycle of a read and is 0 at other
 times. The registers live in the core clock domain, so an access takes
 several ``reg_clk`` cycles; it completes at most 10 ``reg_clk`` cycles after
 it starts while the core is out of reset.
@@ -420,8 +420,8 @@ it starts while the core is out of reset.
    * - 5
      - ``WAIT_EVENTS``
      - read, write clears
-     - cycles in which issue was paused because an element waited for a ring
-       slot, saturating
+     - core clock cycles in which some slice reported an element waiting
+       for its ring slot past ``wait_limit`` (issue is paused then), saturating
    * - 6
      - ``IDENTIFICATION``
      - read
@@ -431,8 +431,8 @@ it starts while the core is out of reset.
      - read
      - 0; writes are ignored
 
-A write to a counter clears it whatever the data. A count that occurs in the
-same cycle as the clearing write is lost. ``wait_limit`` is the number of
+A write to a counter clears it whatever the data. Events of the core clock
+cycle before the clearing write takes effect are lost with it. ``wait_limit`` is the number of
 cycles that a ready element may wait for its data-ring slot before the slice
 asks the spine to pause issue; 0 turns the pause off.
 

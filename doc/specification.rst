@@ -80,7 +80,8 @@ Address ring
 The outward leg carries requests from the spine into one half in four slots,
 slot ``s`` for the slice with ``slice_id[1:0] = s``, and a configuration
 field. The spine drives it from ``spine_east`` into slice 4 and from
-``spine_west`` into slice 3. A slice takes its own slot, forwards it with
+``spine_west`` into slice 3, and each of these stops also registers the
+inward leg of its own half (slice 4's and slice 3's inward outputs). A slice takes its own slot, forwards it with
 ``valid`` cleared and forwards the other slots and the configuration
 unchanged. The outward outputs of slices 0 and 7 are left open.
 
@@ -245,8 +246,9 @@ The spine is the flat logic of the top level. Its pipeline is:
      - work
    * - 1
      - operation queue head
-     - sequencer handshake into a four-entry queue; an operation leaves it when
-       its id is free
+     - sequencer inputs straight into an offer register, which is the queue
+       head when the queue is empty and counts as one of its four entries;
+       an operation leaves the head when its id is free
    * - 2
      - range register
      - byte range ``[lo, hi]`` of the operation, by the bound below
@@ -303,7 +305,10 @@ Per lane the spine also keeps the lane tag (advanced only when a load element
 goes to that lane, modulo ``TAG_MODULUS``) and the store-buffer pointer
 (advanced for each store element of that lane, modulo 128). Within one cycle
 a group can send one element to each address-ring slot, that is one load
-request per bank or one store command per lane. Elements that meet on a slot
+request per bank or one store command per lane, and at most one element per
+bank, so stores whose elements meet on a bank also leave over several
+cycles. A returned credit can be used in the cycle after its counter
+updates. The range bound is computed on word addresses. Elements that meet on a slot
 leave in element order over later cycles. The next group, of this operation
 or the next, starts only after the last element of the group has left.
 There is no idle cycle between groups or operations while credits are held.
@@ -323,8 +328,10 @@ acknowledge level, which the ``reg_clk`` side sees through a two-flop
 synchronizer. It then registers the read data (stable by then), pulses
 ``reg_ack`` and lowers its request; the ``clk`` side lowers its acknowledge
 when it sees the request low. A core reset holds the ``clk`` side's
-acknowledge low, so an access waits until the reset ends; a register reset
-lowers the request, and the ``clk`` side follows.
+acknowledge low, so an access waits until the reset ends; if the reset
+lowered an acknowledge that the ``reg_clk`` side had not yet seen, the access
+is performed again after the reset. A register reset lowers the request,
+and the ``clk`` side follows.
 
 Lane slice
 ----------
