@@ -532,8 +532,14 @@ module vlsu_test_program
     void'(load(region(23), 8, 8, 1));
     void'(store(region(24), 8, 1024, 2));
     void'(load(region(24) + 32'h1ff8, 8, 1, 2));
+    void'(store(region(31), 8, 512, 3));
+    void'(store(region(32), 8, 8, 3));
+    void'(load(region(31) + 32'hff8, 8, 1, 0));
     void'(load(region(25), 8, 300, 3));
     void'(store(region(25), 8, 300, 3));
+    void'(store(region(31), 8, 512, 3));
+    void'(store(region(32), 8, 8, 3));
+    void'(load(region(31) + 32'hff8, 8, 1, 0));
     void'(load(region(25), 8, 300, 3));
     wait_quiet();
     bench.lane_load_hold[5] = 1;
@@ -901,6 +907,10 @@ module vlsu_test_program
     void'($value$plusargs("seed=%d", seed));
     bench = new(test, seed);
     bench.core_reset_begin(1, POWER_UP_RESET_CYCLES);
+
+    // at power-up rst_n has no falling edge and the synchronizers start unknown, so the outputs are
+    // judged from cycle 7 on instead of 3 cycles after a fall
+    bench.core_reset_fall = 4;
     bench.register_reset_cycles = 4;
     bench.stimulus_hold = 1;
     bench.started = 1;
