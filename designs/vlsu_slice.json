@@ -46,16 +46,18 @@
       "rtl/pulpit_vlsu.sv",
       "model/vlsu_reference_model.sv",
       "tb/pulpit_vlsu_tb_pkg.sv",
-      "tb/vlsu_bank_model.sv",
-      "tb/vlsu_lane_model.sv",
-      "tb/vlsu_port_monitor.sv",
-      "tb/vlsu_register_driver.sv",
       "tb/vlsu_sequencer_driver.sv",
+      "tb/vlsu_lane_model.sv",
+      "tb/vlsu_bank_model.sv",
+      "tb/vlsu_register_driver.sv",
+      "tb/vlsu_port_monitor.sv",
       "tb/vlsu_test_program.sv",
       "tb/pulpit_vlsu_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/secded_vectors.hex"
+    ],
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
@@ -69,6 +71,7 @@
       "+test=register_reset",
       "+test=registers",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=starvation"
     ]
   },

@@ -75,7 +75,7 @@ reason = "four-phase level handshake between reg_clk and clk, each level through
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.access_write", "u_register_port.access_address", "u_register_port.access_data", "u_register_unit.read_data"]
+from = ["u_register_port.access_write", "u_register_port.access_address", "u_register_port.access_control", "u_register_unit.read_data"]
 reason = "access fields and read data are held while the request or acknowledge level that qualifies them crosses"
 
 # raw resets
