@@ -108,6 +108,8 @@ with 16 gcell edges over the adjusted capacity, all with free tracks, and
 used 35% of M4, 38% of M6 and 1% of M7. The floorplan check passed on the
 floorplan and the placement, and failed on a copy of the placed DEF with
 slice 0 unmirrored, slice 5 moved 7 um east and one lane pin on the south
-edge (682 faults, among them every port of the two moved slices). Not run:
-the clock tree, hold repair, detailed routing, IR drop, and the early
-sign-off run. Timing at the fast corner was not looked at beyond the trunk.
+edge (682 faults, among them every port of the two moved slices). The early
+sign-off run on the placed DEF passed lock, placement (taps, 12,849 of 12,849
+cells), exceptions, constrained and sdc. Not run: the clock tree, hold repair,
+detailed routing and IR drop. Timing at the fast corner was not looked at
+beyond the trunk.
