@@ -27,6 +27,11 @@ set_timing_derate -late 1.05
 set outside [at_mean_arrival clk]
 set outside_register [at_mean_arrival reg_clk]
 
+# scan outputs
+# scan_out is 0 in this mode, but the slices' timing views cannot show it, so it is timed like a lane port
+set_output_delay {*}$outside -max 375 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
 # sequencer link
 set seq_inputs [get_ports seq_* -filter "direction == input"]
 set seq_outputs [get_ports seq_* -filter "direction == output"]

@@ -6,10 +6,13 @@ set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # test inputs
-# functional mode holds scan_en low
-set_case_analysis 0 [get_ports scan_en]
-# scan_in is sampled only while scan_en is high, so its paths are not timed in this mode
-set_case_analysis 0 [get_ports scan_in*]
+# the slice's timing views serve both modes of the top, so they are written with the test inputs free
+if {![info exists ::env(SLICE_VIEWS)]} {
+  # functional mode holds scan_en low
+  set_case_analysis 0 [get_ports scan_en]
+  # scan_in is sampled only while scan_en is high, so its paths are not timed in this mode
+  set_case_analysis 0 [get_ports scan_in*]
+}
 
 # drivers and loads
 # views of the slice are written without drivers, since the clock's driver would enter every arc

@@ -67,6 +67,11 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.375]
+
 # register port
 [[crossing]]
 scheme = "synchroniser"
