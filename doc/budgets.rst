@@ -196,9 +196,13 @@ Drivers and loads
      - 5 fF: the top's port load and the pin stub
 
 The slice's timing views are written without the driving cells, because a
-driver on the clock pin would be counted into every arc of the views. The
-slice's constraint files leave them out when the environment variable
-``SLICE_VIEWS`` is set.
+driver on the clock pin would be counted into every arc of the views. They are
+also written with ``scan_en`` and ``scan_in`` free, since one set of views
+serves both modes of the top, and views made with ``scan_en`` held at 0 have
+no arcs to ``scan_out``. The slice's constraint files do both when the
+environment variable ``SLICE_VIEWS`` is set. The views cannot show that
+``scan_out`` is 0 in ``func``, so the top times it there like a lane output,
+at 375 ps.
 
 Clock latency at the slice clock pin
 ------------------------------------
