@@ -22,9 +22,9 @@ TOP_OPEN = $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) run
 
 floorplan-top:
 	mkdir -p $(TOP_RESULTS)
-	cp -p $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp -p $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP_FLOW) clean_floorplan
+	$(TOP_FLOW) clean_synth clean_floorplan
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) floorplan
 	$(MAKE) --no-print-directory -f flow/top.mk top-def check-top-floorplan TOP_STAGE=2_floorplan
 
