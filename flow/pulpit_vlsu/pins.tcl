@@ -1,6 +1,5 @@
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 proc um { value } {

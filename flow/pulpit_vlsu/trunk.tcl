@@ -1,11 +1,10 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc um { value } {
   return [format %.2f [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]]
 }
 
-# clock port, slices and channels
+# clock port and slices
 set clock_port [$block findBTerm [get_full_name [lindex [get_property [get_clocks clk] sources] 0]]]
 set clock_net [$clock_port getNet]
 set slices {}
@@ -36,7 +35,7 @@ if { [dict size $slice_clock] != [llength $slices] } {
   utl::error FLW 3 "the clock reaches [dict size $slice_clock] of [llength $slices] slices"
 }
 
-# rows of the north island between slices west and east, highest first
+# rows between two slices, highest first
 proc island_rows { west east } {
   set low [[$west getBBox] xMax]
   set high [[$east getBBox] xMin]
@@ -187,9 +186,12 @@ proc facing_pins { slice edge } {
   return $pins
 }
 
+# a register that takes from one slice and drives the other belongs to the
+# side that it drives
+set facing [list west [lindex $slices 3] [[[lindex $slices 3] getBBox] xMax] \
+                 east [lindex $slices 4] [[[lindex $slices 4] getBBox] xMin]]
 set ring_side [dict create]
-foreach {half slice edge} [list west [lindex $slices 3] [[[lindex $slices 3] getBBox] xMax] \
-                                east [lindex $slices 4] [[[lindex $slices 4] getBBox] xMin]] {
+foreach {half slice edge} $facing {
   foreach iterm [facing_pins $slice $edge] {
     if { [$iterm isInputSignal] } {
       foreach inst [registers_behind $iterm 0] {
@@ -198,8 +200,7 @@ foreach {half slice edge} [list west [lindex $slices 3] [[[lindex $slices 3] get
     }
   }
 }
-foreach {half slice edge} [list west [lindex $slices 3] [[[lindex $slices 3] getBBox] xMax] \
-                                east [lindex $slices 4] [[[lindex $slices 4] getBBox] xMin]] {
+foreach {half slice edge} $facing {
   foreach iterm [facing_pins $slice $edge] {
     if { [$iterm isOutputSignal] } {
       foreach inst [registers_ahead $iterm 0] {
