@@ -19,7 +19,7 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SLICE_SDC=$(abspath $(SLICE_SDC)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4*'
 
-.PHONY: floorplan-slice place-slice views-slice picture-slice report-slice check-floorplan check-floorplan-fault early-slice FORCE
+.PHONY: floorplan-slice place-slice views-slice picture-slice report-slice congestion-slice check-floorplan check-floorplan-fault early-slice FORCE
 
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_place.def
@@ -114,3 +114,14 @@ $(SLICE_REPORT): $(SLICE_RESULTS)/3_place.odb flow/vlsu_slice/report.tcl flow/vl
 	  SLICE_PATHS=$(SLICE_BUILD)/place_paths.json SLICE_PATH_REPORT=$(SLICE_PATH_REPORT) \
 	  $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/report.tcl > $@ 2>&1 \
 	  || (tail -20 $@; exit 1)
+
+# trial global route of the placed slice, for its congestion
+SLICE_CONGESTION := $(SLICE_BUILD)/congestion.rpt
+
+congestion-slice: $(SLICE_CONGESTION)
+
+$(SLICE_CONGESTION): $(SLICE_RESULTS)/3_place.odb flow/vlsu_slice/congestion.tcl
+	SLICE_RESULTS=$(SLICE_RESULTS) SLICE_CONGESTION=$@ \
+	  $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/congestion.tcl > $(SLICE_BUILD)/congestion.log 2>&1 \
+	  || (tail -20 $(SLICE_BUILD)/congestion.log; exit 1)
+	grep -A10 'Final congestion report' $(SLICE_BUILD)/congestion.log

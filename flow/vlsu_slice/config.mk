@@ -37,6 +37,7 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export SLICE_SRAM_GAP = 10.8
+export SLICE_SRAM_BAND_PIN_SPACING = 2.0
 
 # taps and power grid
 export TAPCELL_TCL = $(SLICE_DIR)/tapcell.tcl

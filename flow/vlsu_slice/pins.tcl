@@ -75,7 +75,8 @@ proc port_bits {block name} {
 
 proc put_pin {name layer x y} {
   set microns [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  place_pin -pin_name $name -layer [$layer getName] -location [list [expr {$x / $microns}] [expr {$y / $microns}]]
+  place_pin -pin_name $name -layer [$layer getName] -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
+    -force_to_die_boundary
 }
 
 # ring bits keyed by field and slot, so that the same field of every slot sits together
@@ -116,13 +117,15 @@ set m4_tracks [tracks_between $block $m4 $margin [expr {$sram_bottom - 2 * [laye
 set m6_tracks [tracks_between $block $m6 $margin [expr {$height - $corridor - $margin}]]
 
 # Sites of two neighbouring tracks at an even spacing on each layer, M4 and M6 interleaved,
-# with at least one free track between sites.
-proc pin_sites {block layer_tracks pitch} {
+# with at least one free track between sites. Over the SRAMs M6 is the only horizontal layer
+# left to the slice's own wiring as well, so the sites there are spread wider.
+proc pin_sites {block layer_tracks pitch band_low band_high stretch} {
   set sites {}
   foreach {layer tracks phase} $layer_tracks {
     set track_pitch [layer_pitch $block $layer]
     set position 0
-    for {set y [expr {[lindex $tracks 0] + $phase * $pitch}]} {$y < [lindex $tracks end]} {set y [expr {$y + $pitch}]} {
+    set y [expr {[lindex $tracks 0] + $phase * $pitch}]
+    while {$y < [lindex $tracks end]} {
       while {$position < [llength $tracks] - 1 && ([lindex $tracks $position] < $y
              || [lindex $tracks [expr {$position + 1}]] - [lindex $tracks $position] != $track_pitch)} {
         incr position
@@ -132,21 +135,31 @@ proc pin_sites {block layer_tracks pitch} {
       }
       lappend sites [list [lindex $tracks $position] [lindex $tracks [expr {$position + 1}]] $layer]
       incr position 3
+      set y [expr {$y + ($y >= $band_low && $y <= $band_high ? $stretch : 1.0) * $pitch}]
     }
   }
   return [lsort -integer -index 0 $sites]
 }
 
+set sram_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+  }
+}
+set stretch $::env(SLICE_SRAM_BAND_PIN_SPACING)
 set layer_tracks [list $m4 $m4_tracks 0.25 $m6 $m6_tracks 0.75]
-set span [expr {[lindex $m4_tracks end] - [lindex $m4_tracks 0] + [lindex $m6_tracks end] - [lindex $m6_tracks 0]}]
+set band [expr {min($sram_top, [lindex $m6_tracks end]) - $sram_bottom}]
+set span [expr {[lindex $m4_tracks end] - [lindex $m4_tracks 0] + [lindex $m6_tracks end] - [lindex $m6_tracks 0]
+                - $band + $band / $stretch}]
 set pitch [expr {double($span) / [llength $groups]}]
-set sites [pin_sites $block $layer_tracks $pitch]
+set sites [pin_sites $block $layer_tracks $pitch $sram_bottom $sram_top $stretch]
 while {[llength $sites] < [llength $groups]} {
   set pitch [expr {$pitch * 0.98}]
   if {$pitch < 3 * [layer_pitch $block $m6]} {
     utl::error FLW 301 "no room for [llength $groups] ring pin groups on the side edges"
   }
-  set sites [pin_sites $block $layer_tracks $pitch]
+  set sites [pin_sites $block $layer_tracks $pitch $sram_bottom $sram_top $stretch]
 }
 set spare [expr {double([llength $sites]) / [llength $groups]}]
 set sites [lmap index [lsearch -all $groups *] {lindex $sites [expr {int($index * $spare)}]}]
@@ -200,8 +213,8 @@ set load_pins [concat [port_bits $block lane_load_valid] [port_bits $block lane_
   [port_bits $block lane_load_error] [port_bits $block lane_load_data]]
 set store_pins [concat [port_bits $block lane_store_valid] [port_bits $block lane_store_ready] \
   [port_bits $block lane_store_data]]
-outwards $m5 $m5_tracks [expr {$centre - 4 * $m5_pitch}] -1 $load_pins $height
-outwards $m5 $m5_tracks [expr {$centre + 4 * $m5_pitch}] 1 $store_pins $height
+outwards $m5 $m5_tracks [expr {$centre - 7 * $m5_pitch}] -1 $load_pins $height
+outwards $m5 $m5_tracks [expr {$centre + 7 * $m5_pitch}] 1 $store_pins $height
 
 # south edge: bank requests on the near side, responses on the far side, scan and index pins at the ends
 set request_pins {}
