@@ -211,6 +211,42 @@ if {[dict get $layer_count M4] == 0 || [dict get $layer_count M6] == 0} {
   fail "ring pins do not use both M4 and M6"
 }
 
+# every pin inside the die, and no two pins on one spot
+set outside 0
+set boxes {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lassign [pin_box $bterm] layer x0 y0 x1 y1
+  if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} {
+    incr outside
+  }
+  lappend boxes [list $layer [edge_of $bterm] $x0 $y0 $x1 $y1 [$bterm getName]]
+}
+set overlaps 0
+foreach edge {west east north south} {
+  set index [expr {$edge in {west east} ? 3 : 2}]
+  foreach layer {M4 M5 M6} {
+    set previous {}
+    foreach box [lsort -integer -index $index [lsearch -all -inline -regexp $boxes "^$layer $edge "]] {
+      if {$previous ne "" && [lindex $box $index] < [lindex $previous [expr {$index + 2}]]} {
+        if {$overlaps < 5} {
+          fail "pins [lindex $previous 6] and [lindex $box 6] overlap on $layer"
+        }
+        incr overlaps
+      }
+      set previous $box
+    }
+  }
+}
+if {$outside > 0} {
+  fail "$outside pins reach outside the die"
+}
+if {$outside == 0 && $overlaps == 0} {
+  pass "every pin inside the die and clear of the others"
+}
+
 # centre line pins
 foreach name {clk rst_n scan_en} {
   lassign [pin_box [$block findBTerm $name]] layer x0 y0 x1 y1
