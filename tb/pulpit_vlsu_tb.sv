@@ -172,9 +172,12 @@ module pulpit_vlsu_tb;
     .seq_store_accepted(seq_store_accepted),
     .lane_load_valid(lane_load_valid),
     .lane_load_error(lane_load_error),
+    .lane_load_data(lane_load_data),
     .lane_store_ready(lane_store_ready),
     .bank_req_valid(bank_req_valid),
     .bank_req_write(bank_req_write),
+    .bank_req_addr(bank_req_addr),
+    .bank_req_data(bank_req_data),
     .scan_out(scan_out)
   );
 

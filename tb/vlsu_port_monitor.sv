@@ -8,17 +8,40 @@ module vlsu_port_monitor
   input  logic [7:0]   seq_store_accepted,
   input  logic [7:0]   lane_load_valid,
   input  logic [7:0]   lane_load_error,
+  input  logic [511:0] lane_load_data,
   input  logic [7:0]   lane_store_ready,
   input  logic [7:0]   bank_req_valid,
   input  logic [7:0]   bank_req_write,
+  input  logic [207:0] bank_req_addr,
+  input  logic [575:0] bank_req_data,
   input  logic [140:0] scan_out
 );
 
-  localparam int RESET_DROP_CYCLES = 3;
+  localparam int SPINE_RESET_DROP_CYCLES = 4;
+  localparam int SLICE_RESET_DROP_CYCLES = 6;
   localparam int RESET_RISE_CYCLES = 5;
   localparam int STALL_LIMIT = 4000;
 
+  // outputs seen at the falling edge must still hold at the next rising edge, since none of them
+  // may follow an input combinationally and every input changes at the falling edge
+  logic [1356:0] falling_view;
+
+  always @(posedge clk) begin
+    if (bench != null && bench.started && !bench.core_reset_pin_low) begin
+      if (outputs() !== falling_view) begin
+        bench.fail($sformatf("outputs changed between the falling and the rising edge (bits %h)",
+                             outputs() ^ falling_view));
+      end
+    end
+  end
+
+  function automatic logic [1356:0] outputs();
+    return {seq_ready, seq_done, seq_load_delivered, seq_store_accepted, lane_load_valid, lane_load_error,
+            lane_load_data, lane_store_ready, bank_req_valid, bank_req_write, bank_req_addr, bank_req_data};
+  endfunction
+
   always @(negedge clk) begin
+    falling_view = outputs();
     if (bench != null && bench.started) begin
       int now;
       logic [52:0] control;
@@ -26,13 +49,17 @@ module vlsu_port_monitor
       control = {seq_ready, seq_done, seq_load_delivered, seq_store_accepted, lane_load_valid,
                  lane_store_ready, bank_req_valid};
 
-      // outputs held at 0 through a core reset, once it has acted
-      if (now >= bench.core_reset_fall + RESET_DROP_CYCLES
-          && (bench.core_reset_pin_low || now <= bench.core_reset_rise)) begin
-        if (control !== '0) begin
-          bench.fail($sformatf("outputs not 0 during the core reset: seq_ready %b seq_done %b delivered %b accepted %b lane_load_valid %b lane_store_ready %b bank_req_valid %b",
-                               seq_ready, seq_done, seq_load_delivered, seq_store_accepted, lane_load_valid,
-                               lane_store_ready, bank_req_valid));
+      // outputs held at 0 through a core reset, once it has reached the spine and then the slices
+      if (bench.core_reset_pin_low || now <= bench.core_reset_rise) begin
+        if (now >= bench.core_reset_fall + SPINE_RESET_DROP_CYCLES
+            && {seq_ready, seq_done, seq_load_delivered, seq_store_accepted} !== '0) begin
+          bench.fail($sformatf("spine outputs not 0 during the core reset: seq_ready %b seq_done %b delivered %b accepted %b",
+                               seq_ready, seq_done, seq_load_delivered, seq_store_accepted));
+        end
+        if (now >= bench.core_reset_fall + SLICE_RESET_DROP_CYCLES
+            && {lane_load_valid, lane_store_ready, bank_req_valid} !== '0) begin
+          bench.fail($sformatf("slice outputs not 0 during the core reset: lane_load_valid %b lane_store_ready %b bank_req_valid %b",
+                               lane_load_valid, lane_store_ready, bank_req_valid));
         end
       end
 
@@ -54,7 +81,7 @@ module vlsu_port_monitor
         if ($isunknown(lane_load_error & lane_load_valid)) bench.fail("lane_load_error unknown while valid");
         if ($isunknown(bank_req_write & bank_req_valid)) bench.fail("bank_req_write unknown while valid");
       end
-      if (now > 2 * RESET_DROP_CYCLES + 4 && scan_out !== '0) begin
+      if (now > 2 * SLICE_RESET_DROP_CYCLES && scan_out !== '0) begin
         bench.fail($sformatf("scan_out is %h in functional mode", scan_out));
       end
 

@@ -105,6 +105,9 @@ module vlsu_register_driver
             current.done = 1;
             ack_seen = 1;
             if ($isunknown(reg_rdata)) bench.fail($sformatf("reg_rdata %h has unknown bits", reg_rdata));
+            if (current.write && reg_rdata !== '0) begin
+              bench.fail($sformatf("reg_rdata is %h in the reg_ack cycle of a write", reg_rdata));
+            end
             if (!current.spanned_core_reset && upcoming - current.start_cycle > ACCESS_LIMIT) begin
               bench.fail($sformatf("register access to %0d took %0d reg_clk cycles (at most %0d)",
                                    current.index, upcoming - current.start_cycle, ACCESS_LIMIT));

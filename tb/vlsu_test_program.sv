@@ -909,8 +909,8 @@ module vlsu_test_program
     bench.core_reset_begin(1, POWER_UP_RESET_CYCLES);
 
     // at power-up rst_n has no falling edge and the synchronizers start unknown, so the outputs are
-    // judged from cycle 7 on instead of 3 cycles after a fall
-    bench.core_reset_fall = 4;
+    // judged as if it had fallen at the third edge
+    bench.core_reset_fall = 3;
     bench.register_reset_cycles = 4;
     bench.stimulus_hold = 1;
     bench.started = 1;
