@@ -1,5 +1,5 @@
-# words: top module, output folder, SDC, then the RTL files; SYNTH_BLACKBOX, SYNTH_EXTRA_LIBS and
-# SYNTH_PARAMETERS come from the environment
+# words: top module, output folder, SDC and RTL files, with SYNTH_BLACKBOX and SYNTH_EXTRA_LIBS
+# taken from the environment
 set top [lindex $argv 0]
 set out [lindex $argv 1]
 set sdc [lindex $argv 2]
@@ -50,11 +50,6 @@ set read_options [list -top $top]
 if {[info exists env(SYNTH_BLACKBOX)]} {
   foreach module $env(SYNTH_BLACKBOX) {
     lappend read_options -blackbox $module
-  }
-}
-if {[info exists env(SYNTH_PARAMETERS)]} {
-  foreach parameter $env(SYNTH_PARAMETERS) {
-    lappend read_options -parameter $parameter
   }
 }
 read_rtl {*}$read_options $sources
