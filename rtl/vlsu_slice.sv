@@ -252,6 +252,12 @@ module vlsu_slice
   logic [TAG_BITS-1:0] landing_tag;
   logic landing_error;
   logic [ID_BITS-1:0] landing_id;
+  logic second_valid;
+  logic [ELEMENT_BITS-1:0] second_data;
+  logic [TAG_BITS-1:0] second_tag;
+  logic second_error;
+  logic [ID_BITS-1:0] second_id;
+  logic drain_second;
   logic loaded;
   logic [ID_BITS-1:0] loaded_id;
 
@@ -269,7 +275,13 @@ module vlsu_slice
     .head_data       (landing_data),
     .head_tag        (landing_tag),
     .head_error      (landing_error),
-    .head_id         (landing_id)
+    .head_id         (landing_id),
+    .second_valid    (second_valid),
+    .second_data     (second_data),
+    .second_tag      (second_tag),
+    .second_error    (second_error),
+    .second_id       (second_id),
+    .drain_second    (drain_second)
   );
 
   vlsu_load_return u_load_return (
@@ -281,6 +293,12 @@ module vlsu_slice
     .head_tag        (landing_tag),
     .head_error      (landing_error),
     .head_id         (landing_id),
+    .second_valid    (second_valid),
+    .second_data     (second_data),
+    .second_tag      (second_tag),
+    .second_error    (second_error),
+    .second_id       (second_id),
+    .drain_second    (drain_second),
     .lane_load_valid (lane_load_valid),
     .lane_load_ready (lane_load_ready),
     .lane_load_data  (lane_load_data),

@@ -13,12 +13,18 @@ module vlsu_landing_buffer
   output logic                    inward_taken,
   output logic                    local_taken,
 
-  // the head drains every cycle
+  // the head drains every cycle, and the entry behind it with it when the load return asks
   output logic                    head_valid,
   output logic [ELEMENT_BITS-1:0] head_data,
   output logic [TAG_BITS-1:0]     head_tag,
   output logic                    head_error,
-  output logic [ID_BITS-1:0]      head_id
+  output logic [ID_BITS-1:0]      head_id,
+  output logic                    second_valid,
+  output logic [ELEMENT_BITS-1:0] second_data,
+  output logic [TAG_BITS-1:0]     second_tag,
+  output logic                    second_error,
+  output logic [ID_BITS-1:0]      second_id,
+  input  logic                    drain_second
 );
 
   localparam int DEPTH = LANDING_BUFFER_DEPTH;
@@ -54,6 +60,7 @@ module vlsu_landing_buffer
   logic [DEPTH-1:0] read_pointer;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entries;
   logic [ENTRY_BITS-1:0] head;
+  logic [ENTRY_BITS-1:0] second;
 
   assign outward_valid = outward_arrival.valid && outward_arrival.kind == DRING_LOAD;
   assign inward_valid = inward_arrival.valid && inward_arrival.kind == DRING_LOAD;
@@ -87,8 +94,8 @@ module vlsu_landing_buffer
       count <= '0;
     end else begin
       write_pointer <= rotate(write_pointer, int'(written));
-      read_pointer <= head_valid ? rotate(read_pointer, 1) : read_pointer;
-      count <= count + written - COUNT_BITS'(head_valid);
+      read_pointer <= rotate(read_pointer, int'(head_valid) + int'(drain_second));
+      count <= count + written - COUNT_BITS'(head_valid) - COUNT_BITS'(drain_second);
     end
   end
 
@@ -131,16 +138,22 @@ module vlsu_landing_buffer
     assign entries[index] = value;
   end
 
+  // head and the entry behind it
   always_comb begin
     head = '0;
+    second = '0;
     for (int index = 0; index < DEPTH; index++) begin
       head = head | (entries[index] & {ENTRY_BITS{read_pointer[index]}});
+      second = second | (entries[index] & {ENTRY_BITS{read_pointer[(index + DEPTH - 1) % DEPTH]}});
     end
   end
 
   assign head_valid = count != '0;
+  assign second_valid = count > COUNT_BITS'(1);
   assign {head_data, head_error, head_tag, head_id} = head;
+  assign {second_data, second_error, second_tag, second_id} = second;
 
-  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 32'(count) + 32'(written) - 32'(head_valid) <= DEPTH);
+  second_without_head : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(drain_second && !second_valid));
+  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 32'(count) + 32'(written) - 32'(head_valid) - 32'(drain_second) <= DEPTH);
 
 endmodule

@@ -5,12 +5,18 @@ module vlsu_load_return
   input  logic                    reset_n,
   input  logic                    scan_en,
 
-  // landing buffer head, taken every cycle
+  // landing buffer head, taken every cycle, and the entry behind it
   input  logic                    head_valid,
   input  logic [ELEMENT_BITS-1:0] head_data,
   input  logic [TAG_BITS-1:0]     head_tag,
   input  logic                    head_error,
   input  logic [ID_BITS-1:0]      head_id,
+  input  logic                    second_valid,
+  input  logic [ELEMENT_BITS-1:0] second_data,
+  input  logic [TAG_BITS-1:0]     second_tag,
+  input  logic                    second_error,
+  input  logic [ID_BITS-1:0]      second_id,
+  output logic                    drain_second,
 
   // lane port
   output logic                    lane_load_valid,
@@ -64,10 +70,40 @@ module vlsu_load_return
   logic read_error;
   logic [ID_BITS-1:0] read_id;
 
-  // the head goes straight to the lane port when it is next and nothing older is on its way
-  assign straight = head_valid && head_tag == expected_tag && !read_pending && !output_valid[OUTPUT_DEPTH-1];
-  assign parked = head_valid && !straight;
-  assign parked_index = index_of(head_tag);
+  // the next element goes straight to the lane port when nothing older is on its way. It may be
+  // the head or the entry behind it, and the other one then goes to the skew buffer in the same
+  // cycle: a lane that receives on two paths at a change of rotation otherwise gets its elements
+  // at half rate while the landing buffer drains them in arrival order.
+  logic path_free;
+  logic head_straight;
+  logic second_straight;
+  logic second_parked;
+  logic [ELEMENT_BITS-1:0] straight_data;
+  logic straight_error;
+  logic [ID_BITS-1:0] straight_id;
+  logic [ELEMENT_BITS-1:0] parked_data;
+  logic [TAG_BITS-1:0] parked_tag;
+  logic parked_error;
+  logic [ID_BITS-1:0] parked_id;
+
+  assign path_free = !read_pending && !output_valid[OUTPUT_DEPTH-1];
+  assign head_straight = head_valid && head_tag == expected_tag && path_free;
+  assign second_straight = second_valid && second_tag == expected_tag && path_free;
+  assign straight = head_straight || second_straight;
+
+  // an element right behind a straight one stays, as it goes straight in the next cycle
+  assign second_parked = head_straight && second_valid && second_tag != following_tag;
+  assign parked = (head_valid && !head_straight) || second_parked;
+  assign drain_second = second_straight || second_parked;
+
+  assign straight_data = head_straight ? head_data : second_data;
+  assign straight_error = head_straight ? head_error : second_error;
+  assign straight_id = head_straight ? head_id : second_id;
+  assign parked_data = head_straight ? second_data : head_data;
+  assign parked_tag = head_straight ? second_tag : head_tag;
+  assign parked_error = head_straight ? second_error : head_error;
+  assign parked_id = head_straight ? second_id : head_id;
+  assign parked_index = index_of(parked_tag);
 
   // skew buffer read of the next tag, or of the one after a straight element; both are looked up
   // ahead so that the straight decision only picks one of them
@@ -137,8 +173,8 @@ module vlsu_load_return
     always_ff @(posedge bank_clk) begin
       for (int index = 0; index < SIZE; index++) begin
         if (parked_index == INDEX_WIDTH'(FIRST + index)) begin
-          bank_error[index] <= head_error;
-          bank_id[index] <= head_id;
+          bank_error[index] <= parked_error;
+          bank_id[index] <= parked_id;
         end
       end
     end
@@ -160,8 +196,8 @@ module vlsu_load_return
     .read_address  (read_tag),
     .read_data     (skew_data),
     .write_enable  (parked),
-    .write_address (head_tag),
-    .write_data    (head_data)
+    .write_address (parked_tag),
+    .write_data    (parked_data)
   );
 
   // lane port register and two entries behind it
@@ -182,8 +218,8 @@ module vlsu_load_return
   assign loaded = dequeue;
 
   assign incoming_valid = read_pending || straight;
-  assign incoming = read_pending ? {skew_data, read_id} : {head_data, head_id};
-  assign incoming_error = read_pending ? read_error : head_error;
+  assign incoming = read_pending ? {skew_data, read_id} : {straight_data, straight_id};
+  assign incoming_error = read_pending ? read_error : straight_error;
 
   assign shifted_valid = dequeue ? {1'b0, output_valid[OUTPUT_DEPTH-1:1]} : output_valid;
 
@@ -239,6 +275,6 @@ module vlsu_load_return
 
   double_arrival : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(parked && arrival[parked_index]));
   tag_range : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(head_valid && head_tag >= TAG_BITS'(TAG_MODULUS)));
-  skew_same_address : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(parked && read && head_tag == read_tag));
+  skew_same_address : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(parked && read && parked_tag == read_tag));
 
 endmodule
