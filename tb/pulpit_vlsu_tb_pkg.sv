@@ -123,13 +123,14 @@ package pulpit_vlsu_tb_pkg;
     int store_valid_percent[LANES];
     int bank_ready_percent[LANES];
     int bank_extra_latency;
+    int bank_delay[LANES];
     int sequencer_gap_percent;
     bit bank_hold[LANES];
     bit lane_load_hold[LANES];
     bit lane_store_hold[LANES];
     bit stimulus_hold;
 
-    // number of operations
+    // operations in sequence order
     int next_number;
     operation_record sequencer_queue[$];
     operation_record in_flight[IDS][$];
@@ -193,6 +194,7 @@ package pulpit_vlsu_tb_pkg;
         store_valid_percent[lane] = 100;
         bank_ready_percent[lane] = 100;
         bank_hold[lane] = 0;
+        bank_delay[lane] = 0;
         lane_load_hold[lane] = 0;
         lane_store_hold[lane] = 0;
         expected_total[lane] = 0;
@@ -250,6 +252,7 @@ package pulpit_vlsu_tb_pkg;
         store_valid_percent[lane] = 100;
         bank_ready_percent[lane] = 100;
         bank_hold[lane] = 0;
+        bank_delay[lane] = 0;
         lane_load_hold[lane] = 0;
         lane_store_hold[lane] = 0;
       end

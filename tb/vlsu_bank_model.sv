@@ -84,7 +84,7 @@ module vlsu_bank_model
                                  BANK, req_write, req_address));
           end
           response.word = bench.read_word({req_address, 3'(BANK)});
-          response.due = bench.cycle + ACCESS_CYCLES + random.range(0, bench.bank_extra_latency);
+          response.due = bench.cycle + ACCESS_CYCLES + bench.bank_delay[BANK] + random.range(0, bench.bank_extra_latency);
           if (bench.core_reset_active && response.due < bench.core_reset_planned_rise - 14) begin
             response.due = bench.core_reset_planned_rise - 14;
           end

@@ -229,7 +229,7 @@ module vlsu_test_program
     bench.end_run();
   endtask
 
-  // SEC-DED vectors from tests/cases, against the model's code
+  // sec-ded vectors from tests/cases against the model's code
   task automatic check_code_vectors();
     logic [139:0] vectors[128];
     int checked;
@@ -307,8 +307,8 @@ module vlsu_test_program
     end
   endfunction
 
-  // loads that keep every bank busy while bank 1 stops, then a load whose lane 2 data comes
-  // from its own bank while bank 1 still drains lane 2's backlog
+  // meant to overfill lane 2's landing buffer: bank 1 stops under a load that maps lane 2 to it,
+  // then the next load brings lane 2's data from its own bank while bank 1 still drains its backlog
   task automatic bounce_pattern(int first_region);
     bench.all_ready();
     void'(load(region(first_region) + 32'(7 * 8), 8, 1024));
@@ -602,7 +602,7 @@ module vlsu_test_program
     finish_run();
   endtask
 
-  // run 6: SEC-DED
+  // run 6: sec-ded
   task automatic test_ecc();
     bit [31:0] base;
     check_code_vectors();
@@ -862,6 +862,7 @@ module vlsu_test_program
     for (int phase = 0; phase < 3; phase++) begin
       bench.back_pressure(bench.random.range(30, 100), bench.random.range(30, 100), bench.random.range(30, 100),
                           bench.random.range(0, 6), bench.random.range(0, 40));
+      for (int bank = 0; bank < LANES; bank++) bench.bank_delay[bank] = bench.random.chance(30) ? bench.random.range(1, 12) : 0;
       for (int i = 0; i < 20; i++) previous = random_operation(5, 8 * phase, previous);
       wait_sent();
       if (phase == 1) begin
