@@ -9,7 +9,8 @@ design_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 SLICE_SOURCES := $(call design_sources,designs/vlsu_slice.json)
 TOP_SOURCES := $(call design_sources,designs/pulpit_vlsu.json)
 
-# the top reads the slice by its slow Liberty once the layout has written one, else as a black box
+# the top reads the slice by its slow Liberty once the layout has written one, else as a black box,
+# and the view is no prerequisite, so that synthesis never starts the layout of the slice
 SLICE_LIB ?= $(wildcard build/flow/vlsu_slice/views/vlsu_slice_SS.lib)
 
 .PHONY: synth-slice synth-top
@@ -25,7 +26,7 @@ $(SYNTH_OUT)/vlsu_slice/synth.v: $(SYNTH_SCRIPT) constraints/vlsu_slice_func.sdc
 	grep -E '^Note: \[FLOW-040\]' $(@D)/synth.log
 	cat $(@D)/flavours.rpt
 
-$(SYNTH_OUT)/pulpit_vlsu/synth.v: $(SYNTH_SCRIPT) constraints/pulpit_vlsu_func.sdc designs/pulpit_vlsu.json $(TOP_SOURCES) $(SLICE_LIB)
+$(SYNTH_OUT)/pulpit_vlsu/synth.v: $(SYNTH_SCRIPT) constraints/pulpit_vlsu_func.sdc designs/pulpit_vlsu.json $(TOP_SOURCES)
 	mkdir -p $(@D)
 	TMPDIR=/tmp $(if $(SLICE_LIB),SYNTH_EXTRA_LIBS="$(abspath $(SLICE_LIB))",SYNTH_BLACKBOX=vlsu_slice) \
 	  $(SYNTH_TOOL) $(SYNTH_SCRIPT) pulpit_vlsu $(@D) constraints/pulpit_vlsu_func.sdc $(TOP_SOURCES) \
