@@ -456,8 +456,10 @@ Core reset (``rst_n`` low) alone:
 * ignores ``bank_rsp_valid``;
 * loses every operation, store element and lane element in flight; the
   sequencer and lanes must start afresh;
-* leaves the register port working: an access that starts or is in progress
-  during the reset waits, and completes once the core is out of reset.
+* leaves the register port working: an access whose core-side half has not
+  been performed when the reset begins waits, and completes once the core is
+  out of reset; one whose core-side half was performed before the reset
+  completes with that result, during the reset or after it.
 
 ``seq_ready`` and ``lane_store_ready`` rise at most 5 cycles after ``rst_n``
 rises, and a transfer in the first cycle in which they are high is taken.

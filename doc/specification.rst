@@ -52,7 +52,7 @@ The constants below are in ``vlsu_pkg``.
      - 24
      - bank-queue entries and bank credits per bank
    * - ``COMMAND_QUEUE_DEPTH``
-     - 16
+     - 24
      - store-command queue entries and command credits per lane
    * - ``RESPONSE_BUFFER_DEPTH``
      - 8
@@ -203,6 +203,57 @@ element into an empty slot of the leg's output. An element already on the
 ring is never held back, so a slot that is full at the input stays full at
 the output unless its destination takes it.
 
+Equal path length
+~~~~~~~~~~~~~~~~~
+
+A slot that passes a stop full every cycle would keep that stop's own
+element out for as long as the stream lasts. At a change of rotation between
+two unit-stride operations, lane ``d`` briefly receives from two banks: the
+bank of the older operation and that of the newer one. If the newer bank is
+nearer to ``d`` on the same leg, the older bank's elements, issued up to six
+cycles earlier but with the longer path, pass the newer bank's stop in slot
+``d`` just when the newer bank wants to insert. The newer bank then carries a
+backlog that it never works off at full rate, and its buffers fill until
+issue stops. Every remote element is therefore held at its source so that
+its whole path, from issue to its destination's stop, takes the same number
+of cycles as the longest one. Two on-time elements in one slot at one stop
+would then have been issued in the same cycle, that is in one group, which
+has only one element per destination.
+
+For source slice ``s`` and destination ``d`` (``s != d``), with ranks
+``rs``, ``rd``:
+
+.. list-table:: Path lengths
+   :header-rows: 1
+
+   * - term
+     - value
+   * - ``reach(s)``, address-ring hops from the spine stop to ``s``
+     - ``rs + 1``
+   * - ``hops(s, d)``, same half, ``rd > rs`` (outward)
+     - ``rd - rs``
+   * - ``hops(s, d)``, same half, ``rd < rs`` (inward)
+     - ``rs - rd``
+   * - ``hops(s, d)``, other half (inward, spine stop, outward)
+     - ``rs + 2 + rd``
+   * - ``hold(s, d)``
+     - ``12 - reach(s) - hops(s, d)``, from 0 (slices 0 and 7 to each
+       other) to 10
+
+A load request for lane ``d`` leaves the bank queue of bank slice ``s`` no
+earlier than ``1 + hold(s, d)`` cycles after it entered the queue, and a
+store command for bank ``d`` leaves the command queue of lane slice ``s`` no
+earlier than ``hold(s, d)`` cycles after its normal time. The hold is a lower
+bound: an element that is already late (bank back-pressure, a full response
+buffer) goes at once. The local pair (``s = d``) never uses the ring and is
+not held. Holding an element in its queue delays the credit's return, so the
+queues are sized for the longer loop (see Credits). The farthest pair is not
+held, so the load latency stays at 24 cycles, and every remote pair now
+takes it.
+
+Bounce
+~~~~~~
+
 A lane slice takes load data from both legs and from its own bank into the
 landing buffer. If the landing buffer has no room, the element stays in its
 slot with ``bounce`` set, goes round the loop and comes back. An element with
@@ -345,7 +396,8 @@ Bank port
   The bank queue (``BANK_QUEUE_DEPTH`` entries, in order) holds load requests
   and store data. Its head goes into the request register when the bank takes
   the previous request or the register is empty, and for a read only while the
-  response buffer has a free entry for it. Store data is encoded (SEC-DED
+  response buffer has a free entry for it and its hold (see Equal path length)
+  has run out. Store data is encoded (SEC-DED
   generate) on its way into the request register. The store acknowledge is
   reported when the bank takes a write. The response buffer
   (``RESPONSE_BUFFER_DEPTH`` entries) holds the lane, tag and id of each
@@ -373,7 +425,8 @@ Skew buffer and group table
 Store buffer and command queue
   One 128x64 SRAM, a FIFO of the lane's store elements, written at the
   lane port. The command queue (``COMMAND_QUEUE_DEPTH`` entries) holds store
-  commands in order. Its head reads the store buffer at the command's tag;
+  commands in order. Its head, once its hold has run out, reads the store
+  buffer at the command's tag;
   the data then goes into the data ring towards its bank, or into the own
   bank queue for the local pair. While the slot is busy the element waits.
 
@@ -425,7 +478,9 @@ contention.
 The store credit loop is the longest: issue, address ring to the lane slice,
 command queue, store-buffer read, data ring to the farthest bank, bank queue,
 then the credit's return, 22 cycles for lane 0 and bank 7. 24 bank credits
-cover it.
+cover it. The holds lengthen the loops of the nearer pairs to about the same
+length: a load's bank credit returns at most about 20 cycles after issue, and
+a store command's credit about 21, so ``COMMAND_QUEUE_DEPTH`` is 24.
 
 Resets
 ------
