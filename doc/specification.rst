@@ -399,19 +399,33 @@ Bank port
   response buffer has a free entry for it and its hold (see Equal path length)
   has run out. Store data is encoded (SEC-DED
   generate) on its way into the request register. The store acknowledge is
-  reported when the bank takes a write. The response buffer
-  (``RESPONSE_BUFFER_DEPTH`` entries) holds the lane, tag and id of each
-  outstanding read and takes each response into its response register. The
-  check and correction run on the head response in the next cycle, on the
-  way into the data ring output register of the leg towards its lane, or into
-  the own landing buffer.
+  reported when the bank takes a write. A queue of
+  ``RESPONSE_BUFFER_DEPTH`` entries holds the lane, tag and id of each
+  outstanding read. Each response is taken into the response register; the
+  check and correction run in the next cycle, on the way into the data ring
+  output register of the leg towards its lane, or into the own landing
+  buffer. A word whose slot is busy waits, checked, in the response buffer
+  (``RESPONSE_BUFFER_DEPTH`` entries). A read is sent only while fewer than
+  ``RESPONSE_BUFFER_DEPTH`` reads are between the request register and
+  leaving the slice. On a data-ring output a load response goes before store
+  data. Within one cycle the bank queue takes a load request, outward store
+  data, inward store data and local store data in that order.
+
+Waiting flag
+  ``waiting`` is raised while a response or a store element is blocked from
+  its slot and has been blocked for at least ``wait_limit`` cycles before.
+  The local path never counts.
 
 Landing buffer
-  Eight entries with three write ports (outward leg, inward leg and own bank).
-  It drains one element per cycle: straight into the lane port register when
-  the element is the next one in order, the skew buffer holds nothing for that
-  tag and the lane port register is free or being taken; otherwise into the
-  skew buffer.
+  Eight entries with three write ports (outward leg, inward leg and own bank),
+  taken in this order of priority: elements with ``bounce`` set, other ring
+  elements (outward before inward), the own bank. It drains up to two
+  elements per cycle: the next one in order straight towards the lane, when
+  no skew-buffer read for it is in flight and the lane port register or the
+  two entries behind it have room, and another into the skew buffer.
+  Draining only one a cycle starved a lane fed on two paths at a change of
+  rotation. The skew buffer is read one tag ahead in the same cycle as a
+  straight element, so switching between the paths leaves no gap.
 
 Skew buffer and group table
   One 128x64 SRAM, written at the element's lane tag. The group table has
@@ -423,8 +437,8 @@ Skew buffer and group table
   entry and reports ``loaded``.
 
 Store buffer and command queue
-  One 128x64 SRAM, a FIFO of the lane's store elements, written at the
-  lane port. The command queue (``COMMAND_QUEUE_DEPTH`` entries) holds store
+  One 128x64 SRAM, a FIFO of the lane's store elements, written straight
+  from the lane port. The command queue (``COMMAND_QUEUE_DEPTH`` entries) holds store
   commands in order. Its head, once its hold has run out, reads the store
   buffer at the command's tag;
   the data then goes into the data ring towards its bank, or into the own
