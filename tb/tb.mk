@@ -28,13 +28,14 @@ TB_BINARY := $(TB_BUILD)/verilator/V$(TB_TOP)
 .PHONY: sim sim-build sim-$(SIM_TOOL) tb-vectors
 
 sim: $(TB_BINARY) $(TB_VECTORS)
-	tb/run_bench.sh $(TB_BUILD)/logs/verilator $(TB_PERIOD_NS) "$(TB_RUNS)" $(TB_BINARY)
+	tb/run_bench.sh $(TB_BUILD)/logs/verilator $(TB_PERIOD_NS) "$(TB_RUNS)" $(TB_BINARY) +verilator+seed+1
 
 sim-build: $(TB_BINARY)
 
 $(TB_BINARY): $(TB_RTL_FILES) $(TB_FILES)
 	mkdir -p $(TB_BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_THREADS) \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(TB_THREADS) \
+	  --x-initial unique --x-assign unique \
 	  --top-module $(TB_TOP) -Mdir $(TB_BUILD)/verilator $(TB_RTL_FILES) $(TB_FILES) \
 	  > $(TB_BUILD)/verilator.log 2>&1 || { tail -n 40 $(TB_BUILD)/verilator.log; exit 1; }
 

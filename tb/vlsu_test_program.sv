@@ -233,11 +233,13 @@ module vlsu_test_program
   task automatic check_code_vectors();
     logic [139:0] vectors[128];
     int checked;
-    foreach (vectors[i]) vectors[i] = 'x;
+
+    // an outcome of 15 marks an entry that the file did not fill
+    foreach (vectors[i]) vectors[i] = {4'hf, 136'h0};
     $readmemh("tests/cases/secded_vectors.hex", vectors);
     checked = 0;
     foreach (vectors[i]) begin
-      if (!$isunknown(vectors[i])) begin
+      if (vectors[i][139:136] != 4'hf) begin
         lane_value_t value;
         ecc_outcome_t outcome;
         checked++;
