@@ -3,6 +3,7 @@ include flow/flow.mk
 include flow/top.mk
 include tb/tb.mk
 -include model/model.mk
+-include scripts/scripts.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-function ci-layout ci-early
