@@ -676,15 +676,16 @@ module vlsu_test_program
         void'(load(region(30), 8, 8));
       end
     join
-    // performed before the reset, its acknowledge may still arrive in it; otherwise it waits for the end
+    // performed before the reset it completes with the old value, during the reset or after it;
+    // otherwise it waits for the end and reads the reset value
     wait_access(in_progress);
-    if (in_progress.acknowledged_in_core_reset && in_progress.rdata != 32'h41) begin
-      bench.fail($sformatf("CONTROL read in progress at the core reset completed during it with %08h (41 if performed before it)",
-                           in_progress.rdata));
-    end
-    if (!in_progress.acknowledged_in_core_reset && in_progress.rdata != CONTROL_RESET) begin
-      bench.fail($sformatf("CONTROL read in progress at the core reset completed after it with %08h, expected %08h",
+    if (in_progress.rdata != 32'h41 && in_progress.rdata != CONTROL_RESET) begin
+      bench.fail($sformatf("CONTROL read in progress at the core reset gave %08h (41 or %08h)",
                            in_progress.rdata, CONTROL_RESET));
+    end
+    if (in_progress.rdata == CONTROL_RESET && in_progress.acknowledged_in_core_reset) begin
+      bench.fail($sformatf("CONTROL read in progress at the core reset completed during it with the reset value %08h",
+                           in_progress.rdata));
     end
     wait_quiet();
     $display("NOTE [%s] core reset ended at cycle %0d; seq_ready high at %0d, lane_store_ready at %0d",
