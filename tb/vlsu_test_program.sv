@@ -496,6 +496,7 @@ module vlsu_test_program
   // run 4: ordering between operations
   task automatic test_ordering();
     operation_record first;
+    int first_handshakes;
     bit [31:0] base;
     bit [31:0] value;
     int offsets[16] = '{1, 0, 0, 1, 7, 0, 0, 7, 3, 4, 4, 3, 2, 6, 6, 2};
@@ -550,6 +551,19 @@ module vlsu_test_program
     void'(store(region(27), 8, 16, 0));
     cycles(200);
     bench.lane_load_hold[5] = 0;
+    wait_quiet();
+
+    // the queue holds four operations behind one whose id is busy, and takes no fifth
+    for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 1;
+    void'(load(region(33), 8, 64, 0));
+    for (int i = 0; i < 5; i++) void'(load(region(34) + 32'(i * 'h100), 8, 8, 0));
+    first_handshakes = bench.handshakes;
+    cycles(100);
+    if (bench.handshakes - first_handshakes != 5) begin
+      bench.fail($sformatf("with id 0 busy the sequencer link took %0d of 6 operations (expected 5)",
+                           bench.handshakes - first_handshakes));
+    end
+    for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 0;
     wait_quiet();
 
     // load at offset 1, then a store at offset 3 chained to it: the store data crosses the load's slots
