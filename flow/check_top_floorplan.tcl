@@ -69,25 +69,36 @@ puts "gaps west to east (um): $widths"
 set spine_low [lindex $edges 8]
 set spine_high [lindex $edges 9]
 
-# every slice spans the rows' full height
-set row_low ""
-set row_high ""
-set row_height 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if { $row_low eq "" || [$box yMin] < $row_low } { set row_low [$box yMin] }
-  if { $row_high eq "" || [$box yMax] > $row_high } { set row_high [$box yMax] }
-  set row_height [expr { [$box yMax] - [$box yMin] }]
-}
+# every slice spans the die's height but for the rows of port buffers and
+# ties above and below it
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set edge_limit [expr { ($::env(TOP_EDGE_ROWS) + 1) * $row_height }]
 foreach inst $slices {
   set box [$inst getBBox]
-  if { abs([$box yMin] - $row_low) >= $row_height || abs([$box yMax] - $row_high) >= $row_height } {
-    fail "[$inst getName] spans [um [$box yMin]] to [um [$box yMax]] um, rows span [um $row_low] to [um $row_high] um"
+  set below [expr { [$box yMin] - [$die yMin] }]
+  set above [expr { [$die yMax] - [$box yMax] }]
+  if { $below < 0 || $above < 0 || $below >= $edge_limit || $above >= $edge_limit } {
+    fail "[$inst getName] leaves [um $below] um below and [um $above] um above it, limit [um $edge_limit] um"
   }
 }
 
-# pin sides
+# pin sides; a port reaches its slice pin through its port buffer
+proc beyond_buffer { net } {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match port_* [$inst getName]] } {
+      foreach other [$inst getITerms] {
+        if { $other ne $iterm && [$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" } {
+          return [$other getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
 proc slice_of { net } {
+  set net [beyond_buffer $net]
   foreach iterm [$net getITerms] {
     if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
       return [$iterm getInst]
@@ -150,7 +161,7 @@ foreach bterm [$block getBTerms] {
     fail "port $name is on the $side edge at x [um $x] um, expected the $expected edge of $where"
   }
   if { $owner ne "" } {
-    foreach iterm [[$bterm getNet] getITerms] {
+    foreach iterm [[beyond_buffer [$bterm getNet]] getITerms] {
       if { [$iterm getInst] eq $owner } {
         set pin [$iterm getBBox]
         set mpin [lindex [[$iterm getMTerm] getMPins] 0]

@@ -6,6 +6,9 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/pulpit_vlsu/base
 TOP_SCRIPTS := $(abspath flow/pulpit_vlsu)
 TOP_STAGE ?= 3_place
 
+# the platform sets its own list, so this one is given on make's command line
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4*
+
 # inputs
 TOP_NETLIST ?= $(abspath build/synth/pulpit_vlsu/synth.v)
 TOP_SDC ?= $(abspath constraints/pulpit_vlsu_func.sdc)
@@ -15,6 +18,7 @@ SLICE_VIEWS ?= $(abspath build/flow/vlsu_slice/views)
 TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_OPEN = $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) run
 

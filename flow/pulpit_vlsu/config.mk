@@ -6,31 +6,45 @@ export PLATFORM = asap7
 
 # inputs
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
-export SDC_FILE = $(TOP_SDC)
+export TOP_FLOW_SDC = $(TOP_FLOW_DIR)/flow.sdc
+export SDC_FILE = $(TOP_FLOW_SDC)
+export TOP_SDC
 export ADDITIONAL_LEFS = $(firstword $(wildcard $(SLICE_VIEWS)/*.lef))
 export ADDITIONAL_LIBS = $(firstword $(wildcard $(SLICE_VIEWS)/*SS*.lib $(SLICE_VIEWS)/*ss*.lib))
-export TOP_FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(firstword $(wildcard $(SLICE_VIEWS)/*FF*.lib $(SLICE_VIEWS)/*ff*.lib))
+export TOP_FAST_SLICE_LIB = $(firstword $(wildcard $(SLICE_VIEWS)/*FF*.lib $(SLICE_VIEWS)/*ff*.lib))
 
-# corner and cells
+# corners
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_FAST_SLICE_LIB)
+export TOP_FAST_LIB_FILES = $(FAST_LIB_FILES)
 export ASAP7_USE_VT = RVT LVT SLVT
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
 export TOP_CHANNEL_WIDTH = 4.0
 export TOP_END_CHANNEL_WIDTH = 2.0
-export TOP_EDGE_MARGIN = 1.0
+export TOP_EDGE_ROWS = 4
 export TOP_SPINE_UTILIZATION = 0.50
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0
 export MACRO_PLACE_HALO = 0.5 0
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/../scan/swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/place_slices.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# port buffers, ties and scan
+export TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/ports.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan.tcl
+export TOP_SCAN_CHAINS = clk 128 12 reg_clk 140 1
+export TOP_SCAN_CHAIN_LIMIT = 500
+export TOP_SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 
 # clock trunk
 export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R

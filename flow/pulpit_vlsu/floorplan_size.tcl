@@ -2,16 +2,22 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# slices and spine cells
+source [file join [file dirname [info script]] .. scan twin.tcl]
+
+# slices and spine cells, each flop counted as its scan twin
 set slices {}
 set spine_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] eq "BLOCK" } {
     lappend slices $inst
-  } else {
-    set spine_area [expr { $spine_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+    continue
   }
+  set twin [scan_twin [$master getName]]
+  if { $twin ne "" } {
+    set master [[ord::get_db] findMaster $twin]
+  }
+  set spine_area [expr { $spine_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
 }
 set masters [lsort -unique [lmap inst $slices { [$inst getMaster] getName }]]
 if { [llength $slices] != 8 || [llength $masters] != 1 } {
@@ -29,8 +35,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr { double([$site getWidth]) / $dbu }]
 
-# the slices sit a margin above the die's edge at which their horizontal
-# pins fall on the top's tracks, and the rows cover them
+# The slices fill the height between two strips of rows at the die's south and
+# north edges, which hold the port buffers and ties of the slice pins there,
+# since the slice abstract blocks M1 to M5 and all of M6 below its corridor.
+# The slices sit on the common pitch of their horizontal pin layers, so that
+# those pins fall on the top's tracks.
 set pitches {}
 foreach mterm [$slice_master getMTerms] {
   foreach mpin [$mterm getMPins] {
@@ -51,11 +60,11 @@ foreach pitch [lsort -unique -integer $pitches] {
   }
   set grid [expr { $grid / $a * $pitch }]
 }
-set slice_y [expr { int(ceil($::env(TOP_EDGE_MARGIN) * $dbu / $grid)) * $grid }]
 set row_height [$site getHeight]
-set core_low [expr { ($slice_y / $row_height) * $row_height }]
-set core_high [expr { int(ceil(double($slice_y + [$slice_master getHeight]) / $row_height)) * $row_height }]
-set die_high [expr { max($core_high, 2 * $slice_y + [$slice_master getHeight]) }]
+set edge_rows $::env(TOP_EDGE_ROWS)
+set slice_y [expr { int(ceil(double($edge_rows * $row_height) / $grid)) * $grid }]
+set slice_top [expr { $slice_y + [$slice_master getHeight] }]
+set die_high [expr { (int(ceil(double($slice_top) / $row_height)) + $edge_rows) * $row_height }]
 
 # spine width from its cell area
 set halo $::env(MACRO_ROWS_HALO_X)
@@ -66,10 +75,10 @@ set die_width [expr { 2 * $::env(TOP_END_CHANNEL_WIDTH) + 8 * $slice_width + 6 *
 set die_width [expr { ceil($die_width / $site_width) * $site_width }]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width [expr { double($die_high) / $dbu }]]
-set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" [expr { double($core_low) / $dbu }] $die_width \
-  [expr { double($core_high) / $dbu }]]
+set ::env(CORE_AREA) $::env(DIE_AREA)
 
 puts [format "spine cell area %.1f um2, width %.3f um at %.0f%% utilization" \
   $spine_area $spine_width [expr { 100 * $::env(TOP_SPINE_UTILIZATION) }]]
-puts [format "slice %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" $slice_width $slice_height \
-  $die_width [expr { double($die_high) / $dbu }] [expr { $die_width * $dbu / $die_high }]]
+puts [format "slice %.3f x %.3f um at y %.3f um, die %.3f x %.3f um, aspect %.2f" $slice_width $slice_height \
+  [expr { double($slice_y) / $dbu }] $die_width [expr { double($die_high) / $dbu }] \
+  [expr { $die_width * $dbu / $die_high }]]

@@ -74,8 +74,9 @@ proc on_track_origin { block master orient nominal direction forward } {
   return $best
 }
 
-# west half mirrored, east half as drawn
-set y [on_track_origin $block $master R0 [$core yMin] HORIZONTAL 1]
+# west half mirrored, east half as drawn, above the south edge rows
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set y [on_track_origin $block $master R0 [expr { [$core yMin] + $::env(TOP_EDGE_ROWS) * $row_height }] HORIZONTAL 1]
 foreach entry $slices {
   lassign $entry index inst
   if { $index < 4 } {

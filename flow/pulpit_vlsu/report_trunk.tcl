@@ -7,7 +7,7 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$::env(TOP_STAGE).odb
-read_sdc $::env(RESULTS_DIR)/$::env(TOP_STAGE).sdc
+read_sdc $::env(TOP_FLOW_SDC)
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
 set_propagated_clock [get_clocks clk]
