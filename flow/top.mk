@@ -7,24 +7,42 @@ TOP_SCRIPTS := $(abspath flow/pulpit_vlsu)
 TOP_STAGE ?= 3_place
 
 # the platform sets its own list, so this one is given on make's command line
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4*
+# the delay cells (HB*xp67) stay free for hold repair
+TOP_DONT_USE := *x1p*_ASAP7* *xp33_* *xp5_* *xp25_* *xp2_* *xp75_* INVxp67_* NAND2xp67_* NOR2xp67_* \
+  AOI31xp67_* OAI31xp67_* ICG* SDFL* DFFHQx4*
 
 # inputs
 TOP_NETLIST ?= $(abspath build/synth/pulpit_vlsu/synth.v)
 TOP_SDC ?= $(abspath constraints/pulpit_vlsu_func.sdc)
 SLICE_VIEWS ?= $(abspath build/flow/vlsu_slice/views)
 
+# The flow reads copies of the slice's views. A placement-stage view stands
+# in for the routed slice with the planned tree's latency on every clock arc
+# (230 ps at SS, and 135 ps at FF by the trunk's ratio of the corners) and a
+# 3 fF clock pin; a view with a tree of its own is copied as it is.
+TOP_VIEWS := $(TOP_WORK)/views
+TOP_VIEW_INSERTION_SS := 230
+TOP_VIEW_INSERTION_FF := 135
+TOP_VIEW_INSERTION_TT := 170
+TOP_VIEW_CLOCK_PIN := 3.0
+
 # the netlist comes from synthesis, so the flow's own synthesis targets count as done
 TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
-	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
+	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_OPEN = $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) run
 
-.PHONY: floorplan-top place-top top-def check-top-floorplan image-top report-top-trunk
+.PHONY: top-views floorplan-top place-top cts-top route-top final-top top-def check-top-floorplan image-top report-top-trunk
 
-floorplan-top:
+top-views:
+	mkdir -p $(TOP_VIEWS)
+	cp $(SLICE_VIEWS)/vlsu_slice.lef $(TOP_VIEWS)/
+	$(foreach corner,SS TT FF,python3 $(TOP_SCRIPTS)/stand_in_view.py $(SLICE_VIEWS)/vlsu_slice_$(corner).lib \
+	  $(TOP_VIEWS)/vlsu_slice_$(corner).lib $(TOP_VIEW_INSERTION_$(corner)) $(TOP_VIEW_CLOCK_PIN) &&) true
+
+floorplan-top: top-views
 	mkdir -p $(TOP_RESULTS)
 	$(TOP_FLOW) clean_synth clean_floorplan
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -36,6 +54,23 @@ place-top: floorplan-top
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) place
 	$(MAKE) --no-print-directory -f flow/top.mk top-def check-top-floorplan image-top report-top-trunk TOP_STAGE=3_place
+
+# each stage starts from the database that the one before it saved
+cts-top:
+	$(TOP_FLOW) clean_cts
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-cts
+	$(MAKE) --no-print-directory -f flow/top.mk report-top-trunk TOP_STAGE=4_cts
+
+route-top:
+	$(TOP_FLOW) clean_route
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-route
+	$(MAKE) --no-print-directory -f flow/top.mk report-top-trunk TOP_STAGE=5_route
+
+final-top:
+	$(TOP_FLOW) clean_finish
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-finish
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-gds
+	$(MAKE) --no-print-directory -f flow/top.mk top-def image-top report-top-trunk TOP_STAGE=6_final
 
 top-def:
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/write_def.tcl \

@@ -48,6 +48,8 @@ export TOP_SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 
 # clock trunk
 export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
+export TOP_TRUNK_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
+export TOP_TRUNK_WIDTH = 2
 
 # placement
 export DONT_BUFFER_PORTS = 1
@@ -55,3 +57,16 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/trunk.tcl
+
+# clock tree from the port, with the trunk kept as placed, then the spine's
+# branches delayed to the slices' registers and repair at both corners
+export CTS_ARGS = -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
+export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export TOP_DELAY_STEP = 15
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl

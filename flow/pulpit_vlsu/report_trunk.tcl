@@ -1,7 +1,9 @@
 if { $::env(TOP_TRUNK_CORNER) eq "fast" } {
-  set libraries $::env(TOP_FAST_LIB_FILES)
+  set libraries $::env(FAST_LIB_FILES)
+  set slice_library $::env(TOP_FAST_SLICE_LIB)
 } else {
-  set libraries $::env(LIB_FILES)
+  set libraries $::env(SLOW_LIB_FILES)
+  set slice_library $::env(ADDITIONAL_LIBS)
 }
 foreach library $libraries {
   read_liberty $library
@@ -9,36 +11,88 @@ foreach library $libraries {
 read_db $::env(RESULTS_DIR)/$::env(TOP_STAGE).odb
 read_sdc $::env(TOP_FLOW_SDC)
 source $::env(SET_RC_TCL)
-estimate_parasitics -placement
-set_propagated_clock [get_clocks clk]
+if { [file exists $::env(RESULTS_DIR)/$::env(TOP_STAGE).spef] } {
+  read_spef $::env(RESULTS_DIR)/$::env(TOP_STAGE).spef
+} elseif { [string match 5_* $::env(TOP_STAGE)] || [string match 6_* $::env(TOP_STAGE)] } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+set corner $::env(TOP_TRUNK_CORNER)
+
+# the slice's own tree, from its clock pin to its registers, as its view gives it
+set file [open $slice_library]
+set text [read $file]
+close $file
+set insertion 0.0
+if { [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value] } {
+  set insertion $value
+}
 
 proc arrivals { title pins } {
   set latest ""
   set earliest ""
+  set sum 0.0
   foreach pin $pins {
     set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    puts [format "%-28s %10.1f %10.1f" [get_full_name $pin] $late $early]
+    set sum [expr { $sum + $late }]
     set latest [expr { $latest eq "" ? $late : max($latest, $late) }]
     set earliest [expr { $earliest eq "" ? $late : min($earliest, $late) }]
   }
-  puts [format "%s at the %s corner: latest %.1f ps, spread %.1f ps" \
-    $title $::env(TOP_TRUNK_CORNER) $latest [expr { $latest - $earliest }]]
+  set mean [expr { $sum / max(1, [llength $pins]) }]
+  puts [format "%-34s %4d pins  mean %7.1f  earliest %7.1f  latest %7.1f  spread %5.1f ps" \
+    $title [llength $pins] $mean $earliest $latest [expr { $latest - $earliest }]]
+  return $mean
 }
 
-# inputs of the pair buffers and of their copies for the ring stops, which
-# the slices' clock pin loads do not change
+proc register_clock_pins { } {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if { [string match SDF* [get_property [get_lib_cells -of_objects $cell] name]] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc clock_of { pin } {
+  set clocks [get_property $pin clocks]
+  if { [llength $clocks] == 0 } {
+    return ""
+  }
+  return [get_property [lindex $clocks 0] name]
+}
+
+puts "corner $corner, slice tree from its view: $insertion ps"
 puts [format "%-28s %10s %10s" pin "late ps" "early ps"]
-set pair_inputs {}
-foreach name {trunk_0_1 trunk_2_3 trunk_4_5 trunk_6_7 trunk_ring_west trunk_ring_east} {
-  lappend pair_inputs [get_pins $name/A]
-}
-arrivals "pair buffer inputs" $pair_inputs
-
-# slice clock pins
 set slice_pins {}
 foreach name {trunk_0_1 trunk_2_3 trunk_4_5 trunk_6_7} {
-  lappend slice_pins {*}[get_pins -of_objects [get_nets ${name}_clk] -filter "direction == input"]
+  foreach pin [get_pins -of_objects [get_nets ${name}_clk] -filter "direction == input"] {
+    lappend slice_pins $pin
+    puts [format "%-28s %10.1f %10.1f" [get_full_name $pin] [get_property $pin arrival_max_rise] \
+      [get_property $pin arrival_min_rise]]
+  }
 }
-arrivals "slice clock pins" $slice_pins
-puts [format "slice clock pin load %.1f fF" [get_property [lindex [get_lib_pins */vlsu_slice/clk] 0] capacitance]]
+set slice_mean [arrivals "slice clock pins" $slice_pins]
+arrivals "pair buffer inputs" [get_pins {trunk_0_1/A trunk_2_3/A trunk_4_5/A trunk_6_7/A trunk_ring_west/A trunk_ring_east/A}]
+
+# spine registers: the ring stops against a slice's registers, the rest against their mean
+set ring {}
+set spine {}
+foreach pin [register_clock_pins] {
+  if { [clock_of $pin] ne "clk" } {
+    continue
+  }
+  if { [string match u_spine_* [get_full_name $pin]] } {
+    lappend ring $pin
+  } else {
+    lappend spine $pin
+  }
+}
+set ring_mean [arrivals "ring-stop registers" $ring]
+set spine_mean [arrivals "other spine registers on clk" $spine]
+puts [format "slice registers by their view: mean %.1f ps" [expr { $slice_mean + $insertion }]]
+puts [format "ring stops against slice registers: %+.1f ps; other spine registers: %+.1f ps" \
+  [expr { $ring_mean - $slice_mean - $insertion }] [expr { $spine_mean - $slice_mean - $insertion }]]

@@ -61,9 +61,12 @@ proc place_on_row { inst row x } {
   $inst setPlacementStatus FIRM
 }
 
-proc trunk_buffer { name row x input_net } {
+proc trunk_buffer { name row x input_net { cell "" } } {
   set block [ord::get_db_block]
-  set buffer [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
+  if { $cell eq "" } {
+    set cell $::env(TOP_TRUNK_BUFFER)
+  }
+  set buffer [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create $block $buffer $name]
   place_on_row $inst $row $x
   set net [odb::dbNet_create $block ${name}_clk]
@@ -87,7 +90,7 @@ set spine_rows [island_rows [lindex $slices 3] [lindex $slices 4]]
 set port_x [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x [expr { ([$port_x xMin] + [$port_x xMax]) / 2 }]
 set sinks [lmap iterm [$clock_net getITerms] { set iterm }]
-set root [trunk_buffer trunk_root [lindex $spine_rows 0] $port_x $clock_net]
+set root [trunk_buffer trunk_root [lindex $spine_rows 0] $port_x $clock_net $::env(TOP_TRUNK_ROOT_BUFFER)]
 set root_net [output_net $root]
 set spine_branch [trunk_buffer trunk_spine [lindex $spine_rows 1] $port_x $root_net]
 
@@ -101,7 +104,7 @@ foreach {half first pairs} {west 1 {0 2} east 5 {4 6}} {
   set west [lindex $slices $first]
   set east [lindex $slices [expr { $first + 1 }]]
   set rows [island_rows $west $east]
-  set branch [trunk_buffer trunk_$half [lindex $rows 0] [channel_x $west $east] $root_net]
+  set branch [trunk_buffer trunk_$half [lindex $rows 0] [channel_x $west $east] $root_net $::env(TOP_TRUNK_ROOT_BUFFER)]
   foreach pair $pairs {
     set west [lindex $slices $pair]
     set east [lindex $slices [expr { $pair + 1 }]]
@@ -274,13 +277,28 @@ puts "clock sinks: ring stop west [dict get $counts west], ring stop east [dict 
  rest of the spine [dict get $counts spine]"
 
 # repair and buffer removal leave the trunk alone
+set trunk_nets [list $clock_net]
 foreach inst [$block getInsts] {
   if { [string match trunk_* [$inst getName]] } {
     $inst setDoNotTouch 1
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    lappend trunk_nets [[$inst findITerm Y] getNet]
   }
 }
-$clock_net setDoNotTouch 1
+
+# The trunk's wires between its buffers run at twice the width and spacing
+# on M6 and M7. At minimum width the 191 um from the root to a first branch
+# has 2.3 kohm, which takes 47 ps and gives the branch buffer a 157 ps edge.
+create_ndr -name trunk -width *$::env(TOP_TRUNK_WIDTH) -spacing *2
+foreach net $trunk_nets {
+  if { [$net getName] in {trunk_spine_clk trunk_ring_west_clk trunk_ring_east_clk} } {
+    continue
+  }
+  $net setDoNotTouch 1
+  assign_ndr -ndr trunk -net [$net getName]
+}
+if { [info exists ::env(TOP_TRUNK_LAYERS_TCL)] && $::env(TOP_TRUNK_LAYERS_TCL) ne "" } {
+  source $::env(TOP_TRUNK_LAYERS_TCL)
+}
 
 # planned trunk and its wire lengths
 proc pin_centre { iterm } {
