@@ -26,10 +26,12 @@ module vlsu_bank_queue
   localparam int ENTRY_BITS = 1 + WORD_ADDRESS_BITS + ID_BITS + ELEMENT_BITS;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] pointer, input int amount);
-    logic [2*DEPTH-1:0] doubled;
-    doubled = {pointer, pointer};
-    return doubled[DEPTH-amount +: DEPTH];
+  // built from shifts rather than a variable part-select, so that no value of the amount reads
+  // past the end of a vector
+  localparam int AMOUNT_BITS = $clog2(PORTS + 1);
+
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] pointer, input logic [AMOUNT_BITS-1:0] amount);
+    return (pointer << amount) | (pointer >> (DEPTH - int'(amount)));
   endfunction
 
   logic [PORTS-1:0] write_valid;
@@ -58,7 +60,7 @@ module vlsu_bank_queue
   always_comb begin
     written = '0;
     for (int port = 0; port < PORTS; port++) begin
-      position[port] = rotate(write_pointer, int'(written));
+      position[port] = rotate(write_pointer, AMOUNT_BITS'(written));
       written = written + COUNT_BITS'(write_valid[port]);
     end
   end
@@ -69,8 +71,8 @@ module vlsu_bank_queue
       read_pointer <= DEPTH'(1);
       count <= '0;
     end else begin
-      write_pointer <= rotate(write_pointer, int'(written));
-      read_pointer <= pop ? rotate(read_pointer, 1) : read_pointer;
+      write_pointer <= rotate(write_pointer, AMOUNT_BITS'(written));
+      read_pointer <= pop ? rotate(read_pointer, AMOUNT_BITS'(1)) : read_pointer;
       count <= count + written - COUNT_BITS'(pop);
     end
   end
@@ -82,7 +84,7 @@ module vlsu_bank_queue
     end
     load = '0;
     for (int port = 0; port < PORTS; port++) begin
-      load = load | (rotate(write_pointer, port) & {DEPTH{filled[port]}});
+      load = load | (rotate(write_pointer, AMOUNT_BITS'(port)) & {DEPTH{filled[port]}});
     end
   end
 

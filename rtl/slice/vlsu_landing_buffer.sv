@@ -33,10 +33,12 @@ module vlsu_landing_buffer
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int ROOM_BITS = $clog2(DEPTH + 2);
 
-  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] pointer, input int amount);
-    logic [2*DEPTH-1:0] doubled;
-    doubled = {pointer, pointer};
-    return doubled[DEPTH-amount +: DEPTH];
+  // built from shifts rather than a variable part-select, so that no value of the amount reads
+  // past the end of a vector
+  localparam int AMOUNT_BITS = $clog2(PORTS + 1);
+
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] pointer, input logic [AMOUNT_BITS-1:0] amount);
+    return (pointer << amount) | (pointer >> (DEPTH - int'(amount)));
   endfunction
 
   function automatic logic [ENTRY_BITS-1:0] entry_of(input dring_slot_t slot);
@@ -82,7 +84,7 @@ module vlsu_landing_buffer
   always_comb begin
     written = '0;
     for (int port = 0; port < PORTS; port++) begin
-      position[port] = rotate(write_pointer, int'(written));
+      position[port] = rotate(write_pointer, AMOUNT_BITS'(written));
       written = written + COUNT_BITS'(write_valid[port]);
     end
   end
@@ -93,8 +95,8 @@ module vlsu_landing_buffer
       read_pointer <= DEPTH'(1);
       count <= '0;
     end else begin
-      write_pointer <= rotate(write_pointer, int'(written));
-      read_pointer <= rotate(read_pointer, int'(head_valid) + int'(drain_second));
+      write_pointer <= rotate(write_pointer, AMOUNT_BITS'(written));
+      read_pointer <= rotate(read_pointer, AMOUNT_BITS'(head_valid) + AMOUNT_BITS'(drain_second));
       count <= count + written - COUNT_BITS'(head_valid) - COUNT_BITS'(drain_second);
     end
   end
@@ -106,7 +108,7 @@ module vlsu_landing_buffer
     end
     load = '0;
     for (int port = 0; port < PORTS; port++) begin
-      load = load | (rotate(write_pointer, port) & {DEPTH{filled[port]}});
+      load = load | (rotate(write_pointer, AMOUNT_BITS'(port)) & {DEPTH{filled[port]}});
     end
   end
 

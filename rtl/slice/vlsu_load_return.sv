@@ -105,10 +105,22 @@ module vlsu_load_return
   assign parked_id = head_straight ? second_id : head_id;
   assign parked_index = index_of(parked_tag);
 
+  // the table is read through copies padded with zeros to every value of its index, because an
+  // index register can hold values past the last entry even though it never does
+  localparam int INDEX_VALUES = 2 ** INDEX_WIDTH;
+
+  logic [INDEX_VALUES-1:0] arrival_read;
+  logic [INDEX_VALUES-1:0] error_read;
+  logic [INDEX_VALUES-1:0][ID_BITS-1:0] id_read;
+
+  assign arrival_read = INDEX_VALUES'(arrival);
+  assign error_read = INDEX_VALUES'(entry_error);
+  assign id_read = (INDEX_VALUES * ID_BITS)'(entry_id);
+
   // skew buffer read of the next tag, or of the one after a straight element; both are looked up
   // ahead so that the straight decision only picks one of them
-  assign expected_ready = arrival[expected_index] && (read_pending ? !output_valid[OUTPUT_DEPTH-2] : !output_valid[OUTPUT_DEPTH-1]);
-  assign following_ready = arrival[following_index] && !output_valid[OUTPUT_DEPTH-2];
+  assign expected_ready = arrival_read[expected_index] && (read_pending ? !output_valid[OUTPUT_DEPTH-2] : !output_valid[OUTPUT_DEPTH-1]);
+  assign following_ready = arrival_read[following_index] && !output_valid[OUTPUT_DEPTH-2];
   assign read = straight ? following_ready : expected_ready;
   assign read_tag = straight ? following_tag : expected_tag;
   assign read_index = straight ? following_index : expected_index;
@@ -185,8 +197,8 @@ module vlsu_load_return
 
   always_ff @(posedge clk) begin
     read_pending <= reset_n && read;
-    read_error <= straight ? entry_error[following_index] : entry_error[expected_index];
-    read_id <= straight ? entry_id[following_index] : entry_id[expected_index];
+    read_error <= straight ? error_read[following_index] : error_read[expected_index];
+    read_id <= straight ? id_read[following_index] : id_read[expected_index];
   end
 
   // skew buffer, addressed by lane tag
@@ -273,7 +285,7 @@ module vlsu_load_return
     assign output_payload[index] = value;
   end
 
-  double_arrival : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(parked && arrival[parked_index]));
+  double_arrival : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(parked && arrival_read[parked_index]));
   tag_range : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(head_valid && head_tag >= TAG_BITS'(TAG_MODULUS)));
   skew_same_address : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(parked && read && parked_tag == read_tag));
 
