@@ -68,6 +68,35 @@ module vlsu_slice
     end
   end
 
+  // hold of an element for each destination, so that every remote path takes as many hops as the
+  // longest one: four address-ring hops to slice 0 or 7 and eight data-ring hops across to the other
+  localparam int LONGEST_PATH = 12;
+  localparam int HOLD_BITS = 4;
+
+  logic [LANES-1:0][HOLD_BITS-1:0] hold;
+
+  always_comb begin
+    for (int destination = 0; destination < LANES; destination++) begin
+      logic [2:0] other;
+      int source_rank;
+      int destination_rank;
+      int reach;
+      int hops;
+      other = 3'(destination);
+      source_rank = int'(rank_of(slice_id));
+      destination_rank = int'(rank_of(other));
+      reach = source_rank + 1;
+      if (slice_id[2] != other[2]) begin
+        hops = source_rank + 2 + destination_rank;
+      end else if (destination_rank > source_rank) begin
+        hops = destination_rank - source_rank;
+      end else begin
+        hops = source_rank - destination_rank;
+      end
+      hold[destination] = own_slot[destination] ? '0 : HOLD_BITS'(LONGEST_PATH - reach - hops);
+    end
+  end
+
   // address ring stop
   aring_slot_t request;
   slice_config_t configuration;
@@ -199,7 +228,9 @@ module vlsu_slice
   logic ecc_corrected;
   logic ecc_uncorrectable;
 
-  vlsu_bank_queue u_bank_queue (
+  vlsu_bank_queue #(
+    .HOLD_BITS (HOLD_BITS)
+  ) u_bank_queue (
     .clk           (clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
@@ -207,6 +238,7 @@ module vlsu_slice
     .outward_store (outward_arrival),
     .inward_store  (inward_arrival),
     .local_store   (store_own),
+    .hold          (hold),
     .pop           (head_pop),
     .head_valid    (head_valid),
     .head_write    (head_write),
@@ -311,7 +343,9 @@ module vlsu_slice
   logic stored;
   logic command_credit;
 
-  vlsu_store_path u_store_path (
+  vlsu_store_path #(
+    .HOLD_BITS (HOLD_BITS)
+  ) u_store_path (
     .clk              (clk),
     .reset_n          (reset_n),
     .scan_en          (scan_en),
@@ -320,6 +354,7 @@ module vlsu_slice
     .lane_store_ready (lane_store_ready),
     .lane_store_data  (lane_store_data),
     .command          (request),
+    .hold             (hold),
     .stored           (stored),
     .command_credit   (command_credit),
     .store            (store),

@@ -1,6 +1,8 @@
 module vlsu_bank_queue
   import vlsu_pkg::*;
-(
+#(
+  parameter int HOLD_BITS = 4
+) (
   input  logic                         clk,
   input  logic                         reset_n,
   input  logic                         scan_en,
@@ -10,6 +12,9 @@ module vlsu_bank_queue
   input  dring_slot_t                  outward_store,
   input  dring_slot_t                  inward_store,
   input  dring_slot_t                  local_store,
+
+  // cycles that a load request for each lane waits in the queue beyond the first
+  input  logic [LANES-1:0][HOLD_BITS-1:0] hold,
 
   input  logic                         pop,
   output logic                         head_valid,
@@ -116,15 +121,43 @@ module vlsu_bank_queue
     assign entries[index] = value;
   end
 
-  // head
-  always_comb begin
-    head = '0;
+  // cycles since each entry was written, saturating. The write only marks the entry fresh, and
+  // the count starts from that flag, to keep the count off the paths from the ring inputs.
+  logic [DEPTH-1:0] fresh;
+  logic [DEPTH-1:0][HOLD_BITS-1:0] age;
+
+  always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      head = head | (entries[index] & {ENTRY_BITS{read_pointer[index]}});
+      if (!reset_n) begin
+        fresh[index] <= 1'b0;
+        age[index] <= '0;
+      end else begin
+        fresh[index] <= load[index];
+        if (fresh[index]) begin
+          age[index] <= HOLD_BITS'(1);
+        end else if (age[index] != '1) begin
+          age[index] <= age[index] + 1'b1;
+        end
+      end
     end
   end
 
-  assign head_valid = count != '0;
+  // head
+  logic [HOLD_BITS-1:0] head_age;
+  logic head_held;
+
+  always_comb begin
+    head = '0;
+    head_age = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head = head | (entries[index] & {ENTRY_BITS{read_pointer[index]}});
+      head_age = head_age | (age[index] & {HOLD_BITS{read_pointer[index] && !fresh[index]}});
+    end
+  end
+
+  // a load request stays at the head until its hold has run out, store data is never held
+  assign head_held = !head_write && head_age < hold[head_lane];
+  assign head_valid = count != '0 && !head_held;
   assign {head_write, head_address, head_id, head_data} = head;
   assign head_lane = head_data[TAG_BITS +: INDEX_BITS];
   assign head_tag = head_data[TAG_BITS-1:0];

@@ -21,6 +21,10 @@ module vlsu_slice_fifo #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [DEPTH-1:0][WIDTH-1:0] entries;
 
+  function automatic logic [POINTER_BITS-1:0] next_of(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
   // pointers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -28,8 +32,8 @@ module vlsu_slice_fifo #(
       read_pointer <= '0;
       count <= '0;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(push);
-      read_pointer <= read_pointer + POINTER_BITS'(pop);
+      write_pointer <= push ? next_of(write_pointer) : write_pointer;
+      read_pointer <= pop ? next_of(read_pointer) : read_pointer;
       count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
@@ -66,7 +70,18 @@ module vlsu_slice_fifo #(
   end
 
   assign head_valid = count != '0;
-  assign head_data = entries[read_pointer];
+
+  // below a power of two the pointer has values without an entry, so the head is picked by compare
+  if (DEPTH == 2 ** POINTER_BITS) begin : g_indexed
+    assign head_data = entries[read_pointer];
+  end else begin : g_compared
+    always_comb begin
+      head_data = '0;
+      for (int index = 0; index < DEPTH; index++) begin
+        head_data = head_data | (entries[index] & {WIDTH{read_pointer == POINTER_BITS'(index)}});
+      end
+    end
+  end
 
   overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && !pop && count == COUNT_BITS'(DEPTH)));
   capture_into_full : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(capture && !pop && count == COUNT_BITS'(DEPTH)));

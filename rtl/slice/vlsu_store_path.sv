@@ -1,6 +1,8 @@
 module vlsu_store_path
   import vlsu_pkg::*;
-(
+#(
+  parameter int HOLD_BITS = 4
+) (
   input  logic                    clk,
   input  logic                    reset_n,
   input  logic                    scan_en,
@@ -13,6 +15,9 @@ module vlsu_store_path
 
   // store command from the address ring
   input  aring_slot_t             command,
+
+  // cycles that a command for each bank waits beyond its normal time
+  input  logic [LANES-1:0][HOLD_BITS-1:0] hold,
 
   output logic                    stored,
   output logic                    command_credit,
@@ -61,6 +66,7 @@ module vlsu_store_path
   end
 
   // command queue
+  logic command_push;
   logic command_valid;
   logic [COMMAND_BITS-1:0] command_head;
   logic [$clog2(COMMAND_QUEUE_DEPTH+1)-1:0] command_count;
@@ -69,6 +75,8 @@ module vlsu_store_path
   logic [TAG_BITS-1:0] head_tag;
   logic [ID_BITS-1:0] head_id;
 
+  assign command_push = command.valid && command.kind == ARING_STORE;
+
   vlsu_slice_fifo #(
     .WIDTH (COMMAND_BITS),
     .DEPTH (COMMAND_QUEUE_DEPTH)
@@ -76,8 +84,8 @@ module vlsu_store_path
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
-    .capture    (command.valid && command.kind == ARING_STORE),
-    .push       (command.valid && command.kind == ARING_STORE),
+    .capture    (command_push),
+    .push       (command_push),
     .push_data  ({command.address, command.index, command.tag, command.id}),
     .pop        (read),
     .head_valid (command_valid),
@@ -86,6 +94,57 @@ module vlsu_store_path
   );
 
   assign {head_address, head_bank, head_tag, head_id} = command_head;
+
+  // cycles since each command was queued, saturating, in the queue's own entry order. As in the
+  // bank queue, the write only marks the entry fresh, to keep the count off the ring-input paths.
+  localparam int ENTRY_POINTER_BITS = $clog2(COMMAND_QUEUE_DEPTH);
+
+  function automatic logic [ENTRY_POINTER_BITS-1:0] next_entry_of(input logic [ENTRY_POINTER_BITS-1:0] entry);
+    return (entry == ENTRY_POINTER_BITS'(COMMAND_QUEUE_DEPTH - 1)) ? '0 : entry + 1'b1;
+  endfunction
+
+  logic [ENTRY_POINTER_BITS-1:0] age_write;
+  logic [ENTRY_POINTER_BITS-1:0] age_read;
+  logic [COMMAND_QUEUE_DEPTH-1:0] fresh;
+  logic [COMMAND_QUEUE_DEPTH-1:0][HOLD_BITS-1:0] age;
+  logic [HOLD_BITS-1:0] head_age;
+  logic head_held;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      age_write <= '0;
+      age_read <= '0;
+    end else begin
+      age_write <= command_push ? next_entry_of(age_write) : age_write;
+      age_read <= read ? next_entry_of(age_read) : age_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < COMMAND_QUEUE_DEPTH; entry++) begin
+      if (!reset_n) begin
+        fresh[entry] <= 1'b0;
+        age[entry] <= '0;
+      end else begin
+        fresh[entry] <= command_push && age_write == ENTRY_POINTER_BITS'(entry);
+        if (fresh[entry]) begin
+          age[entry] <= HOLD_BITS'(1);
+        end else if (age[entry] != '1) begin
+          age[entry] <= age[entry] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    head_age = '0;
+    for (int entry = 0; entry < COMMAND_QUEUE_DEPTH; entry++) begin
+      head_age = head_age | (age[entry] & {HOLD_BITS{age_read == ENTRY_POINTER_BITS'(entry) && !fresh[entry]}});
+    end
+  end
+
+  // the head reads the store buffer once its hold has run out
+  assign head_held = head_age < hold[head_bank];
 
   // store buffer read, at most two elements behind the ring
   logic pending;
@@ -100,7 +159,7 @@ module vlsu_store_path
   logic [WORD_ADDRESS_BITS-1:0] candidate_address;
   logic [ID_BITS-1:0] candidate_id;
 
-  assign read = command_valid && 32'(skid_count) + 32'(pending) < SKID_DEPTH;
+  assign read = command_valid && !head_held && 32'(skid_count) + 32'(pending) < SKID_DEPTH;
   assign command_credit = read;
 
   always_ff @(posedge clk) begin
