@@ -137,6 +137,7 @@ package pulpit_vlsu_tb_pkg;
     operation_record stores[$];
     int handshakes;
     int done_pulses;
+    logic seq_ready_seen;
 
     // lanes
     expected_delivery expected[LANES][$];
@@ -167,6 +168,7 @@ package pulpit_vlsu_tb_pkg;
     int core_reset_fall;
     int core_reset_rise;
     int core_reset_planned_rise;
+    int reads_at_reset;
     realtime core_rise_time;
     int first_seq_ready;
     int first_store_ready;
@@ -217,6 +219,7 @@ package pulpit_vlsu_tb_pkg;
       core_reset_fall = -100;
       core_reset_rise = -100;
       core_reset_planned_rise = -100;
+      reads_at_reset = 0;
       core_rise_time = 0;
       first_seq_ready = -1;
       first_store_ready = -1;

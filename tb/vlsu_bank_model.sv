@@ -45,6 +45,7 @@ module vlsu_bank_model
       if (epoch != bench.epoch) begin
         epoch = bench.epoch;
         held_valid = 0;
+        bench.reads_at_reset += responses.size();
         last_due = bench.core_reset_planned_rise - 14;
         foreach (responses[i]) begin
           responses[i].due = last_due;

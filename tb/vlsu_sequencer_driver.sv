@@ -57,6 +57,22 @@ module vlsu_sequencer_driver
       if (bench.stimulus_hold) offering = 0;
       seq_valid = offering;
 
+      // fields change freely while no operation is offered
+      if (!offering) begin
+        seq_store = random.chance(50);
+        seq_id = 2'(random.next());
+        seq_base = 32'(random.next());
+        seq_stride = 32'(random.next());
+        seq_last_index = 10'(random.next());
+      end
+
+      // an empty queue takes an operation whatever the link shows
+      bench.seq_ready_seen = seq_ready;
+      if (!offering && bench.quiet() && !bench.core_reset_pin_low
+          && bench.cycle > bench.core_reset_rise + 5 && seq_ready !== 1'b1) begin
+        bench.fail($sformatf("seq_ready is %b with the queue empty and seq_valid low", seq_ready));
+      end
+
       if (offering && seq_ready === 1'b1) begin
         taken = 1;
         bench.handshake(offered, bench.cycle);

@@ -115,6 +115,16 @@ module vlsu_test_program
     while (bench.sequencer_queue.size() > 0) @(negedge clk);
   endtask
 
+  task automatic expect_seq_ready(bit level, int count, string when);
+    repeat (count) begin
+      @(negedge clk);
+      if (bench.seq_ready_seen !== level) begin
+        bench.fail($sformatf("seq_ready is %b %s", bench.seq_ready_seen, when));
+        return;
+      end
+    end
+  endtask
+
   // register port
   function automatic register_access queue_access(bit write, bit [3:0] index, bit [31:0] data);
     register_access access;
@@ -309,18 +319,33 @@ module vlsu_test_program
     end
   endfunction
 
-  // meant to overfill lane 2's landing buffer: bank 1 stops under a load that maps lane 2 to it,
-  // then the next load brings lane 2's data from its own bank while bank 1 still drains its backlog
-  task automatic bounce_pattern(int first_region);
+  // Lane 2 stalls while bank 1 holds twelve of its elements (offset 7) and bank 3 twelve of the next
+  // load's (offset 1). Bank 3 stops only once the first load has passed it. Let go together, the two
+  // banks feed lane 2 from either side, one hop away on each leg, two elements a cycle into a
+  // landing buffer that only the skew buffer drains.
+  task automatic bounce_pattern(int first_region, output int bounced);
+    bit [31:0] first_count;
+    bit [31:0] last_count;
     bench.all_ready();
-    void'(load(region(first_region) + 32'(7 * 8), 8, 1024));
-    void'(load(region(first_region + 1), 8, 1024));
-    void'(load(region(first_region + 2) + 32'(1 * 8), 8, 1024));
-    cycles(40);
+    read_register(BOUNCES, first_count);
+    bench.lane_load_hold[2] = 1;
     bench.bank_hold[1] = 1;
-    cycles(150);
+    void'(load(region(first_region) + 32'(7 * 8), 8, 12 * LANES));
+    wait_sent();
+    cycles(60);
+    bench.bank_hold[3] = 1;
+    void'(load(region(first_region + 1) + 32'(1 * 8), 8, 12 * LANES));
+    wait_sent();
+    cycles(60);
     bench.bank_hold[1] = 0;
+    bench.bank_hold[3] = 0;
+    cycles(100);
+    bench.lane_load_hold[2] = 0;
     wait_quiet();
+    cycles(20);
+    read_register(BOUNCES, last_count);
+    bounced = int'(last_count - first_count);
+    $display("NOTE [%s] BOUNCES rose by %0d over the bounce pattern", test, bounced);
   endtask
 
   // a one-group load behind a full-rate stream of stores that fills the data ring
@@ -341,6 +366,7 @@ module vlsu_test_program
     int store_offsets[12] = '{3, 5, 0, 7, 2, 6, 1, 4, 0, 1, 7, 0};
     real load_rate;
     real store_rate;
+    real lane_store_rate;
     real write_rate;
     int latency[2];
     int worst_latency;
@@ -362,8 +388,12 @@ module vlsu_test_program
       void'(store(32'h0200_0000 + 32'(i * 'h4000 + store_offsets[i] * 8), 8, 1024));
     end
     wait_quiet();
-    store_rate = bench.rate(bench.store_cycles, 4 * 1024, 1024);
+    // the store buffers can hide a slower write side from the lanes, so the unit's store rate is
+    // the lower of the lane-port rate and the rate of writes into the banks
+    lane_store_rate = bench.rate(bench.store_cycles, 4 * 1024, 1024);
     write_rate = bench.rate(bench.write_cycles, 4 * 1024, 1024);
+    store_rate = (write_rate < lane_store_rate) ? write_rate : lane_store_rate;
+    if (bench.trace) bench.list_gaps(bench.write_cycles, 4 * 1024, 1024, "bank writes");
     bench.measuring = 0;
 
     for (int i = 0; i < 12; i += 3) begin
@@ -390,10 +420,12 @@ module vlsu_test_program
 
     cycles(20);
     read_register(BOUNCES, bounces);
-    $display("NOTE [%s] latency bank 0 to lane 7: %0d, bank 7 to lane 0: %0d; bank writes per cycle %0.3f",
-             test, latency[0], latency[1], write_rate);
+    $display("NOTE [%s] latency bank 0 to lane 7: %0d, bank 7 to lane 0: %0d",
+             test, latency[0], latency[1]);
     $display("FIGURE load_elements_per_cycle %0.3f", load_rate);
     $display("FIGURE store_elements_per_cycle %0.3f", store_rate);
+    $display("FIGURE store_lane_elements_per_cycle %0.3f", lane_store_rate);
+    $display("FIGURE store_bank_elements_per_cycle %0.3f", write_rate);
     $display("FIGURE load_latency_cycles %0d", worst_latency);
     $display("FIGURE credit_return_cycles %0d", credit_return);
     $display("FIGURE bounces %0d", bounces);
@@ -401,6 +433,8 @@ module vlsu_test_program
     if (store_rate < 8.0) bench.fail($sformatf("store rate %0.3f elements per cycle, below 8.0", store_rate));
     if (worst_latency > 26) bench.fail($sformatf("load latency %0d cycles, above 26", worst_latency));
     if (credit_return > 6) bench.fail($sformatf("credit return %0d cycles, above 6", credit_return));
+    if (bounces != 0) bench.fail($sformatf("BOUNCES is %0d after unit-stride traffic with every lane and bank ready",
+                                           bounces));
     finish_run();
   endtask
 
@@ -553,18 +587,24 @@ module vlsu_test_program
     bench.lane_load_hold[5] = 0;
     wait_quiet();
 
-    // the queue holds four operations behind one whose id is busy, and takes no fifth
+    // the queue holds four operations behind one whose id is busy, and takes no fifth; seq_ready
+    // stays low while it is full, with seq_valid low and then high
     for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 1;
-    void'(load(region(33), 8, 64, 0));
-    for (int i = 0; i < 5; i++) void'(load(region(34) + 32'(i * 'h100), 8, 8, 0));
     first_handshakes = bench.handshakes;
-    cycles(100);
+    void'(load(region(33), 8, 64, 0));
+    for (int i = 0; i < 4; i++) void'(load(region(34) + 32'(i * 'h100), 8, 8, 0));
+    wait_sent();
+    cycles(10);
+    expect_seq_ready(0, 30, "with the queue full and seq_valid low");
+    void'(load(region(34) + 32'h400, 8, 8, 0));
+    expect_seq_ready(0, 30, "with the queue full and seq_valid high");
     if (bench.handshakes - first_handshakes != 5) begin
       bench.fail($sformatf("with id 0 busy the sequencer link took %0d of 6 operations (expected 5)",
                            bench.handshakes - first_handshakes));
     end
     for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 0;
     wait_quiet();
+    expect_seq_ready(1, 30, "with the queue empty and seq_valid low");
 
     // load at offset 1, then a store at offset 3 chained to it: the store data crosses the load's slots
     first = load(region(28) + 32'h08, 8, 1024);
@@ -586,7 +626,7 @@ module vlsu_test_program
   // run 5: back-pressure from banks and lanes
   task automatic test_backpressure();
     operation_record previous;
-    bit [31:0] value;
+    int bounced;
     bench.back_pressure(70, 70, 70, 5, 20);
     for (int i = 0; i < 40; i++) begin
       previous = random_operation(6, 1, previous);
@@ -612,9 +652,9 @@ module vlsu_test_program
     end
     wait_quiet();
 
-    bounce_pattern(30);
-    read_register(BOUNCES, value);
-    $display("FIGURE bounces %0d", value);
+    bounce_pattern(30, bounced);
+    $display("FIGURE bounces %0d", bounced);
+    if (bounced == 0) bench.fail("BOUNCES did not count while two legs fed a stalled lane");
     finish_run();
   endtask
 
@@ -677,8 +717,12 @@ module vlsu_test_program
     end
     void'(load(region(1) + 32'h100, 8, 200));
     wait_sent();
+
+    // lanes 3 and 5 stall, so their skew buffers hold elements that the reset must forget
+    bench.lane_load_hold[3] = 1;
+    bench.lane_load_hold[5] = 1;
     cycles(40);
-    if (bench.quiet()) bench.note("nothing was in flight at the first core reset");
+    if (bench.quiet()) bench.fail("nothing was in flight at the first core reset");
     in_progress = queue_access(0, CONTROL, 0);
     while (in_progress.start_cycle == 0 && !in_progress.done) @(negedge reg_clk);
     @(negedge reg_clk);
@@ -690,6 +734,9 @@ module vlsu_test_program
         void'(load(region(30), 8, 8));
       end
     join
+    bench.lane_load_hold[3] = 0;
+    bench.lane_load_hold[5] = 0;
+    if (bench.reads_at_reset == 0) bench.fail("the banks held no read when the core reset began");
     // performed before the reset it completes with the old value, during the reset or after it;
     // otherwise it waits for the end and reads the reset value
     wait_access(in_progress);
@@ -723,7 +770,7 @@ module vlsu_test_program
     cycles(40);
 
     // second reset: register accesses that start while it lasts
-    if (bench.quiet()) bench.note("nothing was in flight at the second core reset");
+    if (bench.quiet()) bench.fail("nothing was in flight at the second core reset");
     fork
       core_reset(120, 0);
       begin
@@ -791,6 +838,7 @@ module vlsu_test_program
   task automatic test_registers();
     bit [31:0] value;
     int load_cycles;
+    int bounced;
     register_access burst[$];
 
     // reset values
@@ -857,14 +905,14 @@ module vlsu_test_program
     wait_quiet();
     check_ecc_counters("after faulty words");
     starvation_pattern(10, 3, load_cycles);
-    bounce_pattern(20);
+    bounce_pattern(20, bounced);
     cycles(20);
     read_register(WAIT_EVENTS, value);
     $display("NOTE [%s] WAIT_EVENTS %0d before clearing", test, value);
     if (value == 0) bench.fail("WAIT_EVENTS did not count behind the store stream");
     read_register(BOUNCES, value);
     $display("NOTE [%s] BOUNCES %0d before clearing", test, value);
-    if (value == 0) bench.note("no bounce was provoked, so clearing BOUNCES is tested from 0 only");
+    if (value == 0 || bounced == 0) bench.fail("BOUNCES did not count while two legs fed a stalled lane");
     for (int index = ECC_CORRECTED; index <= WAIT_EVENTS; index++) begin
       write_register(4'(index), 32'(bench.random.next()));
       expect_register(4'(index), 32'hffff_ffff, 0, "cleared by a write");
