@@ -50,4 +50,37 @@ sim-$(SIM_TOOL): $(TB_BUILD)/files.f $(TB_VECTORS)
 tb-vectors:
 	python3 tests/cases/secded_vectors.py
 
+# four-state run from power-up: no control output may be unknown once reset has acted
+XCHECK_BUILD := build/verif/xcheck
+XCHECK_TOP := vlsu_xcheck_tb
+XCHECK_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv rtl/macro/fakeregfile_128x64.sv tb/vlsu_xcheck_tb.sv
+
+.PHONY: xcheck xcheck-fault
+
+xcheck: XCHECK_LIST = $(XCHECK_BUILD)/files.f
+xcheck: $(TB_RTL_FILES) $(XCHECK_FILES)
+	mkdir -p $(XCHECK_BUILD)
+	printf '%s\n' $(TB_RTL_FILES) $(XCHECK_FILES) > $(XCHECK_LIST)
+	$(XCHECK_COMMAND) > $(XCHECK_BUILD)/xcheck.log 2>&1; status=$$?; \
+	  grep '^XCHECK' $(XCHECK_BUILD)/xcheck.log | head -n 20; \
+	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_BUILD)/xcheck.log
+
+# A copy of the RTL whose seq_ready also needs a flop that nothing resets must fail the check.
+XCHECK_FAULT_BUILD := build/verif/xcheck_fault
+
+xcheck-fault: XCHECK_LIST = $(XCHECK_FAULT_BUILD)/files.f
+xcheck-fault: $(TB_RTL_FILES) $(XCHECK_FILES)
+	rm -rf $(XCHECK_FAULT_BUILD)
+	mkdir -p $(XCHECK_FAULT_BUILD)
+	cp --parents $(TB_RTL_FILES) $(XCHECK_FAULT_BUILD)/
+	sed -i 's/^\(  assign seq_ready = \)\(.*\);$$/  logic planted_hold;\n  always_ff @(posedge clk) planted_hold <= planted_hold;\n\1\2 \&\& planted_hold;/' \
+	  $(XCHECK_FAULT_BUILD)/rtl/spine/vlsu_operation_queue.sv
+	@grep -q 'planted_hold;$$' $(XCHECK_FAULT_BUILD)/rtl/spine/vlsu_operation_queue.sv \
+	  || { echo "xcheck-fault: the register could not be planted"; exit 1; }
+	printf '%s\n' $(addprefix $(XCHECK_FAULT_BUILD)/,$(TB_RTL_FILES)) $(XCHECK_FILES) > $(XCHECK_LIST)
+	@if $(XCHECK_COMMAND) > $(XCHECK_FAULT_BUILD)/xcheck.log 2>&1; then \
+	  echo "xcheck passed a design with an uninitialised control register"; exit 1; fi
+	@grep -m 1 '^XCHECK unknown seq_ready' $(XCHECK_FAULT_BUILD)/xcheck.log
+	@echo "xcheck failed on the planted register, as it must"
+
 -include tools/sim.mk
