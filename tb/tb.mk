@@ -83,4 +83,45 @@ xcheck-fault: $(TB_RTL_FILES) $(XCHECK_FILES)
 	@grep -m 1 '^XCHECK unknown seq_ready' $(XCHECK_FAULT_BUILD)/xcheck.log
 	@echo "xcheck failed on the planted register, as it must"
 
+# scan shift through every chain of the placed slice; the database is the layout flow's and is
+# never rebuilt from here, so the netlist is written afresh from it on every run
+SCAN_BUILD := build/verif/scan
+SCAN_DATABASE ?= build/flow/vlsu_slice/results/asap7/vlsu_slice/base/3_place.odb
+SCAN_STITCH_LOG ?= build/flow/vlsu_slice/logs/asap7/vlsu_slice/base/3_1_place_gp_skip_io.log
+SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_MODELS = $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*.v) $(SCAN_CELLS)/empty.v rtl/macro/fakeregfile_128x64.sv
+
+.PHONY: scan-shift-slice scan-shift-slice-fault scan-netlist-slice
+
+# The kit has models of its RVT cells only, whose function the LVT and SLVT cells share, so the
+# simulated copy of the netlist names the RVT cells.
+scan-netlist-slice:
+	@test -f $(SCAN_DATABASE) || { echo "no placed slice at $(SCAN_DATABASE): make place-slice first"; exit 1; }
+	mkdir -p $(SCAN_BUILD)
+	SCAN_DATABASE=$(SCAN_DATABASE) SCAN_NETLIST=$(SCAN_BUILD)/vlsu_slice_placed.v \
+	  $(PNR_EXE) -no_init -exit -threads 4 tb/scan/write_netlist.tcl > $(SCAN_BUILD)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(SCAN_BUILD)/write_netlist.log; exit 1; }
+	sed -E 's/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(SCAN_BUILD)/vlsu_slice_placed.v > $(SCAN_BUILD)/vlsu_slice.v
+	sed -n 's/^scan chain \([0-9]*\): \([0-9]*\) flops$$/\2/p' $(SCAN_STITCH_LOG) | xargs printf '%x\n' > $(SCAN_BUILD)/lengths.hex
+	@test $$(wc -l < $(SCAN_BUILD)/lengths.hex) -eq 16 || { echo "the stitch log does not give 16 chain lengths"; exit 1; }
+
+scan-shift-slice: SCAN_LIST = $(SCAN_BUILD)/files.f
+scan-shift-slice: scan-netlist-slice
+	printf '%s\n' $(SCAN_MODELS) $(SCAN_BUILD)/vlsu_slice.v tb/vlsu_scan_shift_tb.sv > $(SCAN_LIST)
+	$(SCAN_SHIFT_COMMAND) +lengths=$(SCAN_BUILD)/lengths.hex > $(SCAN_BUILD)/shift.log 2>&1; status=$$?; \
+	  grep '^SCAN' $(SCAN_BUILD)/shift.log; \
+	  test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_BUILD)/shift.log
+
+# The 1000th scan input of the netlist is tied to 0 in a copy, which cuts one chain, and the check must fail.
+scan-shift-slice-fault: SCAN_LIST = $(SCAN_BUILD)/fault_files.f
+scan-shift-slice-fault: scan-netlist-slice
+	line=$$(grep -n '\.SI(' $(SCAN_BUILD)/vlsu_slice.v | sed -n 1000p | cut -d: -f1); \
+	  test -n "$$line" && sed "$${line}s/\.SI([^)]*)/.SI(1'b0)/" $(SCAN_BUILD)/vlsu_slice.v > $(SCAN_BUILD)/vlsu_slice_cut.v
+	@cmp -s $(SCAN_BUILD)/vlsu_slice.v $(SCAN_BUILD)/vlsu_slice_cut.v && { echo "scan-shift-slice-fault: no chain was cut"; exit 1; } || true
+	printf '%s\n' $(SCAN_MODELS) $(SCAN_BUILD)/vlsu_slice_cut.v tb/vlsu_scan_shift_tb.sv > $(SCAN_LIST)
+	@if $(SCAN_SHIFT_COMMAND) +lengths=$(SCAN_BUILD)/lengths.hex > $(SCAN_BUILD)/shift_fault.log 2>&1; then \
+	  echo "scan shift passed a netlist with a cut chain"; exit 1; fi
+	@grep '^SCAN chain .* differ' $(SCAN_BUILD)/shift_fault.log
+	@echo "scan shift failed on the cut chain, as it must"
+
 -include tools/sim.mk
