@@ -32,8 +32,11 @@ module vlsu_register_port
     .data_out (acknowledge_seen)
   );
 
-  // a new access waits until the core side has dropped the previous acknowledge
-  assign start = reg_req && !request && !acknowledge_seen;
+  // a new access waits until the core side has dropped the previous
+  // acknowledge, and never starts in the reg_ack cycle, where a core reset
+  // may already have cut the acknowledge short while reg_req still belongs
+  // to the access that ends
+  assign start = reg_req && !request && !acknowledge_seen && !reg_ack;
   assign finish = request && acknowledge_seen;
 
   always_ff @(posedge reg_clk) begin

@@ -36,6 +36,7 @@ module vlsu_register_unit
 
   // request crossing
   logic request_seen;
+  logic performed;
   logic access;
   logic write_access;
 
@@ -47,18 +48,25 @@ module vlsu_register_unit
     .data_out (request_seen)
   );
 
-  // a core reset holds the acknowledge low, so an access that meets the
-  // reset waits and is performed once the reset ends
-  assign access = request_seen && !acknowledge;
+  // performed stays through a core reset, so that an access performed before
+  // it is not repeated after it; the acknowledge that the reset lowers is
+  // raised again and completes the access with the held read data
+  assign access = request_seen && !performed && rst_n;
   assign write_access = access && access_write;
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      performed <= 1'b1;
+    end else if (!request_seen) begin
+      performed <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-    end else if (access) begin
-      acknowledge <= 1'b1;
-    end else if (!request_seen) begin
-      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= access || (performed && request_seen);
     end
   end
 
@@ -130,7 +138,7 @@ module vlsu_register_unit
     assign counter[index] = value;
   end
 
-  // read data, held until the access ends
+  // read data, held until the next access and through a core reset
   logic [31:0] register_value;
   logic        read_clk;
 
