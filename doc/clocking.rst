@@ -98,7 +98,7 @@ the data on either side is held stable while the other side samples it.
    * - ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - ``clk``
-     - held by the requester, sampled when the synchronized request is seen
+     - held in the register port's own flops from the start of the access, sampled when the synchronized request is seen
    * - acknowledge level
      - ``clk``
      - ``reg_clk``

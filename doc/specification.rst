@@ -386,10 +386,13 @@ acknowledge level, which the ``reg_clk`` side sees through a two-flop
 synchronizer. It then registers the read data (stable by then), pulses
 ``reg_ack`` and lowers its request; the ``clk`` side lowers its acknowledge
 when it sees the request low. A core reset holds the ``clk`` side's
-acknowledge low, so an access waits until the reset ends; if the reset
-lowered an acknowledge that the ``reg_clk`` side had not yet seen, the access
-is performed again after the reset. A register reset lowers the request,
-and the ``clk`` side follows.
+acknowledge low, so an access waits until the reset ends. An access is
+performed once per request and only out of reset: a flag that the core reset
+does not clear records that it was performed, and if the reset lowered its
+acknowledge, the acknowledge is raised again after the reset without a
+second access, with the read data held from the access. No access starts in
+the ``reg_ack`` cycle. A register reset lowers the request, and the ``clk``
+side follows.
 
 Lane slice
 ----------
