@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] flat_design.tcl]
+report_parasitic_annotation
+
+set report [open $::env(FLAT_REPORT) w]
+puts $report "# mode $mode, corner $corner"
+puts $report [join {kind launch capture check slack failing startpoint endpoint} \t]
+
+# setup at SS only, hold at both corners
+set checks [expr {$corner eq "SS" ? {setup hold} : {hold}}]
+set path_types {setup max hold min}
+
+# A found path lives only until the next search, so its figures are taken at once.
+proc worst {check through} {
+  global path_types
+  set type [dict get $path_types $check]
+  set through [expr {$through eq "" ? {} : [list -through $through]}]
+  set ends [find_timing_paths {*}$through -path_delay $type -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return {none 0 - -}
+  }
+  set end [lindex $ends 0]
+  set result [list [format %.2f [get_property $end slack]] \
+    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  if {$through eq ""} {
+    set failing [sta::endpoint_violation_count $type]
+  } else {
+    set failing [llength [find_timing_paths {*}$through -path_delay $type -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max -0.001]]
+  }
+  return [linsert $result 1 $failing]
+}
+
+# whole block
+foreach check $checks {
+  puts $report [join [list block - - $check {*}[worst $check ""]] \t]
+}
+
+# Ring hops, by the unit that launches and the one that captures. A hop into a slice is found through
+# the slice's input pins of the leg, and a hop into a spine stop through the output pins of slice 3 or 4.
+set hops {}
+foreach slice $slices {
+  regexp {(\d+)$} $slice -> index
+  set west [expr {$index < 4}]
+  if {$index == 3 || $index == 4} {
+    set previous spine
+    lappend hops $index spine [get_pins $slice/*ring_inward_out*]
+  } else {
+    set previous [expr {$west ? $index + 1 : $index - 1}]
+  }
+  # the far slices take their own outward outputs back through the turn
+  if {$index == 0 || $index == 7} {
+    set next $index
+  } else {
+    set next [expr {$west ? $index - 1 : $index + 1}]
+  }
+  lappend hops $previous $index [get_pins $slice/*ring_outward_in*]
+  lappend hops $next $index [get_pins $slice/*ring_inward_in*]
+}
+
+foreach {launch capture pins} $hops {
+  foreach check $checks {
+    puts $report [join [list hop $launch $capture $check {*}[worst $check $pins]] \t]
+    flush $report
+  }
+}
+puts $report "# end"
+close $report

@@ -1,0 +1,155 @@
+SCRIPTS_OUT := build/scripts
+
+# inputs: the final netlists, DEFs, parasitics and voltage files of each level's sign-off run
+SIGNOFF_RUNS ?= build/signoff
+TARGETS_TOP_RUN ?= $(SIGNOFF_RUNS)/pulpit_vlsu
+TARGETS_SLICE_RUN ?= $(SIGNOFF_RUNS)/vlsu_slice
+FLAT_TOP_NETLIST ?= $(TARGETS_TOP_RUN)/layout/final.v
+FLAT_SLICE_NETLIST ?= $(TARGETS_SLICE_RUN)/layout/final.v
+FLAT_TOP_PARASITICS ?= $(TARGETS_TOP_RUN)/parasitics
+FLAT_SLICE_PARASITICS ?= $(TARGETS_SLICE_RUN)/parasitics
+TARGETS_TOP_DEF ?= $(TARGETS_TOP_RUN)/layout/final.def
+TARGETS_SLICE_DEF ?= $(TARGETS_SLICE_RUN)/layout/final.def
+TARGETS_VOLTAGE ?= $(TARGETS_TOP_RUN)/ir/VDD.voltage.csv $(TARGETS_TOP_RUN)/ir/VSS.voltage.csv
+TARGETS_SLICE_LEF ?= build/flow/vlsu_slice/views/vlsu_slice.lef
+
+TARGETS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TARGETS_LEFS = $(addprefix $(TARGETS_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_SRAM_1x_220121a.lef \
+  fakeregfile_128x64.lef) $(TARGETS_SLICE_LEF)
+# placement, the tree and repair add cells to the 48% at which the outline is sized (see doc/signoff.rst)
+TARGETS_UTILIZATION_TOLERANCE := 3.0
+TARGETS_HOLD_PATTERN ?= hold*
+
+SCRIPTS_STA := sta -no_init -no_splash -threads 4 -exit
+SCRIPTS_OPENROAD := openroad -no_init -threads 4 -exit
+FLAT_ENV = PLATFORM_DIR=$(TARGETS_PLATFORM) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST)
+TARGETS_ENV = TARGETS_LEFS="$(TARGETS_LEFS)" TARGETS_SLICE_DEF=$(TARGETS_SLICE_DEF) TARGETS_TOP_DEF=$(TARGETS_TOP_DEF) \
+  TARGETS_UTILIZATION_TOLERANCE=$(TARGETS_UTILIZATION_TOLERANCE) TARGETS_HOLD_PATTERN='$(TARGETS_HOLD_PATTERN)'
+
+.PHONY: flat-timing targets targets-faults slice-utilization channels cell-mix clock-tree slice-ir-drop
+
+# flat timing, one session for each mode and corner
+FLAT_OUT := $(SCRIPTS_OUT)/flat
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+
+# $(1) session, $(2) top SPEF, $(3) slice SPEF, $(4) table
+define flat_session
+$(FLAT_ENV) FLAT_MODE=$(firstword $(subst _, ,$(1))) FLAT_CORNER=$(lastword $(subst _, ,$(1))) \
+  FLAT_SDC=constraints/pulpit_vlsu_$(firstword $(subst _, ,$(1))).sdc \
+  FLAT_TOP_SPEF=$(2) FLAT_SLICE_SPEF=$(3) FLAT_REPORT=$(4) $(SCRIPTS_STA) scripts/flat_timing.tcl
+endef
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@$(foreach session,$(FLAT_SESSIONS),echo "flat timing: $(session), log in $(FLAT_OUT)/$(session).log"; \
+	  rm -f $(FLAT_OUT)/$(session).tsv; \
+	  $(call flat_session,$(session),$(FLAT_TOP_PARASITICS)/$(lastword $(subst _, ,$(session))).spef,$(FLAT_SLICE_PARASITICS)/$(lastword $(subst _, ,$(session))).spef,$(FLAT_OUT)/$(session).tsv) \
+	    > $(FLAT_OUT)/$(session).log 2>&1 || echo "flat timing: the $(session) session failed";)
+	@python3 scripts/flat_summary.py $(FLAT_SESSIONS:%=$(FLAT_OUT)/%.tsv) > $(FLAT_OUT)/summary.txt; \
+	  status=$$?; cat $(FLAT_OUT)/summary.txt; exit $$status
+
+# targets of the specification that the sign-off command does not measure
+TARGETS_OUT := $(SCRIPTS_OUT)/targets
+TARGETS := slice-utilization channels cell-mix clock-tree slice-ir-drop
+
+slice-utilization:
+	@mkdir -p $(TARGETS_OUT)
+	@$(TARGETS_ENV) $(SCRIPTS_OPENROAD) scripts/slice_utilization.tcl > $(TARGETS_OUT)/$@.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|slice)' $(TARGETS_OUT)/$@.log; exit $$status
+
+channels:
+	@mkdir -p $(TARGETS_OUT)
+	@$(TARGETS_ENV) $(SCRIPTS_OPENROAD) scripts/channels.tcl > $(TARGETS_OUT)/$@.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|     )' $(TARGETS_OUT)/$@.log; exit $$status
+
+cell-mix:
+	@mkdir -p $(TARGETS_OUT)
+	@$(FLAT_ENV) $(TARGETS_ENV) FLAT_CORNER=SS $(SCRIPTS_STA) scripts/cell_mix.tcl > $(TARGETS_OUT)/$@.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(TARGETS_OUT)/$@.log; exit $$status
+
+# insertion delay, skew and the latency at the slice clock pins, flat, at each corner
+clock-tree:
+	@mkdir -p $(TARGETS_OUT)
+	@failed=0; for corner in SS FF; do \
+	  $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_SDC=constraints/pulpit_vlsu_func.sdc \
+	    FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$corner.spef FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$$corner.spef \
+	    $(SCRIPTS_STA) scripts/clock_tree.tcl > $(TARGETS_OUT)/$@_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL)' $(TARGETS_OUT)/$@_$$corner.log || { echo "FAIL clock tree at $$corner: no result"; failed=1; }; \
+	done; exit $$failed
+
+slice-ir-drop:
+	@mkdir -p $(TARGETS_OUT)
+	@python3 scripts/slice_ir_drop.py $(TARGETS_VOLTAGE) > $(TARGETS_OUT)/$@.log 2>&1; \
+	  status=$$?; cat $(TARGETS_OUT)/$@.log; exit $$status
+
+targets:
+	@passed=0; failed=0; \
+	for target in $(TARGETS); do \
+	  echo "== $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "targets: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each script must fail on a copy of its input with one value broken, and name that value.
+FAULTS_OUT := $(SCRIPTS_OUT)/faults
+FAULTS := fault-utilization fault-channels fault-slvt fault-hold fault-clock-tree fault-ir-drop fault-flat-timing
+.PHONY: $(FAULTS)
+
+# $(1) fault, $(2) command, $(3) line that the failure must print
+define expect_failure
+	@if $(2) > $(FAULTS_OUT)/$(1).log 2>&1; then echo "$(1): the script passed a broken input"; exit 1; fi
+	@grep -F -- '$(3)' $(FAULTS_OUT)/$(1).log || { echo "$(1): the script failed, but not on the broken value"; exit 1; }
+	@echo "$(1): failed as it must"
+endef
+
+fault-utilization:
+	@mkdir -p $(FAULTS_OUT)
+	python3 scripts/broken_copy.py widen-row $(TARGETS_SLICE_DEF) $(FAULTS_OUT)/wide_row.def 3
+	$(call expect_failure,$@,$(MAKE) --no-print-directory slice-utilization TARGETS_SLICE_DEF=$(FAULTS_OUT)/wide_row.def,FAIL slice utilization)
+
+fault-channels:
+	@mkdir -p $(FAULTS_OUT)
+	python3 scripts/broken_copy.py move $(TARGETS_TOP_DEF) $(FAULTS_OUT)/moved_slice.def u_slice_5 8
+	$(call expect_failure,$@,$(MAKE) --no-print-directory channels TARGETS_TOP_DEF=$(FAULTS_OUT)/moved_slice.def,FAIL channel u_slice_4 to u_slice_5)
+
+# every regular-Vt cell of the slice turned into its SLVT twin
+fault-slvt:
+	@mkdir -p $(FAULTS_OUT)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FLAT_SLICE_NETLIST) > $(FAULTS_OUT)/slvt_slice.v
+	$(call expect_failure,$@,$(MAKE) --no-print-directory cell-mix FLAT_SLICE_NETLIST=$(FAULTS_OUT)/slvt_slice.v,FAIL SLVT share)
+
+# every standard cell of the slice named as a hold buffer
+fault-hold:
+	@mkdir -p $(FAULTS_OUT)
+	sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ +)(\\?)/\1\2hold_/' $(FLAT_SLICE_NETLIST) > $(FAULTS_OUT)/hold_slice.v
+	$(call expect_failure,$@,$(MAKE) --no-print-directory cell-mix FLAT_SLICE_NETLIST=$(FAULTS_OUT)/hold_slice.v,FAIL hold buffers slice)
+
+# the leaf wire of the trunk to slices 4 and 5 fifty times as heavy
+fault-clock-tree:
+	@mkdir -p $(FAULTS_OUT)/clock
+	python3 scripts/broken_copy.py spef-net $(FLAT_TOP_PARASITICS)/SS.spef $(FAULTS_OUT)/clock/SS.spef u_slice_5:clk 50
+	cp $(FLAT_TOP_PARASITICS)/FF.spef $(FAULTS_OUT)/clock/FF.spef
+	$(call expect_failure,$@,$(MAKE) --no-print-directory clock-tree FLAT_TOP_PARASITICS=$(FAULTS_OUT)/clock,FAIL slice clock pins within)
+
+# one lowered voltage at the pins of slice 5
+fault-ir-drop:
+	@mkdir -p $(FAULTS_OUT)
+	python3 scripts/broken_copy.py voltage $(firstword $(TARGETS_VOLTAGE)) $(FAULTS_OUT)/$(notdir $(firstword $(TARGETS_VOLTAGE))) u_slice_5 0.02
+	$(call expect_failure,$@,$(MAKE) --no-print-directory slice-ir-drop TARGETS_VOLTAGE="$(FAULTS_OUT)/$(notdir $(firstword $(TARGETS_VOLTAGE))) $(wordlist 2,9,$(TARGETS_VOLTAGE))",FAIL drop at the slice pins)
+
+# one data-ring wire from slice 4 to slice 5 two hundred times as heavy, timed in func at SS alone
+fault-flat-timing:
+	@mkdir -p $(FAULTS_OUT)
+	python3 scripts/broken_copy.py spef-net $(FLAT_TOP_PARASITICS)/SS.spef $(FAULTS_OUT)/ring_wire.spef 'u_slice_5:dring_outward_in[100]' 200
+	$(call expect_failure,$@,$(call flat_session,func_SS,$(FAULTS_OUT)/ring_wire.spef,$(FLAT_SLICE_PARASITICS)/SS.spef,$(FAULTS_OUT)/func_SS.tsv) \
+	  && python3 scripts/flat_summary.py $(FAULTS_OUT)/func_SS.tsv,FAIL hop 4 -> 5: setup)
+
+targets-faults:
+	@passed=0; failed=0; \
+	for fault in $(FAULTS); do \
+	  if $(MAKE) --no-print-directory $$fault; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "targets-faults: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
