@@ -203,8 +203,18 @@ module vlsu_bank_port
     response.data = candidate_data;
   end
 
-  too_many_reads : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) outstanding <= OUTSTANDING_BITS'(RESPONSE_BUFFER_DEPTH));
-  read_accounting : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 32'(outstanding) == 32'(read_count) + 32'(response_valid) + 32'(waiting_count));
-  response_without_read : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(response_arrived && !read_head_valid));
+  // the checks start once the reset has acted, because a random start state breaks them before.
+  // The flag is a bit, which starts at 0 even then, and synthesis drops it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  too_many_reads : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (outstanding <= OUTSTANDING_BITS'(RESPONSE_BUFFER_DEPTH)));
+  read_accounting : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(outstanding) == 32'(read_count) + 32'(response_valid) + 32'(waiting_count)));
+  response_without_read : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(response_arrived && !read_head_valid)));
 
 endmodule

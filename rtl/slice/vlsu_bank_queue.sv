@@ -162,7 +162,17 @@ module vlsu_bank_queue
   assign head_lane = head_data[TAG_BITS +: INDEX_BITS];
   assign head_tag = head_data[TAG_BITS-1:0];
 
-  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 32'(count) + 32'(written) - 32'(pop) <= DEPTH);
-  underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(pop && count == '0));
+  // the checks start once the reset has acted, because a random start state breaks them before.
+  // The flag is a bit, which starts at 0 even then, and synthesis drops it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(count) + 32'(written) - 32'(pop) <= DEPTH));
+  underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(pop && count == '0)));
 
 endmodule

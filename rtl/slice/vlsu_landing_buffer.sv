@@ -155,7 +155,17 @@ module vlsu_landing_buffer
   assign {head_data, head_error, head_tag, head_id} = head;
   assign {second_data, second_error, second_tag, second_id} = second;
 
-  second_without_head : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(drain_second && !second_valid));
-  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 32'(count) + 32'(written) - 32'(head_valid) - 32'(drain_second) <= DEPTH);
+  // the checks start once the reset has acted, because a random start state breaks them before.
+  // The flag is a bit, which starts at 0 even then, and synthesis drops it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  second_without_head : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(drain_second && !second_valid)));
+  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(count) + 32'(written) - 32'(head_valid) - 32'(drain_second) <= DEPTH));
 
 endmodule

@@ -285,8 +285,18 @@ module vlsu_load_return
     assign output_payload[index] = value;
   end
 
-  double_arrival : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(parked && arrival_read[parked_index]));
-  tag_range : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(head_valid && head_tag >= TAG_BITS'(TAG_MODULUS)));
-  skew_same_address : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(parked && read && parked_tag == read_tag));
+  // the checks start once the reset has acted, because a random start state breaks them before.
+  // The flag is a bit, which starts at 0 even then, and synthesis drops it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  double_arrival : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(parked && arrival_read[parked_index])));
+  tag_range : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(head_valid && head_tag >= TAG_BITS'(TAG_MODULUS))));
+  skew_same_address : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(parked && read && parked_tag == read_tag)));
 
 endmodule

@@ -83,9 +83,19 @@ module vlsu_slice_fifo #(
     end
   end
 
-  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && !pop && count == COUNT_BITS'(DEPTH)));
-  capture_into_full : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(capture && !pop && count == COUNT_BITS'(DEPTH)));
-  capture_covers_push : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(push && !capture));
-  underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(pop && count == '0));
+  // the checks start once the reset has acted, because a random start state breaks them before.
+  // The flag is a bit, which starts at 0 even then, and synthesis drops it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(push && !pop && count == COUNT_BITS'(DEPTH))));
+  capture_into_full : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(capture && !pop && count == COUNT_BITS'(DEPTH))));
+  capture_covers_push : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(push && !capture)));
+  underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(pop && count == '0)));
 
 endmodule

@@ -215,9 +215,19 @@ module vlsu_store_path
     store.data = candidate_data;
   end
 
-  buffer_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) count <= COUNT_BITS'(STORE_BUFFER_DEPTH));
-  command_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 32'(command_count) <= COMMAND_QUEUE_DEPTH);
-  read_before_write : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read && count == '0));
-  store_same_address : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(read && accepted && head_tag == write_pointer));
+  // the checks start once the reset has acted, because a random start state breaks them before.
+  // The flag is a bit, which starts at 0 even then, and synthesis drops it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  buffer_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (count <= COUNT_BITS'(STORE_BUFFER_DEPTH)));
+  command_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(command_count) <= COMMAND_QUEUE_DEPTH));
+  read_before_write : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(read && count == '0)));
+  store_same_address : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(read && accepted && head_tag == write_pointer)));
 
 endmodule
