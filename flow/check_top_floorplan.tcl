@@ -72,7 +72,7 @@ set spine_high [lindex $edges 9]
 # every slice spans the die's height but for the rows of port buffers and
 # ties above and below it
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set edge_limit [expr { ($::env(TOP_EDGE_ROWS) + 1) * $row_height }]
+set edge_limit [expr { ($::env(TOP_EDGE_ROWS) + 1) * $row_height + round($::env(TOP_EDGE_GAP) * $dbu) }]
 foreach inst $slices {
   set box [$inst getBBox]
   set below [expr { [$box yMin] - [$die yMin] }]

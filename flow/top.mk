@@ -70,7 +70,9 @@ final-top:
 	$(TOP_FLOW) clean_finish
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-finish
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-gds
-	$(MAKE) --no-print-directory -f flow/top.mk top-def image-top report-top-trunk TOP_STAGE=6_final
+	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	$(MAKE) --no-print-directory -f flow/top.mk image-top report-top-trunk TOP_STAGE=6_final
 
 top-def:
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/write_def.tcl \

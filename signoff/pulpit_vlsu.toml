@@ -1,6 +1,10 @@
 include = "signoff/pulpit_vlsu.limits.toml"
 design = "designs/pulpit_vlsu.json"
 
+# the slice's views; a diagnostic run may point at another set with -D views=DIR
+[vars]
+views = "build/flow/vlsu_slice/views"
+
 [files]
 synth = "build/synth/pulpit_vlsu/synth.v"
 def = "build/flow/pulpit_vlsu/final.def"
@@ -13,9 +17,9 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "vlsu_slice"
-lef = "build/flow/vlsu_slice/views/vlsu_slice.lef"
+lef = "$views/vlsu_slice.lef"
 gds = "build/flow/vlsu_slice/final.gds"
-lib = { slow = "build/flow/vlsu_slice/views/vlsu_slice_SS.lib", typical = "build/flow/vlsu_slice/views/vlsu_slice_TT.lib", fast = "build/flow/vlsu_slice/views/vlsu_slice_FF.lib" }
+lib = { slow = "$views/vlsu_slice_SS.lib", typical = "$views/vlsu_slice_TT.lib", fast = "$views/vlsu_slice_FF.lib" }
 
 [[mode]]
 name = "func"

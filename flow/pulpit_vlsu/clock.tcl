@@ -1,4 +1,8 @@
 global target_slow target_fast
+if { [info exists ::env(TOP_ROUTER_TCL)] && $::env(TOP_ROUTER_TCL) ne "" } {
+  source $::env(TOP_ROUTER_TCL)
+}
+
 # port budgets count from the built tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)

@@ -24,8 +24,10 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # floorplan
 export TOP_CHANNEL_WIDTH = 4.0
 export TOP_END_CHANNEL_WIDTH = 2.0
-export TOP_EDGE_ROWS = 4
-export TOP_SPINE_UTILIZATION = 0.50
+export TOP_EDGE_ROWS = 6
+export TOP_EDGE_GAP = 0.2
+export TOP_SPINE_STRAP_INSET = 3.0
+export TOP_SPINE_UTILIZATION = 0.40
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0
 export MACRO_PLACE_HALO = 0.5 0
@@ -70,3 +72,13 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export TOP_TURNS_TCL = $(TOP_FLOW_DIR)/turns.tcl
+export TOP_ROUTING_ADJUSTMENT = 0.05
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# final report and GDS; the slices' GDS joins the merge once the slice's
+# layout has written it
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+export TOP_SLICE_GDS = $(abspath $(TOP_FLOW_DIR)/../../build/flow/vlsu_slice/final.gds)
+export ADDITIONAL_GDS = $(wildcard $(TOP_SLICE_GDS))
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fakeregfile.*,vlsu_slice|fakeregfile.*)

@@ -38,6 +38,8 @@ set site_width [expr { double([$site getWidth]) / $dbu }]
 # The slices fill the height between two strips of rows at the die's south and
 # north edges, which hold the port buffers and ties of the slice pins there,
 # since the slice abstract blocks M1 to M5 and all of M6 below its corridor.
+# A gap between a strip and the slice keeps the via stacks on the strip's
+# last rail off the slice pins.
 # The slices sit on the common pitch of their horizontal pin layers, so that
 # those pins fall on the top's tracks.
 set pitches {}
@@ -62,9 +64,10 @@ foreach pitch [lsort -unique -integer $pitches] {
 }
 set row_height [$site getHeight]
 set edge_rows $::env(TOP_EDGE_ROWS)
-set slice_y [expr { int(ceil(double($edge_rows * $row_height) / $grid)) * $grid }]
+set edge_gap [expr { round($::env(TOP_EDGE_GAP) * $dbu) }]
+set slice_y [expr { int(ceil(double($edge_rows * $row_height + $edge_gap) / $grid)) * $grid }]
 set slice_top [expr { $slice_y + [$slice_master getHeight] }]
-set die_high [expr { (int(ceil(double($slice_top) / $row_height)) + $edge_rows) * $row_height }]
+set die_high [expr { (int(ceil(double($slice_top + $edge_gap) / $row_height)) + $edge_rows) * $row_height }]
 
 # spine width from its cell area
 set halo $::env(MACRO_ROWS_HALO_X)

@@ -15,30 +15,38 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
-# M7 feeds the slices' M6 straps and the rails of the spine and channels;
-# every stretch of rows gets its own set so that each channel is crossed
+# M7 feeds the slices' M6 straps and the rails of the spine, the channels
+# and the edge rows; every slice, channel and the spine gets its own set.
+# The end channels get none, since the stacks down to M2 would crowd the
+# turns of the data ring there.
 set strap_width 0.544
 set strap_spacing 0.2
 set strap_pitch 4.32
-set stretches {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend stretches [list [$box xMin] [$box xMax]]
-}
+set slices {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "BLOCK" } {
     set box [$inst getBBox]
-    lappend stretches [list [$box xMin] [$box xMax]]
+    lappend slices [list [$box xMin] [$box xMax]]
   }
 }
+set slices [lsort -integer -index 0 $slices]
+# In the spine the straps keep clear of its edges, where the ring wires that
+# meet a strap's via stack on their track need room to step aside.
+set inset [expr { round($::env(TOP_SPINE_STRAP_INSET) * $dbu) }]
 set merged {}
-foreach stretch [lsort -integer -index 0 [lsort -unique $stretches]] {
-  lassign $stretch low high
-  if { [llength $merged] && $low <= [lindex $merged end 1] } {
-    lset merged end 1 [expr { max($high, [lindex $merged end 1]) }]
-  } else {
-    lappend merged $stretch
+set previous ""
+foreach slice $slices {
+  if { $previous ne "" } {
+    set low [lindex $previous 1]
+    set high [lindex $slice 0]
+    if { $high - $low > 10 * $dbu } {
+      set low [expr { $low + $inset }]
+      set high [expr { $high - $inset }]
+    }
+    lappend merged [list $low $high]
   }
+  lappend merged $slice
+  set previous $slice
 }
 set pair [expr { 2 * $strap_width + $strap_spacing }]
 foreach stretch $merged {
@@ -50,12 +58,27 @@ foreach stretch $merged {
     -pitch $strap_pitch -offset [format %.3f $offset] -number_of_straps $count
 }
 
+# the ties in the end channels draw no more than leakage, so a pair of M3
+# straps there joins their rails to the edge rows
+set end_width 0.090
+set end_spacing 0.2
+foreach {low high} [list [$core xMin] [lindex $slices 0 0] [lindex $slices end 1] [$core xMax]] {
+  set offset [expr { [um [expr { $low - [$core xMin] }]] + ([um [expr { $high - $low }]] - $::env(MACRO_ROWS_HALO_X)) / 2 \
+    - $end_width - $end_spacing / 2 }]
+  if { $low > [$core xMin] } {
+    set offset [expr { $offset + $::env(MACRO_ROWS_HALO_X) }]
+  }
+  add_pdn_stripe -grid top -layer M3 -width $end_width -spacing $end_spacing -pitch 1.0 \
+    -offset [format %.3f $offset] -number_of_straps 1
+}
+
 # M8 and M9 carry power only
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0 -extend_to_boundary
 
 # cut pitches keep V6 and V7 cuts 45 nm apart and V8 cuts 57 nm apart
 add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.12 0.12}

@@ -76,7 +76,8 @@ proc on_track_origin { block master orient nominal direction forward } {
 
 # west half mirrored, east half as drawn, above the south edge rows
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set y [on_track_origin $block $master R0 [expr { [$core yMin] + $::env(TOP_EDGE_ROWS) * $row_height }] HORIZONTAL 1]
+set gap [expr { round($::env(TOP_EDGE_GAP) * $dbu) }]
+set y [on_track_origin $block $master R0 [expr { [$core yMin] + $::env(TOP_EDGE_ROWS) * $row_height + $gap }] HORIZONTAL 1]
 foreach entry $slices {
   lassign $entry index inst
   if { $index < 4 } {

@@ -150,6 +150,7 @@ foreach clock [get_clocks *] {
 }
 set buffered 0
 set beside_slices 0
+set turns [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -178,10 +179,24 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $outside
   }
+  # the buffers beside one edge of a slice take its edge rows in turn, so
+  # that their wires spread over the rows
   set pins [slice_iterms $net]
   if { [llength $pins] == 1 } {
-    lassign [pin_centre [lindex $pins 0]] x y
-    place_near $buffer $x $y $reach
+    set pin [lindex $pins 0]
+    lassign [pin_centre $pin] x y
+    set slice_box [[$pin getInst] getBBox]
+    if { $y < ([$slice_box yMin] + [$slice_box yMax]) / 2 } {
+      set levels [lsort -integer -decreasing [lmap level $row_levels { expr { $level < [$slice_box yMin] ? $level : [continue] } }]]
+      set side south
+    } else {
+      set levels [lsort -integer [lmap level $row_levels { expr { $level >= [$slice_box yMax] ? $level : [continue] } }]]
+      set side north
+    }
+    set key "[[$pin getInst] getName] $side"
+    dict incr turns $key
+    set level [lindex $levels [expr { ([dict get $turns $key] - 1) % [llength $levels] }]]
+    place_near $buffer $x [expr { $level + $row_height / 2 }] $reach
     incr beside_slices
   }
   $buffer setDoNotTouch 1

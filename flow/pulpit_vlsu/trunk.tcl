@@ -296,8 +296,8 @@ foreach net $trunk_nets {
   $net setDoNotTouch 1
   assign_ndr -ndr trunk -net [$net getName]
 }
-if { [info exists ::env(TOP_TRUNK_LAYERS_TCL)] && $::env(TOP_TRUNK_LAYERS_TCL) ne "" } {
-  source $::env(TOP_TRUNK_LAYERS_TCL)
+if { [info exists ::env(TOP_ROUTER_TCL)] && $::env(TOP_ROUTER_TCL) ne "" } {
+  source $::env(TOP_ROUTER_TCL)
 }
 
 # planned trunk and its wire lengths
