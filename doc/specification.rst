@@ -55,7 +55,7 @@ The constants below are in ``vlsu_pkg``.
      - 24
      - store-command queue entries and command credits per lane
    * - ``RESPONSE_BUFFER_DEPTH``
-     - 16
+     - 8
      - reads outstanding at one bank, with their responses
    * - ``LANDING_BUFFER_DEPTH``
      - 8
@@ -245,14 +245,21 @@ earlier than ``1 + hold(s, d)`` cycles after it entered the queue, and a
 store command for bank ``d`` leaves the command queue of lane slice ``s`` no
 earlier than ``hold(s, d)`` cycles after its normal time. The hold is a lower
 bound: an element that is already late (bank back-pressure, a full response
-buffer) goes at once. The holds alone do not keep the paths equal: a bank
-whose hold falls between two operations sends the newer operation's requests
-late, one a cycle behind the older ones, and with requests arriving every
-cycle it never catches up. The bank port therefore offers two words a cycle
-to the ring (see Bank port), and 16 reads per bank may be outstanding, which
-a cycle model of the rings showed to sustain eight elements a cycle over
-back-to-back loads at every change of rotation, where the hold alone gave
-7.39 and neither measure alone reached 8.0. The local pair (``s = d``) never uses the ring and is
+buffer) goes at once.
+
+The holds do not keep the paths equal under a full-rate stream. A bank
+whose hold falls between two operations sends the newer operation's
+requests late, one a cycle behind the older ones, and with a request
+arriving every cycle it never catches up. A lane's traffic from one half of
+the block reaches it through one slot of one leg, which carries one element
+a cycle, so the few extra elements that meet there at a change of rotation
+can only be absorbed by an idle cycle later. Back-to-back unit-stride loads
+and stores whose alignment changes every operation therefore run somewhat
+below eight elements a cycle (the README gives the measured figures). A
+bank port that offered its two oldest words to the ring each cycle, with 16
+reads outstanding, was built and measured: it won nothing (7.352 load
+elements a cycle against 7.374) and cost about 4,000 cells, and was taken
+out. The local pair (``s = d``) never uses the ring and is
 not held. Holding an element in its queue delays the credit's return, so the
 queues are sized for the longer loop (see Credits). The farthest pair is not
 held, so the load latency stays at 24 cycles, and every remote pair now
@@ -417,11 +424,7 @@ Bank port
   buffer. A word whose slot is busy waits, checked, in the response buffer
   (``RESPONSE_BUFFER_DEPTH`` entries). A read is sent only while fewer than
   ``RESPONSE_BUFFER_DEPTH`` reads are between the request register and
-  leaving the slice. The two oldest words are offered each cycle, each to
-  its own slot: both leave when both slots are free, and the second leaves
-  alone when only its slot is free, the oldest staying at the head. A bank
-  that has fallen behind after a change of rotation can so catch up at two
-  words a cycle. On a data-ring output a load response goes before store
+  leaving the slice. On a data-ring output a load response goes before store
   data. Within one cycle the bank queue takes a load request, outward store
   data, inward store data and local store data in that order.
 

@@ -22,7 +22,7 @@ package vlsu_pkg;
   // queue depths, and the credits that the spine holds against them
   localparam int BANK_QUEUE_DEPTH = 24;
   localparam int COMMAND_QUEUE_DEPTH = 24;
-  localparam int RESPONSE_BUFFER_DEPTH = 16;
+  localparam int RESPONSE_BUFFER_DEPTH = 8;
   localparam int LANDING_BUFFER_DEPTH = 8;
   localparam int STORE_BUFFER_DEPTH = 128;
 

@@ -116,23 +116,15 @@ module vlsu_slice
     .status        (status)
   );
 
-  // elements leaving for another slice, the bank's two oldest checked words and store data
-  dring_slot_t first;
-  logic [INDEX_BITS-1:0] first_lane;
-  logic [LANES-1:0] first_destination;
-  logic first_local;
-  logic first_outward;
-  logic first_delivered;
-  dring_slot_t first_out;
-  dring_slot_t first_in;
-  dring_slot_t second;
-  logic [INDEX_BITS-1:0] second_lane;
-  logic [LANES-1:0] second_destination;
-  logic second_local;
-  logic second_outward;
-  logic second_delivered;
-  dring_slot_t second_out;
-  dring_slot_t second_in;
+  // elements leaving for another slice
+  dring_slot_t response;
+  logic [INDEX_BITS-1:0] response_lane;
+  logic [LANES-1:0] response_destination;
+  logic response_local;
+  logic response_outward;
+  logic response_delivered;
+  dring_slot_t response_out;
+  dring_slot_t response_in;
   dring_slot_t response_own;
   dring_slot_t store;
   logic [INDEX_BITS-1:0] store_bank;
@@ -144,28 +136,17 @@ module vlsu_slice
   dring_slot_t store_in;
   dring_slot_t store_own;
 
-  assign first_destination = LANES'(1) << first_lane;
-  assign first_local = own_slot[first_lane];
-  assign first_outward = outward_reach[first_lane];
-  assign second_destination = LANES'(1) << second_lane;
-  assign second_local = own_slot[second_lane];
-  assign second_outward = outward_reach[second_lane];
+  assign response_destination = LANES'(1) << response_lane;
+  assign response_local = own_slot[response_lane];
+  assign response_outward = outward_reach[response_lane];
 
   always_comb begin
-    first_out = first;
-    first_in = first;
-    first_out.valid = first.valid && first_outward;
-    first_in.valid = first.valid && !first_outward && !first_local;
-    second_out = second;
-    second_in = second;
-    second_out.valid = second.valid && second_outward;
-    second_in.valid = second.valid && !second_outward && !second_local;
-  end
-
-  // the two words are for different lanes, so at most one of them is local
-  always_comb begin
-    response_own = (first.valid && first_local) ? first : second;
-    response_own.valid = (first.valid && first_local) || (second.valid && second_local);
+    response_out = response;
+    response_in = response;
+    response_own = response;
+    response_out.valid = response.valid && response_outward;
+    response_in.valid = response.valid && !response_outward && !response_local;
+    response_own.valid = response.valid && response_local;
   end
 
   assign store_destination = LANES'(1) << store_bank;
@@ -189,57 +170,48 @@ module vlsu_slice
   logic local_taken;
   logic outward_bounced;
   logic inward_bounced;
-  logic first_inserted_out;
-  logic first_inserted_in;
-  logic second_inserted_out;
-  logic second_inserted_in;
+  logic response_inserted_out;
+  logic response_inserted_in;
   logic store_inserted_out;
   logic store_inserted_in;
 
   vlsu_data_stop u_outward_stop (
-    .clk                (clk),
-    .reset_n            (reset_n),
-    .scan_en            (scan_en),
-    .own_slot           (own_slot),
-    .ring_in            (dring_outward_in),
-    .ring_out           (dring_outward_out),
-    .arrival            (outward_arrival),
-    .load_taken         (outward_taken),
-    .bounced            (outward_bounced),
-    .first              (first_out),
-    .first_destination  (first_destination),
-    .first_inserted     (first_inserted_out),
-    .second             (second_out),
-    .second_destination (second_destination),
-    .second_inserted    (second_inserted_out),
-    .store              (store_out),
-    .store_destination  (store_destination),
-    .store_inserted     (store_inserted_out)
+    .clk                  (clk),
+    .reset_n              (reset_n),
+    .scan_en              (scan_en),
+    .own_slot             (own_slot),
+    .ring_in              (dring_outward_in),
+    .ring_out             (dring_outward_out),
+    .arrival              (outward_arrival),
+    .load_taken           (outward_taken),
+    .bounced              (outward_bounced),
+    .response             (response_out),
+    .response_destination (response_destination),
+    .response_inserted    (response_inserted_out),
+    .store                (store_out),
+    .store_destination    (store_destination),
+    .store_inserted       (store_inserted_out)
   );
 
   vlsu_data_stop u_inward_stop (
-    .clk                (clk),
-    .reset_n            (reset_n),
-    .scan_en            (scan_en),
-    .own_slot           (own_slot),
-    .ring_in            (dring_inward_in),
-    .ring_out           (dring_inward_out),
-    .arrival            (inward_arrival),
-    .load_taken         (inward_taken),
-    .bounced            (inward_bounced),
-    .first              (first_in),
-    .first_destination  (first_destination),
-    .first_inserted     (first_inserted_in),
-    .second             (second_in),
-    .second_destination (second_destination),
-    .second_inserted    (second_inserted_in),
-    .store              (store_in),
-    .store_destination  (store_destination),
-    .store_inserted     (store_inserted_in)
+    .clk                  (clk),
+    .reset_n              (reset_n),
+    .scan_en              (scan_en),
+    .own_slot             (own_slot),
+    .ring_in              (dring_inward_in),
+    .ring_out             (dring_inward_out),
+    .arrival              (inward_arrival),
+    .load_taken           (inward_taken),
+    .bounced              (inward_bounced),
+    .response             (response_in),
+    .response_destination (response_destination),
+    .response_inserted    (response_inserted_in),
+    .store                (store_in),
+    .store_destination    (store_destination),
+    .store_inserted       (store_inserted_in)
   );
 
-  assign first_delivered = first_inserted_out || first_inserted_in || (local_taken && first.valid && first_local);
-  assign second_delivered = second_inserted_out || second_inserted_in || (local_taken && !(first.valid && first_local));
+  assign response_delivered = response_inserted_out || response_inserted_in || local_taken;
   assign store_delivered = store_inserted_out || store_inserted_in || store_own.valid;
 
   // bank side
@@ -301,12 +273,9 @@ module vlsu_slice
     .ack_id             (ack_id),
     .ecc_corrected      (ecc_corrected),
     .ecc_uncorrectable  (ecc_uncorrectable),
-    .first              (first),
-    .first_lane         (first_lane),
-    .first_delivered    (first_delivered),
-    .second             (second),
-    .second_lane        (second_lane),
-    .second_delivered   (second_delivered)
+    .response           (response),
+    .response_lane      (response_lane),
+    .response_delivered (response_delivered)
   );
 
   // lane side, loads
@@ -408,9 +377,7 @@ module vlsu_slice
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable),
     .bounced           (outward_bounced || inward_bounced),
-    .first_blocked     (first.valid && !first_local && !first_delivered),
-    .first_left        (first.valid && first_delivered),
-    .second_blocked    (second.valid && !second_local && !second_delivered),
+    .response_blocked  (response.valid && !response_local && !response_delivered),
     .store_blocked     (store.valid && !store_local && !store_delivered),
     .status            (status)
   );

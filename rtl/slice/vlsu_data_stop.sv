@@ -14,13 +14,10 @@ module vlsu_data_stop
   input  logic                  load_taken,
   output logic                  bounced,
 
-  // two load responses for different slots, and store data, joining this leg
-  input  dring_slot_t           first,
-  input  logic [LANES-1:0]      first_destination,
-  output logic                  first_inserted,
-  input  dring_slot_t           second,
-  input  logic [LANES-1:0]      second_destination,
-  output logic                  second_inserted,
+  // elements joining this leg
+  input  dring_slot_t           response,
+  input  logic [LANES-1:0]      response_destination,
+  output logic                  response_inserted,
   input  dring_slot_t           store,
   input  logic [LANES-1:0]      store_destination,
   output logic                  store_inserted
@@ -29,8 +26,7 @@ module vlsu_data_stop
   localparam int SLOT_BITS = DRING_SLOT_BITS;
 
   dring_slot_t [LANES-1:0] slot_in;
-  logic [LANES-1:0] first_here;
-  logic [LANES-1:0] second_here;
+  logic [LANES-1:0] response_here;
   logic [LANES-1:0] store_here;
   logic taken;
 
@@ -51,8 +47,7 @@ module vlsu_data_stop
   for (genvar slot = 0; slot < LANES; slot++) begin : g_slot
     logic free;
     logic keep;
-    logic first_target;
-    logic second_target;
+    logic response_target;
     logic store_target;
     logic valid;
     logic slot_clk;
@@ -62,12 +57,10 @@ module vlsu_data_stop
 
     assign free = !slot_in[slot].valid;
     assign keep = slot_in[slot].valid && !(own_slot[slot] && taken);
-    assign first_target = first.valid && first_destination[slot];
-    assign second_target = second.valid && second_destination[slot];
+    assign response_target = response.valid && response_destination[slot];
     assign store_target = store.valid && store_destination[slot];
-    assign first_here[slot] = free && first_target;
-    assign second_here[slot] = free && second_target;
-    assign store_here[slot] = free && store_target && !first_target && !second_target;
+    assign response_here[slot] = free && response_target;
+    assign store_here[slot] = free && store_target && !response_target;
 
     // an element left in its own slot has passed its destination
     assign passing = {slot_in[slot].data, slot_in[slot].field, slot_in[slot].id, slot_in[slot].bounce || own_slot[slot], slot_in[slot].kind};
@@ -75,23 +68,21 @@ module vlsu_data_stop
     always_comb begin
       if (slot_in[slot].valid) begin
         next = passing;
-      end else if (first_target) begin
-        next = first[SLOT_BITS-1:1];
-      end else if (second_target) begin
-        next = second[SLOT_BITS-1:1];
+      end else if (response_target) begin
+        next = response[SLOT_BITS-1:1];
       end else begin
         next = store[SLOT_BITS-1:1];
       end
     end
 
     always_ff @(posedge clk) begin
-      valid <= reset_n && (keep || first_here[slot] || second_here[slot] || store_here[slot]);
+      valid <= reset_n && (keep || response_here[slot] || store_here[slot]);
     end
 
     // the gate may open for a slot that stays empty, which keeps its enable short
     vlsu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (slot_in[slot].valid || first_target || second_target || store_target),
+      .enable      (slot_in[slot].valid || response_target || store_target),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -103,20 +94,7 @@ module vlsu_data_stop
     assign ring_out[slot*SLOT_BITS +: SLOT_BITS] = {payload, valid};
   end
 
-  assign first_inserted = |first_here;
-  assign second_inserted = |second_here;
+  assign response_inserted = |response_here;
   assign store_inserted = |store_here;
-
-  // the checks start once the reset has acted, because a random start state breaks them before.
-  // The flag is a bit, which starts at 0 even then, and synthesis drops it.
-  bit reset_seen;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  one_response_per_slot : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> ((first_destination & second_destination & {LANES{first.valid && second.valid}}) == '0));
 
 endmodule

@@ -16,39 +16,23 @@ module vlsu_slice_status
   input  logic                 ecc_uncorrectable,
   input  logic                 bounced,
 
-  // elements that are ready and found no free ring slot this cycle, the bank's two offers among them
-  input  logic                 first_blocked,
-  input  logic                 first_left,
-  input  logic                 second_blocked,
+  // an element that is ready and found no free ring slot this cycle
+  input  logic                 response_blocked,
   input  logic                 store_blocked,
 
   output slice_status_t        status
 );
 
-  logic [3:0] first_wait;
-  logic [3:0] second_wait;
+  logic [3:0] response_wait;
   logic [3:0] store_wait;
   logic limit_on;
 
-  function automatic logic [3:0] count_up(input logic [3:0] count);
-    return (count == '1) ? count : count + 1'b1;
-  endfunction
-
-  // cycles waited by each element, saturating. A blocked second word keeps its count when it
-  // becomes the first.
+  // cycles waited by the current element, saturating
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      first_wait <= '0;
-      second_wait <= '0;
-    end else begin
-      if (first_blocked) begin
-        first_wait <= count_up(first_wait);
-      end else if (first_left && second_blocked) begin
-        first_wait <= count_up(second_wait);
-      end else begin
-        first_wait <= '0;
-      end
-      second_wait <= (second_blocked && !first_left) ? count_up(second_wait) : '0;
+    if (!reset_n || !response_blocked) begin
+      response_wait <= '0;
+    end else if (response_wait != '1) begin
+      response_wait <= response_wait + 1'b1;
     end
   end
 
@@ -74,8 +58,7 @@ module vlsu_slice_status
     status.ecc_corrected = ecc_corrected;
     status.ecc_uncorrectable = ecc_uncorrectable;
     status.bounced = bounced;
-    status.waiting = limit_on && ((first_blocked && first_wait >= wait_limit) || (second_blocked && second_wait >= wait_limit)
-                                  || (store_blocked && store_wait >= wait_limit));
+    status.waiting = limit_on && ((response_blocked && response_wait >= wait_limit) || (store_blocked && store_wait >= wait_limit));
   end
 
 endmodule
