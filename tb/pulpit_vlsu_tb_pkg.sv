@@ -161,6 +161,13 @@ package pulpit_vlsu_tb_pkg;
     int store_cycles[$];
     int write_cycles[$];
 
+    // latency of isolated groups, lowest and highest
+    bit group_latency_check;
+    int remote_load_latency[2];
+    int local_load_latency[2];
+    int remote_store_latency[2];
+    int local_store_latency[2];
+
     // resets
     int epoch;
     bit core_reset_active;
@@ -213,6 +220,11 @@ package pulpit_vlsu_tb_pkg;
       handshakes = 0;
       done_pulses = 0;
       measuring = 0;
+      group_latency_check = 0;
+      remote_load_latency = '{1000, 0};
+      local_load_latency = '{1000, 0};
+      remote_store_latency = '{1000, 0};
+      local_store_latency = '{1000, 0};
       epoch = 0;
       core_reset_active = 0;
       core_reset_pin_low = 0;
@@ -377,6 +389,15 @@ package pulpit_vlsu_tb_pkg;
       end
       delivery.record.transferred++;
       delivery.record.last_cycle = at;
+      if (group_latency_check) begin
+        if (delivery.element.address[5:3] == 3'(lane)) widen(local_load_latency, at - delivery.record.handshake_cycle);
+        else widen(remote_load_latency, at - delivery.record.handshake_cycle);
+      end
+    endfunction
+
+    function void widen(ref int bounds[2], input int value);
+      if (value < bounds[0]) bounds[0] = value;
+      if (value > bounds[1]) bounds[1] = value;
     endfunction
 
     function void lane_store_transfer(int lane, int at);
@@ -431,6 +452,12 @@ package pulpit_vlsu_tb_pkg;
             stores[i].transferred++;
             stores[i].last_cycle = at;
             found = 1;
+            if (group_latency_check) begin
+              int lane;
+              lane = int'(({index, 3'b000} - {stores[i].op.base[31:3], 3'b000}) >> 3) % LANES;
+              if (lane == bank) widen(local_store_latency, at - stores[i].handshake_cycle);
+              else widen(remote_store_latency, at - stores[i].handshake_cycle);
+            end
           end
         end
       end

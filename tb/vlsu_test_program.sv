@@ -310,6 +310,24 @@ module vlsu_test_program
     return word;
   endfunction
 
+  function automatic void plant_every_position(bit [31:0] single_base, bit [31:0] double_base);
+    for (int position = 0; position < 72; position++) begin
+      for (int bank = 0; bank < LANES; bank++) begin
+        word_index_t index;
+        codeword_t word;
+        index = word_index(single_base + 32'(8 * (position * LANES + bank)));
+        word = bench.model.initial_word(index);
+        word[position] ^= 1'b1;
+        bench.plant(index, word);
+        index = word_index(double_base + 32'(8 * (position * LANES + bank)));
+        word = bench.model.initial_word(index);
+        word[position] ^= 1'b1;
+        word[(position + 1 + bank) % 72] ^= 1'b1;
+        bench.plant(index, word);
+      end
+    end
+  endfunction
+
   function automatic void plant_errors(bit [31:0] base, int words);
     for (int i = 0; i < words; i++) begin
       word_index_t index;
@@ -348,16 +366,62 @@ module vlsu_test_program
     $display("NOTE [%s] BOUNCES rose by %0d over the bounce pattern", test, bounced);
   endtask
 
-  // a one-group load behind a full-rate stream of stores that fills the data ring
-  task automatic starvation_pattern(int first_region, int stores, output int load_cycles);
+  // a short load behind a full-rate stream of stores that fills the data ring
+  task automatic starvation_pattern(int first_region, int stores, output int load_cycles,
+                                    input int probe_offset = 2, int probe_length = 8, int store_offset = 5);
     operation_record probe;
     bench.all_ready();
-    probe = load(region(first_region) + 32'(2 * 8), 8, 8);
+    probe = load(region(first_region) + 32'(probe_offset * 8), 8, probe_length);
     for (int i = 0; i < stores; i++) begin
-      void'(store(region(first_region + 1 + i) + 32'(5 * 8), 8, 1024));
+      void'(store(region(first_region + 1 + i) + 32'(store_offset * 8), 8, 1024));
     end
     wait_quiet();
     load_cycles = probe.last_cycle - probe.handshake_cycle;
+  endtask
+
+  // Isolated groups on an idle unit: every remote bank and lane pair takes as long as the farthest,
+  // 24 cycles for a load, and every remote store element reaches its bank after one common delay.
+  // Three rounds of the eight alignments use every bank-queue and command-queue entry in turn.
+  task automatic isolated_groups(int first_region);
+    bench.all_ready();
+    bench.group_latency_check = 1;
+    for (int round = 0; round < 3; round++) begin
+      for (int offset = 0; offset < LANES; offset++) begin
+        void'(load(region(first_region) + 32'(round * 'h1000 + offset * 'h100 + offset * 8), 8, LANES));
+        wait_quiet();
+        cycles(4);
+      end
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int offset = 0; offset < LANES; offset++) begin
+        for (int lane = 0; lane < LANES; lane++) bench.offer_ahead(lane, 1);
+        cycles(12);
+        void'(store(region(first_region + 1) + 32'(round * 'h1000 + offset * 'h100 + offset * 8), 8, LANES));
+        wait_quiet();
+        cycles(4);
+      end
+    end
+    bench.group_latency_check = 0;
+    $display("NOTE [%s] isolated groups: remote loads %0d to %0d cycles, local loads %0d to %0d; remote stores reach the bank after %0d to %0d cycles, local stores %0d to %0d",
+             test, bench.remote_load_latency[0], bench.remote_load_latency[1], bench.local_load_latency[0],
+             bench.local_load_latency[1], bench.remote_store_latency[0], bench.remote_store_latency[1],
+             bench.local_store_latency[0], bench.local_store_latency[1]);
+    if (bench.remote_load_latency[0] != 24 || bench.remote_load_latency[1] != 24) begin
+      bench.fail($sformatf("remote load elements took %0d to %0d cycles, not the farthest pair's 24",
+                           bench.remote_load_latency[0], bench.remote_load_latency[1]));
+    end
+    if (bench.local_load_latency[1] > 24) begin
+      bench.fail($sformatf("local load elements took up to %0d cycles, more than a remote pair's 24",
+                           bench.local_load_latency[1]));
+    end
+    if (bench.remote_store_latency[0] != bench.remote_store_latency[1]) begin
+      bench.fail($sformatf("remote store elements reached their banks after %0d to %0d cycles, not one common delay",
+                           bench.remote_store_latency[0], bench.remote_store_latency[1]));
+    end
+    if (bench.local_store_latency[1] > bench.remote_store_latency[0]) begin
+      bench.fail($sformatf("local store elements took up to %0d cycles, more than a remote pair's %0d",
+                           bench.local_store_latency[1], bench.remote_store_latency[0]));
+    end
   endtask
 
   // run 1: sustained rate, latency and credit return
@@ -524,6 +588,7 @@ module vlsu_test_program
       void'(load(region(7) + 32'(length * 'h100), 8, 18));
     end
     wait_quiet();
+    isolated_groups(60);
     finish_run();
   endtask
 
@@ -690,6 +755,19 @@ module vlsu_test_program
     void'(load(base + 32'h3f8, -32'd8, 100));
     wait_quiet();
     check_ecc_counters("after stores");
+
+    // every position of a single and of an adjacent double error, at every bank, corrected and not
+    plant_every_position(region(6), region(7));
+    void'(load(region(6), 8, 72 * LANES));
+    void'(load(region(7), 8, 72 * LANES));
+    wait_quiet();
+    check_ecc_counters("every error position, correction on");
+    set_control(32'h80);
+    void'(load(region(6), 8, 72 * LANES));
+    void'(load(region(7), 8, 72 * LANES));
+    wait_quiet();
+    check_ecc_counters("every error position, correction off");
+    set_control(CONTROL_RESET);
 
     // writes clear the counters whatever the data
     clear_ecc_counters();
@@ -953,6 +1031,22 @@ module vlsu_test_program
                            load_cycles, STARVED_LOAD_LIMIT));
     end
     if (value == 0) bench.fail("WAIT_EVENTS did not count while the load waited for a ring slot");
+
+    // Lane 0's single element from bank b waits behind lane 7's stores into bank 0, whose data passes
+    // the stop of bank b in slot 0 on both legs. Only that slice can ask for the pause, which banks 1
+    // to 6 must each do; the far-end slices are never passed by store data.
+    for (int bank = 1; bank <= 6; bank++) begin
+      write_register(WAIT_EVENTS, 0);
+      starvation_pattern(30 + 6 * bank, 4, load_cycles, bank, 1, 1);
+      cycles(20);
+      read_register(WAIT_EVENTS, value);
+      $display("NOTE [%s] lane 0 from bank %0d behind the stores: %0d cycles, WAIT_EVENTS %0d", test, bank,
+               load_cycles, value);
+      if (load_cycles > STARVED_LOAD_LIMIT || value == 0) begin
+        bench.fail($sformatf("lane 0's element from bank %0d behind the store stream took %0d cycles (limit %0d) with %0d wait events",
+                             bank, load_cycles, STARVED_LOAD_LIMIT, value));
+      end
+    end
 
     // wait_limit 0 turns the pause off: no event is counted and the load still completes
     set_control(32'h01);
