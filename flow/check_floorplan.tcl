@@ -119,6 +119,65 @@ foreach inst $memories {
   }
 }
 
+# legal placement
+if {[catch {check_placement -verbose} message]} {
+  fail "placement is not legal: [string trim $message]"
+} else {
+  pass "placement legal"
+}
+
+# every macro inside the die, on the manufacturing grid and on the rows, and clear of every other instance
+set manufacturing_grid [expr {round([$tech getManufacturingGrid])}]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+lassign [$row getOrigin] row_x row_y
+foreach macro [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] {
+  set box [$macro getBBox]
+  set name [$macro getName]
+  set faults 0
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    fail "macro $name reaches outside the die"
+    incr faults
+  }
+  lassign [$macro getLocation] x y
+  if {$x % $manufacturing_grid != 0 || $y % $manufacturing_grid != 0} {
+    fail "macro $name at ($x, $y) is off the manufacturing grid"
+    incr faults
+  }
+  if {($x - $row_x) % $site_width != 0 || ($y - $row_y) % $row_height != 0} {
+    fail "macro $name at ($x, $y) is off the site and row grid"
+    incr faults
+  }
+  set overlaps {}
+  foreach other [$block getInsts] {
+    if {$other eq $macro || ![$other isPlaced]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
+        && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+      lappend overlaps [$other getName]
+    }
+  }
+  if {[llength $overlaps] > 0} {
+    fail "macro $name overlaps [llength $overlaps] instances, among them [lrange $overlaps 0 2]"
+    incr faults
+  }
+  if {$faults == 0} {
+    pass "macro $name inside the die, on the grid and clear of other instances"
+  }
+}
+
+# both supply nets joined from every cell to the pins
+foreach supply {VDD VSS} {
+  if {[catch {check_power_grid -net $supply} message]} {
+    fail "supply net $supply is not connected: [string trim $message]"
+  } else {
+    pass "supply net $supply connected"
+  }
+}
+
 # pins
 proc pin_box {bterm} {
   set pin [lindex [$bterm getBPins] 0]

@@ -6,23 +6,43 @@ SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/vlsu_slice/base
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_NETLIST ?= build/synth/vlsu_slice/synth.v
 SLICE_SDC ?= constraints/vlsu_slice_func.sdc
+SLICE_ECO_RESULTS := $(SLICE_BUILD)/results/asap7/vlsu_slice/eco
+SLICE_FINAL_ODB = $(SLICE_ECO_RESULTS)/6_final.odb
+SLICE_ROUTE_OVERFLOW_LIMIT = $(shell sed -n 's/^export SLICE_ROUTE_OVERFLOW_LIMIT = //p' $(SLICE_CONFIG))
+SLICE_FINAL_DEF := $(SLICE_BUILD)/final.def
+SLICE_FINAL_GDS := $(SLICE_BUILD)/final.gds
+SLICE_FINAL_NETLIST := $(SLICE_BUILD)/synth.v
 LAYOUT_VIEWER ?= openroad
 FLOW_THREADS ?= 4
 
-SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The platform bars the weak cells with fractional drive (*xp*), and the hold cells among them
+# with them. Those are freed here, since a hold cell gives several buffers' delay in one cell.
+SLICE_DONT_USE := *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* \
+  NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* OAI*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* \
+  ICG* SDFL* DFFHQx4*
+
+slice_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
   WORK_HOME=$(abspath $(SLICE_BUILD)) \
-  FLOW_VARIANT=base \
+  FLOW_VARIANT=$(1) \
   NUM_CORES=$(FLOW_THREADS) \
   OPENROAD_EXE=$(PNR_EXE) \
   SLICE_NETLIST=$(abspath $(SLICE_NETLIST)) \
   SLICE_SDC=$(abspath $(SLICE_SDC)) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4*'
+  DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+  $(SLICE_PNR_SETTINGS)
+SLICE_FLOW = $(call slice_flow,base)
 
-.PHONY: floorplan-slice place-slice views-slice picture-slice report-slice congestion-slice check-floorplan check-floorplan-fault early-slice FORCE
+.PHONY: floorplan-slice place-slice cts-slice grt-slice route-slice finish-slice layout-slice views-slice \
+  picture-slice report-slice congestion-slice check-floorplan check-floorplan-fault early-slice FORCE
 
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
-place-slice: $(SLICE_RESULTS)/3_place.def
+place-slice: $(SLICE_RESULTS)/3_place.def $(SLICE_RESULTS)/3_place.v
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+finish-slice: $(SLICE_RESULTS)/6_final.odb
+layout-slice: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(SLICE_FINAL_NETLIST)
 
 # Stamps hold the content of a stage's inputs and change only when that content does, so a stage
 # reruns for a changed file or setting and never for a newer date alone.
@@ -34,27 +54,80 @@ define stamp
 endef
 
 SLICE_FLOORPLAN_FILES = $(SLICE_NETLIST) $(SLICE_SDC) tools/pnr.mk flow/scan/twin.tcl flow/scan/swap.tcl \
-  $(addprefix flow/vlsu_slice/,outline.tcl macros.tcl corridor.tcl pins.tcl tapcell.tcl pdn.tcl)
-SLICE_PLACE_FILES = $(SLICE_STAMPS)/floorplan.sum flow/scan/stitch.tcl flow/vlsu_slice/regions.tcl
+  $(addprefix flow/vlsu_slice/,flow.sdc outline.tcl macros.tcl obstructions.tcl pins.tcl tapcell.tcl pdn.tcl)
+SLICE_PLACE_FILES = $(SLICE_STAMPS)/floorplan.sum flow/scan/stitch.tcl flow/vlsu_slice/regions.tcl \
+  flow/vlsu_slice/shadow_release.tcl
+SLICE_CTS_FILES = $(SLICE_STAMPS)/place.sum flow/vlsu_slice/cts_pre.tcl flow/vlsu_slice/cts_post.tcl
+SLICE_ROUTE_FILES = $(SLICE_STAMPS)/cts.sum flow/vlsu_slice/fastroute.tcl flow/vlsu_slice/grt_post.tcl
 
 $(SLICE_STAMPS)/floorplan.sum: $(SLICE_NETLIST) FORCE
-	$(call stamp,$@,$(SLICE_FLOORPLAN_FILES),$(call config_section,netlist|floorplan|macros|taps))
+	$(call stamp,$@,$(SLICE_FLOORPLAN_FILES),$(call config_section,netlist|corners|floorplan|macros|taps))
 
 $(SLICE_STAMPS)/place.sum: $(SLICE_STAMPS)/floorplan.sum FORCE
 	$(call stamp,$@,$(SLICE_PLACE_FILES),$(call config_section,placement))
 
+$(SLICE_STAMPS)/cts.sum: $(SLICE_STAMPS)/place.sum FORCE
+	$(call stamp,$@,$(SLICE_CTS_FILES),$(call config_section,clock tree))
+
+$(SLICE_STAMPS)/route.sum: $(SLICE_STAMPS)/cts.sum FORCE
+	$(call stamp,$@,$(SLICE_ROUTE_FILES),$(call config_section,routing))
+
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_STAMPS)/floorplan.sum
 	@mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
-	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	cp flow/vlsu_slice/flow.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(SLICE_FLOW) do-1_synth do-floorplan > $(SLICE_BUILD)/floorplan.log 2>&1 || (tail -40 $(SLICE_BUILD)/floorplan.log; exit 1)
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_STAMPS)/place.sum $(SLICE_RESULTS)/2_floorplan.odb
 	$(SLICE_FLOW) do-place > $(SLICE_BUILD)/place.log 2>&1 || (tail -40 $(SLICE_BUILD)/place.log; exit 1)
 
-$(SLICE_RESULTS)/3_place.def: $(SLICE_RESULTS)/3_place.odb
+# the placed netlist, stitched and buffered, is the one that CI proves equal to the RTL
+$(SLICE_RESULTS)/3_place.def $(SLICE_RESULTS)/3_place.v &: $(SLICE_RESULTS)/3_place.odb flow/vlsu_slice/write_def.tcl
 	SLICE_RESULTS=$(SLICE_RESULTS) $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/write_def.tcl \
 	  > $(SLICE_BUILD)/write_def.log 2>&1 || (tail -20 $(SLICE_BUILD)/write_def.log; exit 1)
+
+EQUIV_SLICE_NETLIST := $(SLICE_RESULTS)/3_place.v
+equiv-slice: $(SLICE_RESULTS)/3_place.v
+
+# clock tree, with timing repaired against the port budgets that follow it
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts.sum $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_FLOW) do-cts > $(SLICE_BUILD)/cts.log 2>&1 || (tail -40 $(SLICE_BUILD)/cts.log; exit 1)
+
+# global routing stops the flow on overflow or a setup miss that routing should not start from
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/route.sum $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_FLOW) do-5_1_grt > $(SLICE_BUILD)/grt.log 2>&1 || (tail -40 $(SLICE_BUILD)/grt.log; exit 1)
+	$(call slice_overflow_check,$(SLICE_BUILD)/grt.log,$(SLICE_ROUTE_OVERFLOW_LIMIT)) || (rm -f $@; exit 1)
+
+# detailed routing, antenna check and filler cells
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(SLICE_BUILD)/route.log 2>&1 \
+	  || (tail -40 $(SLICE_BUILD)/route.log; exit 1)
+
+# extraction and final timing of the routed slice
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_FLOW) do-finish > $(SLICE_BUILD)/finish.log 2>&1 || (tail -40 $(SLICE_BUILD)/finish.log; exit 1)
+
+# ECO on the routed database: repairs on extracted wires, then incremental routing and fill
+$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/vlsu_slice/eco.tcl
+	$(call slice_flow,eco) run RUN_SCRIPT=$(abspath flow/vlsu_slice/eco.tcl) \
+	  SLICE_ECO_INPUT=$(abspath $(SLICE_RESULTS)/6_final.odb) > $(SLICE_BUILD)/eco.log 2>&1 \
+	  && test -f $@ || (tail -40 $(SLICE_BUILD)/eco.log; exit 1)
+
+$(SLICE_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_RESULTS)/6_1_fill.odb
+	$(call slice_flow,eco) do-6_report > $(SLICE_BUILD)/eco_finish.log 2>&1 || (tail -40 $(SLICE_BUILD)/eco_finish.log; exit 1)
+
+$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.odb
+	$(call slice_flow,eco) do-gds > $(SLICE_BUILD)/eco_gds.log 2>&1 || (tail -40 $(SLICE_BUILD)/eco_gds.log; exit 1)
+
+# files that the sign-off configuration names: the netlist that the layout started from, its DEF and GDS
+$(SLICE_FINAL_DEF): $(SLICE_FINAL_ODB)
+	cp $(dir $<)6_final.def $@
+
+$(SLICE_FINAL_GDS): $(SLICE_ECO_RESULTS)/6_final.gds
+	cp $< $@
+
+$(SLICE_FINAL_NETLIST): $(SLICE_FINAL_ODB)
+	cp $(SLICE_RESULTS)/1_2_yosys.v $@
 
 # abstract for the top, one session for each corner
 SLICE_VIEWS_DIR := $(SLICE_BUILD)/views
@@ -68,22 +141,28 @@ views-slice: $(SLICE_VIEW_FILES)
 
 $(SLICE_VIEWS_DIR)/vlsu_slice.lef: $(SLICE_VIEWS_DIR)/vlsu_slice_SS.lib
 
-$(SLICE_VIEWS_DIR)/vlsu_slice_%.lib: $(SLICE_RESULTS)/3_place.odb flow/vlsu_slice/views.tcl flow/vlsu_slice/liberty.tcl $(SLICE_SDC)
+$(SLICE_VIEWS_DIR)/vlsu_slice_%.lib: $(SLICE_FINAL_ODB) flow/vlsu_slice/views.tcl flow/vlsu_slice/liberty.tcl $(SLICE_SDC)
 	@mkdir -p $(SLICE_VIEWS_DIR)
-	SLICE_VIEWS=1 SLICE_CORNER=$* PLATFORM_DIR=$(SLICE_PLATFORM) SLICE_RESULTS=$(SLICE_RESULTS) SLICE_SDC=$(SLICE_SDC) \
+	SLICE_VIEWS=1 SLICE_CORNER=$* PLATFORM_DIR=$(SLICE_PLATFORM) SLICE_VIEW_DB=$(SLICE_FINAL_ODB) SLICE_SDC=$(SLICE_SDC) \
 	  SLICE_VIEWS_DIR=$(SLICE_VIEWS_DIR) SLICE_CORRIDOR=$(shell sed -n 's/^export SLICE_CORRIDOR = //p' $(SLICE_CONFIG)) \
 	  $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/views.tcl \
 	  > $(SLICE_BUILD)/views_$*.log 2>&1 || (tail -20 $(SLICE_BUILD)/views_$*.log; exit 1)
 
-# picture of the placed slice
+# pictures of the placed and the routed slice, the routed one in 64 colours to keep it small
 SLICE_PICTURE := $(SLICE_BUILD)/vlsu_slice_placed.png
+SLICE_ROUTED_PICTURE := $(SLICE_BUILD)/vlsu_slice_routed.png
+SLICE_DRAW = QT_QPA_PLATFORM=offscreen SLICE_LEFS="$(SLICE_LEFS)" $(LAYOUT_VIEWER) -no_init -exit flow/vlsu_slice/picture.tcl
 
-picture-slice: $(SLICE_PICTURE)
+picture-slice: $(SLICE_PICTURE) $(SLICE_ROUTED_PICTURE)
 
 $(SLICE_PICTURE): $(SLICE_RESULTS)/3_place.def flow/vlsu_slice/picture.tcl
-	QT_QPA_PLATFORM=offscreen SLICE_LEFS="$(SLICE_LEFS)" SLICE_DEF=$< SLICE_IMAGE=$@ SLICE_IMAGE_WIDTH=800 \
-	  $(LAYOUT_VIEWER) -no_init -exit flow/vlsu_slice/picture.tcl > $(SLICE_BUILD)/picture.log 2>&1 \
+	SLICE_DEF=$< SLICE_IMAGE=$@ SLICE_IMAGE_WIDTH=800 $(SLICE_DRAW) > $(SLICE_BUILD)/picture.log 2>&1 \
 	  || (tail -20 $(SLICE_BUILD)/picture.log; exit 1)
+
+$(SLICE_ROUTED_PICTURE): $(SLICE_FINAL_DEF) flow/vlsu_slice/picture.tcl
+	SLICE_DEF=$< SLICE_IMAGE=$(SLICE_BUILD)/routed_full.png SLICE_IMAGE_WIDTH=600 $(SLICE_DRAW) \
+	  > $(SLICE_BUILD)/picture_routed.log 2>&1 || (tail -20 $(SLICE_BUILD)/picture_routed.log; exit 1)
+	convert $(SLICE_BUILD)/routed_full.png -colors 64 $@
 
 # floorplan and scan targets on the placed design
 SLICE_CHECK = SLICE_CONFIG=$(SLICE_CONFIG) SLICE_LEFS="$(SLICE_LEFS)" $(LAYOUT_VIEWER) -no_init -exit flow/check_floorplan.tcl

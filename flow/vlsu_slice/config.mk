@@ -7,11 +7,18 @@ export PLATFORM = asap7
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
-export SDC_FILE = $(SLICE_SDC)
+export SLICE_FLOW_SDC = $(SLICE_DIR)/flow.sdc
+export SLICE_FUNC_SDC = $(SLICE_SDC)
+export SDC_FILE = $(SLICE_FLOW_SDC)
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export SLICE_HEIGHT = 125.0
@@ -27,17 +34,18 @@ export MAX_ROUTING_LAYER = M6
 
 # macros, pins and the clock corridor
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(SLICE_DIR)/corridor.tcl
+export POST_MACRO_PLACE_TCL = $(SLICE_DIR)/obstructions.tcl
 export POST_PDN_TCL = $(SLICE_DIR)/pins.tcl
 export SLICE_CORRIDOR = 2.0
+export SLICE_SRAM_PIN_COLUMN = 0.072
 export SLICE_ARING_SLOT_BITS = 40
 export SLICE_STATUS_BITS = 13
 export SLICE_DRING_SLOT_BITS = 95
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
-export SLICE_SRAM_GAP = 10.8
-export SLICE_SRAM_BAND_PIN_SPACING = 2.0
+export SLICE_SRAM_GAP = 21.6
+export SLICE_SRAM_BAND_PIN_SPACING = 3.0
 
 # taps and power grid
 export TAPCELL_TCL = $(SLICE_DIR)/tapcell.tcl
@@ -47,10 +55,37 @@ export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/regions.tcl
 export SLICE_RING_REGION_FILL = 0.5
+export SLICE_SHADOW_DENSITY = 30
+export SLICE_SHADOW_MARGIN = 1.08
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_DIR)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/shadow_release.tcl
 export SLICE_SCAN_CHAIN_LIMIT = 500
 export SLICE_SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell $(SLICE_PORT_BUFFER)
+
+# clock tree
+export SLICE_CLOCK_LAYER = M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export PRE_CTS_TCL = $(SLICE_DIR)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_DIR)/cts_post.tcl
+export SLICE_SRAM_CLOCK_LEAD = 10
+export SLICE_SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+export FASTROUTE_TCL = $(SLICE_DIR)/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+export GDS_ALLOW_EMPTY = fakeregfile_.*
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_post.tcl
+export SLICE_ROUTE_SETUP_LIMIT = 10
+export SLICE_ROUTE_OVERFLOW_LIMIT = 150
+
+# ECO on the routed database
+export SLICE_ECO_SETUP_MARGIN = 3
+export SLICE_ECO_HOLD_MARGIN = 3

@@ -20,6 +20,28 @@ while {$b > 0} {
 }
 set step [expr {$row_height * $m4_pitch / $a / $microns}]
 
+# whether a vertical track of both M3 and M5 passes through a pin column placed at x, away from its edges
+proc tracks_cross {x pin_left pin_right} {
+  set block [ord::get_db_block]
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  set margin 0.006
+  foreach layer {M3 M5} {
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    set found 0
+    foreach x_track [$grid getGridX] {
+      set track [expr {$x_track / $microns}]
+      if {$track >= $x + $pin_left + $margin && $track <= $x + $pin_right - $margin} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -49,5 +71,34 @@ foreach inst $memories {
     set orientation R0
   }
   set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+
+  # the nearest site at which an M3 and an M5 track run through the pins, so that vias land on them
+  set pin_left $width
+  set pin_right 0.0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      foreach pin [$mterm getMPins] {
+        foreach box [$pin getGeometry] {
+          set pin_left [expr {min($pin_left, [$box xMin] / $microns)}]
+          set pin_right [expr {max($pin_right, [$box xMax] / $microns)}]
+        }
+      }
+    }
+  }
+  if {$orientation eq "MY"} {
+    lassign [list [expr {$width - $pin_right}] [expr {$width - $pin_left}]] pin_left pin_right
+  }
+  set best ""
+  for {set offset 0} {$offset <= 20 && $best eq ""} {incr offset} {
+    foreach candidate [list [expr {$x - $offset * $site_width}] [expr {$x + $offset * $site_width}]] {
+      if {$best eq "" && [tracks_cross $candidate $pin_left $pin_right]} {
+        set best $candidate
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 203 "no site near x = $x puts an M3 and an M5 track through the pins of [$inst getName]"
+  }
+  set x $best
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }

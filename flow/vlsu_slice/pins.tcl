@@ -117,14 +117,16 @@ set m4_tracks [tracks_between $block $m4 $margin [expr {$sram_bottom - 2 * [laye
 set m6_tracks [tracks_between $block $m6 $margin [expr {$height - $corridor - $margin}]]
 
 # Sites of two neighbouring tracks at an even spacing on each layer, M4 and M6 interleaved,
-# with at least one free track between sites. Over the SRAMs M6 is the only horizontal layer
-# left to the slice's own wiring as well, so the sites there are spread wider.
-proc pin_sites {block layer_tracks pitch band_low band_high stretch} {
+# with at least one free track between sites. The spacing counts tracks, so that M4 with its
+# finer pitch takes more sites per micron than M6. Over the SRAMs M6 is the only horizontal
+# layer left to the slice's own wiring as well, so the sites there are spread wider.
+proc pin_sites {block layer_tracks spacing band_low band_high stretch} {
   set sites {}
   foreach {layer tracks phase} $layer_tracks {
     set track_pitch [layer_pitch $block $layer]
+    set step [expr {$spacing * $track_pitch}]
     set position 0
-    set y [expr {[lindex $tracks 0] + $phase * $pitch}]
+    set y [expr {[lindex $tracks 0] + $phase * $step}]
     while {$y < [lindex $tracks end]} {
       while {$position < [llength $tracks] - 1 && ([lindex $tracks $position] < $y
              || [lindex $tracks [expr {$position + 1}]] - [lindex $tracks $position] != $track_pitch)} {
@@ -135,7 +137,7 @@ proc pin_sites {block layer_tracks pitch band_low band_high stretch} {
       }
       lappend sites [list [lindex $tracks $position] [lindex $tracks [expr {$position + 1}]] $layer]
       incr position 3
-      set y [expr {$y + ($y >= $band_low && $y <= $band_high ? $stretch : 1.0) * $pitch}]
+      set y [expr {$y + ($y >= $band_low && $y <= $band_high ? $stretch : 1.0) * $step}]
     }
   }
   return [lsort -integer -index 0 $sites]
@@ -150,16 +152,18 @@ foreach inst [$block getInsts] {
 set stretch $::env(SLICE_SRAM_BAND_PIN_SPACING)
 set layer_tracks [list $m4 $m4_tracks 0.25 $m6 $m6_tracks 0.75]
 set band [expr {min($sram_top, [lindex $m6_tracks end]) - $sram_bottom}]
-set span [expr {[lindex $m4_tracks end] - [lindex $m4_tracks 0] + [lindex $m6_tracks end] - [lindex $m6_tracks 0]
-                - $band + $band / $stretch}]
-set pitch [expr {double($span) / [llength $groups]}]
-set sites [pin_sites $block $layer_tracks $pitch $sram_bottom $sram_top $stretch]
+set m4_pitch [layer_pitch $block $m4]
+set m6_pitch [layer_pitch $block $m6]
+set span [expr {double([lindex $m4_tracks end] - [lindex $m4_tracks 0]) / $m4_pitch
+                + ([lindex $m6_tracks end] - [lindex $m6_tracks 0] - $band + $band / $stretch) / $m6_pitch}]
+set spacing [expr {$span / [llength $groups]}]
+set sites [pin_sites $block $layer_tracks $spacing $sram_bottom $sram_top $stretch]
 while {[llength $sites] < [llength $groups]} {
-  set pitch [expr {$pitch * 0.98}]
-  if {$pitch < 3 * [layer_pitch $block $m6]} {
+  set spacing [expr {$spacing * 0.98}]
+  if {$spacing < 3} {
     utl::error FLW 301 "no room for [llength $groups] ring pin groups on the side edges"
   }
-  set sites [pin_sites $block $layer_tracks $pitch $sram_bottom $sram_top $stretch]
+  set sites [pin_sites $block $layer_tracks $spacing $sram_bottom $sram_top $stretch]
 }
 set spare [expr {double([llength $sites]) / [llength $groups]}]
 set sites [lmap index [lsearch -all $groups *] {lindex $sites [expr {int($index * $spare)}]}]
@@ -174,8 +178,8 @@ foreach group $groups site $sites {
     put_pin $in_far $layer $width $y_above
   }
 }
-utl::report [format "ring pins: %d groups, one every %.3f um on each of M4 and M6" \
-  [llength $groups] [expr {$pitch / $microns}]]
+utl::report [format "ring pins: %d groups, one every %.2f tracks (%.3f um on M4, %.3f um on M6)" \
+  [llength $groups] $spacing [expr {$spacing * $m4_pitch / $microns}] [expr {$spacing * $m6_pitch / $microns}]]
 
 # Pins of the north and south edges stand in a group centred on the slice, with two free
 # tracks between neighbours, filled outwards from the centre line.

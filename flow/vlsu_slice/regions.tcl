@@ -46,13 +46,38 @@ foreach {side ports} {west {aring_outward_out dring_outward_out} east {aring_inw
   set region [odb::dbRegion_create $block ring_$side]
   $region setRegionType INCLUSIVE
   if {$side eq "west"} {
-    odb::dbBox_create $region [$core xMin] [$core yMin] [expr {[$core xMin] + $width}] [$core yMax]
+    set band_edge($side) [expr {[$core xMin] + $width}]
+    odb::dbBox_create $region [$core xMin] [$core yMin] $band_edge($side) [$core yMax]
   } else {
-    odb::dbBox_create $region [expr {[$core xMax] - $width}] [$core yMin] [$core xMax] [$core yMax]
+    set band_edge($side) [expr {[$core xMax] - $width}]
+    odb::dbBox_create $region $band_edge($side) [$core yMin] [$core xMax] [$core yMax]
   }
   foreach register $registers {
     $region addInst $register
   }
   utl::report [format "ring registers: %d in a band of %.3f um along the %s edge" \
     [llength $registers] [$block dbuToMicrons $width] $side]
+}
+
+# Beside the SRAMs only M6 is left to cross them, and logic placed behind an SRAM, away from its
+# pins, reaches its partners over it. A partial blockage between each SRAM's back and the ring band
+# keeps most such logic below the SRAMs or between them, where every layer is free.
+set halo [expr {round($::env(SLICE_SHADOW_MARGIN) * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set left $band_edge(west)
+    set right [expr {[$box xMin] - $halo}]
+  } else {
+    set left [expr {[$box xMax] + $halo}]
+    set right $band_edge(east)
+  }
+  set blockage [odb::dbBlockage_create $block $left [expr {[$box yMin] - $halo}] $right [$core yMax]]
+  $blockage setMaxDensity $::env(SLICE_SHADOW_DENSITY)
+  $blockage setSoft
+  utl::report [format "SRAM shadow: %s, %.3f um wide behind the SRAM, at most %s%% full" [$inst getName] \
+    [$block dbuToMicrons [expr {$right - $left}]] $::env(SLICE_SHADOW_DENSITY)]
 }
