@@ -141,7 +141,8 @@ views-slice: $(SLICE_VIEW_FILES)
 
 $(SLICE_VIEWS_DIR)/vlsu_slice.lef: $(SLICE_VIEWS_DIR)/vlsu_slice_SS.lib
 
-$(SLICE_VIEWS_DIR)/vlsu_slice_%.lib: $(SLICE_FINAL_ODB) flow/vlsu_slice/views.tcl flow/vlsu_slice/liberty.tcl $(SLICE_SDC)
+$(SLICE_VIEWS_DIR)/vlsu_slice_%.lib: $(SLICE_FINAL_ODB) flow/vlsu_slice/views.tcl flow/vlsu_slice/abstract.tcl \
+  flow/vlsu_slice/liberty.tcl $(SLICE_SDC)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	SLICE_VIEWS=1 SLICE_CORNER=$* PLATFORM_DIR=$(SLICE_PLATFORM) SLICE_VIEW_DB=$(SLICE_FINAL_ODB) SLICE_SDC=$(SLICE_SDC) \
 	  SLICE_VIEWS_DIR=$(SLICE_VIEWS_DIR) SLICE_CORRIDOR=$(shell sed -n 's/^export SLICE_CORRIDOR = //p' $(SLICE_CONFIG)) \
