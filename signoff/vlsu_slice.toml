@@ -2,7 +2,7 @@ include = "signoff/vlsu_slice.limits.toml"
 design = "designs/vlsu_slice.json"
 
 [files]
-synth = "build/synth/vlsu_slice/synth.v"
+synth = "build/flow/vlsu_slice/synth.v"
 def = "build/flow/vlsu_slice/final.def"
 gds = "build/flow/vlsu_slice/final.gds"
 
