@@ -251,6 +251,10 @@ command has used yet. ``lane_store_ready`` is low while that buffer is full
 and while the core is in reset. A lane may offer data before its store
 operation has been sent, or after. Data that a lane offers beyond the store
 operations that follow stays buffered until later stores use it.
+Operations issue strictly in sequence order, so a store whose elements a
+lane does not offer holds up every later operation, loads included. A lane
+may therefore hold back a store element only until it has received the
+load elements of earlier loads that the element depends on.
 
 The unit keeps memory consistent with executing the operations one after
 another in sequence order:
@@ -455,7 +459,8 @@ Core reset (``rst_n`` low) alone:
   reset;
 * ignores ``bank_rsp_valid``;
 * loses every operation, store element and lane element in flight; the
-  sequencer and lanes must start afresh;
+  sequencer and lanes must start afresh, and a lane's store data may then
+  depend only on loads sent after the reset;
 * leaves the register port working: an access whose core-side half has not
   been performed when the reset begins waits, and completes once the core is
   out of reset; one whose core-side half was performed before the reset
