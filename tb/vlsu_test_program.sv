@@ -337,33 +337,37 @@ module vlsu_test_program
     end
   endfunction
 
-  // Lane 2 stalls while bank 1 holds twelve of its elements (offset 7) and bank 3 twelve of the next
-  // load's (offset 1). Bank 3 stops only once the first load has passed it. Let go together, the two
-  // banks feed lane 2 from either side, one hop away on each leg, two elements a cycle into a
-  // landing buffer that only the skew buffer drains.
-  task automatic bounce_pattern(int first_region, output int bounced);
+  // A stalled lane fed from two banks at once. The first bank holds twelve of the lane's elements;
+  // the second stops only once the first load has passed it and then holds twelve of the next
+  // load's. Let go together, both feed the lane while only the skew buffer drains its landing
+  // buffer. For lane 2 from banks 1 and 3 the elements come one hop away on either leg, two a
+  // cycle, and some must go round again. For lane 0 from bank 3 and its own bank, the ring has
+  // the landing buffer first and the local words wait in the bank port's response buffer.
+  task automatic bounce_pattern(int first_region, output int bounced, input int lane = 2,
+                                int first_bank = 1, int second_bank = 3);
     bit [31:0] first_count;
     bit [31:0] last_count;
     bench.all_ready();
     read_register(BOUNCES, first_count);
-    bench.lane_load_hold[2] = 1;
-    bench.bank_hold[1] = 1;
-    void'(load(region(first_region) + 32'(7 * 8), 8, 12 * LANES));
+    bench.lane_load_hold[lane] = 1;
+    bench.bank_hold[first_bank] = 1;
+    void'(load(region(first_region) + 32'((first_bank - lane + LANES) % LANES * 8), 8, 12 * LANES));
     wait_sent();
     cycles(60);
-    bench.bank_hold[3] = 1;
-    void'(load(region(first_region + 1) + 32'(1 * 8), 8, 12 * LANES));
+    bench.bank_hold[second_bank] = 1;
+    void'(load(region(first_region + 1) + 32'((second_bank - lane + LANES) % LANES * 8), 8, 12 * LANES));
     wait_sent();
     cycles(60);
-    bench.bank_hold[1] = 0;
-    bench.bank_hold[3] = 0;
+    bench.bank_hold[first_bank] = 0;
+    bench.bank_hold[second_bank] = 0;
     cycles(100);
-    bench.lane_load_hold[2] = 0;
+    bench.lane_load_hold[lane] = 0;
     wait_quiet();
     cycles(20);
     read_register(BOUNCES, last_count);
     bounced = int'(last_count - first_count);
-    $display("NOTE [%s] BOUNCES rose by %0d over the bounce pattern", test, bounced);
+    $display("NOTE [%s] lane %0d fed from banks %0d and %0d: BOUNCES rose by %0d", test, lane, first_bank,
+             second_bank, bounced);
   endtask
 
   // a short load behind a full-rate stream of stores that fills the data ring
@@ -720,6 +724,7 @@ module vlsu_test_program
     bounce_pattern(30, bounced);
     $display("FIGURE bounces %0d", bounced);
     if (bounced == 0) bench.fail("BOUNCES did not count while two legs fed a stalled lane");
+    bounce_pattern(32, bounced, 0, 3, 0);
     finish_run();
   endtask
 
@@ -870,6 +875,22 @@ module vlsu_test_program
 
     for (int i = 0; i < 12; i++) previous = random_operation(4, 1, previous);
     wait_quiet();
+
+    // short core resets a cycle later each time across the acknowledge of a register read: the
+    // read completes once, with its value, and no reg_ack follows for an access never made
+    for (int delay = 0; delay < 20; delay++) begin
+      register_access probe;
+      probe = queue_access(0, IDENTIFICATION, 0);
+      while (probe.start_cycle == 0 && !probe.done) @(negedge reg_clk);
+      cycles(delay);
+      core_reset(5, 0);
+      wait_access(probe);
+      if (probe.rdata[31:16] != 16'h5653) begin
+        bench.fail($sformatf("IDENTIFICATION read across a core reset %0d cycles into it gave %08h", delay,
+                             probe.rdata));
+      end
+      cycles(40);
+    end
     finish_run();
   endtask
 
@@ -1045,6 +1066,13 @@ module vlsu_test_program
       if (load_cycles > STARVED_LOAD_LIMIT || value == 0) begin
         bench.fail($sformatf("lane 0's element from bank %0d behind the store stream took %0d cycles (limit %0d) with %0d wait events",
                              bank, load_cycles, STARVED_LOAD_LIMIT, value));
+      end
+
+      // the element was held at its bank for all it took beyond the 24 cycles of every remote pair,
+      // and only its last cycles past wait_limit count
+      if (value != load_cycles - 24 - 8) begin
+        bench.fail($sformatf("lane 0's element from bank %0d waited %0d cycles beyond 24, but WAIT_EVENTS is %0d, not %0d",
+                             bank, load_cycles - 24, value, load_cycles - 24 - 8));
       end
     end
 
