@@ -409,7 +409,7 @@ if {$too_high > 0} {
 
 # scan chains
 proc is_buffer {inst} {
-  return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB[0-9])x} [[$inst getMaster] getName]]
 }
 proc is_inverter {inst} {
   return [regexp {^INVx} [[$inst getMaster] getName]]

@@ -172,13 +172,25 @@ check-floorplan: $(SLICE_RESULTS)/3_place.def
 	SLICE_DEF=$< $(SLICE_CHECK) > $(SLICE_BUILD)/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(pass|FAIL|[0-9]+ failures)' $(SLICE_BUILD)/check_floorplan.log; exit $$status
 
-# The check must fail on a layout whose store buffer is mirrored, with its pins turned away from the skew buffer.
+# The check must fail on a layout whose store buffer is mirrored, with its pins turned away from the
+# skew buffer, on one whose skew buffer sits 1.001 um low, off its row and over cells, and on one
+# whose VSS straps on M5 are gone, which leaves the rails apart from the supply pins.
+define expect_fault
+	@if SLICE_DEF=$(SLICE_BUILD)/$(1).def $(SLICE_CHECK) > $(SLICE_BUILD)/check_$(1).log 2>&1; then \
+	  echo "check-floorplan passed a faulty layout ($(1))"; exit 1; fi
+	@grep -E '$(2)' $(SLICE_BUILD)/check_$(1).log
+endef
+
 check-floorplan-fault: $(SLICE_RESULTS)/3_place.def
 	sed '/fakeregfile_128x64/s/ N ;/ FN ;/' $< > $(SLICE_BUILD)/fault.def
-	@if SLICE_DEF=$(SLICE_BUILD)/fault.def $(SLICE_CHECK) > $(SLICE_BUILD)/check_fault.log 2>&1; then \
-	  echo "check-floorplan passed a faulty layout"; exit 1; fi
-	@grep -E '^FAIL SRAM .*pins must face the centre line' $(SLICE_BUILD)/check_fault.log
-	@echo "check-floorplan failed on the faulty layout, as it must"
+	$(call expect_fault,fault,^FAIL SRAM .*pins must face the centre line)
+	perl -pe 's/(skew_buffer\.u_macro fakeregfile_128x64 \+ FIXED \( \d+ )(\d+)/$$1 . ($$2 - 1001)/e' $< \
+	  > $(SLICE_BUILD)/fault_macro.def
+	$(call expect_fault,fault_macro,^FAIL macro .*(off the site and row grid|overlaps))
+	awk '/^ +- VSS /{supply = 1} /^ +- VDD /{supply = 0} supply && /NEW M5 .*STRIPE/ && !/;$$/{next} {print}' $< \
+	  > $(SLICE_BUILD)/fault_supply.def
+	$(call expect_fault,fault_supply,^FAIL supply net VSS)
+	@echo "check-floorplan failed on each faulty layout, as it must"
 
 # constraints and taps of the placed slice, before routing
 early-slice: $(SLICE_RESULTS)/3_place.def
