@@ -57,6 +57,7 @@ package pulpit_vlsu_tb_pkg;
   class operation_record;
     operation_t op;
     int number;
+    int epoch;
     int elements;
     int handshake_cycle;
     int transferred;
@@ -291,7 +292,11 @@ package pulpit_vlsu_tb_pkg;
       record = new();
       record.op = op;
       record.number = next_number++;
+      record.epoch = epoch;
       record.elements = int'(op.last_index) + 1;
+
+      // store data may wait only for loads sent since the last core reset
+      if (chained_load != null && chained_load.epoch != epoch) chained_load = null;
       for (int lane = 0; lane < LANES; lane++) begin
         record.lane_base[lane] = expected_total[lane];
       end
