@@ -83,11 +83,11 @@ xcheck-fault: $(TB_RTL_FILES) $(XCHECK_FILES)
 	@grep -m 1 '^XCHECK unknown seq_ready' $(XCHECK_FAULT_BUILD)/xcheck.log
 	@echo "xcheck failed on the planted register, as it must"
 
-# scan shift through every chain of the placed slice; the database is the layout flow's and is
-# never rebuilt from here, so the netlist is written afresh from it on every run
+# scan shift through every chain of the slice's netlist as the layout flow wrote it, placed by
+# default (SCAN_NETLIST may name the final one); the layout is never rebuilt from here
 SCAN_BUILD := build/verif/scan
-SCAN_DATABASE ?= build/flow/vlsu_slice/results/asap7/vlsu_slice/base/3_place.odb
-SCAN_STITCH_LOG ?= build/flow/vlsu_slice/logs/asap7/vlsu_slice/base/3_1_place_gp_skip_io.log
+SCAN_NETLIST ?= $(SLICE_RESULTS)/3_place.v
+SCAN_STITCH_LOG ?= $(SLICE_BUILD)/logs/asap7/vlsu_slice/base/3_1_place_gp_skip_io.log
 SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MODELS = $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*.v) $(SCAN_CELLS)/empty.v rtl/macro/fakeregfile_128x64.sv
 
@@ -96,12 +96,9 @@ SCAN_MODELS = $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*.v) $(SCAN_CELLS)/empty.v rt
 # The kit has models of its RVT cells only, whose function the LVT and SLVT cells share, so the
 # simulated copy of the netlist names the RVT cells.
 scan-netlist-slice:
-	@test -f $(SCAN_DATABASE) || { echo "no placed slice at $(SCAN_DATABASE): make place-slice first"; exit 1; }
+	@test -f $(SCAN_NETLIST) || { echo "no slice netlist at $(SCAN_NETLIST): make place-slice first"; exit 1; }
 	mkdir -p $(SCAN_BUILD)
-	SCAN_DATABASE=$(SCAN_DATABASE) SCAN_NETLIST=$(SCAN_BUILD)/vlsu_slice_placed.v \
-	  $(PNR_EXE) -no_init -exit -threads 4 tb/scan/write_netlist.tcl > $(SCAN_BUILD)/write_netlist.log 2>&1 \
-	  || { tail -n 20 $(SCAN_BUILD)/write_netlist.log; exit 1; }
-	sed -E 's/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(SCAN_BUILD)/vlsu_slice_placed.v > $(SCAN_BUILD)/vlsu_slice.v
+	sed -E 's/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(SCAN_NETLIST) > $(SCAN_BUILD)/vlsu_slice.v
 	sed -n 's/^scan chain \([0-9]*\): \([0-9]*\) flops$$/\2/p' $(SCAN_STITCH_LOG) | xargs printf '%x\n' > $(SCAN_BUILD)/lengths.hex
 	@test $$(wc -l < $(SCAN_BUILD)/lengths.hex) -eq 16 || { echo "the stitch log does not give 16 chain lengths"; exit 1; }
 

@@ -1,2 +1,0 @@
-read_db $::env(SCAN_DATABASE)
-write_verilog $::env(SCAN_NETLIST)
