@@ -75,9 +75,13 @@ Flat timing
 The eight slices and the top are timed as one design in ``sta``, one session
 for each mode and corner: ``func`` and ``shift`` at SS for setup and hold, and
 at FF for hold. Each session reads the kit's Liberty files of its corner and
-the SRAM's typical view, links the top's final netlist with the slice's, reads
-the slice's SPEF once for each instance (``read_spef -path``) and then the
-top's own. The constraints are the top's own file of the mode, read as they
+the SRAM's typical view, links the top's final netlist with the slice's, and
+reads the top's SPEF and then the slice's once for each instance
+(``read_spef -path``). The order matters: read last, the top's SPEF replaces
+the slices' networks on every net that crosses a slice edge, and the wires of
+both levels on such a net are then left out. The summary therefore fails on
+any loaded net without parasitics and on any driver whose net is annotated
+only in part. The constraints are the top's own file of the mode, read as they
 are after the clock tree is built, so that the port budgets count from the
 mean clock arrival and the lane and bank paths are timed flat as well. The
 clocks are propagated, the derate is 5% early and late, and the SRAM takes
@@ -137,11 +141,14 @@ not counted as cells, and the final netlists hold no fill or tap cells.
 * SLVT share: cells whose master ends in ``_SL``, over all standard cells of
   the block.
 * Hold buffers: cells that the repair step inserted for hold, which it names
-  with the prefix ``hold``. Their Liberty area is compared with the
-  standard-cell area of the top alone (cells outside the slices), of one slice
-  (``u_slice_0``, since every copy is the same netlist), and of the whole
-  block. A hold buffer named otherwise is not counted, so the script prints
-  the number that it found.
+  ``hold`` and a number, and the kit's delay cells (``HB*``) elsewhere on data
+  paths, such as port buffers that the repair turned into delay cells. Delay
+  cells in the clock tree (the spine's balancing steps) are not counted. The
+  Liberty area of these cells is compared with the standard-cell area of the
+  top alone (cells outside the slices), of one slice (``u_slice_0``, since
+  every copy is the same netlist) and of the whole block. Both parts are
+  printed, since a hold cell named otherwise and built from other cells would
+  not be counted.
 
 Insertion delay, skew and slice clock pins
 ------------------------------------------

@@ -6,7 +6,13 @@ set hold_limit 10.0
 # the repair step names each hold buffer that it inserts with this prefix
 set hold_pattern $::env(TARGETS_HOLD_PATTERN)
 
-# standard cells of the top alone, of one slice, and of the whole block
+# clocks, so that delay cells of the clock tree can be told from those on data paths
+create_clock -name clk -period 937 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+
+# Standard cells of the top alone, of one slice, and of the whole block. A cell counts for hold when the
+# repair inserted it for hold, or when it is one of the kit's delay cells (HB) on a data path, such as a
+# port buffer that the repair turned into one.
 set levels [dict create top {} slice {} block {}]
 set areas [dict create]
 foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0"] {
@@ -27,8 +33,16 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0"] {
     }
     continue
   }
-  set area [dict get $areas $master]
-  set record [list $master $area [string match $hold_pattern [lindex [split $name /] end]]]
+  set kind other
+  if {[string match $hold_pattern [lindex [split $name /] end]]} {
+    set kind inserted
+  } elseif {[string match HB* $master]} {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength [get_property $output clocks]] == 0} {
+      set kind delay
+    }
+  }
+  set record [list $master [dict get $areas $master] $kind]
   dict lappend levels block $record
   if {[string match u_slice_0/* $name]} {
     dict lappend levels slice $record
@@ -53,20 +67,20 @@ verdict [expr {[llength $cells] > 0 && $share <= $slvt_limit}] \
 
 # hold buffers against the standard-cell area of each level and of the whole block
 foreach level {top slice block} {
-  set total 0.0
-  set hold 0.0
-  set count 0
+  set area [dict create other 0.0 inserted 0.0 delay 0.0]
+  set count [dict create other 0 inserted 0 delay 0]
   foreach record [dict get $levels $level] {
-    lassign $record master area is_hold
-    set total [expr {$total + $area}]
-    if {$is_hold} {
-      set hold [expr {$hold + $area}]
-      incr count
-    }
+    lassign $record master cell_area kind
+    dict set area $kind [expr {[dict get $area $kind] + $cell_area}]
+    dict incr count $kind
   }
+  set hold [expr {[dict get $area inserted] + [dict get $area delay]}]
+  set total [expr {$hold + [dict get $area other]}]
   set share [expr {100.0 * $hold / max($total, 1e-9)}]
-  verdict [expr {$total > 0 && $share < $hold_limit}] [format "hold buffers %s %.2f%% (%d cells, %.1f of %.1f um2), limit %.0f%%" \
-    $level $share $count $hold $total $hold_limit]
+  puts [format "  %s: %d cells inserted for hold (%.1f um2), %d delay cells on data paths (%.1f um2)" $level \
+    [dict get $count inserted] [dict get $area inserted] [dict get $count delay] [dict get $area delay]]
+  verdict [expr {$total > 0 && $share < $hold_limit}] \
+    [format "hold buffers %s %.2f%% (%.1f of %.1f um2), limit %.0f%%" $level $share $hold $total $hold_limit]
 }
 
 exit [expr {$failures > 0}]

@@ -26,12 +26,12 @@ if {[llength $slices] != 8} {
 
 # channels between neighbours in each half; slices 3 and 4 have the spine between them
 set failures 0
-set widest 0.0
+set widths {}
 foreach {west east} {0 1 1 2 2 3 4 5 5 6 6 7} {
   set left [lindex $slices $west]
   set right [lindex $slices $east]
   set width [expr {([[$right getBBox] xMin] - [[$left getBBox] xMax]) / $microns}]
-  set widest [expr {max($widest, $width)}]
+  lappend widths $width
   set text [format "channel %s to %s %.3f um" [$left getName] [$right getName] $width]
   if {$width < 0 || $width > $limit} {
     puts "FAIL $text"
@@ -43,7 +43,8 @@ foreach {west east} {0 1 1 2 2 3 4 5 5 6 6 7} {
 set spine [expr {([[[lindex $slices 4] getBBox] xMin] - [[[lindex $slices 3] getBBox] xMax]) / $microns}]
 puts [format "     spine between [[lindex $slices 3] getName] and [[lindex $slices 4] getName] %.3f um" $spine]
 
-set text [format "widest channel between slices %.3f um, limit %.0f um" $widest $limit]
+set text [format "channels between slices %.3f to %.3f um, limit %.0f um" \
+  [tcl::mathfunc::min {*}$widths] [tcl::mathfunc::max {*}$widths] $limit]
 if {$failures} {
   puts "FAIL $text"
   exit 1

@@ -27,12 +27,23 @@ proc arrival {pin edge} {
 }
 
 # every flop and SRAM clock pin, by clock; the clock gates are levels of the tree, not sinks
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+}
+# the SRAM's write clock launches nothing, so the timer does not count it among the register clocks
+foreach cell [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property [get_lib_pins fakeregfile_128x64/[get_property $pin lib_pin_name]] is_clock]} {
+      dict set clock_pins [get_full_name $pin] $pin
+    }
+  }
+}
 set sinks [dict create]
 set unclocked 0
-foreach pin [all_registers -clock_pins] {
-  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
+foreach pin [dict values $clock_pins] {
   set late [arrival $pin max]
   set early [arrival $pin min]
   if {$late eq "" || $early eq ""} {
@@ -87,16 +98,20 @@ foreach cell $replicas {
     lappend points [list [get_full_name $cell] [arrival $pin max] [get_full_name $pin]]
   }
 }
-puts [format "%-26s %10s  %s" "slice pin or ring leaf" "latency ps" "first cell"]
 set latencies {}
+set owners [dict create]
 foreach point $points {
   lassign $point owner latency pin
   if {$latency eq ""} {
     verdict 0 "no clock arrives at $pin"
     continue
   }
-  puts [format "%-26s %10.1f  %s" $owner $latency $pin]
+  dict lappend owners $owner $latency
   lappend latencies $latency
+}
+puts [format "%-26s %6s %10s %10s" "slice pin or ring leaf" cells "earliest" "latest ps"]
+dict for {owner times} $owners {
+  puts [format "%-26s %6d %10.1f %10.1f" $owner [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 if {[llength $latencies] > 0} {
   set latest [tcl::mathfunc::max {*}$latencies]

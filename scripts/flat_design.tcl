@@ -1,12 +1,13 @@
 source [file join [file dirname [info script]] flat_netlist.tcl]
 set mode $::env(FLAT_MODE)
 
-# parasitics of every slice copy, then of the top
+# Parasitics of the top first, then of every slice copy. Read in the other order, the top's networks
+# replace the slices' on every net that crosses a slice edge, and the wires of both levels are lost there.
 readable {FLAT_SLICE_SPEF FLAT_TOP_SPEF FLAT_SDC}
+read_spef $::env(FLAT_TOP_SPEF)
 foreach slice $slices {
   read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
-read_spef $::env(FLAT_TOP_SPEF)
 
 # the top's constraints of the mode, read after the tree is built so that port budgets count from the mean arrival
 set ::clock_tree_built 1

@@ -60,6 +60,7 @@ def main(paths):
     block = {}
     hops = {}
     names = {}
+    annotations = []
     for path in paths:
         session = read_session(path, problems)
         if session is None:
@@ -67,6 +68,15 @@ def main(paths):
         mode, corner, rows = session
         for row in rows:
             column = (mode, corner, row["check"])
+            if row["kind"] == "parasitics":
+                annotations.append(f"  {mode:6} {corner:6} {row['slack']:>10} {row['failing']:>10}")
+                if row["slack"] != "0":
+                    failures.append(f"{row['slack']} loaded nets without parasitics in {mode} at {corner}, "
+                                    f"for example {row['start']}")
+                if row["failing"] != "0":
+                    failures.append(f"{row['failing']} drivers annotated in part in {mode} at {corner}, "
+                                    "so wires across a slice edge are missing")
+                continue
             if row["kind"] == "block":
                 block[column] = row
                 continue
@@ -91,6 +101,12 @@ def main(paths):
     for column in missing:
         problems.append("no session gave {} {} at {}".format(column[2], column[0], column[1]))
 
+    print("Parasitics: loaded nets without any, and drivers annotated in part")
+    print(f"  {'mode':6} {'corner':6} {'missing':>10} {'partial':>10}")
+    for line in annotations:
+        print(line)
+
+    print()
     print("Whole block, flat")
     print(f"  {'mode':6} {'corner':6} {'check':6} {'slack ps':>10} {'failing':>8}  worst endpoint")
     for column in present:

@@ -1,9 +1,37 @@
 source [file join [file dirname [info script]] flat_design.tcl]
-report_parasitic_annotation
 
 set report [open $::env(FLAT_REPORT) w]
 puts $report "# mode $mode, corner $corner"
 puts $report [join {kind launch capture check slack failing startpoint endpoint} \t]
+
+# drivers of loaded nets that neither SPEF annotates, and those annotated in part
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] \n]
+set unannotated {}
+set section ""
+foreach line $annotation {
+  if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$section ne "unannotated" || $name eq ""} {
+    continue
+  }
+  # an input port drives the net of its own name
+  set driver [get_pins -quiet $name]
+  if {[llength $driver] == 1} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {[llength $net] != 1 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend unannotated $name
+  }
+}
+regexp {Found (\d+) partially} [join $annotation \n] -> partial
+puts $report [join [list parasitics - - unannotated [llength $unannotated] [expr {[info exists partial] ? $partial : 0}] \
+  [expr {[llength $unannotated] ? [lindex $unannotated 0] : "-"}] -] \t]
 
 # setup at SS only, hold at both corners
 set checks [expr {$corner eq "SS" ? {setup hold} : {hold}}]

@@ -19,7 +19,7 @@ TARGETS_LEFS = $(addprefix $(TARGETS_PLATFORM)/lef/,asap7_tech_1x_201209.lef asa
   fakeregfile_128x64.lef) $(TARGETS_SLICE_LEF)
 # placement, the tree and repair add cells to the 48% at which the outline is sized (see doc/signoff.rst)
 TARGETS_UTILIZATION_TOLERANCE := 3.0
-TARGETS_HOLD_PATTERN ?= hold*
+TARGETS_HOLD_PATTERN ?= hold[0-9]*
 
 SCRIPTS_STA := sta -no_init -no_splash -threads 4 -exit
 SCRIPTS_OPENROAD := openroad -no_init -threads 4 -exit
@@ -69,9 +69,11 @@ cell-mix:
 	  status=$$?; grep -E '^(PASS|FAIL)' $(TARGETS_OUT)/$@.log; exit $$status
 
 # insertion delay, skew and the latency at the slice clock pins, flat, at each corner
+CLOCK_CORNERS ?= SS FF
+
 clock-tree:
 	@mkdir -p $(TARGETS_OUT)
-	@failed=0; for corner in SS FF; do \
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
 	  $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_SDC=constraints/pulpit_vlsu_func.sdc \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$corner.spef FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$$corner.spef \
 	    $(SCRIPTS_STA) scripts/clock_tree.tcl > $(TARGETS_OUT)/$@_$$corner.log 2>&1 || failed=1; \
@@ -123,15 +125,14 @@ fault-slvt:
 # every standard cell of the slice named as a hold buffer
 fault-hold:
 	@mkdir -p $(FAULTS_OUT)
-	sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ +)(\\?)/\1\2hold_/' $(FLAT_SLICE_NETLIST) > $(FAULTS_OUT)/hold_slice.v
+	sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ +)(\\?)/\1\2hold0_/' $(FLAT_SLICE_NETLIST) > $(FAULTS_OUT)/hold_slice.v
 	$(call expect_failure,$@,$(MAKE) --no-print-directory cell-mix FLAT_SLICE_NETLIST=$(FAULTS_OUT)/hold_slice.v,FAIL hold buffers slice)
 
-# the leaf wire of the trunk to slices 4 and 5 fifty times as heavy
+# the leaf wire of the trunk to slices 4 and 5 fifty times as heavy, timed at SS alone
 fault-clock-tree:
 	@mkdir -p $(FAULTS_OUT)/clock
 	python3 scripts/broken_copy.py spef-net $(FLAT_TOP_PARASITICS)/SS.spef $(FAULTS_OUT)/clock/SS.spef u_slice_5:clk 50
-	cp $(FLAT_TOP_PARASITICS)/FF.spef $(FAULTS_OUT)/clock/FF.spef
-	$(call expect_failure,$@,$(MAKE) --no-print-directory clock-tree FLAT_TOP_PARASITICS=$(FAULTS_OUT)/clock,FAIL slice clock pins within)
+	$(call expect_failure,$@,$(MAKE) --no-print-directory clock-tree FLAT_TOP_PARASITICS=$(FAULTS_OUT)/clock CLOCK_CORNERS=SS,FAIL slice clock pins within)
 
 # one lowered voltage at the pins of slice 5
 fault-ir-drop:
