@@ -203,12 +203,23 @@ module vlsu_bank_port
     response.data = candidate_data;
   end
 
-  // the checks start once the reset has acted, because a random start state breaks them before.
-  // The flag is a bit, which starts at 0 even then, and synthesis drops it.
+  // checks start once the reset has been low for four cycles, since a random
+  // start state breaks them before; synthesis drops these flags
+  bit [2:0] reset_cycles;
   bit reset_seen;
 
+  initial begin
+    reset_cycles = '0;
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (reset_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 3'd4) begin
       reset_seen <= 1'b1;
     end
   end

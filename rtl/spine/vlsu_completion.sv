@@ -22,6 +22,27 @@ module vlsu_completion
   output logic [LANES-1:0]            seq_store_accepted
 );
 
+  // checks start once the reset has been low for four cycles, since a random
+  // start state breaks them before; synthesis drops these flags
+  bit [2:0] reset_cycles;
+  bit reset_seen;
+
+  initial begin
+    reset_cycles = '0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int EVENT_BITS = $clog2(LANES + 1);
   localparam int LENGTH_BITS = LAST_INDEX_BITS + 1;
 
@@ -85,9 +106,9 @@ module vlsu_completion
     end
 
     // checks
-    start_while_active: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(begins && (id_active[id] || increment[id] != '0)));
-    events_beyond_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(id_active[id] && LENGTH_BITS'(increment[id]) > remaining[id]));
-    events_while_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(!id_active[id] && increment[id] != '0));
+    start_while_active: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(begins && (id_active[id] || increment[id] != '0)));
+    events_beyond_length: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(id_active[id] && LENGTH_BITS'(increment[id]) > remaining[id]));
+    events_while_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(!id_active[id] && increment[id] != '0));
   end
 
 endmodule

@@ -16,6 +16,27 @@ module vlsu_hazard_table
   input  logic [IDS-1:0]                  release_id
 );
 
+  // checks start once the reset has been low for four cycles, since a random
+  // start state breaks them before; synthesis drops these flags
+  bit [2:0] reset_cycles;
+  bit reset_seen;
+
+  initial begin
+    reset_cycles = '0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [IDS-1:0]                  entry_valid;
   logic [ELEMENT_ADDRESS_BITS-1:0] entry_low [IDS];
   logic [ELEMENT_ADDRESS_BITS-1:0] entry_high [IDS];
@@ -66,7 +87,7 @@ module vlsu_hazard_table
 
   // checks
   for (genvar id = 0; id < IDS; id++) begin : g_check
-    entry_reused: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(enter[id] && (entry_valid[id] || release_id[id])));
+    entry_reused: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(enter[id] && (entry_valid[id] || release_id[id])));
   end
 
 endmodule

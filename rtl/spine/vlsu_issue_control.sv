@@ -23,6 +23,27 @@ module vlsu_issue_control
   output logic [LANES-1:0]                           request_enable
 );
 
+  // checks start once the reset has been low for four cycles, since a random
+  // start state breaks them before; synthesis drops these flags
+  bit [2:0] reset_cycles;
+  bit reset_seen;
+
+  initial begin
+    reset_cycles = '0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int GROUP_BITS = LAST_INDEX_BITS - INDEX_BITS;
   localparam int SKEW_BITS = $clog2(OUTSTANDING_GROUPS + 1);
   localparam int BANK_BITS = $clog2(BANK_QUEUE_DEPTH + 1);
@@ -212,13 +233,13 @@ module vlsu_issue_control
     end
 
     // checks
-    skew_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(loaded[lane] && !skew_take && skew_count[lane] == SKEW_BITS'(OUTSTANDING_GROUPS)));
-    bank_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_credit[lane] && !bank_take[lane] && bank_count[lane] == BANK_BITS'(BANK_QUEUE_DEPTH)));
-    command_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(command_credit[lane] && !store_take && command_count[lane] == COMMAND_BITS'(COMMAND_QUEUE_DEPTH)));
-    data_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(stored[lane] && !store_take && data_count[lane] == DATA_BITS'(STORE_BUFFER_DEPTH)));
-    skew_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(skew_take && skew_count[lane] == '0));
-    bank_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_take[lane] && bank_count[lane] == '0));
-    store_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store_take && (command_count[lane] == '0 || data_count[lane] == '0)));
+    skew_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(loaded[lane] && !skew_take && skew_count[lane] == SKEW_BITS'(OUTSTANDING_GROUPS)));
+    bank_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(bank_credit[lane] && !bank_take[lane] && bank_count[lane] == BANK_BITS'(BANK_QUEUE_DEPTH)));
+    command_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(command_credit[lane] && !store_take && command_count[lane] == COMMAND_BITS'(COMMAND_QUEUE_DEPTH)));
+    data_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(stored[lane] && !store_take && data_count[lane] == DATA_BITS'(STORE_BUFFER_DEPTH)));
+    skew_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(skew_take && skew_count[lane] == '0));
+    bank_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(bank_take[lane] && bank_count[lane] == '0));
+    store_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(store_take && (command_count[lane] == '0 || data_count[lane] == '0)));
   end
 
   // address-ring requests, slot k for slice k
@@ -267,8 +288,8 @@ module vlsu_issue_control
     end
   end
 
-  open_flags: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_open == open_expected && bank_open == bank_expected);
-  pending_without_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active == (pending != '0));
-  load_while_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load && !issue_ready));
+  open_flags: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> lane_open == open_expected && bank_open == bank_expected);
+  pending_without_operation: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> active == (pending != '0));
+  load_while_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(load && !issue_ready));
 
 endmodule

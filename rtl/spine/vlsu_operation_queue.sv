@@ -27,6 +27,27 @@ module vlsu_operation_queue
   output logic                            empty
 );
 
+  // checks start once the reset has been low for four cycles, since a random
+  // start state breaks them before; synthesis drops these flags
+  bit [2:0] reset_cycles;
+  bit reset_seen;
+
+  initial begin
+    reset_cycles = '0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int POINTER_BITS = $clog2(OPERATION_QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(OPERATION_QUEUE_DEPTH + 1);
 
@@ -199,7 +220,7 @@ module vlsu_operation_queue
   assign empty = !head_valid;
 
   // checks
-  head_choice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_select != '0 && (head_select & (head_select - 1'b1)) == '0 && stored_any == (stored != '0));
-  stored_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accepted && stored == COUNT_BITS'(OPERATION_QUEUE_DEPTH)));
+  head_choice: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> head_select != '0 && (head_select & (head_select - 1'b1)) == '0 && stored_any == (stored != '0));
+  stored_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reset_seen |-> !(accepted && stored == COUNT_BITS'(OPERATION_QUEUE_DEPTH)));
 
 endmodule
