@@ -73,7 +73,9 @@ module vlsu_bank_model
         end
       end
 
-      ready = !bench.bank_hold[BANK] && random.chance(bench.bank_ready_percent[BANK]);
+      // no request is taken while the bench holds a reset, so a random start
+      // state's requests before the reset has acted change no memory
+      ready = !bench.stimulus_hold && !bench.bank_hold[BANK] && random.chance(bench.bank_ready_percent[BANK]);
       req_ready = ready;
       if (ready && req_valid === 1'b1) begin
         if (req_write === 1'b1) begin
