@@ -49,8 +49,7 @@ set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the tree near the pin: by the
 # net that feeds the nearest leaf buffer, or the one a level above it, whichever with some buffer
-# size brings the pin nearest to its aim. The aim lies a little ahead of the registers' mean, which gives
-# back some of the SRAM's hold time.
+# size brings the pin nearest to its aim, the registers' mean less a lead that the settings give.
 set target [expr {$mean - $::env(SLICE_SRAM_CLOCK_LEAD)}]
 set sizes $::env(SLICE_SRAM_CLOCK_BUFFERS)
 set index 0
@@ -74,10 +73,12 @@ foreach entry $::sram_clock_pins {
     lappend feeds [[[$parent getInst] findITerm A] getNet]
   }
 
-  # beside the pin, on the side that the pins face
+  # beside the pin, on the side that the pins face, the buffers of one SRAM 2 um apart so that
+  # their current does not meet on one stretch of the rails
   set sram_box [[$block findInst $inst_name] getBBox]
   set side [expr {$x > ([$sram_box xMin] + [$sram_box xMax]) / 2 ? 1 : -1}]
-  set location [list [expr {double($x + $side * 2 * $microns) / $microns}] [expr {double($y) / $microns}]]
+  set offset [expr {2 + 2 * ($index % 2)}]
+  set location [list [expr {double($x + $side * $offset * $microns) / $microns}] [expr {double($y) / $microns}]]
   set net [odb::dbNet_create $block sram_clock_$index]
   $iterm connect $net
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sizes 0]] sram_clock_buffer_$index]

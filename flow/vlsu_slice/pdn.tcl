@@ -33,9 +33,14 @@ add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
-# SRAM supply pins are M4 bars, joined by the M5 straps that cross them
-set halo_x $::env(MACRO_ROWS_HALO_X)
-set halo_y $::env(MACRO_ROWS_HALO_Y)
+# SRAM supply pins are M4 bars, joined by M5 straps of their own over each SRAM, every 0.54 um and
+# clear of the pin column, so that the SRAM's current reaches the M6 straps through many vias
+# The grid's halo is half the rows' halo, so that the core straps still reach the rails of the
+# rows next to the SRAMs.
+set halo_x [expr {$::env(MACRO_ROWS_HALO_X) / 2}]
+set halo_y [expr {$::env(MACRO_ROWS_HALO_Y) / 2}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing [expr {0.54 - $m5_width}] -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
