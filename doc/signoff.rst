@@ -199,7 +199,7 @@ script fails on it and names it.
      - slice DEF whose first row is three times as long
      - utilization below the tolerance
    * - channel width
-     - top DEF with ``u_slice_5`` moved 8 um east
+     - top DEF with ``u_slice_5`` moved 20 um east
      - channel from slice 4 to 5
    * - SLVT share
      - slice netlist with every regular-Vt cell turned into its SLVT twin

@@ -1,7 +1,7 @@
-# libraries of one corner (SS or FF), both levels linked flat
 set corner $::env(FLAT_CORNER)
 suppress_msg 1212
 
+# libraries of the corner
 set libraries $::env(PLATFORM_DIR)/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
@@ -21,6 +21,8 @@ proc readable {names} {
     }
   }
 }
+
+# both levels, linked flat
 readable {FLAT_SLICE_NETLIST FLAT_TOP_NETLIST}
 read_verilog $::env(FLAT_SLICE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)

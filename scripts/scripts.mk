@@ -113,7 +113,7 @@ fault-utilization:
 
 fault-channels:
 	@mkdir -p $(FAULTS_OUT)
-	python3 scripts/broken_copy.py move $(TARGETS_TOP_DEF) $(FAULTS_OUT)/moved_slice.def u_slice_5 8
+	python3 scripts/broken_copy.py move $(TARGETS_TOP_DEF) $(FAULTS_OUT)/moved_slice.def u_slice_5 20
 	$(call expect_failure,$@,$(MAKE) --no-print-directory channels TARGETS_TOP_DEF=$(FAULTS_OUT)/moved_slice.def,FAIL channel u_slice_4 to u_slice_5)
 
 # every regular-Vt cell of the slice turned into its SLVT twin
