@@ -19,7 +19,8 @@ SLICE_VIEWS ?= $(abspath build/flow/vlsu_slice/views)
 # The flow reads copies of the slice's views. A placement-stage view stands
 # in for the routed slice with the planned tree's latency on every clock arc
 # (230 ps at SS, and 135 ps at FF by the trunk's ratio of the corners) and a
-# 3 fF clock pin; a view with a tree of its own is copied as it is.
+# 3 fF clock pin; a view with a tree of its own is copied as it is. The
+# abstract's obstructions are joined into one rectangle a layer.
 TOP_VIEWS := $(TOP_WORK)/views
 TOP_VIEW_INSERTION_SS := 230
 TOP_VIEW_INSERTION_FF := 135
@@ -34,11 +35,11 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile 
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_OPEN = $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) run
 
-.PHONY: top-views floorplan-top place-top cts-top route-top final-top top-def check-top-floorplan image-top report-top-trunk
+.PHONY: report-top-budgets report-top-cells top-views floorplan-top place-top cts-top route-top final-top top-def check-top-floorplan image-top report-top-trunk
 
 top-views:
 	mkdir -p $(TOP_VIEWS)
-	cp $(SLICE_VIEWS)/vlsu_slice.lef $(TOP_VIEWS)/
+	python3 $(TOP_SCRIPTS)/abstract_lef.py $(SLICE_VIEWS)/vlsu_slice.lef $(TOP_VIEWS)/vlsu_slice.lef
 	$(foreach corner,SS TT FF,python3 $(TOP_SCRIPTS)/stand_in_view.py $(SLICE_VIEWS)/vlsu_slice_$(corner).lib \
 	  $(TOP_VIEWS)/vlsu_slice_$(corner).lib $(TOP_VIEW_INSERTION_$(corner)) $(TOP_VIEW_CLOCK_PIN) &&) true
 
@@ -72,7 +73,7 @@ final-top:
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
-	$(MAKE) --no-print-directory -f flow/top.mk image-top report-top-trunk TOP_STAGE=6_final
+	$(MAKE) --no-print-directory -f flow/top.mk image-top report-top-trunk report-top-cells report-top-budgets TOP_STAGE=6_final
 
 top-def:
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/write_def.tcl \
@@ -83,6 +84,15 @@ report-top-trunk:
 		RUN_LOG_NAME_STEM=$(TOP_STAGE)_trunk_slow TOP_STAGE=$(TOP_STAGE) TOP_TRUNK_CORNER=slow
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_trunk.tcl \
 		RUN_LOG_NAME_STEM=$(TOP_STAGE)_trunk_fast TOP_STAGE=$(TOP_STAGE) TOP_TRUNK_CORNER=fast
+
+report-top-budgets:
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_budgets.tcl \
+		RUN_LOG_NAME_STEM=$(TOP_STAGE)_budgets_slow TOP_STAGE=$(TOP_STAGE) TOP_TRUNK_CORNER=slow
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_budgets.tcl \
+		RUN_LOG_NAME_STEM=$(TOP_STAGE)_budgets_fast TOP_STAGE=$(TOP_STAGE) TOP_TRUNK_CORNER=fast
+
+report-top-cells:
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_cells.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_cells TOP_STAGE=$(TOP_STAGE)
 
 check-top-floorplan:
 	$(TOP_OPEN) RUN_SCRIPT=$(abspath flow/check_top_floorplan.tcl) \

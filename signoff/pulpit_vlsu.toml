@@ -17,7 +17,8 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "vlsu_slice"
-lef = "$views/vlsu_slice.lef"
+# the abstract as the layout read it, each layer's obstruction in one piece
+lef = "build/flow/pulpit_vlsu/views/vlsu_slice.lef"
 gds = "build/flow/vlsu_slice/final.gds"
 lib = { slow = "$views/vlsu_slice_SS.lib", typical = "$views/vlsu_slice_TT.lib", fast = "$views/vlsu_slice_FF.lib" }
 

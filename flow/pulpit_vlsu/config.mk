@@ -42,6 +42,7 @@ export MAX_ROUTING_LAYER = M7
 
 # port buffers, ties and scan
 export TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export TOP_OUTPUT_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/ports.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan.tcl
 export TOP_SCAN_CHAINS = clk 128 12 reg_clk 140 1
@@ -49,9 +50,10 @@ export TOP_SCAN_CHAIN_LIMIT = 500
 export TOP_SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 
 # clock trunk
-export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
-export TOP_TRUNK_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
-export TOP_TRUNK_WIDTH = 2
+export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_TRUNK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_WIDTH = 0.032
+export TOP_TRUNK_SPACING = 0.064
 
 # placement
 export DONT_BUFFER_PORTS = 1
@@ -61,14 +63,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/trunk.tcl
 
 # clock tree from the port, with the trunk kept as placed, then the spine's
-# branches delayed to the slices' registers and repair at both corners
-export CTS_ARGS = -repair_clock_nets
+# branches delayed to the slices' registers and repair at both corners; the
+# tree takes the trunk's threshold, so that both scale alike between corners
+export CTS_ARGS = -repair_clock_nets -buf_list {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
-export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_DELAY_STEP = 15
+export TOP_SPINE_BRANCH_BIAS = 35
 export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
+export SKIP_LAST_GASP = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl

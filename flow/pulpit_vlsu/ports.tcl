@@ -141,7 +141,8 @@ foreach inst [$block getInsts] {
 utl::report "$tie_count slice pins tied by a cell of their own"
 
 # a buffer on every port that switches; clocks get theirs from the tree
-set buffer_master [$db findMaster $::env(TOP_PORT_BUFFER)]
+set input_buffer [$db findMaster $::env(TOP_PORT_BUFFER)]
+set output_buffer [$db findMaster $::env(TOP_OUTPUT_PORT_BUFFER)]
 set clock_ports {}
 foreach clock [get_clocks *] {
   foreach source [get_property $clock sources] {
@@ -168,7 +169,7 @@ foreach bterm [$block getBTerms] {
   }
   set base "port_[regsub -all {[][]} $name _]"
   regsub {_$} $base {} base
-  set buffer [odb::dbInst_create $block $buffer_master $base]
+  set buffer [odb::dbInst_create $block [expr { [$bterm getIoType] eq "INPUT" ? $input_buffer : $output_buffer }] $base]
   set outside [odb::dbNet_create $block ${base}_pad]
   $bterm disconnect
   $bterm connect $outside

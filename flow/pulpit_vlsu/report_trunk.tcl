@@ -21,14 +21,8 @@ if { [file exists $::env(RESULTS_DIR)/$::env(TOP_STAGE).spef] } {
 set_propagated_clock [all_clocks]
 set corner $::env(TOP_TRUNK_CORNER)
 
-# the slice's own tree, from its clock pin to its registers, as its view gives it
-set file [open $slice_library]
-set text [read $file]
-close $file
-set insertion 0.0
-if { [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value] } {
-  set insertion $value
-}
+source [file join [file dirname [info script]] view_insertion.tcl]
+set insertion [view_insertion $slice_library]
 
 proc arrivals { title pins } {
   set latest ""

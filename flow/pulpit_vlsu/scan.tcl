@@ -108,9 +108,10 @@ proc port_buffer { name direction } {
   set bterm [$block findBTerm $name]
   set base "port_[regsub -all {[][]} $name _]"
   regsub {_$} $base {} base
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_PORT_BUFFER)] $base]
+  set cell [expr { $direction eq "in" ? $::env(TOP_PORT_BUFFER) : $::env(TOP_OUTPUT_PORT_BUFFER) }]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $base]
   set outside [odb::dbNet_create $block ${base}_pad]
-  set inside [odb::dbNet_create $block $base]
+  set inside [odb::dbNet_create $block ${base}_in]
   $bterm connect $outside
   if { $direction eq "in" } {
     [$buffer findITerm A] connect $outside

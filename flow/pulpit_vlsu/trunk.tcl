@@ -285,10 +285,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The trunk's wires between its buffers run at twice the width and spacing
-# on M6 and M7. At minimum width the 191 um from the root to a first branch
-# has 2.3 kohm, which takes 47 ps and gives the branch buffer a 157 ps edge.
-create_ndr -name trunk -width *$::env(TOP_TRUNK_WIDTH) -spacing *2
+# The trunk's wires between its buffers keep twice the spacing on M6 and
+# M7. They stay at the least width: the width tables allow 0.16 um next,
+# which the corridor cannot hold. At that width the 191 um from the root to
+# a first branch has 2.3 kohm, which takes 47 ps and gives the branch buffer
+# a 157 ps edge, so the trunk's buffers are of the faster threshold.
+create_ndr -name trunk -width [list M6 $::env(TOP_TRUNK_WIDTH) M7 $::env(TOP_TRUNK_WIDTH)] \
+  -spacing [list M6 $::env(TOP_TRUNK_SPACING) M7 $::env(TOP_TRUNK_SPACING)]
 foreach net $trunk_nets {
   if { [$net getName] in {trunk_spine_clk trunk_ring_west_clk trunk_ring_east_clk} } {
     continue
