@@ -35,7 +35,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile 
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_OPEN = $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) run
 
-.PHONY: report-top-budgets report-top-cells top-views floorplan-top place-top cts-top route-top final-top top-def check-top-floorplan image-top report-top-trunk
+.PHONY: eco-top report-top-budgets report-top-cells top-views floorplan-top place-top cts-top route-top final-top top-def check-top-floorplan image-top report-top-trunk
 
 top-views:
 	mkdir -p $(TOP_VIEWS)
@@ -70,6 +70,15 @@ route-top:
 final-top:
 	$(TOP_FLOW) clean_finish
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-finish
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_routed.odb
+	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
+	$(MAKE) --no-print-directory -f flow/top.mk image-top report-top-trunk report-top-cells report-top-budgets TOP_STAGE=6_final
+
+# the last misses are repaired on the routed database, which final-top kept
+eco-top:
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds

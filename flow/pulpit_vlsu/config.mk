@@ -88,3 +88,7 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 export TOP_SLICE_GDS = $(abspath $(TOP_FLOW_DIR)/../../build/flow/vlsu_slice/final.gds)
 export ADDITIONAL_GDS = $(wildcard $(TOP_SLICE_GDS))
 export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fakeregfile.*,vlsu_slice|fakeregfile.*)
+
+# repair of the last misses on the routed database
+export TOP_ECO_SETUP_MARGIN = 5
+export TOP_ECO_HOLD_MARGIN = 3
