@@ -187,7 +187,9 @@ Faults
 
 ``make targets-faults`` gives each script a copy of its input under
 ``build/scripts/faults/`` with one value broken, and passes only where the
-script fails on it and names it.
+script fails on it and names it. A fault shows something only where the
+script passes on the clean input, so the faults are judged together with the
+run of ``make targets`` on the same inputs.
 
 .. list-table:: Broken inputs
    :header-rows: 1
@@ -205,7 +207,7 @@ script fails on it and names it.
      - slice netlist with every regular-Vt cell turned into its SLVT twin
      - SLVT share
    * - hold buffers
-     - slice netlist with every buffer named as a hold buffer
+     - slice netlist with every standard cell named as a hold buffer
      - hold buffers of the slice
    * - clock tree
      - top SPEF at SS with the leaf wire to slices 4 and 5 fifty times as

@@ -75,7 +75,7 @@ def main(paths):
                                     f"for example {row['start']}")
                 if row["failing"] != "0":
                     failures.append(f"{row['failing']} drivers annotated in part in {mode} at {corner}, "
-                                    "so wires across a slice edge are missing")
+                                    "so part of their wiring is left out")
                 continue
             if row["kind"] == "block":
                 block[column] = row
