@@ -82,17 +82,32 @@ foreach inst $slices {
   }
 }
 
-# pin sides; a port reaches its slice pin through its port buffer
+# pin sides; a port reaches its slice pin through its port buffer and any
+# hold buffers after it
 proc beyond_buffer { net } {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [string match port_* [$inst getName]] } {
-      foreach other [$inst getITerms] {
-        if { $other ne $iterm && [$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" } {
-          return [$other getNet]
+  set nets [list $net]
+  for { set depth 0 } { $depth < 12 && [llength $nets] } { incr depth } {
+    set next {}
+    foreach candidate $nets {
+      foreach iterm [$candidate getITerms] {
+        set inst [$iterm getInst]
+        if { [[$inst getMaster] getType] eq "BLOCK" } {
+          return $candidate
+        }
+      }
+      foreach iterm [$candidate getITerms] {
+        set inst [$iterm getInst]
+        if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if { $other ne $iterm && [$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" } {
+            lappend next [$other getNet]
+          }
         }
       }
     }
+    set nets $next
   }
   return $net
 }
