@@ -208,17 +208,32 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" } {
-    continue
+# signal wires, read from the DEF's routes, since the database gives no
+# shapes of a wire to this script
+set above {}
+foreach layer [$tech getLayers] {
+  if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level } {
+    lappend above [$layer getName]
   }
-  foreach shape [[$net getWire] getShapes] {
-    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level } {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-      break
+}
+set file [open $def]
+set in_nets 0
+set net_name ""
+while { [gets $file line] >= 0 } {
+  if { [regexp {^NETS } $line] } {
+    set in_nets 1
+  } elseif { [regexp {^END NETS} $line] } {
+    break
+  } elseif { $in_nets } {
+    regexp {^\s*-\s+(\S+)} $line -> net_name
+    foreach layer $above {
+      if { [regexp "(ROUTED|NEW) $layer " $line] } {
+        fail "net $net_name is routed on $layer"
+      }
     }
   }
 }
+close $file
 set slice_master [[lindex $slices 0] getMaster]
 set slice_level [[$tech findLayer M6] getRoutingLevel]
 foreach mterm [$slice_master getMTerms] {
