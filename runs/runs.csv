@@ -5,3 +5,7 @@ top-place-1,pulpit_vlsu,placement,0.00,0.00,,,,,2026-12-20-top-place-2.rst
 top-place-2,pulpit_vlsu,placement,0.00,0.00,,,,,2026-12-20-top-place-2.rst
 top-place-3,pulpit_vlsu,placement,0.00,0.00,-21.91,16,,1899.1,2026-12-20-top-place-3.rst
 slice-place-3,vlsu_slice,placement and trial global route,0.00,0.00,-47.30,1449,,4698.9,2026-12-20-slice-place-3.rst
+top-place-4,pulpit_vlsu,placement,0.00,0.00,,,,2528.4,2026-12-20-top-place-4.rst
+top-route-1,pulpit_vlsu,detailed route and extraction,-20.24,-69.24,-7.78,34,0,2772.8,2026-12-20-top-route-1.rst
+top-cts-1,pulpit_vlsu,clock tree and hold repair,-20.24,-69.24,-7.78,34,0,2772.8,2026-12-20-top-cts-1.rst
+top-eco-1,pulpit_vlsu,ECO on the routed top,7.72,0.00,6.83,,0,2796.6,2026-12-20-top-eco-1.rst
