@@ -13,7 +13,7 @@ const
   SKEW_CREDITS: 4;
   TAGS: 8;
   BANK_CREDITS: 16;
-  COMMAND_CREDITS: 8;
+  COMMAND_CREDITS: 10;
   STORE_BUFFER_DEPTH: 12;
   LANDING_DEPTH: 2;
   RESPONSE_DEPTH: 2;
@@ -21,13 +21,14 @@ const
   POSITIONS: 8;
   READ_STAGES: 2;
   WAIT_LIMIT: 2;
-  STALL_BUDGET: 2;
+  STALL_BUDGET: 4;
   STREAM_LENGTH: 60;
+  LONGEST_PATH: 5;
 
   -- an element that waits for a ring slot must get one within this many
-  -- cycles: the wait limit, four cycles until issue pauses, and six cycles
+  -- cycles: the wait limit, four cycles until issue pauses, and eight cycles
   -- of store data that had already issued towards the stop
-  WAIT_BOUND: WAIT_LIMIT + 4 + 6;
+  WAIT_BOUND: WAIT_LIMIT + 4 + 8;
 
   -- faulty rule under test, 0 for the specified rules
   --   1 a store enters the hazard table only when its first element issues
@@ -53,6 +54,7 @@ type
   hop_t: 0..2;
   wait_t: 0..WAIT_BOUND+1;
   stall_t: 0..9;
+  age_t: 0..LONGEST_PATH;
   kind_t: enum { LOAD, STORE };
   lane_mask_t: array [slice_t] of boolean;
 
@@ -88,6 +90,7 @@ type
     id: id_t;
     value: value_t;
     ref: element_ref_t;
+    age: age_t;
   end;
 
   response_t: record
@@ -126,6 +129,7 @@ type
     ref: element_ref_t;
     value: value_t;
     wait: wait_t;
+    age: age_t;
   end;
 
   status_t: record
@@ -232,6 +236,22 @@ begin
   endif;
 end;
 
+-- Remote elements wait at their source so that every path from issue to
+-- the destination stop is as long as the longest one in this geometry.
+function hold(s: slice_t; d: slice_t): age_t;
+var hops: 0..LONGEST_PATH;
+begin
+  if s = d then
+    return 0;
+  endif;
+  if s != 0 & d != 0 then
+    if rank(d) > rank(s) then hops := rank(d) - rank(s); else hops := rank(s) - rank(d); endif;
+  else
+    hops := rank(s) + 2 + rank(d);
+  endif;
+  return LONGEST_PATH - (rank(s) + 1) - hops;
+end;
+
 -- addressing
 
 function word_of(o: op_t; e: element_t): word_t;
@@ -244,12 +264,13 @@ begin
   return w % LANES;
 end;
 
+-- the words of an operation repeat after WORDS elements
 function writes(o: op_t; w: word_t): boolean;
 begin
   if program[o].kind != STORE then
     return false;
   endif;
-  for e: element_t do
+  for e: 0..WORDS-1 do
     if e < program[o].count then
       if word_of(o, e) = w then
         return true;
@@ -261,7 +282,7 @@ end;
 
 function overlaps(a: op_t; b: op_t): boolean;
 begin
-  for e: element_t do
+  for e: 0..WORDS-1 do
     if e < program[b].count then
       if writes(a, word_of(b, e)) then
         return true;
@@ -474,7 +495,7 @@ end;
 -- group issue: one element per address-ring slot and cycle, in element
 -- order on each slot, and only with every credit that the element needs
 
-procedure issue_group(var n: unit_t; var valid: boolean; o: op_t; var g: count_t; var left: lane_mask_t; var blocked: lane_mask_t);
+procedure issue_group(var n: unit_t; var valid: boolean; o: op_t; var g: count_t; var left: lane_mask_t; var blocked: lane_mask_t; var bank_taken: lane_mask_t);
 var e: count_t; b: slice_t; slot: slice_t; request: request_t; done: boolean;
 begin
   for k: slice_t do
@@ -482,8 +503,9 @@ begin
     if e < program[o].count & !left[k] then
       b := bank_of(word_of(o, e));
       if program[o].kind = LOAD then slot := b; else slot := k; endif;
-      if n.aring[slot][0].valid | blocked[slot] then
+      if n.aring[slot][0].valid | blocked[slot] | bank_taken[b] then
         blocked[slot] := true;
+        bank_taken[b] := true;
       elsif program[o].kind = LOAD & n.skew_credit[k] > 0 & n.bank_credit[b] > 0 then
         n.skew_credit[k] := n.skew_credit[k] - 1;
         n.bank_credit[b] := n.bank_credit[b] - 1;
@@ -498,6 +520,7 @@ begin
         request.ref.element := e;
         n.issue_tag[k] := (n.issue_tag[k] + 1) % TAGS;
         n.aring[slot][0] := request;
+        bank_taken[b] := true;
         left[k] := true;
       elsif program[o].kind = STORE & n.bank_credit[b] > 0 & n.command_credit[k] > 0 & n.store_data[k] > 0 then
         n.bank_credit[b] := n.bank_credit[b] - 1;
@@ -512,6 +535,7 @@ begin
         request.ref.op := o;
         request.ref.element := e;
         n.aring[slot][0] := request;
+        bank_taken[b] := true;
         left[k] := true;
         if FAULT = 1 & !n.table[program[o].id].valid then
           n.table[program[o].id].valid := true;
@@ -519,6 +543,7 @@ begin
         endif;
       else
         blocked[slot] := true;
+        bank_taken[b] := true;
       endif;
     endif;
   end;
@@ -551,6 +576,7 @@ var
   lane_ready: lane_mask_t;
   lane_offers: lane_mask_t;
   blocked: lane_mask_t;
+  bank_taken: lane_mask_t;
   new_read: lane_mask_t;
   new_response: array [slice_t] of response_t;
   local_taken: lane_mask_t;
@@ -582,6 +608,7 @@ begin
     lane_ready[s] := stall != 4 + s;
     lane_offers[s] := stall != 7 + s;
     blocked[s] := false;
+    bank_taken[s] := false;
     new_read[s] := false;
     local_taken[s] := false;
     undefine new_response[s];
@@ -608,7 +635,7 @@ begin
           word[b].ack_id := entry.id;
         endif;
         word[b].ack_ref := entry.ref;
-      elsif u.responses[b].count < RESPONSE_DEPTH then
+      elsif u.responses[b].count < RESPONSE_DEPTH & entry.age >= hold(b, entry.lane) then
         new_read[b] := true;
         new_response[b].lane := entry.lane;
         new_response[b].tag := entry.tag;
@@ -630,6 +657,14 @@ begin
         undefine n.bank_queue[b].entry[n.bank_queue[b].count];
       endif;
     endif;
+
+    for i: 0..BANK_CREDITS-1 do
+      if i < n.bank_queue[b].count then
+        if !n.bank_queue[b].entry[i].write & n.bank_queue[b].entry[i].age < LONGEST_PATH then
+          n.bank_queue[b].entry[i].age := n.bank_queue[b].entry[i].age + 1;
+        endif;
+      endif;
+    end;
 
     for i: 0..L2_LATENCY-1 do
       if i = 0 then
@@ -657,6 +692,7 @@ begin
         entry.tag := request.tag;
         entry.id := request.id;
         entry.ref := request.ref;
+        entry.age := 0;
         push_bank(n, s, entry);
       else
         assert n.commands[s].count < COMMAND_CREDITS "store command beyond the command credit";
@@ -666,6 +702,7 @@ begin
         command.bank := request.index;
         command.id := request.id;
         command.ref := request.ref;
+        command.age := 0;
         n.commands[s].entry[n.commands[s].count] := command;
         n.commands[s].count := n.commands[s].count + 1;
       endif;
@@ -692,20 +729,23 @@ begin
       word[l].loaded_ref := element.ref;
     endif;
 
-    if u.landing[l].count > 0 then
-      element := u.landing[l].entry[0];
-      slot := element.tag % SKEW_CREDITS;
-      assert !n.group[l][slot].arrived "lane tag aliases a live group-table entry";
-      n.group[l][slot].arrived := true;
-      n.group[l][slot].element := element;
-      for i: 0..LANDING_DEPTH-1 do
-        if i + 1 < n.landing[l].count then
-          n.landing[l].entry[i] := n.landing[l].entry[i + 1];
-        endif;
-      end;
-      n.landing[l].count := n.landing[l].count - 1;
-      undefine n.landing[l].entry[n.landing[l].count];
-    endif;
+    -- up to two a cycle: one towards the lane, one into the skew buffer
+    for drain: 0..1 do
+      if drain < u.landing[l].count then
+        element := n.landing[l].entry[0];
+        slot := element.tag % SKEW_CREDITS;
+        assert !n.group[l][slot].arrived "lane tag aliases a live group-table entry";
+        n.group[l][slot].arrived := true;
+        n.group[l][slot].element := element;
+        for i: 0..LANDING_DEPTH-1 do
+          if i + 1 < n.landing[l].count then
+            n.landing[l].entry[i] := n.landing[l].entry[i + 1];
+          endif;
+        end;
+        n.landing[l].count := n.landing[l].count - 1;
+        undefine n.landing[l].entry[n.landing[l].count];
+      endif;
+    end;
   end;
 
   -- data ring hops
@@ -833,7 +873,7 @@ begin
         n.read[l][i] := u.read[l][i - 1];
       end;
       n.read[l][0] := no_command();
-      if u.commands[l].count > 0 then
+      if u.commands[l].count > 0 & u.commands[l].entry[0].age > hold(l, u.commands[l].entry[0].bank) then
         command := u.commands[l].entry[0];
         assert u.store_buffer[l].count > 0 "store command before its data";
         assert u.store_buffer[l].entry[0] = command.ref "store command reads another element's data";
@@ -857,6 +897,14 @@ begin
         word[l].command_credit := true;
       endif;
     endif;
+
+    for i: 0..COMMAND_CREDITS-1 do
+      if i < n.commands[l].count then
+        if n.commands[l].entry[i].age < LONGEST_PATH then
+          n.commands[l].entry[i].age := n.commands[l].entry[i].age + 1;
+        endif;
+      endif;
+    end;
 
     -- lane store port; a chained store's data waits for the load before it
     if lane_offers[l] & u.offered[l] < lane_elements(l, STORE, total_ops)
@@ -891,7 +939,7 @@ begin
         valid := true;
         group_index := u.trailing_group;
         left := u.trailing_left;
-        issue_group(n, valid, u.trailing_op, group_index, left, blocked);
+        issue_group(n, valid, u.trailing_op, group_index, left, blocked, bank_taken);
         n.trailing_valid := valid;
         n.trailing_group := group_index;
         n.trailing_left := left;
@@ -905,7 +953,7 @@ begin
         valid := true;
         group_index := u.issue_group;
         left := u.left;
-        issue_group(n, valid, u.issue_op, group_index, left, blocked);
+        issue_group(n, valid, u.issue_op, group_index, left, blocked, bank_taken);
         n.issue_valid := valid;
         n.issue_group := group_index;
         n.left := left;
