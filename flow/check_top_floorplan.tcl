@@ -114,6 +114,12 @@ proc beyond_buffer { net } {
 
 proc slice_of { net } {
   set net [beyond_buffer $net]
+  # a constant reaches slice pins too, but owns no port
+  foreach iterm [$net getITerms] {
+    if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+      return ""
+    }
+  }
   foreach iterm [$net getITerms] {
     if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
       return [$iterm getInst]

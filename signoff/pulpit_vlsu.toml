@@ -95,11 +95,6 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each raw reset feeds only its own three-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode scan_en selects the scan input of every synchronizer flop, so the raw resets are not sampled"
 
 # The supplies come in through 96 bumps of 16 um on M9, 25 um apart along
 # three rows, VDD and VSS alternating (flow/pulpit_vlsu/bumps.py lists the

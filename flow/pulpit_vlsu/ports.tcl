@@ -170,19 +170,24 @@ foreach bterm [$block getBTerms] {
   set base "port_[regsub -all {[][]} $name _]"
   regsub {_$} $base {} base
   set buffer [odb::dbInst_create $block [expr { [$bterm getIoType] eq "INPUT" ? $input_buffer : $output_buffer }] $base]
-  set outside [odb::dbNet_create $block ${base}_pad]
-  $bterm disconnect
-  $bterm connect $outside
+
+  # the port keeps the net of its own name, and the cells move to a new one,
+  # since a netlist writer takes a net that bears a port's name for the port
+  set inner [odb::dbNet_create $block ${base}_net]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if { [$bterm getIoType] eq "INPUT" } {
-    [$buffer findITerm A] connect $outside
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $outside
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   # the buffers beside one edge of a slice take its edge rows in turn, so
   # that their wires spread over the rows
-  set pins [slice_iterms $net]
+  set pins [slice_iterms $inner]
   if { [llength $pins] == 1 } {
     set pin [lindex $pins 0]
     lassign [pin_centre $pin] x y

@@ -103,16 +103,21 @@ proc inside_net { name } {
   return $net
 }
 
+# a buffer between a port and the chain; the port keeps the net of its own
+# name, which a netlist writer takes for the port
 proc port_buffer { name direction } {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
+  set outside [$bterm getNet]
+  if { $outside eq "NULL" } {
+    set outside [odb::dbNet_create $block $name]
+    $bterm connect $outside
+  }
   set base "port_[regsub -all {[][]} $name _]"
   regsub {_$} $base {} base
   set cell [expr { $direction eq "in" ? $::env(TOP_PORT_BUFFER) : $::env(TOP_OUTPUT_PORT_BUFFER) }]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $base]
-  set outside [odb::dbNet_create $block ${base}_pad]
-  set inside [odb::dbNet_create $block ${base}_in]
-  $bterm connect $outside
+  set inside [odb::dbNet_create $block ${base}_net]
   if { $direction eq "in" } {
     [$buffer findITerm A] connect $outside
     [$buffer findITerm Y] connect $inside
@@ -138,11 +143,15 @@ proc output_net { name } {
     }
   }
   if { $buffer eq "" } {
+    set old ""
     if { $net ne "NULL" } {
-      $bterm disconnect
+      set old [odb::dbNet_create $block "${name}_constant"]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $old
+      }
     }
     set inside [port_buffer $name out]
-    set old $net
   } else {
     set old [[$buffer findITerm A] getNet]
     $buffer setDoNotTouch 0
@@ -151,7 +160,7 @@ proc output_net { name } {
     [$buffer findITerm A] connect $inside
     $buffer setDoNotTouch 1
   }
-  if { $old ne "NULL" && [llength [$old getBTerms]] == 0 } {
+  if { $old ne "" && $old ne "NULL" && [llength [$old getBTerms]] == 0 } {
     set source [driver $old]
     if { [llength [$old getITerms]] == ($source ne "" ? 1 : 0) } {
       if { $source ne "" } {
@@ -214,12 +223,6 @@ foreach {domain first chains} $::env(TOP_SCAN_CHAINS) {
     set bit [expr { $first + $chain }]
     set previous [inside_net "scan_in\[$bit\]"]
     if { $previous eq "" || [llength [$previous getBTerms]] } {
-      if { $previous ne "" } {
-        [$block findBTerm "scan_in\[$bit\]"] disconnect
-        if { [llength [$previous getITerms]] == 0 } {
-          odb::dbNet_destroy $previous
-        }
-      }
       set previous [port_buffer "scan_in\[$bit\]" in]
     }
     foreach inst $order {

@@ -72,6 +72,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set plain [expr { [info exists ::env(TOP_TURNS_PLAIN)] && $::env(TOP_TURNS_PLAIN) }]
 set drawn 0
 set used_tracks [dict create]
 set used_columns [dict create]
@@ -148,20 +149,47 @@ foreach turn $turns {
   dict lappend used_columns "$key $near_x" $near_span
   dict lappend used_columns "$key $far_x" $far_span
 
-  # lower pin to the near column, the free track to the far one, up to the upper pin
+  # lower pin to the near column, the free track to the far one, up to the
+  # upper pin; special wires while the router runs, which leaves them be,
+  # and plain wires at the end, which extraction reads
   set inside [expr { $edge == [$slice_box xMin] ? $edge + 40 : $edge - 40 }]
   set cut [$tech findVia [dict get $cut_of $name]]
-  set wire [odb::dbSWire_create $net ROUTED]
-  hbox $wire $layer $inside $near_x $first_y
-  odb::dbSBox_create $wire $cut $near_x $first_y NONE
-  vbox $wire $vertical $near_x $first_y $middle_y
-  odb::dbSBox_create $wire $cut $near_x $middle_y NONE
-  hbox $wire $layer $near_x $far_x $middle_y
-  odb::dbSBox_create $wire $cut $far_x $middle_y NONE
-  vbox $wire $vertical $far_x $middle_y $second_y
-  odb::dbSBox_create $wire $cut $far_x $second_y NONE
-  hbox $wire $layer $inside $far_x $second_y
-  $net setSpecial
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  if { $plain } {
+    $net clearSpecial
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set encoder [odb::new_dbWireEncoder]
+    odb::dbWireEncoder_begin $encoder [odb::dbWire_create $net]
+    odb::dbWireEncoder_newPath $encoder $layer ROUTED
+    odb::dbWireEncoder_addPoint $encoder $inside $first_y
+    odb::dbWireEncoder_addPoint $encoder $near_x $first_y
+    odb::dbWireEncoder_addTechVia $encoder $cut
+    odb::dbWireEncoder_addPoint $encoder $near_x $middle_y
+    odb::dbWireEncoder_addTechVia $encoder $cut
+    odb::dbWireEncoder_addPoint $encoder $far_x $middle_y
+    odb::dbWireEncoder_addTechVia $encoder $cut
+    odb::dbWireEncoder_addPoint $encoder $far_x $second_y
+    odb::dbWireEncoder_addTechVia $encoder $cut
+    odb::dbWireEncoder_addPoint $encoder $inside $second_y
+    odb::dbWireEncoder_end $encoder
+    odb::delete_dbWireEncoder $encoder
+  } else {
+    set wire [odb::dbSWire_create $net ROUTED]
+    hbox $wire $layer $inside $near_x $first_y
+    odb::dbSBox_create $wire $cut $near_x $first_y NONE
+    vbox $wire $vertical $near_x $first_y $middle_y
+    odb::dbSBox_create $wire $cut $near_x $middle_y NONE
+    hbox $wire $layer $near_x $far_x $middle_y
+    odb::dbSBox_create $wire $cut $far_x $middle_y NONE
+    vbox $wire $vertical $far_x $middle_y $second_y
+    odb::dbSBox_create $wire $cut $far_x $second_y NONE
+    hbox $wire $layer $inside $far_x $second_y
+    $net setSpecial
+  }
   incr drawn
 }
 utl::report "$drawn ring turns drawn beside their slices"
