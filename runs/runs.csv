@@ -9,3 +9,6 @@ top-place-4,pulpit_vlsu,placement,0.00,0.00,,,,2528.4,2026-12-20-top-place-4.rst
 top-route-1,pulpit_vlsu,detailed route and extraction,-20.24,-69.24,-7.78,34,0,2772.8,2026-12-20-top-route-1.rst
 top-cts-1,pulpit_vlsu,clock tree and hold repair,-20.24,-69.24,-7.78,34,0,2772.8,2026-12-20-top-cts-1.rst
 top-eco-1,pulpit_vlsu,ECO on the routed top,7.72,0.00,6.83,,0,2796.6,2026-12-20-top-eco-1.rst
+slice-route-1,vlsu_slice,global route after the clock tree,0.00,0.00,5.17,76,,,2026-12-20-slice-route-1.rst
+slice-cts-1,vlsu_slice,clock tree and hold repair,0.00,0.00,4.30,,,5297.1,2026-12-20-slice-cts-1.rst
+slice-route-2,vlsu_slice,detailed route and ECO,0.00,0.00,2.91,76,0,5426.8,2026-12-20-slice-route-2.rst
