@@ -1,9 +1,7 @@
--- Two slices (lane and bank 0, lane and bank 1), three words (words 0 and 2
--- in bank 0, word 1 in bank 1), two operation ids and up to three operations
--- of one group each, so element e goes to lane e. Steps are asynchronous.
 -- A load request enters its bank queue in the step that issues it, because
 -- load requests never wait on the way and every later store takes a longer
--- path. The pipeline model checks that timing.
+-- path. The pipeline model checks that timing. Operations have one group, so
+-- element e goes to lane e, and word w lies in bank w mod 2.
 
 const
   SLICES: 2;

@@ -1,0 +1,242 @@
+Models
+======
+
+The ordering and delivery rules of the Specification (sections Ordering,
+Spine and Lane slice) are checked by two Murphi models in ``model/``, run by
+the model checker Rumur. ``make model`` translates each model to C, compiles
+it with ``-O2 -mcx16`` and explores every reachable state with four threads.
+A model passes when no assertion fails, no state is stuck and every operation
+can still complete from every reachable state. The models run outside CI.
+
+Message model
+-------------
+
+``vlsu_messages.m`` describes the unit as messages between the spine, the
+slices, the lanes and the L2. Every step moves one message, in any order that
+the queues and rings allow, so it covers every timing of the paths. It holds
+the operation queue with its wait for a busy id, the hazard stage and table,
+group issue with per-lane tags and all four credits, the bank queue and the
+L2 with its read responses, the data ring by destination with bounce, the
+landing buffer and group table, the store buffer and command queue, the
+status fields with their operation ids, and a core reset.
+
+A load request is placed in its bank queue in the step that issues it. The
+Ordering section lets no later store reach the bank first, and the pipeline
+model checks that timing. Every other path takes any number of steps.
+
+Every message that a state does not expect stops the run: an event for an id
+that has no operation, an acknowledge of one operation counted against
+another, a response with no read outstanding, a store command with no data,
+a queue written beyond its credit and a tag whose group-table entry is live.
+
+Pipeline model
+--------------
+
+``vlsu_pipeline.m`` is a cycle model of the spine pipeline and three slices.
+One rule is one clock edge. Its stages are the operation queue head, the
+range and hazard registers, group issue, the address ring by destination,
+the status fields with their return time, and the data ring as a loop of
+eight stops: both spine stops, one west slice of rank 0 and two east slices
+of rank 0 and 1. Each slice has its bank queue with the holds of section Equal
+path length, the L2 at 4 cycles, the response buffer, the landing buffer with
+bounce and its priorities, the group table, the lane port, the store buffer,
+the command queue, the two-cycle store-buffer read and the waiting flag.
+Issue pauses while a slice reports ``waiting``. The environment may stall one
+bank, one lane's load port or one lane's store data in up to four cycles of a
+run.
+
+Checks
+------
+
+Both models check the following at every state:
+
+* a load element carries the value of the last earlier store to its word, or
+  the word's initial value, never an older one (read after write) nor a later
+  one (write after read);
+* a bank never takes a write over a later store's value (write after write);
+* each lane receives its load elements in sequence order;
+* every completion event belongs to the operation that its id stands for;
+* each store command reads the data of its own element;
+* no credit is returned twice and no queue is written beyond its credit, so
+  no credit goes negative;
+* no lane tag lands on a live group-table entry;
+* every operation can complete from every reachable state.
+
+The pipeline model also checks that an element blocked from its data-ring
+slot gets it within 14 cycles: the wait limit of 2, four cycles until issue
+pauses and eight cycles of store data that had already issued towards the
+stop.
+
+Sizes and programs
+------------------
+
+Requests collide at these sizes: two elements meet on one bank, a store and
+a load meet on one word, an id is reused, a landing buffer overflows and a
+ring slot is busy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - message model
+     - pipeline model
+   * - slices, lanes and banks
+     - 2
+     - 3
+   * - words
+     - 3
+     - 6
+   * - operation ids
+     - 2
+     - 3
+   * - operations per run, elements each
+     - 3, up to 2
+     - 3, up to 60
+   * - skew-buffer credits, tags
+     - 2, 4
+     - 4, 8
+   * - bank, command credits
+     - 2, 1
+     - 16, 10
+   * - store buffer, landing buffer, response buffer
+     - 2, 1, 1
+     - 12, 2, 2
+
+The credits of the pipeline model cover its own credit loops, so that a
+store stream runs at one element per lane and cycle.
+
+The message model starts from every pair of one-group operations (load or
+store, one or two elements, any words) and from six programs of three
+operations. The pipeline model runs six programs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - program
+     - message model
+     - pipeline model
+   * - load, dependent store, load of the stored words
+     - yes
+     - yes, the store's data waits for the first load
+   * - disjoint stores on a long and a local path, load of the first
+     - yes
+     - yes
+   * - load whose elements meet on one bank, store on its last word
+     - yes
+     - yes
+   * - id reused while a store of that id is still acknowledged
+     - yes
+     - yes
+   * - core reset while the L2 owes reads, load after the reset
+     - yes
+     - no
+   * - store, load of its words, store over them
+     - yes
+     - no
+   * - read data for a lane meets a unit-stride store stream of 60 elements
+     - no
+     - yes
+   * - back-to-back unit-stride loads at changing alignment
+     - no
+     - yes
+
+Results
+-------
+
+One ``make model`` run with four threads on the project machine gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - check time
+     - result
+   * - message
+     - 3,651,639
+     - 13,508,324
+     - 97 s
+     - no error
+   * - pipeline
+     - 78,805
+     - 281,557
+     - 116 s
+     - no error
+
+Translation and compilation add about three minutes. Neither model found a
+counterexample on the specified rules, so there is no ordering case in
+``tests/cases/``.
+
+``make model-faults`` runs each model with one rule replaced by the faulty
+rule of a review finding, and expects the violation in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - faulty rule
+     - message model
+     - pipeline model
+   * - a store enters the hazard table at its first issue (R1)
+     - read after write broken
+     - read after write broken
+   * - acknowledges carry no id and count for the oldest store (R4)
+     - read after write broken
+     - not shown
+   * - the next group starts while the current one waits for a slot (S1)
+     - lane order broken
+     - not shown
+   * - a reused id does not wait for its earlier operation (S2)
+     - event counted against another operation
+     - event counted against another operation
+   * - the core reset ends while the L2 owes reads (S4)
+     - response with no read outstanding
+     - not modelled
+   * - issue does not pause for ``waiting`` (S3)
+     - not modelled
+     - element waited past the bound
+
+The pipeline model does not show R4 and S1 at its size. Its longest store
+path is only a few cycles longer than a status return, so an early
+completion comes after the store's data. Its groups have three elements, so
+a slot delays the last one by two cycles at most, less than a store's path
+is longer than a load's. The R1 case shows only with a one-element store,
+because the hazard stage compares in every cycle and a store that issues
+over several cycles is already in the table when the next operation leaves
+the stage.
+
+What the models leave out
+-------------------------
+
+* SEC-DED, error flags, ECC and bounce counters, the register port and scan.
+* The range bound: hazards are checked on exact words, which waits less
+  than the bound and so is the harder case.
+* The lane port register and the straight path past the skew buffer. An
+  element is handed to the lane from the group table.
+* The full ring of 18 stops and ranks 2 and 3. The holds are computed for
+  the model's own longest path of 5 cycles.
+* Operations of more than one group in the message model, and the core reset
+  in the pipeline model.
+* ``seq_done`` timing and the counts to the sequencer.
+
+Decisions
+---------
+
+These points are not settled by the Specification. The models take them as
+follows.
+
+* Read data for the slice's own lane that finds the landing buffer full
+  waits in the response buffer.
+* The hazard table has one entry per operation id. An id is busy from the
+  cycle in which its operation leaves the queue head.
+* The L2 reads the word at the request transfer.
+* With acknowledges that carry no id (the R4 rule), the spine would credit
+  the oldest store in flight.
+* An element that waits for its slot counts from the first cycle in which it
+  could have been inserted, and the local path never counts.
+* A store command's hold counts from the cycle in which it could first have
+  left the command queue.
+* The pause bound of 14 cycles is the model's own. The Specification states
+  no bound on how long an element may wait after it raised ``waiting``. The
+  store data that keeps passing after issue pauses grows with the command
+  queue and the path to the stop, so in the unit it is longer.
