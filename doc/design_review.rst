@@ -210,7 +210,7 @@ Second review
      - Fixed: a slice raises ``waiting`` when an element has waited
        ``wait_limit`` cycles (``CONTROL``, reset value 8), and issue pauses
        until the ring drains.
-     - starvation run
+     - starvation run, pipeline model (its variant without the pause)
    * - S4
      - high
      - A core reset while the L2 still owes read responses. Responses are

@@ -16,4 +16,5 @@ flat top level with the spine and eight copies of one hardened lane slice.
    budgets
    models
    design_review
+   signoff
    integration
