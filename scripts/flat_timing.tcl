@@ -25,6 +25,9 @@ foreach line $annotation {
   } else {
     set net [get_nets -quiet $name]
   }
+  if {$net eq "NULL"} {
+    continue
+  }
   if {[llength $net] != 1 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     lappend unannotated $name
   }

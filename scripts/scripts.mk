@@ -101,7 +101,7 @@ FAULTS := fault-utilization fault-channels fault-slvt fault-hold fault-clock-tre
 
 # $(1) fault, $(2) command, $(3) line that the failure must print
 define expect_failure
-	@if $(2) > $(FAULTS_OUT)/$(1).log 2>&1; then echo "$(1): the script passed a broken input"; exit 1; fi
+	@if ( $(2) ) > $(FAULTS_OUT)/$(1).log 2>&1; then echo "$(1): the script passed a broken input"; exit 1; fi
 	@grep -F -- '$(3)' $(FAULTS_OUT)/$(1).log || { echo "$(1): the script failed, but not on the broken value"; exit 1; }
 	@echo "$(1): failed as it must"
 endef
