@@ -7,6 +7,8 @@ case worked through the plan that shows the fault. Every finding but R16 led
 to a change of the plan before the specification was written. A second review
 found the five cases of the second table, which were fixed in the
 specification and the interface, except the last, which concerns the layout.
+The third table reviews the two changes to the architecture that were made
+during implementation. Its fixes are open.
 
 A covering run named below is a run of the top-level testbench, a Murphi model
 (see Models) or one of the project's timing and layout scripts. Where the run
@@ -229,3 +231,157 @@ Second review
      - The top's analysis carries each slice's full power on the workload,
        its cells and both SRAMs (Floorplan, section IR drop).
      - IR sign-off of the top in the first full sign-off run (planned)
+
+Changes during implementation
+-----------------------------
+
+Two changes to the architecture were made after the plan's review. Every
+remote element is now held at its source, so that its path takes as many
+cycles as the longest one, and the command queue grew from 16 to 24 entries
+for the longer credit loop (Specification, section Equal path length). The
+register port performs an access once across a core reset and raises its
+acknowledge again after the reset (Specification, section Spine, and
+Interface, section Resets). Both changes were reviewed in the same way as the
+plan, by working cases through the specification, the interface and the RTL
+and recomputing the budgets. Nothing was simulated. In the failing cases,
+cycle ``t`` is the one in which the first operation's group issues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - Back-to-back unit-stride loads, and stores, whose alignment changes
+       with every operation run at 7.374 and 7.894 elements a cycle against
+       the required eight. A load at word offset 1 followed by one at offset
+       7 shows the cause. Bank 7 holds the first load's requests for lane 6
+       for 7 cycles and the second load's requests for lane 0 for none, so
+       the second load's requests queue behind the first and leave 7 cycles
+       late for as long as that load lasts. Late elements then take slots
+       that the on-time elements of later operations need.
+     - None within this scheme. A bank takes one request a cycle, so where
+       its hold falls between two operations the requests of both are due in
+       the same cycles and some must leave late, whatever the queue order.
+       The miss stays pending with its figures.
+     - workload run (fails)
+   * - C2
+     - medium
+     - A load of 64 elements at word offset 5, then a store at offset 1. A
+       load element takes 19 cycles from issue to its destination's stop and
+       a store element 14, so a load element issued in cycle ``t`` and a
+       store element issued in ``t+5`` are both on time in one slot. Lane
+       6's store element for bank 7, issued in ``t+5``, is due at stop 6 in
+       cycle ``t+18``, just when the load element for lane 7 from bank 4,
+       issued in ``t``, passes there in slot 7. The store data waits five
+       cycles, one for each of the load's last five groups, and then runs 5
+       cycles late to the end of the store. The claim that on-time elements
+       in one slot come from one group holds only among loads or among
+       stores.
+     - Open. Store holds grow by 5 cycles (``17 - reach(s) - hops(s, d)``,
+       at most 15, which the four-bit age counters still reach), so that both
+       kinds take 19 cycles. Stores then reach a bank later than now, so the
+       ordering rule still holds. The command credit loop grows to 23
+       cycles, within 24, and the bank credit loop of stores to 26 (see C3).
+     - bench run of these two operations, counting late store data and
+       issue stalls (planned)
+   * - C3
+     - medium
+     - A store of 1024 elements at word offset 7, then one at offset 1. Lane
+       7's command queue holds the first store's commands for bank 6 for 7
+       cycles, and the second store's commands for bank 0, which have no
+       hold of their own, leave behind them 7 cycles late to the end of the
+       store. Bank 0's credits then return 28 cycles after issue instead of
+       21, against 24 credits, and issue stops for about 4 cycles. The bank
+       credits were sized on on-time elements only.
+     - Open. The bank queue and its credits are sized for the longest store
+       loop with the lateness that a hold can leave, 28 entries now and 33
+       with the change of C2, at 93 bits an entry in each slice. Otherwise
+       the specification states the stall, which ends the lateness, and the
+       rate figure counts it.
+     - workload run, store rate at each depth (planned)
+   * - C4
+     - medium
+     - A load of one group at word offset 1, then a load of one group at
+       offset 7, issued in cycles ``t`` and ``t+1``. Bank 7's request for
+       lane 6 (hold 7) is written into its queue in cycle ``t+4`` and leaves
+       in ``t+12``. The second load's request for lane 0, the farthest pair
+       with no hold, is written in ``t+5`` and waits behind it, so it leaves
+       7 cycles late and reaches lane 0 31 cycles after the sequencer
+       handshake, against the limit of 26. No bank or lane is busy, and
+       before the change this element took 24 cycles.
+     - Open. The entry behind a held load request may leave first when it
+       is a load request whose hold has run out. Loads need no order among
+       themselves, and store data still never passes a load. Otherwise the
+       specification states 31 cycles behind another operation's held
+       request, and the limit is read to exclude that case.
+     - latency run of these two loads (planned)
+   * - C5
+     - medium
+     - At power-up both resets are low, and ``rst_n`` is released after its
+       four cycles while ``reg_rst_n`` is still held, which the integration
+       notes allow. The core leaves reset about 7 ns after power-up, but the
+       ``reg_clk`` side clears its request flop only behind its three-flop
+       synchronizer, up to 40 ns after power-up. A request flop that powers
+       up high is taken by the core side as an access with whatever the
+       unreset field flops hold, and can write random bits into ``CONTROL``,
+       for instance ``wait_limit`` 0, which turns the pause off. The
+       performed flag neither causes nor prevents this, and the port behaved
+       the same before the change.
+     - Open. The request flop on the ``reg_clk`` side is cleared
+       asynchronously by ``reg_rst_n`` and released through the
+       synchronizer, so that the core never sees a request that no access
+       started. Otherwise the integration notes require ``rst_n`` to stay
+       low until ``reg_rst_n`` has been low for four ``reg_clk`` cycles.
+     - bench run from a random start state that releases ``rst_n`` first
+       and then reads ``CONTROL`` (planned)
+   * - C6
+     - low
+     - A write to ``CONTROL`` whose core-side half is performed in the cycle
+       before a core reset reaches the register unit is acknowledged after
+       the reset like any other, but the reset has already restored
+       ``CONTROL`` to 0x81. The same write one cycle later waits for the end
+       of the reset and stays. The requester cannot tell the two apart.
+       Before the change such a write was performed again after the reset.
+     - Open. A write performed before a core reset is performed again after
+       it, while a read completes with its held value. Repeating a write is
+       harmless, because it happens in the first cycle after the spine's
+       reset, before any slice can report an event to the counters.
+       Otherwise the interface says that ``CONTROL`` must be written again
+       after every core reset.
+     - core_reset run with such a write and a read of ``CONTROL`` after the
+       reset (planned)
+
+The review also confirmed these points of the changes. A load request is
+written into its bank queue 1 + rank cycles after issue, and a later store's
+data at least 14 cycles after the store's issue on the ring, or 3 + rank
+cycles on the local path. The queue keeps a held load ahead of all store data
+behind it, so a load still reaches its bank before any later store. Read after
+write and write after write are still kept by the hazard table, since the
+holds only delay the last acknowledge. On time, a load's bank credit returns
+within 18 cycles, a store's within 21 and a store command's within 18, all
+within 24 (16 command entries would not have been enough). Skew-buffer credits
+return within 29 cycles, against 48, and at most 6 of the 8 response-buffer
+entries are in use with a bank that answers in 4 cycles. A load request that
+waits behind a longer hold never has a longer bank credit loop than the
+request before it. Every remote pair now takes 24 cycles from the handshake,
+the farthest pair included, and the local pair takes 13 cycles in slices 3 and
+4 and 16 in slices 0 and 7. Holds run from 0 to 10, within the four-bit age
+counters, which count without any other event, so every hold ends and no held
+element counts as waiting. While issue is paused the ring drains and a waiting
+element gets its slot. The age counters, their fresh flags and the command
+queue's age pointers are cleared by the slice reset, sit behind no clock gate
+and move with the queue's own pushes and pops. Once both resets have acted,
+the register port performs an access once and completes it once in each of
+these orders: a core reset before the request is seen, a core reset after the
+access, a core reset that cuts short an acknowledge that the ``reg_clk`` side
+has already caught, a register reset alone, and a register reset inside a core
+reset, released first or last. The flag clears whenever the request falls,
+during a core reset too, and the request stays low for at least two
+``reg_clk`` cycles (about 21 core cycles) between accesses, so a new request
+never meets a stale flag.
