@@ -445,7 +445,12 @@ Resets
 
 Each reset input is synchronized in its own domain and acts synchronously
 from there. ``rst_n`` and ``reg_rst_n`` must each be held low for at least 4
-cycles of their own clock, and both clocks must run during a reset.
+cycles of their own clock, and both clocks must run during a reset. At power-up
+``rst_n`` must stay low until ``reg_rst_n`` has been low for 4 ``reg_clk``
+cycles, so that the register port's request is cleared before the core can
+perform an access. A core reset returns ``CONTROL`` to its reset value, so the
+register's owner writes it again after every core reset, including a write
+that was acknowledged during the reset.
 
 Core reset (``rst_n`` low) alone:
 
