@@ -333,11 +333,10 @@ cycle ``t`` is the one in which the first operation's group issues.
        for instance ``wait_limit`` 0, which turns the pause off. The
        performed flag neither causes nor prevents this, and the port behaved
        the same before the change.
-     - Open. The request flop on the ``reg_clk`` side is cleared
-       asynchronously by ``reg_rst_n`` and released through the
-       synchronizer, so that the core never sees a request that no access
-       started. Otherwise the integration notes require ``rst_n`` to stay
-       low until ``reg_rst_n`` has been low for four ``reg_clk`` cycles.
+     - Fixed in the interface (Resets): at power-up ``rst_n`` stays low
+       until ``reg_rst_n`` has been low for four ``reg_clk`` cycles. An
+       asynchronous clear of the request flop would remove the rule, and is
+       not made.
      - bench run from a random start state that releases ``rst_n`` first
        and then reads ``CONTROL`` (planned)
    * - C6
@@ -348,12 +347,10 @@ cycle ``t`` is the one in which the first operation's group issues.
        ``CONTROL`` to 0x81. The same write one cycle later waits for the end
        of the reset and stays. The requester cannot tell the two apart.
        Before the change such a write was performed again after the reset.
-     - Open. A write performed before a core reset is performed again after
-       it, while a read completes with its held value. Repeating a write is
-       harmless, because it happens in the first cycle after the spine's
-       reset, before any slice can report an event to the counters.
-       Otherwise the interface says that ``CONTROL`` must be written again
-       after every core reset.
+     - Fixed in the interface (Resets): ``CONTROL`` is written again after
+       every core reset, including a write acknowledged during it.
+       Repeating such a write in the design would remove the rule, and is
+       not made.
      - core_reset run with such a write and a read of ``CONTROL`` after the
        reset (planned)
 
