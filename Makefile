@@ -13,11 +13,11 @@ help:
 
 CI_OUT := build/ci
 
-# function: lock, design and bench at both levels
+# function: lock, design, bench, coverage and mutants at both levels
 ci-function:
 	signoff lock
-	signoff run signoff/vlsu_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_function
-	signoff run signoff/pulpit_vlsu.toml --only lock,design,bench --out $(CI_OUT)/top_function
+	signoff run signoff/vlsu_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
+	signoff run signoff/pulpit_vlsu.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 
 # layout: the slice through placement with its checks and views, equivalence of its netlist,
 # then the top, whose synthesis reads the slice's slow view
