@@ -19,16 +19,16 @@ ci-function:
 	signoff run signoff/vlsu_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
 	signoff run signoff/pulpit_vlsu.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 
-# layout: the slice through placement with its checks and views, equivalence of its netlist,
-# then the top, whose synthesis reads the slice's slow view
+# layout: the main partition, the slice, through placement with its checks and the equivalence
+# of its placed netlist; the top is synthesized with the slice as a black box, since its views
+# come from the routed slice, which CI does not build
 ci-layout:
-	$(MAKE) --no-print-directory place-slice check-floorplan check-floorplan-fault views-slice
+	$(MAKE) --no-print-directory place-slice check-floorplan check-floorplan-fault
 	$(MAKE) --no-print-directory equiv-slice
-	$(MAKE) --no-print-directory synth-top
-	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory synth-top SLICE_LIB=
 
 ci-early: early-slice
-	signoff run signoff/pulpit_vlsu.toml --early build/flow/pulpit_vlsu/results/asap7/pulpit_vlsu/base/3_place.def --out $(CI_OUT)/top_early
+	signoff run signoff/pulpit_vlsu.toml --early build/synth/pulpit_vlsu/synth.v --out $(CI_OUT)/top_early
 
 ci:
 	@passed=0; failed=0; \
