@@ -6,7 +6,7 @@ include tb/tb.mk
 -include scripts/scripts.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help ci ci-function ci-layout ci-early
+.PHONY: help ci ci-function ci-layout ci-early signoff signoff-slice signoff-top own-checks views
 
 help:
 	@echo "targets: model sim synth-slice synth-top place-slice place-top equiv-slice check-floorplan ci"
@@ -38,3 +38,46 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# sign-off: every level from the sources to GDS, ECOs included, the sign-off command on each
+# level, then the own scripts; a failing step does not stop the others, and the target fails
+SIGNOFF_OUT := build/signoff
+
+signoff-slice:
+	$(MAKE) --no-print-directory layout-slice views-slice
+	signoff run signoff/vlsu_slice.toml --out $(SIGNOFF_OUT)/vlsu_slice
+
+signoff-top:
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory place-top cts-top route-top final-top eco-top
+	signoff run signoff/pulpit_vlsu.toml --out $(SIGNOFF_OUT)/pulpit_vlsu
+
+own-checks:
+	$(MAKE) --no-print-directory flat-timing targets xcheck scan-shift-slice
+
+signoff:
+	@passed=0; failed=0; \
+	for step in signoff-slice signoff-top own-checks; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# hand-off views, copied from the last layout and sign-off runs
+VIEWS_OUT := build/views
+
+views:
+	mkdir -p $(VIEWS_OUT)
+	cp build/flow/pulpit_vlsu/final.gds $(VIEWS_OUT)/pulpit_vlsu.gds
+	cp build/flow/vlsu_slice/final.gds $(VIEWS_OUT)/vlsu_slice.gds
+	cp build/flow/vlsu_slice/views/vlsu_slice.lef $(VIEWS_OUT)/
+	cp build/flow/vlsu_slice/views/vlsu_slice_SS.lib build/flow/vlsu_slice/views/vlsu_slice_TT.lib build/flow/vlsu_slice/views/vlsu_slice_FF.lib $(VIEWS_OUT)/
+	cp $(SIGNOFF_OUT)/pulpit_vlsu/layout/final.v $(VIEWS_OUT)/pulpit_vlsu.v
+	cp $(SIGNOFF_OUT)/vlsu_slice/layout/final.v $(VIEWS_OUT)/vlsu_slice.v
+	for corner in SS TT FF; do \
+	  cp $(SIGNOFF_OUT)/pulpit_vlsu/parasitics/$$corner.spef $(VIEWS_OUT)/pulpit_vlsu_$$corner.spef; \
+	  cp $(SIGNOFF_OUT)/vlsu_slice/parasitics/$$corner.spef $(VIEWS_OUT)/vlsu_slice_$$corner.spef; \
+	done
+	cp constraints/*.sdc $(VIEWS_OUT)/
+	ls -l $(VIEWS_OUT)
