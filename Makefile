@@ -27,7 +27,8 @@ ci-layout:
 	$(MAKE) --no-print-directory equiv-slice
 	$(MAKE) --no-print-directory synth-top SLICE_LIB=
 
-ci-early: early-slice
+ci-early:
+	signoff run signoff/vlsu_slice.toml --early build/flow/vlsu_slice/results/asap7/vlsu_slice/base/3_place.def --out $(CI_OUT)/slice_early
 	signoff run signoff/pulpit_vlsu.toml --early build/synth/pulpit_vlsu/synth.v --out $(CI_OUT)/top_early
 
 ci:
