@@ -328,6 +328,17 @@ module vlsu_test_program
     end
   endfunction
 
+  // uncorrectable words at every even index and corrected ones between, so that the words that
+  // wait on their way to a stalled lane carry both flags
+  function automatic void plant_mixed_errors(bit [31:0] base, int words);
+    for (int i = 0; i < words; i++) begin
+      word_index_t index;
+      index = word_index(base + 32'(8 * i));
+      if (i % 2 == 0) bench.plant(index, with_error(bench.model.initial_word(index), 4));
+      else if (i % 4 == 1) bench.plant(index, with_error(bench.model.initial_word(index), 1));
+    end
+  endfunction
+
   function automatic void plant_errors(bit [31:0] base, int words);
     for (int i = 0; i < words; i++) begin
       word_index_t index;
@@ -341,15 +352,20 @@ module vlsu_test_program
   // the second stops only once the first load has passed it and then holds twelve of the next
   // load's. Let go together, both feed the lane while only the skew buffer drains its landing
   // buffer. For lane 2 from banks 1 and 3 the elements come one hop away on either leg, two a
-  // cycle, and some must go round again. For lane 0 from bank 3 and its own bank, the ring has
-  // the landing buffer first and the local words wait in the bank port's response buffer.
+  // cycle, and some must go round again. For lane 0 from bank 3 and its own bank the ring has the
+  // landing buffer first, so the local words wait in the bank port; a first load fills the lane's
+  // output beforehand, and the own bank goes lag cycles after bank 3, whose words take three hops.
+  // Half the words are uncorrectable, so the error flag has to survive every such wait.
   task automatic bounce_pattern(int first_region, output int bounced, input int lane = 2,
-                                int first_bank = 1, int second_bank = 3);
+                                int first_bank = 1, int second_bank = 3, int prefill = 0, int lag = 0);
     bit [31:0] first_count;
     bit [31:0] last_count;
     bench.all_ready();
     read_register(BOUNCES, first_count);
+    plant_mixed_errors(region(first_region), 12 * LANES + LANES);
+    plant_mixed_errors(region(first_region + 1), 12 * LANES + LANES);
     bench.lane_load_hold[lane] = 1;
+    if (prefill > 0) void'(load(region(first_region + 2) + 32'((lane + 1) % LANES * 8), 8, prefill * LANES));
     bench.bank_hold[first_bank] = 1;
     void'(load(region(first_region) + 32'((first_bank - lane + LANES) % LANES * 8), 8, 12 * LANES));
     wait_sent();
@@ -359,6 +375,7 @@ module vlsu_test_program
     wait_sent();
     cycles(60);
     bench.bank_hold[first_bank] = 0;
+    cycles(lag);
     bench.bank_hold[second_bank] = 0;
     cycles(100);
     bench.lane_load_hold[lane] = 0;
@@ -727,7 +744,9 @@ module vlsu_test_program
     bounce_pattern(30, bounced);
     $display("FIGURE bounces %0d", bounced);
     if (bounced == 0) bench.fail("BOUNCES did not count while two legs fed a stalled lane");
-    bounce_pattern(32, bounced, 0, 3, 0);
+
+    // each round leaves two local words waiting, so four take the bank port's buffer all round
+    for (int round = 0; round < 4; round++) bounce_pattern(32 + 3 * round, bounced, 0, 3, 0, 3, 3);
     finish_run();
   endtask
 
