@@ -11,9 +11,10 @@ two 128x64 SRAMs. The specification is in [doc/](doc/index.rst).
 
 ![Routed top level: slices 0 to 3 (mirrored), the spine, slices 4 to 7](runs/images/pulpit_vlsu_routed.png)
 
-**Status: not signed off.** The slice's whole sign-off run passes every check
-but `record`; the top's does not pass yet, and two throughput targets are
-missed. Every miss is listed below and in `signoff/pending`.
+**Status: not signed off.** The slice's whole sign-off run gives
+`SIGNOFF PASS` (28 checks passed, run `slice-signoff-3`); the top's whole run
+has not passed yet, and two throughput targets are missed. Every miss is
+listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -23,7 +24,7 @@ script (`make targets`, `make flat-timing`).
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock, slice | 0.937 ns, setup and hold slack >= 0 in func and shift at SS, TT, FF | setup +29.8 ps, hold +2.9 ps | slice sign-off, `slice-signoff` records | met |
+| clock, slice | 0.937 ns, setup and hold slack >= 0 in func and shift at SS, TT, FF | setup +29.8 ps, hold +2.9 ps | slice sign-off, `slice-signoff-3` | met |
 | clock, top | same | setup +7.7 ps, hold +6.8 ps | `top-eco-1` (sign-off `--only slack,electrical`) | met at the top's own level |
 | flat timing, ring hops | setup at SS, hold at SS and FF, both modes | every one of the 18 hops met; worst setup +124.4 ps (5 to 6), worst hold +34.5 ps at FF | `make flat-timing` on the 17:08 slice and 16:58 top sign-off runs | met on the hops; the whole-block report was left partly annotated by a fault of the top's netlist then (see open items) |
 | port budgets | lane 375 ps, bank 470 ps, seq 515 ps, reg 4 ns | in the SDC at both levels, slice budgets derived in `doc/budgets.rst` | sign-off `sdc`, `constrained`, `clocks` (slice run) | met at the slice |
