@@ -77,10 +77,10 @@ freed for the slice. The same repair then took 3,227 cells and 208 um² (3.9%).
      - 2.91
 
 These figures come from the router's own extraction. The sign-off command,
-with its own, puts the mean arrival at 229 ps at SS, the skew at 24.3 ps and
-the largest clock-pin slew at 42.8 ps at TT (first whole run), so the tree
-meets the budget of 230 ps by that measure and lies 15 ps over it by the
-router's. Taller buffers of SLVT at the upper levels of the tree brought the
+with its own, puts the mean arrival on the same layout at 223.3 ps at SS,
+160.3 ps at TT and 126.1 ps at FF, the skew at 23.5 ps and the largest
+clock-pin slew at 48.6 ps at TT, so the tree meets the budget of 230 ps by
+that measure and lies 15 ps over it by the router's. Taller buffers of SLVT at the upper levels of the tree brought the
 router's mean to 226 ps, but opened the window at SS to 39.9 ps, and a
 tighter skew limit at the build (20 ps) gave no smaller window after routing
 (31.6 ps), so neither was kept. Hold cells end at 4,626 (293.5 um², 5.4% of
