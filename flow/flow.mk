@@ -212,8 +212,11 @@ SLICE_CONGESTION := $(SLICE_BUILD)/congestion.rpt
 
 congestion-slice: $(SLICE_CONGESTION)
 
-$(SLICE_CONGESTION): $(SLICE_RESULTS)/3_place.odb flow/vlsu_slice/congestion.tcl
-	SLICE_RESULTS=$(SLICE_RESULTS) SLICE_CONGESTION=$@ \
+# the clock's lowest layer is the platform's
+$(SLICE_CONGESTION): $(SLICE_RESULTS)/3_place.odb flow/vlsu_slice/congestion.tcl flow/vlsu_slice/fastroute.tcl
+	SLICE_RESULTS=$(SLICE_RESULTS) SLICE_CONGESTION=$@ MIN_CLK_ROUTING_LAYER=M4 \
+	  MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(SLICE_CONFIG)) \
+	  MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(SLICE_CONFIG)) \
 	  $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/congestion.tcl > $(SLICE_BUILD)/congestion.log 2>&1 \
 	  || (tail -20 $(SLICE_BUILD)/congestion.log; exit 1)
 	grep -A10 'Final congestion report' $(SLICE_BUILD)/congestion.log
