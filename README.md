@@ -117,4 +117,8 @@ Every miss also stands in `signoff/pending` with its figure.
   buffers take 14.0% of its cell area against 10%.
 - **Flat timing** met every ring hop but was read on a top netlist with
   shorted port buffers; the drop at the slice pins is not yet measured.
+- The slice's global route ends with 50 to 76 tracks of overflow at the inner
+  edge of the west ring band (every over-full edge still has free raw
+  tracks), so the flow's gate before detailed routing allows up to 150
+  tracks instead of none; detailed routing closes with no violation.
 - Figures that rest on the SRAM's typical-only timing view are estimates.
