@@ -37,7 +37,7 @@ module vlsu_scan_shift_tb;
   logic [759:0] dring_inward_out;
   logic [759:0] dring_outward_out;
 
-  // shift mode: both clocks at 10 ns
+  // shift mode: the clock at 10 ns
   initial forever #5.0 clk = ~clk;
 
   vlsu_slice dut (.*);
