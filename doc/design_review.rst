@@ -73,7 +73,7 @@ Review of the plan
        set and the lane receives an old element. At power-up the bit is X.
      - State that reset must clear never sits behind a clock gate that the
        reset does not open.
-     - core_reset run, four-state reset simulation (planned)
+     - core_reset run, four-state reset simulation (``make xcheck``)
    * - R6
      - high
      - The hop from a spine stop into slice 3 has about 61 ps of data path at
@@ -84,8 +84,8 @@ Review of the plan
      - The spine's ring-stop registers are clocked through a replica of a
        slice path. Every slice clock pin and the replica leaf are within
        15 ps at SS and at FF.
-     - flat timing of every ring hop, hold at SS and FF (planned), hold-buffer
-       area script (planned)
+     - flat timing of every ring hop, hold at SS and FF (``make flat-timing``), hold-buffer
+       area script (``make targets``)
    * - R7
      - medium
      - Back-to-back unit-stride loads at offsets 1 and 0. Lane 7 receives on
@@ -103,20 +103,20 @@ Review of the plan
      - Four address slots per half, indexed by ``slice_id[1:0]``. At slices 0
        and 7 the inward inputs are tied inactive and the outward outputs are
        left open. Only the data ring turns.
-     - floorplan check script (planned)
+     - floorplan check script (``make check-floorplan``)
    * - R9
      - medium
      - The range (stride times length, 32 by 10 bits) and the compares against
        every outstanding store shared one 937 ps stage.
      - Range and hazard check are separate stages. The range is a bound
        formed with a shift, without a multiplier.
-     - placed timing of the spine (planned)
+     - placed timing of the top (top-place-3)
    * - R10
      - medium
      - The bank response register, SEC-DED check and ring insertion shared one
        cycle after a 470 ps input delay.
      - Response register at the port, check and correction in the next cycle.
-     - placed timing of the slice (planned), latency figure of the workload
+     - placed timing of the slice (slice-place-3), latency figure of the workload
        run
    * - R11
      - medium
@@ -131,7 +131,7 @@ Review of the plan
        that spends the whole 1.5% at the slice pins fails at the spine.
      - The top grid holds the slice pins to 1.2%, read from the top's voltage
        file by a script.
-     - IR sign-off of both levels, slice-pin drop script (planned)
+     - IR sign-off of the slice (slice-signoff-3); the top's IR and the slice-pin drop script have not passed yet
    * - R13
      - low
      - The outline summed to 8 x 66 + 55 + 8 x 4 = 615 um, not 600, with no
@@ -139,7 +139,7 @@ Review of the plan
        spanning the full height.
      - A first outline of 625 x 125 um with 2 um beyond slices 0 and 7, and
        an M6 corridor in every slice instead of the strip.
-     - floorplan check script (planned)
+     - floorplan check script (``make check-floorplan``)
    * - R14
      - low
      - Elements of a stride-0 store meet on one word, out of element order.
