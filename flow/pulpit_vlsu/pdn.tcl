@@ -76,10 +76,11 @@ foreach {low high} [list [$core xMin] [lindex $slices 0 0] [lindex $slices end 1
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0 -extend_to_boundary
 
-# cut pitches keep V6 and V7 cuts 45 nm apart and V8 cuts 57 nm apart
+# cut pitches keep V6 and V7 cuts 45 nm apart, in the stacks from the rails
+# too, and V8 cuts 57 nm apart
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.12 0.12}
 
