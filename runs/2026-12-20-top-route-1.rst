@@ -8,17 +8,14 @@ Buffers against crosstalk
 -------------------------
 
 At the first global route, repair put 8,973 buffers on 6,765 nets, nearly
-all of them ring nets between two slices::
-
-   [INFO RSZ-9972] Found 6166 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 8973 buffers in 6765 nets.
-
-No limit asks for this: the same nets meet every slew and capacitance limit
+all of them ring nets between two slices, 6,166 of them to sharpen the
+edges of nets into the slices against crosstalk. No limit asks for this: the same nets meet every slew and capacitance limit
 (``report_check_types`` on the global routes listed no violator). The
 buffers stood in the channels' edge rows, so the ring wires, which run
 straight from pin to pin, were pulled to the die's edges, and detailed
 routing left 15,523 violations after its restart. The router's crosstalk
-cures are now switched off for the top.
+cures are now switched off for the top (the router's own setting, in the
+tools folder).
 
 The spine and the edge rows
 ---------------------------
@@ -31,8 +28,8 @@ the global router keeps more of each layer (an adjustment of 0.05 in place
 of the platform's 0.25), and the M7 straps in the spine keep 3 um from its
 edges, where ring wires that meet a strap's via stack on their track step
 aside. A 0.2 um gap between the edge rows and the slices keeps the stacks on
-the last rail off the slice pins, which the router had reported as pins
-"hemmed in by supply wires" at y = 1.62 to 1.73 um.
+the last rail off the slice pins, which the router had reported as shut in
+by supply wires at y = 1.62 to 1.73 um.
 
 The turns of the data ring
 --------------------------
