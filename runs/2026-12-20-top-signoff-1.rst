@@ -124,3 +124,31 @@ was 0.97% on VSS and 0.80% on VDD, both at slice pins (limit 1.5%, and 1.2%
 at the slice pins); the edge rows stayed under 0.53%. Setup and hold slack
 were +11.5 and +3.3 ps, the load latency 24 cycles and the credit return 6. The goals are the rate figures
 of the bench's workload, which the project's pending list already carries.
+
+With that pitch the whole run (``--record``, 25 minutes) gave::
+
+   PASS  drc     3 of 3 items passed
+   PASS  levels  1 of 1 items passed
+   OPEN  goals   2 of 4 items passed
+   SIGNOFF OPEN pulpit_vlsu (not signed off): 28 passed; open: goals
+
+.. list-table:: Main figures of the whole run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup and hold slack, all modes and corners
+     - +25.4 and +6.6 ps
+   * - power, spine's cells and eight slices
+     - 5.43 + 8 x 21.43 = 176.85 mW
+   * - worst static drop, VSS and VDD
+     - 0.97% and 0.80%, at slice pins
+   * - cell area outside the slices
+     - 2,811 um2, hold buffers 6.4% of it
+   * - clock latency and skew over the top's registers
+     - 367 and 57 ps at SS
+
+The goals stay open on the rate figures, which are the project's pending
+rows. The DRC deck ran on 211 of the die's 1,053 windows, as the command
+draws them; the others were not checked. The figures went to
+``runs/signoff.csv``.
