@@ -39,6 +39,11 @@ twice the spacing. On the routed slice's views (clock pin 12.9 fF):
      - 5.4
      - 120.7 to 126.2
      - 5.5
+   * - the same, final layout after the ECO
+     - 182.0 to 189.4
+     - 7.4
+     - 122.3 to 129.9
+     - 7.6
 
 Below the trunk the tree is built from the port with the trunk kept as
 placed, in LVT buffers like the trunk, so that both scale alike between the
@@ -59,18 +64,19 @@ balanced on the estimate plus 35 ps.
      - SS
      - FF
    * - ring stops (1,954), on the copies of the pair buffers
-     - +7.5 ps
-     - -1.5 ps
+     - +7.5 ps (final layout +8.1)
+     - -1.5 ps (final layout -0.4)
    * - rest of the spine (1,640)
-     - +10.4 ps
-     - -24.5 ps
+     - +10.4 ps (final layout +9.9)
+     - -24.5 ps (final layout -31.0)
 
 Hold was repaired at both corners with ``scan_en`` free in the flow's
 constraints. With the placement-stage views the top padded every lane and
 bank input for the slice's own unrepaired hold (5,560 hold buffers, 13.7%
 of the cell area); with the views bounded by the slice's budgets it took
 2,282 to 2,849, and on the routed slice's views 2,629 before and 3,037
-after the ECO stage, 7.4% of the top's 2,797 um2 of cells (limit 10%).
+after the ECO stage, 7.4% of the top's 2,797 um2 of cells (limit 10%); the
+final layout has 2,730, 6.4% of 2,811 um2.
 Repair at the tree also moved clock cells for setup until
 ``SKIP_LAST_GASP`` stopped it, which had left the spine's branch 62 ps late
 at SS.
