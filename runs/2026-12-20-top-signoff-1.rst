@@ -150,5 +150,6 @@ With that pitch the whole run (``--record``, 25 minutes) gave::
 
 The goals stay open on the rate figures, which are the project's pending
 rows. The DRC deck ran on 211 of the die's 1,053 windows, as the command
-draws them; the others were not checked. The figures went to
+draws them; a second draw (``--seed 2``) of another 211 windows passed too,
+and the rest were not checked. The figures went to
 ``runs/signoff.csv``.
