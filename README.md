@@ -13,7 +13,8 @@ two 128x64 SRAMs. The specification is in [doc/](doc/index.rst).
 
 **Status: not signed off.** The slice's whole sign-off run gives
 `SIGNOFF PASS` (28 checks passed, run `slice-signoff-3`); the top's whole run
-has not passed yet, and two throughput targets are missed. Every miss is
+gives `SIGNOFF OPEN` (`top-signoff-1`: 28 checks passed, only the two rate
+goals open), and two throughput targets are missed. Every miss is
 listed below and in `signoff/pending`.
 
 ## Targets
