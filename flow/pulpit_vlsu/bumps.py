@@ -3,10 +3,11 @@ import sys
 
 # Supply bumps of 16 um in rows across the die, VDD and VSS alternating along
 # each row and from row to row. A bump feeds the M9 straps of its net under
-# it, at the points where they cross that net's M8 straps.
+# it, at the points where they cross that net's M8 straps. The rows stand
+# about 50 um apart, as many as the die's height holds.
 BUMP = 16.0
 PITCH_X = 25.0
-ROWS = 3
+PITCH_Y = 50.0
 
 text = open(sys.argv[1]).read()
 dbu = float(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
@@ -23,10 +24,11 @@ for block in re.split(r'\n\s*- ', special)[1:]:
     }
 
 sources = {'VDD': [], 'VSS': []}
+rows = max(1, round(height / PITCH_Y))
 columns = int((width - BUMP) // PITCH_X) + 1
 margin_x = (width - (columns - 1) * PITCH_X) / 2
-step_y = height / ROWS
-for row in range(ROWS):
+step_y = height / rows
+for row in range(rows):
     y = step_y * (row + 0.5)
     for column in range(columns):
         x = margin_x + column * PITCH_X
@@ -39,7 +41,7 @@ for row in range(ROWS):
                     sources[net].append((strap_x, strap_y))
 
 print('# %d bumps of %.0f um, %.0f um apart along %d rows, as flow/pulpit_vlsu/bumps.py places them'
-      % (ROWS * columns, BUMP, PITCH_X, ROWS))
+      % (rows * columns, BUMP, PITCH_X, rows))
 for net in ('VDD', 'VSS'):
     points = ', '.join('["M9", %.3f, %.3f]' % point for point in sources[net])
     print('sources.%s = [%s]' % (net, points))
