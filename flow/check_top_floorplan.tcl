@@ -258,6 +258,37 @@ foreach box [$slice_master getObstructions] {
   }
 }
 
+# the clock trunk's corridor: M6 free along the slice's north edge
+set m6 [$tech findLayer M6]
+set corridor_low 0
+foreach box [$slice_master getObstructions] {
+  if { [$box getTechLayer] eq $m6 } {
+    set corridor_low [expr { max($corridor_low, [$box yMax]) }]
+  }
+}
+foreach mterm [$slice_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [$box getTechLayer] eq $m6 && [$box yMax] > $corridor_low } {
+        set corridor_low [$box yMax]
+      }
+    }
+  }
+}
+set corridor [expr { [$slice_master getHeight] - $corridor_low }]
+if { $corridor <= 0 } {
+  fail "the slice leaves no M6 corridor along its north edge"
+} else {
+  set tracks 0
+  set slice_y [[[lindex $slices 0] getBBox] yMin]
+  foreach y [[$block findTrackGrid $m6] getGridY] {
+    if { $y > $slice_y + $corridor_low && $y < $slice_y + [$slice_master getHeight] } {
+      incr tracks
+    }
+  }
+  puts [format "M6 corridor %s um high along the slices' north edge, %d tracks" [um $corridor] $tracks]
+}
+
 # spine utilization
 set spine_rows 0
 foreach row [$block getRows] {
@@ -278,7 +309,7 @@ if { $spine_rows > 0 } {
     [um [expr { $spine_high - $spine_low }]] [expr { $spine_rows / $dbu / $dbu }] \
     [expr { $spine_cells / $dbu / $dbu }] [expr { 100 * $spine_cells / $spine_rows }]]
 }
-puts [format "die %s x %s um" [um [$die dx]] [um [$die dy]]]
+puts [format "die %s x %s um, aspect %.2f" [um [$die dx]] [um [$die dy]] [expr { double([$die dx]) / [$die dy] }]]
 
 if { $failures } {
   puts "floorplan check failed: $failures faults"
