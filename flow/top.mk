@@ -59,7 +59,7 @@ TOP_FLOW += TOP_SLICE_GDS=$(TOP_SLICE_BUILD)/final.gds
 endif
 TOP_OPEN = $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) run
 
-.PHONY: eco-top report-top-budgets report-top-cells top-views floorplan-top place-top cts-top route-top final-top top-def check-top-floorplan image-top report-top-trunk
+.PHONY: eco-top report-top-budgets report-top-cells top-views floorplan-top place-top cts-top grt-top route-top final-top top-def check-top-floorplan image-top report-top-trunk
 
 top-views:
 	mkdir -p $(TOP_VIEWS)
@@ -85,6 +85,12 @@ cts-top:
 	$(TOP_FLOW) clean_cts
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-cts
 	$(MAKE) --no-print-directory -f flow/top.mk report-top-trunk TOP_STAGE=4_cts
+
+# global route alone, to judge congestion before the detailed router is started
+grt-top:
+	$(TOP_FLOW) clean_route
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-5_1_grt
+	$(MAKE) --no-print-directory -f flow/top.mk report-top-trunk TOP_STAGE=5_1_grt
 
 route-top:
 	$(TOP_FLOW) clean_route
