@@ -1,153 +1,268 @@
 Floorplan
 =========
 
-Pulpit-VLSU is a strip five times as wide as it is tall, between the lane
+Pulpit-VLSU is a strip 803.952 um wide and 128.790 um high, between the lane
 array to the north and the L2 banks to the south. Eight copies of the hardened
-slice ``vlsu_slice`` stand in one row, four on each side of the spine, and
-every slice spans the full height of the block. From west to east the row
-holds slices 0 to 3, the spine and slices 4 to 7. Slices 0 to 3 are placed
-mirrored about the y axis (MY) and slices 4 to 7 unmirrored (R0), so the edge
-that faces the spine, called the near edge, carries the same pins in every
-copy. The edge away from the spine is the far edge.
+slice ``vlsu_slice`` stand in one row, four on each side of the spine. From
+west to east the row holds slices 0 to 3, the spine and slices 4 to 7. Slices
+0 to 3 are placed mirrored about the y axis (MY) and slices 4 to 7 unmirrored
+(R0), so the edge that faces the spine, called the near edge, carries the same
+pins in every copy. The edge away from the spine is the far edge. The slices
+stand between two strips of six cell rows along the block's south and north
+edges, which hold the buffers of the block's ports and the ties of the slice
+pins there.
 
-Coordinates of a slice below are in its own frame, as placed in R0: the near
-edge is the west edge and the far edge the east edge. The sizes are a first
-estimate from cell counts. The first synthesis replaces the cell area, and the
-outline is frozen with the RTL.
+Coordinates of a slice are given in its own frame, as placed in R0, where the
+near edge is the west edge and the far edge the east edge. Block coordinates have
+their origin at the block's lower-left corner. Every figure in this chapter is
+measured on the final DEF of the layout that passed sign-off (run
+``slice-signoff-3`` for the slice, ``top-signoff-1`` for the top) unless
+another run is named. Run records are kept in ``runs/``.
 
 Slice outline
 -------------
 
-The slice area is estimated from 21,000 cells and the two SRAMs. About 6,000
-of the cells are flops: one register for each of the 1,737 ring bits that
-cross the slice, the bank queue (24 entries of about 94 bits), the landing
-buffer (8 entries of 74 bits), the command queue (16 entries of 38 bits), the
-group table, the response buffer and the port registers. Each is counted as a
-scan flop. The other cells are taken at 0.080 um², between a two-input NAND
-(0.058 um²) and an AO22 (0.131 um²).
+The outline is sized from the netlist by the floorplan script. Every flop is
+counted as its scan twin, a port buffer is added for every port but the clock,
+and the core is made wide enough to hold cells and SRAMs at 48%. The core
+starts two rows above the south edge and holds 458 rows (123.660 um). Its
+width follows from the area, and the die is made an odd multiple of 24 nm
+(half the M5 pitch) wide, so that the centre line (x = 45.660 um) is an M5
+track and a mirrored slice keeps its M5 tracks where an unmirrored one has
+them.
 
-.. list-table:: Slice area
-   :header-rows: 1
-
-   * - item
-     - count
-     - area each (um²)
-     - area (um²)
-   * - scan flops, ``SDFHx1_ASAP7_75t_R`` (1.350 x 0.270 um)
-     - 6,000
-     - 0.3645
-     - 2,187
-   * - other cells
-     - 15,000
-     - 0.080
-     - 1,200
-   * - ``fakeregfile_128x64`` (8.36 x 33.60 um)
-     - 2
-     - 280.9
-     - 562
-   * - total
-     -
-     -
-     - 3,949
-
-The cells alone average 3,387 / 21,000 = 0.161 um². At 48% utilization the
-core must hold 3,949 / 0.48 = 8,227 um². Rows are 0.270 um high and sites
-0.054 um wide. Two rows (0.54 um) are kept free at the north and south edges,
-so the core holds 458 rows, 123.66 um. The core width is then
-8,227 / 123.66 = 66.53 um, which is 1,232 sites (66.528 um). With 0.432 um at
-each side the outline is 67.39 um wide.
-
-The width is rounded up to 67.416 um, an odd multiple of 24 nm. The M5 tracks
-lie at 12 nm plus a multiple of 48 nm, so with this width a mirrored slice has
-its M5 tracks at the same positions as an unmirrored one. Its north and south
-pins then fall on the top's M5 tracks in both orientations, provided that every
-slice origin is a multiple of 48 nm. The centre line (x = 33.708 um) is itself
-an M5 track.
-
-.. list-table:: Slice outline
+.. list-table:: Slice outline, record netlist (22,707 cells synthesized)
    :header-rows: 1
 
    * - item
      - value
+   * - cells with scan flops and port buffers, at the floorplan
+     - 4,805.4 um²
+   * - ``fakeregfile_128x64`` (8.36 x 33.60 um), two
+     - 561.8 um²
    * - outline
-     - 67.416 x 125.000 um
+     - 91.320 x 125.000 um
    * - core
-     - 66.528 x 123.660 um from (0.432, 0.540), 1,232 sites by 458 rows
-   * - cells and SRAMs over the core
-     - 3,949 / 8,227 = 48.0%
+     - 90.450 x 123.660 um from (0.432, 0.540), 1,675 sites by 458 rows
+   * - utilization at the floorplan
+     - 48.0%
+   * - cells after routing and the ECO stage, taps and fill left out
+     - 34,786 cells, 5,426.8 um²
+   * - taps
+     - 1,946 cells, 56.7 um²
+   * - utilization as built, cells, taps and SRAMs over the core
+     - 6,045.3 / 11,185.0 = 54.0%
+
+The built slice misses the specification's slice utilization of 48% by six
+points. The outline is sized before the clock tree, hold repair and timing
+repair, which add 621 um² of cells (clock buffers, 4,626 hold cells and the
+buffers of repair). A slice sized for its final cell area would be about
+103 um wide at 48%. The miss is listed in ``signoff/pending``.
+
+The outline grew with the netlist through the runs:
+
+.. list-table:: Slice width by run
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - outline (um)
+   * - first estimate of the plan
+     - 21,000 cells, 3,949 um² with the SRAMs
+     - 67.416 x 125.000
+   * - ``slice-place-1``
+     - 20,975 cells
+     - 84.888 x 125.000
+   * - ``slice-place-3``
+     - 20,997 cells
+     - 85.848 x 125.000
+   * - ``slice-signoff-3``
+     - 22,707 cells (command queue of 24 entries, holds on remote elements)
+     - 91.320 x 125.000
 
 Block outline
 -------------
 
-Channels between neighbours are 4.008 um wide (at most 10 um allowed), and
-2.016 um is left beyond slices 0 and 7 for the turns of the data ring. Both
-are chosen so that every slice origin falls on a multiple of 48 nm: the slice
-pitch is 67.416 + 4.008 = 71.424 um, which is 1,488 tracks of M5. The spine
-takes the rest of a 625 um length:
+The top's floorplan script derives the block from the slice's abstract and
+the top's synthesized netlist:
 
-   625 - 2 x 2.016 - 8 x 67.416 - 8 x 4.008 = 49.576 um
+* The slices stand above six rows and a gap of 0.2 um, rounded up to the
+  common pitch of M4 and M6 (0.192 um), so y = 1.920 um. Above them are the
+  same gap and six rows, which gives 477 rows and a height of 128.790 um.
+* The spine's width is its cell area with scan flops (2,217.6 um²) over the
+  slice height at 40%, plus the 0.5 um row halo on each side, rounded up to
+  the site (2,217.6 / (125 x 0.40) + 1.0 = 45.36 um).
+* The die's width is 2 x 2.0 + 8 x 91.320 + 6 x 4.0 + 45.360 = 803.920 um,
+  rounded up to the site, 803.952 um.
 
-rounded down to 49.560 um, so that slice 4 lands on the same grid. The block is
-624.984 x 125.000 um, a ratio of 5.0, and is symmetric about the spine's
-centre line at x = 312.492 um.
+Each slice is then moved by up to 24 nm from its nominal place, so that
+every pin of a mirrored or unmirrored slice falls on the top's tracks. This
+gives the gaps below, from west to east, in um::
+
+   2.016 | 4.008 | 3.960 | 4.008 | spine 45.384 | 4.008 | 4.008 | 4.008 | 1.992
 
 .. list-table:: Placement in the block
    :header-rows: 1
 
    * - instance
-     - lower-left x (um)
+     - lower-left (um)
      - width (um)
      - orientation
    * - ``u_slice_0``
-     - 2.016
-     - 67.416
+     - (2.016, 1.920)
+     - 91.320
      - MY
    * - ``u_slice_1``
-     - 73.440
-     - 67.416
+     - (97.344, 1.920)
+     - 91.320
      - MY
    * - ``u_slice_2``
-     - 144.864
-     - 67.416
+     - (192.624, 1.920)
+     - 91.320
      - MY
    * - ``u_slice_3``
-     - 216.288
-     - 67.416
+     - (287.952, 1.920)
+     - 91.320
      - MY
    * - spine (flat)
-     - 287.712
-     - 49.560
+     - (379.272, 0)
+     - 45.384
      - R0
    * - ``u_slice_4``
-     - 341.280
-     - 67.416
+     - (424.656, 1.920)
+     - 91.320
      - R0
    * - ``u_slice_5``
-     - 412.704
-     - 67.416
+     - (519.984, 1.920)
+     - 91.320
      - R0
    * - ``u_slice_6``
-     - 484.128
-     - 67.416
+     - (615.312, 1.920)
+     - 91.320
      - R0
    * - ``u_slice_7``
-     - 555.552
-     - 67.416
+     - (710.640, 1.920)
+     - 91.320
      - R0
 
-All slices are placed at y = 0 and are fixed before the top is placed.
+The slices are placed before the top's cells and are fixed. Channels between
+neighbouring slices are 4.008 um wide, and 3.960 um between slices 1 and 2,
+against the specification's limit of 10 um. The spine fills the whole gap
+between slices 3 and 4, so there is no channel on either side of it.
 
-The spine holds about 17,000 cells. Its two ring stops register 977 bits each,
-and with the operation queue, hazard table, credit counters, address generator
-and register unit it has about 3,500 flops. Estimated as for the slice, this
-is 3,500 x 0.3645 + 13,500 x 0.080 = 2,356 um², 38% of the spine's
-6,129 um² of core. The rest is left for the clock trunk and its replica path
-(see Clocking) and for repeaters on the reset and ``scan_en`` nets.
+The block's ratio is 6.24 to 1, against the specification's "about 5:1". The
+height is fixed by the slice (125 um) and the edge rows (3.79 um), and the
+width by eight slices that came out 35% wider than the plan's first estimate.
 
-The channels hold the straight ring wires between neighbours, the branch
-buffers of the clock trunk and the top's power straps. Each turn margin holds
-the 760 one-track jogs of the data-ring turn and the tie cells that hold the
-52 inward inputs of the address ring inactive.
+Departures from the plan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - as built
+     - reason, run
+   * - block outline
+     - 625 x 125 um
+     - 803.952 x 128.790 um
+     - wider slices and the edge rows
+   * - slice outline
+     - 67.416 x 125.000 um
+     - 91.320 x 125.000 um
+     - the netlist holds more cell area than the estimate (``slice-place-1``,
+       ``slice-signoff-3``)
+   * - slice utilization
+     - 48%
+     - 54.0%
+     - the outline is sized before the clock tree and repair
+       (``slice-signoff-3``)
+   * - slice height
+     - the full height of the block
+     - 125 um, with 1.920 um below and 1.870 um above
+     - the slice abstract blocks M1 to M5 over the whole slice and M6 below
+       y = 123 um, so a south pin can only be reached from below the slice and
+       a lane pin only through the 31 M6 tracks of the corridor, against 133
+       lane pins. A slice at the die's edge leaves no room for the port
+       buffers and the ``slice_id`` ties (``top-place-4``).
+   * - spine
+     - 49.560 um, about 38% full
+     - 45.384 um, 40% at the floorplan, 45.8% as built
+     - sized from the synthesized netlist, widened from 50% after global
+       routing overflowed inside the spine (``top-place-4``,
+       ``top-route-1``)
+   * - data-ring turn
+     - a one-track jog
+     - three legs drawn beside the slice
+     - two cuts on neighbouring tracks break the cut spacing
+       (``top-route-1``)
+   * - SRAMs
+     - 10.8 um apart
+     - 21.718 um apart
+     - the logic at the SRAMs' pins did not fit between them
+       (``slice-route-1``)
+
+Edge rows
+~~~~~~~~~
+
+Six rows (1.620 um) run along the whole south edge and six along the whole
+north edge. The slices stand 0.300 um above the south strip and 0.250 um below
+the north strip. The gap keeps the via stacks on the strip's last rail off the
+slice pins, which the router had found shut in by supply wires. A row that
+used to stand in the south gap, beside the slices, is no longer made, because
+its upper rail reached the grid through no stack and showed a drop of 2.08%
+(``top-signoff-1``).
+
+Every port of the block that switches gets a buffer, ``BUFx2_ASAP7_75t_R`` on
+an input and ``BUFx4_ASAP7_75t_R`` on an output. The buffers of the lane, bank
+and scan ports of the slices are placed fixed in the edge rows beside their
+slice pin, and the port stays straight above or below the pin.
+
+.. list-table:: Edge rows
+   :header-rows: 1
+
+   * - strip
+     - y (um)
+     - contents
+     - cell area, fill
+   * - south
+     - 0 to 1.620
+     - 1,659 port buffers, the 24 ties of ``slice_id``, 66 hold buffers and
+       some of the spine's own logic
+     - 187.8 um², 14.4%
+   * - north
+     - 127.170 to 128.790
+     - 1,070 port buffers, the repeaters of the core reset and ``scan_en``,
+       18 hold buffers
+     - 97.6 um², 7.5%
+
+The 2,712 buffers of the slices' ports all stand in the edge rows. The block
+has 2,878 port buffers in all, and those of the spine's own ports stand in the
+spine or in the edge rows next to it.
+
+Spine and channels
+~~~~~~~~~~~~~~~~~~
+
+The spine's rows span x = 379.782 to 424.116 um and the height from the south
+strip to the north strip (y = 1.620 to 127.170 um). It holds 16,614 cells
+(2,516.1 um², 2,646 of them hold buffers) and 1,163 taps, 45.8% of its rows.
+The floorplan check reads 41.8% after placement. The spine's 3,643 flops
+include the two ring stops, whose registers spread over the whole width of
+the spine.
+
+A channel between two slices keeps rows only below the slices' ring pins
+(y = 1.620 to 2.430 um, three rows) and above them (y = 124.470 to
+127.170 um, ten rows), so that the ring wires run straight across it. The
+upper rows hold the pair buffers of the clock trunk (Clocking), the
+ring-stop copies and their delay buffers in the channels beside the spine,
+and 36 buffers that repair put on ring bits. The pins of those bits lie at
+y = 85.6 to 88.4 um, just below the SRAMs, so each of them leaves its straight
+track for about 37 um to reach its buffer. The rest is decap.
+
+The end channels keep full rows. Each holds the 52 ties of the inward
+address-ring inputs of its far slice, fixed at the pin's height, and the 760
+drawn turns of the data ring.
 
 Ring hops
 ~~~~~~~~~
@@ -155,35 +270,59 @@ Ring hops
 A ring register sits at the edge where its leg enters the slice and drives
 straight across to the opposite edge. A hop therefore runs from one slice's
 input edge, across the slice and a channel, to the input logic of the next.
-The spine's stops sit in the middle of the spine.
 
-.. list-table:: Hop lengths, register to next input edge
+.. list-table:: Hop lengths, register to the next input edge
    :header-rows: 1
 
    * - hop
      - length (um)
    * - slice to slice
-     - 67.416 + 4.008 = 71.4
+     - 91.320 + 4.008 = 95.3 (95.28 between slices 1 and 2)
    * - turn at slice 0 or 7
-     - 67.416 plus a jog of under 4 um
+     - 91.320, plus a turn that reaches 0.28 to 1.10 um outside the slice
    * - inward leg of slice 3 or 4 to a spine stop
-     - 67.416 + 4.008 + 24.780 = 96.2
+     - 91.320 plus up to 45.4
    * - spine stop to the outward leg of slice 3 or 4
-     - 24.780 + 4.008 = 28.8
+     - up to 45.4
 
 The long hop into the spine is the one that needs setup work, and the short
-hop out of it the one that needs hold work.
+hop out of it the one that needs hold work. Every hop was last timed flat on
+an earlier top layout, where each met setup and hold. The flat run on the
+final top is listed in ``signoff/pending``.
+
+Data-ring turns
+~~~~~~~~~~~~~~~
+
+At the far edges of slices 0 and 7 each outward output has its inward input
+one track above it, on the same layer. ASAP7 lets metal run only along its
+own tracks, and two cuts on neighbouring tracks (32 nm apart on M6, 24 nm on
+M4) break the 34 nm cut spacing, so the plan's one-track jog cannot be drawn.
+A script draws each of the 1,520 turns before routing, in three legs: from
+the lower pin along its track to a column at least 0.15 um outside the slice,
+to a free track at least two tracks away, along it to a second column two
+tracks further out, and back to the upper pin. Each turn has four cuts. The
+turns stay special wires while the router runs and become plain wires before
+extraction.
+
+.. list-table:: Turns, per far slice
+   :header-rows: 1
+
+   * - layer
+     - turns
+     - reach outside the slice (um)
+   * - M4, cuts on V4
+     - 405
+     - 0.28 to 0.85
+   * - M6, cuts on V6
+     - 355
+     - 0.30 to 1.10
 
 Inside the slice
 ----------------
 
-Both SRAMs sit side by side in the northern third, next to the lane port.
-Their signal pins are all on one edge of the macro (M4, west edge in R0), and
-the two are turned to face each other across a gap of about 10.8 um on the
-slice's centre line. The gap keeps the clock, reset and ``scan_en`` pins clear,
-and gives room for the hold buffers that the SRAM inputs need (the SRAM view
-asks 50 ps of hold at every corner). The skew buffer is on the near side and
-the store buffer on the far side.
+Both SRAMs sit in the northern third, next to the lane port, with their pins
+facing each other across the centre line. The skew buffer is on the near side
+and the store buffer on the far side.
 
 .. list-table:: SRAM placement in the slice
    :header-rows: 1
@@ -193,33 +332,41 @@ the store buffer on the far side.
      - orientation
      - pins face
    * - skew buffer
-     - (19.926, 88.560)
+     - (26.514, 88.560)
      - MY
      - east
    * - store buffer
-     - (39.096, 88.560)
+     - (56.592, 88.560)
      - R0
      - west
 
-The x positions are on the site grid. The y position is a multiple of
-2.16 um, so the macros sit on a row boundary and their M4 pins on M4 tracks.
-The SRAMs span y = 88.56 to 122.16 um and keep a placement halo of 1.08 um
-(four rows).
+The SRAMs span y = 88.56 to 122.16 um, keep a halo of 1.08 um and stand
+21.718 um apart. The y position is a multiple of both the row height and the
+M4 pitch, so their M4 pins lie on M4 tracks, and each x is the nearest site
+(from a nominal gap of 21.6 um) at which an M3 and an M5 track run through the
+pin column. Three measures keep the area round the SRAMs routable:
 
-The outward-leg stop registers form a column along the near edge and the
-inward-leg registers a column along the far edge, each register at the height
-of its pins. The bank queue, the SEC-DED logic and the bank port registers
-sit in the southern half near the bank pins. The landing buffer, the lane port
-registers and the store-buffer control sit around the SRAMs below the lane
-pins.
+* The gap holds the landing buffer, the lane port registers and the logic
+  that writes and reads both SRAMs. At 10.8 um that logic spread behind the
+  SRAMs, and every one of its nets crossed an SRAM on M6 (``slice-route-1``).
+* A partial placement blockage (at most 30% full) covers each SRAM's back
+  during global placement only.
+* M5 is blocked over each SRAM's pin column (72 nm wide), so the pins are
+  reached on M4 from the side that they face. A via dropped onto a pin came
+  within 13 nm of the SRAM's M4 supply rail (``slice-route-2``).
+
+The 925 outward-leg stop registers stand in a band along the near edge
+(x = 0.432 to 5.886 um) and the 812 inward-leg registers in a band along the
+far edge (x = 86.076 to 90.882 um). Each band is as wide as its registers'
+area at half fill. Without them the placer drew each register towards the
+far end of its wire (``slice-place-1``, ``slice-place-2``).
 
 Pins
 ----
 
-Every slice port is on the edge of its interface. The counts follow from
-``vlsu_pkg``: an address-ring slot is 40 bits, so the outward leg carries
-4 x 40 + 5 = 165 bits, the inward leg 4 x 13 = 52 status bits, and each leg of
-the data ring 8 x 95 = 760 bits.
+Every slice port is on the edge of its interface. An address-ring slot is 40
+bits, so the outward leg carries 4 x 40 + 5 = 165 bits, the inward leg
+4 x 13 = 52 status bits, and each leg of the data ring 8 x 95 = 760 bits.
 
 .. list-table:: Slice pins per edge
    :header-rows: 1
@@ -229,12 +376,12 @@ the data ring 8 x 95 = 760 bits.
      - ports
      - pins
    * - west (near)
-     - M4, M6
+     - M4 934, M6 803
      - ``aring_outward_in`` 165, ``aring_inward_out`` 52,
        ``dring_outward_in`` 760, ``dring_inward_out`` 760
      - 1,737
    * - east (far)
-     - M4, M6
+     - M4 934, M6 803
      - ``aring_outward_out`` 165, ``aring_inward_in`` 52,
        ``dring_outward_out`` 760, ``dring_inward_in`` 760
      - 1,737
@@ -257,70 +404,64 @@ Ring pins
 ~~~~~~~~~
 
 A ring bit has the same y on the near and the far edge. Each data-ring bit of
-the outward leg has its inward twin (the same bit of ``dring_inward_*``) one
-track above it on the same layer, so neighbours are joined by straight wires
-and the turn at slices 0 and 7 is a jog of one track. The address-ring bits
-have no twins, since that ring does not turn.
+the outward leg has its inward twin one track above it on the same layer. The
+address-ring bits have no twins, since that ring does not turn. A data-ring
+pair or an address-ring bit forms a group, 977 groups in all.
 
-.. list-table:: Tracks on a 125 um side edge
+Groups are spaced by a count of tracks of their own layer, so that M4, with its
+finer pitch (48 nm), takes more groups per micron than M6 (64 nm). M4 and M6
+sites alternate. M4 is used only below the SRAMs, which cover it across the
+slice, and M6 only below the corridor. Over the SRAMs M6 is the only horizontal
+layer left to the slice's own wiring, so the groups there are three times as
+sparse (``slice-place-3``, ``slice-route-1``).
+
+.. list-table:: Ring pins on one side edge
    :header-rows: 1
 
-   * - layer
-     - pitch
-     - tracks
-     - taken out
-     - available
-   * - M4
-     - 48 nm
-     - 2,604
-     - 702 in the SRAMs' band (33.6 um of macro, and one track of spacing at
-       each end)
-     - 1,902
-   * - M6
-     - 64 nm
-     - 1,953
-     - 31 in the corridor, 168 under the 24 power straps (7 each)
-     - 1,754
+   * - band
+     - layer
+     - pins
+     - spacing
+   * - y = 1.07 to 88.38 um
+     - M4
+     - 934
+     - one group every 3.44 tracks (0.165 um)
+   * - y = 1.23 to 88.56 um
+     - M6
+     - 701
+     - one group every 3.44 tracks (0.220 um)
+   * - y = 88.56 to 121.81 um (SRAMs)
+     - M6
+     - 102
+     - three times as wide
    * - total
      -
-     - 4,557
+     - 1,737
      -
-     - 3,656
 
-The 1,737 ring pins of an edge use 47.5% of the available tracks. Because
-every ring bit runs straight across the slice on the track of its pin, the
-ring takes the same share of the M4 and M6 tracks through the whole slice,
-and the slice's own logic routes in the rest and on the lower layers. This is
-the main congestion risk of the slice.
-
-Pins are placed by these rules:
-
-* A data-ring pair, or an address-ring bit, takes the lowest free place on M4
-  or M6, so consecutive groups alternate between the layers.
-* At least one free track separates groups on the same layer.
-* Within the SRAMs' band (y = 88.56 to 122.16 um) only M6 is used.
-* No pin lies below y = 1 um or above y = 122 um.
-
-At the closest spacing the 1,737 pins fill the edge up to y = 78.6 um (1,034
-on M4 and 703 on M6). The pin script spreads them evenly between 1 and 122 um
-so that the horizontal wiring is even across the height.
+Every ring bit runs straight across the slice on the track of its pin, so
+the ring takes its share of the M4 and M6 tracks through the whole slice, and
+the slice's own logic routes in the rest and on the lower layers. The trial
+global route of the record run still overflows by 76 tracks, on the inner
+edge of the west ring band, which detailed routing clears
+(``slice-route-1``).
 
 North and south pins
 ~~~~~~~~~~~~~~~~~~~~
 
-The north and south edges each have 1,405 M5 tracks, of which the 24 M5 power
-straps take 144. The 136 north pins and 209 south pins are centred on
-the slice, at least two free tracks apart. The lane port's load pins lie on
-the near side of the centre line and its store pins on the far side. ``clk``
-sits on the centre line under the corridor, with ``rst_n`` and ``scan_en``
-four tracks to either side. On the south edge the bank request pins lie on the
-near side, the response pins on the far side, and the scan and ``slice_id``
-pins at the ends of the group.
+The north and south pins are centred on the slice, at least three M5 tracks
+(0.144 um) apart and filled outwards from the centre line. ``clk`` sits on the
+centre line (x = 45.660 um), with ``rst_n`` and ``scan_en`` four tracks to
+either side. The lane port's load pins lie on the near side of the centre line
+and its store pins on the far side, 136 pins from x = 35.340 to 55.836 um. On
+the south edge the bank request pins and ``scan_in`` lie on the near side, the
+response pins, ``slice_id`` and ``scan_out`` on the far side, 209 pins from
+x = 25.260 to 60.396 um.
 
-The top's lane and bank ports lie on the block's north and south edges
-directly over the slice pins that they serve, at the same x. Because the slice
-spans the full height, no top-level cell stands between such a port and its
-slice pin.
+The top's lane and bank ports lie on the block's north and south edges,
+directly over or under the slice pins that they serve, at the same x and on
+M5. Each is joined to its slice pin through its port buffer in the edge rows,
+over 1.87 um (north) or 1.92 um (south).
 
 Layers
 ------
@@ -332,29 +473,33 @@ Layers
      - signal routing
      - power
    * - slice
-     - M1 to M6
+     - M2 to M6
      - M1, M2, M5 and M6, pins on M6
    * - top
-     - M1 to M7
-     - M1, M2, M5 to M9, pins on M9
+     - M2 to M7
+     - M1, M2, M3 (end channels), M7, M8 and M9, pins on M9
 
-M8 and M9 carry power only. Over a slice the top routes signals only on M7 and
-on M6 within the corridor.
+M8 and M9 carry power only. The slice's abstract blocks M1 to M5 over the whole
+slice and M6 below y = 123.0 um, so over a slice the top can route signals
+only on M7 and on M6 within the corridor. As built, the top's wiring over the
+slices is 640 um of M6 in the corridor and 7 um of M7.
 
-The corridor is a band 2 um high along the north edge of every slice
-(y = 123 to 125 um) and of the spine, in which the slice has no M6 wire, pin or
-strap. It carries the clock trunk, the synchronized core reset and ``scan_en``
-(see Clocking). The slice's abstract leaves M6 open in the corridor. Cells may
-be placed under it.
+The corridor is the band along the north edge of every slice (y = 123.0 to
+125.0 um, 31 M6 tracks) in which the slice has no M6 wire, pin or strap. Cells
+of the slice may be placed under it. The top routes the clock trunk (see
+Clocking), the synchronized core reset and ``scan_en`` in the corridor and in
+the band above the slices, over the north edge rows. Of the 640 um in the
+corridor, 362 um belong to the trunk, 94 um to the leaf of the west ring stop,
+83 um to the core reset and 90 um to ``scan_en``. The repeaters of the reset
+and ``scan_en`` stand in the north edge rows.
 
 Power grid
 ----------
 
 The slice's grid ends in M6 straps, which are its power pins. The top's grid
-runs on M7, M8 and M9 and feeds every slice from M7 down to its M6 straps. In
-the spine and the channels the top has a grid of the same kind as the slice's
-below M7, with its M6 straps at the same heights as the slices', so the ring
-wires that cross the channels on M6 never meet a strap.
+runs on M7, M8 and M9 and feeds every slice from M7 down to its M6 straps. The
+top has no M5 or M6 straps of its own, and its rails in the spine, the
+channels and the edge rows reach M7 through via stacks.
 
 .. list-table:: Power straps
    :header-rows: 1
@@ -363,50 +508,57 @@ wires that cross the channels on M6 never meet a strap.
      - layer
      - direction
      - width (um)
-     - spacing of VDD and VSS (um)
      - placement
    * - both
      - M1, M2
      - horizontal
      - 0.018
-     - 0.27
      - on the cell rails of every row
-   * - both
+   * - slice
      - M5
      - vertical
      - 0.120
-     - 2.70
-     - at x = 2.658 + 2.70k um in a slice, k = 0 to 23, symmetric about
-       its centre line
-   * - both
+     - 34 straps 2.7 um apart, VSS at x = 1.11 + 5.4k um and VDD at
+       3.81 + 5.4k um, symmetric about the centre line, and over each SRAM
+       more straps 0.54 um apart that pick up its M4 rails
+   * - slice
      - M6
      - horizontal
      - 0.288
-     - 5.12
-     - VDD at y = 2.576 + 10.24k um, VSS at 7.696 + 10.24k, k = 0 to 11
+     - VSS at y = 2.576 + 10.24k um, VDD at 7.696 + 10.24k um, k = 0 to 11,
+       below the corridor
+   * - top
+     - M3
+     - vertical
+     - 0.090
+     - one pair in each end channel, joining the ties' rails to the edge rows
    * - top
      - M7
      - vertical
      - 0.544
-     - 5.12
-     - over the whole block
+     - pairs 4.32 um apart with 0.2 um between VDD and VSS, laid out for
+       each stretch, 21 over every slice, one in every channel, nine in the
+       spine kept 3 um inside its edges and none in the end channels
    * - top
      - M8
      - horizontal
-     - 1.000
-     - 12.50
-     - over the whole block
+     - 1.600
+     - 15 of each net, 8.64 um apart
    * - top
      - M9
      - vertical
      - 1.600
-     - 20.00
-     - over the whole block, block pins
+     - 93 of each net, 8.64 um apart, the block's supply pins
 
-The SRAMs' supply pins are M4 rails across the whole macro. At least one M5
-strap of each net crosses every SRAM and picks up its rails, so no separate
-macro grid is needed. The widths and spacings above are a first plan, to be
-adjusted after the first drop analysis.
+The SRAMs' supply pins are M4 rails across the whole macro. A grid of their
+own lays M5 straps every 0.54 um over each SRAM, clear of its pin column, and
+joins them to the rails and to the M6 straps, so that an SRAM's current
+reaches M6 through many vias. The spine's M7 straps keep clear of its edges
+because ring wires that meet a strap's via stack on their track need room to
+step aside (``top-route-1``). The stacks
+from the rails to M7, from the slices' M6 straps to M7 and from M7 to M8 use a
+cut pitch of 80 nm, which keeps the V6 and V7 cuts 45 nm apart
+(``top-signoff-1``).
 
 IR drop
 ~~~~~~~
@@ -420,28 +572,32 @@ since a slice cell sees the top's drop at its slice pins plus the slice's own.
    * - where
      - limit
      - at 0.70 V
+     - as built, worst rail
    * - inside a slice, from its M6 pins
      - 1.0%
      - 7.0 mV
+     - 0.62% (``slice-signoff-3``)
    * - at the top, anywhere (the spine's cells included)
      - 1.5%
      - 10.5 mV
+     - 0.97% (``top-signoff-1``)
    * - at the top, on every slice's M6 pins
      - 1.2%
      - 8.4 mV
+     - 0.97% on VSS, 0.80% on VDD (``top-signoff-1``)
    * - worst slice cell, 1.2% + 1.0%
      - 2.2%
      - 15.4 mV
+     - 1.59% by addition
 
-The spine's cells hang from the same M7 to M9 grid as the slices, below their
-own M1 to M6 straps. The grid itself is therefore held to 1.2% at the slice
-pins, which leaves 0.3% for the spine's lower straps within the top's 1.5%.
-The drop at the slice pins is read from the top's voltage file by the
-project's own script.
+The top's worst drop lies at slice pins, and the edge rows stay under 0.53%.
+The drop at the slice pins is also to be read from the top's voltage file by
+the project's own script, which has not yet read the final run
+(``signoff/pending``).
 
 Both levels are analysed with 1.5 mW added to every SRAM on top of the power
 that its view gives. The kit's SRAM view alone already gives more than that
-at full rate: it charges 1.345 pJ on each edge of each of the two clock pins,
+at full rate, since it charges 1.345 pJ on each edge of each of the two clock pins,
 which is 2 x 2 x 1.345 pJ x 1.067 GHz = 5.7 mW per SRAM before any access.
 The analysis is therefore conservative. The SRAM view is a single typical
 one, so every SRAM power figure is an estimate.
@@ -449,5 +605,7 @@ one, so every SRAM power figure is an estimate.
 The top's analysis must carry each slice's full power on the top's workload,
 its cells and both SRAMs, drawn at that slice's M6 pins. The slices' cell
 current flows through M7 to M9 as well, and an analysis that leaves it out
-understates the drop at the slice pins. No figure smaller than the slice's
-own run may stand in for it.
+understates the drop at the slice pins. In ``top-signoff-1`` every slice drew
+its own run's 21.43 mW (14.76 mW in its SRAMs), and the spine's cells
+5.43 mW, 176.85 mW in all. A run that counted the slices at 0 W read 0.40%,
+so no figure smaller than the slice's own run may stand in for it.
