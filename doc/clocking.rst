@@ -62,9 +62,11 @@ reset of their own, so the clocks must run while a reset is asserted.
      - ``vlsu_sync``, three flops on ``reg_clk``, in the spine
      - the ``reg_clk`` side of the register port
 
-The synchronized core reset runs from the spine through the corridor to every
-slice, a path of up to 280 um that is timed as an ordinary ``clk`` path and
-repeated in the channels. Each slice registers it twice more before its own
+The synchronized core reset runs from the synchronizer in the spine's north
+part to the ``rst_n`` pin of every slice, up to about 355 um, on M6 in the
+corridor and on M4 and M6 above the slices. It is timed as an ordinary
+``clk`` path and repeated by five or six buffers in the north edge rows on the
+way to the far slices. Each slice registers it twice more before its own
 fan-out, so the slice's reset tree has a full cycle. A slice therefore enters
 and leaves reset two cycles after the spine, and the spine keeps
 ``seq_ready`` low until the slices are out of reset.
@@ -116,61 +118,106 @@ before it is sampled.
 Clock trunk
 -----------
 
-The top's tree for ``clk`` is a balanced binary tree along the north edge of
-the block. Its wires run on M6 in the corridor that every slice keeps free
-(y = 123 to 125 um). Its buffers can stand only in the spine and the channels,
-because the top places no cell inside a slice. The root is at the ``clk`` pin
-on the spine's centre line (x = 312.492 um). The first level branches in the
+The top's tree for ``clk`` is a balanced binary trunk along the north edge of
+the block, built by the placement stage's trunk script and kept as placed by
+the clock-tree step. Its buffers stand only in the spine and the channels,
+because the top places no cell inside a slice. The root stands in the spine's
+top row under the ``clk`` port (x = 401.9 um). The first level branches in the
 channels between slices 1 and 2 and between slices 5 and 6, and the second
 level in the channels between slices 0 and 1, 2 and 3, 4 and 5, and 6 and 7.
-Each second-level buffer drives two leaf wires, one to the clock pin of each
-slice beside it. The slice clock pin is on the slice's centre line, which a
-mirrored slice keeps in place.
+Each second-level buffer, called a pair buffer, drives one leaf wire to the
+clock pin of each slice beside it. The slice clock pin is on the slice's
+centre line, which a mirrored slice keeps in place.
 
-.. list-table:: Trunk, west half (the east half is its mirror image)
+Figures of the trunk are measured on the final DEF of ``top-signoff-1``.
+
+.. list-table:: Trunk buffers
+   :header-rows: 1
+
+   * - level
+     - cell
+     - place (x, um)
+     - drives
+   * - root
+     - ``BUFx16f_ASAP7_75t_L``
+     - spine, 401.9
+     - both first branches and the spine's own branch
+   * - first branch
+     - ``BUFx16f_ASAP7_75t_L``
+     - channels 1/2 (190.6) and 5/6 (613.3)
+     - two pair buffers and one ring-stop copy
+   * - pair buffer
+     - ``BUFx12f_ASAP7_75t_L``
+     - channels 0/1 (95.3), 2/3 (285.9), 4/5 (518.0), 6/7 (708.6)
+     - the clock pins of the two slices beside it
+   * - ring-stop copy
+     - ``BUFx12f_ASAP7_75t_L``
+     - channels 2/3 and 4/5, one row below the pair buffer
+     - a delay buffer and the tree of one ring stop's registers
+   * - spine branch
+     - ``BUFx12f_ASAP7_75t_L``
+     - spine, under the root
+     - three delay buffers and the tree of the rest of the spine
+
+.. list-table:: Trunk, cell centre to load, either half
    :header-rows: 1
 
    * - segment
-     - from (x, um)
-     - to (x, um)
-     - wire (um)
-   * - first level, part 1
-     - root, 312.492
-     - repeater in channel 2/3, 214.284
-     - 98.208
-   * - first level, part 2
-     - channel 2/3
-     - branch in channel 1/2, 142.860
-     - 71.424
-   * - second level
-     - channel 1/2
-     - channels 0/1 (71.436) and 2/3 (214.284)
-     - 71.424 each
-   * - leaf
-     - channel 0/1
-     - slices 0 (35.724) and 1 (107.148)
-     - 35.712 each
-   * - leaf
-     - channel 2/3
-     - slices 2 (178.572) and 3 (249.996)
-     - 35.712 each
+     - distance (um)
+     - routed net (um of M6, M7)
+   * - root to a first branch
+     - 211.3
+     - 423.6 and 6.0, both halves and the spine branch
+   * - first branch to a pair buffer
+     - 95.3
+     - 191.1 and 4.0 (west), 192.4 and 8.3 (east)
+   * - pair buffer to a slice clock pin
+     - 47.8
+     - 95.3 to 96.4 and 1.3 to 8.1 per pair
    * - root to any slice clock pin
+     - 354.4
      -
-     -
-     - 276.768
 
-Every path from the root to a slice clock pin passes the same four buffer
-cells and the same 276.8 um of M6, in the same order, and every buffer drives
-the same load. The near pair (slices 3 and 4) and the far pair (slices 0 and
-7) are therefore copies of each other.
+Every path from the root to a slice clock pin passes the same three buffer
+cells and about 354 um of wire, in the same order, and every buffer of a
+level drives the same load. The plan had a repeater on each first-level wire
+(four buffers on every path, 276.8 um of wire). The wider slices lengthened
+the wires, and the root now drives its 211 um to a first branch directly,
+since a repeater halfway won nothing in the placement study
+(``top-place-3``).
 
-The spine's ring-stop registers are clocked through a replica of a slice
-path: the same four buffers and the same wire lengths on M6, folded within
-the spine's north part. Its leaf buffer drives two 35.712 um wires like a
-slice leaf, one to the register tree of ``spine_east`` and one to that of
-``spine_west``. Each stop's tree is built to the latency of a slice's internal
-tree. The rest of the spine has its own branch from the root, balanced to the
-mean arrival at the slices' sinks.
+The trunk's nets keep the least width (0.032 um) on M6 and M7 and twice the
+spacing (0.064 um). The width tables allow 0.16 um next, which the corridor
+cannot hold (``top-cts-1``). At this width 191 um of the root's wire took
+47 ps in the clock-tree study and handed the branch a 157 ps edge, so every
+trunk buffer is of the LVT threshold. The tree below the trunk uses LVT buffers too, so that both scale
+alike between the corners.
+
+The trunk is routed on M6, in the slices' corridor and in the band above the
+slices over the north edge rows (y = 126.3 to 128.7 um). Of its 1,190 um of
+M6, 365 um lie at the height of the corridor and 825 um above the slices. The slice clock
+pins are on the slices' north edge, so either band reaches them.
+
+Spine branches
+~~~~~~~~~~~~~~
+
+The spine's ring-stop registers (1,954) are clocked from copies of the pair
+buffers, one in each of the channels beside the spine, driven by the first
+branch of their half. Each copy drives a delay buffer and a tree built by the
+clock-tree step, whose first wire runs 75 to 120 um towards the spine. The rest of the spine (1,640 registers on ``clk``)
+hangs on its own branch from the root, behind three delay buffers.
+
+After the clock tree a script puts delay buffers behind each of the three
+spine branches while that brings the mean arrival of its registers nearer to
+the mean arrival at the slices' registers (clock pin plus the slice's own tree
+by its timing view) at the worse corner. The placement estimate reads the
+spine's own branch about 35 ps early, so that branch is balanced on the
+estimate plus 35 ps (``top-cts-1``).
+
+The plan had the ring stops on an exact replica of a slice leaf, with the same
+buffers and wire lengths. As built they hang on copies of the pair buffers and
+are matched to the slices by delay buffers, which hold them within 8.1 ps of
+the slices' registers at SS and FF (table below).
 
 ``reg_clk`` has a small tree of its own in the spine, near its pin. It is not
 balanced against ``clk``.
@@ -178,74 +225,157 @@ balanced against ``clk``.
 Latency budget
 --------------
 
-.. list-table:: Clock budget
+The budget is given at SS, and the spread at SS and at FF. The measured
+figures at the slice clock pins and at the spine's registers are read on the
+final layout by the top flow's final stage with its own extraction, the slice
+counted by its timing view (``top-cts-1``, final layout, which is the layout
+of ``top-signoff-1``). The slice's own tree is measured by the slice's
+sign-off run.
+
+.. list-table:: Clock budget and measured latency
    :header-rows: 1
 
    * - segment
-     - latency
-     - spread
-   * - ``clk`` port to every slice clock pin and to the replica leaf in the
-       spine
-     - 220 ps at SS
-     - within 15 ps, at SS and at FF
-   * - slice clock pin to every flop and SRAM clock pin of the slice
-     - 230 ps at SS
+     - budget
+     - as built, SS
+     - as built, FF
+   * - ``clk`` port to every slice clock pin
+     - 220 ps at SS, within 15 ps at SS and at FF
+     - 182.0 to 189.4 ps (7.4 ps)
+     - 122.3 to 129.9 ps (7.6 ps)
+   * - slice clock pin to every flop and SRAM clock pin
+     - 230 ps at SS, within 40 ps
+     - 223.3 ps mean, skew 23.5 ps (``slice-signoff-3``)
+     - 126.1 ps mean (``slice-signoff-3``)
+   * - ring-stop registers against the slices' registers
+     - within 15 ps of a slice leaf
+     - +8.1 ps (mean)
+     - -0.4 ps (mean)
+   * - other spine registers against the slices' registers
      - within 40 ps
-   * - ``clk`` port to every other spine sink
-     - 450 ps at SS
-     - within 40 ps of the mean arrival at the slices' sinks
+     - +9.9 ps (mean)
+     - -31.0 ps (mean)
    * - insertion delay, flat, to any sink
      - at most 600 ps (target 450 ps)
-     -
+     - about 410 ps mean, by the parts
+     - not measured
    * - skew over the whole block, flat
      - at most 100 ps (target 80 ps)
-     -
+     - not measured on the final layout
+     - not measured on the final layout
 
-The targets follow from the segments. The mean insertion delay is
+.. list-table:: ``clk`` port to each slice clock pin, final layout
+   :header-rows: 1
+
+   * - slice
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - SS (ps)
+     - 183.3
+     - 183.3
+     - 185.3
+     - 185.1
+     - 189.3
+     - 189.4
+     - 182.9
+     - 182.0
+   * - FF (ps)
+     - 123.6
+     - 123.6
+     - 125.8
+     - 125.6
+     - 129.8
+     - 129.9
+     - 123.3
+     - 122.3
+
+The planned targets follow from the segments. The mean insertion delay is
 220 + 230 = 450 ps. A slice sink lies within 7.5 + 20 = 27.5 ps of that mean,
 and a spine sink within 40 ps, so no two sinks are more than 80 ps apart and
 the latest arrives by 490 ps. The 20 ps between the skew target and its limit
 is left for on-chip variation and the spread between corners.
+
+As built, the trunk reaches the slice pins 31 ps earlier than its budget at
+SS, because its buffers are of the LVT threshold (an RVT trunk gave 225.8 to
+230.2 ps, ``top-cts-1``). The budgets count from the mean arrival at each
+level's registers, so the earlier arrival changes no port budget. The inner
+pairs (slices 2 and 3, 4 and 5) arrive 2 to 7 ps later than the outer ones.
+The leaf net of slices 4 and 5 carries the most M7 of the four (8.1 um against
+1.3 to 1.7 um) and 20 cuts of V6 against 8 to 12. The spread stays inside
+15 ps at both corners.
+
+The flat insertion delay and skew over both levels have not been measured on
+the final layout. The parts add to about 185 + 223 = 408 ps at the slices'
+registers at SS, and the spine's registers arrive at a mean of 395 to 397 ps
+(374.5 to 416.8 ps) in the final stage's report. The sign-off run of the top
+reads 367 ps and 57 ps of skew over the top's own registers at SS
+(``top-signoff-1``). The SRAM clock pins and the slice's flops rest on the
+slice's single typical SRAM view, so these figures are estimates.
 
 Why the budget holds in every placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice's internal tree is built once, in the hardened slice, and measured
 from its clock pin. Mirroring about the y axis changes no cell, wire length or
-layer inside the slice, so the 230 ps and its 40 ps window hold for the MY
-copies as for the R0 copies. They also depend on the transition at the clock
-pin, and every pin is driven by an identical leaf (same cell, same 35.712 um
-of M6, one slice clock pin as load), so every copy sees the same transition.
+layer inside the slice, so its latency and window hold for the MY copies as
+for the R0 copies. They also depend on the transition at the clock pin, and
+every pin is driven by an identical leaf (a ``BUFx12f`` pair buffer, about
+48 um of M6 and one slice clock pin of 12.9 fF as its share of the load), so
+every copy sees the same transition.
 
-The top's paths to the eight pins are copies of one another, cell for cell
-and wire for wire. Their delays therefore scale together between SS and FF,
-whatever the share of wire and cell delay, and the near and far pairs stay
-matched at every corner. What remains of the 15 ps is on-chip variation and
-small local differences in coupling and vias.
+The top's paths to the eight pins are copies of one another, cell for cell,
+and their wires differ by little. Their delays therefore scale together
+between SS and FF, whatever the share of wire and cell delay, and the near and
+far pairs stay matched at every corner. What remains of the 15 ps is on-chip
+variation and local differences in routing, coupling and vias, which the
+final layout keeps to 7.6 ps.
 
 The spine's stops would break this if they were clocked like the rest of the
-spine: their hops into slices 3 and 4 are the shortest of the ring (28.8 um),
-and a spine leaf of different make drifts against the slices' leaves from SS
-to FF. The replica path keeps them on the slices' timing at both corners.
+spine. Their hops into slices 3 and 4 are the shortest of the ring, and a
+spine branch of different make drifts against the slices' leaves from SS to
+FF, as the rest of the spine does (+9.9 ps at SS, -31.0 ps at FF). The
+ring-stop copies keep the stops within 8.1 ps of the slices at both corners.
 
 The worst clock difference between the two ends of any ring hop is thus
 15 ps from the top plus 40 ps within the slices. Every ring hop is timed flat
 across both levels by the project's own script, for setup at SS and for hold
-at SS and at FF.
+at SS and at FF. That script last ran on an earlier layout, and its run on the
+final one is listed in ``signoff/pending``.
 
 The top is balanced against the latency of the routed slice. A slice abstract
 written before routing can differ from the routed one by more than the 15 ps
-window.
+window. With the placement-stage views the slice clock pin carried every flop
+of the slice (466 fF), and only a routed slice with its own tree presents a
+small pin (``top-place-3``, ``top-cts-1``).
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
 The SRAM clock pins hang on their slice's register tree, not on a separate
-macro tree, and fall inside the same 40 ps window as the flops. Each SRAM has
-two clock pins, both on ``clk``, and each presents 25 fF, about 55 times the
-clock pin of a scan flop (0.45 fF). The SRAM view gives a fixed clock-to-output of 218 ps and
-50 ps of setup and hold at every corner. It is a single typical view, so
-timing into and out of the SRAMs is an estimate.
+macro tree. They are taken off the clock net before the tree is built, and
+each then gets a buffer beside it, fed by the net that feeds the nearest leaf
+buffer or by the one a level above, whichever brings the pin nearest to 10 ps
+ahead of the registers' mean (``slice-cts-1``). By the router's extraction
+they arrive 231.4 to 240.0 ps after the slice clock pin at SS, early in the
+window of the flops (232.5 to 258.5 ps), as aimed.
+
+Each SRAM has two clock pins, both on ``clk``, and each presents 25 fF, about
+55 times the clock pin of a scan flop (0.45 fF). The SRAM view gives a fixed
+clock-to-output of 218 ps and 50 ps of setup and hold at every corner. It is a
+single typical view, so timing into and out of the SRAMs is an estimate.
+
+The slice's tree is built from LVT buffers, with its wires estimated on M5,
+skew bounded at 30 ps and 60 ps of slew at SS. The sign-off run puts its mean
+arrival at 223.3 ps at SS, 160.3 ps at TT and 126.1 ps at FF, with 23.5 ps of
+skew and a largest clock-pin slew of 48.6 ps at TT (``slice-signoff-3``). The
+router's own extraction reads the mean 22 ps later (245.3 ps at SS), and the
+slice's timing view used by the top gives 201.5 ps.
 
 Scan
 ----
@@ -255,35 +385,36 @@ spine, and in one clock domain, and holds at most 500 flops. Chains are
 stitched by location after the first global placement. Scan ports are in the
 RTL and keep their names through synthesis.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, as built
    :header-rows: 1
 
    * - partition
      - domain
      - chains
      - ``scan_in`` and ``scan_out`` bits
-     - flops, estimate
+     - flops
    * - slice ``k``
      - ``clk``
      - 16
      - ``[k*16 +: 16]``
-     - about 6,000 (375 a chain)
+     - 7,408, 463 a chain
    * - spine
      - ``clk``
      - 12
      - ``[128 +: 12]``
-     - about 3,500 (290 a chain)
+     - 3,594, 299 or 300 a chain
    * - spine
      - ``reg_clk``
      - 1
      - ``[140]``
-     - under 100
+     - 49
 
 In ``shift`` both clocks run at 10 ns and every clock gate is open, since
 ``scan_en`` drives the test enable of every gate. ``scan_en`` enters at the
-spine's north edge and is buffered through the corridor to every slice, where
-a tree of its own reaches every scan flop and clock gate. It is timed in
-``shift`` only and is held at 0 in ``func``.
+spine's north edge and is buffered from there to every slice, on M6 in the
+corridor and on M4 above the slices, with its repeaters in the north edge
+rows. In each slice a tree of its own reaches every scan flop and clock gate.
+It is timed in ``shift`` only and is held at 0 in ``func``.
 
 Clock gating
 ------------
