@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Pulpit-VLSU is delivered as one hard block, ``pulpit_vlsu``, of
-624.984 x 125.000 um. It is placed with its north edge towards the core's
+803.952 x 128.790 um. It is placed with its north edge towards the core's
 lane array and its south edge towards the L2 banks. Lane ``k`` connects above
 slice ``k`` and bank ``k`` below it, slice 0 being the westmost. The
 sequencer link, the register port, both clocks, both resets and ``scan_en``
@@ -46,7 +46,7 @@ assumption about their phase. In scan shift both run at 10 ns. Both clocks
 must run whenever either reset is asserted.
 
 The block's insertion delay from the ``clk`` pin to its registers is about
-450 ps and at most 600 ps. The port budgets (Budgets chapter) are counted from
+410 ps at SS as built (Clocking, section Latency budget) and at most 600 ps. The port budgets (Budgets chapter) are counted from
 the mean clock arrival at the block's port registers, not from the ``clk``
 pin, so the chip must clock the lane, L2 and sequencer registers that face the
 block with the same latency, or take the difference out of its own share of
