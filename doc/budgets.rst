@@ -29,18 +29,20 @@ All figures below are in picoseconds.
    * - spine sinks other than the ring stops
      - within 40 of the mean arrival at the slices' sinks
    * - channel between neighbouring slices
-     - at most 10 um (4.008 um planned)
+     - at most 10 um (4.008 um as built, 3.960 um between slices 1 and 2)
 
 Lane and bank ports
 -------------------
 
-The top's lane and bank ports lie directly over the slice pins that they serve,
-and the slice spans the full height of the block, so the top adds only the pin
-stub and its vias between the block edge and the slice pin, under 5 ps. The
-larger term is the reference. The top's budgets count from the mean arrival at
-the top's own registers, which are spine sinks, while the slice counts from
-the mean at its own sinks. The clock plan holds the spine sinks within 40 ps of
-the slices' mean. Every lane and bank budget of the slice is therefore the
+The top's lane and bank ports lie directly over or under the slice pins that
+they serve. The plan had the slice span the full height of the block, so that
+the top added only the pin stub and its vias, under 5 ps. As built, the slices
+stand 1.87 um below the north edge and 1.92 um above the south edge, and each
+port reaches its slice pin through a port buffer in the edge rows (Floorplan,
+section Edge rows). The larger term is the reference. The top's budgets count
+from the mean arrival at the top's own registers, which are spine sinks, while
+the slice counts from the mean at its own sinks. The clock plan holds the
+spine sinks within 40 ps of the slices' mean. Every lane and bank budget of the slice is therefore the
 top's budget plus 45 ps, and every ``-min`` figure is the top's less 40 ps.
 
 .. list-table:: Lane and bank budgets
@@ -70,6 +72,13 @@ which is what a register path from or to the pin may take. The bank input has
 the least because the response is registered at the port and checked in the
 next cycle.
 
+The 45 ps holds no port buffer. On the final top the buffer takes 25 to 48 ps
+at SS, and the top misses the slice's budgets at its pins by up to 23 ps on
+the inputs (lane and bank) and by 63 ps (lane) and 62 ps (bank) on the
+outputs, by the budgets report of the top's final layout (the layout of
+``top-signoff-1``). The top's own timing on the slice's routed views passes
+at every corner. The miss is listed in ``signoff/pending``.
+
 Ring pins
 ---------
 
@@ -77,7 +86,7 @@ A ring hop runs from the stop register of one slice to the stop register of
 its neighbour. The register stands at the edge where its leg enters the slice
 and drives straight across to the far pin, so a hop is made of:
 
-1. the launch register and the slice's width of wire to its far pin (67.4 um),
+1. the launch register and the slice's width of wire to its far pin (91.3 um),
    timed by the launching slice against its output budget;
 2. the channel, at most 10 um, which neither slice sees;
 3. the neighbour's stop logic (taking its own slot, inserting into a free one)
@@ -123,17 +132,20 @@ the input ``-min`` figure of the neighbour:
      - 309
 
 The sum is 955, 4 ps over the requirement. The split follows the work on each
-side. On the launch side, a ``DFFHQNx1`` at SS switches in 77 to 90 ps, and a
-``BUFx4`` driving the 67.4 um of M4 or M6 (about 13 fF) adds about 55 ps and
-the wire about 9 ps. With the derate and a launch register that lies up to
-20 ps after the slice's mean, this is about 175 ps of the 309. On the capture
-side the stop logic selects each slot's next value from the input, the slice's
-own element and the take decision, whose select fans out to the 95 bits of a
-slot, and leaves about 550 ps for that. For hold, the launch side needs a far
-pin that changes no earlier than 30 ps after its mean, which the register and
-the wire across the slice give at FF (about 60 ps, less 20 ps for an early
-launch register). The capture side takes a change at its mean, so a capture
-register that lies late in the slice's window may need a hold buffer.
+side. On the launch side the register's output crosses the slice, 91.3 um of
+M4 or M6 (about 17 fF), to the buffer that placement puts on every output
+port. The plan estimated this at about 175 ps of the 309 for a 67.4 um slice.
+As routed, the latest ring output changes 255 ps after the slice's mean clock
+arrival at SS, which leaves 54 ps. On the capture side the stop logic selects
+each slot's next value from the input, the slice's own element and the take
+decision, whose select fans out to the 95 bits of a slot, and leaves about
+550 ps for that. For hold, the launch side needs a far pin that changes no
+earlier than 30 ps after its mean. As routed, the earliest ring output changes
+57 ps after the mean at FF. The capture side takes a change at its mean, so a
+capture register that lies late in the slice's window may need a hold buffer.
+The two routed figures come from a timing run on the layout of
+``slice-signoff-3`` with its extracted parasitics and the 5% derate, outside
+the sign-off command, which passes the slice on these budgets.
 
 The hops between the spine's stops and slices 3 and 4 are inside the top and
 are timed there, against the slice's timing views.
@@ -151,9 +163,11 @@ Other inputs
    * - ``rst_n``
      - 400
      - 0
-     - the spine's synchronized reset, a register in the spine, up to 280 um
-       of corridor with about three repeaters (about 330 ps at SS with the
-       derate), and the 40 ps between a spine sink and the slices' mean
+     - the spine's synchronized reset, a register in the spine, up to about
+       355 um along the slices' north edge with five or six repeaters, and
+       the 40 ps between a spine sink and the slices' mean. The plan's
+       estimate of 330 ps at SS was made for 280 um and three repeaters, and
+       the path was not reported alone on the final layout.
    * - ``slice_id``
      - 100
      - 0
@@ -210,10 +224,12 @@ Clock latency at the slice clock pin
 The top delivers ``clk`` to every slice clock pin 220 ps after the ``clk``
 port at SS, all eight pins within 15 ps of each other at SS and at FF, and the
 slice's own tree reaches every flop and SRAM clock pin 230 ps after its clock
-pin, within 40 ps. The mean insertion delay is therefore 450 ps at SS. The
-budget holds in all eight placements because every path from the root to a
-slice pin passes the same buffers and the same wire, and mirroring changes
-nothing inside the slice (see Clocking, "Why the budget holds in every
+pin, within 40 ps. The mean insertion delay is therefore 450 ps at SS. As
+built, the pins see 182.0 to 189.4 ps at SS and 122.3 to 129.9 ps at FF, and
+the slice's tree 223.3 ps with 23.5 ps of skew (Clocking, section Latency
+budget). The budget holds in all eight placements because every path from the
+root to a slice pin passes the same buffers and nearly the same wire, and
+mirroring changes nothing inside the slice (see Clocking, "Why the budget holds in every
 placement").
 
 Because every port budget counts from the mean arrival at the level's own
