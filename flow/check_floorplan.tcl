@@ -18,15 +18,17 @@ proc pass {message} {
   puts "pass $message"
 }
 
-# flow settings
+# flow settings, where an outline variant's file overrides the base file before it
 set settings {}
-set file [open $::env(SLICE_CONFIG)]
-foreach line [split [read $file] \n] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach path $::env(SLICE_CONFIG) {
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $file
 }
-close $file
 proc setting {name} {
   global settings
   if {![dict exists $settings $name]} {
@@ -64,9 +66,13 @@ set height [$die yMax]
 set corridor_bottom [expr {$height - round($target_corridor * $microns)}]
 puts [format "die %.3f x %.3f um, core %.3f x %.3f um" [expr {$width / $microns}] [expr {$height / $microns}] \
   [expr {[$core dx] / $microns}] [expr {[$core dy] / $microns}]]
+if {[setting SLICE_HEIGHT] ne "" && $height != round([setting SLICE_HEIGHT] * $microns)} {
+  fail [format "die %.3f um high, the outline's setting %s um" [expr {$height / $microns}] [setting SLICE_HEIGHT]]
+}
 
 # utilization: cells, taps and SRAMs over the core
 set area 0.0
+set macro_area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -74,15 +80,28 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
+  }
   if {![$inst isPlaced]} {
     incr unplaced
   }
 }
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fail [format "utilization %.1f%%, target %.1f%% within %.1f" $utilization $target_utilization $utilization_tolerance]
+
+# The outline keeps room for the cells to grow by the factor that the settings give, so the placed
+# design fills that much less of the core.
+set growth [setting SLICE_AREA_GROWTH]
+if {$growth eq ""} {
+  set growth 1.0
+}
+set cell_area [expr {$area - $macro_area}]
+set placed_target [expr {$target_utilization * $area / ($growth * $cell_area + $macro_area)}]
+if {abs($utilization - $placed_target) > $utilization_tolerance} {
+  fail [format "utilization %.1f%%, target %.1f%% within %.1f (%.1f%% with a growth of %s)" \
+    $utilization $placed_target $utilization_tolerance $target_utilization $growth]
 } else {
-  pass [format "utilization %.1f%%" $utilization]
+  pass [format "utilization %.1f%%, target %.1f%% for a growth of %s" $utilization $placed_target $growth]
 }
 if {$unplaced > 0} {
   fail "$unplaced instances unplaced"

@@ -23,6 +23,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan
 export SLICE_HEIGHT = 125.0
 export SLICE_UTILIZATION = 48
+export SLICE_AREA_GROWTH = 1.0
 export SLICE_MARGIN_X = 0.432
 # offset of the M5 tracks that the platform lays
 export SLICE_M5_OFFSET = 0.012

@@ -43,10 +43,15 @@ set margin_x $::env(SLICE_MARGIN_X)
 set rows [expr {int(($height - 2 * $margin_y) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 
+# The core is sized for the cell area that the layout will end with, which the clock tree, hold
+# cells, repair and taps make larger than the netlist's by the growth that the settings give.
+set utilization [expr {$::env(SLICE_UTILIZATION) / 100.0}]
+set growth $::env(SLICE_AREA_GROWTH)
+set final_area [expr {$growth * $cell_area + $macro_area}]
+set core_width_needed [expr {$final_area / ($utilization * $core_height)}]
+
 # The die is twice an M5 track wide, so that the centre line is an M5 track and a mirrored
 # slice keeps its M5 tracks where an unmirrored one has them.
-set utilization [expr {$::env(SLICE_UTILIZATION) / 100.0}]
-set core_width_needed [expr {($cell_area + $macro_area) / ($utilization * $core_height)}]
 set m5_pitch [expr {[[[$db getTech] findLayer M5] getPitch] / $microns}]
 set m5_offset $::env(SLICE_M5_OFFSET)
 set centre [expr {$m5_offset + ceil(($core_width_needed / 2 + $margin_x - $m5_offset) / $m5_pitch) * $m5_pitch}]
@@ -60,4 +65,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
 utl::report [format "outline: cells %.1f um2 with scan flops and port buffers, SRAMs %.1f um2, %.1f%% of a %.3f x %.3f um core" \
   $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
   $core_width $core_height]
+utl::report [format "outline: with a growth of %.3f the cells end at %.1f um2, %.1f%% of the core" \
+  $growth [expr {$growth * $cell_area}] [expr {100.0 * $final_area / ($core_width * $core_height)}]]
 utl::report "outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
