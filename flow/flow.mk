@@ -1,14 +1,26 @@
 include tools/pnr.mk
 
-SLICE_CONFIG := flow/vlsu_slice/config.mk
+# Outline of the slice: base, the signed-off one, or a variant such as tall, whose settings file
+# includes the base settings and overrides some of them. A variant builds in a folder of its own.
+SLICE_OUTLINE ?= base
+SLICE_CONFIG_FILES := flow/vlsu_slice/config.mk
 SLICE_BUILD := build/flow/vlsu_slice
+ifneq ($(SLICE_OUTLINE),base)
+ifeq ($(wildcard flow/vlsu_slice/outline_$(SLICE_OUTLINE).mk),)
+$(error no slice outline $(SLICE_OUTLINE): flow/vlsu_slice/outline_$(SLICE_OUTLINE).mk is missing)
+endif
+SLICE_CONFIG_FILES += flow/vlsu_slice/outline_$(SLICE_OUTLINE).mk
+SLICE_BUILD := build/flow/vlsu_slice_$(SLICE_OUTLINE)
+endif
+SLICE_CONFIG := $(lastword $(SLICE_CONFIG_FILES))
+slice_setting = $(shell sed -n 's/^export $(1) = //p' $(SLICE_CONFIG_FILES) | tail -n 1)
 SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/vlsu_slice/base
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_NETLIST ?= build/synth/vlsu_slice/synth.v
 SLICE_SDC ?= constraints/vlsu_slice_func.sdc
 SLICE_ECO_RESULTS := $(SLICE_BUILD)/results/asap7/vlsu_slice/eco
 SLICE_FINAL_ODB = $(SLICE_ECO_RESULTS)/6_final.odb
-SLICE_ROUTE_OVERFLOW_LIMIT = $(shell sed -n 's/^export SLICE_ROUTE_OVERFLOW_LIMIT = //p' $(SLICE_CONFIG))
+SLICE_ROUTE_OVERFLOW_LIMIT = $(call slice_setting,SLICE_ROUTE_OVERFLOW_LIMIT)
 SLICE_FINAL_DEF := $(SLICE_BUILD)/final.def
 SLICE_FINAL_GDS := $(SLICE_BUILD)/final.gds
 SLICE_FINAL_NETLIST := $(SLICE_BUILD)/synth.v
@@ -34,7 +46,7 @@ slice_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_FLOW = $(call slice_flow,base)
 
 .PHONY: floorplan-slice place-slice cts-slice grt-slice route-slice finish-slice layout-slice views-slice \
-  picture-slice report-slice congestion-slice check-floorplan check-floorplan-fault early-slice FORCE
+  abstract-slice-early picture-slice report-slice congestion-slice check-floorplan check-floorplan-fault early-slice FORCE
 
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_place.def $(SLICE_RESULTS)/3_place.v
@@ -46,7 +58,7 @@ layout-slice: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(SLICE_FINAL_NETLIST)
 
 # Stamps hold the content of a stage's inputs and change only when that content does, so a stage
 # reruns for a changed file or setting and never for a newer date alone.
-config_section = awk '/^\# /{section = $$0} section ~ /$(1)/' $(SLICE_CONFIG)
+config_section = awk '/^\# /{section = $$0} section ~ /$(1)/' $(SLICE_CONFIG_FILES)
 define stamp
 	@mkdir -p $(SLICE_STAMPS)
 	@{ sha256sum $(2) | cut -c1-64; $(3); } > $(1).new
@@ -145,9 +157,17 @@ $(SLICE_VIEWS_DIR)/vlsu_slice_%.lib: $(SLICE_FINAL_ODB) flow/vlsu_slice/views.tc
   flow/vlsu_slice/liberty.tcl $(SLICE_SDC)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	SLICE_VIEWS=1 SLICE_CORNER=$* PLATFORM_DIR=$(SLICE_PLATFORM) SLICE_VIEW_DB=$(SLICE_FINAL_ODB) SLICE_SDC=$(SLICE_SDC) \
-	  SLICE_VIEWS_DIR=$(SLICE_VIEWS_DIR) SLICE_CORRIDOR=$(shell sed -n 's/^export SLICE_CORRIDOR = //p' $(SLICE_CONFIG)) \
+	  SLICE_VIEWS_DIR=$(SLICE_VIEWS_DIR) SLICE_CORRIDOR=$(call slice_setting,SLICE_CORRIDOR) \
 	  $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/views.tcl \
 	  > $(SLICE_BUILD)/views_$*.log 2>&1 || (tail -20 $(SLICE_BUILD)/views_$*.log; exit 1)
+
+# An abstract of the placed slice lets the top start on a new outline before the slice is routed.
+# The views above overwrite it.
+abstract-slice-early: $(SLICE_RESULTS)/3_place.odb flow/vlsu_slice/abstract.tcl flow/vlsu_slice/early_abstract.tcl
+	@mkdir -p $(SLICE_VIEWS_DIR)
+	SLICE_VIEW_DB=$< SLICE_VIEWS_DIR=$(SLICE_VIEWS_DIR) SLICE_CORRIDOR=$(call slice_setting,SLICE_CORRIDOR) \
+	  $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/early_abstract.tcl \
+	  > $(SLICE_BUILD)/abstract_early.log 2>&1 || (tail -20 $(SLICE_BUILD)/abstract_early.log; exit 1)
 
 # pictures of the placed and the routed slice, the routed one in 64 colours to keep it small
 SLICE_PICTURE := $(SLICE_BUILD)/vlsu_slice_placed.png
@@ -166,7 +186,7 @@ $(SLICE_ROUTED_PICTURE): $(SLICE_FINAL_DEF) flow/vlsu_slice/picture.tcl
 	convert $(SLICE_BUILD)/routed_full.png -colors 64 $@
 
 # floorplan and scan targets on the placed design
-SLICE_CHECK = SLICE_CONFIG=$(SLICE_CONFIG) SLICE_LEFS="$(SLICE_LEFS)" $(LAYOUT_VIEWER) -no_init -exit flow/check_floorplan.tcl
+SLICE_CHECK = SLICE_CONFIG='$(SLICE_CONFIG_FILES)' SLICE_LEFS="$(SLICE_LEFS)" $(LAYOUT_VIEWER) -no_init -exit flow/check_floorplan.tcl
 
 check-floorplan: $(SLICE_RESULTS)/3_place.def
 	SLICE_DEF=$< $(SLICE_CHECK) > $(SLICE_BUILD)/check_floorplan.log 2>&1; status=$$?; \
@@ -215,8 +235,8 @@ congestion-slice: $(SLICE_CONGESTION)
 # the clock's lowest layer is the platform's
 $(SLICE_CONGESTION): $(SLICE_RESULTS)/3_place.odb flow/vlsu_slice/congestion.tcl flow/vlsu_slice/fastroute.tcl
 	SLICE_RESULTS=$(SLICE_RESULTS) SLICE_CONGESTION=$@ MIN_CLK_ROUTING_LAYER=M4 \
-	  MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(SLICE_CONFIG)) \
-	  MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' $(SLICE_CONFIG)) \
+	  MIN_ROUTING_LAYER=$(call slice_setting,MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(call slice_setting,MAX_ROUTING_LAYER) \
 	  $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/congestion.tcl > $(SLICE_BUILD)/congestion.log 2>&1 \
 	  || (tail -20 $(SLICE_BUILD)/congestion.log; exit 1)
 	grep -A10 'Final congestion report' $(SLICE_BUILD)/congestion.log
