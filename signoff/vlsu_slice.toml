@@ -1,10 +1,15 @@
 include = "signoff/vlsu_slice.limits.toml"
 design = "designs/vlsu_slice.json"
+name = "vlsu_slice$outline"
+
+# the layout's outline: empty for the signed-off one, _tall for the second (-D outline=_tall)
+[vars]
+outline = ""
 
 [files]
-synth = "build/flow/vlsu_slice/synth.v"
-def = "build/flow/vlsu_slice/final.def"
-gds = "build/flow/vlsu_slice/final.gds"
+synth = "build/flow/vlsu_slice$outline/synth.v"
+def = "build/flow/vlsu_slice$outline/final.def"
+gds = "build/flow/vlsu_slice$outline/final.gds"
 
 # the kit's model of the register file has the wrong ports
 [[macro]]
