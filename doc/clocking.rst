@@ -257,12 +257,12 @@ sign-off run.
      - -31.0 ps (mean)
    * - insertion delay, flat, to any sink
      - at most 600 ps (target 450 ps)
-     - about 410 ps mean, by the parts
-     - not measured
+     - 334.6 to 405.0 ps (flat script)
+     - 183.9 to 260.0 ps (flat script)
    * - skew over the whole block, flat
      - at most 100 ps (target 80 ps)
-     - not measured on the final layout
-     - not measured on the final layout
+     - 70.4 ps (flat script)
+     - 76.0 ps (flat script)
 
 .. list-table:: ``clk`` port to each slice clock pin, final layout
    :header-rows: 1
@@ -304,19 +304,24 @@ is left for on-chip variation and the spread between corners.
 As built, the trunk reaches the slice pins 31 ps earlier than its budget at
 SS, because its buffers are of the LVT threshold (an RVT trunk gave 225.8 to
 230.2 ps, ``top-cts-1``). The budgets count from the mean arrival at each
-level's registers, so the earlier arrival changes no port budget. The inner
-pairs (slices 2 and 3, 4 and 5) arrive 2 to 7 ps later than the outer ones.
-The leaf net of slices 4 and 5 carries the most M7 of the four (8.1 um against
-1.3 to 1.7 um) and 20 cuts of V6 against 8 to 12. The spread stays inside
-15 ps at both corners.
+level's registers, so the earlier arrival changes no port budget. By the
+flow's extraction the inner pairs (slices 2 and 3, 4 and 5) arrive 2 to 7 ps
+later than the outer ones, and by the sign-off parasitics slices 6 and 7 are
+the earliest and slices 2 and 3 the latest. The spread stays inside 15 ps at
+both corners by either.
 
-The flat insertion delay and skew over both levels have not been measured on
-the final layout. The parts add to about 185 + 223 = 408 ps at the slices'
-registers at SS, and the spine's registers arrive at a mean of 395 to 397 ps
-(374.5 to 416.8 ps) in the final stage's report. The sign-off run of the top
+The flat figures come from the project's clock-tree script
+(``make targets``), which reads both final layouts with their sign-off
+parasitics. The latest sink at both corners is a flop of slice 2 and the earliest a register
+of the spine's register unit. With those parasitics the script reads the
+slice clock pins at 179.2 to 190.7 ps at SS (11.5 ps) and 124.7 to 134.8 ps
+at FF (10.1 ps). It also holds the ring-stop copies and their delay buffers
+to the window of the slice pins, as the plan's budget put it, and fails there
+(57.2 ps at SS, 35.6 ps at FF), since as built the ring stops are matched to
+the slices at their registers and not at a leaf. The sign-off run of the top
 reads 367 ps and 57 ps of skew over the top's own registers at SS
-(``top-signoff-1``). The SRAM clock pins and the slice's flops rest on the
-slice's single typical SRAM view, so these figures are estimates.
+(``top-signoff-1``). The load of the SRAM clock pins comes from the slice's
+single typical SRAM view, so the figures that include them are estimates.
 
 Why the budget holds in every placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,7 +339,8 @@ and their wires differ by little. Their delays therefore scale together
 between SS and FF, whatever the share of wire and cell delay, and the near and
 far pairs stay matched at every corner. What remains of the 15 ps is on-chip
 variation and local differences in routing, coupling and vias, which the
-final layout keeps to 7.6 ps.
+final layout keeps to 7.6 ps by the flow's extraction and to 11.5 ps by the
+sign-off parasitics.
 
 The spine's stops would break this if they were clocked like the rest of the
 spine. Their hops into slices 3 and 4 are the shortest of the ring, and a
