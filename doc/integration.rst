@@ -45,8 +45,9 @@ Clocks
 assumption about their phase. In scan shift both run at 10 ns. Both clocks
 must run whenever either reset is asserted.
 
-The block's insertion delay from the ``clk`` pin to its registers is about
-410 ps at SS as built (Clocking, section Latency budget) and at most 600 ps. The port budgets (Budgets chapter) are counted from
+The block's insertion delay from the ``clk`` pin to its registers is 335 to
+405 ps at SS and 184 to 260 ps at FF as built (Clocking, section Latency
+budget), and at most 600 ps. The port budgets (Budgets chapter) are counted from
 the mean clock arrival at the block's port registers, not from the ``clk``
 pin, so the chip must clock the lane, L2 and sequencer registers that face the
 block with the same latency, or take the difference out of its own share of
