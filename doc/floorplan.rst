@@ -592,8 +592,8 @@ since a slice cell sees the top's drop at its slice pins plus the slice's own.
 
 The top's worst drop lies at slice pins, and the edge rows stay under 0.53%.
 The project's own script reads the drop at every slice's M6 pins from the
-voltage files of that run, 0.58% to 0.80% on VDD and 0.81% to 0.97% on VSS,
-the worst at slice 7 (``make targets``).
+voltage files of ``top-signoff-1``, 0.58% to 0.80% on VDD and 0.81% to 0.97%
+on VSS, the worst at slice 7 (``make targets``).
 
 Both levels are analysed with 1.5 mW added to every SRAM on top of the power
 that its view gives. The kit's SRAM view alone already gives more than that
