@@ -59,7 +59,7 @@ TOP_FLOW += TOP_SLICE_GDS=$(TOP_SLICE_BUILD)/final.gds
 endif
 TOP_OPEN = $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) run
 
-.PHONY: eco-top report-top-budgets report-top-cells top-views floorplan-top place-top cts-top grt-top route-top final-top top-def check-top-floorplan image-top report-top-trunk
+.PHONY: eco-top report-top-budgets report-top-cells top-views floorplan-top place-top cts-top grt-top route-top final-top top-def check-top-floorplan image-top report-top-trunk report-top-endpoints
 
 top-views:
 	mkdir -p $(TOP_VIEWS)
@@ -123,6 +123,13 @@ report-top-trunk:
 		RUN_LOG_NAME_STEM=$(TOP_STAGE)_trunk_slow TOP_STAGE=$(TOP_STAGE) TOP_TRUNK_CORNER=slow
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_trunk.tcl \
 		RUN_LOG_NAME_STEM=$(TOP_STAGE)_trunk_fast TOP_STAGE=$(TOP_STAGE) TOP_TRUNK_CORNER=fast
+
+# timing with one corner loaded at a time
+report-top-endpoints:
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_endpoints.tcl \
+		RUN_LOG_NAME_STEM=$(TOP_STAGE)_endpoints_slow TOP_STAGE=$(TOP_STAGE) TOP_TRUNK_CORNER=slow
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_endpoints.tcl \
+		RUN_LOG_NAME_STEM=$(TOP_STAGE)_endpoints_fast TOP_STAGE=$(TOP_STAGE) TOP_TRUNK_CORNER=fast
 
 report-top-budgets:
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_budgets.tcl \
