@@ -14,3 +14,5 @@ slice-cts-1,vlsu_slice,clock tree and hold repair,0.00,0.00,4.30,,,5297.1,2026-1
 slice-route-2,vlsu_slice,detailed route and ECO,0.00,0.00,2.91,76,0,5426.8,2026-12-20-slice-route-2.rst
 slice-signoff-3,vlsu_slice,whole sign-off (SIGNOFF PASS),29.81,0.00,2.86,,0,5426.8,2026-12-20-slice-signoff-1.rst
 top-signoff-1,pulpit_vlsu,whole sign-off after the ECO,25.42,0.00,6.63,39,0,2811.0,2026-12-20-top-signoff-1.rst
+top-outline-2-place,pulpit_vlsu,placement on the second slice outline,-6.13,-8.57,4.63,,,2526.9,2026-12-20-top-outline-2.rst
+top-outline-2-grt,pulpit_vlsu,clock tree and global route on the second slice outline (timing one corner a session),1.48,0.00,-43.44,4,,2719.7,2026-12-20-top-outline-2.rst
