@@ -7,8 +7,6 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$::env(TOP_STAGE).odb
-set ::clock_tree_built 1
-read_sdc $::env(TOP_FLOW_SDC)
 source $::env(SET_RC_TCL)
 if { [file exists $::env(RESULTS_DIR)/$::env(TOP_STAGE).spef] } {
   read_spef $::env(RESULTS_DIR)/$::env(TOP_STAGE).spef
@@ -17,11 +15,16 @@ if { [file exists $::env(RESULTS_DIR)/$::env(TOP_STAGE).spef] } {
 } else {
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
 
-# One corner a session, as sign-off reads it: with both corners loaded the
-# port reference, the mean arrival at the top's registers, comes out later.
+# One corner a session, and the SDC read once the wires are in, as sign-off
+# reads it. Read before the wires, the mean clock arrival that the port
+# budgets count from leaves out the tree's wires and lands on another
+# register (at SS 236 ps in place of 420 ps).
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
 puts "corner $::env(TOP_TRUNK_CORNER), stage $::env(TOP_STAGE)"
+puts "port reference [get_full_name [get_pins [lindex [at_mean_arrival clk] end]]]"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
