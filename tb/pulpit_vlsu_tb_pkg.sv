@@ -162,6 +162,11 @@ package pulpit_vlsu_tb_pkg;
     int store_cycles[$];
     int write_cycles[$];
 
+    // cycles without a transfer between two load elements of one lane, while watched
+    bit gap_watching;
+    int gap_last[LANES];
+    int gaps[LANES];
+
     // latency of isolated groups, lowest and highest
     bit group_latency_check;
     int remote_load_latency[2];
@@ -217,6 +222,7 @@ package pulpit_vlsu_tb_pkg;
       bank_extra_latency = 0;
       sequencer_gap_percent = 0;
       stimulus_hold = 0;
+      gap_watching = 0;
       next_number = 0;
       handshakes = 0;
       done_pulses = 0;
@@ -369,6 +375,10 @@ package pulpit_vlsu_tb_pkg;
       last_progress = at;
       loads_received[lane]++;
       delivered_waiting[lane].push_back(at);
+      if (gap_watching) begin
+        if (gap_last[lane] >= 0 && at > gap_last[lane] + 1) gaps[lane] += at - gap_last[lane] - 1;
+        gap_last[lane] = at;
+      end
       if (measuring) load_cycles.push_back(at);
       if (expected[lane].size() == 0) begin
         fail($sformatf("lane %0d took load element %h (error %b) when none was due", lane, data, error));
@@ -671,6 +681,14 @@ package pulpit_vlsu_tb_pkg;
       end
       if (mismatches > 0) fail($sformatf("%0d memory words differ from the model", mismatches));
       $display("NOTE [%s] memory image: %0d words compared", test, indexes.size());
+    endfunction
+
+    function void watch_gaps();
+      gap_watching = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        gap_last[lane] = -1;
+        gaps[lane] = 0;
+      end
     endfunction
 
     function void list_gaps(int cycles[$], int skip_head, int skip_tail, string what);

@@ -701,6 +701,22 @@ module vlsu_test_program
     void'(load(region(29) + 32'h18, 8, 1024));
     wait_quiet();
 
+    // From remote banks to the own bank: the own bank's elements come sooner and land beside the
+    // last remote ones, and every lane still takes one element a cycle across the change.
+    for (int offset = 1; offset < LANES; offset++) begin
+      bench.watch_gaps();
+      void'(load(region(40 + offset) + 32'(offset * 8), 8, 64));
+      void'(load(region(48 + offset), 8, 64));
+      wait_quiet();
+      bench.gap_watching = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (bench.gaps[lane] != 0) begin
+          bench.fail($sformatf("lane %0d missed %0d cycles at the change from word offset %0d to its own bank",
+                               lane, bench.gaps[lane], offset));
+        end
+      end
+    end
+
     // alternating alignments back to back meet no bounce
     write_register(BOUNCES, 0);
     foreach (offsets[i]) void'(load(region(30) + 32'(i * 'h1000 + offsets[i] * 8), 8, 256));
@@ -807,6 +823,7 @@ module vlsu_test_program
 
   // run 7: core reset alone in mid-traffic
   task automatic test_core_reset();
+    int performed_delays[2] = '{6, 10};
     register_access in_progress;
     register_access during;
     register_access write_during;
@@ -911,6 +928,22 @@ module vlsu_test_program
         bench.fail($sformatf("IDENTIFICATION read across a core reset %0d cycles into it gave %08h", delay,
                              probe.rdata));
       end
+      cycles(40);
+    end
+
+    // A CONTROL write that the core side performed before a short core reset is not performed again
+    // after it, so the reset value stays. The core side performs an access within four core cycles of
+    // the reg_clk edge that takes reg_req, and the reset reaches it three cycles after rst_n falls.
+    foreach (performed_delays[i]) begin
+      register_access write;
+      write = queue_access(1, CONTROL, 32'h31);
+      while (write.start_cycle == 0 && !write.done) @(negedge reg_clk);
+      while (bench.register_cycle <= write.start_cycle) @(negedge clk);
+      cycles(performed_delays[i]);
+      core_reset(5, 0);
+      wait_access(write);
+      expect_register(CONTROL, 32'hffff_ffff, CONTROL_RESET,
+                      $sformatf("after a write performed %0d cycles before a core reset", performed_delays[i]));
       cycles(40);
     end
     finish_run();
@@ -1062,6 +1095,9 @@ module vlsu_test_program
 
   // run 12: a load kept off the data ring by a full-rate store stream
   task automatic test_starvation();
+    int round_lanes[2] = '{2, 3};
+    int round_banks[2] = '{1, 0};
+    int round_release[2] = '{16, 14};
     int load_cycles;
     bit [31:0] value;
     starvation_pattern(1, 6, load_cycles);
@@ -1097,6 +1133,44 @@ module vlsu_test_program
                              bank, load_cycles - 24, value, load_cycles - 24 - 8));
       end
     end
+
+    // No store data passes slice 7's inward stop either, only load elements that lost at a west lane
+    // on the inward leg and went round through the east half. The stalled lane is fed by a bank of
+    // higher rank on the inward leg and by bank 7 on the outward leg, whose elements win, and the
+    // losers reach slice 7 as the second load's later elements from bank 7 are due there. The first
+    // bank is let go in the middle of the few cycles for which this holds. With wait_limit 1 a wait
+    // of two cycles counts.
+    set_control(32'h11);
+    foreach (round_lanes[i]) begin
+      bit [31:0] bounces_before;
+      bit [31:0] bounces_after;
+      operation_record second;
+      write_register(WAIT_EVENTS, 0);
+      read_register(BOUNCES, bounces_before);
+      bench.lane_load_hold[round_lanes[i]] = 1;
+      bench.bank_hold[round_banks[i]] = 1;
+      void'(load(region(80 + 2 * i) + 32'((round_banks[i] - round_lanes[i] + LANES) % LANES * 8), 8, 12 * LANES));
+      wait_sent();
+      cycles(60);
+      second = load(region(81 + 2 * i) + 32'((7 - round_lanes[i]) * 8), 8, 36 * LANES);
+      wait_sent();
+      while (bench.cycle < second.handshake_cycle + round_release[i]) @(negedge clk);
+      bench.bank_hold[round_banks[i]] = 0;
+      cycles(200);
+      bench.lane_load_hold[round_lanes[i]] = 0;
+      wait_quiet();
+      cycles(20);
+      read_register(WAIT_EVENTS, value);
+      read_register(BOUNCES, bounces_after);
+      $display("NOTE [%s] lane %0d fed from banks %0d and 7: BOUNCES rose by %0d, WAIT_EVENTS %0d", test,
+               round_lanes[i], round_banks[i], bounces_after - bounces_before, value);
+      if (bounces_after == bounces_before) begin
+        bench.fail($sformatf("no element for lane %0d went round again", round_lanes[i]));
+      end else if (value == 0) begin
+        bench.fail($sformatf("elements for lane %0d went round past slice 7 but it reported no wait", round_lanes[i]));
+      end
+    end
+    set_control(CONTROL_RESET);
 
     // wait_limit 0 turns the pause off: no event is counted and the load still completes
     set_control(32'h01);
