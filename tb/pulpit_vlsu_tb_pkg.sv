@@ -94,6 +94,14 @@ package pulpit_vlsu_tb_pkg;
     int unsigned gate;
   } store_offer_t;
 
+  // a store element as its bank took it
+  typedef struct packed {
+    int number;
+    bit [31:0] address;
+    int bank;
+    int at;
+  } bank_write_t;
+
   class register_access;
     bit write;
     bit [3:0] index;
@@ -152,6 +160,7 @@ package pulpit_vlsu_tb_pkg;
     int delivered_delay_max[LANES];
     int accepted_delay_max[LANES];
     int first_valid[LANES];
+    int last_transfer[LANES];
 
     // l2 image as the banks hold it
     codeword_t l2[word_index_t];
@@ -161,6 +170,10 @@ package pulpit_vlsu_tb_pkg;
     int load_cycles[$];
     int store_cycles[$];
     int write_cycles[$];
+
+    // store elements taken by the banks, kept while logging
+    bit write_logging;
+    bank_write_t write_log[$];
 
     // cycles without a transfer between two load elements of one lane, while watched
     bit gap_watching;
@@ -218,10 +231,12 @@ package pulpit_vlsu_tb_pkg;
         delivered_delay_max[lane] = 0;
         accepted_delay_max[lane] = 0;
         first_valid[lane] = 0;
+        last_transfer[lane] = -1;
       end
       bank_extra_latency = 0;
       sequencer_gap_percent = 0;
       stimulus_hold = 0;
+      write_logging = 0;
       gap_watching = 0;
       next_number = 0;
       handshakes = 0;
@@ -374,6 +389,7 @@ package pulpit_vlsu_tb_pkg;
       lane_value_t seen;
       last_progress = at;
       loads_received[lane]++;
+      last_transfer[lane] = at;
       delivered_waiting[lane].push_back(at);
       if (gap_watching) begin
         if (gap_last[lane] >= 0 && at > gap_last[lane] + 1) gaps[lane] += at - gap_last[lane] - 1;
@@ -467,6 +483,14 @@ package pulpit_vlsu_tb_pkg;
             stores[i].transferred++;
             stores[i].last_cycle = at;
             found = 1;
+            if (write_logging) begin
+              bank_write_t logged;
+              logged.number = stores[i].number;
+              logged.address = {index, 3'b000};
+              logged.bank = bank;
+              logged.at = at;
+              write_log.push_back(logged);
+            end
             if (group_latency_check) begin
               int lane;
               lane = int'(({index, 3'b000} - {stores[i].op.base[31:3], 3'b000}) >> 3) % LANES;

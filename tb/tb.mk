@@ -8,6 +8,10 @@ TB_RUNS := test=workload test=strides test=lengths test=ordering test=backpressu
            test=core_reset test=register_reset test=registers test=random,seed=1 test=random,seed=2 \
            test=starvation
 
+# runs of the design review's cases (doc/design_review.rst); a run that misses a target stays
+# in and is listed in tb/pending, so these are kept out of the sign-off's plusargs
+TB_REVIEW_RUNS := test=review_c2 test=review_c3 test=review_c4
+
 # design sources in the order of the design description, then the bench
 TB_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pulpit_vlsu.json"))["files"]))' 2>/dev/null)
 TB_FILES := tb/cells/ICGx1_ASAP7_75t_R.sv \
@@ -25,10 +29,18 @@ TB_VECTORS := tests/cases/secded_vectors.hex
 
 TB_BINARY := $(TB_BUILD)/verilator/V$(TB_TOP)
 
-.PHONY: sim sim-build sim-$(SIM_TOOL) tb-vectors
+.PHONY: sim sim-review sim-build sim-$(SIM_TOOL) tb-vectors
 
+# the sign-off's runs, then the review runs; either failing fails the target
 sim: $(TB_BINARY) $(TB_VECTORS)
-	tb/run_bench.sh $(TB_BUILD)/logs/verilator $(TB_PERIOD_NS) "$(TB_RUNS)" $(TB_BINARY) +verilator+seed+1
+	@status=0; \
+	tb/run_bench.sh $(TB_BUILD)/logs/verilator $(TB_PERIOD_NS) "$(TB_RUNS)" $(TB_BINARY) +verilator+seed+1 || status=1; \
+	echo "review runs:"; \
+	tb/run_bench.sh $(TB_BUILD)/logs/review $(TB_PERIOD_NS) "$(TB_REVIEW_RUNS)" $(TB_BINARY) +verilator+seed+1 || status=1; \
+	exit $$status
+
+sim-review: $(TB_BINARY) $(TB_VECTORS)
+	tb/run_bench.sh $(TB_BUILD)/logs/review $(TB_PERIOD_NS) "$(TB_REVIEW_RUNS)" $(TB_BINARY) +verilator+seed+1
 
 sim-build: $(TB_BINARY)
 

@@ -10,6 +10,7 @@ module vlsu_test_program
   localparam int CYCLE_LIMIT = 120000;
   localparam int POWER_UP_RESET_CYCLES = 12;
   localparam int STARVED_LOAD_LIMIT = 300;
+  localparam int LOAD_LATENCY_LIMIT = 26;
 
   string test = "workload";
   int seed = 1;
@@ -1184,6 +1185,130 @@ module vlsu_test_program
     finish_run();
   endtask
 
+  // Store elements of the given stores, in sequence order, as their banks took them. On time, every
+  // remote element of a group reaches its bank in one cycle, so an element later than the first of
+  // its group waited on the way, and a group whose first remote element comes more than a cycle
+  // after the previous group's was issued that much later.
+  task automatic store_timing(operation_record records[$], input string name);
+    int first_write[$];
+    int late_elements;
+    int late_cycles;
+    int latest;
+    int stall_cycles;
+    int groups;
+    groups = 0;
+    foreach (records[r]) groups += (records[r].elements + LANES - 1) / LANES;
+    for (int g = 0; g < groups; g++) first_write.push_back(-1);
+
+    // first remote write of each group, then the elements behind it
+    for (int pass = 0; pass < 2; pass++) begin
+      late_elements = 0;
+      late_cycles = 0;
+      latest = 0;
+      foreach (bench.write_log[i]) begin
+        int base_group;
+        int element;
+        int group;
+        base_group = 0;
+        foreach (records[r]) begin
+          if (records[r].number == bench.write_log[i].number) begin
+            element = int'((bench.write_log[i].address - {records[r].op.base[31:3], 3'b000}) >> 3);
+            group = base_group + element / LANES;
+            if (element % LANES != bench.write_log[i].bank) begin
+              if (pass == 0) begin
+                if (first_write[group] < 0 || bench.write_log[i].at < first_write[group]) begin
+                  first_write[group] = bench.write_log[i].at;
+                end
+              end else if (bench.write_log[i].at > first_write[group]) begin
+                late_elements++;
+                late_cycles += bench.write_log[i].at - first_write[group];
+                if (bench.write_log[i].at - first_write[group] > latest) latest = bench.write_log[i].at - first_write[group];
+              end
+            end
+          end
+          base_group += (records[r].elements + LANES - 1) / LANES;
+        end
+      end
+    end
+    stall_cycles = 0;
+    for (int g = 1; g < groups; g++) begin
+      if (first_write[g] > first_write[g - 1] + 1) begin
+        stall_cycles += first_write[g] - first_write[g - 1] - 1;
+        if (bench.trace) $display("TRACE %s group %0d reached its banks %0d cycles after group %0d", name, g,
+                                  first_write[g] - first_write[g - 1], g - 1);
+      end
+    end
+    $display("FIGURE %s_late_store_elements %0d", name, late_elements);
+    $display("FIGURE %s_store_late_cycles %0d", name, late_cycles);
+    $display("FIGURE %s_store_lateness_max %0d", name, latest);
+    $display("FIGURE %s_issue_stall_cycles %0d", name, stall_cycles);
+  endtask
+
+  // review case C2: a load at word offset 5, then a store at offset 1, whose store data for bank 7
+  // meets the load's elements for lane 7 in slot 7
+  task automatic test_review_c2();
+    operation_record stores[$];
+    bit [31:0] waits;
+    bench.all_ready();
+    for (int lane = 0; lane < LANES; lane++) bench.offer_ahead(lane, STORE_BUFFER_ELEMENTS);
+    cycles(200);
+    bench.write_logging = 1;
+    void'(load(region(1) + 32'h28, 8, 64));
+    stores.push_back(store(region(2) + 32'h08, 8, 1024));
+    wait_quiet();
+    bench.write_logging = 0;
+    store_timing(stores, "c2");
+    read_register(WAIT_EVENTS, waits);
+    $display("FIGURE c2_wait_events %0d", waits);
+    finish_run();
+  endtask
+
+  // review case C3: a store at word offset 7, then one at offset 1, whose commands for bank 0 queue
+  // behind the first store's held commands for bank 6 in lane 7
+  task automatic test_review_c3();
+    operation_record stores[$];
+    bit [31:0] waits;
+    bench.all_ready();
+    for (int lane = 0; lane < LANES; lane++) bench.offer_ahead(lane, STORE_BUFFER_ELEMENTS);
+    cycles(200);
+    bench.write_logging = 1;
+    stores.push_back(store(region(1) + 32'h38, 8, 1024));
+    stores.push_back(store(region(2) + 32'h08, 8, 1024));
+    wait_quiet();
+    bench.write_logging = 0;
+    store_timing(stores, "c3");
+    read_register(WAIT_EVENTS, waits);
+    $display("FIGURE c3_wait_events %0d", waits);
+    finish_run();
+  endtask
+
+  // review case C4: one group at word offset 1, then one at offset 7 in the next cycle, whose
+  // request from bank 7 to lane 0 waits behind the first group's held request for lane 6
+  task automatic test_review_c4();
+    operation_record first;
+    operation_record second;
+    int first_latency;
+    int second_latency;
+    bench.all_ready();
+    bench.first_valid[7] = -1;
+    first = load(region(1) + 32'h08, 8, LANES);
+    second = load(region(2) + 32'h38, 8, LANES);
+    wait_quiet();
+    if (second.handshake_cycle != first.handshake_cycle + 1) begin
+      bench.fail($sformatf("the loads were handed over in cycles %0d and %0d, not in consecutive cycles",
+                           first.handshake_cycle, second.handshake_cycle));
+    end
+    first_latency = bench.first_valid[7] - first.handshake_cycle;
+    second_latency = bench.last_transfer[0] - second.handshake_cycle;
+    $display("FIGURE c4_first_load_latency_cycles %0d", first_latency);
+    $display("FIGURE c4_second_load_latency_cycles %0d", second_latency);
+    if (first_latency > LOAD_LATENCY_LIMIT || second_latency > LOAD_LATENCY_LIMIT) begin
+      bench.fail($sformatf("bank 0 to lane 7 took %0d cycles and bank 7 to lane 0 behind it %0d, above the limit of %0d",
+                           first_latency, second_latency, LOAD_LATENCY_LIMIT));
+    end
+    finish_run();
+  endtask
+
   // run selection and power-up
   initial begin
     rst_n = 0;
@@ -1220,6 +1345,9 @@ module vlsu_test_program
       "registers": test_registers();
       "random": test_random();
       "starvation": test_starvation();
+      "review_c2": test_review_c2();
+      "review_c3": test_review_c3();
+      "review_c4": test_review_c4();
       default: begin
         bench.fail($sformatf("no test named %s", test));
         bench.end_run();
