@@ -288,8 +288,9 @@ cycle ``t`` is the one in which the first operation's group issues.
        kinds take 19 cycles. Stores then reach a bank later than now, so the
        ordering rule still holds. The command credit loop grows to 23
        cycles, within 24, and the bank credit loop of stores to 26 (see C3).
-     - bench run of these two operations, counting late store data and
-       issue stalls (planned)
+     - review_c2 run (``make sim-review``): 100 store elements reach their
+       banks up to 5 cycles late, and issue stops for 12 cycles, all of them
+       a pause for a waiting slice (``WAIT_EVENTS`` 12)
    * - C3
      - medium
      - A store of 1024 elements at word offset 7, then one at offset 1. Lane
@@ -304,7 +305,10 @@ cycle ``t`` is the one in which the first operation's group issues.
        with the change of C2, at 93 bits an entry in each slice. Otherwise
        the specification states the stall, which ends the lateness, and the
        rate figure counts it.
-     - workload run, store rate at each depth (planned)
+     - review_c3 run (``make sim-review``): 153 store elements reach their
+       banks up to 7 cycles late, and issue stops for 4 cycles without a
+       waiting slice. The store rate at other queue depths is not run, since
+       it needs a change of the design
    * - C4
      - medium
      - A load of one group at word offset 1, then a load of one group at
@@ -320,7 +324,10 @@ cycle ``t`` is the one in which the first operation's group issues.
        themselves, and store data still never passes a load. Otherwise the
        specification states 31 cycles behind another operation's held
        request, and the limit is read to exclude that case.
-     - latency run of these two loads (planned)
+     - review_c4 run (``make sim-review``): the second load's element from
+       bank 7 reaches lane 0 31 cycles after its handshake, against the
+       limit of 26 (the first load's farthest pair takes 24). The run fails
+       and is listed as pending
    * - C5
      - medium
      - At power-up both resets are low, and ``rst_n`` is released after its
