@@ -9,7 +9,7 @@ TB_RUNS := test=workload test=strides test=lengths test=ordering test=backpressu
            test=starvation
 
 # runs of the design review's cases (doc/design_review.rst); a run that misses a target stays
-# in and is listed in tb/pending, so these are kept out of the sign-off's plusargs
+# in and is listed with the open items, so these are kept out of the sign-off's plusargs
 TB_REVIEW_RUNS := test=review_c2 test=review_c3 test=review_c4
 
 # design sources in the order of the design description, then the bench
