@@ -7,6 +7,7 @@ if { [info exists ::env(TOP_ROUTER_TCL)] && $::env(TOP_ROUTER_TCL) ne "" } {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
+set reference_unbalanced [get_full_name [get_pins [lindex [at_mean_arrival clk] end]]]
 
 source [file join [file dirname [info script]] view_insertion.tcl]
 set insertion_slow [view_insertion $::env(ADDITIONAL_LIBS)]
@@ -83,10 +84,8 @@ proc take_back { buffer } {
 set step_cell [get_lib_cells */$::env(TOP_DELAY_BUFFER)]
 # The placement's estimate reads the spine's own branch, which spans the
 # spine's height, earlier than extraction does by about the same at both
-# corners, so that branch is balanced on the estimate plus that bias. The
-# ring-stop branches come out later on routed wires as well, by less.
-set ring_bias $::env(TOP_RING_BRANCH_BIAS)
-set biases [dict create trunk_ring_west $ring_bias trunk_ring_east $ring_bias trunk_spine $::env(TOP_SPINE_BRANCH_BIAS)]
+# corners, so that branch is balanced on the estimate plus that bias.
+set biases [dict create trunk_ring_west 0.0 trunk_ring_east 0.0 trunk_spine $::env(TOP_SPINE_BRANCH_BIAS)]
 foreach branch {trunk_ring_west trunk_ring_east trunk_spine} {
   set pins [registers_below $branch]
   set bias [dict get $biases $branch]
@@ -118,9 +117,8 @@ write_db $::env(RESULTS_DIR)/4_1_cts_balanced.odb
 # The port reference is the register nearest the mean clock arrival when
 # the SDC is read, and the stages after this one keep it. It is found again
 # on the balanced tree.
-utl::report "port reference before balancing [get_full_name [get_pins [lindex [at_mean_arrival clk] end]]]"
 read_sdc $::env(TOP_FLOW_SDC)
-utl::report "port reference after balancing [get_full_name [get_pins [lindex [at_mean_arrival clk] end]]]"
+utl::report "port reference $reference_unbalanced before balancing, [get_full_name [get_pins [lindex [at_mean_arrival clk] end]]] after it"
 
 repair_timing_helper
 detailed_placement

@@ -3,9 +3,6 @@ load_design 6_final_routed.odb 6_final.sdc
 if { [info exists ::env(TOP_ROUTER_TCL)] && $::env(TOP_ROUTER_TCL) ne "" } {
   source $::env(TOP_ROUTER_TCL)
 }
-set ::clock_tree_built 1
-read_sdc $::env(TOP_FLOW_SDC)
-set_propagated_clock [all_clocks]
 
 # timing on the extracted wires of the routed top
 define_process_corner -ext_model_index 0 X
@@ -14,6 +11,14 @@ write_spef $::env(RESULTS_DIR)/6_eco_before.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_before.spef
 }
+
+# The port reference is found on the extracted tree, as sign-off finds it.
+# With both corners loaded it is one register for both, which read the
+# routed top within 4 ps of a session a corner.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+utl::report "port reference [get_full_name [get_pins [lindex [at_mean_arrival clk] end]]]"
 report_worst_slack -max
 report_worst_slack -min
 

@@ -142,6 +142,7 @@ utl::report "$tie_count slice pins tied by a cell of their own"
 
 # a buffer on every port that switches; clocks get theirs from the tree
 set input_buffer [$db findMaster $::env(TOP_PORT_BUFFER)]
+set slice_input_buffer [$db findMaster $::env(TOP_SLICE_PORT_BUFFER)]
 set output_buffer [$db findMaster $::env(TOP_OUTPUT_PORT_BUFFER)]
 set clock_ports {}
 foreach clock [get_clocks *] {
@@ -169,7 +170,17 @@ foreach bterm [$block getBTerms] {
   }
   set base "port_[regsub -all {[][]} $name _]"
   regsub {_$} $base {} base
-  set buffer [odb::dbInst_create $block [expr { [$bterm getIoType] eq "INPUT" ? $input_buffer : $output_buffer }] $base]
+  set master $output_buffer
+  if { [$bterm getIoType] eq "INPUT" } {
+    set master $input_buffer
+    # A slice's lane and bank inputs ask about 250 ps of setup from its clock
+    # pin, so the buffer's own delay counts in full: the LVT buffer gives
+    # back about 9 ps at SS and leaves FF hold where it was.
+    if { [llength [slice_iterms $net]] == 1 && [llength [$net getITerms]] == 1 } {
+      set master $slice_input_buffer
+    }
+  }
+  set buffer [odb::dbInst_create $block $master $base]
 
   # the port keeps the net of its own name, and the cells move to a new one,
   # since a netlist writer takes a net that bears a port's name for the port
