@@ -326,8 +326,8 @@ cycle ``t`` is the one in which the first operation's group issues.
        request, and the limit is read to exclude that case.
      - review_c4 run (``make sim-review``): the second load's element from
        bank 7 reaches lane 0 31 cycles after its handshake, against the
-       limit of 26 (the first load's farthest pair takes 24). The run fails
-       and is listed as pending
+       limit of 26 (the first load's farthest pair takes 24). The run fails,
+       and the miss stays open
    * - C5
      - medium
      - At power-up both resets are low, and ``rst_n`` is released after its
