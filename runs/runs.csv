@@ -16,3 +16,8 @@ slice-signoff-3,vlsu_slice,whole sign-off (SIGNOFF PASS),29.81,0.00,2.86,,0,5426
 top-signoff-1,pulpit_vlsu,whole sign-off after the ECO,25.42,0.00,6.63,39,0,2811.0,2026-12-20-top-signoff-1.rst
 top-outline-2-place,pulpit_vlsu,placement on the second slice outline,-6.13,-8.57,4.63,,,2526.9,2026-12-20-top-outline-2.rst
 top-outline-2-grt,pulpit_vlsu,clock tree and global route on the second slice outline (timing one corner a session),1.48,0.00,-43.44,4,,2719.7,2026-12-20-top-outline-2.rst
+slice-tall-place-1,vlsu_slice,placement and trial global route (second outline),0.00,0.00,-45.56,9,,4999.6,2026-12-20-slice-outline-2.rst
+slice-tall-route-1,vlsu_slice,detailed route and ECO (second outline; hold margin 10 ps at the tree),0.00,0.00,8.97,12,0,5550.7,2026-12-20-slice-outline-2.rst
+slice-tall-cts-2,vlsu_slice,clock tree and hold repair (second outline),0.00,0.00,6.47,,,5370.7,2026-12-20-slice-outline-2.rst
+slice-tall-route-2,vlsu_slice,detailed route and ECO (second outline),0.00,0.00,7.91,10,0,5489.1,2026-12-20-slice-outline-2.rst
+slice-tall-signoff-1,vlsu_slice,whole sign-off of the second outline (SIGNOFF PASS),7.61,0.00,6.81,,0,5489.1,2026-12-20-slice-outline-2.rst

@@ -42,3 +42,24 @@ vlsu_slice,setup_slack_ns,0.029814
 vlsu_slice,synth_cells,22705
 vlsu_slice,timed_endpoints,33956
 vlsu_slice,wire_length_um,437453
+vlsu_slice_tall,bench_bounces,0
+vlsu_slice_tall,bench_credit_return_cycles,6
+vlsu_slice_tall,bench_cycles,5191
+vlsu_slice_tall,bench_load_elements_per_cycle,7.374
+vlsu_slice_tall,bench_load_latency_cycles,24
+vlsu_slice_tall,bench_starved_load_cycles,46
+vlsu_slice_tall,bench_store_bank_elements_per_cycle,7.894
+vlsu_slice_tall,bench_store_elements_per_cycle,7.894
+vlsu_slice_tall,bench_store_lane_elements_per_cycle,8
+vlsu_slice_tall,cell_area_um2,5489.11
+vlsu_slice_tall,core_area_um2,12785.1
+vlsu_slice_tall,die_area_um2,13024.4
+vlsu_slice_tall,excepted_endpoints,0
+vlsu_slice_tall,exceptions,3
+vlsu_slice_tall,hold_slack_ns,0.006811
+vlsu_slice_tall,period_ns,0.937
+vlsu_slice_tall,power_mw,21.2469
+vlsu_slice_tall,setup_slack_ns,0.00761
+vlsu_slice_tall,synth_cells,22705
+vlsu_slice_tall,timed_endpoints,33956
+vlsu_slice_tall,wire_length_um,411434
