@@ -216,7 +216,7 @@ Not met or not checked
   variant, as they must, and the scan shift ran through all 16 chains of the
   routed netlist (463 flops at most). Neither is part of the sign-off.
 * Flat timing, the flat clock checks and the drop at the slice pins were not
-  run with this slice, since the top on this outline is not yet routed. The Liberty views rest on
+  run with this slice here. They belong to the top's runs on this outline. The Liberty views rest on
   the SRAM's typical view, so their SRAM arcs are estimates.
 * The own script for slice utilization reads the base outline's sign-off run
   by default and was not run on this one.
