@@ -21,3 +21,4 @@ slice-tall-route-1,vlsu_slice,detailed route and ECO (second outline; hold margi
 slice-tall-cts-2,vlsu_slice,clock tree and hold repair (second outline),0.00,0.00,6.47,,,5370.7,2026-12-20-slice-outline-2.rst
 slice-tall-route-2,vlsu_slice,detailed route and ECO (second outline),0.00,0.00,7.91,10,0,5489.1,2026-12-20-slice-outline-2.rst
 slice-tall-signoff-1,vlsu_slice,whole sign-off of the second outline (SIGNOFF PASS),7.61,0.00,6.81,,0,5489.1,2026-12-20-slice-outline-2.rst
+own-checks-1,pulpit_vlsu,flat timing and own targets on the final layout,13.92,0.00,2.86,,,,2026-12-21-own-checks-1.rst
