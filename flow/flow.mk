@@ -58,7 +58,9 @@ layout-slice: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(SLICE_FINAL_NETLIST)
 
 # Stamps hold the content of a stage's inputs and change only when that content does, so a stage
 # reruns for a changed file or setting and never for a newer date alone.
-config_section = awk '/^\# /{section = $$0} section ~ /$(1)/' $(SLICE_CONFIG_FILES)
+# A section starts at a comment after a blank line, so a comment inside a section stays in it.
+config_section = awk 'FNR == 1 {section = ""; previous = ""} /^\# / && previous == "" {section = $$0} \
+  section ~ /$(1)/; {previous = $$0}' $(SLICE_CONFIG_FILES)
 define stamp
 	@mkdir -p $(SLICE_STAMPS)
 	@{ sha256sum $(2) | cut -c1-64; $(3); } > $(1).new
@@ -120,7 +122,10 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_FLOW) do-finish > $(SLICE_BUILD)/finish.log 2>&1 || (tail -40 $(SLICE_BUILD)/finish.log; exit 1)
 
 # ECO on the routed database: repairs on extracted wires, then incremental routing and fill
-$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb flow/vlsu_slice/eco.tcl
+$(SLICE_STAMPS)/eco.sum: FORCE
+	$(call stamp,$@,flow/vlsu_slice/eco.tcl,$(call config_section,ECO))
+
+$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/eco.sum
 	$(call slice_flow,eco) run RUN_SCRIPT=$(abspath flow/vlsu_slice/eco.tcl) \
 	  SLICE_ECO_INPUT=$(abspath $(SLICE_RESULTS)/6_final.odb) > $(SLICE_BUILD)/eco.log 2>&1 \
 	  && test -f $@ || (tail -40 $(SLICE_BUILD)/eco.log; exit 1)
