@@ -173,9 +173,11 @@ foreach bterm [$block getBTerms] {
   set master $output_buffer
   if { [$bterm getIoType] eq "INPUT" } {
     set master $input_buffer
-    # A slice's lane and bank inputs ask about 250 ps of setup from its clock
-    # pin, so the buffer's own delay counts in full: the LVT buffer gives
-    # back about 9 ps at SS and leaves FF hold where it was.
+    # An input that feeds a slice pin alone (lane, bank and the slices' scan
+    # inputs) takes the LVT buffer. A slice's lane and bank inputs ask about
+    # 250 ps of setup from its clock pin, so the buffer's own delay counts in
+    # full: the LVT buffer gives back about 9 ps at SS and leaves FF hold
+    # where it was.
     if { [llength [slice_iterms $net]] == 1 && [llength [$net getITerms]] == 1 } {
       set master $slice_input_buffer
     }
