@@ -9,9 +9,9 @@ design_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 SLICE_SOURCES := $(call design_sources,designs/vlsu_slice.json)
 TOP_SOURCES := $(call design_sources,designs/pulpit_vlsu.json)
 
-# the top reads the slice by its slow Liberty once the layout has written one, else as a black box,
-# and the view is no prerequisite, so that synthesis never starts the layout of the slice
-SLICE_LIB ?= $(wildcard build/flow/vlsu_slice/views/vlsu_slice_SS.lib)
+# The top sees the slice as a black box, so that its netlist never depends on the slice's layout
+# and a clean build repeats it. SLICE_LIB names a slice Liberty for a trial synthesis.
+SLICE_LIB ?=
 
 .PHONY: synth-slice synth-top
 
