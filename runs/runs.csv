@@ -22,3 +22,8 @@ slice-tall-cts-2,vlsu_slice,clock tree and hold repair (second outline),0.00,0.0
 slice-tall-route-2,vlsu_slice,detailed route and ECO (second outline),0.00,0.00,7.91,10,0,5489.1,2026-12-20-slice-outline-2.rst
 slice-tall-signoff-1,vlsu_slice,whole sign-off of the second outline (SIGNOFF PASS),7.61,0.00,6.81,,0,5489.1,2026-12-20-slice-outline-2.rst
 own-checks-1,pulpit_vlsu,flat timing and own targets on the final layout,13.92,0.00,2.86,,,,2026-12-21-own-checks-1.rst
+top-outline-2-bias,pulpit_vlsu,ECO on the second outline with a 30 ps bias on the ring-stop branches (taken back) timed one corner a session,10.72,0.00,5.65,4,0,2731.2,2026-12-20-top-outline-2-signoff.rst
+top-outline-2-nobias,pulpit_vlsu,ECO on the second outline without that bias and before the LVT slice-input buffers timed one corner a session,2.11,0.00,5.79,5,0,2789.5,2026-12-20-top-outline-2-signoff.rst
+top-outline-2-grt-2,pulpit_vlsu,global route on the second outline with the port reference read after the wires,-14.34,-1504.52,7.12,8,,2786.0,2026-12-20-top-outline-2-signoff.rst
+top-outline-2-eco,pulpit_vlsu,detailed route and ECO on the second outline timed one corner a session,4.35,0.00,6.72,8,0,2808.3,2026-12-20-top-outline-2-signoff.rst
+top-outline-2-signoff-1,pulpit_vlsu,whole sign-off on the second outline (SIGNOFF FAIL on the record check alone),10.40,0.00,6.88,8,0,2808.3,2026-12-20-top-outline-2-signoff.rst
