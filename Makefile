@@ -28,8 +28,8 @@ ci-layout:
 	$(MAKE) --no-print-directory synth-top SLICE_LIB=
 
 ci-early:
-	signoff run signoff/vlsu_slice.toml --early build/flow/vlsu_slice/results/asap7/vlsu_slice/base/3_place.def --out $(CI_OUT)/slice_early
-	signoff run signoff/pulpit_vlsu.toml --early build/synth/pulpit_vlsu/synth.v --out $(CI_OUT)/top_early
+	signoff run signoff/vlsu_slice.toml -D outline=$(OUTLINE_SUFFIX) --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/slice_early
+	signoff run signoff/pulpit_vlsu.toml -D outline=$(OUTLINE_SUFFIX) --early build/synth/pulpit_vlsu/synth.v --out $(CI_OUT)/top_early
 
 ci:
 	@passed=0; failed=0; \
@@ -43,15 +43,17 @@ ci:
 # sign-off: every level from the sources to GDS, ECOs included, the sign-off command on each
 # level, then the own scripts; a failing step does not stop the others, and the target fails
 SIGNOFF_OUT := build/signoff
+SIGNOFF_SLICE_RUN := $(SIGNOFF_OUT)/vlsu_slice$(OUTLINE_SUFFIX)
+SIGNOFF_TOP_RUN := $(SIGNOFF_OUT)/pulpit_vlsu$(OUTLINE_SUFFIX)
 
 signoff-slice:
 	$(MAKE) --no-print-directory layout-slice views-slice
-	signoff run signoff/vlsu_slice.toml --out $(SIGNOFF_OUT)/vlsu_slice
+	signoff run signoff/vlsu_slice.toml -D outline=$(OUTLINE_SUFFIX) --out $(SIGNOFF_SLICE_RUN)
 
 signoff-top:
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory place-top cts-top route-top final-top eco-top
-	signoff run signoff/pulpit_vlsu.toml --out $(SIGNOFF_OUT)/pulpit_vlsu
+	signoff run signoff/pulpit_vlsu.toml -D outline=$(OUTLINE_SUFFIX) --out $(SIGNOFF_TOP_RUN)
 
 own-checks:
 	$(MAKE) --no-print-directory flat-timing targets xcheck scan-shift-slice
@@ -70,15 +72,15 @@ VIEWS_OUT := build/views
 
 views:
 	mkdir -p $(VIEWS_OUT)
-	cp build/flow/pulpit_vlsu/final.gds $(VIEWS_OUT)/pulpit_vlsu.gds
-	cp build/flow/vlsu_slice/final.gds $(VIEWS_OUT)/vlsu_slice.gds
-	cp build/flow/vlsu_slice/views/vlsu_slice.lef $(VIEWS_OUT)/
-	cp build/flow/vlsu_slice/views/vlsu_slice_SS.lib build/flow/vlsu_slice/views/vlsu_slice_TT.lib build/flow/vlsu_slice/views/vlsu_slice_FF.lib $(VIEWS_OUT)/
-	cp $(SIGNOFF_OUT)/pulpit_vlsu/layout/final.v $(VIEWS_OUT)/pulpit_vlsu.v
-	cp $(SIGNOFF_OUT)/vlsu_slice/layout/final.v $(VIEWS_OUT)/vlsu_slice.v
+	cp $(TOP_WORK)/final.gds $(VIEWS_OUT)/pulpit_vlsu.gds
+	cp $(SLICE_BUILD)/final.gds $(VIEWS_OUT)/vlsu_slice.gds
+	cp $(SLICE_BUILD)/views/vlsu_slice.lef $(VIEWS_OUT)/
+	cp $(SLICE_BUILD)/views/vlsu_slice_SS.lib $(SLICE_BUILD)/views/vlsu_slice_TT.lib $(SLICE_BUILD)/views/vlsu_slice_FF.lib $(VIEWS_OUT)/
+	cp $(SIGNOFF_TOP_RUN)/layout/final.v $(VIEWS_OUT)/pulpit_vlsu.v
+	cp $(SIGNOFF_SLICE_RUN)/layout/final.v $(VIEWS_OUT)/vlsu_slice.v
 	for corner in SS TT FF; do \
-	  cp $(SIGNOFF_OUT)/pulpit_vlsu/parasitics/$$corner.spef $(VIEWS_OUT)/pulpit_vlsu_$$corner.spef; \
-	  cp $(SIGNOFF_OUT)/vlsu_slice/parasitics/$$corner.spef $(VIEWS_OUT)/vlsu_slice_$$corner.spef; \
+	  cp $(SIGNOFF_TOP_RUN)/parasitics/$$corner.spef $(VIEWS_OUT)/pulpit_vlsu_$$corner.spef; \
+	  cp $(SIGNOFF_SLICE_RUN)/parasitics/$$corner.spef $(VIEWS_OUT)/vlsu_slice_$$corner.spef; \
 	done
 	cp constraints/*.sdc $(VIEWS_OUT)/
 	ls -l $(VIEWS_OUT)

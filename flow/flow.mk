@@ -1,8 +1,10 @@
 include tools/pnr.mk
 
-# Outline of the slice: base, the signed-off one, or a variant such as tall, whose settings file
-# includes the base settings and overrides some of them. A variant builds in a folder of its own.
-SLICE_OUTLINE ?= base
+# Outline of the slice: tall, the block's 5:1 outline, or base, the first one at 125 um. A variant's
+# settings file includes the base settings and overrides some of them, and it builds in a folder
+# of its own. The top and the sign-off configurations follow the same outline.
+SLICE_OUTLINE ?= tall
+OUTLINE_SUFFIX := $(if $(filter base,$(SLICE_OUTLINE)),,_$(SLICE_OUTLINE))
 SLICE_CONFIG_FILES := flow/vlsu_slice/config.mk
 SLICE_BUILD := build/flow/vlsu_slice
 ifneq ($(SLICE_OUTLINE),base)

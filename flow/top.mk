@@ -2,9 +2,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tools/pnr_top.mk
 
 TOP_CONFIG := $(abspath flow/pulpit_vlsu/config.mk)
 
-# outline of the slice that the top is built on: today's (base) or the
-# second, taller one (tall), each in a work folder of its own
-TOP_OUTLINE ?= base
+# outline of the slice that the top is built on, the slice flow's own by
+# default: tall (5:1) or base (the first), each in a work folder of its own
+TOP_OUTLINE ?= $(or $(SLICE_OUTLINE),tall)
 ifeq ($(TOP_OUTLINE),tall)
 TOP_WORK := $(abspath build/flow/pulpit_vlsu_tall)
 TOP_SLICE_BUILD := $(abspath build/flow/vlsu_slice_tall)

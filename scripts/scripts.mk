@@ -2,8 +2,8 @@ SCRIPTS_OUT := build/scripts
 
 # inputs: the final netlists, DEFs, parasitics and voltage files of each level's sign-off run
 SIGNOFF_RUNS ?= build/signoff
-TARGETS_TOP_RUN ?= $(SIGNOFF_RUNS)/pulpit_vlsu
-TARGETS_SLICE_RUN ?= $(SIGNOFF_RUNS)/vlsu_slice
+TARGETS_TOP_RUN ?= $(SIGNOFF_RUNS)/pulpit_vlsu$(OUTLINE_SUFFIX)
+TARGETS_SLICE_RUN ?= $(SIGNOFF_RUNS)/vlsu_slice$(OUTLINE_SUFFIX)
 FLAT_TOP_NETLIST ?= $(TARGETS_TOP_RUN)/layout/final.v
 FLAT_SLICE_NETLIST ?= $(TARGETS_SLICE_RUN)/layout/final.v
 FLAT_TOP_PARASITICS ?= $(TARGETS_TOP_RUN)/parasitics
@@ -11,7 +11,7 @@ FLAT_SLICE_PARASITICS ?= $(TARGETS_SLICE_RUN)/parasitics
 TARGETS_TOP_DEF ?= $(TARGETS_TOP_RUN)/layout/final.def
 TARGETS_SLICE_DEF ?= $(TARGETS_SLICE_RUN)/layout/final.def
 TARGETS_VOLTAGE ?= $(TARGETS_TOP_RUN)/ir/VDD.voltage.csv $(TARGETS_TOP_RUN)/ir/VSS.voltage.csv
-TARGETS_SLICE_LEF ?= build/flow/vlsu_slice/views/vlsu_slice.lef
+TARGETS_SLICE_LEF ?= $(SLICE_BUILD)/views/vlsu_slice.lef
 
 TARGETS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TARGETS_LEFS = $(addprefix $(TARGETS_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \

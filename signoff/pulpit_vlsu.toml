@@ -2,12 +2,12 @@ include = ["signoff/pulpit_vlsu.limits.toml", "signoff/pulpit_vlsu_sources$outli
 design = "designs/pulpit_vlsu.json"
 name = "pulpit_vlsu$outline"
 
-# The slice's outline that the top is built on: empty for the signed-off
-# one, _tall for the second (-D outline=_tall). The layout's files, the
+# The slice's outline that the top is built on: _tall for the block's 5:1
+# outline, empty for the first (-D outline=). The layout's files, the
 # slice's views and the die's supply bumps follow it. A diagnostic run may
 # point at another set of views with -D views=DIR.
 [vars]
-outline = ""
+outline = "_tall"
 views = "build/flow/vlsu_slice$outline/views"
 
 [files]

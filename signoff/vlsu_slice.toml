@@ -2,9 +2,9 @@ include = "signoff/vlsu_slice.limits.toml"
 design = "designs/vlsu_slice.json"
 name = "vlsu_slice$outline"
 
-# the layout's outline: empty for the signed-off one, _tall for the second (-D outline=_tall)
+# the layout's outline: _tall for the block's 5:1 outline, empty for the first (-D outline=)
 [vars]
-outline = ""
+outline = "_tall"
 
 [files]
 synth = "build/flow/vlsu_slice$outline/synth.v"
