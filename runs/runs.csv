@@ -27,3 +27,4 @@ top-outline-2-nobias,pulpit_vlsu,ECO on the second outline without that bias and
 top-outline-2-grt-2,pulpit_vlsu,global route on the second outline with the port reference read after the wires,-14.34,-1504.52,7.12,8,,2786.0,2026-12-20-top-outline-2-signoff.rst
 top-outline-2-eco,pulpit_vlsu,detailed route and ECO on the second outline timed one corner a session,4.35,0.00,6.72,8,0,2808.3,2026-12-20-top-outline-2-signoff.rst
 top-outline-2-signoff-1,pulpit_vlsu,whole sign-off on the second outline (SIGNOFF FAIL on the record check alone),10.40,0.00,6.88,8,0,2808.3,2026-12-20-top-outline-2-signoff.rst
+top-outline-2-signoff-2,pulpit_vlsu,whole sign-off with --record of the clean rebuild on the second outline (SIGNOFF OPEN on the rate goals),7.08,0.00,7.76,6,0,2726.3,2026-12-20-top-outline-2-signoff.rst

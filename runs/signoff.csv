@@ -21,6 +21,28 @@ pulpit_vlsu,setup_slack_ns,0.025424
 pulpit_vlsu,synth_cells,12991
 pulpit_vlsu,timed_endpoints,47644
 pulpit_vlsu,wire_length_um,213462
+pulpit_vlsu_tall,bench_bounces,0
+pulpit_vlsu_tall,bench_credit_return_cycles,6
+pulpit_vlsu_tall,bench_cycles,5191
+pulpit_vlsu_tall,bench_load_elements_per_cycle,7.374
+pulpit_vlsu_tall,bench_load_latency_cycles,24
+pulpit_vlsu_tall,bench_starved_load_cycles,46
+pulpit_vlsu_tall,bench_store_bank_elements_per_cycle,7.894
+pulpit_vlsu_tall,bench_store_elements_per_cycle,7.894
+pulpit_vlsu_tall,bench_store_lane_elements_per_cycle,8
+pulpit_vlsu_tall,cell_area_um2,2726.3
+pulpit_vlsu_tall,core_area_um2,116985
+pulpit_vlsu_tall,die_area_um2,116985
+pulpit_vlsu_tall,excepted_endpoints,820
+pulpit_vlsu_tall,exceptions,15
+pulpit_vlsu_tall,hold_slack_ns,0.007763
+pulpit_vlsu_tall,max_delays_ns,0.937
+pulpit_vlsu_tall,period_ns,0.937
+pulpit_vlsu_tall,power_mw,175.324
+pulpit_vlsu_tall,setup_slack_ns,0.007081
+pulpit_vlsu_tall,synth_cells,12949
+pulpit_vlsu_tall,timed_endpoints,47644
+pulpit_vlsu_tall,wire_length_um,200657
 vlsu_slice,bench_bounces,0
 vlsu_slice,bench_credit_return_cycles,6
 vlsu_slice,bench_cycles,5191
