@@ -1,5 +1,5 @@
 Top outline 2 sign-off: the top on the slice's second outline, placement to a whole sign-off
-==========================================================================================
+============================================================================================
 
 Run top-outline-2 stopped at global route with a hold miss of 43.4 ps at FF,
 read one corner a session by ``report-top-endpoints``, which the flow's own
