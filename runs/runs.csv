@@ -28,3 +28,4 @@ top-outline-2-grt-2,pulpit_vlsu,global route on the second outline with the port
 top-outline-2-eco,pulpit_vlsu,detailed route and ECO on the second outline timed one corner a session,4.35,0.00,6.72,8,0,2808.3,2026-12-20-top-outline-2-signoff.rst
 top-outline-2-signoff-1,pulpit_vlsu,whole sign-off on the second outline (SIGNOFF FAIL on the record check alone),10.40,0.00,6.88,8,0,2808.3,2026-12-20-top-outline-2-signoff.rst
 top-outline-2-signoff-2,pulpit_vlsu,whole sign-off with --record of the clean rebuild on the second outline (SIGNOFF OPEN on the rate goals),7.08,0.00,7.76,6,0,2726.3,2026-12-20-top-outline-2-signoff.rst
+own-checks-2,pulpit_vlsu,flat timing and own targets on the 5:1 outline,7.92,0.00,6.81,,,,2026-12-21-own-checks-2.rst
