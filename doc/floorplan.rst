@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-Pulpit-VLSU is a strip 803.952 um wide and 128.790 um high, between the lane
+Pulpit-VLSU is a strip 780.678 um wide and 149.850 um high, between the lane
 array to the north and the L2 banks to the south. Eight copies of the hardened
 slice ``vlsu_slice`` stand in one row, four on each side of the spine. From
 west to east the row holds slices 0 to 3, the spine and slices 4 to 7. Slices
@@ -13,55 +13,65 @@ edges, which hold the buffers of the block's ports and the ties of the slice
 pins there.
 
 Coordinates of a slice are given in its own frame, as placed in R0, where the
-near edge is the west edge and the far edge the east edge. Block coordinates have
-their origin at the block's lower-left corner. Every figure in this chapter is
-measured on the final DEF of the layout that passed sign-off (run
-``slice-signoff-3`` for the slice, ``top-signoff-1`` for the top) unless
-another run is named. Run records are kept in ``runs/``.
+near edge is the west edge and the far edge the east edge. Block coordinates
+have their origin at the block's lower-left corner. This chapter describes
+the second outline of the slice, which is the layout of the block. Slice
+figures are measured on the final DEF of run ``slice-tall-signoff-1`` and
+top figures on the final DEF of run ``top-signoff-2`` unless another run is
+named. A name in parentheses is a run, or the record of several runs,
+and the records are kept in ``runs/``. The first outline is described at the
+end of the chapter.
 
 Slice outline
 -------------
 
 The outline is sized from the netlist by the floorplan script. Every flop is
 counted as its scan twin, a port buffer is added for every port but the clock,
-and the core is made wide enough to hold cells and SRAMs at 48%. The core
-starts two rows above the south edge and holds 458 rows (123.660 um). Its
-width follows from the area, and the die is made an odd multiple of 24 nm
-(half the M5 pitch) wide, so that the centre line (x = 45.660 um) is an M5
-track and a mirrored slice keeps its M5 tracks where an unmirrored one has
-them.
+and the cell area is multiplied by an allowance for the cells that the clock
+tree, hold repair and timing repair add later (``SLICE_AREA_GROWTH``). The
+core is then made wide enough to hold that area and the SRAMs at 48%. The
+height is fixed at 146.000 um by the block's outline (see Block outline).
 
-.. list-table:: Slice outline, record netlist (22,707 cells synthesized)
+The allowance comes from the routed first outline, whose cells and taps ended
+at 1.141 times the netlist's area. The taller core adds about 0.002 in taps,
+and the hold margin of 8 ps at the ECO about 0.017, so the allowance is 1.16.
+The core must then hold (1.16 x 4,805.4 + 561.8) / 0.48 = 12,783 um², which at
+536 rows (144.720 um) is 88.33 um, rounded up to 1,636 sites. The die is an
+odd multiple of 24 nm (half the M5 pitch) wide, so that the centre line
+(x = 44.604 um) is an M5 track and a mirrored slice keeps its M5 tracks where
+an unmirrored one has them.
+
+.. list-table:: Slice outline (22,705 cells synthesized, the netlist of the first outline)
    :header-rows: 1
 
    * - item
      - value
    * - cells with scan flops and port buffers, at the floorplan
      - 4,805.4 um²
+   * - allowance for growth
+     - 1.16
    * - ``fakeregfile_128x64`` (8.36 x 33.60 um), two
      - 561.8 um²
    * - outline
-     - 91.320 x 125.000 um
+     - 89.208 x 146.000 um
    * - core
-     - 90.450 x 123.660 um from (0.432, 0.540), 1,675 sites by 458 rows
-   * - utilization at the floorplan
-     - 48.0%
+     - 88.344 x 144.720 um from (0.432, 0.540), 1,636 sites by 536 rows
+   * - utilization at the floorplan, netlist area and grown area
+     - 42.0% and 48.0%
    * - cells after routing and the ECO stage, taps and fill left out
-     - 34,786 cells, 5,426.8 um²
+     - 35,595 cells, 5,489.1 um², of which 5,416 hold cells (352.6 um²)
    * - taps
-     - 1,946 cells, 56.7 um²
+     - 2,214 cells, 64.6 um²
    * - utilization as built, cells, taps and SRAMs over the core
-     - 6,045.3 / 11,185.0 = 54.0%
+     - 6,115.5 / 12,785.1 = 47.8%
 
-The built slice misses the specification's slice utilization of 48% by six
-points. The outline is sized before the clock tree, hold repair and timing
-repair, which add 621 um² of cells (clock buffers, 4,626 hold cells and the
-buffers of repair). A slice sized for its final cell area would be about
-103 um wide at 48%. The miss is listed in ``signoff/pending``.
+The built slice meets the specification's slice utilization of 48%. The
+floorplan check expects the placed design at 42.0%, the grown figure less the
+allowance, and read 44.0% after placement.
 
-The outline grew with the netlist through the runs:
+The outline followed the netlist through the runs:
 
-.. list-table:: Slice width by run
+.. list-table:: Slice outline by run
    :header-rows: 1
 
    * - run
@@ -77,8 +87,11 @@ The outline grew with the netlist through the runs:
      - 20,997 cells
      - 85.848 x 125.000
    * - ``slice-signoff-3``
-     - 22,707 cells (command queue of 24 entries, holds on remote elements)
-     - 91.320 x 125.000
+     - 22,705 cells (command queue of 24 entries, holds on remote elements)
+     - 91.320 x 125.000 (first outline)
+   * - ``slice-tall-signoff-1``
+     - the same
+     - 89.208 x 146.000
 
 Block outline
 -------------
@@ -87,19 +100,20 @@ The top's floorplan script derives the block from the slice's abstract and
 the top's synthesized netlist:
 
 * The slices stand above six rows and a gap of 0.2 um, rounded up to the
-  common pitch of M4 and M6 (0.192 um), so y = 1.920 um. Above them are the
-  same gap and six rows, which gives 477 rows and a height of 128.790 um.
+  common pitch of M4 and M6 (0.192 um), so y = 1.920 um. Above them are a gap
+  of at least 0.2 um, rounded up to the row (0.310 um), and six rows, which
+  gives 555 rows and a height of 149.850 um.
 * The spine's width is its cell area with scan flops (2,217.6 um²) over the
-  slice height at 40%, plus the 0.5 um row halo on each side, rounded up to
-  the site (2,217.6 / (125 x 0.40) + 1.0 = 45.36 um).
-* The die's width is 2 x 2.0 + 8 x 91.320 + 6 x 4.0 + 45.360 = 803.920 um,
-  rounded up to the site, 803.952 um.
+  slice height at 40%, plus the 0.5 um row halo on each side
+  (2,217.6 / (146 x 0.40) + 1.0 = 38.988 um).
+* The die's width is 2 x 2.0 + 8 x 89.208 + 6 x 4.0 + 38.988 = 780.652 um,
+  rounded up to the site, 780.678 um.
 
 Each slice is then moved by up to 24 nm from its nominal place, so that
 every pin of a mirrored or unmirrored slice falls on the top's tracks. This
 gives the gaps below, from west to east, in um::
 
-   2.016 | 4.008 | 3.960 | 4.008 | spine 45.384 | 4.008 | 4.008 | 4.008 | 1.992
+   2.016 | 4.008 | 3.960 | 4.008 | spine 39.000 | 4.008 | 4.008 | 4.008 | 1.998
 
 .. list-table:: Placement in the block
    :header-rows: 1
@@ -110,39 +124,39 @@ gives the gaps below, from west to east, in um::
      - orientation
    * - ``u_slice_0``
      - (2.016, 1.920)
-     - 91.320
+     - 89.208
      - MY
    * - ``u_slice_1``
-     - (97.344, 1.920)
-     - 91.320
+     - (95.232, 1.920)
+     - 89.208
      - MY
    * - ``u_slice_2``
-     - (192.624, 1.920)
-     - 91.320
+     - (188.400, 1.920)
+     - 89.208
      - MY
    * - ``u_slice_3``
-     - (287.952, 1.920)
-     - 91.320
+     - (281.616, 1.920)
+     - 89.208
      - MY
    * - spine (flat)
-     - (379.272, 0)
-     - 45.384
+     - (370.824, 0)
+     - 39.000
      - R0
    * - ``u_slice_4``
-     - (424.656, 1.920)
-     - 91.320
+     - (409.824, 1.920)
+     - 89.208
      - R0
    * - ``u_slice_5``
-     - (519.984, 1.920)
-     - 91.320
+     - (503.040, 1.920)
+     - 89.208
      - R0
    * - ``u_slice_6``
-     - (615.312, 1.920)
-     - 91.320
+     - (596.256, 1.920)
+     - 89.208
      - R0
    * - ``u_slice_7``
-     - (710.640, 1.920)
-     - 91.320
+     - (689.472, 1.920)
+     - 89.208
      - R0
 
 The slices are placed before the top's cells and are fixed. Channels between
@@ -150,9 +164,11 @@ neighbouring slices are 4.008 um wide, and 3.960 um between slices 1 and 2,
 against the specification's limit of 10 um. The spine fills the whole gap
 between slices 3 and 4, so there is no channel on either side of it.
 
-The block's ratio is 6.24 to 1, against the specification's "about 5:1". The
-height is fixed by the slice (125 um) and the edge rows (3.79 um), and the
-width by eight slices that came out 35% wider than the plan's first estimate.
+The block's ratio is 5.21 to 1, against the specification's "about 5:1". The
+height is set by the slice (146 um) and the edge rows (3.85 um), and the
+slice's width by its cell area at 48%. An exact 5:1 at this height would need
+slices about 84 um wide, which at the same cell area would be about 51% full
+(``slice-outline-2``).
 
 Departures from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,33 +181,29 @@ Departures from the plan
      - as built
      - reason, run
    * - block outline
-     - 625 x 125 um
-     - 803.952 x 128.790 um
-     - wider slices and the edge rows
+     - 625 x 125 um, about 5:1
+     - 780.678 x 149.850 um, 5.21:1
+     - the slices hold more cell area than the estimate, and the height is
+       the slice's 146 um at 48% plus the edge rows (``slice-outline-2``,
+       ``top-outline-2``)
    * - slice outline
      - 67.416 x 125.000 um
-     - 91.320 x 125.000 um
-     - the netlist holds more cell area than the estimate (``slice-place-1``,
-       ``slice-signoff-3``)
-   * - slice utilization
-     - 48%
-     - 54.0%
-     - the outline is sized before the clock tree and repair
-       (``slice-signoff-3``)
+     - 89.208 x 146.000 um
+     - the netlist holds more cell area than the estimate, and the outline
+       is sized for the cell area after repair (``slice-place-1``,
+       ``slice-outline-2``)
    * - slice height
      - the full height of the block
-     - 125 um, with 1.920 um below and 1.870 um above
+     - 146 um, with 1.920 um below and 1.930 um above
      - the slice abstract blocks M1 to M5 over the whole slice and M6 below
-       y = 123 um, so a south pin can only be reached from below the slice and
+       y = 144 um, so a south pin can only be reached from below the slice and
        a lane pin only through the 31 M6 tracks of the corridor, against 133
        lane pins. A slice at the die's edge leaves no room for the port
        buffers and the ``slice_id`` ties (``top-place-4``).
    * - spine
-     - 49.560 um, about 38% full
-     - 45.384 um, 40% at the floorplan, 45.8% as built
-     - sized from the synthesized netlist, widened from 50% after global
-       routing overflowed inside the spine (``top-place-4``,
-       ``top-route-1``)
+     - about 55 um
+     - 39.000 um, 40% at the floorplan
+     - sized from the synthesized netlist (``top-outline-2``)
    * - data-ring turn
      - a one-track jog
      - three legs drawn beside the slice
@@ -207,17 +219,19 @@ Edge rows
 ~~~~~~~~~
 
 Six rows (1.620 um) run along the whole south edge and six along the whole
-north edge. The slices stand 0.300 um above the south strip and 0.250 um below
+north edge. The slices stand 0.300 um above the south strip and 0.310 um below
 the north strip. The gap keeps the via stacks on the strip's last rail off the
-slice pins, which the router had found shut in by supply wires. A row that
-used to stand in the south gap, beside the slices, is no longer made, because
-its upper rail reached the grid through no stack and showed a drop of 2.08%
-(``top-signoff-1``).
+slice pins, which the router had found shut in by supply wires. No row stands
+in the south gap beside the slices, because the upper rail of such a row
+reached the grid through no stack (``top-signoff-1``).
 
 Every port of the block that switches gets a buffer, ``BUFx2_ASAP7_75t_R`` on
-an input and ``BUFx4_ASAP7_75t_R`` on an output. The buffers of the lane, bank
-and scan ports of the slices are placed fixed in the edge rows beside their
-slice pin, and the port stays straight above or below the pin.
+an input and ``BUFx4_ASAP7_75t_R`` on an output. An input that feeds only a
+slice pin takes the LVT buffer ``BUFx2_ASAP7_75t_L`` instead (1,248 of them),
+which gave the lane inputs their setup margin at SS
+(``top-outline-2-signoff``). The buffers of the lane, bank and scan ports of
+the slices are placed fixed in the edge rows beside their slice pin, and the
+port stays straight above or below the pin.
 
 .. list-table:: Edge rows
    :header-rows: 1
@@ -228,14 +242,14 @@ slice pin, and the port stays straight above or below the pin.
      - cell area, fill
    * - south
      - 0 to 1.620
-     - 1,659 port buffers, the 24 ties of ``slice_id``, 66 hold buffers and
+     - 1,652 port buffers, the 24 ties of ``slice_id``, 36 hold buffers and
        some of the spine's own logic
-     - 187.8 um², 14.4%
+     - 178.4 um², 14.1%
    * - north
-     - 127.170 to 128.790
-     - 1,070 port buffers, the repeaters of the core reset and ``scan_en``,
-       18 hold buffers
-     - 97.6 um², 7.5%
+     - 148.230 to 149.850
+     - 1,065 port buffers and the repeaters of the core reset and
+       ``scan_en``
+     - 94.9 um², 7.5%
 
 The 2,712 buffers of the slices' ports all stand in the edge rows. The block
 has 2,878 port buffers in all, and those of the spine's own ports stand in the
@@ -244,25 +258,23 @@ spine or in the edge rows next to it.
 Spine and channels
 ~~~~~~~~~~~~~~~~~~
 
-The spine's rows span x = 379.782 to 424.116 um and the height from the south
-strip to the north strip (y = 1.620 to 127.170 um). It holds 16,614 cells
-(2,516.1 um², 2,646 of them hold buffers) and 1,163 taps, 45.8% of its rows.
-The floorplan check reads 41.8% after placement. The spine's 3,643 flops
+The spine's rows span x = 371.358 to 409.320 um and the height from the south
+strip to the north strip (y = 1.620 to 148.230 um). It holds 15,829 cells
+(2,446.1 um², 1,952 of them hold buffers) and 1,358 taps, 44.7% of its rows.
+The floorplan check read 41.8% after placement. The spine's 3,643 flops
 include the two ring stops, whose registers spread over the whole width of
 the spine.
 
 A channel between two slices keeps rows only below the slices' ring pins
-(y = 1.620 to 2.430 um, three rows) and above them (y = 124.470 to
-127.170 um, ten rows), so that the ring wires run straight across it. The
-upper rows hold the pair buffers of the clock trunk (Clocking), the
-ring-stop copies and their delay buffers in the channels beside the spine,
-and 36 buffers that repair put on ring bits. The pins of those bits lie at
-y = 85.6 to 88.4 um, just below the SRAMs, so each of them leaves its straight
-track for about 37 um to reach its buffer. The rest is decap.
+(y = 1.620 to 2.430 um, three rows) and above them (y = 145.530 to
+148.230 um, ten rows), so that the ring wires run straight across it. The
+upper rows hold the pair buffers of the clock trunk (Clocking) and the
+ring-stop copies and their delay buffers in the channels beside the spine.
+No buffer stands on a ring bit in a channel. The rest is decap.
 
 The end channels keep full rows. Each holds the 52 ties of the inward
-address-ring inputs of its far slice, fixed at the pin's height, and the 760
-drawn turns of the data ring.
+address-ring inputs of its far slice and the 760 drawn turns of the data
+ring.
 
 Ring hops
 ~~~~~~~~~
@@ -277,18 +289,21 @@ input edge, across the slice and a channel, to the input logic of the next.
    * - hop
      - length (um)
    * - slice to slice
-     - 91.320 + 4.008 = 95.3 (95.28 between slices 1 and 2)
+     - 89.208 + 4.008 = 93.2 (93.17 between slices 1 and 2)
    * - turn at slice 0 or 7
-     - 91.320, plus a turn that reaches 0.28 to 1.10 um outside the slice
+     - 89.208, plus a turn that reaches 0.28 to 1.10 um outside the slice
    * - inward leg of slice 3 or 4 to a spine stop
-     - 91.320 plus up to 45.4
+     - 89.208 plus up to 39.0
    * - spine stop to the outward leg of slice 3 or 4
-     - up to 45.4
+     - up to 39.0
 
 The long hop into the spine is the one that needs setup work, and the short
-hop out of it the one that needs hold work. Every hop was last timed flat on
-an earlier top layout, where each met setup and hold. The flat run on the
-final top is listed in ``signoff/pending``.
+hop out of it the one that needs hold work. On the final layout every one of the 18 hops meets
+setup and hold in flat timing across both levels, in both modes, with at least
+157.6 ps of setup at SS (slice 1 into slice 2) and 39.1 ps of hold at FF (the
+spine's east stop into slice 4). The flat run is the project's own
+(``make flat-timing``) on the netlists and parasitics of both levels' sign-off
+runs.
 
 Data-ring turns
 ~~~~~~~~~~~~~~~
@@ -311,18 +326,18 @@ extraction.
      - turns
      - reach outside the slice (um)
    * - M4, cuts on V4
-     - 405
-     - 0.28 to 0.85
+     - 411
+     - 0.28 to 0.66
    * - M6, cuts on V6
-     - 355
-     - 0.30 to 1.10
+     - 349
+     - 0.28 to 1.10
 
 Inside the slice
 ----------------
 
-Both SRAMs sit in the northern third, next to the lane port, with their pins
-facing each other across the centre line. The skew buffer is on the near side
-and the store buffer on the far side.
+Both SRAMs sit in the northern quarter, next to the lane port, with their
+pins facing each other across the centre line. The skew buffer is on the near
+side and the store buffer on the far side.
 
 .. list-table:: SRAM placement in the slice
    :header-rows: 1
@@ -332,15 +347,15 @@ and the store buffer on the far side.
      - orientation
      - pins face
    * - skew buffer
-     - (26.514, 88.560)
+     - (25.218, 110.160)
      - MY
      - east
    * - store buffer
-     - (56.592, 88.560)
+     - (55.296, 110.160)
      - R0
      - west
 
-The SRAMs span y = 88.56 to 122.16 um, keep a halo of 1.08 um and stand
+The SRAMs span y = 110.16 to 143.76 um, keep a halo of 1.08 um and stand
 21.718 um apart. The y position is a multiple of both the row height and the
 M4 pitch, so their M4 pins lie on M4 tracks, and each x is the nearest site
 (from a nominal gap of 21.6 um) at which an M3 and an M5 track run through the
@@ -355,11 +370,12 @@ pin column. Three measures keep the area round the SRAMs routable:
   reached on M4 from the side that they face. A via dropped onto a pin came
   within 13 nm of the SRAM's M4 supply rail (``slice-route-2``).
 
-The 925 outward-leg stop registers stand in a band along the near edge
-(x = 0.432 to 5.886 um) and the 812 inward-leg registers in a band along the
-far edge (x = 86.076 to 90.882 um). Each band is as wide as its registers'
-area at half fill. Without them the placer drew each register towards the
-far end of its wire (``slice-place-1``, ``slice-place-2``).
+The outward-leg stop registers stand in a band along the near edge
+(x = 0.432 to 5.130 um) and the inward-leg registers in a band along the far
+edge (x = 84.672 to 88.776 um). Each band is as wide as its registers' area
+at half fill over the height of the core. Without them the placer drew each
+register towards the far end of its wire (``slice-place-1``,
+``slice-place-2``).
 
 Pins
 ----
@@ -376,12 +392,12 @@ bits, so the outward leg carries 4 x 40 + 5 = 165 bits, the inward leg
      - ports
      - pins
    * - west (near)
-     - M4 934, M6 803
+     - M4 946, M6 791
      - ``aring_outward_in`` 165, ``aring_inward_out`` 52,
        ``dring_outward_in`` 760, ``dring_inward_out`` 760
      - 1,737
    * - east (far)
-     - M4 934, M6 803
+     - M4 946, M6 791
      - ``aring_outward_out`` 165, ``aring_inward_in`` 52,
        ``dring_outward_out`` 760, ``dring_inward_in`` 760
      - 1,737
@@ -422,18 +438,18 @@ sparse (``slice-place-3``, ``slice-route-1``).
      - layer
      - pins
      - spacing
-   * - y = 1.07 to 88.38 um
+   * - y = 1.12 to 109.93 um
      - M4
-     - 934
-     - one group every 3.44 tracks (0.165 um)
-   * - y = 1.23 to 88.56 um
+     - 946
+     - one group every 4.24 tracks (0.204 um)
+   * - y = 1.30 to 109.71 um
      - M6
-     - 701
-     - one group every 3.44 tracks (0.220 um)
-   * - y = 88.56 to 121.81 um (SRAMs)
+     - 707
+     - one group every 4.24 tracks (0.272 um)
+   * - y = 110.35 to 142.86 um (SRAMs)
      - M6
-     - 102
-     - three times as wide
+     - 84
+     - one group every 12.4 tracks (0.791 um)
    * - total
      -
      - 1,737
@@ -441,27 +457,27 @@ sparse (``slice-place-3``, ``slice-route-1``).
 
 Every ring bit runs straight across the slice on the track of its pin, so
 the ring takes its share of the M4 and M6 tracks through the whole slice, and
-the slice's own logic routes in the rest and on the lower layers. The trial
-global route of the record run still overflows by 76 tracks, on the inner
-edge of the west ring band, which detailed routing clears
-(``slice-route-1``).
+the slice's own logic routes in the rest and on the lower layers. The groups
+stand 23% further apart than on the first outline (3.44 tracks), and the
+global route of the slice overflows by 10 tracks after repair, against 76
+before (``slice-outline-2``). Detailed routing clears it.
 
 North and south pins
 ~~~~~~~~~~~~~~~~~~~~
 
 The north and south pins are centred on the slice, at least three M5 tracks
 (0.144 um) apart and filled outwards from the centre line. ``clk`` sits on the
-centre line (x = 45.660 um), with ``rst_n`` and ``scan_en`` four tracks to
+centre line (x = 44.604 um), with ``rst_n`` and ``scan_en`` four tracks to
 either side. The lane port's load pins lie on the near side of the centre line
-and its store pins on the far side, 136 pins from x = 35.340 to 55.836 um. On
+and its store pins on the far side, 136 pins from x = 34.284 to 54.780 um. On
 the south edge the bank request pins and ``scan_in`` lie on the near side, the
 response pins, ``slice_id`` and ``scan_out`` on the far side, 209 pins from
-x = 25.260 to 60.396 um.
+x = 24.828 to 59.244 um.
 
 The top's lane and bank ports lie on the block's north and south edges,
 directly over or under the slice pins that they serve, at the same x and on
 M5. Each is joined to its slice pin through its port buffer in the edge rows,
-over 1.87 um (north) or 1.92 um (south).
+over 1.93 um (north) or 1.92 um (south).
 
 Layers
 ------
@@ -480,18 +496,17 @@ Layers
      - M1, M2, M3 (end channels), M7, M8 and M9, pins on M9
 
 M8 and M9 carry power only. The slice's abstract blocks M1 to M5 over the whole
-slice and M6 below y = 123.0 um, so over a slice the top can route signals
+slice and M6 below y = 144.0 um, so over a slice the top can route signals
 only on M7 and on M6 within the corridor. As built, the top's wiring over the
-slices is 640 um of M6 in the corridor and 7 um of M7.
+slices is 392 um of M6, all in the corridor, and no M7.
 
-The corridor is the band along the north edge of every slice (y = 123.0 to
-125.0 um, 31 M6 tracks) in which the slice has no M6 wire, pin or strap. Cells
+The corridor is the band along the north edge of every slice (y = 144.0 to
+146.0 um, 31 M6 tracks) in which the slice has no M6 wire, pin or strap. Cells
 of the slice may be placed under it. The top routes the clock trunk (see
-Clocking), the synchronized core reset and ``scan_en`` in the corridor and in
-the band above the slices, over the north edge rows. Of the 640 um in the
-corridor, 362 um belong to the trunk, 94 um to the leaf of the west ring stop,
-83 um to the core reset and 90 um to ``scan_en``. The repeaters of the reset
-and ``scan_en`` stand in the north edge rows.
+Clocking) in the corridor and in the band above the slices, over the north
+edge rows. Of the 392 um in the corridor, 388 um belong to the trunk and 4 um
+to ``scan_en``. The synchronized core reset and ``scan_en`` run above the
+slices on M4 and M6, and their repeaters stand in the north edge rows.
 
 Power grid
 ----------
@@ -518,14 +533,14 @@ channels and the edge rows reach M7 through via stacks.
      - M5
      - vertical
      - 0.120
-     - 34 straps 2.7 um apart, VSS at x = 1.11 + 5.4k um and VDD at
-       3.81 + 5.4k um, symmetric about the centre line, and over each SRAM
-       more straps 0.54 um apart that pick up its M4 rails
+     - 32 straps 2.7 um apart, VSS at x = 2.754 + 5.4k um and VDD at
+       5.454 + 5.4k um, and over each SRAM 15 more straps 0.54 um apart that
+       pick up its M4 rails
    * - slice
      - M6
      - horizontal
      - 0.288
-     - VSS at y = 2.576 + 10.24k um, VDD at 7.696 + 10.24k um, k = 0 to 11,
+     - VSS at y = 2.576 + 10.24k um, VDD at 7.696 + 10.24k um, k = 0 to 13,
        below the corridor
    * - top
      - M3
@@ -537,28 +552,33 @@ channels and the edge rows reach M7 through via stacks.
      - vertical
      - 0.544
      - pairs 4.32 um apart with 0.2 um between VDD and VSS, laid out for
-       each stretch, 21 over every slice, one in every channel, nine in the
+       each stretch, 21 over every slice, one in every channel, eight in the
        spine kept 3 um inside its edges and none in the end channels
    * - top
      - M8
      - horizontal
      - 1.600
-     - 15 of each net, 8.64 um apart
+     - 17 of VDD and 18 of VSS, each net 8.64 um apart
    * - top
      - M9
      - vertical
      - 1.600
-     - 93 of each net, 8.64 um apart, the block's supply pins
+     - 90 of VDD and 91 of VSS, each net 8.64 um apart, the block's supply
+       pins
 
 The SRAMs' supply pins are M4 rails across the whole macro. A grid of their
 own lays M5 straps every 0.54 um over each SRAM, clear of its pin column, and
 joins them to the rails and to the M6 straps, so that an SRAM's current
 reaches M6 through many vias. The spine's M7 straps keep clear of its edges
 because ring wires that meet a strap's via stack on their track need room to
-step aside (``top-route-1``). The stacks
-from the rails to M7, from the slices' M6 straps to M7 and from M7 to M8 use a
-cut pitch of 80 nm, which keeps the V6 and V7 cuts 45 nm apart
-(``top-signoff-1``).
+step aside (``top-route-1``). The stacks from the rails to M7, from the
+slices' M6 straps to M7 and from M7 to M8 use a cut pitch of 80 nm, which
+keeps the V6 and V7 cuts 45 nm apart (``top-signoff-1``).
+
+The die's supply bumps stand in three rows about 50 um apart, 93 in all. The
+drop analysis feeds VDD at the 143 points where its bumps meet the M9 straps
+and VSS at 172 points, since the middle row's VDD bumps meet a single M8 strap
+each (``top-outline-2``).
 
 IR drop
 ~~~~~~~
@@ -576,36 +596,87 @@ since a slice cell sees the top's drop at its slice pins plus the slice's own.
    * - inside a slice, from its M6 pins
      - 1.0%
      - 7.0 mV
-     - 0.62% (``slice-signoff-3``)
+     - 0.48% on VSS, 0.39% on VDD (``slice-tall-signoff-1``)
    * - at the top, anywhere (the spine's cells included)
      - 1.5%
      - 10.5 mV
-     - 0.97% (``top-signoff-1``)
+     - 0.90% on VDD, 0.88% on VSS (``top-signoff-2``)
    * - at the top, on every slice's M6 pins
      - 1.2%
      - 8.4 mV
-     - 0.97% on VSS, 0.80% on VDD (``top-signoff-1``)
+     - 0.90% on VDD, 0.88% on VSS (``top-signoff-2``)
    * - worst slice cell, 1.2% + 1.0%
      - 2.2%
      - 15.4 mV
-     - 1.59% by addition
+     - 1.36% by addition, on VSS
 
-The top's worst drop lies at slice pins, and the edge rows stay under 0.53%.
-The project's own script reads the drop at every slice's M6 pins from the
-voltage files of ``top-signoff-1``, 0.58% to 0.80% on VDD and 0.81% to 0.97%
-on VSS, the worst at slice 7 (``make targets``).
+The top's worst drop lies at slice pins, at slice 7 on VDD and at slice 4 on
+VSS. The project's own script reads the drop at every slice's M6 pins from
+the voltage files of ``top-signoff-2``, 0.77% to 0.90% on VDD and 0.74% to
+0.88% on VSS (``make slice-ir-drop``). The voltage file holds one node for
+each slice, so the script reads one figure a slice and cannot show how the
+drop varies along its straps.
 
 Both levels are analysed with 1.5 mW added to every SRAM on top of the power
 that its view gives. The kit's SRAM view alone already gives more than that
-at full rate, since it charges 1.345 pJ on each edge of each of the two clock pins,
-which is 2 x 2 x 1.345 pJ x 1.067 GHz = 5.7 mW per SRAM before any access.
-The analysis is therefore conservative. The SRAM view is a single typical
-one, so every SRAM power figure is an estimate.
+at full rate, since it charges 1.345 pJ on each edge of each of the two clock
+pins, which is 2 x 2 x 1.345 pJ x 1.067 GHz = 5.7 mW per SRAM before any
+access. The analysis is therefore conservative. The SRAM view is a single
+typical one, so every SRAM power figure is an estimate.
 
 The top's analysis must carry each slice's full power on the top's workload,
 its cells and both SRAMs, drawn at that slice's M6 pins. The slices' cell
 current flows through M7 to M9 as well, and an analysis that leaves it out
-understates the drop at the slice pins. In ``top-signoff-1`` every slice drew
-its own run's 21.43 mW (14.76 mW in its SRAMs), and the spine's cells
-5.43 mW, 176.85 mW in all. A run that counted the slices at 0 W read 0.40%,
-so no figure smaller than the slice's own run may stand in for it.
+understates the drop at the slice pins. In ``top-signoff-2`` every slice drew its
+own run's 21.25 mW (14.76 mW in its SRAMs), and the block 175.32 mW in all, of
+which 5.35 mW in the top's own cells. A run of the first
+outline that counted the slices at 0 W read 0.40% against 0.97%, so no figure
+smaller than the slice's own run may stand in for it (``top-signoff-1``).
+
+First outline
+-------------
+
+The block was first built on a slice of 91.320 x 125.000 um, sized at 48% of
+the synthesized netlist's cell area with no allowance for growth. The clock
+tree, 4,626 hold cells and timing repair took the cells from 4,805.4 to
+5,426.8 um², and the slice ended at 54.0%, six points over the
+specification's 48%. Its block was 803.952 x 128.790 um, 6.24 to 1 against
+about 5:1, with a spine of 45.384 um. Both levels gave the sign-off command's
+pass, and flat timing met everywhere (setup +13.9 ps, hold +2.9 ps,
+``own-checks-1``), but neither the utilization nor the ratio could be reached
+on that height. The second outline was sized for the slice's final cell area
+at 48% on a height that brings the block near 5:1.
+
+.. list-table:: First and second outline
+   :header-rows: 1
+
+   * - figure
+     - first outline (``slice-signoff-3``, ``top-signoff-1``)
+     - second outline
+   * - slice (um)
+     - 91.320 x 125.000
+     - 89.208 x 146.000
+   * - slice utilization
+     - 54.0%
+     - 47.8%
+   * - block (um), ratio
+     - 803.952 x 128.790, 6.24
+     - 780.678 x 149.850, 5.21
+   * - spine width (um)
+     - 45.384
+     - 39.000
+   * - channels (um)
+     - 4.008, 3.960 between slices 1 and 2
+     - the same
+   * - ring pins on a side edge, M4 and M6
+     - 934 and 803, a group every 3.44 tracks
+     - 946 and 791, a group every 4.24 tracks
+   * - SRAMs, lower edge in the slice (um)
+     - 88.560
+     - 110.160
+   * - global-route overflow of the slice (tracks)
+     - 76
+     - 10
+   * - worst drop at the top, VDD and VSS
+     - 0.80%, 0.97%
+     - 0.90%, 0.88%
