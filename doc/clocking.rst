@@ -63,10 +63,10 @@ reset of their own, so the clocks must run while a reset is asserted.
      - the ``reg_clk`` side of the register port
 
 The synchronized core reset runs from the synchronizer in the spine's north
-part to the ``rst_n`` pin of every slice, up to about 355 um, on M6 in the
-corridor and on M4 and M6 above the slices. It is timed as an ordinary
-``clk`` path and repeated by five or six buffers in the north edge rows on the
-way to the far slices. Each slice registers it twice more before its own
+part to the ``rst_n`` pin of every slice, up to about 375 um, on M4 and M6
+above the slices, over the north edge rows. It is timed as an ordinary
+``clk`` path and repeated by five or six buffers and inverters in the spine
+and the north edge rows. Each slice registers it twice more before its own
 fan-out, so the slice's reset tree has a full cycle. A slice therefore enters
 and leaves reset two cycles after the spine, and the spine keeps
 ``seq_ready`` low until the slices are out of reset.
@@ -122,14 +122,15 @@ The top's tree for ``clk`` is a balanced binary trunk along the north edge of
 the block, built by the placement stage's trunk script and kept as placed by
 the clock-tree step. Its buffers stand only in the spine and the channels,
 because the top places no cell inside a slice. The root stands in the spine's
-top row under the ``clk`` port (x = 401.9 um). The first level branches in the
+top row under the ``clk`` port (x = 390.3 um). The first level branches in the
 channels between slices 1 and 2 and between slices 5 and 6, and the second
 level in the channels between slices 0 and 1, 2 and 3, 4 and 5, and 6 and 7.
 Each second-level buffer, called a pair buffer, drives one leaf wire to the
 clock pin of each slice beside it. The slice clock pin is on the slice's
 centre line, which a mirrored slice keeps in place.
 
-Figures of the trunk are measured on the final DEF of ``top-signoff-1``.
+Figures of the trunk are measured on the final DEF of
+``top-signoff-2``.
 
 .. list-table:: Trunk buffers
    :header-rows: 1
@@ -140,15 +141,15 @@ Figures of the trunk are measured on the final DEF of ``top-signoff-1``.
      - drives
    * - root
      - ``BUFx16f_ASAP7_75t_L``
-     - spine, 401.9
+     - spine, 390.3
      - both first branches and the spine's own branch
    * - first branch
      - ``BUFx16f_ASAP7_75t_L``
-     - channels 1/2 (190.6) and 5/6 (613.3)
+     - channels 1/2 (186.4) and 5/6 (594.2)
      - two pair buffers and one ring-stop copy
    * - pair buffer
      - ``BUFx12f_ASAP7_75t_L``
-     - channels 0/1 (95.3), 2/3 (285.9), 4/5 (518.0), 6/7 (708.6)
+     - channels 0/1 (93.2), 2/3 (279.6), 4/5 (501.0), 6/7 (687.4)
      - the clock pins of the two slices beside it
    * - ring-stop copy
      - ``BUFx12f_ASAP7_75t_L``
@@ -157,7 +158,7 @@ Figures of the trunk are measured on the final DEF of ``top-signoff-1``.
    * - spine branch
      - ``BUFx12f_ASAP7_75t_L``
      - spine, under the root
-     - three delay buffers and the tree of the rest of the spine
+     - four delay buffers and the tree of the rest of the spine
 
 .. list-table:: Trunk, cell centre to load, either half
    :header-rows: 1
@@ -166,58 +167,64 @@ Figures of the trunk are measured on the final DEF of ``top-signoff-1``.
      - distance (um)
      - routed net (um of M6, M7)
    * - root to a first branch
-     - 211.3
-     - 423.6 and 6.0, both halves and the spine branch
+     - 203.9
+     - 407.8 and 3.6, both halves and the spine branch
    * - first branch to a pair buffer
-     - 95.3
-     - 191.1 and 4.0 (west), 192.4 and 8.3 (east)
+     - 93.2
+     - 188.1 and 2.6 in each half
    * - pair buffer to a slice clock pin
-     - 47.8
-     - 95.3 to 96.4 and 1.3 to 8.1 per pair
+     - 46.8 to 46.9
+     - 93.2 and 1.0 to 1.4 per pair
    * - root to any slice clock pin
-     - 354.4
+     - 343.9 to 344.0
      -
 
 Every path from the root to a slice clock pin passes the same three buffer
-cells and about 354 um of wire, in the same order, and every buffer of a
+cells and about 344 um of wire, in the same order, and every buffer of a
 level drives the same load. The plan had a repeater on each first-level wire
 (four buffers on every path, 276.8 um of wire). The wider slices lengthened
-the wires, and the root now drives its 211 um to a first branch directly,
-since a repeater halfway won nothing in the placement study
-(``top-place-3``).
+the wires, and the root drives its 204 um to a first branch directly, since a
+repeater halfway won nothing in the placement study (``top-place-3``).
 
 The trunk's nets keep the least width (0.032 um) on M6 and M7 and twice the
 spacing (0.064 um). The width tables allow 0.16 um next, which the corridor
 cannot hold (``top-cts-1``). At this width 191 um of the root's wire took
 47 ps in the clock-tree study and handed the branch a 157 ps edge, so every
-trunk buffer is of the LVT threshold. The tree below the trunk uses LVT buffers too, so that both scale
-alike between the corners.
+trunk buffer is of the LVT threshold. The tree below the trunk uses LVT
+buffers too, so that both scale alike between the corners.
 
 The trunk is routed on M6, in the slices' corridor and in the band above the
-slices over the north edge rows (y = 126.3 to 128.7 um). Of its 1,190 um of
-M6, 365 um lie at the height of the corridor and 825 um above the slices. The slice clock
-pins are on the slices' north edge, so either band reaches them.
+slices over the north edge rows (y = 148.0 to 149.8 um). Of its 1,157 um of
+M6, 275 um lie at the height of the corridor and 882 um above the slices. The
+slice clock pins are on the slices' north edge, so either band reaches them.
 
 Spine branches
 ~~~~~~~~~~~~~~
 
 The spine's ring-stop registers (1,954) are clocked from copies of the pair
 buffers, one in each of the channels beside the spine, driven by the first
-branch of their half. Each copy drives a delay buffer and a tree built by the
-clock-tree step, whose first wire runs 75 to 120 um towards the spine. The rest of the spine (1,640 registers on ``clk``)
-hangs on its own branch from the root, behind three delay buffers.
+branch of their half. Each copy drives one delay buffer and a tree built by
+the clock-tree step, whose first wire runs 92 to 96 um on M6 and about 32 um
+on M7 towards the spine. The rest of the spine (1,640 registers on ``clk``)
+hangs on its own branch from the root, behind four delay buffers.
 
 After the clock tree a script puts delay buffers behind each of the three
 spine branches while that brings the mean arrival of its registers nearer to
 the mean arrival at the slices' registers (clock pin plus the slice's own tree
 by its timing view) at the worse corner. The placement estimate reads the
 spine's own branch about 35 ps early, so that branch is balanced on the
-estimate plus 35 ps (``top-cts-1``).
+estimate plus 35 ps (``top-cts-1``). The ring-stop branches are balanced
+without such a bias. A bias of 30 ps there left their registers 34 ps before
+the slices' at SS on the extracted layout (``top-outline-2-signoff``).
 
 The plan had the ring stops on an exact replica of a slice leaf, with the same
-buffers and wire lengths. As built they hang on copies of the pair buffers and
-are matched to the slices by delay buffers, which hold them within 8.1 ps of
-the slices' registers at SS and FF (table below).
+buffers and wire lengths, held within 15 ps of the slice clock pins. As built
+they hang on copies of the pair buffers and are matched to the slices'
+registers by delay buffers, because a ring hop is timed from register to
+register and the slice's own tree is part of it. On the final layout the
+ring-stop registers arrive 8.5 ps after the slices' registers at SS and 2.5 ps
+before them at FF, by the flow's extraction, so they keep the 15 ps that the
+plan gave their leaves, measured at the registers instead.
 
 ``reg_clk`` has a small tree of its own in the spine, near its pin. It is not
 balanced against ``clk``.
@@ -225,12 +232,14 @@ balanced against ``clk``.
 Latency budget
 --------------
 
-The budget is given at SS, and the spread at SS and at FF. The measured
-figures at the slice clock pins and at the spine's registers are read on the
-final layout by the top flow's final stage with its own extraction, the slice
-counted by its timing view (``top-cts-1``, final layout, which is the layout
-of ``top-signoff-1``). The slice's own tree is measured by the slice's
-sign-off run.
+The budget is given at SS, and the spread at SS and at FF. The figures at the
+slice clock pins, the flat insertion delay and the flat skew are read by the
+project's clock-tree script (``make clock-tree``) on the final netlists and
+extracted parasitics of both levels' sign-off runs (``slice-tall-signoff-1``
+and ``top-signoff-2``). The mean arrival at the spine's registers against the
+slices' registers is read by the top flow's final stage on its own
+extraction, the slice counted by its timing view. The slice's own tree is
+measured by the slice's sign-off run.
 
 .. list-table:: Clock budget and measured latency
    :header-rows: 1
@@ -241,30 +250,30 @@ sign-off run.
      - as built, FF
    * - ``clk`` port to every slice clock pin
      - 220 ps at SS, within 15 ps at SS and at FF
-     - 182.0 to 189.4 ps (7.4 ps)
-     - 122.3 to 129.9 ps (7.6 ps)
+     - 183.9 to 189.3 ps (5.4 ps)
+     - 128.8 to 134.4 ps (5.6 ps)
    * - slice clock pin to every flop and SRAM clock pin
      - 230 ps at SS, within 40 ps
-     - 223.3 ps mean, skew 23.5 ps (``slice-signoff-3``)
-     - 126.1 ps mean (``slice-signoff-3``)
+     - 230.7 ps mean, skew 34.5 ps (``slice-tall-signoff-1``)
+     - 131.7 ps mean (``slice-tall-signoff-1``)
    * - ring-stop registers against the slices' registers
      - within 15 ps of a slice leaf
-     - +8.1 ps (mean)
-     - -0.4 ps (mean)
+     - +8.5 ps (mean)
+     - -2.5 ps (mean)
    * - other spine registers against the slices' registers
      - within 40 ps
-     - +9.9 ps (mean)
-     - -31.0 ps (mean)
+     - +34.0 ps (mean)
+     - -12.3 ps (mean)
    * - insertion delay, flat, to any sink
      - at most 600 ps (target 450 ps)
-     - 334.6 to 405.0 ps (flat script)
-     - 183.9 to 260.0 ps (flat script)
+     - 346.9 to 423.4 ps
+     - 208.1 to 262.0 ps
    * - skew over the whole block, flat
      - at most 100 ps (target 80 ps)
-     - 70.4 ps (flat script)
-     - 76.0 ps (flat script)
+     - 76.4 ps
+     - 53.9 ps
 
-.. list-table:: ``clk`` port to each slice clock pin, final layout
+.. list-table:: ``clk`` port to each slice clock pin, latest arrival
    :header-rows: 1
 
    * - slice
@@ -277,23 +286,23 @@ sign-off run.
      - 6
      - 7
    * - SS (ps)
-     - 183.3
-     - 183.3
      - 185.3
-     - 185.1
+     - 185.0
+     - 187.3
+     - 187.1
      - 189.3
-     - 189.4
-     - 182.9
-     - 182.0
+     - 188.7
+     - 186.0
+     - 185.3
    * - FF (ps)
-     - 123.6
-     - 123.6
-     - 125.8
-     - 125.6
-     - 129.8
+     - 130.2
      - 129.9
-     - 123.3
-     - 122.3
+     - 132.6
+     - 132.5
+     - 134.4
+     - 133.8
+     - 131.1
+     - 130.5
 
 The planned targets follow from the segments. The mean insertion delay is
 220 + 230 = 450 ps. A slice sink lies within 7.5 + 20 = 27.5 ps of that mean,
@@ -301,26 +310,26 @@ and a spine sink within 40 ps, so no two sinks are more than 80 ps apart and
 the latest arrives by 490 ps. The 20 ps between the skew target and its limit
 is left for on-chip variation and the spread between corners.
 
-As built, the trunk reaches the slice pins 31 ps earlier than its budget at
-SS, because its buffers are of the LVT threshold (an RVT trunk gave 225.8 to
-230.2 ps, ``top-cts-1``). The budgets count from the mean arrival at each
-level's registers, so the earlier arrival changes no port budget. By the
-flow's extraction the inner pairs (slices 2 and 3, 4 and 5) arrive 2 to 7 ps
-later than the outer ones, and by the sign-off parasitics slices 6 and 7 are
-the earliest and slices 2 and 3 the latest. The spread stays inside 15 ps at
-both corners by either.
+As built, the trunk reaches the slice pins about 30 ps earlier than its
+budget at SS, because its buffers are of the LVT threshold (an RVT trunk gave
+225.8 to 230.2 ps on the first outline, ``top-cts-1``). The budgets count
+from the mean arrival at each level's registers, so the earlier arrival
+changes no port budget. The inner pairs (slices 2 and 3, 4 and 5) arrive 2 to
+4 ps later than the outer ones at both corners. The flow's own extraction
+reads the pins at 179.5 to 183.2 ps at SS (3.7 ps) and 120.2 to 124.0 ps at
+FF (3.8 ps), and the spread stays inside 15 ps by either.
 
-The flat figures come from the project's clock-tree script
-(``make targets``), which reads both final layouts with their sign-off
-parasitics. The latest sink at both corners is a flop of slice 2 and the earliest a register
-of the spine's register unit. With those parasitics the script reads the
-slice clock pins at 179.2 to 190.7 ps at SS (11.5 ps) and 124.7 to 134.8 ps
-at FF (10.1 ps). It also holds the ring-stop copies and their delay buffers
-to the window of the slice pins, as the plan's budget put it, and fails there
-(57.2 ps at SS, 35.6 ps at FF), since as built the ring stops are matched to
-the slices at their registers and not at a leaf. The sign-off run of the top
-reads 367 ps and 57 ps of skew over the top's own registers at SS
-(``top-signoff-1``). The load of the SRAM clock pins comes from the slice's
+The latest sink at SS is a register of the spine's address generator, since
+the spine's own branch lands 34 ps after the slices' registers there, and the
+earliest a ring-stop register. At FF the latest is a flop of slice 4 and the
+earliest a register of the hazard table. The clock-tree script also holds the
+ring-stop copies and their delay buffers to the window of the slice pins, as
+the plan's budget put it, and fails there (57.5 ps at SS, 36.2 ps at FF),
+since as built the ring stops are matched to the slices at their registers
+and not at a leaf. This failure is listed in ``signoff/pending``.
+The sign-off run of the top reads a mean arrival of 382.6 ps at SS and
+227.0 ps at FF over the top's own registers, with 59.8 ps of skew among
+them and a largest clock-pin slew of 29.2 ps at TT (``top-signoff-2``). The load of the SRAM clock pins comes from the slice's
 single typical SRAM view, so the figures that include them are estimates.
 
 Why the budget holds in every placement
@@ -331,34 +340,37 @@ from its clock pin. Mirroring about the y axis changes no cell, wire length or
 layer inside the slice, so its latency and window hold for the MY copies as
 for the R0 copies. They also depend on the transition at the clock pin, and
 every pin is driven by an identical leaf (a ``BUFx12f`` pair buffer, about
-48 um of M6 and one slice clock pin of 12.9 fF as its share of the load), so
-every copy sees the same transition.
+47 um of M6 and one slice clock pin as its share of the load), so every copy
+sees the same transition.
 
 The top's paths to the eight pins are copies of one another, cell for cell,
 and their wires differ by little. Their delays therefore scale together
 between SS and FF, whatever the share of wire and cell delay, and the near and
 far pairs stay matched at every corner. What remains of the 15 ps is on-chip
 variation and local differences in routing, coupling and vias, which the
-final layout keeps to 7.6 ps by the flow's extraction and to 11.5 ps by the
-sign-off parasitics.
+final layout keeps to 5.4 ps at SS and 5.6 ps at FF by the sign-off
+parasitics.
 
 The spine's stops would break this if they were clocked like the rest of the
 spine. Their hops into slices 3 and 4 are the shortest of the ring, and a
 spine branch of different make drifts against the slices' leaves from SS to
-FF, as the rest of the spine does (+9.9 ps at SS, -31.0 ps at FF). The
-ring-stop copies keep the stops within 8.1 ps of the slices at both corners.
+FF, as the rest of the spine does (+34.0 ps at SS, -12.3 ps at FF). The
+ring-stop copies keep the stops within 8.5 ps of the slices' registers at
+both corners.
 
-The worst clock difference between the two ends of any ring hop is thus
-15 ps from the top plus 40 ps within the slices. Every ring hop is timed flat
-across both levels by the project's own script, for setup at SS and for hold
-at SS and at FF. That script last ran on an earlier layout, and its run on the
-final one is listed in ``signoff/pending``.
+The worst clock difference between the two ends of a ring hop between slices
+is thus 15 ps from the top plus 40 ps within the slices. Every ring hop is
+timed flat across both levels by the project's own script, for setup at SS
+and for hold at SS and at FF. On the final layout every hop meets in both
+modes, the worst with 157.6 ps of setup at SS and 39.1 ps of hold at FF, and
+the whole block meets setup by 7.9 ps at SS and hold by 6.8 ps at FF.
 
 The top is balanced against the latency of the routed slice. A slice abstract
 written before routing can differ from the routed one by more than the 15 ps
 window. With the placement-stage views the slice clock pin carried every flop
 of the slice (466 fF), and only a routed slice with its own tree presents a
-small pin (``top-place-3``, ``top-cts-1``).
+small pin (``top-place-3``, ``top-cts-1``). The second outline's top was
+built on the routed slice's own views (``top-outline-2``).
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -367,9 +379,11 @@ The SRAM clock pins hang on their slice's register tree, not on a separate
 macro tree. They are taken off the clock net before the tree is built, and
 each then gets a buffer beside it, fed by the net that feeds the nearest leaf
 buffer or by the one a level above, whichever brings the pin nearest to 10 ps
-ahead of the registers' mean (``slice-cts-1``). By the router's extraction
-they arrive 231.4 to 240.0 ps after the slice clock pin at SS, early in the
-window of the flops (232.5 to 258.5 ps), as aimed.
+ahead of the registers' mean (``slice-cts-1``). The lead is set at the tree
+stage from estimated wires. Routing delays the registers' leaves by about
+15 ps and the SRAM's own buffer by about 1 ps, so by the router's extraction
+the store buffer's clock pins arrive 24 ps before the registers' mean at SS
+(``slice-tall-signoff-1``).
 
 Each SRAM has two clock pins, both on ``clk``, and each presents 25 fF, about
 55 times the clock pin of a scan flop (0.45 fF). The SRAM view gives a fixed
@@ -377,11 +391,15 @@ clock-to-output of 218 ps and 50 ps of setup and hold at every corner. It is a
 single typical view, so timing into and out of the SRAMs is an estimate.
 
 The slice's tree is built from LVT buffers, with its wires estimated on M5,
-skew bounded at 30 ps and 60 ps of slew at SS. The sign-off run puts its mean
-arrival at 223.3 ps at SS, 160.3 ps at TT and 126.1 ps at FF, with 23.5 ps of
-skew and a largest clock-pin slew of 48.6 ps at TT (``slice-signoff-3``). The
-router's own extraction reads the mean 22 ps later (245.3 ps at SS), and the
-slice's timing view used by the top gives 201.5 ps.
+skew bounded at 30 ps and 60 ps of slew at SS. It has 474 buffers in five
+levels. The sign-off run puts its mean arrival at 230.7 ps at SS, 166.2 ps at
+TT and 131.7 ps at FF, with 34.5 ps of skew and a largest clock-pin slew of
+43.2 ps at TT (``slice-tall-signoff-1``). By the router's extraction the
+registers' window at SS is 230.9 to 272.9 ps, 42.1 ps wide, which is 2.1 ps
+over the plan's 40 ps. The late end is the clock-gated ring registers in the
+west band and the early end the store buffer's clock pins and 20 flops on one
+leaf. The slice's timing view used by the top gives 206.4 ps at SS and
+124.6 ps at FF.
 
 Scan
 ----
@@ -417,9 +435,8 @@ RTL and keep their names through synthesis.
 
 In ``shift`` both clocks run at 10 ns and every clock gate is open, since
 ``scan_en`` drives the test enable of every gate. ``scan_en`` enters at the
-spine's north edge and is buffered from there to every slice, on M6 in the
-corridor and on M4 above the slices, with its repeaters in the north edge
-rows. In each slice a tree of its own reaches every scan flop and clock gate.
+spine's north edge and is buffered from there to every slice, on M4 and M6
+above the slices, with its repeaters in the spine and the north edge rows. In each slice a tree of its own reaches every scan flop and clock gate.
 It is timed in ``shift`` only and is held at 0 in ``func``.
 
 Clock gating
@@ -438,3 +455,37 @@ the clock at its registers. Gates are therefore placed next to the registers
 they drive, so that they sit close to the leaves and the enable keeps most of
 the cycle. The SRAM clocks are not gated. The SRAMs are controlled by their
 read and write enables.
+
+First outline
+-------------
+
+On the first outline (slices of 91.320 x 125.000 um, run ``top-signoff-1``)
+the same trunk stood 211.3 um from the root to each first branch and 95.3 um
+from a first branch to each pair buffer, 354 um from the root to any slice
+clock pin. The figures below were read the same way as those of the second
+outline.
+
+.. list-table:: Clock figures of the first outline
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - ``clk`` port to the slice clock pins, sign-off parasitics
+     - 179.2 to 190.7 ps
+     - 124.7 to 134.8 ps
+   * - slice tree, mean and skew (``slice-signoff-3``)
+     - 223.3 ps, 23.5 ps
+     - 126.1 ps
+   * - ring-stop registers against the slices' registers
+     - +8.1 ps
+     - -0.4 ps
+   * - other spine registers against the slices' registers
+     - +9.9 ps
+     - -31.0 ps
+   * - insertion delay, flat
+     - 334.6 to 405.0 ps
+     - 183.9 to 260.0 ps
+   * - skew, flat
+     - 70.4 ps
+     - 76.0 ps
