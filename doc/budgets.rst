@@ -37,7 +37,7 @@ Lane and bank ports
 The top's lane and bank ports lie directly over or under the slice pins that
 they serve. The plan had the slice span the full height of the block, so that
 the top added only the pin stub and its vias, under 5 ps. As built, the slices
-stand 1.87 um below the north edge and 1.92 um above the south edge, and each
+stand 1.93 um below the north edge and 1.92 um above the south edge, and each
 port reaches its slice pin through a port buffer in the edge rows (Floorplan,
 section Edge rows). The larger term is the reference. The top's budgets count
 from the mean arrival at the top's own registers, which are spine sinks, while
@@ -72,12 +72,15 @@ which is what a register path from or to the pin may take. The bank input has
 the least because the response is registered at the port and checked in the
 next cycle.
 
-The 45 ps holds no port buffer. On the final top the buffer takes 25 to 48 ps
-at SS, and the top misses the slice's budgets at its pins by up to 23 ps on
-the inputs (lane and bank) and by 63 ps (lane) and 62 ps (bank) on the
-outputs, by the budgets report of the top's final layout (the layout of
-``top-signoff-1``). The top's own timing on the slice's routed views passes
-at every corner. The miss is listed in ``signoff/pending``.
+The 45 ps holds no port buffer. On the final top the inputs that feed only a
+slice pin take an LVT port buffer, and at SS they still reach the slice pins
+up to 1.4 ps (lane) and 0.9 ps (bank) after the slice's budgets of 420 and
+515 ps. At FF they change no earlier than 19 ps after the slice's ``-min``
+figure of -40 ps. The outputs leave the slice 63.8 ps (lane) and 50.3 ps
+(bank) less than its 489 and 394 ps at SS. These figures come from the
+budgets report of the top's final stage on its own extraction (``top-signoff-2``).
+The top's own timing on the slice's routed views passes at
+every corner (setup +7.1 ps at SS, hold +7.8 ps at FF, ``top-signoff-2``). The miss is listed in ``signoff/pending``.
 
 Ring pins
 ---------
@@ -86,7 +89,7 @@ A ring hop runs from the stop register of one slice to the stop register of
 its neighbour. The register stands at the edge where its leg enters the slice
 and drives straight across to the far pin, so a hop is made of:
 
-1. the launch register and the slice's width of wire to its far pin (91.3 um),
+1. the launch register and the slice's width of wire to its far pin (89.2 um),
    timed by the launching slice against its output budget;
 2. the channel, at most 10 um, which neither slice sees;
 3. the neighbour's stop logic (taking its own slot, inserting into a free one)
@@ -132,20 +135,21 @@ the input ``-min`` figure of the neighbour:
      - 309
 
 The sum is 955, 4 ps over the requirement. The split follows the work on each
-side. On the launch side the register's output crosses the slice, 91.3 um of
-M4 or M6 (about 17 fF), to the buffer that placement puts on every output
+side. On the launch side the register's output crosses the slice, 89.2 um of
+M4 or M6 (about 16 fF), to the buffer that placement puts on every output
 port. The plan estimated this at about 175 ps of the 309 for a 67.4 um slice.
-As routed, the latest ring output changes 255 ps after the slice's mean clock
-arrival at SS, which leaves 54 ps. On the capture side the stop logic selects
+As routed, the latest ring output changes 249 ps after the slice's mean clock
+arrival at SS, which leaves 60 ps. On the capture side the stop logic selects
 each slot's next value from the input, the slice's own element and the take
 decision, whose select fans out to the 95 bits of a slot, and leaves about
 550 ps for that. For hold, the launch side needs a far pin that changes no
 earlier than 30 ps after its mean. As routed, the earliest ring output changes
-57 ps after the mean at FF. The capture side takes a change at its mean, so a
+47 ps after the mean at FF. The capture side takes a change at its mean, so a
 capture register that lies late in the slice's window may need a hold buffer.
 The two routed figures come from a timing run on the layout of
-``slice-signoff-3`` with its extracted parasitics and the 5% derate, outside
-the sign-off command, which passes the slice on these budgets.
+``slice-tall-signoff-1`` with its extracted parasitics and the 5% derate,
+outside the sign-off command, which passes the slice on these budgets. The
+first outline's slice, 2.1 um wider, gave 255 ps at SS and 57 ps at FF.
 
 The hops between the spine's stops and slices 3 and 4 are inside the top and
 are timed there, against the slice's timing views.
@@ -164,7 +168,7 @@ Other inputs
      - 400
      - 0
      - the spine's synchronized reset, a register in the spine, up to about
-       355 um along the slices' north edge with five or six repeaters, and
+       375 um along the slices' north edge with five or six repeaters, and
        the 40 ps between a spine sink and the slices' mean. The plan's
        estimate of 330 ps at SS was made for 280 um and three repeaters, and
        the path was not reported alone on the final layout.
@@ -225,12 +229,12 @@ The top delivers ``clk`` to every slice clock pin 220 ps after the ``clk``
 port at SS, all eight pins within 15 ps of each other at SS and at FF, and the
 slice's own tree reaches every flop and SRAM clock pin 230 ps after its clock
 pin, within 40 ps. The mean insertion delay is therefore 450 ps at SS. As
-built, the pins see 182.0 to 189.4 ps at SS and 122.3 to 129.9 ps at FF, and
-the slice's tree 223.3 ps with 23.5 ps of skew (Clocking, section Latency
+built, the pins see 183.9 to 189.3 ps at SS and 128.8 to 134.4 ps at FF, and
+the slice's tree 230.7 ps with 34.5 ps of skew (Clocking, section Latency
 budget). The budget holds in all eight placements because every path from the
 root to a slice pin passes the same buffers and nearly the same wire, and
-mirroring changes nothing inside the slice (see Clocking, "Why the budget holds in every
-placement").
+mirroring changes nothing inside the slice (Clocking, section Why the budget
+holds in every placement).
 
 Because every port budget counts from the mean arrival at the level's own
 registers, the insertion delay cancels out of the slice's constraints, and
@@ -239,7 +243,9 @@ ring figures above assume the 15 ps between pins and a slice window of 40 ps
 (a register up to 20 ps on either side of the mean), and the lane and bank
 figures assume the 40 ps between the spine's sinks and the slices' mean. A
 slice tree or a top trunk that misses these windows makes the budgets
-optimistic by the excess.
+optimistic by the excess. The second outline's slice window is 42.1 ps at SS
+by the router's extraction (``slice-tall-signoff-1``), so the ring budgets are
+optimistic there by about 2 ps.
 
 What checks them
 ----------------
@@ -248,4 +254,9 @@ The slice's sign-off run holds its constraint files to the figures of this
 chapter, and times each level against them. Neither level's run sees the
 channel, the pin mismatch or the derate on the top's tree, so the ring hops
 and the lane and bank paths are also timed flat across both levels by the
-project's own script, for setup at SS and hold at SS and FF.
+project's own script, for setup at SS and hold at SS and FF. On the final layouts the flat run meets in both modes. Its worst setup path
+(+7.9 ps at SS) runs from ``bank_rsp_valid`` through the port buffer into
+slice 7, so the miss at the slice pins above costs no flat slack. Its worst
+hold (+6.8 ps at FF) lies inside slice 7, the same figure as the slice's own
+sign-off, and every ring hop meets with at least 157.6 ps of setup and 39.1 ps
+of hold.
