@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Pulpit-VLSU is delivered as one hard block, ``pulpit_vlsu``, of
-803.952 x 128.790 um. It is placed with its north edge towards the core's
+780.678 x 149.850 um. It is placed with its north edge towards the core's
 lane array and its south edge towards the L2 banks. Lane ``k`` connects above
 slice ``k`` and bank ``k`` below it, slice 0 being the westmost. The
 sequencer link, the register port, both clocks, both resets and ``scan_en``
@@ -37,6 +37,11 @@ Signal pins are on M5. VDD and VSS are the block's M9 straps. The block uses
 every layer from M1 to M9 over its whole outline, so nothing of the chip may
 be placed or routed inside it.
 
+The block was first built at 803.952 x 128.790 um, on slices of 91.320 um
+(Floorplan, section First outline). That outline is replaced by this one. The
+pins keep their edges, order and layers, but every slice's pins move with
+the slice, so a chip floorplan drawn for the first outline must be redrawn.
+
 Clocks
 ------
 
@@ -45,13 +50,13 @@ Clocks
 assumption about their phase. In scan shift both run at 10 ns. Both clocks
 must run whenever either reset is asserted.
 
-The block's insertion delay from the ``clk`` pin to its registers is 335 to
-405 ps at SS and 184 to 260 ps at FF as built (Clocking, section Latency
-budget), and at most 600 ps. The port budgets (Budgets chapter) are counted from
-the mean clock arrival at the block's port registers, not from the ``clk``
-pin, so the chip must clock the lane, L2 and sequencer registers that face the
-block with the same latency, or take the difference out of its own share of
-the budget.
+The block's insertion delay from the ``clk`` pin to its registers is 346.9
+to 423.4 ps at SS and 208.1 to 262.0 ps at FF as built (Clocking, section
+Latency budget), and at most 600 ps. The port budgets (Budgets chapter) are
+counted from the mean clock arrival at the block's port registers, not from
+the ``clk`` pin, so the chip must clock the lane, L2 and sequencer registers
+that face the block with the same latency, or take the difference out of its
+own share of the budget.
 
 No path runs from an input to an output inside the block, apart from the
 gating of ``scan_out`` by ``scan_en``.
@@ -104,10 +109,16 @@ The chain map is in the Clocking chapter, section Scan.
 Power
 -----
 
-The block takes VDD and VSS on its M9 straps. Its static drop limit of 2.5%
-per rail is counted from those straps, so the chip grid's own drop up to the
-straps comes on top of it and is the chip's to budget. The block is analysed
-on its workload with 1.5 mW added to each of its 16 SRAMs.
+The block takes VDD and VSS on its M9 straps, 90 of VDD and 91 of VSS, each
+net 8.64 um apart. Its static drop limit of 2.5% per rail is counted from
+those straps, so the chip grid's own drop up to the straps comes on top of it
+and is the chip's to budget. The analysis holds VDD ideal at 143 points and
+VSS at 172 points on the straps, where three rows of bumps about 50 um apart
+meet them (Floorplan, section Power grid), and a chip grid that feeds the
+block more sparsely must be analysed with it. The block is analysed on its
+workload with 1.5 mW added to each of its 16 SRAMs. On that workload it draws 175.3 mW at TT, of which 170.0 mW in the slices
+(``top-signoff-2``). Every SRAM figure rests on the kit's single typical view
+and is an estimate.
 
 Hand-off views
 --------------
