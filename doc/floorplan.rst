@@ -18,9 +18,9 @@ have their origin at the block's lower-left corner. This chapter describes
 the second outline of the slice, which is the layout of the block. Slice
 figures are measured on the final DEF of run ``slice-tall-signoff-1`` and
 top figures on the final DEF of run ``top-signoff-2`` unless another run is
-named. A name in parentheses is a run, or the record of several runs,
-and the records are kept in ``runs/``. The first outline is described at the
-end of the chapter.
+named. A name in parentheses is a run, or the record of several runs, and
+the records are kept in ``runs/``. The first outline is described at the end
+of the chapter.
 
 Slice outline
 -------------
@@ -298,12 +298,12 @@ input edge, across the slice and a channel, to the input logic of the next.
      - up to 39.0
 
 The long hop into the spine is the one that needs setup work, and the short
-hop out of it the one that needs hold work. On the final layout every one of the 18 hops meets
-setup and hold in flat timing across both levels, in both modes, with at least
-157.6 ps of setup at SS (slice 1 into slice 2) and 39.1 ps of hold at FF (the
-spine's east stop into slice 4). The flat run is the project's own
-(``make flat-timing``) on the netlists and parasitics of both levels' sign-off
-runs.
+hop out of it the one that needs hold work. On the final layout every one of
+the 18 hops meets setup and hold in flat timing across both levels, in both
+modes, with at least 157.6 ps of setup at SS (slice 1 into slice 2) and 39.1
+ps of hold at FF (the spine's east stop into slice 4). The flat run is the
+project's own (``make flat-timing``) on the netlists and parasitics of both
+levels' sign-off runs.
 
 Data-ring turns
 ~~~~~~~~~~~~~~~
@@ -627,11 +627,11 @@ typical one, so every SRAM power figure is an estimate.
 The top's analysis must carry each slice's full power on the top's workload,
 its cells and both SRAMs, drawn at that slice's M6 pins. The slices' cell
 current flows through M7 to M9 as well, and an analysis that leaves it out
-understates the drop at the slice pins. In ``top-signoff-2`` every slice drew its
-own run's 21.25 mW (14.76 mW in its SRAMs), and the block 175.32 mW in all, of
-which 5.35 mW in the top's own cells. A run of the first
-outline that counted the slices at 0 W read 0.40% against 0.97%, so no figure
-smaller than the slice's own run may stand in for it (``top-signoff-1``).
+understates the drop at the slice pins. In ``top-signoff-2`` every slice drew
+its own run's 21.25 mW (14.76 mW in its SRAMs), and the block 175.32 mW in
+all, of which 5.35 mW in the top's own cells. A run of the first outline that
+counted the slices at 0 W read 0.40% against 0.97%, so no figure smaller than
+the slice's own run may stand in for it (``top-signoff-1``).
 
 First outline
 -------------
