@@ -314,10 +314,10 @@ As built, the trunk reaches the slice pins about 30 ps earlier than its
 budget at SS, because its buffers are of the LVT threshold (an RVT trunk gave
 225.8 to 230.2 ps on the first outline, ``top-cts-1``). The budgets count
 from the mean arrival at each level's registers, so the earlier arrival
-changes no port budget. The inner pairs (slices 2 and 3, 4 and 5) arrive 2 to
+changes no port budget. The inner pairs (slices 2 and 3, 4 and 5) arrive 1 to
 4 ps later than the outer ones at both corners. The flow's own extraction
-reads the pins at 179.5 to 183.2 ps at SS (3.7 ps) and 120.2 to 124.0 ps at
-FF (3.8 ps), and the spread stays inside 15 ps by either.
+reads the pins at 179.5 to 183.2 ps at SS (3.6 ps) and 120.2 to 124.0 ps at
+FF (3.9 ps), and the spread stays inside 15 ps by either.
 
 The latest sink at SS is a register of the spine's address generator, since
 the spine's own branch lands 34 ps after the slices' registers there, and the
@@ -327,10 +327,12 @@ ring-stop copies and their delay buffers to the window of the slice pins, as
 the plan's budget put it, and fails there (57.5 ps at SS, 36.2 ps at FF),
 since as built the ring stops are matched to the slices at their registers
 and not at a leaf. This failure is listed in ``signoff/pending``.
+
 The sign-off run of the top reads a mean arrival of 382.6 ps at SS and
-227.0 ps at FF over the top's own registers, with 59.8 ps of skew among
-them and a largest clock-pin slew of 29.2 ps at TT (``top-signoff-2``). The load of the SRAM clock pins comes from the slice's
-single typical SRAM view, so the figures that include them are estimates.
+227.0 ps at FF over the top's own registers, with 59.8 ps of skew among them
+and a largest clock-pin slew of 29.2 ps at TT (``top-signoff-2``). The load of
+the SRAM clock pins comes from the slice's single typical SRAM view, so the
+figures that include them are estimates.
 
 Why the budget holds in every placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,8 +438,9 @@ RTL and keep their names through synthesis.
 In ``shift`` both clocks run at 10 ns and every clock gate is open, since
 ``scan_en`` drives the test enable of every gate. ``scan_en`` enters at the
 spine's north edge and is buffered from there to every slice, on M4 and M6
-above the slices, with its repeaters in the spine and the north edge rows. In each slice a tree of its own reaches every scan flop and clock gate.
-It is timed in ``shift`` only and is held at 0 in ``func``.
+above the slices, with its repeaters in the spine and the north edge rows. In
+each slice a tree of its own reaches every scan flop and clock gate. It is
+timed in ``shift`` only and is held at 0 in ``func``.
 
 Clock gating
 ------------
