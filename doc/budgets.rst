@@ -42,8 +42,9 @@ port reaches its slice pin through a port buffer in the edge rows (Floorplan,
 section Edge rows). The larger term is the reference. The top's budgets count
 from the mean arrival at the top's own registers, which are spine sinks, while
 the slice counts from the mean at its own sinks. The clock plan holds the
-spine sinks within 40 ps of the slices' mean. Every lane and bank budget of the slice is therefore the
-top's budget plus 45 ps, and every ``-min`` figure is the top's less 40 ps.
+spine sinks within 40 ps of the slices' mean. Every lane and bank budget of
+the slice is therefore the top's budget plus 45 ps, and every ``-min`` figure
+is the top's less 40 ps.
 
 .. list-table:: Lane and bank budgets
    :header-rows: 1
@@ -74,13 +75,14 @@ next cycle.
 
 The 45 ps holds no port buffer. On the final top the inputs that feed only a
 slice pin take an LVT port buffer, and at SS they still reach the slice pins
-up to 1.4 ps (lane) and 0.9 ps (bank) after the slice's budgets of 420 and
-515 ps. At FF they change no earlier than 19 ps after the slice's ``-min``
-figure of -40 ps. The outputs leave the slice 63.8 ps (lane) and 50.3 ps
-(bank) less than its 489 and 394 ps at SS. These figures come from the
-budgets report of the top's final stage on its own extraction (``top-signoff-2``).
-The top's own timing on the slice's routed views passes at
-every corner (setup +7.1 ps at SS, hold +7.8 ps at FF, ``top-signoff-2``). The miss is listed in ``signoff/pending``.
+up to 1.4 ps (lane) and 0.9 ps (bank) after the slice's budgets of 420 and 515
+ps. At FF they change no earlier than 19 ps after the slice's ``-min`` figure
+of -40 ps. The outputs leave the slice 63.8 ps (lane) and 50.3 ps (bank) less
+than its 489 and 394 ps at SS. These figures come from the budgets report of
+the top's final stage on its own extraction (``top-signoff-2``). The top's own
+timing on the slice's routed views passes at every corner (setup +7.1 ps at
+SS, hold +7.8 ps at FF, ``top-signoff-2``). The miss is listed in
+``signoff/pending``.
 
 Ring pins
 ---------
@@ -254,9 +256,9 @@ The slice's sign-off run holds its constraint files to the figures of this
 chapter, and times each level against them. Neither level's run sees the
 channel, the pin mismatch or the derate on the top's tree, so the ring hops
 and the lane and bank paths are also timed flat across both levels by the
-project's own script, for setup at SS and hold at SS and FF. On the final layouts the flat run meets in both modes. Its worst setup path
-(+7.9 ps at SS) runs from ``bank_rsp_valid`` through the port buffer into
-slice 7, so the miss at the slice pins above costs no flat slack. Its worst
-hold (+6.8 ps at FF) lies inside slice 7, the same figure as the slice's own
-sign-off, and every ring hop meets with at least 157.6 ps of setup and 39.1 ps
-of hold.
+project's own script, for setup at SS and hold at SS and FF. On the final
+layouts the flat run meets in both modes. Its worst setup path (+7.9 ps at SS)
+runs from ``bank_rsp_valid`` through the port buffer into slice 7, so the miss
+at the slice pins above costs no flat slack. Its worst hold (+6.8 ps at FF)
+lies inside slice 7, the same figure as the slice's own sign-off, and every
+ring hop meets with at least 157.6 ps of setup and 39.1 ps of hold.
