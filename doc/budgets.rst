@@ -79,9 +79,9 @@ up to 1.4 ps (lane) and 0.9 ps (bank) after the slice's budgets of 420 and 515
 ps. At FF they change no earlier than 19 ps after the slice's ``-min`` figure
 of -40 ps. The outputs leave the slice 63.8 ps (lane) and 50.3 ps (bank) less
 than its 489 and 394 ps at SS. These figures come from the budgets report of
-the top's final stage on its own extraction (``top-signoff-2``). The top's own
+the top's final stage on its own extraction (``top-outline-2-signoff-2``). The top's own
 timing on the slice's routed views passes at every corner (setup +7.1 ps at
-SS, hold +7.8 ps at FF, ``top-signoff-2``). The miss is listed in
+SS, hold +7.8 ps at FF, ``top-outline-2-signoff-2``). The miss is listed in
 ``signoff/pending``.
 
 Ring pins

@@ -130,7 +130,7 @@ clock pin of each slice beside it. The slice clock pin is on the slice's
 centre line, which a mirrored slice keeps in place.
 
 Figures of the trunk are measured on the final DEF of
-``top-signoff-2``.
+``top-outline-2-signoff-2``.
 
 .. list-table:: Trunk buffers
    :header-rows: 1
@@ -236,7 +236,7 @@ The budget is given at SS, and the spread at SS and at FF. The figures at the
 slice clock pins, the flat insertion delay and the flat skew are read by the
 project's clock-tree script (``make clock-tree``) on the final netlists and
 extracted parasitics of both levels' sign-off runs (``slice-tall-signoff-1``
-and ``top-signoff-2``). The mean arrival at the spine's registers against the
+and ``top-outline-2-signoff-2``). The mean arrival at the spine's registers against the
 slices' registers is read by the top flow's final stage on its own
 extraction, the slice counted by its timing view. The slice's own tree is
 measured by the slice's sign-off run.
@@ -330,7 +330,7 @@ and not at a leaf. This failure is listed in ``signoff/pending``.
 
 The sign-off run of the top reads a mean arrival of 382.6 ps at SS and
 227.0 ps at FF over the top's own registers, with 59.8 ps of skew among them
-and a largest clock-pin slew of 29.2 ps at TT (``top-signoff-2``). The load of
+and a largest clock-pin slew of 29.2 ps at TT (``top-outline-2-signoff-2``). The load of
 the SRAM clock pins comes from the slice's single typical SRAM view, so the
 figures that include them are estimates.
 

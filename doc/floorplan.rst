@@ -17,7 +17,7 @@ near edge is the west edge and the far edge the east edge. Block coordinates
 have their origin at the block's lower-left corner. This chapter describes
 the second outline of the slice, which is the layout of the block. Slice
 figures are measured on the final DEF of run ``slice-tall-signoff-1`` and
-top figures on the final DEF of run ``top-signoff-2`` unless another run is
+top figures on the final DEF of run ``top-outline-2-signoff-2`` unless another run is
 named. A name in parentheses is a run, or the record of several runs, and
 the records are kept in ``runs/``. The first outline is described at the end
 of the chapter.
@@ -600,11 +600,11 @@ since a slice cell sees the top's drop at its slice pins plus the slice's own.
    * - at the top, anywhere (the spine's cells included)
      - 1.5%
      - 10.5 mV
-     - 0.90% on VDD, 0.88% on VSS (``top-signoff-2``)
+     - 0.90% on VDD, 0.88% on VSS (``top-outline-2-signoff-2``)
    * - at the top, on every slice's M6 pins
      - 1.2%
      - 8.4 mV
-     - 0.90% on VDD, 0.88% on VSS (``top-signoff-2``)
+     - 0.90% on VDD, 0.88% on VSS (``top-outline-2-signoff-2``)
    * - worst slice cell, 1.2% + 1.0%
      - 2.2%
      - 15.4 mV
@@ -612,7 +612,7 @@ since a slice cell sees the top's drop at its slice pins plus the slice's own.
 
 The top's worst drop lies at slice pins, at slice 7 on VDD and at slice 4 on
 VSS. The project's own script reads the drop at every slice's M6 pins from
-the voltage files of ``top-signoff-2``, 0.77% to 0.90% on VDD and 0.74% to
+the voltage files of ``top-outline-2-signoff-2``, 0.77% to 0.90% on VDD and 0.74% to
 0.88% on VSS (``make slice-ir-drop``). The voltage file holds one node for
 each slice, so the script reads one figure a slice and cannot show how the
 drop varies along its straps.
@@ -627,7 +627,7 @@ typical one, so every SRAM power figure is an estimate.
 The top's analysis must carry each slice's full power on the top's workload,
 its cells and both SRAMs, drawn at that slice's M6 pins. The slices' cell
 current flows through M7 to M9 as well, and an analysis that leaves it out
-understates the drop at the slice pins. In ``top-signoff-2`` every slice drew
+understates the drop at the slice pins. In ``top-outline-2-signoff-2`` every slice drew
 its own run's 21.25 mW (14.76 mW in its SRAMs), and the block 175.32 mW in
 all, of which 5.35 mW in the top's own cells. A run of the first outline that
 counted the slices at 0 W read 0.40% against 0.97%, so no figure smaller than

@@ -117,7 +117,7 @@ VSS at 172 points on the straps, where three rows of bumps about 50 um apart
 meet them (Floorplan, section Power grid), and a chip grid that feeds the
 block more sparsely must be analysed with it. The block is analysed on its
 workload with 1.5 mW added to each of its 16 SRAMs. On that workload it draws
-175.3 mW at TT, of which 170.0 mW in the slices (``top-signoff-2``). Every
+175.3 mW at TT, of which 170.0 mW in the slices (``top-outline-2-signoff-2``). Every
 SRAM figure rests on the kit's single typical view and is an estimate.
 
 Hand-off views
