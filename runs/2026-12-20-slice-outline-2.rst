@@ -42,7 +42,7 @@ Every script that places something against the edges already takes its
 figures from the die, the core and the SRAMs, so the macros, pins, ring
 regions, corridor and power grid followed the new outline without change. The
 ring pins spread over the taller edges, one group every 4.24 tracks instead of
-3.44. The M6 straps (pitch 10.24 um) end with a VSS strap at 140.8 um, below
+3.44. The M6 straps (pitch 10.24 um) end with a VDD strap at 140.8 um, below
 the corridor from 144 um. The floorplan check now reads the settings of the
 variant, fails a die whose height differs from ``SLICE_HEIGHT``, and expects
 the placed design to fill the core less by the allowance for growth
