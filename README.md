@@ -139,4 +139,7 @@ Every miss also stands in `signoff/pending` with its figure.
   routing allows up to 150; detailed routing closes with no violation. The
   top's global route leaves 6 edges one track over, each with free
   tracks.
+- The slice's clock window by the router's extraction is 42.1 ps at SS on
+  the 5:1 outline, over the 40 ps that the ring budgets assume (sign-off
+  reads 34.5 ps of skew). Flat timing meets every ring hop by 39 ps or more.
 - Figures that rest on the SRAM's typical-only timing view are estimates.
