@@ -1,4 +1,4 @@
-# Pulpit-VLSU top level: spine, clock strip and ring ends, with eight hardened lane slices
+# Pulpit-VLSU top level: spine, clock trunk and ring turns, with eight hardened lane slices
 kind = "block"
 kit = "asap7"
 
@@ -74,3 +74,8 @@ max = 26
 [[goal]]
 figure = "bench_credit_return_cycles"
 max = 6
+
+# block outline at RTL freeze: slices at 48% utilization, about 5:1 (780.678 x 149.850 um)
+[[goal]]
+figure = "die_area_um2"
+max = 117000
