@@ -28,8 +28,8 @@ ci-layout:
 	$(MAKE) --no-print-directory synth-top SLICE_LIB=
 
 ci-early:
-	signoff run signoff/vlsu_slice.toml -D outline=$(OUTLINE_SUFFIX) --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/slice_early
-	signoff run signoff/pulpit_vlsu.toml -D outline=$(OUTLINE_SUFFIX) --early build/synth/pulpit_vlsu/synth.v --out $(CI_OUT)/top_early
+	signoff run signoff/vlsu_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CI_OUT)/slice_early
+	signoff run signoff/pulpit_vlsu.toml --early build/synth/pulpit_vlsu/synth.v --out $(CI_OUT)/top_early
 
 ci:
 	@passed=0; failed=0; \
@@ -43,17 +43,17 @@ ci:
 # sign-off: every level from the sources to GDS, ECOs included, the sign-off command on each
 # level, then the own scripts; a failing step does not stop the others, and the target fails
 SIGNOFF_OUT := build/signoff
-SIGNOFF_SLICE_RUN := $(SIGNOFF_OUT)/vlsu_slice$(OUTLINE_SUFFIX)
-SIGNOFF_TOP_RUN := $(SIGNOFF_OUT)/pulpit_vlsu$(OUTLINE_SUFFIX)
+SIGNOFF_SLICE_RUN := $(SIGNOFF_OUT)/vlsu_slice
+SIGNOFF_TOP_RUN := $(SIGNOFF_OUT)/pulpit_vlsu
 
 signoff-slice:
 	$(MAKE) --no-print-directory layout-slice views-slice
-	signoff run signoff/vlsu_slice.toml -D outline=$(OUTLINE_SUFFIX) --out $(SIGNOFF_SLICE_RUN)
+	signoff run signoff/vlsu_slice.toml --out $(SIGNOFF_SLICE_RUN)
 
 signoff-top:
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory place-top cts-top route-top final-top eco-top
-	signoff run signoff/pulpit_vlsu.toml -D outline=$(OUTLINE_SUFFIX) --out $(SIGNOFF_TOP_RUN)
+	signoff run signoff/pulpit_vlsu.toml --out $(SIGNOFF_TOP_RUN)
 
 own-checks:
 	$(MAKE) --no-print-directory flat-timing targets xcheck scan-shift-slice

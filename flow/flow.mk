@@ -1,19 +1,7 @@
 include tools/pnr.mk
 
-# Outline of the slice: tall, the block's 5:1 outline, or base, the first one at 125 um. A variant's
-# settings file includes the base settings and overrides some of them, and it builds in a folder
-# of its own. The top and the sign-off configurations follow the same outline.
-SLICE_OUTLINE ?= tall
-OUTLINE_SUFFIX := $(if $(filter base,$(SLICE_OUTLINE)),,_$(SLICE_OUTLINE))
 SLICE_CONFIG_FILES := flow/vlsu_slice/config.mk
 SLICE_BUILD := build/flow/vlsu_slice
-ifneq ($(SLICE_OUTLINE),base)
-ifeq ($(wildcard flow/vlsu_slice/outline_$(SLICE_OUTLINE).mk),)
-$(error no slice outline $(SLICE_OUTLINE): flow/vlsu_slice/outline_$(SLICE_OUTLINE).mk is missing)
-endif
-SLICE_CONFIG_FILES += flow/vlsu_slice/outline_$(SLICE_OUTLINE).mk
-SLICE_BUILD := build/flow/vlsu_slice_$(SLICE_OUTLINE)
-endif
 SLICE_CONFIG := $(lastword $(SLICE_CONFIG_FILES))
 slice_setting = $(shell sed -n 's/^export $(1) = //p' $(SLICE_CONFIG_FILES) | tail -n 1)
 SLICE_RESULTS := $(SLICE_BUILD)/results/asap7/vlsu_slice/base

@@ -2,18 +2,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tools/pnr_top.mk
 
 TOP_CONFIG := $(abspath flow/pulpit_vlsu/config.mk)
 
-# outline of the slice that the top is built on, the slice flow's own by
-# default: tall (5:1) or base (the first), each in a work folder of its own
-TOP_OUTLINE ?= $(or $(SLICE_OUTLINE),tall)
-ifeq ($(TOP_OUTLINE),tall)
-TOP_WORK := $(abspath build/flow/pulpit_vlsu_tall)
-TOP_SLICE_BUILD := $(abspath build/flow/vlsu_slice_tall)
-else ifeq ($(TOP_OUTLINE),base)
 TOP_WORK := $(abspath build/flow/pulpit_vlsu)
 TOP_SLICE_BUILD := $(abspath build/flow/vlsu_slice)
-else
-$(error TOP_OUTLINE is base or tall, not $(TOP_OUTLINE))
-endif
 TOP_RESULTS := $(TOP_WORK)/results/asap7/pulpit_vlsu/base
 TOP_SCRIPTS := $(abspath flow/pulpit_vlsu)
 TOP_STAGE ?= 3_place
@@ -27,15 +17,6 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp33_* *xp5_* *xp25_* *xp2_* *xp75_* INVxp67_* NAN
 TOP_NETLIST ?= $(abspath build/synth/pulpit_vlsu/synth.v)
 TOP_SDC ?= $(abspath constraints/pulpit_vlsu_func.sdc)
 SLICE_VIEWS ?= $(TOP_SLICE_BUILD)/views
-
-# Until an outline's slice has written its Liberty, the top reads today's
-# slice Liberty, which has the same pins, beside the new LEF. Such a trial
-# judges floorplan, placement and routing, and its timing is not the new
-# slice's.
-SLICE_LIB_VIEWS ?= $(if $(wildcard $(SLICE_VIEWS)/vlsu_slice_SS.lib),$(SLICE_VIEWS),$(abspath build/flow/vlsu_slice/views))
-ifneq ($(SLICE_LIB_VIEWS),$(SLICE_VIEWS))
-$(info slice timing views from $(SLICE_LIB_VIEWS), since $(SLICE_VIEWS) has no Liberty yet)
-endif
 
 # The flow reads copies of the slice's views. A placement-stage view stands
 # in for the routed slice with the planned tree's latency on every clock arc
@@ -54,9 +35,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile 
 	TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_VIEWS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
-ifneq ($(TOP_OUTLINE),base)
 TOP_FLOW += TOP_SLICE_GDS=$(TOP_SLICE_BUILD)/final.gds
-endif
 TOP_OPEN = $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) run
 
 .PHONY: eco-top report-top-budgets report-top-cells top-views floorplan-top place-top cts-top grt-top route-top final-top top-def check-top-floorplan image-top report-top-trunk report-top-endpoints
@@ -64,7 +43,7 @@ TOP_OPEN = $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) run
 top-views:
 	mkdir -p $(TOP_VIEWS)
 	python3 $(TOP_SCRIPTS)/abstract_lef.py $(SLICE_VIEWS)/vlsu_slice.lef $(TOP_VIEWS)/vlsu_slice.lef
-	$(foreach corner,SS TT FF,python3 $(TOP_SCRIPTS)/stand_in_view.py $(SLICE_LIB_VIEWS)/vlsu_slice_$(corner).lib \
+	$(foreach corner,SS TT FF,python3 $(TOP_SCRIPTS)/stand_in_view.py $(SLICE_VIEWS)/vlsu_slice_$(corner).lib \
 	  $(TOP_VIEWS)/vlsu_slice_$(corner).lib $(TOP_VIEW_INSERTION_$(corner)) $(TOP_VIEW_CLOCK_PIN) &&) true
 
 floorplan-top: top-views

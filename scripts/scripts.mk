@@ -2,8 +2,8 @@ SCRIPTS_OUT := build/scripts
 
 # inputs: the final netlists, DEFs, parasitics and voltage files of each level's sign-off run
 SIGNOFF_RUNS ?= build/signoff
-TARGETS_TOP_RUN ?= $(SIGNOFF_RUNS)/pulpit_vlsu$(OUTLINE_SUFFIX)
-TARGETS_SLICE_RUN ?= $(SIGNOFF_RUNS)/vlsu_slice$(OUTLINE_SUFFIX)
+TARGETS_TOP_RUN ?= $(SIGNOFF_RUNS)/pulpit_vlsu
+TARGETS_SLICE_RUN ?= $(SIGNOFF_RUNS)/vlsu_slice
 FLAT_TOP_NETLIST ?= $(TARGETS_TOP_RUN)/layout/final.v
 FLAT_SLICE_NETLIST ?= $(TARGETS_SLICE_RUN)/layout/final.v
 FLAT_TOP_PARASITICS ?= $(TARGETS_TOP_RUN)/parasitics

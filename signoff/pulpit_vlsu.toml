@@ -1,19 +1,16 @@
-include = ["signoff/pulpit_vlsu.limits.toml", "signoff/pulpit_vlsu_sources$outline.toml"]
+include = ["signoff/pulpit_vlsu.limits.toml", "signoff/pulpit_vlsu_sources.toml"]
 design = "designs/pulpit_vlsu.json"
-name = "pulpit_vlsu$outline"
+name = "pulpit_vlsu"
 
-# The slice's outline that the top is built on: _tall for the block's 5:1
-# outline, empty for the first (-D outline=). The layout's files, the
-# slice's views and the die's supply bumps follow it. A diagnostic run may
-# point at another set of views with -D views=DIR.
+# A diagnostic run may point at another set of the slice's views with
+# -D views=DIR.
 [vars]
-outline = "_tall"
-views = "build/flow/vlsu_slice$outline/views"
+views = "build/flow/vlsu_slice/views"
 
 [files]
 synth = "build/synth/pulpit_vlsu/synth.v"
-def = "build/flow/pulpit_vlsu$outline/final.def"
-gds = "build/flow/pulpit_vlsu$outline/final.gds"
+def = "build/flow/pulpit_vlsu/final.def"
+gds = "build/flow/pulpit_vlsu/final.gds"
 
 # the kit's model of the register file has the wrong ports
 [[macro]]
@@ -23,8 +20,8 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 [[macro]]
 name = "vlsu_slice"
 # the abstract as the layout read it, each layer's obstruction in one piece
-lef = "build/flow/pulpit_vlsu$outline/views/vlsu_slice.lef"
-gds = "build/flow/vlsu_slice$outline/final.gds"
+lef = "build/flow/pulpit_vlsu/views/vlsu_slice.lef"
+gds = "build/flow/vlsu_slice/final.gds"
 lib = { slow = "$views/vlsu_slice_SS.lib", typical = "$views/vlsu_slice_TT.lib", fast = "$views/vlsu_slice_FF.lib" }
 
 [[mode]]

@@ -1,4 +1,4 @@
-# The supplies of the die on the slice's second outline come in through 93
+# The supplies of the die come in through 93
 # bumps of 16 um on M9, 25 um apart along three rows 50 um apart, VDD and
 # VSS alternating (flow/pulpit_vlsu/bumps.py lists the points where each
 # bump meets its net's straps). A VDD bump of the middle row meets a single

@@ -1,15 +1,11 @@
 include = "signoff/vlsu_slice.limits.toml"
 design = "designs/vlsu_slice.json"
-name = "vlsu_slice$outline"
-
-# the layout's outline: _tall for the block's 5:1 outline, empty for the first (-D outline=)
-[vars]
-outline = "_tall"
+name = "vlsu_slice"
 
 [files]
-synth = "build/flow/vlsu_slice$outline/synth.v"
-def = "build/flow/vlsu_slice$outline/final.def"
-gds = "build/flow/vlsu_slice$outline/final.gds"
+synth = "build/flow/vlsu_slice/synth.v"
+def = "build/flow/vlsu_slice/final.def"
+gds = "build/flow/vlsu_slice/final.gds"
 
 # the kit's model of the register file has the wrong ports
 [[macro]]

@@ -21,9 +21,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export SLICE_HEIGHT = 125.0
+export SLICE_HEIGHT = 146.0
 export SLICE_UTILIZATION = 48
-export SLICE_AREA_GROWTH = 1.0
+export SLICE_AREA_GROWTH = 1.16
 export SLICE_MARGIN_X = 0.432
 # offset of the M5 tracks that the platform lays
 export SLICE_M5_OFFSET = 0.012
@@ -89,4 +89,4 @@ export SLICE_ROUTE_OVERFLOW_LIMIT = 150
 
 # ECO on the routed database
 export SLICE_ECO_SETUP_MARGIN = 0
-export SLICE_ECO_HOLD_MARGIN = 0
+export SLICE_ECO_HOLD_MARGIN = 8
