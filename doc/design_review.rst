@@ -8,7 +8,8 @@ to a change of the plan before the specification was written. A second review
 found the five cases of the second table, which were fixed in the
 specification and the interface, except the last, which concerns the layout.
 The third table reviews the two changes to the architecture that were made
-during implementation. Its fixes are open.
+during implementation. The fixes of C1 to C4 are specified but not yet
+built, so the runs named for them still fail.
 
 A covering run named below is a run of the top-level testbench, a Murphi model
 (see Models) or one of the project's timing and layout scripts. Where the run
@@ -265,10 +266,12 @@ cycle ``t`` is the one in which the first operation's group issues.
        the second load's requests queue behind the first and leave 7 cycles
        late for as long as that load lasts. Late elements then take slots
        that the on-time elements of later operations need.
-     - None within this scheme. A bank takes one request a cycle, so where
-       its hold falls between two operations the requests of both are due in
-       the same cycles and some must leave late, whatever the queue order.
-       The miss stays pending with its figures.
+     - Specified. Every hold is spent after the single read at the source,
+       in the response buffer and in a new store-data buffer, which release
+       each word at its due cycle, up to two a cycle for different
+       destinations. The local pair is held to the common path too, since
+       the trace of the workload run (run rate-trace) showed every lane
+       losing about 10 cycles at a change from its own bank to a remote one.
      - workload run (fails)
    * - C2
      - medium
@@ -283,11 +286,12 @@ cycle ``t`` is the one in which the first operation's group issues.
        cycles late to the end of the store. The claim that on-time elements
        in one slot come from one group holds only among loads or among
        stores.
-     - Open. Store holds grow by 5 cycles (``17 - reach(s) - hops(s, d)``,
-       at most 15, which the four-bit age counters still reach), so that both
-       kinds take 19 cycles. Stores then reach a bank later than now, so the
-       ordering rule still holds. The command credit loop grows to 23
-       cycles, within 24, and the bank credit loop of stores to 26 (see C3).
+     - Specified. A store command waits a fixed 5 cycles before its
+       store-buffer read, so loads and stores both reach a destination of
+       rank ``rd`` ``16 + rd`` cycles after issue and on-time elements of the
+       two kinds never meet. Store data reaches a bank later than before, so
+       the ordering rule still holds. The bank credit loop of stores grows to
+       27 cycles, covered by 28 bank-queue entries.
      - review_c2 run (``make sim-review``): 100 store elements reach their
        banks up to 5 cycles late, and issue stops for 12 cycles, all of them
        a pause for a waiting slice (``WAIT_EVENTS`` 12)
@@ -300,11 +304,10 @@ cycle ``t`` is the one in which the first operation's group issues.
        store. Bank 0's credits then return 28 cycles after issue instead of
        21, against 24 credits, and issue stops for about 4 cycles. The bank
        credits were sized on on-time elements only.
-     - Open. The bank queue and its credits are sized for the longest store
-       loop with the lateness that a hold can leave, 28 entries now and 33
-       with the change of C2, at 93 bits an entry in each slice. Otherwise
-       the specification states the stall, which ends the lateness, and the
-       rate figure counts it.
+     - Specified. No command waits in the command queue for its hold, so
+       the second store's commands for bank 0 leave on time. The longest
+       bank credit loop is then 27 cycles, for stores into banks 0 and 7,
+       within 28 bank-queue entries.
      - review_c3 run (``make sim-review``): 153 store elements reach their
        banks up to 7 cycles late, and issue stops for 4 cycles without a
        waiting slice. The store rate at other queue depths is not run, since
@@ -319,11 +322,9 @@ cycle ``t`` is the one in which the first operation's group issues.
        7 cycles late and reaches lane 0 31 cycles after the sequencer
        handshake, against the limit of 26. No bank or lane is busy, and
        before the change this element took 24 cycles.
-     - Open. The entry behind a held load request may leave first when it
-       is a load request whose hold has run out. Loads need no order among
-       themselves, and store data still never passes a load. Otherwise the
-       specification states 31 cycles behind another operation's held
-       request, and the limit is read to exclude that case.
+     - Specified. No request waits in the bank queue for its hold, so the
+       second load's request leaves one cycle after the first's, on time,
+       and its element reaches lane 0 24 cycles after its handshake.
      - review_c4 run (``make sim-review``): the second load's element from
        bank 7 reaches lane 0 31 cycles after its handshake, against the
        limit of 26 (the first load's farthest pair takes 24). The run fails,

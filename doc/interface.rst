@@ -302,10 +302,12 @@ back-to-back unit-stride stores, with every lane offering data, take eight
 elements per cycle. Strides of an even number of words meet on banks and run
 slower. No target is set for them.
 
-A load element reaches its lane 24 cycles after the sequencer handshake when
-nothing else is in flight, for the farthest bank and lane (bank 0 to lane 7,
-or bank 7 to lane 0), with a bank that answers 4 cycles after the request
-transfer. The specification's limit is 26 cycles.
+When nothing else is in flight and the bank answers 4 cycles after the
+request transfer, a load element reaches its lane after the same number of
+cycles from every bank, counted from the sequencer handshake: 24 for lanes 0
+and 7, 23 for lanes 1 and 6, 22 for lanes 2 and 5 and 21 for lanes 3 and 4.
+This also holds for a load issued in the cycle after another load whose
+request meets its own in a bank. The specification's limit is 26 cycles.
 
 Bank port
 ---------
@@ -437,8 +439,9 @@ it starts while the core is out of reset.
 
 A write to a counter clears it whatever the data. Events of the core clock
 cycle before the clearing write takes effect are lost with it. ``wait_limit`` is the number of
-cycles that a ready element may wait for its data-ring slot before the slice
-asks the spine to pause issue; 0 turns the pause off.
+cycles that an element may wait to leave its slice after its due cycle
+(Specification, section Equal path length) before the slice asks the spine
+to pause issue; 0 turns the pause off.
 
 Resets
 ------

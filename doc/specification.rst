@@ -49,14 +49,23 @@ The constants below are in ``vlsu_pkg``.
      - 96
      - lane tags count modulo twice ``OUTSTANDING_GROUPS``
    * - ``BANK_QUEUE_DEPTH``
-     - 24
+     - 28
      - bank-queue entries and bank credits per bank
    * - ``COMMAND_QUEUE_DEPTH``
-     - 24
+     - 18
      - store-command queue entries and command credits per lane
-   * - ``RESPONSE_BUFFER_DEPTH``
+   * - ``READ_QUEUE_DEPTH``
      - 8
-     - reads outstanding at one bank, with their responses
+     - reads outstanding at one bank, from the request register to the
+       response
+   * - ``RESPONSE_BUFFER_DEPTH``
+     - 15
+     - reads from the request register until their words leave the slice,
+       and response-buffer entries
+   * - ``STORE_DATA_DEPTH``
+     - 10
+     - store words from the store-buffer read until they leave the slice, and
+       store-data buffer entries
    * - ``LANDING_BUFFER_DEPTH``
      - 8
      - landing-buffer entries per lane
@@ -199,29 +208,29 @@ first: outward if ``d`` is in the same half with a higher rank, inward
 otherwise. Traffic between a bank and the lane of the same slice takes the
 local path and never uses the ring. At its stop a slice sees slot ``d = s``
 of each leg's input and takes the element if it can; it inserts its own
-element into an empty slot of the leg's output. An element already on the
+elements, up to two a cycle on the two legs together, into empty slots of
+the legs' outputs. An element already on the
 ring is never held back, so a slot that is full at the input stays full at
 the output unless its destination takes it.
 
 Equal path length
 ~~~~~~~~~~~~~~~~~
 
-A slot that passes a stop full every cycle would keep that stop's own
-element out for as long as the stream lasts. At a change of rotation between
-two unit-stride operations, lane ``d`` briefly receives from two banks: the
-bank of the older operation and that of the newer one. If the newer bank is
-nearer to ``d`` on the same leg, the older bank's elements, issued up to six
-cycles earlier but with the longer path, pass the newer bank's stop in slot
-``d`` just when the newer bank wants to insert. The newer bank then carries a
-backlog that it never works off at full rate, and its buffers fill until
-issue stops. Every remote element is therefore held at its source so that
-its whole path, from issue to its destination's stop, takes the same number
-of cycles as the longest one. Two on-time elements in one slot at one stop
-would then have been issued in the same cycle, that is in one group, which
-has only one element per destination.
+Every element, load data or store data, reaches its destination ``d``
+exactly ``16 + rd`` cycles after the cycle in which it was issued, where
+``rd`` is the destination's rank. For a remote pair this is the cycle in
+which the element is in slot ``d`` at the input of ``d``'s stop. For the
+local pair it is the cycle in which the word is written into the own landing
+buffer or bank queue. Two on-time elements for one destination that are in
+one slot at one stop in the same cycle would therefore have been issued in
+the same cycle, and a cycle issues at most one element per destination (one
+load element per lane or one store element per bank, and never both kinds).
+On-time elements never meet, and a lane or a bank receives its on-time
+elements one a cycle in issue order, whichever slice they come from.
 
-For source slice ``s`` and destination ``d`` (``s != d``), with ranks
-``rs``, ``rd``:
+The path lengths are counted for a source slice ``s`` and a destination
+``d`` with ranks ``rs`` and ``rd``. For a load the source is the bank slice
+and the destination the lane slice, for a store the other way round.
 
 .. list-table:: Path lengths
    :header-rows: 1
@@ -230,40 +239,109 @@ For source slice ``s`` and destination ``d`` (``s != d``), with ranks
      - value
    * - ``reach(s)``, address-ring hops from the spine stop to ``s``
      - ``rs + 1``
+   * - ``hops(s, d)``, local pair
+     - 0
    * - ``hops(s, d)``, same half, ``rd > rs`` (outward)
      - ``rd - rs``
    * - ``hops(s, d)``, same half, ``rd < rs`` (inward)
      - ``rs - rd``
    * - ``hops(s, d)``, other half (inward, spine stop, outward)
      - ``rs + 2 + rd``
+   * - shortest path, issue to destination
+     - ``8 + rs + hops(s, d)``
+   * - common path, issue to destination
+     - ``16 + rd``
    * - ``hold(s, d)``
-     - ``12 - reach(s) - hops(s, d)``, from 0 (slices 0 and 7 to each
-       other) to 10
+     - ``8 + rd - rs - hops(s, d)``
 
-A load request for lane ``d`` leaves the bank queue of bank slice ``s`` no
-earlier than ``1 + hold(s, d)`` cycles after it entered the queue, and a
-store command for bank ``d`` leaves the command queue of lane slice ``s`` no
-earlier than ``hold(s, d)`` cycles after its normal time. The hold is a lower
-bound: an element that is already late (bank back-pressure, a full response
-buffer) goes at once.
+The shortest path of a load is the address ring (``rs + 1``), one cycle in
+the bank queue, the request register, the L2's 4 cycles, the response
+register with the check, and ``hops(s, d)`` on the data ring. The shortest
+path of a store is the address ring, one cycle in the command queue, a fixed
+wait of 5 cycles, the store-buffer read, and ``hops(s, d)``. The fixed wait
+is the same for every command, so it never makes a later command late, and
+it makes the two kinds equal: without it a store's common path would be
+``11 + rd``, and a load element and a store element issued 5 cycles apart
+would meet in one slot. The longest path to ``d`` runs from the far slice of
+the other half and has no hold.
 
-The holds do not keep the paths equal under a full-rate stream. A bank
-whose hold falls between two operations sends the newer operation's
-requests late, one a cycle behind the older ones, and with a request
-arriving every cycle it never catches up. A lane's traffic from one half of
-the block reaches it through one slot of one leg, which carries one element
-a cycle, so the few extra elements that meet there at a change of rotation
-can only be absorbed by an idle cycle later. Back-to-back unit-stride loads
-and stores whose alignment changes every operation therefore run somewhat
-below eight elements a cycle (the README gives the measured figures). A
-bank port that offered its two oldest words to the ring each cycle, with 16
-reads outstanding, was built and measured: it won nothing (7.352 load
-elements a cycle against 7.374) and cost about 4,000 cells, and was taken
-out. The local pair (``s = d``) never uses the ring and is
-not held. Holding an element in its queue delays the credit's return, so the
-queues are sized for the longer loop (see Credits). The farthest pair is not
-held, so the load latency stays at 24 cycles, and every remote pair now
-takes it.
+.. list-table:: Holds
+   :header-rows: 1
+
+   * - pair
+     - ``hold(s, d)``
+   * - local pair
+     - 8
+   * - same half, outward
+     - 8
+   * - same half, inward
+     - ``8 - 2 * (rs - rd)``: 6, 4 or 2
+   * - other half
+     - ``6 - 2 * rs``: 6, 4, 2 or 0
+
+The hold is spent after the single read at the source (the L2 for a load,
+the store buffer for a store), never before it, in a buffer whose words can
+leave out of order. A load request
+leaves the bank queue as soon as it is at the head and the bank port can take
+it, and its checked word waits in the response buffer. A store command leaves
+the command queue after the fixed wait, and its word waits in the store-data
+buffer. Neither queue holds an entry back for its hold, so a change of
+rotation never leaves a request or command late behind another one.
+
+Due cycle
+  An element is due for insertion ``7 + hold(s, d)`` cycles after the cycle
+  in which its request or command was on the slice's address-ring input. Every request and
+  command carries a count of the cycles left to its due cycle. The count is
+  ``6 + hold(s, d)`` in the cycle after the request or command is written,
+  falls by one in every cycle wherever the element is kept (bank queue,
+  request register, read queue, response register and response buffer for a
+  load; command queue, read stage and store-data buffer for a store), and
+  stays at 0. A word whose count is 0 is due. A word still in the slice
+  after its due cycle is late.
+
+Insertion
+  In every cycle the slice offers at most two due words, load words before
+  store words. The two have different destinations. A remote word goes into
+  slot ``d`` of the leg that reaches ``d`` first if that slot is empty at the
+  stop's input, a local load word into the landing buffer's own-bank port if
+  the landing buffer has room, and a local store word into the own bank
+  queue. Both words may go into the same leg. A word that is not inserted
+  stays in its buffer and is offered again in the next cycle. The order in
+  which waiting due words of one buffer are offered is free, since the lane
+  orders load elements by tag and the hazard table orders stores.
+
+A due word can miss its cycle only in these cases, and it then leaves late:
+
+* More than two words of the slice are due in one cycle. Two words of one
+  kind due in the same cycle come from different issue cycles with different
+  holds, so they have different destinations. Three words due in one cycle
+  need two changes of hold within 8 issue cycles. In unit-stride operations
+  the hold of a source changes only with the rotation, so back-to-back
+  operations of at least 8 groups never make more than two words due in one
+  cycle. Operations of one group each, with a new rotation in every cycle,
+  can make up to four words due in one cycle at one slice.
+* The element was late before it was due (a busy or slow bank, a full
+  buffer, store data ahead of a load in the bank queue). A late element in a
+  slot can in turn keep an on-time element out of that slot.
+* The landing buffer of the destination is full, and the element bounces
+  (see Bounce).
+
+A word left in its buffer past its due cycle for ``wait_limit`` cycles raises
+``waiting``, issue pauses and the ring drains (see Waiting flag), so a late
+word always leaves.
+
+A load that issues less than 15 cycles after the last group of a unit-stride
+store finds that store's data ahead of its requests in every bank queue,
+since store data reaches a bank 15 cycles later than a load request of the
+same issue cycle. Every bank then serves the load's requests late by the
+same number of cycles, at most 14, so the load's elements keep equal paths
+and run at full rate once every lane has lost up to 14 cycles. The lateness ends when
+the bank queues run empty, at the latest in the idle cycles of the banks
+between the last load request and the data of a following store.
+
+The farthest pair has no hold, so the load latency stays at 24 cycles for
+lanes 0 and 7. On an idle unit a lane of rank ``rd`` receives from every
+bank, its own included, ``21 + rd`` cycles after the sequencer handshake.
 
 Bounce
 ~~~~~~
@@ -280,13 +358,12 @@ Ordering
 
 A load reaches its bank queue before any store that issues after it. Load
 requests never wait on the way, since the bank queue credit was taken at
-issue. A store's path (spine to lane slice, command queue, store-buffer read,
-lane slice to bank slice) is at least two cycles longer than a load's from the
-spine to the same bank, because the address ring to the lane slice plus the
-data ring from there is never shorter than the address ring to the bank
-slice, and the store-buffer read adds two cycles. This holds only if no
-request of a later group enters the address ring before every request of the
-earlier group has entered it. The issue control therefore sends groups, and
+issue. A load request is written into the queue of bank ``b`` ``1 + rb``
+cycles after its issue, and store data no earlier than ``16 + rb`` cycles
+after its issue (see Equal path length), so the load is at least 15 cycles
+ahead of the data of every later store. This holds only if no request of a
+later group enters the address ring before every request of the earlier
+group has entered it. The issue control therefore sends groups, and
 operations, strictly in order: a group whose elements meet on a bank leaves
 over several cycles, and the next group waits for its last element.
 
@@ -412,26 +489,25 @@ Address-ring stop
 Bank port
   The bank queue (``BANK_QUEUE_DEPTH`` entries, in order) holds load requests
   and store data. Its head goes into the request register when the bank takes
-  the previous request or the register is empty, and for a read only while the
-  response buffer has a free entry for it and its hold (see Equal path length)
-  has run out. Store data is encoded (SEC-DED
-  generate) on its way into the request register. The store acknowledge is
-  reported when the bank takes a write. A queue of
-  ``RESPONSE_BUFFER_DEPTH`` entries holds the lane, tag and id of each
-  outstanding read. Each response is taken into the response register; the
-  check and correction run in the next cycle, on the way into the data ring
-  output register of the leg towards its lane, or into the own landing
-  buffer. A word whose slot is busy waits, checked, in the response buffer
-  (``RESPONSE_BUFFER_DEPTH`` entries). A read is sent only while fewer than
+  the previous request or the register is empty, and for a read only while
+  fewer than ``READ_QUEUE_DEPTH`` reads are at the bank and fewer than
   ``RESPONSE_BUFFER_DEPTH`` reads are between the request register and
-  leaving the slice. On a data-ring output a load response goes before store
-  data. Within one cycle the bank queue takes a load request, outward store
-  data, inward store data and local store data in that order.
+  leaving the slice. No entry waits for its hold. Store data is encoded
+  (SEC-DED generate) on its way into the request register. The store
+  acknowledge is reported when the bank takes a write. The read queue
+  (``READ_QUEUE_DEPTH`` entries) holds the lane, tag, id and due count of each
+  read at the bank. Each response is taken into the response register, and
+  the check and correction run in the next cycle. A checked word that is due
+  can be inserted in that cycle. Otherwise it goes into the response buffer
+  (``RESPONSE_BUFFER_DEPTH`` entries, written into any free entry), where it
+  waits until it is due and then until it is inserted (see Equal path
+  length). The response buffer offers up to two due words a cycle for
+  different lanes.
 
 Waiting flag
-  ``waiting`` is raised while a response or a store element is blocked from
-  its slot and has been blocked for at least ``wait_limit`` cycles before.
-  The local path never counts.
+  ``waiting`` is raised while the slice has left a due word, load or store,
+  in one of its buffers in each of the last ``wait_limit`` cycles. A word that
+  is not yet due never counts.
 
 Landing buffer
   Eight entries with three write ports (outward leg, inward leg and own bank),
@@ -455,11 +531,17 @@ Skew buffer and group table
 
 Store buffer and command queue
   One 128x64 SRAM, a FIFO of the lane's store elements, written straight
-  from the lane port. The command queue (``COMMAND_QUEUE_DEPTH`` entries) holds store
-  commands in order. Its head, once its hold has run out, reads the store
-  buffer at the command's tag;
-  the data then goes into the data ring towards its bank, or into the own
-  bank queue for the local pair. While the slot is busy the element waits.
+  from the lane port. The command queue (``COMMAND_QUEUE_DEPTH`` entries)
+  holds store commands in order. Its head reads the store buffer at the
+  command's tag no earlier than 6 cycles after the cycle in which the
+  command was on the address-ring input, and only while fewer than ``STORE_DATA_DEPTH`` words are between the read and
+  leaving the slice. The word read is due in the next cycle when its hold is
+  0 or the command was late, and can then be inserted at once. Otherwise it goes into
+  the store-data buffer (``STORE_DATA_DEPTH`` entries, written into any free
+  entry) with its bank, address, id and due count, and waits until it is due
+  and then until it is inserted, on the ring towards its bank or into the own
+  bank queue for the local pair. The store-data buffer offers up to two due
+  words a cycle for different banks.
 
 All valid, arrival, error and pointer bits are reset synchronously and never
 sit behind a clock gate that the reset does not open. Clock gates
@@ -502,16 +584,59 @@ Pipeline and latency
 Credit return: the lane handshake frees an entry, the slice's status register
 takes it at that edge, ``rank + 1`` inward hops bring it to the spine stop and
 the counter updates one cycle later: 3 cycles for slices 3 and 4, 6 for slices
-0 and 7. Issue to credit return is about 29 cycles for the farthest pair, so
-48 skew-buffer credits sustain one element per lane and cycle with room for L2
-contention.
+0 and 7. A returned credit can be used one cycle after that, so a credit loop
+is the cycles from issue to the freeing event plus ``4 + rank`` of the
+slice that frees it.
 
-The store credit loop is the longest: issue, address ring to the lane slice,
-command queue, store-buffer read, data ring to the farthest bank, bank queue,
-then the credit's return, 22 cycles for lane 0 and bank 7. 24 bank credits
-cover it. The holds lengthen the loops of the nearer pairs to about the same
-length: a load's bank credit returns at most about 20 cycles after issue, and
-a store command's credit about 21, so ``COMMAND_QUEUE_DEPTH`` is 24.
+The queues and buffers are sized for one element per lane and bank in every
+cycle, with every element on time. A buffer that the spine does not cover
+by credits holds every element that its own count admits, since the L2 and
+the ring cannot be stopped.
+
+.. list-table:: Sizes at full rate
+   :header-rows: 1
+
+   * - queue or buffer
+     - on time, per element
+     - most at once
+     - size
+   * - skew buffer credits
+     - freed by the lane handshake ``18 + rd`` cycles after issue, loop
+       ``22 + 2 * rd``
+     - 28 (lanes 0 and 7)
+     - 48, room for L2 contention
+   * - bank queue, load request
+     - written ``1 + rb`` cycles after issue and read in the next cycle,
+       loop ``6 + 2 * rb``
+     - 12
+     - 28
+   * - bank queue, store data
+     - written ``16 + rb`` cycles after issue and read in the next cycle,
+       loop ``21 + 2 * rb``
+     - 27 (banks 0 and 7)
+     - 28, one cycle of room for a busy bank
+   * - command queue
+     - written ``1 + rs`` cycles after issue and read 6 cycles later, loop
+       ``11 + 2 * rs``
+     - 17
+     - 18, one cycle of room
+   * - read queue
+     - request register and the L2's 4 cycles
+     - 5
+     - 8, the bank port's limit
+   * - response buffer count
+     - request register, the L2's 4 cycles, response register, ``hold(s, d)``
+     - 14 (hold 8)
+     - 15
+   * - store-data buffer count
+     - read stage, ``hold(s, d)``
+     - 9 (hold 8)
+     - 10
+
+A count is checked in the cycle before the read that it admits and does not
+see a word that leaves in that cycle, so each count needs one entry more than
+the most words at once. Every due count fits in four bits (at most
+``6 + 8``).
 
 Resets
 ------
