@@ -279,10 +279,14 @@ space.
 Completion and counts
 ~~~~~~~~~~~~~~~~~~~~~
 
-A load is complete when every element has been handed to its lane. A store
-is complete when every element has been taken by its bank (the request
-transfer). ``seq_done[id]`` is then high for one cycle, between 3 and 8
-cycles after the last transfer. An operation id can be offered again at any
+A load is complete when every element has been handed to its lane, and
+``seq_done[id]`` is then high for one cycle, between 3 and 8 cycles after the
+last lane handshake. A store is complete when every element has been queued
+for its bank inside the unit. Its ``seq_done[id]`` pulse comes after the last
+store handshake of its elements on the lane ports and at most 8 cycles after
+the last bank transfer of its elements, and may come before that transfer.
+Writes that are still queued keep their effect on later operations as the
+consistency rules above state. An operation id can be offered again at any
 time. An operation whose id belongs to an operation that is not yet complete
 waits at the head of the queue until that one is complete, so ``seq_done``
 pulses once for each operation, in sequence order for operations of one id.
@@ -297,9 +301,11 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With every lane ready and every bank ready, back-to-back unit-stride loads
-deliver eight elements per cycle without a gap between operations, and
-back-to-back unit-stride stores, with every lane offering data, take eight
-elements per cycle. Strides of an even number of words meet on banks and run
+and stores of at least 80 elements each, in any order and at any alignment,
+move eight elements per cycle without a gap between operations: a load
+delivers eight elements per cycle to the lanes, and a store, with every lane
+offering data, takes eight. Shorter operations leave gaps, because an id is
+free again only about 30 cycles after its operation's last group issues. Strides of an even number of words meet on banks and run
 slower. No target is set for them.
 
 When nothing else is in flight and the bank answers 4 cycles after the
@@ -409,7 +415,8 @@ it starts while the core is out of reset.
      - ``STATUS``
      - read
      - bits 3:0 ``busy``: id ``i`` has an operation that is not complete;
-       bit 4 ``idle``: no operation is queued or in flight
+       bit 4 ``idle``: no operation is queued or incomplete (store data of a
+       complete store may still be queued for its bank)
    * - 2
      - ``ECC_CORRECTED``
      - read, write clears
@@ -458,7 +465,9 @@ that was acknowledged during the reset.
 Core reset (``rst_n`` low) alone:
 
 * empties every queue, buffer, table and ring slot, returns every credit and
-  clears ``CONTROL`` to its reset value and every counter to 0;
+  clears ``CONTROL`` to its reset value and every counter to 0; store data
+  still queued for a bank is dropped, including that of stores whose
+  ``seq_done`` has already been given;
 * drops ``seq_ready``, ``seq_done``, ``seq_load_delivered`` and
   ``seq_store_accepted`` to 0 within 4 cycles of ``rst_n`` falling, and
   ``lane_load_valid``, ``lane_store_ready`` and ``bank_req_valid`` within 6
@@ -477,9 +486,11 @@ Core reset (``rst_n`` low) alone:
 ``seq_ready`` and ``lane_store_ready`` rise at most 5 cycles after ``rst_n``
 rises, and a transfer in the first cycle in which they are high is taken.
 
-Bank responses are matched to requests by order, so the L2 must have
-returned every read that it accepted before ``rst_n`` rises. A response that
-arrives during the reset is dropped.
+Bank responses are matched to requests by order. ``rst_n`` must therefore
+stay low until the L2 has returned every read that it accepted up to the
+cycle in which ``bank_req_valid`` fell, which is at most 6 cycles after
+``rst_n`` fell. A response that arrives during the reset is dropped or taken
+and then lost with the reset.
 
 Register reset (``reg_rst_n`` low) alone:
 

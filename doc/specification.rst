@@ -151,7 +151,8 @@ event in the cycle before the field was registered.
    * - ``command_credit``
      - a store command left the command queue
    * - ``ack``, ``ack_id``
-     - a store element of operation ``ack_id`` was taken by the bank
+     - a store element of operation ``ack_id`` was written into the bank
+       queue (one a cycle, see Bank port)
    * - ``ecc_corrected``, ``ecc_uncorrectable``
      - a read word had a correctable or an uncorrectable error
    * - ``bounced``
@@ -301,10 +302,11 @@ Due cycle
 
 Insertion
   In every cycle the slice offers at most two due words, load words before
-  store words. The two have different destinations. A remote word goes into
-  slot ``d`` of the leg that reaches ``d`` first if that slot is empty at the
-  stop's input, a local load word into the landing buffer's own-bank port if
-  the landing buffer has room, and a local store word into the own bank
+  store words. The second word offered must have a destination other than
+  the first word's, so the two never compete for one slot. A remote word goes
+  into slot ``d`` of the leg that reaches ``d`` first if that slot is empty at
+  the stop's input, a local load word into the landing buffer's own-bank port
+  if the landing buffer has room, and a local store word into the own bank
   queue. Both words may go into the same leg. A word that is not inserted
   stays in its buffer and is offered again in the next cycle. The order in
   which waiting due words of one buffer are offered is free, since the lane
@@ -321,8 +323,11 @@ A due word can miss its cycle only in these cases, and it then leaves late:
   cycle. Operations of one group each, with a new rotation in every cycle,
   can make up to four words due in one cycle at one slice.
 * The element was late before it was due (a busy or slow bank, a full
-  buffer, store data ahead of a load in the bank queue). A late element in a
-  slot can in turn keep an on-time element out of that slot.
+  buffer). A late element in a slot can in turn keep an on-time element out
+  of that slot.
+* Another due word for the same destination is offered in the same cycle.
+  This happens when a late load word for lane ``d`` and an on-time store
+  word for bank ``d`` are due at one slice in one cycle.
 * The landing buffer of the destination is full, and the element bounces
   (see Bounce).
 
@@ -330,14 +335,13 @@ A word left in its buffer past its due cycle for ``wait_limit`` cycles raises
 ``waiting``, issue pauses and the ring drains (see Waiting flag), so a late
 word always leaves.
 
-A load that issues less than 15 cycles after the last group of a unit-stride
-store finds that store's data ahead of its requests in every bank queue,
-since store data reaches a bank 15 cycles later than a load request of the
-same issue cycle. Every bank then serves the load's requests late by the
-same number of cycles, at most 14, so the load's elements keep equal paths
-and run at full rate once every lane has lost up to 14 cycles. The lateness ends when
-the bank queues run empty, at the latest in the idle cycles of the banks
-between the last load request and the data of a following store.
+Store data reaches a bank 15 cycles later than a load request of the same
+issue cycle, so a load that follows a store finds up to 15 of that store's
+writes in every bank queue. The bank port therefore serves load requests
+ahead of older store data (see Bank port), and the load's requests leave on
+time. The waiting writes go to the bank in cycles without a load request,
+at the latest in the 15 idle bank cycles that the next change from loads to
+stores leaves.
 
 The farthest pair has no hold, so the load latency stays at 24 cycles for
 lanes 0 and 7. On an idle unit a lane of rank ``rd`` receives from every
@@ -369,10 +373,16 @@ over several cycles, and the next group waits for its last element.
 
 Stores do not reach a bank in issue order. The hazard table keeps every store
 from the cycle in which it passes the hazard check until its last element has
-been taken by its bank, and a load or a store waits in the hazard stage while
-its range overlaps a store in the table (read after write and write after
-write). Completion is counted per operation id, so the acknowledges of one
-store never complete another. An operation waits at the head of the
+been written into its bank queue, and a load or a store waits in the hazard
+stage while its range overlaps a store in the table (read after write and
+write after write). A load that passes the hazard stage after such a store
+therefore finds the store's data already in the bank queue, and the bank
+port keeps the load's request behind any store data for the same word
+(read after write). Store data leaves the bank queue in the order in which it
+was written, so a later store's data for a word follows an earlier one's
+(write after write). A load request that is written before a store's data is
+never held behind it (write after read). Completion is counted per operation
+id, so the acknowledges of one store never complete another. An operation waits at the head of the
 operation queue while an earlier operation of its id is not complete.
 
 Spine
@@ -454,6 +464,12 @@ updates. The range bound is computed on word addresses. Elements that meet on a 
 leave in element order over later cycles. The next group, of this operation
 or the next, starts only after the last element of the group has left.
 There is no idle cycle between groups or operations while credits are held.
+An operation id becomes free about 30 cycles after the last group of its
+operation issues: the last load elements reach lanes 0 and 7 21 cycles after
+it, their ``loaded`` events reach the completion counter 5 cycles later, and
+the next operation of that id then passes the head, range and hazard stages.
+With four ids, back-to-back operations keep issue busy only when each has at
+least 10 groups (80 elements), and shorter ones leave idle issue cycles.
 
 Issue pauses while any slice reports ``waiting``: a slice's element that
 cannot find a free data-ring slot is then let through by the ring draining.
@@ -487,14 +503,27 @@ Address-ring stop
   The status register is the slice's field of the inward output register.
 
 Bank port
-  The bank queue (``BANK_QUEUE_DEPTH`` entries, in order) holds load requests
-  and store data. Its head goes into the request register when the bank takes
-  the previous request or the register is empty, and for a read only while
-  fewer than ``READ_QUEUE_DEPTH`` reads are at the bank and fewer than
+  The bank queue (``BANK_QUEUE_DEPTH`` entries) holds load requests and store
+  data, each kind in the order in which it was written. It takes up to four
+  writes a cycle (the address ring, the outward and inward slots and the own
+  lane's store data), and their order within the cycle is free. When the bank
+  takes the previous request or the request register is empty, the register
+  takes the oldest load request if it is eligible, and otherwise the oldest
+  store data. A load request is eligible while fewer than
+  ``READ_QUEUE_DEPTH`` reads are at the bank, fewer than
   ``RESPONSE_BUFFER_DEPTH`` reads are between the request register and
-  leaving the slice. No entry waits for its hold. Store data is encoded
-  (SEC-DED generate) on its way into the request register. The store
-  acknowledge is reported when the bank takes a write. The read queue
+  leaving the slice, and no store data written into the queue before the
+  request is for the same word (a 26-bit compare with every store data
+  entry). Store data written in the same cycle as a request counts as later,
+  since the hazard table keeps a load of a word until the data of every
+  earlier store to that word is in the queue. No entry waits for its hold.
+  Store data is encoded (SEC-DED generate) on its way into the request
+  register. The store acknowledge is reported for store data written into
+  the queue, not for the bank's write, so a store completes and frees its id
+  while its data may still wait behind load requests. Up to three store
+  elements can be written in one cycle and the status field carries one
+  acknowledge, so the slice counts unreported acknowledges per operation id
+  and reports one a cycle, taking the ids in turn. The read queue
   (``READ_QUEUE_DEPTH`` entries) holds the lane, tag, id and due count of each
   read at the bank. Each response is taken into the response register, and
   the check and correction run in the next cycle. A checked word that is due
@@ -507,7 +536,8 @@ Bank port
 Waiting flag
   ``waiting`` is raised while the slice has left a due word, load or store,
   in one of its buffers in each of the last ``wait_limit`` cycles. A word that
-  is not yet due never counts.
+  is not yet due never counts, and neither does a word for the slice's own
+  lane or bank, which waits for the landing buffer and not for a slot.
 
 Landing buffer
   Eight entries with three write ports (outward leg, inward leg and own bank),
@@ -543,8 +573,11 @@ Store buffer and command queue
   bank queue for the local pair. The store-data buffer offers up to two due
   words a cycle for different banks.
 
-All valid, arrival, error and pointer bits are reset synchronously and never
-sit behind a clock gate that the reset does not open. Clock gates
+All valid, arrival, error and pointer bits, the counts of entries and
+reads (bank queue, read queue, response and store-data counts, the pending
+acknowledges) and the count behind ``waiting`` are reset synchronously and
+never sit behind a clock gate that the reset does not open. Due counts and
+ages are payload of their entries and need no reset. Clock gates
 (``vlsu_clock_gate``, with ``scan_en`` on the test enable) hold payload only:
 ring data under its valid, queue and buffer entries, table entries.
 
@@ -612,8 +645,9 @@ the ring cannot be stopped.
      - 28
    * - bank queue, store data
      - written ``16 + rb`` cycles after issue and read in the next cycle,
-       loop ``21 + 2 * rb``
-     - 27 (banks 0 and 7)
+       loop ``21 + 2 * rb``; at a change from stores to loads up to 15
+       writes wait behind the load requests
+     - 27 (banks 0 and 7, or 15 writes and 12 requests)
      - 28, one cycle of room for a busy bank
    * - command queue
      - written ``1 + rs`` cycles after issue and read 6 cycles later, loop
