@@ -8,8 +8,8 @@ to a change of the plan before the specification was written. A second review
 found the five cases of the second table, which were fixed in the
 specification and the interface, except the last, which concerns the layout.
 The third table reviews the two changes to the architecture that were made
-during implementation. The fixes of C1 to C4 are specified but not yet
-built, so the runs named for them still fail.
+during implementation. The fixes of C1 to C4 changed the architecture again,
+and the fourth table reviews that change.
 
 A covering run named below is a run of the top-level testbench, a Murphi model
 (see Models) or one of the project's timing and layout scripts. Where the run
@@ -390,3 +390,117 @@ reset, released first or last. The flag clears whenever the request falls,
 during a core reset too, and the request stays low for at least two
 ``reg_clk`` cycles (about 21 core cycles) between accesses, so a new request
 never meets a stale flag.
+
+Review of the response-buffer scheme
+------------------------------------
+
+The fixes of C1 to C4 (every hold spent after the single read, in the
+response buffer and the store-data buffer) were reviewed in the same way,
+from the requirements, the specification and the interface alone. The cases
+were worked by hand and confirmed on a cycle model of the two documents. In
+the failing cases, an operation of 32 groups issues one group a cycle and
+"rotation" is its base's word offset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - A store at rotation 3 (cycles 0 to 31), a load at rotation 1 (32 to
+       63), a store at rotation 3 (64 to 95). Store data reaches a bank 15
+       cycles later than a load request of the same issue cycle, so from the
+       load's sixteenth group every bank queue holds 15 writes ahead of its
+       requests, and each read leaves 15 cycles late. The response buffer
+       absorbs only up to the word's own hold, so lanes receive 7 to 15
+       cycles late by source, the late stream blocks the next store's slots,
+       ``waiting`` pauses issue and command credits run out. The 96 groups
+       take 129 cycles (5.95 elements a cycle), and most mixes of loads and
+       stores stay below 8. The claim that the late load keeps equal paths
+       was false.
+     - Fixed in the specification (Bank port, Ordering) and the interface
+       (Completion and counts, Resets). The bank port takes the oldest load
+       request ahead of older store data unless store data written before it
+       is for the same word, and a store element counts as taken when its
+       data is written into the bank queue, so a waiting write holds no id
+       and no hazard entry. The writes drain in cycles without a request.
+     - workload run, pipeline model, bench runs of the case and of S, L, S,
+       L mixes at changing rotation (planned)
+   * - R2
+     - high
+     - A load at rotation 1, then a store at rotation 7, with every bank
+       busy for 12 cycles during the load. At slice ``s`` the late load words
+       go to lane ``s - 1`` and the on-time store words to bank ``s - 1``,
+       on the same leg with the same hold, so a load word and a store word
+       fall due together for one slot. Both find the slot empty at the
+       stop's input and both are written into it. One element is lost and
+       its operation never completes.
+     - Fixed in the specification (Insertion): the second word offered in a
+       cycle has another destination than the first, and a word for a
+       destination already offered waits a cycle.
+     - pipeline model, bench run of the case (planned)
+   * - R3
+     - medium
+     - In one cycle bank 5 receives late store data on the outward leg, on-time
+       store data on the inward leg and a load request. The specification gave
+       neither the number of bank-queue writes a cycle nor their order.
+     - Fixed in the specification (Bank port): up to four writes a cycle,
+       their order free. Store data written with a request counts as later,
+       which the hazard table allows.
+     - workload run (bank-queue overflow assertion)
+   * - R4
+     - medium
+     - Back-to-back unit-stride loads of 8 groups run at 7.1 elements a
+       cycle and of 4 groups at 4.4, since an id is free again only about 30
+       cycles after its operation's last group issues and there are four ids.
+       The interface promised full rate with no length.
+     - Fixed in the specification (Spine) and the interface (Throughput and
+       latency): full rate needs operations of at least 10 groups (80
+       elements). A wider id would add ring pins and a wider ``seq_done``,
+       and is not made.
+     - bench run with short operations (planned)
+   * - R5
+     - medium
+     - ``rst_n`` falls in cycle 0 and rises in cycle 4, but
+       ``bank_req_valid`` may stay high until cycle 5. A read accepted then is
+       answered no earlier than cycle 9, after the slices have left reset,
+       and the response is taken as the answer to the first read after the
+       reset. The rule that the L2 returns every accepted read before
+       ``rst_n`` rises could not be met.
+     - Fixed in the interface (Resets): ``rst_n`` stays low until the L2 has
+       returned every read that it accepted up to the cycle in which
+       ``bank_req_valid`` fell. Keeping the read count across the reset would
+       remove the rule, and is not made.
+     - core_reset run with an L2 that answers late (planned)
+   * - R6
+     - low
+     - The specification put the lateness of a load after a store at 14
+       cycles at most and its condition at less than 15 cycles. A load that
+       issues one cycle after the last store group finds 15 writes ahead.
+     - Fixed with R1: the paragraph is replaced.
+     - as R1
+   * - R7
+     - low
+     - The reset list named valid, arrival, error and pointer bits but not
+       the response and store-data counts, the read-queue count and the
+       count behind ``waiting``. A stale count at its limit stalls the bank
+       queue or holds ``waiting`` and issue.
+     - Fixed in the specification (Lane slice): every count is reset.
+     - four-state reset simulation (``make xcheck``)
+
+The review also confirmed these points of the scheme. Every pair of source
+and destination has a hold of 0 to 8 cycles, and every element of a single
+operation of any rotation reaches a destination of rank ``rd`` ``16 + rd``
+cycles after issue. The farthest pair takes 24 cycles from the handshake,
+also behind another load whose requests meet it in every bank. Back-to-back
+operations of one kind at changing rotation make at most two words due at a
+slice in a cycle and no word late. The sizes hold: response count 15, store
+data count 10, command queue 18, read queue 8, skew-buffer loop 28 of 48,
+bank credits 27 of 28 across a change from stores to loads, due counts within
+four bits. Credit return takes 3 to 6 cycles, the ring carries 1,737 pins per
+slice edge, and a bounced element keeps its slot.
