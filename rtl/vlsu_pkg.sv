@@ -20,11 +20,16 @@ package vlsu_pkg;
   localparam int TAG_MODULUS = 2 * OUTSTANDING_GROUPS;
 
   // queue depths, and the credits that the spine holds against them
-  localparam int BANK_QUEUE_DEPTH = 24;
-  localparam int COMMAND_QUEUE_DEPTH = 24;
-  localparam int RESPONSE_BUFFER_DEPTH = 8;
+  localparam int BANK_QUEUE_DEPTH = 28;
+  localparam int COMMAND_QUEUE_DEPTH = 18;
+  localparam int READ_QUEUE_DEPTH = 8;
+  localparam int RESPONSE_BUFFER_DEPTH = 15;
+  localparam int STORE_DATA_DEPTH = 10;
   localparam int LANDING_BUFFER_DEPTH = 8;
   localparam int STORE_BUFFER_DEPTH = 128;
+
+  // cycles left to a word's due cycle, at most 6 + 8
+  localparam int DUE_BITS = 4;
 
   // scan chains
   localparam int SLICE_SCAN_CHAINS = 16;

@@ -1,6 +1,8 @@
 module vlsu_slice_fifo #(
   parameter int WIDTH = 16,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter int AGE_BITS = 1,
+  parameter bit AGED = 1'b0
 ) (
   input  logic                           clk,
   input  logic                           reset_n,
@@ -11,7 +13,8 @@ module vlsu_slice_fifo #(
   input  logic                           pop,
   output logic                           head_valid,
   output logic [WIDTH-1:0]               head_data,
-  output logic [$clog2(DEPTH+1)-1:0]     count
+  output logic [$clog2(DEPTH+1)-1:0]     count,
+  output logic [AGE_BITS-1:0]            head_age
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -67,6 +70,30 @@ module vlsu_slice_fifo #(
     end
 
     assign entries[index] = value;
+  end
+
+  // cycles since each entry was written, saturating
+  if (AGED) begin : g_aged
+    logic [DEPTH-1:0][AGE_BITS-1:0] age;
+
+    always_ff @(posedge clk) begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (capture && write_pointer == POINTER_BITS'(index)) begin
+          age[index] <= '0;
+        end else if (age[index] != '1) begin
+          age[index] <= age[index] + 1'b1;
+        end
+      end
+    end
+
+    always_comb begin
+      head_age = '0;
+      for (int index = 0; index < DEPTH; index++) begin
+        head_age = head_age | (age[index] & {AGE_BITS{read_pointer == POINTER_BITS'(index)}});
+      end
+    end
+  end else begin : g_unaged
+    assign head_age = '0;
   end
 
   assign head_valid = count != '0;
