@@ -1,35 +1,49 @@
 module vlsu_bank_queue
   import vlsu_pkg::*;
-#(
-  parameter int HOLD_BITS = 4
-) (
+(
   input  logic                         clk,
   input  logic                         reset_n,
   input  logic                         scan_en,
 
-  // writers, in queue order within a cycle
+  // writers; store data written in the cycle of a request counts as later
   input  aring_slot_t                  request,
   input  dring_slot_t                  outward_store,
   input  dring_slot_t                  inward_store,
   input  dring_slot_t                  local_store,
 
-  // cycles that a load request for each lane waits in the queue beyond the first
-  input  logic [LANES-1:0][HOLD_BITS-1:0] hold,
+  // oldest load request
+  output logic                         read_valid,
+  output logic                         read_blocked,
+  output logic [WORD_ADDRESS_BITS-1:0] read_address,
+  output logic [INDEX_BITS-1:0]        read_lane,
+  output logic [TAG_BITS-1:0]          read_tag,
+  output logic [ID_BITS-1:0]           read_id,
+  output logic [DUE_BITS-1:0]          read_age,
+  input  logic                         read_pop,
 
-  input  logic                         pop,
-  output logic                         head_valid,
-  output logic                         head_write,
-  output logic [WORD_ADDRESS_BITS-1:0] head_address,
-  output logic [ID_BITS-1:0]           head_id,
-  output logic [ELEMENT_BITS-1:0]      head_data,
-  output logic [INDEX_BITS-1:0]        head_lane,
-  output logic [TAG_BITS-1:0]          head_tag
+  // oldest store data
+  output logic                         write_valid,
+  output logic [WORD_ADDRESS_BITS-1:0] write_address,
+  output logic [ID_BITS-1:0]           write_id,
+  output logic [ELEMENT_BITS-1:0]      write_data,
+  input  logic                         write_pop,
+
+  // store data written in this cycle
+  output logic [2:0]                   stored,
+  output logic [2:0][ID_BITS-1:0]      stored_id
 );
 
-  localparam int PORTS = 4;
   localparam int DEPTH = BANK_QUEUE_DEPTH;
-  localparam int ENTRY_BITS = 1 + WORD_ADDRESS_BITS + ID_BITS + ELEMENT_BITS;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
+
+  function automatic logic [INDEX_WIDTH-1:0] next_of(input logic [INDEX_WIDTH-1:0] index);
+    return (index == INDEX_WIDTH'(DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  // store data
+  localparam int PORTS = 3;
+  localparam int WRITE_BITS = WORD_ADDRESS_BITS + ID_BITS + ELEMENT_BITS;
 
   // built from shifts rather than a variable part-select, so that no value of the amount reads
   // past the end of a vector
@@ -39,46 +53,49 @@ module vlsu_bank_queue
     return (pointer << amount) | (pointer >> (DEPTH - int'(amount)));
   endfunction
 
-  logic [PORTS-1:0] write_valid;
-  logic [PORTS-1:0][ENTRY_BITS-1:0] write_entry;
+  logic [PORTS-1:0] store_valid;
+  logic [PORTS-1:0][WRITE_BITS-1:0] store_entry;
   logic [PORTS-1:0][DEPTH-1:0] position;
   logic [DEPTH-1:0] write_pointer;
+  logic [DEPTH-1:0] oldest_write;
+  logic [INDEX_WIDTH-1:0] oldest_write_index;
   logic [PORTS-1:0] filled;
   logic [DEPTH-1:0] load;
-  logic [DEPTH-1:0] read_pointer;
-  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] write_count;
   logic [COUNT_BITS-1:0] written;
-  logic [DEPTH-1:0][ENTRY_BITS-1:0] entries;
-  logic [ENTRY_BITS-1:0] head;
+  logic [DEPTH-1:0][WRITE_BITS-1:0] write_entries;
+  logic [WRITE_BITS-1:0] write_head;
 
-  // a load request keeps its lane and tag where store data goes
-  assign write_valid[0] = request.valid && request.kind == ARING_LOAD;
-  assign write_entry[0] = {1'b0, request.address, request.id, ELEMENT_BITS'({request.index, request.tag})};
-  assign write_valid[1] = outward_store.valid && outward_store.kind == DRING_STORE;
-  assign write_entry[1] = {1'b1, outward_store.field, outward_store.id, outward_store.data};
-  assign write_valid[2] = inward_store.valid && inward_store.kind == DRING_STORE;
-  assign write_entry[2] = {1'b1, inward_store.field, inward_store.id, inward_store.data};
-  assign write_valid[3] = local_store.valid;
-  assign write_entry[3] = {1'b1, local_store.field, local_store.id, local_store.data};
+  assign store_valid[0] = outward_store.valid && outward_store.kind == DRING_STORE;
+  assign store_entry[0] = {outward_store.field, outward_store.id, outward_store.data};
+  assign store_valid[1] = inward_store.valid && inward_store.kind == DRING_STORE;
+  assign store_entry[1] = {inward_store.field, inward_store.id, inward_store.data};
+  assign store_valid[2] = local_store.valid;
+  assign store_entry[2] = {local_store.field, local_store.id, local_store.data};
+
+  assign stored = store_valid;
+  assign stored_id = {local_store.id, inward_store.id, outward_store.id};
 
   // writers fill consecutive entries from the write pointer
   always_comb begin
     written = '0;
     for (int port = 0; port < PORTS; port++) begin
       position[port] = rotate(write_pointer, AMOUNT_BITS'(written));
-      written = written + COUNT_BITS'(write_valid[port]);
+      written = written + COUNT_BITS'(store_valid[port]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= DEPTH'(1);
-      read_pointer <= DEPTH'(1);
-      count <= '0;
+      oldest_write <= DEPTH'(1);
+      oldest_write_index <= '0;
+      write_count <= '0;
     end else begin
       write_pointer <= rotate(write_pointer, AMOUNT_BITS'(written));
-      read_pointer <= pop ? rotate(read_pointer, AMOUNT_BITS'(1)) : read_pointer;
-      count <= count + written - COUNT_BITS'(pop);
+      oldest_write <= write_pop ? rotate(oldest_write, AMOUNT_BITS'(1)) : oldest_write;
+      oldest_write_index <= write_pop ? next_of(oldest_write_index) : oldest_write_index;
+      write_count <= write_count + written - COUNT_BITS'(write_pop);
     end
   end
 
@@ -93,17 +110,17 @@ module vlsu_bank_queue
     end
   end
 
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_write
     logic [PORTS-1:0] select;
-    logic [ENTRY_BITS-1:0] next;
-    logic [ENTRY_BITS-1:0] value;
+    logic [WRITE_BITS-1:0] next;
+    logic [WRITE_BITS-1:0] value;
     logic entry_clk;
 
     always_comb begin
       next = '0;
       for (int port = 0; port < PORTS; port++) begin
-        select[port] = write_valid[port] && position[port][index];
-        next = next | (write_entry[port] & {ENTRY_BITS{select[port]}});
+        select[port] = store_valid[port] && position[port][index];
+        next = next | (store_entry[port] & {WRITE_BITS{select[port]}});
       end
     end
 
@@ -118,49 +135,120 @@ module vlsu_bank_queue
       value <= next;
     end
 
-    assign entries[index] = value;
+    assign write_entries[index] = value;
   end
 
-  // cycles since each entry was written, saturating. The write only marks the entry fresh, and
-  // the count starts from that flag, to keep the count off the paths from the ring inputs.
-  logic [DEPTH-1:0] fresh;
-  logic [DEPTH-1:0][HOLD_BITS-1:0] age;
+  always_comb begin
+    write_head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      write_head = write_head | (write_entries[index] & {WRITE_BITS{oldest_write[index]}});
+    end
+  end
+
+  assign write_valid = write_count != '0;
+  assign {write_address, write_id, write_data} = write_head;
+
+  // load requests
+  localparam int READ_BITS = WORD_ADDRESS_BITS + INDEX_BITS + TAG_BITS + ID_BITS;
+
+  logic request_valid;
+  logic [INDEX_WIDTH-1:0] read_write_index;
+  logic [INDEX_WIDTH-1:0] read_read_index;
+  logic [COUNT_BITS-1:0] read_count;
+  logic [DEPTH-1:0][READ_BITS-1:0] read_entries;
+  logic [DEPTH-1:0][DUE_BITS-1:0] age;
+  logic [DEPTH-1:0][COUNT_BITS-1:0] ahead;
+  logic [DEPTH-1:0] owed;
+  logic [READ_BITS-1:0] read_head;
+  logic [COUNT_BITS-1:0] head_ahead;
+  logic [COUNT_BITS-1:0] head_count;
+  logic head_owed;
+
+  assign request_valid = request.valid && request.kind == ARING_LOAD;
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (!reset_n) begin
-        fresh[index] <= 1'b0;
+    if (!reset_n) begin
+      read_write_index <= '0;
+      read_read_index <= '0;
+      read_count <= '0;
+    end else begin
+      read_write_index <= request_valid ? next_of(read_write_index) : read_write_index;
+      read_read_index <= read_pop ? next_of(read_read_index) : read_read_index;
+      read_count <= read_count + COUNT_BITS'(request_valid) - COUNT_BITS'(read_pop);
+    end
+  end
+
+  // each request keeps its age and the number of older store data entries still queued
+  for (genvar index = 0; index < DEPTH; index++) begin : g_read
+    logic write_here;
+    logic entry_clk;
+    logic [READ_BITS-1:0] value;
+
+    assign write_here = request_valid && read_write_index == INDEX_WIDTH'(index);
+
+    vlsu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {request.address, request.index, request.tag, request.id};
+    end
+
+    assign read_entries[index] = value;
+
+    always_ff @(posedge clk) begin
+      // a write that leaves in the cycle of the request is taken off later, at the head
+      if (write_here) begin
         age[index] <= '0;
+        ahead[index] <= write_count;
+        owed[index] <= write_pop;
       end else begin
-        fresh[index] <= load[index];
-        if (fresh[index]) begin
-          age[index] <= HOLD_BITS'(1);
-        end else if (age[index] != '1) begin
+        if (age[index] != '1) begin
           age[index] <= age[index] + 1'b1;
+        end
+        if (write_pop && ahead[index] != '0) begin
+          ahead[index] <= ahead[index] - 1'b1;
         end
       end
     end
   end
 
-  // head
-  logic [HOLD_BITS-1:0] head_age;
-  logic head_held;
+  always_comb begin
+    read_head = '0;
+    read_age = '0;
+    head_count = '0;
+    head_owed = 1'b0;
+    for (int index = 0; index < DEPTH; index++) begin
+      read_head = read_head | (read_entries[index] & {READ_BITS{read_read_index == INDEX_WIDTH'(index)}});
+      read_age = read_age | (age[index] & {DUE_BITS{read_read_index == INDEX_WIDTH'(index)}});
+      head_count = head_count | (ahead[index] & {COUNT_BITS{read_read_index == INDEX_WIDTH'(index)}});
+      head_owed = head_owed | (owed[index] && read_read_index == INDEX_WIDTH'(index));
+    end
+    head_ahead = head_count > COUNT_BITS'(head_owed) ? head_count - COUNT_BITS'(head_owed) : '0;
+  end
+
+  assign read_valid = read_count != '0;
+  assign {read_address, read_lane, read_tag, read_id} = read_head;
+
+  // store data for the same word among the entries older than the oldest request
+  logic [DEPTH-1:0] older_linear;
+  logic [DEPTH-1:0] older;
+  logic [DEPTH-1:0] same_word;
 
   always_comb begin
-    head = '0;
-    head_age = '0;
+    for (int distance = 0; distance < DEPTH; distance++) begin
+      older_linear[distance] = COUNT_BITS'(distance) < head_ahead;
+    end
+    older = (older_linear << oldest_write_index) | (older_linear >> (DEPTH - int'(oldest_write_index)));
     for (int index = 0; index < DEPTH; index++) begin
-      head = head | (entries[index] & {ENTRY_BITS{read_pointer[index]}});
-      head_age = head_age | (age[index] & {HOLD_BITS{read_pointer[index] && !fresh[index]}});
+      same_word[index] = write_entries[index][ID_BITS + ELEMENT_BITS +: WORD_ADDRESS_BITS] == read_address;
     end
   end
 
-  // a load request stays at the head until its hold has run out, store data is never held
-  assign head_held = !head_write && head_age < hold[head_lane];
-  assign head_valid = count != '0 && !head_held;
-  assign {head_write, head_address, head_id, head_data} = head;
-  assign head_lane = head_data[TAG_BITS +: INDEX_BITS];
-  assign head_tag = head_data[TAG_BITS-1:0];
+  assign read_blocked = |(older & same_word);
 
   // checks start once the reset has been low for four cycles, since a random
   // start state breaks them before; synthesis drops these flags
@@ -183,7 +271,9 @@ module vlsu_bank_queue
     end
   end
 
-  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(count) + 32'(written) - 32'(pop) <= DEPTH));
-  underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(pop && count == '0)));
+  overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(read_count) + 32'(write_count) + 32'(written) + 32'(request_valid) - 32'(read_pop) - 32'(write_pop) <= DEPTH));
+  read_underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(read_pop && read_count == '0)));
+  write_underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(write_pop && write_count == '0)));
+  blocked_pop : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(read_pop && read_blocked)));
 
 endmodule
