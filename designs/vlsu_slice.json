@@ -9,6 +9,7 @@
     "rtl/slice/vlsu_bank_port.sv",
     "rtl/slice/vlsu_bank_queue.sv",
     "rtl/slice/vlsu_data_stop.sv",
+    "rtl/slice/vlsu_due_buffer.sv",
     "rtl/slice/vlsu_landing_buffer.sv",
     "rtl/slice/vlsu_load_return.sv",
     "rtl/slice/vlsu_secded_decoder.sv",

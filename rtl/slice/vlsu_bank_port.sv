@@ -5,16 +5,25 @@ module vlsu_bank_port
   input  logic                         reset_n,
   input  logic                         scan_en,
   input  logic                         correct_enable,
+  input  logic [LANES-1:0]             own_slot,
 
-  // bank queue head
-  input  logic                         head_valid,
-  input  logic                         head_write,
-  input  logic [WORD_ADDRESS_BITS-1:0] head_address,
-  input  logic [ID_BITS-1:0]           head_id,
-  input  logic [ELEMENT_BITS-1:0]      head_data,
-  input  logic [INDEX_BITS-1:0]        head_lane,
-  input  logic [TAG_BITS-1:0]          head_tag,
-  output logic                         head_pop,
+  // due count of a request for each lane in the cycle after it is written
+  input  logic [LANES-1:0][DUE_BITS-1:0] due_start,
+
+  // bank queue
+  input  logic                         read_valid,
+  input  logic                         read_blocked,
+  input  logic [WORD_ADDRESS_BITS-1:0] read_address,
+  input  logic [INDEX_BITS-1:0]        read_lane,
+  input  logic [TAG_BITS-1:0]          read_tag,
+  input  logic [ID_BITS-1:0]           read_id,
+  input  logic [DUE_BITS-1:0]          read_age,
+  output logic                         read_pop,
+  input  logic                         write_valid,
+  input  logic [WORD_ADDRESS_BITS-1:0] write_address,
+  input  logic [ID_BITS-1:0]           write_id,
+  input  logic [ELEMENT_BITS-1:0]      write_data,
+  output logic                         write_pop,
 
   // bank port
   output logic                         bank_req_valid,
@@ -26,33 +35,45 @@ module vlsu_bank_port
   input  logic [CODE_BITS-1:0]         bank_rsp_data,
 
   // events
-  output logic                         ack,
-  output logic [ID_BITS-1:0]           ack_id,
   output logic                         ecc_corrected,
   output logic                         ecc_uncorrectable,
 
-  // checked read data on its way to the lane
-  output dring_slot_t                  response,
-  output logic [INDEX_BITS-1:0]        response_lane,
-  input  logic                         response_delivered
+  // another buffer's first word, which the second load word must avoid
+  input  logic                         exclude_valid,
+  input  logic [INDEX_BITS-1:0]        exclude,
+
+  // due load words on their way to the lanes
+  output dring_slot_t                  first,
+  output logic [INDEX_BITS-1:0]        first_lane,
+  input  logic                         first_taken,
+  output dring_slot_t                  second,
+  output logic [INDEX_BITS-1:0]        second_lane,
+  input  logic                         second_taken,
+  output logic                         due_left
 );
 
   localparam int READ_BITS = INDEX_BITS + TAG_BITS + ID_BITS;
-  localparam int ELEMENT_ENTRY_BITS = ELEMENT_BITS + 1 + READ_BITS;
+  localparam int ELEMENT_ENTRY_BITS = ELEMENT_BITS + 1 + TAG_BITS + ID_BITS;
   localparam int OUTSTANDING_BITS = $clog2(RESPONSE_BUFFER_DEPTH + 1);
+  localparam int AT_BANK_BITS = $clog2(READ_QUEUE_DEPTH + 1);
+
+  function automatic logic [DUE_BITS-1:0] step(input logic [DUE_BITS-1:0] due);
+    return due == '0 ? '0 : due - 1'b1;
+  endfunction
 
   logic request_valid;
   logic request_taken;
   logic request_free;
   logic request_clk;
-  logic [ID_BITS-1:0] request_id;
   logic [CODE_BITS-1:0] code;
   logic [OUTSTANDING_BITS-1:0] outstanding;
-  logic read_issued;
+  logic [AT_BANK_BITS-1:0] at_bank;
+  logic read_eligible;
+  logic [1:0] leaving;
 
-  // request register
+  // request register: the oldest request unless it must wait, else the oldest store data
   vlsu_secded_encoder u_encoder (
-    .data (head_data),
+    .data (write_data),
     .code (code)
   );
 
@@ -60,64 +81,85 @@ module vlsu_bank_port
   assign bank_req_valid = request_valid && reset_n;
   assign request_taken = bank_req_valid && bank_req_ready;
   assign request_free = !request_valid || request_taken;
-  assign head_pop = head_valid && request_free && (head_write || outstanding < OUTSTANDING_BITS'(RESPONSE_BUFFER_DEPTH));
-  assign read_issued = head_pop && !head_write;
+  assign read_eligible = read_valid && !read_blocked && at_bank < AT_BANK_BITS'(READ_QUEUE_DEPTH)
+                         && outstanding < OUTSTANDING_BITS'(RESPONSE_BUFFER_DEPTH);
+  assign read_pop = request_free && read_eligible;
+  assign write_pop = request_free && !read_eligible && write_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_valid <= 1'b0;
       bank_req_write <= 1'b0;
     end else if (request_free) begin
-      request_valid <= head_pop;
-      bank_req_write <= head_pop && head_write;
+      request_valid <= read_pop || write_pop;
+      bank_req_write <= write_pop;
     end
   end
 
   vlsu_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (head_pop),
+    .enable      (read_pop || write_pop),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    bank_req_addr <= head_address;
+    bank_req_addr <= read_eligible ? read_address : write_address;
     bank_req_data <= code;
-    request_id <= head_id;
   end
 
-  assign ack = request_taken && bank_req_write;
-  assign ack_id = request_id;
-
-  // reads in flight, in request order
+  // reads at the bank, in request order, with their due counts
   logic response_arrived;
   logic read_head_valid;
-  logic [READ_BITS-1:0] read_head;
-  logic [OUTSTANDING_BITS-1:0] read_count;
+  logic [READ_BITS+DUE_BITS-1:0] read_head;
+  logic [DUE_BITS-1:0] read_head_age;
+  logic [AT_BANK_BITS-1:0] read_count;
+  logic [DUE_BITS-1:0] popped_due;
+  logic [DUE_BITS-1:0] response_due;
+  logic [READ_BITS-1:0] response_read_next;
 
   assign response_arrived = bank_rsp_valid && reset_n;
 
+  // the count in the cycle after the pop; a request of age a at the pop has 6 + hold - a left
+  always_comb begin
+    logic [DUE_BITS:0] left;
+    left = {1'b0, due_start[read_lane]} - {1'b0, read_age};
+    popped_due = left[DUE_BITS] ? '0 : step(left[DUE_BITS-1:0]);
+  end
+
   vlsu_slice_fifo #(
-    .WIDTH (READ_BITS),
-    .DEPTH (RESPONSE_BUFFER_DEPTH)
+    .WIDTH    (READ_BITS + DUE_BITS),
+    .DEPTH    (READ_QUEUE_DEPTH),
+    .AGE_BITS (DUE_BITS),
+    .AGED     (1'b1)
   ) u_reads (
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
-    .capture    (read_issued),
-    .push       (read_issued),
-    .push_data  ({head_lane, head_tag, head_id}),
+    .capture    (read_pop),
+    .push       (read_pop),
+    .push_data  ({read_lane, read_tag, read_id, popped_due}),
     .pop        (response_arrived),
     .head_valid (read_head_valid),
     .head_data  (read_head),
-    .count      (read_count)
+    .count      (read_count),
+    .head_age   (read_head_age)
   );
+
+  assign at_bank = read_count;
+
+  always_comb begin
+    logic [DUE_BITS:0] left;
+    left = {1'b0, read_head[DUE_BITS-1:0]} - {1'b0, read_head_age};
+    response_due = left[DUE_BITS] ? '0 : step(left[DUE_BITS-1:0]);
+    response_read_next = read_head[DUE_BITS +: READ_BITS];
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + OUTSTANDING_BITS'(read_issued) - OUTSTANDING_BITS'(response.valid && response_delivered);
+      outstanding <= outstanding + OUTSTANDING_BITS'(read_pop) - OUTSTANDING_BITS'(leaving);
     end
   end
 
@@ -126,10 +168,12 @@ module vlsu_bank_port
   logic response_clk;
   logic [CODE_BITS-1:0] response_code;
   logic [READ_BITS-1:0] response_read;
+  logic [DUE_BITS-1:0] checked_due;
 
   always_ff @(posedge clk) begin
     response_valid <= reset_n && response_arrived;
-    response_read <= read_head;
+    response_read <= response_read_next;
+    checked_due <= response_due;
   end
 
   vlsu_clock_gate u_response_gate (
@@ -161,47 +205,60 @@ module vlsu_bank_port
   assign ecc_corrected = response_valid && corrected;
   assign ecc_uncorrectable = response_valid && uncorrectable;
 
-  // response buffer: checked words that wait for their ring slot or landing buffer
-  logic [ELEMENT_ENTRY_BITS-1:0] checked;
-  logic [ELEMENT_ENTRY_BITS-1:0] waiting_head;
-  logic [ELEMENT_ENTRY_BITS-1:0] candidate;
-  logic waiting_valid;
-  logic [OUTSTANDING_BITS-1:0] waiting_count;
-  logic [ELEMENT_BITS-1:0] candidate_data;
-  logic candidate_error;
-  logic [TAG_BITS-1:0] candidate_tag;
-  logic [ID_BITS-1:0] candidate_id;
+  // response buffer: checked words wait here for their due cycle and their slot
+  logic [INDEX_BITS-1:0] checked_lane;
+  logic [TAG_BITS-1:0] checked_tag;
+  logic [ID_BITS-1:0] checked_id;
+  logic first_valid;
+  logic second_valid;
+  logic [ELEMENT_ENTRY_BITS-1:0] first_entry;
+  logic [ELEMENT_ENTRY_BITS-1:0] second_entry;
+  logic [$clog2(RESPONSE_BUFFER_DEPTH+2)-1:0] waiting_count;
 
-  assign checked = {checked_data, checked_error, response_read};
+  assign {checked_lane, checked_tag, checked_id} = response_read;
 
-  vlsu_slice_fifo #(
+  vlsu_due_buffer #(
     .WIDTH (ELEMENT_ENTRY_BITS),
     .DEPTH (RESPONSE_BUFFER_DEPTH)
-  ) u_waiting (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .scan_en    (scan_en),
-    .capture    (response_valid),
-    .push       (response_valid && (waiting_valid || !response_delivered)),
-    .push_data  (checked),
-    .pop        (waiting_valid && response_delivered),
-    .head_valid (waiting_valid),
-    .head_data  (waiting_head),
-    .count      (waiting_count)
+  ) u_response_buffer (
+    .clk                  (clk),
+    .reset_n              (reset_n),
+    .scan_en              (scan_en),
+    .own_slot             (own_slot),
+    .incoming_valid       (response_valid),
+    .incoming_due         (checked_due),
+    .incoming_destination (checked_lane),
+    .incoming_data        ({checked_data, checked_error, checked_tag, checked_id}),
+    .exclude_valid        (exclude_valid),
+    .exclude              (exclude),
+    .first_valid          (first_valid),
+    .first_destination    (first_lane),
+    .first_data           (first_entry),
+    .first_taken          (first_taken),
+    .second_valid         (second_valid),
+    .second_destination   (second_lane),
+    .second_data          (second_entry),
+    .second_taken         (second_taken),
+    .due_left             (due_left),
+    .count                (waiting_count)
   );
 
-  assign candidate = waiting_valid ? waiting_head : checked;
-  assign {candidate_data, candidate_error, response_lane, candidate_tag, candidate_id} = candidate;
+  assign leaving = 2'(first_valid && first_taken) + 2'(second_valid && second_taken);
 
-  always_comb begin
-    response = '0;
-    response.valid = waiting_valid || response_valid;
-    response.kind = DRING_LOAD;
-    response.id = candidate_id;
-    response.field[FIELD_TAG_LSB +: TAG_BITS] = candidate_tag;
-    response.field[FIELD_ERROR_BIT] = candidate_error;
-    response.data = candidate_data;
-  end
+  function automatic dring_slot_t slot_of(input logic valid, input logic [ELEMENT_ENTRY_BITS-1:0] entry);
+    dring_slot_t slot;
+    slot = '0;
+    slot.valid = valid;
+    slot.kind = DRING_LOAD;
+    slot.id = entry[ID_BITS-1:0];
+    slot.field[FIELD_TAG_LSB +: TAG_BITS] = entry[ID_BITS +: TAG_BITS];
+    slot.field[FIELD_ERROR_BIT] = entry[ID_BITS + TAG_BITS];
+    slot.data = entry[ID_BITS + TAG_BITS + 1 +: ELEMENT_BITS];
+    return slot;
+  endfunction
+
+  assign first = slot_of(first_valid, first_entry);
+  assign second = slot_of(second_valid, second_entry);
 
   // checks start once the reset has been low for four cycles, since a random
   // start state breaks them before; synthesis drops these flags
