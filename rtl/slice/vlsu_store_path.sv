@@ -1,12 +1,11 @@
 module vlsu_store_path
   import vlsu_pkg::*;
-#(
-  parameter int HOLD_BITS = 4
-) (
+(
   input  logic                    clk,
   input  logic                    reset_n,
   input  logic                    scan_en,
   input  logic                    ready_enable,
+  input  logic [LANES-1:0]        own_slot,
 
   // lane port
   input  logic                    lane_store_valid,
@@ -16,25 +15,39 @@ module vlsu_store_path
   // store command from the address ring
   input  aring_slot_t             command,
 
-  // cycles that a command for each bank waits beyond its normal time
-  input  logic [LANES-1:0][HOLD_BITS-1:0] hold,
+  // due count of a command for each bank in the cycle after it is written
+  input  logic [LANES-1:0][DUE_BITS-1:0] due_start,
 
   output logic                    stored,
   output logic                    command_credit,
 
-  // store data on its way to its bank
-  output dring_slot_t             store,
-  output logic [INDEX_BITS-1:0]   store_bank,
-  input  logic                    store_delivered
+  // the load word offered first, which the second store word must avoid
+  input  logic                    exclude_valid,
+  input  logic [INDEX_BITS-1:0]   exclude,
+
+  // due store words on their way to their banks
+  output dring_slot_t             first,
+  output logic [INDEX_BITS-1:0]   first_bank,
+  input  logic                    first_taken,
+  output dring_slot_t             second,
+  output logic [INDEX_BITS-1:0]   second_bank,
+  input  logic                    second_taken,
+  output logic                    due_left
 );
 
   localparam int POINTER_BITS = $clog2(STORE_BUFFER_DEPTH);
   localparam int COUNT_BITS = $clog2(STORE_BUFFER_DEPTH + 1);
   localparam int COMMAND_BITS = WORD_ADDRESS_BITS + INDEX_BITS + TAG_BITS + ID_BITS;
-  localparam int TARGET_BITS = WORD_ADDRESS_BITS + INDEX_BITS + ID_BITS;
+  localparam int TARGET_BITS = WORD_ADDRESS_BITS + ID_BITS;
   localparam int ELEMENT_ENTRY_BITS = ELEMENT_BITS + TARGET_BITS;
-  localparam int SKID_DEPTH = 2;
-  localparam int SKID_COUNT_BITS = $clog2(SKID_DEPTH + 1);
+  localparam int DATA_COUNT_BITS = $clog2(STORE_DATA_DEPTH + 1);
+
+  // a command reads the store buffer 6 cycles after it was on the ring input, whatever its hold
+  localparam int READ_AGE = 5;
+
+  function automatic logic [DUE_BITS-1:0] step(input logic [DUE_BITS-1:0] due);
+    return due == '0 ? '0 : due - 1'b1;
+  endfunction
 
   logic ready;
   logic accepted;
@@ -70,6 +83,7 @@ module vlsu_store_path
   logic command_valid;
   logic [COMMAND_BITS-1:0] command_head;
   logic [$clog2(COMMAND_QUEUE_DEPTH+1)-1:0] command_count;
+  logic [DUE_BITS-1:0] head_age;
   logic [WORD_ADDRESS_BITS-1:0] head_address;
   logic [INDEX_BITS-1:0] head_bank;
   logic [TAG_BITS-1:0] head_tag;
@@ -78,8 +92,10 @@ module vlsu_store_path
   assign command_push = command.valid && command.kind == ARING_STORE;
 
   vlsu_slice_fifo #(
-    .WIDTH (COMMAND_BITS),
-    .DEPTH (COMMAND_QUEUE_DEPTH)
+    .WIDTH    (COMMAND_BITS),
+    .DEPTH    (COMMAND_QUEUE_DEPTH),
+    .AGE_BITS (DUE_BITS),
+    .AGED     (1'b1)
   ) u_commands (
     .clk        (clk),
     .reset_n    (reset_n),
@@ -90,80 +106,39 @@ module vlsu_store_path
     .pop        (read),
     .head_valid (command_valid),
     .head_data  (command_head),
-    .count      (command_count)
+    .count      (command_count),
+    .head_age   (head_age)
   );
 
   assign {head_address, head_bank, head_tag, head_id} = command_head;
 
-  // cycles since each command was queued, saturating, in the queue's own entry order. As in the
-  // bank queue, the write only marks the entry fresh, to keep the count off the ring-input paths.
-  localparam int ENTRY_POINTER_BITS = $clog2(COMMAND_QUEUE_DEPTH);
-
-  function automatic logic [ENTRY_POINTER_BITS-1:0] next_entry_of(input logic [ENTRY_POINTER_BITS-1:0] entry);
-    return (entry == ENTRY_POINTER_BITS'(COMMAND_QUEUE_DEPTH - 1)) ? '0 : entry + 1'b1;
-  endfunction
-
-  logic [ENTRY_POINTER_BITS-1:0] age_write;
-  logic [ENTRY_POINTER_BITS-1:0] age_read;
-  logic [COMMAND_QUEUE_DEPTH-1:0] fresh;
-  logic [COMMAND_QUEUE_DEPTH-1:0][HOLD_BITS-1:0] age;
-  logic [HOLD_BITS-1:0] head_age;
-  logic head_held;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      age_write <= '0;
-      age_read <= '0;
-    end else begin
-      age_write <= command_push ? next_entry_of(age_write) : age_write;
-      age_read <= read ? next_entry_of(age_read) : age_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < COMMAND_QUEUE_DEPTH; entry++) begin
-      if (!reset_n) begin
-        fresh[entry] <= 1'b0;
-        age[entry] <= '0;
-      end else begin
-        fresh[entry] <= command_push && age_write == ENTRY_POINTER_BITS'(entry);
-        if (fresh[entry]) begin
-          age[entry] <= HOLD_BITS'(1);
-        end else if (age[entry] != '1) begin
-          age[entry] <= age[entry] + 1'b1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    head_age = '0;
-    for (int entry = 0; entry < COMMAND_QUEUE_DEPTH; entry++) begin
-      head_age = head_age | (age[entry] & {HOLD_BITS{age_read == ENTRY_POINTER_BITS'(entry) && !fresh[entry]}});
-    end
-  end
-
-  // the head reads the store buffer once its hold has run out
-  assign head_held = head_age < hold[head_bank];
-
-  // store buffer read, at most two elements behind the ring
+  // store buffer read, while the words read and not yet gone fit the store-data buffer
   logic pending;
   logic pending_clk;
   logic [TARGET_BITS-1:0] pending_target;
+  logic [INDEX_BITS-1:0] pending_bank;
+  logic [DUE_BITS-1:0] pending_due;
+  logic [DUE_BITS-1:0] read_due;
   logic [ELEMENT_BITS-1:0] buffer_data;
-  logic skid_valid;
-  logic [ELEMENT_ENTRY_BITS-1:0] skid_head;
-  logic [SKID_COUNT_BITS-1:0] skid_count;
-  logic [ELEMENT_ENTRY_BITS-1:0] candidate;
-  logic [ELEMENT_BITS-1:0] candidate_data;
-  logic [WORD_ADDRESS_BITS-1:0] candidate_address;
-  logic [ID_BITS-1:0] candidate_id;
+  logic [DATA_COUNT_BITS-1:0] data_count;
+  logic [1:0] leaving;
 
-  assign read = command_valid && !head_held && 32'(skid_count) + 32'(pending) < SKID_DEPTH;
+  assign read = command_valid && head_age >= DUE_BITS'(READ_AGE) && data_count < DATA_COUNT_BITS'(STORE_DATA_DEPTH);
   assign command_credit = read;
+
+  always_comb begin
+    logic [DUE_BITS:0] left;
+    left = {1'b0, due_start[head_bank]} - {1'b0, head_age};
+    read_due = left[DUE_BITS] ? '0 : step(left[DUE_BITS-1:0]);
+  end
 
   always_ff @(posedge clk) begin
     pending <= reset_n && read;
+    if (!reset_n) begin
+      data_count <= '0;
+    end else begin
+      data_count <= data_count + DATA_COUNT_BITS'(read) - DATA_COUNT_BITS'(leaving);
+    end
   end
 
   vlsu_clock_gate u_pending_gate (
@@ -174,7 +149,9 @@ module vlsu_store_path
   );
 
   always_ff @(posedge pending_clk) begin
-    pending_target <= {head_address, head_bank, head_id};
+    pending_target <= {head_address, head_id};
+    pending_bank <= head_bank;
+    pending_due <= read_due;
   end
 
   vlsu_sram_128x64 u_store_buffer (
@@ -187,33 +164,54 @@ module vlsu_store_path
     .write_data    (lane_store_data)
   );
 
-  vlsu_slice_fifo #(
+  // store-data buffer: words wait here for their due cycle and their slot
+  logic first_valid;
+  logic second_valid;
+  logic [ELEMENT_ENTRY_BITS-1:0] first_entry;
+  logic [ELEMENT_ENTRY_BITS-1:0] second_entry;
+  logic [$clog2(STORE_DATA_DEPTH+2)-1:0] waiting_count;
+
+  vlsu_due_buffer #(
     .WIDTH (ELEMENT_ENTRY_BITS),
-    .DEPTH (SKID_DEPTH)
-  ) u_skid (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .scan_en    (scan_en),
-    .capture    (pending),
-    .push       (pending && (skid_valid || !store_delivered)),
-    .push_data  ({buffer_data, pending_target}),
-    .pop        (skid_valid && store_delivered),
-    .head_valid (skid_valid),
-    .head_data  (skid_head),
-    .count      (skid_count)
+    .DEPTH (STORE_DATA_DEPTH)
+  ) u_store_data (
+    .clk                  (clk),
+    .reset_n              (reset_n),
+    .scan_en              (scan_en),
+    .own_slot             (own_slot),
+    .incoming_valid       (pending),
+    .incoming_due         (pending_due),
+    .incoming_destination (pending_bank),
+    .incoming_data        ({buffer_data, pending_target}),
+    .exclude_valid        (exclude_valid),
+    .exclude              (exclude),
+    .first_valid          (first_valid),
+    .first_destination    (first_bank),
+    .first_data           (first_entry),
+    .first_taken          (first_taken),
+    .second_valid         (second_valid),
+    .second_destination   (second_bank),
+    .second_data          (second_entry),
+    .second_taken         (second_taken),
+    .due_left             (due_left),
+    .count                (waiting_count)
   );
 
-  assign candidate = skid_valid ? skid_head : {buffer_data, pending_target};
-  assign {candidate_data, candidate_address, store_bank, candidate_id} = candidate;
+  assign leaving = 2'(first_valid && first_taken) + 2'(second_valid && second_taken);
 
-  always_comb begin
-    store.valid = skid_valid || pending;
-    store.kind = DRING_STORE;
-    store.bounce = 1'b0;
-    store.id = candidate_id;
-    store.field = candidate_address;
-    store.data = candidate_data;
-  end
+  function automatic dring_slot_t slot_of(input logic valid, input logic [ELEMENT_ENTRY_BITS-1:0] entry);
+    dring_slot_t slot;
+    slot.valid = valid;
+    slot.kind = DRING_STORE;
+    slot.bounce = 1'b0;
+    slot.id = entry[ID_BITS-1:0];
+    slot.field = entry[ID_BITS +: WORD_ADDRESS_BITS];
+    slot.data = entry[TARGET_BITS +: ELEMENT_BITS];
+    return slot;
+  endfunction
+
+  assign first = slot_of(first_valid, first_entry);
+  assign second = slot_of(second_valid, second_entry);
 
   // checks start once the reset has been low for four cycles, since a random
   // start state breaks them before; synthesis drops these flags
@@ -237,6 +235,7 @@ module vlsu_store_path
   end
 
   buffer_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (count <= COUNT_BITS'(STORE_BUFFER_DEPTH)));
+  data_accounting : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(data_count) == 32'(pending) + 32'(waiting_count)));
   command_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(command_count) <= COMMAND_QUEUE_DEPTH));
   read_before_write : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(read && count == '0)));
   store_same_address : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(read && accepted && head_tag == write_pointer)));
