@@ -68,32 +68,30 @@ module vlsu_slice
     end
   end
 
-  // hold of an element for each destination, so that every remote path takes as many hops as the
-  // longest one: four address-ring hops to slice 0 or 7 and eight data-ring hops across to the other
-  localparam int LONGEST_PATH = 12;
-  localparam int HOLD_BITS = 4;
-
-  logic [LANES-1:0][HOLD_BITS-1:0] hold;
+  // hold of an element for each destination, so that every path takes 16 + rank cycles from
+  // issue to its destination; the due count starts at 6 + hold in the cycle after the write.
+  // The local register counts as one hop.
+  logic [LANES-1:0][DUE_BITS-1:0] due_start;
 
   always_comb begin
     for (int destination = 0; destination < LANES; destination++) begin
       logic [2:0] other;
       int source_rank;
       int destination_rank;
-      int reach;
       int hops;
       other = 3'(destination);
       source_rank = int'(rank_of(slice_id));
       destination_rank = int'(rank_of(other));
-      reach = source_rank + 1;
-      if (slice_id[2] != other[2]) begin
+      if (own_slot[destination]) begin
+        hops = 1;
+      end else if (slice_id[2] != other[2]) begin
         hops = source_rank + 2 + destination_rank;
       end else if (destination_rank > source_rank) begin
         hops = destination_rank - source_rank;
       end else begin
         hops = source_rank - destination_rank;
       end
-      hold[destination] = own_slot[destination] ? '0 : HOLD_BITS'(LONGEST_PATH - reach - hops);
+      due_start[destination] = DUE_BITS'(6 + 8 + destination_rank - source_rank - hops);
     end
   end
 
@@ -116,50 +114,63 @@ module vlsu_slice
     .status        (status)
   );
 
-  // elements leaving for another slice
-  dring_slot_t response;
-  logic [INDEX_BITS-1:0] response_lane;
-  logic [LANES-1:0] response_destination;
-  logic response_local;
-  logic response_outward;
-  logic response_delivered;
-  dring_slot_t response_out;
-  dring_slot_t response_in;
-  dring_slot_t response_own;
-  dring_slot_t store;
-  logic [INDEX_BITS-1:0] store_bank;
-  logic [LANES-1:0] store_destination;
-  logic store_local;
-  logic store_outward;
-  logic store_delivered;
-  dring_slot_t store_out;
-  dring_slot_t store_in;
-  dring_slot_t store_own;
+  // due words: load words first, the second for another destination than the first
+  dring_slot_t load_first;
+  dring_slot_t load_second;
+  logic [INDEX_BITS-1:0] load_first_lane;
+  logic [INDEX_BITS-1:0] load_second_lane;
+  dring_slot_t store_first;
+  dring_slot_t store_second;
+  logic [INDEX_BITS-1:0] store_first_bank;
+  logic [INDEX_BITS-1:0] store_second_bank;
+  logic load_due_left;
+  logic store_due_left;
 
-  assign response_destination = LANES'(1) << response_lane;
-  assign response_local = own_slot[response_lane];
-  assign response_outward = outward_reach[response_lane];
+  dring_slot_t first;
+  dring_slot_t second;
+  logic [INDEX_BITS-1:0] first_index;
+  logic [INDEX_BITS-1:0] second_index;
+
+  assign first = load_first.valid ? load_first : store_first;
+  assign first_index = load_first.valid ? load_first_lane : store_first_bank;
+  assign second = load_second.valid ? load_second : store_second;
+  assign second_index = load_second.valid ? load_second_lane : store_second_bank;
+
+  // the leg or local port that each word takes
+  logic [LANES-1:0] first_destination;
+  logic [LANES-1:0] second_destination;
+  logic first_local;
+  logic second_local;
+  dring_slot_t first_out;
+  dring_slot_t first_in;
+  dring_slot_t second_out;
+  dring_slot_t second_in;
+  dring_slot_t local_word;
+  dring_slot_t local_slot;
+  dring_slot_t local_load;
+  dring_slot_t local_store;
+  logic local_free;
+
+  assign first_destination = LANES'(1) << first_index;
+  assign second_destination = LANES'(1) << second_index;
+  assign first_local = own_slot[first_index];
+  assign second_local = own_slot[second_index];
 
   always_comb begin
-    response_out = response;
-    response_in = response;
-    response_own = response;
-    response_out.valid = response.valid && response_outward;
-    response_in.valid = response.valid && !response_outward && !response_local;
-    response_own.valid = response.valid && response_local;
-  end
-
-  assign store_destination = LANES'(1) << store_bank;
-  assign store_local = own_slot[store_bank];
-  assign store_outward = outward_reach[store_bank];
-
-  always_comb begin
-    store_out = store;
-    store_in = store;
-    store_own = store;
-    store_out.valid = store.valid && store_outward;
-    store_in.valid = store.valid && !store_outward && !store_local;
-    store_own.valid = store.valid && store_local;
+    first_out = first;
+    first_in = first;
+    second_out = second;
+    second_in = second;
+    first_out.valid = first.valid && outward_reach[first_index];
+    first_in.valid = first.valid && !outward_reach[first_index] && !first_local;
+    second_out.valid = second.valid && outward_reach[second_index];
+    second_in.valid = second.valid && !outward_reach[second_index] && !second_local;
+    local_word = (first.valid && first_local) ? first : second;
+    local_word.valid = (first.valid && first_local) || (second.valid && second_local);
+    local_load = local_slot;
+    local_load.valid = local_slot.valid && local_slot.kind == DRING_LOAD;
+    local_store = local_slot;
+    local_store.valid = local_slot.valid && local_slot.kind == DRING_STORE;
   end
 
   // data ring stops
@@ -170,112 +181,150 @@ module vlsu_slice
   logic local_taken;
   logic outward_bounced;
   logic inward_bounced;
-  logic response_inserted_out;
-  logic response_inserted_in;
-  logic store_inserted_out;
-  logic store_inserted_in;
+  logic first_inserted_out;
+  logic first_inserted_in;
+  logic second_inserted_out;
+  logic second_inserted_in;
+  logic first_inserted;
+  logic second_inserted;
 
   vlsu_data_stop u_outward_stop (
-    .clk                  (clk),
-    .reset_n              (reset_n),
-    .scan_en              (scan_en),
-    .own_slot             (own_slot),
-    .ring_in              (dring_outward_in),
-    .ring_out             (dring_outward_out),
-    .arrival              (outward_arrival),
-    .load_taken           (outward_taken),
-    .bounced              (outward_bounced),
-    .response             (response_out),
-    .response_destination (response_destination),
-    .response_inserted    (response_inserted_out),
-    .store                (store_out),
-    .store_destination    (store_destination),
-    .store_inserted       (store_inserted_out)
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .scan_en            (scan_en),
+    .own_slot           (own_slot),
+    .ring_in            (dring_outward_in),
+    .ring_out           (dring_outward_out),
+    .arrival            (outward_arrival),
+    .load_taken         (outward_taken),
+    .bounced            (outward_bounced),
+    .first              (first_out),
+    .first_destination  (first_destination),
+    .first_inserted     (first_inserted_out),
+    .second             (second_out),
+    .second_destination (second_destination),
+    .second_inserted    (second_inserted_out)
   );
 
   vlsu_data_stop u_inward_stop (
-    .clk                  (clk),
-    .reset_n              (reset_n),
-    .scan_en              (scan_en),
-    .own_slot             (own_slot),
-    .ring_in              (dring_inward_in),
-    .ring_out             (dring_inward_out),
-    .arrival              (inward_arrival),
-    .load_taken           (inward_taken),
-    .bounced              (inward_bounced),
-    .response             (response_in),
-    .response_destination (response_destination),
-    .response_inserted    (response_inserted_in),
-    .store                (store_in),
-    .store_destination    (store_destination),
-    .store_inserted       (store_inserted_in)
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .scan_en            (scan_en),
+    .own_slot           (own_slot),
+    .ring_in            (dring_inward_in),
+    .ring_out           (dring_inward_out),
+    .arrival            (inward_arrival),
+    .load_taken         (inward_taken),
+    .bounced            (inward_bounced),
+    .first              (first_in),
+    .first_destination  (first_destination),
+    .first_inserted     (first_inserted_in),
+    .second             (second_in),
+    .second_destination (second_destination),
+    .second_inserted    (second_inserted_in)
   );
 
-  assign response_delivered = response_inserted_out || response_inserted_in || local_taken;
-  assign store_delivered = store_inserted_out || store_inserted_in || store_own.valid;
+  // local register: the own lane's or bank's word waits here a cycle, as on a ring hop, and a
+  // load word that the landing buffer refuses stays
+  logic [DRING_SLOT_BITS-2:0] local_payload;
+  logic local_valid;
+
+  assign local_free = !local_slot.valid || local_slot.kind == DRING_STORE || local_taken;
+
+  always_ff @(posedge clk) begin
+    local_valid <= reset_n && (local_word.valid || !local_free);
+    if (local_word.valid && local_free) begin
+      local_payload <= local_word[DRING_SLOT_BITS-1:1];
+    end
+  end
+
+  assign local_slot = {local_payload, local_valid};
+
+  assign first_inserted = first_inserted_out || first_inserted_in || (first_local && local_free);
+  assign second_inserted = second_inserted_out || second_inserted_in || (second_local && local_free);
 
   // bank side
-  logic head_valid;
-  logic head_write;
-  logic [WORD_ADDRESS_BITS-1:0] head_address;
-  logic [ID_BITS-1:0] head_id;
-  logic [ELEMENT_BITS-1:0] head_data;
-  logic [INDEX_BITS-1:0] head_lane;
-  logic [TAG_BITS-1:0] head_tag;
-  logic head_pop;
-  logic ack;
-  logic [ID_BITS-1:0] ack_id;
+  logic read_valid;
+  logic read_blocked;
+  logic [WORD_ADDRESS_BITS-1:0] read_address;
+  logic [INDEX_BITS-1:0] read_lane;
+  logic [TAG_BITS-1:0] read_tag;
+  logic [ID_BITS-1:0] read_id;
+  logic [DUE_BITS-1:0] read_age;
+  logic read_pop;
+  logic write_valid;
+  logic [WORD_ADDRESS_BITS-1:0] write_address;
+  logic [ID_BITS-1:0] write_id;
+  logic [ELEMENT_BITS-1:0] write_data;
+  logic write_pop;
+  logic [2:0] store_written;
+  logic [2:0][ID_BITS-1:0] store_written_id;
   logic ecc_corrected;
   logic ecc_uncorrectable;
 
-  vlsu_bank_queue #(
-    .HOLD_BITS (HOLD_BITS)
-  ) u_bank_queue (
+  vlsu_bank_queue u_bank_queue (
     .clk           (clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
     .request       (request),
     .outward_store (outward_arrival),
     .inward_store  (inward_arrival),
-    .local_store   (store_own),
-    .hold          (hold),
-    .pop           (head_pop),
-    .head_valid    (head_valid),
-    .head_write    (head_write),
-    .head_address  (head_address),
-    .head_id       (head_id),
-    .head_data     (head_data),
-    .head_lane     (head_lane),
-    .head_tag      (head_tag)
+    .local_store   (local_store),
+    .read_valid    (read_valid),
+    .read_blocked  (read_blocked),
+    .read_address  (read_address),
+    .read_lane     (read_lane),
+    .read_tag      (read_tag),
+    .read_id       (read_id),
+    .read_age      (read_age),
+    .read_pop      (read_pop),
+    .write_valid   (write_valid),
+    .write_address (write_address),
+    .write_id      (write_id),
+    .write_data    (write_data),
+    .write_pop     (write_pop),
+    .stored        (store_written),
+    .stored_id     (store_written_id)
   );
 
   vlsu_bank_port u_bank_port (
-    .clk                (clk),
-    .reset_n            (reset_n),
-    .scan_en            (scan_en),
-    .correct_enable     (configuration.correct_enable),
-    .head_valid         (head_valid),
-    .head_write         (head_write),
-    .head_address       (head_address),
-    .head_id            (head_id),
-    .head_data          (head_data),
-    .head_lane          (head_lane),
-    .head_tag           (head_tag),
-    .head_pop           (head_pop),
-    .bank_req_valid     (bank_req_valid),
-    .bank_req_ready     (bank_req_ready),
-    .bank_req_write     (bank_req_write),
-    .bank_req_addr      (bank_req_addr),
-    .bank_req_data      (bank_req_data),
-    .bank_rsp_valid     (bank_rsp_valid),
-    .bank_rsp_data      (bank_rsp_data),
-    .ack                (ack),
-    .ack_id             (ack_id),
-    .ecc_corrected      (ecc_corrected),
-    .ecc_uncorrectable  (ecc_uncorrectable),
-    .response           (response),
-    .response_lane      (response_lane),
-    .response_delivered (response_delivered)
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .correct_enable    (configuration.correct_enable),
+    .own_slot          (own_slot),
+    .due_start         (due_start),
+    .read_valid        (read_valid),
+    .read_blocked      (read_blocked),
+    .read_address      (read_address),
+    .read_lane         (read_lane),
+    .read_tag          (read_tag),
+    .read_id           (read_id),
+    .read_age          (read_age),
+    .read_pop          (read_pop),
+    .write_valid       (write_valid),
+    .write_address     (write_address),
+    .write_id          (write_id),
+    .write_data        (write_data),
+    .write_pop         (write_pop),
+    .bank_req_valid    (bank_req_valid),
+    .bank_req_ready    (bank_req_ready),
+    .bank_req_write    (bank_req_write),
+    .bank_req_addr     (bank_req_addr),
+    .bank_req_data     (bank_req_data),
+    .bank_rsp_valid    (bank_rsp_valid),
+    .bank_rsp_data     (bank_rsp_data),
+    .ecc_corrected     (ecc_corrected),
+    .ecc_uncorrectable (ecc_uncorrectable),
+    .exclude_valid     (1'b0),
+    .exclude           ('0),
+    .first             (load_first),
+    .first_lane        (load_first_lane),
+    .first_taken       (first_inserted),
+    .second            (load_second),
+    .second_lane       (load_second_lane),
+    .second_taken      (second_inserted),
+    .due_left          (load_due_left)
   );
 
   // lane side, loads
@@ -299,7 +348,7 @@ module vlsu_slice
     .scan_en         (scan_en),
     .outward_arrival (outward_arrival),
     .inward_arrival  (inward_arrival),
-    .local_arrival   (response_own),
+    .local_arrival   (local_load),
     .outward_taken   (outward_taken),
     .inward_taken    (inward_taken),
     .local_taken     (local_taken),
@@ -343,23 +392,28 @@ module vlsu_slice
   logic stored;
   logic command_credit;
 
-  vlsu_store_path #(
-    .HOLD_BITS (HOLD_BITS)
-  ) u_store_path (
+  vlsu_store_path u_store_path (
     .clk              (clk),
     .reset_n          (reset_n),
     .scan_en          (scan_en),
     .ready_enable     (reset_stage[0]),
+    .own_slot         (own_slot),
     .lane_store_valid (lane_store_valid),
     .lane_store_ready (lane_store_ready),
     .lane_store_data  (lane_store_data),
     .command          (request),
-    .hold             (hold),
+    .due_start        (due_start),
     .stored           (stored),
     .command_credit   (command_credit),
-    .store            (store),
-    .store_bank       (store_bank),
-    .store_delivered  (store_delivered)
+    .exclude_valid    (load_first.valid),
+    .exclude          (load_first_lane),
+    .first            (store_first),
+    .first_bank       (store_first_bank),
+    .first_taken      (!load_first.valid && first_inserted),
+    .second           (store_second),
+    .second_bank      (store_second_bank),
+    .second_taken     (!load_second.valid && second_inserted),
+    .due_left         (store_due_left)
   );
 
   // status field
@@ -370,15 +424,14 @@ module vlsu_slice
     .loaded            (loaded),
     .loaded_id         (loaded_id),
     .stored            (stored),
-    .bank_credit       (head_pop),
+    .bank_credit       (read_pop || write_pop),
     .command_credit    (command_credit),
-    .ack               (ack),
-    .ack_id            (ack_id),
+    .store_written     (store_written),
+    .store_written_id  (store_written_id),
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable),
     .bounced           (outward_bounced || inward_bounced),
-    .response_blocked  (response.valid && !response_local && !response_delivered),
-    .store_blocked     (store.valid && !store_local && !store_delivered),
+    .due_left          (load_due_left || store_due_left),
     .status            (status)
   );
 

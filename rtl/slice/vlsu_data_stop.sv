@@ -14,20 +14,20 @@ module vlsu_data_stop
   input  logic                  load_taken,
   output logic                  bounced,
 
-  // elements joining this leg
-  input  dring_slot_t           response,
-  input  logic [LANES-1:0]      response_destination,
-  output logic                  response_inserted,
-  input  dring_slot_t           store,
-  input  logic [LANES-1:0]      store_destination,
-  output logic                  store_inserted
+  // due words joining this leg, for different destinations
+  input  dring_slot_t           first,
+  input  logic [LANES-1:0]      first_destination,
+  output logic                  first_inserted,
+  input  dring_slot_t           second,
+  input  logic [LANES-1:0]      second_destination,
+  output logic                  second_inserted
 );
 
   localparam int SLOT_BITS = DRING_SLOT_BITS;
 
   dring_slot_t [LANES-1:0] slot_in;
-  logic [LANES-1:0] response_here;
-  logic [LANES-1:0] store_here;
+  logic [LANES-1:0] first_here;
+  logic [LANES-1:0] second_here;
   logic taken;
 
   assign slot_in = ring_in;
@@ -47,8 +47,8 @@ module vlsu_data_stop
   for (genvar slot = 0; slot < LANES; slot++) begin : g_slot
     logic free;
     logic keep;
-    logic response_target;
-    logic store_target;
+    logic first_target;
+    logic second_target;
     logic valid;
     logic slot_clk;
     logic [SLOT_BITS-2:0] passing;
@@ -57,10 +57,10 @@ module vlsu_data_stop
 
     assign free = !slot_in[slot].valid;
     assign keep = slot_in[slot].valid && !(own_slot[slot] && taken);
-    assign response_target = response.valid && response_destination[slot];
-    assign store_target = store.valid && store_destination[slot];
-    assign response_here[slot] = free && response_target;
-    assign store_here[slot] = free && store_target && !response_target;
+    assign first_target = first.valid && first_destination[slot];
+    assign second_target = second.valid && second_destination[slot];
+    assign first_here[slot] = free && first_target;
+    assign second_here[slot] = free && second_target && !first_target;
 
     // an element left in its own slot has passed its destination
     assign passing = {slot_in[slot].data, slot_in[slot].field, slot_in[slot].id, slot_in[slot].bounce || own_slot[slot], slot_in[slot].kind};
@@ -68,21 +68,21 @@ module vlsu_data_stop
     always_comb begin
       if (slot_in[slot].valid) begin
         next = passing;
-      end else if (response_target) begin
-        next = response[SLOT_BITS-1:1];
+      end else if (first_target) begin
+        next = first[SLOT_BITS-1:1];
       end else begin
-        next = store[SLOT_BITS-1:1];
+        next = second[SLOT_BITS-1:1];
       end
     end
 
     always_ff @(posedge clk) begin
-      valid <= reset_n && (keep || response_here[slot] || store_here[slot]);
+      valid <= reset_n && (keep || first_here[slot] || second_here[slot]);
     end
 
     // the gate may open for a slot that stays empty, which keeps its enable short
     vlsu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (slot_in[slot].valid || response_target || store_target),
+      .enable      (slot_in[slot].valid || first_target || second_target),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -94,7 +94,7 @@ module vlsu_data_stop
     assign ring_out[slot*SLOT_BITS +: SLOT_BITS] = {payload, valid};
   end
 
-  assign response_inserted = |response_here;
-  assign store_inserted = |store_here;
+  assign first_inserted = |first_here;
+  assign second_inserted = |second_here;
 
 endmodule

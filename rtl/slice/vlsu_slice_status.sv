@@ -1,46 +1,78 @@
 module vlsu_slice_status
   import vlsu_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 reset_n,
-  input  logic [3:0]           wait_limit,
+  input  logic                   clk,
+  input  logic                   reset_n,
+  input  logic [3:0]             wait_limit,
 
-  input  logic                 loaded,
-  input  logic [ID_BITS-1:0]   loaded_id,
-  input  logic                 stored,
-  input  logic                 bank_credit,
-  input  logic                 command_credit,
-  input  logic                 ack,
-  input  logic [ID_BITS-1:0]   ack_id,
-  input  logic                 ecc_corrected,
-  input  logic                 ecc_uncorrectable,
-  input  logic                 bounced,
+  input  logic                   loaded,
+  input  logic [ID_BITS-1:0]     loaded_id,
+  input  logic                   stored,
+  input  logic                   bank_credit,
+  input  logic                   command_credit,
+  input  logic [2:0]             store_written,
+  input  logic [2:0][ID_BITS-1:0] store_written_id,
+  input  logic                   ecc_corrected,
+  input  logic                   ecc_uncorrectable,
+  input  logic                   bounced,
 
-  // an element that is ready and found no free ring slot this cycle
-  input  logic                 response_blocked,
-  input  logic                 store_blocked,
+  // a due word for another slice stayed in its buffer this cycle
+  input  logic                   due_left,
 
-  output slice_status_t        status
+  output slice_status_t          status
 );
 
-  logic [3:0] response_wait;
-  logic [3:0] store_wait;
-  logic limit_on;
+  // up to three store elements reach the bank queue in a cycle, and the field carries one
+  // acknowledge, so each id counts those not yet reported and the ids take turns
+  localparam int UNREPORTED_BITS = 6;
 
-  // cycles waited by the current element, saturating
-  always_ff @(posedge clk) begin
-    if (!reset_n || !response_blocked) begin
-      response_wait <= '0;
-    end else if (response_wait != '1) begin
-      response_wait <= response_wait + 1'b1;
+  logic [IDS-1:0][UNREPORTED_BITS-1:0] unreported;
+  logic [ID_BITS-1:0] turn;
+  logic [IDS-1:0] owed;
+  logic ack;
+  logic [ID_BITS-1:0] ack_id;
+
+  always_comb begin
+    for (int id = 0; id < IDS; id++) begin
+      owed[id] = unreported[id] != '0;
+    end
+    ack = |owed;
+    ack_id = '0;
+    for (int offset = IDS - 1; offset >= 0; offset--) begin
+      if (owed[ID_BITS'(turn + ID_BITS'(offset))]) begin
+        ack_id = ID_BITS'(turn + ID_BITS'(offset));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n || !store_blocked) begin
-      store_wait <= '0;
-    end else if (store_wait != '1) begin
-      store_wait <= store_wait + 1'b1;
+    if (!reset_n) begin
+      unreported <= '0;
+      turn <= '0;
+    end else begin
+      for (int id = 0; id < IDS; id++) begin
+        logic [1:0] arrived;
+        arrived = '0;
+        for (int port = 0; port < 3; port++) begin
+          arrived = arrived + 2'(store_written[port] && store_written_id[port] == ID_BITS'(id));
+        end
+        unreported[id] <= unreported[id] + UNREPORTED_BITS'(arrived) - UNREPORTED_BITS'(ack && ack_id == ID_BITS'(id));
+      end
+      if (ack) begin
+        turn <= ack_id + 1'b1;
+      end
+    end
+  end
+
+  // cycles in a row with a due word left behind, saturating
+  logic [3:0] waited;
+  logic limit_on;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || !due_left) begin
+      waited <= '0;
+    end else if (waited != '1) begin
+      waited <= waited + 1'b1;
     end
   end
 
@@ -58,7 +90,32 @@ module vlsu_slice_status
     status.ecc_corrected = ecc_corrected;
     status.ecc_uncorrectable = ecc_uncorrectable;
     status.bounced = bounced;
-    status.waiting = limit_on && ((response_blocked && response_wait >= wait_limit) || (store_blocked && store_wait >= wait_limit));
+    status.waiting = limit_on && due_left && waited >= wait_limit;
+  end
+
+  // checks start once the reset has been low for four cycles, since a random
+  // start state breaks them before; synthesis drops these flags
+  bit [2:0] reset_cycles;
+  bit reset_seen;
+
+  initial begin
+    reset_cycles = '0;
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (reset_cycles == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar id = 0; id < IDS; id++) begin : g_check
+    unreported_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(unreported[id]) + 3 < 2 ** UNREPORTED_BITS));
   end
 
 endmodule
