@@ -207,7 +207,8 @@ slice ``k``.
 A source slice ``s`` sends to destination ``d`` on the leg that reaches ``d``
 first: outward if ``d`` is in the same half with a higher rank, inward
 otherwise. Traffic between a bank and the lane of the same slice takes the
-local path and never uses the ring. At its stop a slice sees slot ``d = s``
+local path, a register in the slice that counts as one hop, and never uses
+the ring. At its stop a slice sees slot ``d = s``
 of each leg's input and takes the element if it can; it inserts its own
 elements, up to two a cycle on the two legs together, into empty slots of
 the legs' outputs. An element already on the
@@ -240,8 +241,8 @@ and the destination the lane slice, for a store the other way round.
      - value
    * - ``reach(s)``, address-ring hops from the spine stop to ``s``
      - ``rs + 1``
-   * - ``hops(s, d)``, local pair
-     - 0
+   * - ``hops(s, d)``, local pair (the local register)
+     - 1
    * - ``hops(s, d)``, same half, ``rd > rs`` (outward)
      - ``rd - rs``
    * - ``hops(s, d)``, same half, ``rd < rs`` (inward)
@@ -272,7 +273,7 @@ the other half and has no hold.
    * - pair
      - ``hold(s, d)``
    * - local pair
-     - 8
+     - 7
    * - same half, outward
      - 8
    * - same half, inward
@@ -305,9 +306,11 @@ Insertion
   store words. The second word offered must have a destination other than
   the first word's, so the two never compete for one slot. A remote word goes
   into slot ``d`` of the leg that reaches ``d`` first if that slot is empty at
-  the stop's input, a local load word into the landing buffer's own-bank port
-  if the landing buffer has room, and a local store word into the own bank
-  queue. Both words may go into the same leg. A word that is not inserted
+  the stop's input, and a local word into the local register if it is empty
+  or empties in that cycle. From the local register a store word goes into
+  the own bank queue in the next cycle, and a load word into the landing
+  buffer's own-bank port once the landing buffer has room. Both words may go
+  into the same leg. A word that is not inserted
   stays in its buffer and is offered again in the next cycle. The order in
   which waiting due words of one buffer are offered is free, since the lane
   orders load elements by tag and the hazard table orders stores.
