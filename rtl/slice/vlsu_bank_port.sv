@@ -70,6 +70,8 @@ module vlsu_bank_port
   logic [AT_BANK_BITS-1:0] at_bank;
   logic read_eligible;
   logic [1:0] leaving;
+  logic [1:0] left;
+  logic [OUTSTANDING_BITS-1:0] in_flight;
 
   // request register: the oldest request unless it must wait, else the oldest store data
   vlsu_secded_encoder u_encoder (
@@ -82,7 +84,7 @@ module vlsu_bank_port
   assign request_taken = bank_req_valid && bank_req_ready;
   assign request_free = !request_valid || request_taken;
   assign read_eligible = read_valid && !read_blocked && at_bank < AT_BANK_BITS'(READ_QUEUE_DEPTH)
-                         && outstanding < OUTSTANDING_BITS'(RESPONSE_BUFFER_DEPTH);
+                         && in_flight < OUTSTANDING_BITS'(RESPONSE_BUFFER_DEPTH);
   assign read_pop = request_free && read_eligible;
   assign write_pop = request_free && !read_eligible && write_valid;
 
@@ -155,13 +157,19 @@ module vlsu_bank_port
     response_read_next = read_head[DUE_BITS +: READ_BITS];
   end
 
+  // words that left the slice are taken off the count a cycle late, to keep the ring off its
+  // inputs; the count of the cycle is formed from both
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       outstanding <= '0;
+      left <= '0;
     end else begin
-      outstanding <= outstanding + OUTSTANDING_BITS'(read_pop) - OUTSTANDING_BITS'(leaving);
+      outstanding <= outstanding + OUTSTANDING_BITS'(read_pop) - OUTSTANDING_BITS'(left);
+      left <= leaving;
     end
   end
+
+  assign in_flight = outstanding - OUTSTANDING_BITS'(left);
 
   // response register
   logic response_valid;
@@ -281,8 +289,8 @@ module vlsu_bank_port
     end
   end
 
-  too_many_reads : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (outstanding <= OUTSTANDING_BITS'(RESPONSE_BUFFER_DEPTH)));
-  read_accounting : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(outstanding) == 32'(read_count) + 32'(response_valid) + 32'(waiting_count)));
+  too_many_reads : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (in_flight <= OUTSTANDING_BITS'(RESPONSE_BUFFER_DEPTH)));
+  read_accounting : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(in_flight) == 32'(read_count) + 32'(response_valid) + 32'(waiting_count)));
   response_without_read : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(response_arrived && !read_head_valid)));
 
 endmodule

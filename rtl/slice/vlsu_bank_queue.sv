@@ -158,11 +158,10 @@ module vlsu_bank_queue
   logic [DEPTH-1:0][READ_BITS-1:0] read_entries;
   logic [DEPTH-1:0][DUE_BITS-1:0] age;
   logic [DEPTH-1:0][COUNT_BITS-1:0] ahead;
-  logic [DEPTH-1:0] owed;
+  logic popped;
   logic [READ_BITS-1:0] read_head;
   logic [COUNT_BITS-1:0] head_ahead;
   logic [COUNT_BITS-1:0] head_count;
-  logic head_owed;
 
   assign request_valid = request.valid && request.kind == ARING_LOAD;
 
@@ -178,7 +177,13 @@ module vlsu_bank_queue
     end
   end
 
-  // each request keeps its age and the number of older store data entries still queued
+  // each request keeps its age and the number of older store data entries still queued. The count
+  // takes each write pop a cycle late, to keep the pop off its inputs, so a count in the queue is
+  // one too high for a cycle after a pop.
+  always_ff @(posedge clk) begin
+    popped <= write_pop;
+  end
+
   for (genvar index = 0; index < DEPTH; index++) begin : g_read
     logic write_here;
     logic entry_clk;
@@ -200,16 +205,14 @@ module vlsu_bank_queue
     assign read_entries[index] = value;
 
     always_ff @(posedge clk) begin
-      // a write that leaves in the cycle of the request is taken off later, at the head
       if (write_here) begin
         age[index] <= '0;
         ahead[index] <= write_count;
-        owed[index] <= write_pop;
       end else begin
         if (age[index] != '1) begin
           age[index] <= age[index] + 1'b1;
         end
-        if (write_pop && ahead[index] != '0) begin
+        if (popped && ahead[index] != '0) begin
           ahead[index] <= ahead[index] - 1'b1;
         end
       end
@@ -220,14 +223,12 @@ module vlsu_bank_queue
     read_head = '0;
     read_age = '0;
     head_count = '0;
-    head_owed = 1'b0;
     for (int index = 0; index < DEPTH; index++) begin
       read_head = read_head | (read_entries[index] & {READ_BITS{read_read_index == INDEX_WIDTH'(index)}});
       read_age = read_age | (age[index] & {DUE_BITS{read_read_index == INDEX_WIDTH'(index)}});
       head_count = head_count | (ahead[index] & {COUNT_BITS{read_read_index == INDEX_WIDTH'(index)}});
-      head_owed = head_owed | (owed[index] && read_read_index == INDEX_WIDTH'(index));
     end
-    head_ahead = head_count > COUNT_BITS'(head_owed) ? head_count - COUNT_BITS'(head_owed) : '0;
+    head_ahead = head_count > COUNT_BITS'(popped) ? head_count - COUNT_BITS'(popped) : '0;
   end
 
   assign read_valid = read_count != '0;

@@ -52,7 +52,6 @@ module vlsu_due_buffer
   logic [CANDIDATES-1:0] second_select;
   logic [CANDIDATES-1:0] taken;
   logic [CANDIDATES-1:0] remote;
-  logic [INDEX_BITS-1:0] avoid;
 
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
@@ -82,14 +81,24 @@ module vlsu_due_buffer
   end
 
   assign first_valid = |ready;
-  assign avoid = exclude_valid ? exclude : first_destination;
 
-  // second word: the lowest due candidate for another destination
+  // second word: the lowest due candidate for another destination. The destinations are compared
+  // pairwise beside the first choice, so that the second choice does not wait for its destination.
   logic [CANDIDATES-1:0] other;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] same;
 
   always_comb begin
     for (int index = 0; index < CANDIDATES; index++) begin
-      other[index] = ready[index] && candidate_destination[index] != avoid;
+      for (int peer = 0; peer < CANDIDATES; peer++) begin
+        same[index][peer] = candidate_destination[index] == candidate_destination[peer];
+      end
+    end
+    for (int index = 0; index < CANDIDATES; index++) begin
+      if (exclude_valid) begin
+        other[index] = ready[index] && candidate_destination[index] != exclude;
+      end else begin
+        other[index] = ready[index] && (same[index] & first_select) == '0;
+      end
     end
   end
 

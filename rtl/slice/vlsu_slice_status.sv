@@ -64,7 +64,7 @@ module vlsu_slice_status
     end
   end
 
-  // cycles in a row with a due word left behind, saturating
+  // cycles in a row, up to the last one, with a due word left behind, saturating
   logic [3:0] waited;
   logic limit_on;
 
@@ -90,7 +90,7 @@ module vlsu_slice_status
     status.ecc_corrected = ecc_corrected;
     status.ecc_uncorrectable = ecc_uncorrectable;
     status.bounced = bounced;
-    status.waiting = limit_on && due_left && waited >= wait_limit;
+    status.waiting = limit_on && waited >= wait_limit;
   end
 
   // checks start once the reset has been low for four cycles, since a random

@@ -121,9 +121,11 @@ module vlsu_store_path
   logic [DUE_BITS-1:0] read_due;
   logic [ELEMENT_BITS-1:0] buffer_data;
   logic [DATA_COUNT_BITS-1:0] data_count;
+  logic [DATA_COUNT_BITS-1:0] data_held;
   logic [1:0] leaving;
+  logic [1:0] left;
 
-  assign read = command_valid && head_age >= DUE_BITS'(READ_AGE) && data_count < DATA_COUNT_BITS'(STORE_DATA_DEPTH);
+  assign read = command_valid && head_age >= DUE_BITS'(READ_AGE) && data_held < DATA_COUNT_BITS'(STORE_DATA_DEPTH);
   assign command_credit = read;
 
   always_comb begin
@@ -132,14 +134,19 @@ module vlsu_store_path
     read_due = left[DUE_BITS] ? '0 : step(left[DUE_BITS-1:0]);
   end
 
+  // as in the bank port, words that left are taken off the count a cycle late
   always_ff @(posedge clk) begin
     pending <= reset_n && read;
     if (!reset_n) begin
       data_count <= '0;
+      left <= '0;
     end else begin
-      data_count <= data_count + DATA_COUNT_BITS'(read) - DATA_COUNT_BITS'(leaving);
+      data_count <= data_count + DATA_COUNT_BITS'(read) - DATA_COUNT_BITS'(left);
+      left <= leaving;
     end
   end
+
+  assign data_held = data_count - DATA_COUNT_BITS'(left);
 
   vlsu_clock_gate u_pending_gate (
     .clk         (clk),
@@ -235,7 +242,7 @@ module vlsu_store_path
   end
 
   buffer_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (count <= COUNT_BITS'(STORE_BUFFER_DEPTH)));
-  data_accounting : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(data_count) == 32'(pending) + 32'(waiting_count)));
+  data_accounting : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(data_held) == 32'(pending) + 32'(waiting_count)));
   command_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (32'(command_count) <= COMMAND_QUEUE_DEPTH));
   read_before_write : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(read && count == '0)));
   store_same_address : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) reset_seen |-> (!(read && accepted && head_tag == write_pointer)));
