@@ -4,5 +4,5 @@ TB_SIM_TOOL_COMMAND = poppy sim -f $(TB_BUILD)/files.f --top $(TB_TOP) --timesca
 # four-state reset check; the file list is set by the target
 XCHECK_COMMAND = poppy sim -f $(XCHECK_LIST) --top $(XCHECK_TOP) --timescale 1ns/1ps --threads 1 --seed 1
 
-# shift through the slice's stitched chains with the kit's cell models, timing off
-SCAN_SHIFT_COMMAND = poppy sim -f $(SCAN_LIST) --top vlsu_scan_shift_tb --timescale 1ns/1ps -nospecify --threads 4 --seed 1
+# shift through stitched chains with the kit's cell models, timing off
+SCAN_SHIFT_COMMAND = poppy sim -f $(SCAN_LIST) --top $(SCAN_TOP) --timescale 1ns/1ps -nospecify --threads 4 --seed 1
