@@ -26,4 +26,48 @@ equiv-slice: $(EQUIV_SLICE_NETLIST)
 	cd $(EQUIV_OUT)/vlsu_slice && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep 'Verdict' eqcheck.out; exit $$status
 
+# A mutant of the sign-off's draw opens the clock gate of counter 2 (BOUNCES) in every cycle instead of
+# in reset, on a clear or on an increment. The counter then loads its own value, so a copy of the register
+# unit with that change is synthesized and proved equal to its RTL. The fault target takes the reset out of
+# the same enable, which leaves the counter uncleared, and must be found unequal.
+EQUIV_GATE_SOURCES := rtl/vlsu_pkg.sv rtl/vlsu_sync.sv rtl/vlsu_clock_gate.sv
+EQUIV_GATE_UNIT := rtl/spine/vlsu_register_unit.sv
+
+.PHONY: equiv-counter-gate equiv-counter-gate-fault
+
+# words: folder, the value that replaces !rst_n in counter 2's enable
+define equiv_counter_gate
+	rm -rf $(EQUIV_OUT)/$(1)
+	mkdir -p $(EQUIV_OUT)/$(1)/in $(EQUIV_OUT)/$(1)/changed
+	sed "s/(!rst_n || clear || increment/((index == 2 ? $(2) : !rst_n) || clear || increment/" \
+	  $(EQUIV_GATE_UNIT) > $(EQUIV_OUT)/$(1)/changed/vlsu_register_unit.sv
+	@! cmp -s $(EQUIV_GATE_UNIT) $(EQUIV_OUT)/$(1)/changed/vlsu_register_unit.sv \
+	  || { echo "$(1): the counters' gate enable was not found"; exit 1; }
+	echo 'create_clock -name clk -period 937 [get_ports clk]' > $(EQUIV_OUT)/$(1)/clock.sdc
+	TMPDIR=/tmp $(SYNTH_TOOL) $(SYNTH_SCRIPT) vlsu_register_unit $(EQUIV_OUT)/$(1)/synth $(EQUIV_OUT)/$(1)/clock.sdc \
+	  $(EQUIV_GATE_SOURCES) $(EQUIV_OUT)/$(1)/changed/vlsu_register_unit.sv > $(EQUIV_OUT)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(EQUIV_OUT)/$(1)/synth.log; exit 1; }
+	$(SYNTH_TOOL) ref --top vlsu_register_unit $$(sed 's/^/--lib /' $(EQUIV_OUT)/$(1)/synth/libraries.txt) \
+	  -o $(EQUIV_OUT)/$(1)/in/ref.v --findings $(EQUIV_OUT)/$(1)/ref.findings \
+	  $(EQUIV_GATE_SOURCES) $(EQUIV_GATE_UNIT) > $(EQUIV_OUT)/$(1)/ref.log 2>&1
+	cp $(EQUIV_OUT)/$(1)/synth/synth.v $(EQUIV_OUT)/$(1)/in/net.v
+	cp -r $(EQUIV_OUT)/$(1)/synth/stages $(EQUIV_OUT)/$(1)/in/stages
+	sed -e 's|@TOP@|vlsu_register_unit|' \
+	  -e "s|@GOLDEN_X@|$$(grep -q '^x ' $(EQUIV_OUT)/$(1)/ref.findings && echo dont_care || echo free)|" \
+	  -e "s|@LIBRARIES@|$$(sed "s/.*/'&'/" $(EQUIV_OUT)/$(1)/synth/libraries.txt | paste -sd, - | sed 's/,/, /g')|" \
+	  tools/equiv.job > $(EQUIV_OUT)/$(1)/job.yaml
+	cd $(EQUIV_OUT)/$(1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; \
+	  echo $$? > $(EQUIV_OUT)/$(1)/status; grep 'Verdict' $(EQUIV_OUT)/$(1)/eqcheck.out
+endef
+
+equiv-counter-gate:
+	$(call equiv_counter_gate,counter_gate,1'b1)
+	@test $$(cat $(EQUIV_OUT)/counter_gate/status) -eq 0
+
+equiv-counter-gate-fault:
+	$(call equiv_counter_gate,counter_gate_fault,1'b0)
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_OUT)/counter_gate_fault/eqcheck.out \
+	  || { echo "the check did not find the counter without its reset"; exit 1; }
+	@echo "the counter without its reset was found unequal, as it must"
+
 .DEFAULT_GOAL := $(saved_goal)
