@@ -102,35 +102,88 @@ SCAN_NETLIST ?= $(SLICE_RESULTS)/3_place.v
 SCAN_STITCH_LOG ?= $(SLICE_BUILD)/logs/asap7/vlsu_slice/base/3_1_place_gp_skip_io.log
 SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MODELS = $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*.v) $(SCAN_CELLS)/empty.v rtl/macro/fakeregfile_128x64.sv
-
-.PHONY: scan-shift-slice scan-shift-slice-fault scan-netlist-slice
+SCAN_CHECKER := tb/vlsu_scan_checker.sv
 
 # The kit has models of its RVT cells only, whose function the LVT and SLVT cells share, so the
-# simulated copy of the netlist names the RVT cells.
+# simulated copy of a netlist names the RVT cells.
+SCAN_RVT = sed -E 's/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /'
+
+# chain lengths as the stitch reports them, in hex for the bench
+SCAN_LENGTHS = sed -n 's/^scan chain \([0-9]*\)\( on [a-z_]*\)\{0,1\}: \([0-9]*\) flops$$/\3/p'
+
+.PHONY: scan-shift-slice scan-shift-slice-fault scan-netlist-slice scan-shift scan-shift-fault scan-netlist-top
+
 scan-netlist-slice:
 	@test -f $(SCAN_NETLIST) || { echo "no slice netlist at $(SCAN_NETLIST): make place-slice first"; exit 1; }
 	mkdir -p $(SCAN_BUILD)
-	sed -E 's/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(SCAN_NETLIST) > $(SCAN_BUILD)/vlsu_slice.v
-	sed -n 's/^scan chain \([0-9]*\): \([0-9]*\) flops$$/\2/p' $(SCAN_STITCH_LOG) | xargs printf '%x\n' > $(SCAN_BUILD)/lengths.hex
+	$(SCAN_RVT) $(SCAN_NETLIST) > $(SCAN_BUILD)/vlsu_slice.v
+	$(SCAN_LENGTHS) $(SCAN_STITCH_LOG) | xargs printf '%x\n' > $(SCAN_BUILD)/lengths.hex
 	@test $$(wc -l < $(SCAN_BUILD)/lengths.hex) -eq 16 || { echo "the stitch log does not give 16 chain lengths"; exit 1; }
 
 scan-shift-slice: SCAN_LIST = $(SCAN_BUILD)/files.f
+scan-shift-slice: SCAN_TOP = vlsu_scan_shift_tb
 scan-shift-slice: scan-netlist-slice
-	printf '%s\n' $(SCAN_MODELS) $(SCAN_BUILD)/vlsu_slice.v tb/vlsu_scan_shift_tb.sv > $(SCAN_LIST)
+	printf '%s\n' $(SCAN_MODELS) $(SCAN_BUILD)/vlsu_slice.v $(SCAN_CHECKER) tb/vlsu_scan_shift_tb.sv > $(SCAN_LIST)
 	$(SCAN_SHIFT_COMMAND) +lengths=$(SCAN_BUILD)/lengths.hex > $(SCAN_BUILD)/shift.log 2>&1; status=$$?; \
 	  grep '^SCAN' $(SCAN_BUILD)/shift.log; \
 	  test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_BUILD)/shift.log
 
 # The 1000th scan input of the netlist is tied to 0 in a copy, which cuts one chain, and the check must fail.
 scan-shift-slice-fault: SCAN_LIST = $(SCAN_BUILD)/fault_files.f
+scan-shift-slice-fault: SCAN_TOP = vlsu_scan_shift_tb
 scan-shift-slice-fault: scan-netlist-slice
 	line=$$(grep -n '\.SI(' $(SCAN_BUILD)/vlsu_slice.v | sed -n 1000p | cut -d: -f1); \
 	  test -n "$$line" && sed "$${line}s/\.SI([^)]*)/.SI(1'b0)/" $(SCAN_BUILD)/vlsu_slice.v > $(SCAN_BUILD)/vlsu_slice_cut.v
 	@cmp -s $(SCAN_BUILD)/vlsu_slice.v $(SCAN_BUILD)/vlsu_slice_cut.v && { echo "scan-shift-slice-fault: no chain was cut"; exit 1; } || true
-	printf '%s\n' $(SCAN_MODELS) $(SCAN_BUILD)/vlsu_slice_cut.v tb/vlsu_scan_shift_tb.sv > $(SCAN_LIST)
+	printf '%s\n' $(SCAN_MODELS) $(SCAN_BUILD)/vlsu_slice_cut.v $(SCAN_CHECKER) tb/vlsu_scan_shift_tb.sv > $(SCAN_LIST)
 	@if $(SCAN_SHIFT_COMMAND) +lengths=$(SCAN_BUILD)/lengths.hex > $(SCAN_BUILD)/shift_fault.log 2>&1; then \
 	  echo "scan shift passed a netlist with a cut chain"; exit 1; fi
 	@grep '^SCAN chain .* differ' $(SCAN_BUILD)/shift_fault.log
+	@echo "scan shift failed on the cut chain, as it must"
+
+# Scan shift through every chain of the block: the top's final netlist with the eight slices as the
+# slice's final netlist, which the top's layout placed. Top chains 16s to 16s+15 run through slice s,
+# and chains 128 to 140 through the spine.
+SCAN_TOP_BUILD := build/verif/scan_top
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_STITCH_LOG ?= $(TOP_WORK)/logs/asap7/pulpit_vlsu/base/3_1_place_gp_skip_io.log
+SCAN_SLICE_FINAL_NETLIST ?= $(SLICE_ECO_RESULTS)/6_final.v
+SCAN_TOP_FILES = $(SCAN_MODELS) $(SCAN_TOP_BUILD)/vlsu_slice.v $(SCAN_CHECKER) tb/vlsu_scan_shift_top_tb.sv
+
+scan-netlist-top:
+	@test -f $(SCAN_TOP_NETLIST) || { echo "no top netlist at $(SCAN_TOP_NETLIST): make final-top first"; exit 1; }
+	@test -f $(SCAN_SLICE_FINAL_NETLIST) || { echo "no slice netlist at $(SCAN_SLICE_FINAL_NETLIST): make layout-slice first"; exit 1; }
+	mkdir -p $(SCAN_TOP_BUILD)
+	$(SCAN_RVT) $(SCAN_TOP_NETLIST) > $(SCAN_TOP_BUILD)/pulpit_vlsu.v
+	$(SCAN_RVT) $(SCAN_SLICE_FINAL_NETLIST) > $(SCAN_TOP_BUILD)/vlsu_slice.v
+	$(SCAN_LENGTHS) $(SCAN_STITCH_LOG) > $(SCAN_TOP_BUILD)/slice_lengths.txt
+	@test $$(wc -l < $(SCAN_TOP_BUILD)/slice_lengths.txt) -eq 16 || { echo "the slice's stitch log does not give 16 chain lengths"; exit 1; }
+	$(SCAN_LENGTHS) $(SCAN_TOP_STITCH_LOG) > $(SCAN_TOP_BUILD)/spine_lengths.txt
+	@test $$(wc -l < $(SCAN_TOP_BUILD)/spine_lengths.txt) -eq 13 || { echo "the top's stitch log does not give 13 chain lengths"; exit 1; }
+	for slice in 0 1 2 3 4 5 6 7; do cat $(SCAN_TOP_BUILD)/slice_lengths.txt; done \
+	  | cat - $(SCAN_TOP_BUILD)/spine_lengths.txt | xargs printf '%x\n' > $(SCAN_TOP_BUILD)/lengths.hex
+	@test $$(grep -c '^ vlsu_slice ' $(SCAN_TOP_BUILD)/pulpit_vlsu.v) -eq 8 || { echo "the top netlist does not hold eight slices"; exit 1; }
+
+scan-shift: SCAN_LIST = $(SCAN_TOP_BUILD)/files.f
+scan-shift: SCAN_TOP = vlsu_scan_shift_top_tb
+scan-shift: scan-netlist-top
+	printf '%s\n' $(SCAN_TOP_FILES) $(SCAN_TOP_BUILD)/pulpit_vlsu.v > $(SCAN_LIST)
+	$(SCAN_SHIFT_COMMAND) +lengths=$(SCAN_TOP_BUILD)/lengths.hex > $(SCAN_TOP_BUILD)/shift.log 2>&1; status=$$?; \
+	  grep '^SCAN' $(SCAN_TOP_BUILD)/shift.log | grep -v ' bits shifted through'; \
+	  grep -c '^SCAN chain .* bits shifted through' $(SCAN_TOP_BUILD)/shift.log | sed 's/$$/ chains shifted through/'; \
+	  test $$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_TOP_BUILD)/shift.log
+
+# The 1000th scan input of the top netlist, a spine flop, is tied to 0 in a copy, and the check must fail.
+scan-shift-fault: SCAN_LIST = $(SCAN_TOP_BUILD)/fault_files.f
+scan-shift-fault: SCAN_TOP = vlsu_scan_shift_top_tb
+scan-shift-fault: scan-netlist-top
+	line=$$(grep -n '\.SI(' $(SCAN_TOP_BUILD)/pulpit_vlsu.v | sed -n 1000p | cut -d: -f1); \
+	  test -n "$$line" && sed "$${line}s/\.SI([^)]*)/.SI(1'b0)/" $(SCAN_TOP_BUILD)/pulpit_vlsu.v > $(SCAN_TOP_BUILD)/pulpit_vlsu_cut.v
+	@cmp -s $(SCAN_TOP_BUILD)/pulpit_vlsu.v $(SCAN_TOP_BUILD)/pulpit_vlsu_cut.v && { echo "scan-shift-fault: no chain was cut"; exit 1; } || true
+	printf '%s\n' $(SCAN_TOP_FILES) $(SCAN_TOP_BUILD)/pulpit_vlsu_cut.v > $(SCAN_LIST)
+	@if $(SCAN_SHIFT_COMMAND) +lengths=$(SCAN_TOP_BUILD)/lengths.hex > $(SCAN_TOP_BUILD)/shift_fault.log 2>&1; then \
+	  echo "scan shift passed a top netlist with a cut chain"; exit 1; fi
+	@grep '^SCAN chain .* differ' $(SCAN_TOP_BUILD)/shift_fault.log
 	@echo "scan shift failed on the cut chain, as it must"
 
 -include tools/sim.mk
