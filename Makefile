@@ -56,7 +56,7 @@ signoff-top:
 	signoff run signoff/pulpit_vlsu.toml --out $(SIGNOFF_TOP_RUN)
 
 own-checks:
-	$(MAKE) --no-print-directory flat-timing targets xcheck scan-shift-slice
+	$(MAKE) --no-print-directory flat-timing targets xcheck scan-shift
 
 signoff:
 	@passed=0; failed=0; \
