@@ -388,6 +388,29 @@ module vlsu_test_program
              second_bank, bounced);
   endtask
 
+  // A lane's command queue filled behind a store whose data waits for its slot. Bank 3 holds 24 of
+  // lane 5's load elements, which take slot 5 past slice 4 once it is let go. The first store's
+  // elements from lane 4 go to bank 5 and wait for that slot, and the second store's commands for
+  // lane 4 queue behind them until the queue is full. With wait_limit 0 issue does not pause. The 19
+  // groups stored first leave the queue's pointers where it fills at entry 22, which no other run reaches.
+  task automatic command_queue_fill(int first_region);
+    bench.all_ready();
+    set_control(32'h01);
+    void'(store(region(first_region), 8, 19 * LANES));
+    wait_quiet();
+    bench.bank_hold[3] = 1;
+    void'(load(region(first_region + 1) + 32'(6 * 8), 8, 24 * LANES));
+    wait_sent();
+    cycles(60);
+    void'(store(region(first_region + 2) + 32'(1 * 8), 8, 3 * LANES));
+    void'(store(region(first_region + 3) + 32'(2 * 8), 8, 30 * LANES));
+    wait_sent();
+    cycles(8);
+    bench.bank_hold[3] = 0;
+    wait_quiet();
+    set_control(CONTROL_RESET);
+  endtask
+
   // a short load behind a full-rate stream of stores that fills the data ring
   task automatic starvation_pattern(int first_region, int stores, output int load_cycles,
                                     input int probe_offset = 2, int probe_length = 8, int store_offset = 5);
@@ -733,6 +756,7 @@ module vlsu_test_program
   task automatic test_backpressure();
     operation_record previous;
     int bounced;
+    command_queue_fill(70);
     bench.back_pressure(70, 70, 70, 5, 20);
     for (int i = 0; i < 40; i++) begin
       previous = random_operation(6, 1, previous);
