@@ -165,11 +165,13 @@ package pulpit_vlsu_tb_pkg;
     // l2 image as the banks hold it
     codeword_t l2[word_index_t];
 
-    // throughput windows
+    // throughput windows, with the operation of each load element and bank write
     bit measuring;
     int load_cycles[$];
+    int load_numbers[$];
     int store_cycles[$];
     int write_cycles[$];
+    int write_numbers[$];
 
     // store elements taken by the banks, kept while logging
     bit write_logging;
@@ -397,10 +399,12 @@ package pulpit_vlsu_tb_pkg;
       end
       if (measuring) load_cycles.push_back(at);
       if (expected[lane].size() == 0) begin
+        if (measuring) load_numbers.push_back(-1);
         fail($sformatf("lane %0d took load element %h (error %b) when none was due", lane, data, error));
         return;
       end
       delivery = expected[lane].pop_front();
+      if (measuring) load_numbers.push_back(delivery.record.number);
       if ($isunknown({error, data})) begin
         fail($sformatf("lane %0d load element %0d of %s is unknown (%h, error %b)",
                        lane, delivery.element.element, delivery.record.describe(), data, error));
@@ -454,9 +458,12 @@ package pulpit_vlsu_tb_pkg;
       word_index_t index;
       element_t data;
       bit found;
+      int number;
       last_progress = at;
+      number = -1;
       if (measuring) write_cycles.push_back(at);
       if ($isunknown({address, word})) begin
+        if (measuring) write_numbers.push_back(number);
         fail($sformatf("bank %0d write with unknown bits: address %h data %h", bank, address, word));
         return;
       end
@@ -467,7 +474,10 @@ package pulpit_vlsu_tb_pkg;
                        bank, address, word, model.encode(data)));
       end
       l2[index] = word;
-      if (core_reset_active) return;
+      if (core_reset_active) begin
+        if (measuring) write_numbers.push_back(number);
+        return;
+      end
       found = 0;
       for (int i = 0; i < stores.size() && !found; i++) begin
         if (stores[i].pending.exists(index)) begin
@@ -482,6 +492,7 @@ package pulpit_vlsu_tb_pkg;
             stores[i].pending_count--;
             stores[i].transferred++;
             stores[i].last_cycle = at;
+            number = stores[i].number;
             found = 1;
             if (write_logging) begin
               bank_write_t logged;
@@ -500,6 +511,7 @@ package pulpit_vlsu_tb_pkg;
           end
         end
       end
+      if (measuring) write_numbers.push_back(number);
       if (!found) begin
         bit known;
         known = 0;
@@ -729,6 +741,55 @@ package pulpit_vlsu_tb_pkg;
           shown++;
         end
       end
+    endfunction
+
+    // Cycles in which fewer than eight elements moved, for each boundary between consecutive operations
+    // of a stream. A cycle belongs to the boundary whose two operations' middle cycles enclose it.
+    function void boundary_gaps(string what, int cycles[$], int numbers[$], int first, int offsets[$]);
+      int moved[int];
+      int low[int];
+      int high[int];
+      int total_cycles;
+      int total_lost;
+      foreach (cycles[i]) begin
+        int number;
+        moved[cycles[i]]++;
+        number = numbers[i];
+        if (number >= first && number < first + offsets.size()) begin
+          if (!low.exists(number) || cycles[i] < low[number]) low[number] = cycles[i];
+          if (!high.exists(number) || cycles[i] > high[number]) high[number] = cycles[i];
+        end
+      end
+      total_cycles = 0;
+      total_lost = 0;
+      for (int k = 0; k + 1 < offsets.size(); k++) begin
+        int start;
+        int stop;
+        int short_cycles;
+        int lost;
+        if (!low.exists(first + k) || !low.exists(first + k + 1)) begin
+          fail($sformatf("%s operation %0d or %0d moved no element in the window", what, k + 1, k + 2));
+          continue;
+        end
+        start = (low[first + k] + high[first + k]) / 2;
+        stop = (low[first + k + 1] + high[first + k + 1]) / 2;
+        short_cycles = 0;
+        lost = 0;
+        for (int at = start; at < stop; at++) begin
+          int count;
+          count = moved.exists(at) ? moved[at] : 0;
+          if (count < LANES) begin
+            short_cycles++;
+            lost += LANES - count;
+          end
+        end
+        total_cycles += short_cycles;
+        total_lost += lost;
+        $display("RATE %s boundary %0d, operation %0d to %0d, word offset %0d to %0d: %0d cycles with fewer than 8 elements, %0d element slots lost",
+                 what, k + 1, k + 1, k + 2, offsets[k], offsets[k + 1], short_cycles, lost);
+      end
+      $display("RATE %s all %0d boundaries: %0d cycles with fewer than 8 elements, %0d element slots lost",
+               what, offsets.size() - 1, total_cycles, total_lost);
     endfunction
 
     // elements per cycle over the part of a stream between skip_head and skip_tail elements from its ends

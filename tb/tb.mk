@@ -62,6 +62,19 @@ sim-$(SIM_TOOL): $(TB_BUILD)/files.f $(TB_VECTORS)
 tb-vectors:
 	python3 tests/cases/secded_vectors.py
 
+# sustained-rate report from the bench's workload run
+RATE_BUILD := build/verif/rate
+RATE_REPORT := build/verif/rate_report.txt
+
+.PHONY: rate-report
+
+rate-report: $(TB_BINARY) $(TB_VECTORS)
+	mkdir -p $(RATE_BUILD)
+	tb/run_bench.sh $(RATE_BUILD) $(TB_PERIOD_NS) test=workload $(TB_BINARY) +verilator+seed+1
+	awk -v run="+test=workload, Verilator, period $(TB_PERIOD_NS) ns" -f tb/rate_report.awk \
+	  $(RATE_BUILD)/test_workload.log > $(RATE_REPORT)
+	cat $(RATE_REPORT)
+
 # four-state run from power-up: no control output may be unknown once reset has acted
 XCHECK_BUILD := build/verif/xcheck
 XCHECK_TOP := vlsu_xcheck_tb

@@ -482,11 +482,16 @@ module vlsu_test_program
     int credit_return;
     bit [31:0] bounces;
     operation_record probe;
+    int first_load;
+    int first_store;
+    int offsets[$];
 
     bench.all_ready();
     bench.measuring = 1;
     foreach (load_offsets[i]) begin
-      void'(load(32'h0100_0000 + 32'(i * 'h4000 + load_offsets[i] * 8), 8, 1024));
+      operation_record record;
+      record = load(32'h0100_0000 + 32'(i * 'h4000 + load_offsets[i] * 8), 8, 1024);
+      if (i == 0) first_load = record.number;
     end
     wait_quiet();
     // every lane has met its farthest bank in the first eight loads, so the window starts after them
@@ -494,7 +499,9 @@ module vlsu_test_program
     if (bench.trace) bench.list_gaps(bench.load_cycles, 8 * 1024, 1024, "load handshakes");
 
     foreach (store_offsets[i]) begin
-      void'(store(32'h0200_0000 + 32'(i * 'h4000 + store_offsets[i] * 8), 8, 1024));
+      operation_record record;
+      record = store(32'h0200_0000 + 32'(i * 'h4000 + store_offsets[i] * 8), 8, 1024);
+      if (i == 0) first_store = record.number;
     end
     wait_quiet();
     // the store buffers can hide a slower write side from the lanes, so the unit's store rate is
@@ -504,6 +511,13 @@ module vlsu_test_program
     store_rate = (write_rate < lane_store_rate) ? write_rate : lane_store_rate;
     if (bench.trace) bench.list_gaps(bench.write_cycles, 4 * 1024, 1024, "bank writes");
     bench.measuring = 0;
+
+    // where the streams lose their rate: loads at the lane ports, stores as bank writes
+    foreach (load_offsets[i]) offsets.push_back(load_offsets[i]);
+    bench.boundary_gaps("load", bench.load_cycles, bench.load_numbers, first_load, offsets);
+    offsets.delete();
+    foreach (store_offsets[i]) offsets.push_back(store_offsets[i]);
+    bench.boundary_gaps("store", bench.write_cycles, bench.write_numbers, first_store, offsets);
 
     for (int i = 0; i < 12; i += 3) begin
       void'(load(32'h0200_0000 + 32'(i * 'h4000 + store_offsets[i] * 8), 8, 1024));
