@@ -763,6 +763,21 @@ module vlsu_test_program
     read_register(BOUNCES, value);
     $display("FIGURE bounces %0d", value);
     if (value != 0) bench.fail($sformatf("BOUNCES is %0d after alternating unit-stride loads", value));
+
+    // Four loads of twelve elements a lane under the four ids fill every lane's group table while the
+    // lanes are held, so that a table bank of eight entries holds the elements of two operations. A
+    // load of six elements a lane between two such rounds moves the boundaries by six entries, and
+    // every table bank then meets one.
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 1;
+      for (int id = 0; id < IDS; id++) void'(load(region(60 + round) + 32'(id * 'h400), 8, 12 * LANES, id));
+      wait_sent();
+      cycles(60);
+      for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 0;
+      wait_quiet();
+      if (round == 0) void'(load(region(62), 8, 6 * LANES));
+      wait_quiet();
+    end
     finish_run();
   endtask
 
