@@ -47,7 +47,7 @@ belong to the 5:1 outline.
 | slice cells | about 21,000 | 22,705 synthesized (20,997 before the holds of equal path length) | `make synth-slice` | estimate |
 | spine cells | about 17,000 | 12,949 synthesized with the slice as a black box | sign-off figure `synth_cells`, `top-outline-2-signoff-2` | estimate |
 | coverage | 90% of lines and branches | passed at both levels | CI (`make ci`) | met |
-| mutants | 26 of 30, 14 of 20 in control logic | top 30 of 30 and 19 of 20, slice 29 of 30 and 19 of 20 | top `top-outline-2-signoff-2`; slice `signoff --only bench,coverage,mutants` after the bench's last checks | met; survivors listed below |
+| mutants | 26 of 30, 14 of 20 in control logic | top 30 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | `signoff --only bench,coverage,mutants` at both levels, record `2026-12-21-tests` | met; survivors listed below |
 
 ## Using it
 
@@ -130,10 +130,11 @@ Every miss also stands in `signoff/pending` with its figure.
   (`top-signoff-1` on the first outline and `top-outline-2-signoff-1` on the
   5:1 outline) started from a netlist that had read an earlier
   slice view, which make no longer builds.
-- **Mutants.** Three survivors remain within the bars: the slice's landing
-  buffer count (bit 3) and its command queue's entry 22, which no short run
-  was found to reach, and the top's clock-gate enable of a counter during
-  reset, which changes nothing at the ports but was not proved so.
+- **Mutants.** Two survivors remain within the bars. The slice's landing
+  buffer count (bit 3) only delays a lane's elements by a cycle or two while
+  its landing buffer is full, which the specification does not bound. The
+  top's clock-gate enable of the BOUNCES counter during reset is proved equal
+  to the RTL (`make equiv-counter-gate`), though the draw still counts it.
 - The slice's global route on the 5:1 outline ends with 10 tracks of
   overflow (76 on the first outline), and the flow's gate before detailed
   routing allows up to 150; detailed routing closes with no violation. The
