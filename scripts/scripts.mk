@@ -68,17 +68,36 @@ cell-mix:
 	@$(FLAT_ENV) $(TARGETS_ENV) FLAT_CORNER=SS $(SCRIPTS_STA) scripts/cell_mix.tcl > $(TARGETS_OUT)/$@.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(TARGETS_OUT)/$@.log; exit $$status
 
-# insertion delay, skew and the latency at the slice clock pins, flat, at each corner
+# insertion delay, skew, the budget at the slice clock pins and the ring-stop registers, flat, at each corner;
+# with both corners, also the hand-off report of skew and insertion delay by slice and spine
 CLOCK_CORNERS ?= SS FF
+CLOCK_REPORT := $(SCRIPTS_OUT)/reports/clock_tree.txt
 
 clock-tree:
-	@mkdir -p $(TARGETS_OUT)
+	@mkdir -p $(TARGETS_OUT) $(dir $(CLOCK_REPORT))
 	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  rm -f $(TARGETS_OUT)/$@_$$corner.txt; \
 	  $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$$corner FLAT_SDC=constraints/pulpit_vlsu_func.sdc \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$corner.spef FLAT_SLICE_SPEF=$(FLAT_SLICE_PARASITICS)/$$corner.spef \
+	    CLOCK_REPORT=$(TARGETS_OUT)/$@_$$corner.txt \
 	    $(SCRIPTS_STA) scripts/clock_tree.tcl > $(TARGETS_OUT)/$@_$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL)' $(TARGETS_OUT)/$@_$$corner.log || { echo "FAIL clock tree at $$corner: no result"; failed=1; }; \
-	done; exit $$failed
+	done; \
+	if [ "$(CLOCK_CORNERS)" = "SS FF" ]; then \
+	  rm -f $(CLOCK_REPORT); \
+	  if [ -s $(TARGETS_OUT)/$@_SS.txt ] && [ -s $(TARGETS_OUT)/$@_FF.txt ]; then \
+	    { echo "Flat clock tree of pulpit_vlsu in func: clk from its port to every flop and SRAM clock pin"; \
+	      echo "netlists $(FLAT_TOP_NETLIST) and $(FLAT_SLICE_NETLIST), with the parasitics of each corner"; \
+	      echo; cat $(TARGETS_OUT)/$@_SS.txt; echo; cat $(TARGETS_OUT)/$@_FF.txt; echo; \
+	      echo "clock checks: $$(cat $(TARGETS_OUT)/$@_SS.log $(TARGETS_OUT)/$@_FF.log | grep -c '^PASS') passed," \
+	        "$$(cat $(TARGETS_OUT)/$@_SS.log $(TARGETS_OUT)/$@_FF.log | grep -c '^FAIL') failed"; \
+	      grep -h '^FAIL' $(TARGETS_OUT)/$@_SS.log $(TARGETS_OUT)/$@_FF.log || true; } > $(CLOCK_REPORT); \
+	    echo "clock tree: report in $(CLOCK_REPORT)"; \
+	  else \
+	    echo "FAIL clock tree: no report, a corner has no figures"; failed=1; \
+	  fi; \
+	fi; \
+	exit $$failed
 
 slice-ir-drop:
 	@mkdir -p $(TARGETS_OUT)
@@ -96,7 +115,8 @@ targets:
 
 # Each script must fail on a copy of its input with one value broken, and name that value.
 FAULTS_OUT := $(SCRIPTS_OUT)/faults
-FAULTS := fault-utilization fault-channels fault-slvt fault-hold fault-clock-tree fault-ir-drop fault-flat-timing
+FAULTS := fault-utilization fault-channels fault-slvt fault-hold fault-clock-tree fault-clock-latency fault-ring-stops \
+  fault-ir-drop fault-flat-timing
 .PHONY: $(FAULTS)
 
 # $(1) fault, $(2) command, $(3) line that the failure must print
@@ -132,7 +152,19 @@ fault-hold:
 fault-clock-tree:
 	@mkdir -p $(FAULTS_OUT)/clock
 	python3 scripts/broken_copy.py spef-net $(FLAT_TOP_PARASITICS)/SS.spef $(FAULTS_OUT)/clock/SS.spef u_slice_5:clk 50
-	$(call expect_failure,$@,$(MAKE) --no-print-directory clock-tree FLAT_TOP_PARASITICS=$(FAULTS_OUT)/clock CLOCK_CORNERS=SS,FAIL slice clock pins within)
+	$(call expect_failure,$@,$(MAKE) --no-print-directory clock-tree FLAT_TOP_PARASITICS=$(FAULTS_OUT)/clock TARGETS_OUT=$(FAULTS_OUT)/clock CLOCK_CORNERS=SS,FAIL slice clock pins within)
+
+# the root's wire to the first branches and the spine three times as heavy, timed at SS alone
+fault-clock-latency:
+	@mkdir -p $(FAULTS_OUT)/clock_latency
+	python3 scripts/broken_copy.py spef-net $(FLAT_TOP_PARASITICS)/SS.spef $(FAULTS_OUT)/clock_latency/SS.spef trunk_west:A 3
+	$(call expect_failure,$@,$(MAKE) --no-print-directory clock-tree FLAT_TOP_PARASITICS=$(FAULTS_OUT)/clock_latency TARGETS_OUT=$(FAULTS_OUT)/clock_latency CLOCK_CORNERS=SS,FAIL slice clock pin latency)
+
+# the leaf wire of one east ring-stop register fifty times as heavy, timed at SS alone
+fault-ring-stops:
+	@mkdir -p $(FAULTS_OUT)/ring_stops
+	python3 scripts/broken_copy.py spef-net $(FLAT_TOP_PARASITICS)/SS.spef $(FAULTS_OUT)/ring_stops/SS.spef 'u_spine_east.status[0]$$_SDFF_PP0_:CLK' 50
+	$(call expect_failure,$@,$(MAKE) --no-print-directory clock-tree FLAT_TOP_PARASITICS=$(FAULTS_OUT)/ring_stops TARGETS_OUT=$(FAULTS_OUT)/ring_stops CLOCK_CORNERS=SS,FAIL ring stop u_spine_east on leg u_slice_4 aring_inward_out)
 
 # one lowered voltage at the pins of slice 5
 fault-ir-drop:
