@@ -217,14 +217,18 @@ estimate plus 35 ps (``top-cts-1``). The ring-stop branches are balanced
 without such a bias. A bias of 30 ps there left their registers 34 ps before
 the slices' at SS on the extracted layout (``top-outline-2-signoff``).
 
-The plan had the ring stops on an exact replica of a slice leaf, with the same
-buffers and wire lengths, held within 15 ps of the slice clock pins. As built
-they hang on copies of the pair buffers and are matched to the slices'
-registers by delay buffers, because a ring hop is timed from register to
-register and the slice's own tree is part of it. On the final layout the
-ring-stop registers arrive 8.5 ps after the slices' registers at SS and 2.5 ps
-before them at FF, by the flow's extraction, so they keep the 15 ps that the
-plan gave their leaves, measured at the registers instead.
+A ring-stop register exchanges data over one hop with registers of slice 3
+or 4. These are the slice's stop registers on that leg and, for the elements
+that the slice takes, its queues and landing buffer, and they lie a whole
+slice tree (about 200 ps at SS) behind the slice clock pin. The plan first
+held the ring-stop leaves to the 15 ps window of the slice clock pins, which
+was wrong, since it would have clocked the stops a slice tree ahead of the
+registers they exchange data with. The ring budgets assume that the registers
+at the two ends of a hop share the 40 ps window of a slice's registers
+(Budgets, section Ring pins), so each ring-stop register is held to the window
+of its own partners instead (section Latency budget). The ring stops
+therefore hang on copies of the pair buffers and are matched to the slices'
+registers by delay buffers.
 
 ``reg_clk`` has a small tree of its own in the spine, near its pin. It is not
 balanced against ``clk``.
@@ -232,48 +236,104 @@ balanced against ``clk``.
 Latency budget
 --------------
 
-The budget is given at SS, and the spread at SS and at FF. The figures at the
-slice clock pins, the flat insertion delay and the flat skew are read by the
-project's clock-tree script (``make clock-tree``) on the final netlists and
-extracted parasitics of both levels' sign-off runs (``slice-tall-signoff-1``
-and ``top-outline-2-signoff-2``). The mean arrival at the spine's registers against the
-slices' registers is read by the top flow's final stage on its own
-extraction, the slice counted by its timing view. The slice's own tree is
-measured by the slice's sign-off run.
+The slice's timing views carry its own tree in their clock arcs and take the
+arrival at the clock pin from the top, and every port budget counts from the
+mean arrival at its own level's registers. The latency at the slice clock pin
+therefore cancels out of both. What the budgets assume is the spread between
+the pins and the derate on the part of the top's tree that two neighbours do
+not share (Budgets, section Ring pins), which grows with the latency.
 
-.. list-table:: Clock budget and measured latency
+.. list-table:: Clock budget
    :header-rows: 1
 
    * - segment
-     - budget
-     - as built, SS
-     - as built, FF
+     - SS
+     - FF
    * - ``clk`` port to every slice clock pin
-     - 220 ps at SS, within 15 ps at SS and at FF
+     - 180 to 220 ps
+     - 110 to 150 ps
+   * - spread between the eight slice clock pins
+     - 15 ps
+     - 15 ps
+   * - slice clock pin to every flop and SRAM clock pin
+     - 230 ps, within 40 ps
+     -
+   * - ring-stop register against the mean of the slice registers that it
+       exchanges data with
+     - within 20 ps
+     - within 20 ps
+   * - other spine registers against the mean of the slices' registers
+     - within 40 ps
+     - within 40 ps
+   * - insertion delay, flat, to any sink
+     - at most 600 ps (target 450 ps)
+     - at most 600 ps
+   * - skew over the whole block, flat
+     - at most 100 ps (target 80 ps)
+     - at most 100 ps
+
+The upper ends at the slice clock pin come from the ring budgets, which bound
+the part of the tree that two neighbours do not share by the whole latency to
+a pin, and take 10% of it for the 5% derate at each end. At SS the ring's setup
+requirement counts 22 ps for it, 10% of 220 ps, and the planned mean insertion
+delay of 450 ps counts from the same 220 ps. At FF the hold requirement of a
+hop, 20 + 10 - 15 - 0.1 L >= 0, holds for a latency L up to 150 ps. The Budgets
+chapter counts 13 ps at FF, for about 130 ps, which leaves that requirement
+2 ps of margin. The lower ends lie 40 ps below the upper ones, the allowance
+that the lane and bank budgets give between the spine's sinks and the slices'
+mean. No port budget needs them, but they bound the block's insertion delay
+that the chip is given (Integration notes, section Clocks), since every
+register of the block is balanced to the slice pins.
+
+The planned targets follow from the segments. The mean insertion delay is
+220 + 230 = 450 ps. A slice sink lies within 7.5 + 20 = 27.5 ps of that mean,
+and a spine sink within 40 ps, so no two sinks are more than 80 ps apart and
+the latest arrives by 490 ps. The 20 ps between the skew target and its limit
+is left for on-chip variation and the spread between corners.
+
+The project's clock-tree script (``make clock-tree``) checks the slice clock
+pins, the ring-stop registers, the insertion delay and the skew. It links both
+levels flat, reads the final netlists and extracted parasitics of both
+levels' sign-off runs (``slice-tall-signoff-1`` and
+``top-outline-2-signoff-2``), and takes nominal arrivals in ``func``. It reads
+the latency at a slice clock pin at the three cells that the pin drives, a few
+micrometres inside the slice. It fails if any pin leaves the range of its
+corner or the eight pins spread over more than 15 ps, and if a ring-stop
+register lies more than 20 ps from the mean of its partners. The 39 payload
+registers of each slice's address stop whose clock gates constants hold shut
+in ``func`` receive no clock edge there and are left out. The figures below
+come from run ``clock-checks``.
+
+.. list-table:: Clock budget, as built
+   :header-rows: 1
+
+   * - segment
+     - SS
+     - FF
+   * - ``clk`` port to every slice clock pin
      - 183.9 to 189.3 ps (5.4 ps)
      - 128.8 to 134.4 ps (5.6 ps)
    * - slice clock pin to every flop and SRAM clock pin
-     - 230 ps at SS, within 40 ps
      - 230.7 ps mean, skew 34.5 ps (``slice-tall-signoff-1``)
      - 131.7 ps mean (``slice-tall-signoff-1``)
-   * - ring-stop registers against the slices' registers
-     - within 15 ps of a slice leaf
-     - +8.5 ps (mean)
-     - -2.5 ps (mean)
+   * - ring-stop register against its partners' mean
+     - -33.5 to +3.3 ps
+     - -26.9 to -2.7 ps
    * - other spine registers against the slices' registers
-     - within 40 ps
-     - +34.0 ps (mean)
-     - -12.3 ps (mean)
+     - +34.0 ps (mean, ``top-outline-2-signoff-2``)
+     - -12.3 ps (mean, ``top-outline-2-signoff-2``)
    * - insertion delay, flat, to any sink
-     - at most 600 ps (target 450 ps)
      - 346.9 to 423.4 ps
      - 208.1 to 262.0 ps
    * - skew over the whole block, flat
-     - at most 100 ps (target 80 ps)
      - 76.4 ps
      - 53.9 ps
 
-.. list-table:: ``clk`` port to each slice clock pin, latest arrival
+The slice's own tree is measured by the slice's sign-off run. The mean arrival
+at the spine's registers against the slices' registers is read by the top
+flow's final stage on its own extraction, the slice counted by its timing view.
+
+.. list-table:: ``clk`` port to each slice clock pin, latest arrival (ps)
    :header-rows: 1
 
    * - slice
@@ -285,7 +345,7 @@ measured by the slice's sign-off run.
      - 5
      - 6
      - 7
-   * - SS (ps)
+   * - SS
      - 185.3
      - 185.0
      - 187.3
@@ -294,7 +354,7 @@ measured by the slice's sign-off run.
      - 188.7
      - 186.0
      - 185.3
-   * - FF (ps)
+   * - FF
      - 130.2
      - 129.9
      - 132.6
@@ -304,29 +364,113 @@ measured by the slice's sign-off run.
      - 131.1
      - 130.5
 
-The planned targets follow from the segments. The mean insertion delay is
-220 + 230 = 450 ps. A slice sink lies within 7.5 + 20 = 27.5 ps of that mean,
-and a spine sink within 40 ps, so no two sinks are more than 80 ps apart and
-the latest arrives by 490 ps. The 20 ps between the skew target and its limit
-is left for on-chip variation and the spread between corners.
+All eight pins lie inside the range of each corner and within 5.4 ps of each
+other at SS and 5.6 ps at FF, so the budget holds in every placement. The
+trunk reaches the pins about 30 ps earlier than the upper end at SS, because
+its buffers are of the LVT threshold (an RVT trunk gave 225.8 to 230.2 ps on
+the first outline, ``top-cts-1``). The inner pairs (slices 2 and 3, 4 and 5)
+arrive 1 to 4 ps later than the outer ones at both corners. The flow's own
+extraction reads the pins at 179.5 to 183.2 ps at SS (3.6 ps) and 120.2 to
+124.0 ps at FF (3.9 ps).
 
-As built, the trunk reaches the slice pins about 30 ps earlier than its
-budget at SS, because its buffers are of the LVT threshold (an RVT trunk gave
-225.8 to 230.2 ps on the first outline, ``top-cts-1``). The budgets count
-from the mean arrival at each level's registers, so the earlier arrival
-changes no port budget. The inner pairs (slices 2 and 3, 4 and 5) arrive 1 to
-4 ps later than the outer ones at both corners. The flow's own extraction
-reads the pins at 179.5 to 183.2 ps at SS (3.6 ps) and 120.2 to 124.0 ps at
-FF (3.9 ps), and the spread stays inside 15 ps by either.
+Ring-stop registers
+~~~~~~~~~~~~~~~~~~~
+
+The spine's stops launch into the near-edge inputs of slices 3 and 4 and
+capture from their near-edge outputs. The script finds the partners of every
+ring-stop register bit by bit in the timing graph, through the slice's pins of
+each leg, and compares the register's arrival with the mean arrival of its
+partners. On the outward legs a spine register reaches the slice's stop
+registers and also the registers that take the slice's own elements (its
+queues and landing buffer), so these legs have more partners than registers.
+A data-ring register of a stop captures from one slice and launches into the
+other, so it is checked on both legs.
+
+.. list-table:: Ring-stop registers against their partners, ``clock-checks``
+   :header-rows: 1
+
+   * - slice pins
+     - stop
+     - registers
+     - partners
+     - partners' mean, SS (ps)
+     - offset, SS (ps)
+     - offset, FF (ps)
+   * - slice 3, ``aring_outward_in``
+     - west
+     - 165
+     - 3,361
+     - 391.1
+     - -25.2 to +3.3
+     - -23.9 to -9.1
+   * - slice 3, ``dring_outward_in``
+     - west
+     - 760
+     - 3,678
+     - 392.5
+     - -29.3 to +1.6
+     - -21.4 to -2.7
+   * - slice 3, ``aring_inward_out``
+     - west
+     - 52
+     - 52
+     - 383.8
+     - -19.9 to -16.8
+     - -26.5 to -24.1
+   * - slice 3, ``dring_inward_out``
+     - east
+     - 760
+     - 760
+     - 390.5
+     - -23.3 to -4.2
+     - -20.8 to -6.0
+   * - slice 4, ``aring_outward_in``
+     - east
+     - 165
+     - 3,361
+     - 393.3
+     - -27.1 to +1.5
+     - -23.4 to -7.5
+   * - slice 4, ``dring_outward_in``
+     - east
+     - 760
+     - 3,678
+     - 394.7
+     - -33.5 to -12.1
+     - -25.5 to -12.5
+   * - slice 4, ``aring_inward_out``
+     - east
+     - 52
+     - 52
+     - 386.0
+     - -19.4 to -13.5
+     - -24.3 to -21.7
+   * - slice 4, ``dring_inward_out``
+     - west
+     - 760
+     - 760
+     - 392.7
+     - -19.4 to -1.3
+     - -26.9 to -5.2
+
+Five legs at SS and all eight at FF miss the window, every one of them on the
+early side, so the check fails and the miss is listed in ``signoff/pending``.
+The ring-stop registers arrive at 364.5 to 389.6 ps at SS and 227.9 to
+241.9 ps at FF, 1.7 to 26.8 ps and 7.7 to 21.7 ps before the mean of slices 3
+and 4 (391.3 and 249.6 ps), while the means of their partners lie within
+6.4 ps of it. The flow balances the ring-stop branches on its own extraction,
+by which they arrived 8.5 ps after the slices' registers at SS and 2.5 ps
+before them at FF (``top-outline-2-signoff-2``). The sign-off parasitics put
+them earlier, and this run did not trace the difference to its cause. The
+spread of each stop's registers, up to 23.3 ps at SS, fits the window, and
+delaying the west branch by about 14 ps and the east branch by about 17 ps at
+SS would bring every leg inside it at both corners. Flat timing meets every
+hop nevertheless, the spine's hops included (``own-checks-2``).
 
 The latest sink at SS is a register of the spine's address generator, since
 the spine's own branch lands 34 ps after the slices' registers there, and the
 earliest a ring-stop register. At FF the latest is a flop of slice 4 and the
-earliest a register of the hazard table. The clock-tree script also holds the
-ring-stop copies and their delay buffers to the window of the slice pins, as
-the plan's budget put it, and fails there (57.5 ps at SS, 36.2 ps at FF),
-since as built the ring stops are matched to the slices at their registers
-and not at a leaf. This failure is listed in ``signoff/pending``.
+earliest a register of the hazard table.
 
 The sign-off run of the top reads a mean arrival of 382.6 ps at SS and
 227.0 ps at FF over the top's own registers, with 59.8 ps of skew among them
@@ -357,8 +501,10 @@ The spine's stops would break this if they were clocked like the rest of the
 spine. Their hops into slices 3 and 4 are the shortest of the ring, and a
 spine branch of different make drifts against the slices' leaves from SS to
 FF, as the rest of the spine does (+34.0 ps at SS, -12.3 ps at FF). The
-ring-stop copies keep the stops within 8.5 ps of the slices' registers at
-both corners.
+ring-stop copies hang from the first branches beside the pair buffers, so the
+stops scale with the slices' leaves between the corners. On the final layout
+they arrive early against their partners by much the same amount at SS and
+at FF (section Ring-stop registers).
 
 The worst clock difference between the two ends of a ring hop between slices
 is thus 15 ps from the top plus 40 ps within the slices. Every ring hop is
