@@ -50,13 +50,42 @@ Clocks
 assumption about their phase. In scan shift both run at 10 ns. Both clocks
 must run whenever either reset is asserted.
 
-The block's insertion delay from the ``clk`` pin to its registers is 346.9
-to 423.4 ps at SS and 208.1 to 262.0 ps at FF as built (Clocking, section
-Latency budget), and at most 600 ps. The port budgets (Budgets chapter) are
-counted from the mean clock arrival at the block's port registers, not from
-the ``clk`` pin, so the chip must clock the lane, L2 and sequencer registers
-that face the block with the same latency, or take the difference out of its
-own share of the budget.
+The block's insertion delay from its ``clk`` pin to every flop and SRAM clock
+pin, read flat across both levels on the sign-off parasitics, is given below
+(run ``clock-checks``). The limit is 600 ps at every corner.
+
+.. list-table:: Insertion delay at ``clk``, flat
+   :header-rows: 1
+
+   * - corner
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+     - skew (ps)
+   * - SS
+     - 346.9
+     - 389.9
+     - 423.4
+     - 76.4
+   * - FF
+     - 208.1
+     - 247.0
+     - 262.0
+     - 53.9
+
+``make clock-tree`` writes the same figures for each slice and for the spine
+to ``build/scripts/reports/clock_tree.txt``. The port budgets (Budgets
+chapter) are counted from the mean clock arrival at the block's port
+registers, not from the ``clk`` pin, so the chip must clock the lane, L2 and
+sequencer registers that face the block with the same latency, or take the
+difference out of its own share of the budget.
+
+Inside the block, ``clk`` reaches every slice clock pin 180 to 220 ps after
+the ``clk`` pin at SS and 110 to 150 ps after it at FF, with the eight pins
+within 15 ps of each other at each corner. The slice's timing views and port
+budgets assume this budget (Clocking, section Latency budget), and a slice
+placed in another top must be given the same. As built the pins lie at 183.9
+to 189.3 ps at SS and 128.8 to 134.4 ps at FF.
 
 No path runs from an input to an output inside the block, apart from the
 gating of ``scan_out`` by ``scan_en``.
