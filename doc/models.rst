@@ -22,7 +22,10 @@ status fields with their operation ids, and a core reset.
 
 A load request is placed in its bank queue in the step that issues it. The
 Ordering section lets no later store reach the bank first, and the pipeline
-model checks that timing. Every other path takes any number of steps.
+model checks that timing. Every other path takes any number of steps. The
+bank takes the oldest load request when no older store data in its queue is
+for the same word, and the oldest store data at any step. Store data counts
+as taken, with its acknowledge, when it is written into the bank queue.
 
 Every message that a state does not expect stops the run: an event for an id
 that has no operation, an acknowledge of one operation counted against
@@ -37,13 +40,26 @@ One rule is one clock edge. Its stages are the operation queue head, the
 range and hazard registers, group issue, the address ring by destination,
 the status fields with their return time, and the data ring as a loop of
 eight stops: both spine stops, one west slice of rank 0 and two east slices
-of rank 0 and 1. Each slice has its bank queue with the holds of section Equal
-path length, the L2 at 4 cycles, the response buffer, the landing buffer with
-bounce and its priorities, the group table, the lane port, the store buffer,
-the command queue, the two-cycle store-buffer read and the waiting flag.
-Issue pauses while a slice reports ``waiting``. The environment may stall one
-bank, one lane's load port or one lane's store data in up to four cycles of a
-run.
+of rank 0 and 1. Each slice has its bank queue, whose port takes the oldest
+load request unless older store data is for its word or the response buffer
+is full, and otherwise the oldest store data; the L2 at 4 cycles; the
+response buffer and the store-data buffer, which keep every word until its
+due count runs out; the insertion of at most two due words a cycle, load
+words first and the second for another destination; the local register; the
+landing buffer with bounce and its priorities; the group table, the lane
+port, the store buffer, the command queue with its fixed wait and the
+two-cycle store-buffer read; the acknowledges counted per id at the bank
+queue and reported one a cycle; and the waiting flag. Issue pauses while a
+slice reports ``waiting``. The environment may stall one bank, one lane's
+load port or one lane's store data in up to four cycles of a run.
+
+The holds follow ``hold(s, d) = C + rank(d) - rank(s) - hops(s, d)`` of
+section Equal path length with the model's own loop: ``C`` is 4, a hop into
+the next stop's slot or the local register counts 1, and the other half is
+``rank(s) + 2 + rank(d)`` hops away. A request or command starts with a due
+count of ``5 + hold`` and a command reads the store buffer two cycles after
+it is written, so that both kinds reach a destination in the same number of
+cycles, as in the unit.
 
 Checks
 ------
@@ -62,10 +78,10 @@ Both models check the following at every state:
 * no lane tag lands on a live group-table entry;
 * every operation can complete from every reachable state.
 
-The pipeline model also checks that an element blocked from its data-ring
+The pipeline model also checks that a due word blocked from its data-ring
 slot gets it within 14 cycles: the wait limit of 2, four cycles until issue
 pauses and eight cycles of store data that had already issued towards the
-stop.
+stop, and that no two words are inserted into one slot in one cycle.
 
 Sizes and programs
 ------------------
@@ -98,9 +114,9 @@ ring slot is busy.
    * - bank, command credits
      - 2, 1
      - 16, 10
-   * - store buffer, landing buffer, response buffer
-     - 2, 1, 1
-     - 12, 2, 2
+   * - store buffer, landing buffer, response buffer, store-data buffer
+     - 2, 1, 1, none
+     - 12, 2, 4, 4
 
 The credits of the pipeline model cover its own credit loops, so that a
 store stream runs at one element per lane and cycle.
@@ -154,19 +170,27 @@ One ``make model`` run with four threads on the project machine gave:
      - check time
      - result
    * - message
-     - 3,651,639
-     - 13,508,324
-     - 97 s
+     - 6,457,235
+     - 24,030,666
+     - 208 s
      - no error
    * - pipeline
-     - 78,805
-     - 281,557
-     - 116 s
+     - 77,126
+     - 273,596
+     - 102 s
      - no error
 
-Translation and compilation add about three minutes. Neither model found a
-counterexample on the specified rules, so there is no ordering case in
-``tests/cases/``.
+Translation and compilation add about three minutes. With the bank port
+taking load requests ahead of older store data, the message model first
+allowed store data to leave at any step and found a counterexample from the
+start state of two operations: a load of one element of word 0, then a store
+of two elements whose first is for word 0. The store's data reached bank 0
+after the load's request and left first, and the load returned the store's
+value (write after read broken). The Bank port section now lets store data
+leave only when no load request was written before it, and both models pass
+with that rule. The case, a load of a word followed by a store to it while
+the load's request waits at the bank, is to be a run of the testbench
+(planned).
 
 ``make model-faults`` runs each model with one rule replaced by the faulty
 rule of a review finding, and expects the violation in the table.
@@ -194,16 +218,21 @@ rule of a review finding, and expects the violation in the table.
      - not modelled
    * - issue does not pause for ``waiting`` (S3)
      - not modelled
-     - element waited past the bound
+     - not shown
 
-The pipeline model does not show R4 and S1 at its size. Its longest store
+The pipeline model does not show R4, S1 and S3 at its size. Its longest store
 path is only a few cycles longer than a status return, so an early
 completion comes after the store's data. Its groups have three elements, so
 a slot delays the last one by two cycles at most, less than a store's path
 is longer than a load's. The R1 case shows only with a one-element store,
 because the hazard stage compares in every cycle and a store that issues
 over several cycles is already in the table when the next operation leaves
-the stage.
+the stage. S3 needs a word that is late by many cycles, since on-time words of
+either kind never meet in a slot, and four stall cycles make no word that
+late. For the same reason no run offers two due words for one destination in
+a cycle, so the rule against it (review of the response-buffer scheme, R2)
+is checked only by the assertion that no slot takes two words in a cycle,
+which no run reaches.
 
 What the models leave out
 -------------------------
@@ -214,7 +243,7 @@ What the models leave out
 * The lane port register and the straight path past the skew buffer. An
   element is handed to the lane from the group table.
 * The full ring of 18 stops and ranks 2 and 3. The holds are computed for
-  the model's own longest path of 5 cycles.
+  the model's own loop.
 * Operations of more than one group in the message model, and the core reset
   in the pipeline model.
 * ``seq_done`` timing and the counts to the sequencer.
@@ -232,10 +261,14 @@ follows.
 * The L2 reads the word at the request transfer.
 * With acknowledges that carry no id (the R4 rule), the spine would credit
   the oldest store in flight.
-* An element that waits for its slot counts from the first cycle in which it
-  could have been inserted, and the local path never counts.
-* A store command's hold counts from the cycle in which it could first have
-  left the command queue.
+* A word counts as waiting from its due cycle, and a word for the slice's
+  own lane or bank never counts.
+* Of the due words of a buffer, the oldest are offered first.
+* Unreported acknowledges of one id are reported in the order of their
+  writes.
+* In the message model the bank may take store data at any step, which
+  covers the rule that it does so only in cycles without an eligible
+  request.
 * The pause bound of 14 cycles is the model's own. The Specification states
   no bound on how long an element may wait after it raised ``waiting``. The
   store data that keeps passing after issue pauses grows with the command

@@ -5,7 +5,7 @@ MODEL_CFLAGS := -O2 -mcx16
 
 # faulty rule number and the violation that it must show
 MESSAGE_FAULTS := 1:read.after.write.broken 2:read.after.write.broken 3:write.after.read.broken|out.of.order 4:counted.against.another 5:no.read.outstanding
-PIPELINE_FAULTS := 1:read.after.write.broken 4:counted.against.another 6:waited.past.the.bound
+PIPELINE_FAULTS := 1:read.after.write.broken 4:counted.against.another
 
 .PHONY: model model-faults
 

@@ -248,6 +248,22 @@ begin
   return word;
 end;
 
+-- store data written into a bank queue counts as taken by the bank
+procedure queue_store(b: slice_t; request: bank_entry_t);
+var word: status_t;
+begin
+  assert bank_queue[b].count < BANK_CREDITS "store data beyond the bank credit";
+  bank_queue[b].entry[bank_queue[b].count] := request;
+  bank_queue[b].count := bank_queue[b].count + 1;
+  word := idle_status();
+  word.ack := true;
+  if FAULT != 2 then
+    word.ack_id := request.id;
+  endif;
+  word.ack_ref := request.ref;
+  send_status(b, word);
+end;
+
 -- completion at the spine
 
 procedure count_completion(id: id_t; ref: element_ref_t);
@@ -671,27 +687,64 @@ end;
 
 -- bank port
 
+function oldest_read(b: slice_t): 0..BANK_CREDITS;
+begin
+  for i: 0..BANK_CREDITS-1 do
+    if i < bank_queue[b].count then
+      if !bank_queue[b].entry[i].write then
+        return i;
+      endif;
+    endif;
+  end;
+  return BANK_CREDITS;
+end;
+
+function read_ready(b: slice_t): boolean;
+var first: 0..BANK_CREDITS;
+begin
+  first := oldest_read(b);
+  if first = BANK_CREDITS then
+    return false;
+  endif;
+  for i: 0..BANK_CREDITS-1 do
+    if i < first then
+      if bank_queue[b].entry[i].write & bank_queue[b].entry[i].word = bank_queue[b].entry[first].word then
+        return false;
+      endif;
+    endif;
+  end;
+  return true;
+end;
+
 ruleset b: slice_t do
+  -- each kind leaves in its own order; the oldest request may pass older store
+  -- data unless that data is for its word, and store data may go at any time
+  -- unless a request was written before it
   rule "bank takes a write"
-    !in_reset & bank_queue[b].count > 0 & bank_queue[b].entry[0].write
+    !in_reset & exists i: 0..BANK_CREDITS-1 do
+      i < bank_queue[b].count & i < oldest_read(b) & bank_queue[b].entry[i].write
+    end
   ==>
-  var request: bank_entry_t; word: status_t;
+  var request: bank_entry_t; word: status_t; first: 0..BANK_CREDITS;
   begin
-    request := bank_queue[b].entry[0];
+    first := BANK_CREDITS;
+    for i: 0..BANK_CREDITS-1 do
+      if first = BANK_CREDITS & i < bank_queue[b].count then
+        if bank_queue[b].entry[i].write then
+          first := i;
+        endif;
+      endif;
+    end;
+    request := bank_queue[b].entry[first];
     assert memory[request.word] <= request.value "write after write order broken at the bank";
     memory[request.word] := request.value;
 
     word := idle_status();
     word.bank_credit := true;
-    word.ack := true;
-    if FAULT != 2 then
-      word.ack_id := request.id;
-    endif;
-    word.ack_ref := request.ref;
     send_status(b, word);
 
     for i: 0..BANK_CREDITS-1 do
-      if i + 1 < bank_queue[b].count then
+      if i >= first & i + 1 < bank_queue[b].count then
         bank_queue[b].entry[i] := bank_queue[b].entry[i + 1];
       endif;
     end;
@@ -700,12 +753,12 @@ ruleset b: slice_t do
   end;
 
   rule "bank takes a read"
-    !in_reset & bank_queue[b].count > 0 & !bank_queue[b].entry[0].write
-    & responses[b].count < RESPONSE_DEPTH
+    !in_reset & read_ready(b) & responses[b].count < RESPONSE_DEPTH
   ==>
-  var request: bank_entry_t; word: status_t; pending: response_t;
+  var request: bank_entry_t; word: status_t; pending: response_t; first: 0..BANK_CREDITS;
   begin
-    request := bank_queue[b].entry[0];
+    first := oldest_read(b);
+    request := bank_queue[b].entry[first];
     pending.lane := request.lane;
     pending.tag := request.tag;
     pending.id := request.id;
@@ -723,7 +776,7 @@ ruleset b: slice_t do
     send_status(b, word);
 
     for i: 0..BANK_CREDITS-1 do
-      if i + 1 < bank_queue[b].count then
+      if i >= first & i + 1 < bank_queue[b].count then
         bank_queue[b].entry[i] := bank_queue[b].entry[i + 1];
       endif;
     end;
@@ -815,15 +868,13 @@ ruleset d: slice_t do
     undefine ring[d].message[ring[d].count];
 
     if message.kind = STORE then
-      assert bank_queue[d].count < BANK_CREDITS "store data beyond the bank credit";
       undefine request;
       request.write := true;
       request.word := message.word;
       request.id := message.id;
       request.value := message.value;
       request.ref := message.ref;
-      bank_queue[d].entry[bank_queue[d].count] := request;
-      bank_queue[d].count := bank_queue[d].count + 1;
+      queue_store(d, request);
     elsif landing[d].count < LANDING_DEPTH then
       element.tag := message.tag;
       element.id := message.id;
@@ -936,15 +987,13 @@ ruleset l: slice_t do
     data := store_buffer[l].entry[0];
     assert data.ref = command.ref "store command reads another element's data";
     if command.bank = l then
-      assert bank_queue[l].count < BANK_CREDITS "store data beyond the bank credit";
       undefine request;
       request.write := true;
       request.word := command.word;
       request.id := command.id;
       request.value := data.value;
       request.ref := command.ref;
-      bank_queue[l].entry[bank_queue[l].count] := request;
-      bank_queue[l].count := bank_queue[l].count + 1;
+      queue_store(l, request);
     else
       undefine message;
       message.kind := STORE;

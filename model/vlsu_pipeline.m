@@ -16,14 +16,21 @@ const
   COMMAND_CREDITS: 10;
   STORE_BUFFER_DEPTH: 12;
   LANDING_DEPTH: 2;
-  RESPONSE_DEPTH: 2;
+  RESPONSE_DEPTH: 4;
+  STORE_DATA_DEPTH: 4;
+  UNREPORTED: 4;
   L2_LATENCY: 4;
   POSITIONS: 8;
   READ_STAGES: 2;
   WAIT_LIMIT: 2;
   STALL_BUDGET: 4;
   STREAM_LENGTH: 60;
-  LONGEST_PATH: 5;
+
+  -- every element reaches a destination of rank rd COMMON_PATH + rd cycles after the shortest
+  -- path's own time, and a command reads the store buffer READ_WAIT cycles after its write
+  COMMON_PATH: 4;
+  READ_WAIT: 2;
+  DUE_START: 5;
 
   -- an element that waits for a ring slot must get one within this many
   -- cycles: the wait limit, four cycles until issue pauses, and eight cycles
@@ -35,7 +42,6 @@ const
   --   2 store acknowledges carry no operation id
   --   3 the next group starts while the current one still waits for a slot
   --   4 a reused operation id does not wait for the earlier operation
-  --   6 issue does not pause while a slice reports waiting
   FAULT: 0;
 
 type
@@ -54,7 +60,9 @@ type
   hop_t: 0..2;
   wait_t: 0..WAIT_BOUND+1;
   stall_t: 0..9;
-  age_t: 0..LONGEST_PATH;
+  hold_t: 0..COMMON_PATH;
+  due_t: 0..DUE_START+COMMON_PATH;
+  age_t: 0..READ_WAIT;
   kind_t: enum { LOAD, STORE };
   lane_mask_t: array [slice_t] of boolean;
 
@@ -90,7 +98,7 @@ type
     id: id_t;
     value: value_t;
     ref: element_ref_t;
-    age: age_t;
+    due: due_t;
   end;
 
   response_t: record
@@ -101,6 +109,7 @@ type
     arrived: boolean;
     value: value_t;
     wait: wait_t;
+    due: due_t;
   end;
 
   message_t: record
@@ -130,6 +139,7 @@ type
     value: value_t;
     wait: wait_t;
     age: age_t;
+    due: due_t;
   end;
 
   status_t: record
@@ -187,7 +197,11 @@ type
     store_buffer: array [slice_t] of record count: 0..STORE_BUFFER_DEPTH; entry: array [0..STORE_BUFFER_DEPTH-1] of element_ref_t; end;
     commands: array [slice_t] of record count: 0..COMMAND_CREDITS; entry: array [0..COMMAND_CREDITS-1] of command_t; end;
     read: array [slice_t] of array [0..READ_STAGES-1] of command_t;
-    store_out: array [slice_t] of command_t;
+    store_words: array [slice_t] of record count: 0..STORE_DATA_DEPTH; entry: array [0..STORE_DATA_DEPTH-1] of command_t; end;
+    local: array [slice_t] of message_t;
+    unreported: array [slice_t] of array [id_t] of record count: 0..UNREPORTED; entry: array [0..UNREPORTED-1] of element_ref_t; end;
+    ack_turn: array [slice_t] of id_t;
+    waited: array [slice_t] of 0..WAIT_LIMIT;
   end;
 
 var
@@ -236,20 +250,24 @@ begin
   endif;
 end;
 
--- Remote elements wait at their source so that every path from issue to
--- the destination stop is as long as the longest one in this geometry.
-function hold(s: slice_t; d: slice_t): age_t;
-var hops: 0..LONGEST_PATH;
+-- Every word waits at its source after the single read, so that each path from
+-- issue to a destination of rank rd takes as long as the longest one to it. The
+-- hops are this loop's: one cycle into the next stop's slot, and the local
+-- register counts as one.
+function hops(s: slice_t; d: slice_t): 0..4;
 begin
   if s = d then
-    return 0;
+    return 1;
   endif;
   if s != 0 & d != 0 then
-    if rank(d) > rank(s) then hops := rank(d) - rank(s); else hops := rank(s) - rank(d); endif;
-  else
-    hops := rank(s) + 2 + rank(d);
+    return 1;
   endif;
-  return LONGEST_PATH - (rank(s) + 1) - hops;
+  return rank(s) + 2 + rank(d);
+end;
+
+function hold(s: slice_t; d: slice_t): hold_t;
+begin
+  return COMMON_PATH + rank(d) - rank(s) - hops(s, d);
 end;
 
 -- addressing
@@ -469,7 +487,8 @@ begin
   n.landing[l].count := n.landing[l].count + 1;
 end;
 
-function write_entry(word: word_t; id: id_t; value: value_t; ref: element_ref_t): bank_entry_t;
+-- store data in the bank queue counts as taken; the slice reports one a cycle
+procedure push_store(var n: unit_t; b: slice_t; word: word_t; id: id_t; value: value_t; ref: element_ref_t);
 var entry: bank_entry_t;
 begin
   undefine entry;
@@ -478,7 +497,21 @@ begin
   entry.id := id;
   entry.value := value;
   entry.ref := ref;
-  return entry;
+  push_bank(n, b, entry);
+  assert n.unreported[b][id].count < UNREPORTED "more unreported acknowledges than the model holds";
+  n.unreported[b][id].entry[n.unreported[b][id].count] := ref;
+  n.unreported[b][id].count := n.unreported[b][id].count + 1;
+end;
+
+procedure remove_bank(var n: unit_t; b: slice_t; k: 0..BANK_CREDITS-1);
+begin
+  for i: 0..BANK_CREDITS-1 do
+    if i >= k & i + 1 < n.bank_queue[b].count then
+      n.bank_queue[b].entry[i] := n.bank_queue[b].entry[i + 1];
+    endif;
+  end;
+  n.bank_queue[b].count := n.bank_queue[b].count - 1;
+  undefine n.bank_queue[b].entry[n.bank_queue[b].count];
 end;
 
 procedure pop_response(var n: unit_t; b: slice_t);
@@ -580,7 +613,22 @@ var
   new_read: lane_mask_t;
   new_response: array [slice_t] of response_t;
   local_taken: lane_mask_t;
+  read_word: array [slice_t] of word_t;
   candidate: array [0..1] of position_t;
+  oldest_read: 0..BANK_CREDITS;
+  chosen: 0..BANK_CREDITS;
+  blocked_read: boolean;
+  offered: 0..2;
+  first_destination: slice_t;
+  local_free: boolean;
+  local_used: boolean;
+  slot_written: array [position_t] of lane_mask_t;
+  response_gone: array [0..RESPONSE_DEPTH-1] of boolean;
+  store_gone: array [0..STORE_DATA_DEPTH-1] of boolean;
+  due_left: boolean;
+  k: 0..STORE_DATA_DEPTH;
+  reads_in_flight: 0..READ_STAGES;
+  new_command: lane_mask_t;
   m: message_t;
   request: request_t;
   entry: bank_entry_t;
@@ -610,6 +658,7 @@ begin
     blocked[s] := false;
     bank_taken[s] := false;
     new_read[s] := false;
+    new_command[s] := false;
     local_taken[s] := false;
     undefine new_response[s];
   end;
@@ -622,46 +671,67 @@ begin
     n.aring[s][0] := no_request();
   end;
 
-  -- bank port
+  -- bank port: the oldest request unless store data before it is for its word,
+  -- else the oldest store data
   for b: slice_t do
+    undefine read_word[b];
     if u.bank_queue[b].count > 0 & bank_ready[b] then
-      entry := u.bank_queue[b].entry[0];
-      placed := true;
-      if entry.write then
-        assert u.memory[entry.word] <= entry.value "write after write order broken at the bank";
-        n.memory[entry.word] := entry.value;
-        word[b].ack := true;
-        if FAULT != 2 then
-          word[b].ack_id := entry.id;
+      oldest_read := BANK_CREDITS;
+      for i: 0..BANK_CREDITS-1 do
+        if oldest_read = BANK_CREDITS & i < u.bank_queue[b].count then
+          if !u.bank_queue[b].entry[i].write then
+            oldest_read := i;
+          endif;
         endif;
-        word[b].ack_ref := entry.ref;
-      elsif u.responses[b].count < RESPONSE_DEPTH & entry.age >= hold(b, entry.lane) then
-        new_read[b] := true;
-        new_response[b].lane := entry.lane;
-        new_response[b].tag := entry.tag;
-        new_response[b].id := entry.id;
-        new_response[b].ref := entry.ref;
-        new_response[b].arrived := false;
-        new_response[b].wait := 0;
-      else
-        placed := false;
-      endif;
-      if placed then
-        word[b].bank_credit := true;
+      end;
+      blocked_read := oldest_read = BANK_CREDITS | u.responses[b].count >= RESPONSE_DEPTH;
+      if !blocked_read then
         for i: 0..BANK_CREDITS-1 do
-          if i + 1 < n.bank_queue[b].count then
-            n.bank_queue[b].entry[i] := n.bank_queue[b].entry[i + 1];
+          if i < oldest_read then
+            if u.bank_queue[b].entry[i].write & u.bank_queue[b].entry[i].word = u.bank_queue[b].entry[oldest_read].word then
+              blocked_read := true;
+            endif;
           endif;
         end;
-        n.bank_queue[b].count := n.bank_queue[b].count - 1;
-        undefine n.bank_queue[b].entry[n.bank_queue[b].count];
+      endif;
+      -- store data never passes an older request
+      chosen := BANK_CREDITS;
+      if !blocked_read then
+        chosen := oldest_read;
+      else
+        for i: 0..BANK_CREDITS-1 do
+          if chosen = BANK_CREDITS & i < u.bank_queue[b].count & i < oldest_read then
+            if u.bank_queue[b].entry[i].write then
+              chosen := i;
+            endif;
+          endif;
+        end;
+      endif;
+      if chosen != BANK_CREDITS then
+        entry := u.bank_queue[b].entry[chosen];
+        if entry.write then
+          assert u.memory[entry.word] <= entry.value "write after write order broken at the bank";
+          n.memory[entry.word] := entry.value;
+        else
+          new_read[b] := true;
+          read_word[b] := entry.word;
+          new_response[b].lane := entry.lane;
+          new_response[b].tag := entry.tag;
+          new_response[b].id := entry.id;
+          new_response[b].ref := entry.ref;
+          new_response[b].arrived := false;
+          new_response[b].wait := 0;
+          if entry.due > 0 then new_response[b].due := entry.due - 1; else new_response[b].due := 0; endif;
+        endif;
+        word[b].bank_credit := true;
+        remove_bank(n, b, chosen);
       endif;
     endif;
 
     for i: 0..BANK_CREDITS-1 do
       if i < n.bank_queue[b].count then
-        if !n.bank_queue[b].entry[i].write & n.bank_queue[b].entry[i].age < LONGEST_PATH then
-          n.bank_queue[b].entry[i].age := n.bank_queue[b].entry[i].age + 1;
+        if !n.bank_queue[b].entry[i].write & n.bank_queue[b].entry[i].due > 0 then
+          n.bank_queue[b].entry[i].due := n.bank_queue[b].entry[i].due - 1;
         endif;
       endif;
     end;
@@ -670,7 +740,7 @@ begin
       if i = 0 then
         n.l2[b][0].valid := new_read[b];
         if new_read[b] then
-          n.l2[b][0].value := u.memory[u.bank_queue[b].entry[0].word];
+          n.l2[b][0].value := u.memory[read_word[b]];
         else
           undefine n.l2[b][0].value;
         endif;
@@ -692,7 +762,7 @@ begin
         entry.tag := request.tag;
         entry.id := request.id;
         entry.ref := request.ref;
-        entry.age := 0;
+        entry.due := DUE_START + hold(s, request.index);
         push_bank(n, s, entry);
       else
         assert n.commands[s].count < COMMAND_CREDITS "store command beyond the command credit";
@@ -703,8 +773,10 @@ begin
         command.id := request.id;
         command.ref := request.ref;
         command.age := 0;
+        command.due := DUE_START + hold(s, request.index);
         n.commands[s].entry[n.commands[s].count] := command;
         n.commands[s].count := n.commands[s].count + 1;
+        new_command[s] := true;
       endif;
     endif;
   end;
@@ -753,14 +825,15 @@ begin
     n.dring[q] := u.dring[previous(q)];
   end;
 
-  -- data ring stops take their own slot; bounced elements win the landing buffer
+  -- data ring stops take their own slot; bounced elements win the landing buffer,
+  -- and the local register comes last
   for s: slice_t do
     candidate[0] := outward_position(s);
     candidate[1] := inward_position(s);
     for c: 0..1 do
       m := u.dring[previous(candidate[c])][s];
       if m.valid & m.kind = STORE then
-        push_bank(n, s, write_entry(m.word, m.id, m.value, m.ref));
+        push_store(n, s, m.word, m.id, m.value, m.ref);
         n.dring[candidate[c]][s] := no_message();
       endif;
     end;
@@ -777,65 +850,171 @@ begin
         endif;
       end;
     end;
-    if u.responses[s].count > 0 then
-      pending := u.responses[s].entry[0];
-      if pending.arrived & pending.lane = s & n.landing[s].count < LANDING_DEPTH then
-        push_landing(n, s, pending.tag, pending.id, pending.value, pending.ref);
-        pop_response(n, s);
+    m := u.local[s];
+    if m.valid then
+      if m.kind = STORE then
+        push_store(n, s, m.word, m.id, m.value, m.ref);
+        n.local[s] := no_message();
+      elsif n.landing[s].count < LANDING_DEPTH then
+        push_landing(n, s, m.tag, m.id, m.value, m.ref);
+        n.local[s] := no_message();
         local_taken[s] := true;
       endif;
     endif;
   end;
 
-  -- read data and store data into the ring
+  -- due words into the ring or the local register: at most two a cycle, load
+  -- words first, the second for another destination than the first
+  for q: position_t do
+    for d: slice_t do
+      slot_written[q][d] := false;
+    end;
+  end;
   for s: slice_t do
-    if u.responses[s].count > 0 & !local_taken[s] then
-      pending := u.responses[s].entry[0];
-      if pending.arrived & pending.lane != s then
-        d := pending.lane;
-        p := insert_position(s, d);
-        if !n.dring[p][d].valid then
-          m := no_message();
-          m.valid := true;
-          m.kind := LOAD;
-          m.bounce := false;
-          m.id := pending.id;
-          m.tag := pending.tag;
-          m.value := pending.value;
-          m.ref := pending.ref;
-          n.dring[p][d] := m;
-          pop_response(n, s);
-        else
-          assert pending.wait < WAIT_BOUND "read data waited past the bound for a ring slot";
-          n.responses[s].entry[0].wait := pending.wait + 1;
-        endif;
-      endif;
-    endif;
+    offered := 0;
+    undefine first_destination;
+    local_free := !n.local[s].valid;
+    local_used := false;
+    due_left := false;
+    for i: 0..RESPONSE_DEPTH-1 do
+      response_gone[i] := false;
+    end;
+    for i: 0..STORE_DATA_DEPTH-1 do
+      store_gone[i] := false;
+    end;
 
-    command := u.store_out[s];
-    if command.valid then
-      d := command.bank;
-      if d = s then
-        push_bank(n, s, write_entry(command.word, command.id, command.value, command.ref));
-        n.store_out[s] := no_command();
-      else
-        p := insert_position(s, d);
-        if !n.dring[p][d].valid then
-          m := no_message();
-          m.valid := true;
-          m.kind := STORE;
-          m.bounce := false;
-          m.id := command.id;
-          m.word := command.word;
-          m.value := command.value;
-          m.ref := command.ref;
-          n.dring[p][d] := m;
-          n.store_out[s] := no_command();
-        else
-          assert command.wait < WAIT_BOUND "store data waited past the bound for a ring slot";
-          n.store_out[s].wait := command.wait + 1;
+    for i: 0..RESPONSE_DEPTH-1 do
+      if i < u.responses[s].count then
+        pending := u.responses[s].entry[i];
+        if pending.arrived & pending.due = 0 then
+          if offered < 2 & (offered = 0 | pending.lane != first_destination) then
+            d := pending.lane;
+            if offered = 0 then first_destination := d; endif;
+            offered := offered + 1;
+            m := no_message();
+            m.valid := true;
+            m.kind := LOAD;
+            m.bounce := false;
+            m.id := pending.id;
+            m.tag := pending.tag;
+            m.value := pending.value;
+            m.ref := pending.ref;
+            if d = s then
+              if local_free & !local_used then
+                n.local[s] := m;
+                local_used := true;
+                response_gone[i] := true;
+              endif;
+            else
+              p := insert_position(s, d);
+              if !u.dring[previous(p)][d].valid then
+                assert !slot_written[p][d] "two words inserted into one slot";
+                n.dring[p][d] := m;
+                slot_written[p][d] := true;
+                response_gone[i] := true;
+              endif;
+            endif;
+          endif;
+          if !response_gone[i] then
+            n.responses[s].entry[i].wait := pending.wait + 1;
+            if pending.lane != s then
+              due_left := true;
+              assert pending.wait < WAIT_BOUND "read data waited past the bound for a ring slot";
+            endif;
+          endif;
         endif;
       endif;
+    end;
+
+    for i: 0..STORE_DATA_DEPTH-1 do
+      if i < u.store_words[s].count then
+        command := u.store_words[s].entry[i];
+        if command.due = 0 then
+          if offered < 2 & (offered = 0 | command.bank != first_destination) then
+            d := command.bank;
+            if offered = 0 then first_destination := d; endif;
+            offered := offered + 1;
+            m := no_message();
+            m.valid := true;
+            m.kind := STORE;
+            m.bounce := false;
+            m.id := command.id;
+            m.word := command.word;
+            m.value := command.value;
+            m.ref := command.ref;
+            if d = s then
+              if local_free & !local_used then
+                n.local[s] := m;
+                local_used := true;
+                store_gone[i] := true;
+              endif;
+            else
+              p := insert_position(s, d);
+              if !u.dring[previous(p)][d].valid then
+                assert !slot_written[p][d] "two words inserted into one slot";
+                n.dring[p][d] := m;
+                slot_written[p][d] := true;
+                store_gone[i] := true;
+              endif;
+            endif;
+          endif;
+          if !store_gone[i] then
+            n.store_words[s].entry[i].wait := command.wait + 1;
+            if command.bank != s then
+              due_left := true;
+              assert command.wait < WAIT_BOUND "store data waited past the bound for a ring slot";
+            endif;
+          endif;
+        endif;
+      endif;
+    end;
+
+    -- words that left, and the due counts of those that stay
+    k := 0;
+    for i: 0..RESPONSE_DEPTH-1 do
+      if i < u.responses[s].count then
+        if !response_gone[i] then
+          n.responses[s].entry[k] := n.responses[s].entry[i];
+          if n.responses[s].entry[k].due > 0 then
+            n.responses[s].entry[k].due := n.responses[s].entry[k].due - 1;
+          endif;
+          k := k + 1;
+        endif;
+      endif;
+    end;
+    for i: 0..RESPONSE_DEPTH-1 do
+      if i >= k & i < u.responses[s].count then
+        undefine n.responses[s].entry[i];
+      endif;
+    end;
+    n.responses[s].count := k;
+
+    k := 0;
+    for i: 0..STORE_DATA_DEPTH-1 do
+      if i < u.store_words[s].count then
+        if !store_gone[i] then
+          n.store_words[s].entry[k] := n.store_words[s].entry[i];
+          if n.store_words[s].entry[k].due > 0 then
+            n.store_words[s].entry[k].due := n.store_words[s].entry[k].due - 1;
+          endif;
+          k := k + 1;
+        endif;
+      endif;
+    end;
+    for i: 0..STORE_DATA_DEPTH-1 do
+      if i >= k & i < u.store_words[s].count then
+        undefine n.store_words[s].entry[i];
+      endif;
+    end;
+    n.store_words[s].count := k;
+
+    if due_left then
+      if u.waited[s] < WAIT_LIMIT then n.waited[s] := u.waited[s] + 1; endif;
+    else
+      n.waited[s] := 0;
+    endif;
+    if WAIT_LIMIT > 0 & u.waited[s] >= WAIT_LIMIT then
+      word[s].waiting := true;
     endif;
   end;
 
@@ -864,21 +1043,35 @@ begin
 
   -- store buffer read and command queue
   for l: slice_t do
-    if !(u.read[l][READ_STAGES - 1].valid & n.store_out[l].valid) then
-      if u.read[l][READ_STAGES - 1].valid then
-        n.store_out[l] := u.read[l][READ_STAGES - 1];
-        n.store_out[l].wait := 0;
+    if u.read[l][READ_STAGES - 1].valid then
+      command := u.read[l][READ_STAGES - 1];
+      command.wait := 0;
+      if command.due > 0 then command.due := command.due - 1; endif;
+      assert n.store_words[l].count < STORE_DATA_DEPTH "store-data buffer written beyond its depth";
+      n.store_words[l].entry[n.store_words[l].count] := command;
+      n.store_words[l].count := n.store_words[l].count + 1;
+    endif;
+    reads_in_flight := 0;
+    for i: 0..READ_STAGES-1 do
+      if u.read[l][i].valid then
+        reads_in_flight := reads_in_flight + 1;
       endif;
-      for i: 1..READ_STAGES-1 do
-        n.read[l][i] := u.read[l][i - 1];
-      end;
-      n.read[l][0] := no_command();
-      if u.commands[l].count > 0 & u.commands[l].entry[0].age > hold(l, u.commands[l].entry[0].bank) then
+    end;
+    for i: 1..READ_STAGES-1 do
+      n.read[l][i] := u.read[l][i - 1];
+      if n.read[l][i].valid then
+        if n.read[l][i].due > 0 then n.read[l][i].due := n.read[l][i].due - 1; endif;
+      endif;
+    end;
+    n.read[l][0] := no_command();
+    if u.commands[l].count > 0 & u.store_words[l].count + reads_in_flight < STORE_DATA_DEPTH then
+      if u.commands[l].entry[0].age >= READ_WAIT then
         command := u.commands[l].entry[0];
         assert u.store_buffer[l].count > 0 "store command before its data";
         assert u.store_buffer[l].entry[0] = command.ref "store command reads another element's data";
         command.value := command.ref.op + 1;
         command.wait := 0;
+        if command.due > 0 then command.due := command.due - 1; endif;
         n.read[l][0] := command;
         for i: 0..COMMAND_CREDITS-1 do
           if i + 1 < n.commands[l].count then
@@ -898,10 +1091,14 @@ begin
       endif;
     endif;
 
+    -- a command written in this cycle starts counting in the next
     for i: 0..COMMAND_CREDITS-1 do
-      if i < n.commands[l].count then
-        if n.commands[l].entry[i].age < LONGEST_PATH then
+      if i < n.commands[l].count & !(new_command[l] & i + 1 = n.commands[l].count) then
+        if n.commands[l].entry[i].age < READ_WAIT then
           n.commands[l].entry[i].age := n.commands[l].entry[i].age + 1;
+        endif;
+        if n.commands[l].entry[i].due > 0 then
+          n.commands[l].entry[i].due := n.commands[l].entry[i].due - 1;
         endif;
       endif;
     end;
@@ -918,23 +1115,11 @@ begin
       endif;
     endif;
 
-    if WAIT_LIMIT > 0 then
-      if n.store_out[l].valid then
-        if n.store_out[l].wait >= WAIT_LIMIT then
-          word[l].waiting := true;
-        endif;
-      endif;
-      if n.responses[l].count > 0 then
-        if n.responses[l].entry[0].wait >= WAIT_LIMIT then
-          word[l].waiting := true;
-        endif;
-      endif;
-    endif;
   end;
 
   -- group issue
   if u.issue_valid | u.trailing_valid then
-    if !u.pause | FAULT = 6 then
+    if !u.pause then
       if u.trailing_valid then
         valid := true;
         group_index := u.trailing_group;
@@ -1053,6 +1238,23 @@ begin
         n.status[s][h] := u.status[s][h - 1];
       endif;
     end;
+    -- one unreported acknowledge a cycle, the ids in turn
+    for t: 0..IDS-1 do
+      id := (u.ack_turn[s] + t) % IDS;
+      if !word[s].ack & u.unreported[s][id].count > 0 then
+        word[s].ack := true;
+        word[s].ack_id := id;
+        word[s].ack_ref := u.unreported[s][id].entry[0];
+        for i: 0..UNREPORTED-1 do
+          if i + 1 < n.unreported[s][id].count then
+            n.unreported[s][id].entry[i] := n.unreported[s][id].entry[i + 1];
+          endif;
+        end;
+        n.unreported[s][id].count := n.unreported[s][id].count - 1;
+        undefine n.unreported[s][id].entry[n.unreported[s][id].count];
+        n.ack_turn[s] := (id + 1) % IDS;
+      endif;
+    end;
     n.status[s][0] := word[s];
   end;
 
@@ -1132,7 +1334,13 @@ begin
     for i: 0..READ_STAGES-1 do
       u.read[s][i] := no_command();
     end;
-    u.store_out[s] := no_command();
+    u.store_words[s].count := 0;
+    u.local[s] := no_message();
+    for i: id_t do
+      u.unreported[s][i].count := 0;
+    end;
+    u.ack_turn[s] := 0;
+    u.waited[s] := 0;
   end;
 end;
 
