@@ -246,6 +246,7 @@ module vlsu_slice
   // bank side
   logic read_valid;
   logic read_blocked;
+  logic read_oldest;
   logic [WORD_ADDRESS_BITS-1:0] read_address;
   logic [INDEX_BITS-1:0] read_lane;
   logic [TAG_BITS-1:0] read_tag;
@@ -272,6 +273,7 @@ module vlsu_slice
     .local_store   (local_store),
     .read_valid    (read_valid),
     .read_blocked  (read_blocked),
+    .read_oldest   (read_oldest),
     .read_address  (read_address),
     .read_lane     (read_lane),
     .read_tag      (read_tag),
@@ -296,6 +298,7 @@ module vlsu_slice
     .due_start         (due_start),
     .read_valid        (read_valid),
     .read_blocked      (read_blocked),
+    .read_oldest       (read_oldest),
     .read_address      (read_address),
     .read_lane         (read_lane),
     .read_tag          (read_tag),

@@ -13,6 +13,7 @@ module vlsu_bank_port
   // bank queue
   input  logic                         read_valid,
   input  logic                         read_blocked,
+  input  logic                         read_oldest,
   input  logic [WORD_ADDRESS_BITS-1:0] read_address,
   input  logic [INDEX_BITS-1:0]        read_lane,
   input  logic [TAG_BITS-1:0]          read_tag,
@@ -73,7 +74,8 @@ module vlsu_bank_port
   logic [1:0] left;
   logic [OUTSTANDING_BITS-1:0] in_flight;
 
-  // request register: the oldest request unless it must wait, else the oldest store data
+  // request register: the oldest request unless it must wait, else the oldest store data unless
+  // a request waits ahead of it
   vlsu_secded_encoder u_encoder (
     .data (write_data),
     .code (code)
@@ -86,7 +88,7 @@ module vlsu_bank_port
   assign read_eligible = read_valid && !read_blocked && at_bank < AT_BANK_BITS'(READ_QUEUE_DEPTH)
                          && in_flight < OUTSTANDING_BITS'(RESPONSE_BUFFER_DEPTH);
   assign read_pop = request_free && read_eligible;
-  assign write_pop = request_free && !read_eligible && write_valid;
+  assign write_pop = request_free && !read_eligible && !read_oldest && write_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -124,9 +126,9 @@ module vlsu_bank_port
 
   // the count in the cycle after the pop; a request of age a at the pop has 6 + hold - a left
   always_comb begin
-    logic [DUE_BITS:0] left;
-    left = {1'b0, due_start[read_lane]} - {1'b0, read_age};
-    popped_due = left[DUE_BITS] ? '0 : step(left[DUE_BITS-1:0]);
+    logic [DUE_BITS:0] remaining;
+    remaining = {1'b0, due_start[read_lane]} - {1'b0, read_age};
+    popped_due = remaining[DUE_BITS] ? '0 : step(remaining[DUE_BITS-1:0]);
   end
 
   vlsu_slice_fifo #(
@@ -151,9 +153,9 @@ module vlsu_bank_port
   assign at_bank = read_count;
 
   always_comb begin
-    logic [DUE_BITS:0] left;
-    left = {1'b0, read_head[DUE_BITS-1:0]} - {1'b0, read_head_age};
-    response_due = left[DUE_BITS] ? '0 : step(left[DUE_BITS-1:0]);
+    logic [DUE_BITS:0] remaining;
+    remaining = {1'b0, read_head[DUE_BITS-1:0]} - {1'b0, read_head_age};
+    response_due = remaining[DUE_BITS] ? '0 : step(remaining[DUE_BITS-1:0]);
     response_read_next = read_head[DUE_BITS +: READ_BITS];
   end
 

@@ -14,6 +14,7 @@ module vlsu_bank_queue
   // oldest load request
   output logic                         read_valid,
   output logic                         read_blocked,
+  output logic                         read_oldest,
   output logic [WORD_ADDRESS_BITS-1:0] read_address,
   output logic [INDEX_BITS-1:0]        read_lane,
   output logic [TAG_BITS-1:0]          read_tag,
@@ -250,6 +251,9 @@ module vlsu_bank_queue
   end
 
   assign read_blocked = |(older & same_word);
+
+  // no store data queued before the oldest request, so none may pass it
+  assign read_oldest = read_valid && head_ahead == '0;
 
   // checks start once the reset has been low for four cycles, since a random
   // start state breaks them before; synthesis drops these flags

@@ -64,8 +64,8 @@ module vlsu_due_buffer
     candidate_data[DEPTH] = incoming_data;
   end
 
-  function automatic logic [CANDIDATES-1:0] lowest(input logic [CANDIDATES-1:0] request);
-    return request & ~(request - 1'b1);
+  function automatic logic [CANDIDATES-1:0] lowest(input logic [CANDIDATES-1:0] choices);
+    return choices & ~(choices - 1'b1);
   endfunction
 
   // first word: the lowest due candidate

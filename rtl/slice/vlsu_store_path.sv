@@ -129,9 +129,9 @@ module vlsu_store_path
   assign command_credit = read;
 
   always_comb begin
-    logic [DUE_BITS:0] left;
-    left = {1'b0, due_start[head_bank]} - {1'b0, head_age};
-    read_due = left[DUE_BITS] ? '0 : step(left[DUE_BITS-1:0]);
+    logic [DUE_BITS:0] remaining;
+    remaining = {1'b0, due_start[head_bank]} - {1'b0, head_age};
+    read_due = remaining[DUE_BITS] ? '0 : step(remaining[DUE_BITS-1:0]);
   end
 
   // as in the bank port, words that left are taken off the count a cycle late
