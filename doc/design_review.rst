@@ -428,7 +428,11 @@ the failing cases, an operation of 32 groups issues one group a cycle and
        request ahead of older store data unless store data written before it
        is for the same word, and a store element counts as taken when its
        data is written into the bank queue, so a waiting write holds no id
-       and no hazard entry. The writes drain in cycles without a request.
+       and no hazard entry. The writes drain in cycles without an eligible
+       request, and never ahead of a request written before them, a rule
+       that the message model added when reads were first let pass writes
+       (read of a word, then a store to it, the store's data to the bank
+       first).
      - workload run, pipeline model, bench runs of the case and of S, L, S,
        L mixes at changing rotation (planned)
    * - R2

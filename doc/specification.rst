@@ -383,8 +383,8 @@ therefore finds the store's data already in the bank queue, and the bank
 port keeps the load's request behind any store data for the same word
 (read after write). Store data leaves the bank queue in the order in which it
 was written, so a later store's data for a word follows an earlier one's
-(write after write). A load request that is written before a store's data is
-never held behind it (write after read). Completion is counted per operation
+(write after write). Store data never leaves ahead of a load request written
+before it (write after read). Completion is counted per operation
 id, so the acknowledges of one store never complete another. An operation waits at the head of the
 operation queue while an earlier operation of its id is not complete.
 
@@ -512,7 +512,10 @@ Bank port
   lane's store data), and their order within the cycle is free. When the bank
   takes the previous request or the request register is empty, the register
   takes the oldest load request if it is eligible, and otherwise the oldest
-  store data. A load request is eligible while fewer than
+  store data, unless that data was written after the oldest load request.
+  Store data therefore never passes a request for the same word (write after
+  read) while the request waits for the read limits. A load request is
+  eligible while fewer than
   ``READ_QUEUE_DEPTH`` reads are at the bank, fewer than
   ``RESPONSE_BUFFER_DEPTH`` reads are between the request register and
   leaving the slice, and no store data written into the queue before the
