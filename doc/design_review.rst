@@ -433,8 +433,9 @@ the failing cases, an operation of 32 groups issues one group a cycle and
        that the message model added when reads were first let pass writes
        (read of a word, then a store to it, the store's data to the bank
        first).
-     - workload run, pipeline model, bench runs of the case and of S, L, S,
-       L mixes at changing rotation (planned)
+     - workload run (run rate-rtl: 8.000 load and store elements a cycle),
+       both models, bench runs of the case and of S, L, S, L mixes at
+       changing rotation (planned)
    * - R2
      - high
      - A load at rotation 1, then a store at rotation 7, with every bank
@@ -447,7 +448,9 @@ the failing cases, an operation of 32 groups issues one group a cycle and
      - Fixed in the specification (Insertion): the second word offered in a
        cycle has another destination than the first, and a word for a
        destination already offered waits a cycle.
-     - pipeline model, bench run of the case (planned)
+     - assertion of the response and store-data buffers in every bench run;
+       bench run of the case (planned). The pipeline model makes no word late
+       enough to reach the case
    * - R3
      - medium
      - In one cycle bank 5 receives late store data on the outward leg, on-time

@@ -1,0 +1,187 @@
+Rate RTL: the response-buffer scheme built
+==========================================
+
+The slice RTL now follows the specification's Equal path length section as
+the review of the response-buffer scheme left it (design review, fourth
+table). Every hold is spent after the single read, in the response buffer
+(15 entries) and the store-data buffer (10 entries), which release each word
+at its due cycle, up to two a cycle for different destinations. The bank
+port serves the oldest load request ahead of older store data unless that
+data is for the same word, and a store element counts as taken when its data
+is written into the bank queue, so a load that follows a store is no longer
+late by 15 cycles in every bank (review case R1). The second word offered in
+a cycle avoids the first word's destination (R2). Store data never leaves
+ahead of a load request written before it, a rule that the message model
+added (see Pipeline and message models).
+
+One change of the RTL was carried back into the specification. A local word
+goes through a register in the slice that counts as one hop, so the local
+pair's hold is 7 instead of 8. The first build wrote the local store word
+from the due buffers' choice straight into the bank queue, and that path
+missed the clock by about 300 ps in the synthesis estimate.
+
+Figures
+-------
+
+The bench was built from the committed RTL with the simulator command of
+``make sim`` (``make sim TB_BUILD=build/rtl_a2/tb``). The workload run
+passes and prints::
+
+   FIGURE load_elements_per_cycle 8.000
+   FIGURE store_elements_per_cycle 8.000
+   FIGURE store_bank_elements_per_cycle 8.000
+   FIGURE load_latency_cycles 24
+   FIGURE credit_return_cycles 6
+   FIGURE bounces 0
+   NOTE [workload] WAIT_EVENTS 0
+
+Slice synthesis (``make synth-slice``, the registers kept) of the last
+commit reports::
+
+   Note: [FLOW-040] 31714 cells, 10243 of them registers, area 6150.3; the
+   clock of 937 ps is missed by 228 ps, by an estimate of the layout
+
+The build before the last change of the bank port, with the same registers,
+gave 31,982 cells and a miss of 112 ps. The estimate moves by about 100 ps
+between nearly equal sources, since synthesis picks the cells' threshold
+voltage anew.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - load elements per cycle, workload run
+     - 7.374
+     - 8.000
+   * - store elements per cycle, workload run
+     - 7.894
+     - 8.000
+   * - load latency, farthest pair
+     - 24
+     - 24
+   * - credit return, cycles
+     - 6
+     - 6
+   * - bounces, workload run
+     - 0
+     - 0
+   * - cells per slice (registers)
+     - 22,707 (7,408)
+     - 31,714 (10,243)
+   * - slice cell area, um2
+     - 4,537.4
+     - 6,150.3
+   * - synthesis estimate against 937 ps
+     - met, 0 ps to spare
+     - missed by 228 ps
+   * - review_c2: issue stall cycles, WAIT_EVENTS
+     - 12, 12
+     - 0, 0
+   * - review_c3: issue stall cycles, WAIT_EVENTS
+     - 4, 0
+     - 0, 0
+   * - review_c4: second load's latency
+     - 31
+     - 24
+
+The "before" cells come from the same synthesis on commit 49e23e1; the
+record of the rate trace gave 22,705 for it. The review runs' lateness
+figures measure a store element against the first element of its group to
+reach a bank, which under the new rules arrive ``16 + rank`` cycles after
+issue. Their maximum of 3 (768 elements in C2, 1,536 in C3) is that spread of
+ranks, not a wait.
+
+The review's mixes were run on a private copy of the bench, outside the
+repository, that counts issued elements in the issue control. Each gives
+8.000 elements per cycle: R1's store, load, store at rotations 3, 1, 3 (32
+groups each), a store followed by three loads at rotations 0, 1, 7, 2, and
+eight alternating stores and loads of 16 groups at changing rotation.
+Twelve back-to-back loads of 8 groups give 7.245 and of 10 groups 8.000, as
+the specification's minimum of 10 groups states (R4).
+
+Bench checks that encode the old rules
+--------------------------------------
+
+``make sim`` passes workload, ordering, ecc and the three review runs. The
+other runs fail on checks that the new specification changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (runs)
+     - rule now
+   * - ``seq_done[i] for ... after only n of its elements`` and ``came n
+       cycles after its last transfer (3 to 8)`` (strides, lengths,
+       backpressure, core_reset, register_reset, random seeds 1 and 2)
+     - a store is complete when its data is in the bank queues; its
+       ``seq_done`` comes after its last lane handshake and at most 8 cycles
+       after its last bank transfer, possibly before it (Interface,
+       Completion and counts)
+   * - ``bank n write ... no outstanding store writes that word`` (same runs)
+     - follows from the check above, which drops the store at ``seq_done``
+   * - ``remote load elements took 21 to 24 cycles, not the farthest pair's
+       24``, ``not one common delay``, ``local store elements took up to 24
+       cycles, more than a remote pair's 21`` (lengths)
+     - a lane of rank ``rd`` receives from every bank ``21 + rd`` cycles
+       after the handshake, and store data reaches bank ``b`` ``16 + rb``
+       cycles after issue, the local pair included
+   * - ``WAIT_EVENTS did not count behind the store stream`` (registers),
+       ``WAIT_EVENTS did not count while the load waited for a ring slot``
+       and ``took 24 cycles ... with 0 wait events`` (starvation)
+     - on-time elements of either kind never meet in a slot, so a load
+       behind a store stream is not delayed and ``waiting`` stays low
+   * - ``the banks held no read when the core reset began`` (core_reset)
+     - reads no longer wait behind store data, so the run's reset comes
+       after the banks have answered; the stimulus needs an earlier reset
+   * - ``memory word ... expected ...`` after the first reset (core_reset)
+     - a core reset drops store data still queued for a bank, also of a
+       store whose ``seq_done`` was given (Interface, Resets)
+
+With the first check relaxed in a private copy of the bench, strides,
+backpressure, register_reset and random seeds 1 to 5 pass, and only the
+checks of lengths, registers, starvation and core_reset in the table fail.
+
+The sign-off's function checks (``--only lock,design,bench,coverage,mutants``)
+pass lock and design at both levels. Bench fails at both levels on the
+checks above (6 of 15 items pass for the slice, 7 of 16 at the top), and
+coverage and mutants stop because their runs with no mutant fail the same
+checks, so neither was judged::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 25 s
+   FAIL  bench        7 of 16 items passed, 142 s
+   ERROR coverage     1 of 2 items passed, 158 s
+   ERROR mutants      0 of 1 items passed, 257 s
+
+Pipeline and message models
+---------------------------
+
+Both models were brought to the new rules (Models chapter). With store data
+free to leave the bank queue at any step, the message model found a load of
+word 0 followed by a store to it whose data reached bank 0 after the load's
+request and left first, so the load returned the new value. The
+specification, both models and the RTL now let store data leave only while
+no load request written before it is queued. ``make model`` then passes
+(message model 6,457,235 states in 208 s, pipeline model 77,126 states in
+102 s). The pipeline model no longer shows the pause fault (S3) and never
+reaches two due words for one destination, since on-time words never meet
+and its four stall cycles make no word late enough.
+
+Not checked
+-----------
+
+The synthesis estimate misses the clock by 112 to 228 ps. The latest paths
+run from the response register through the SEC-DED check and the choice of
+two due words into the data stops' slot registers, and from the due counts of
+the response and store-data buffers through that choice and the slot check
+to the buffers' valid bits, the local register and the landing buffer's
+count. The old design offered one word per buffer from a two-way choice in
+the same cycle. Offering the words from registers chosen a cycle ahead would
+take the choice off the ring's cycle, and has not been made. The cell area grew by 36%, from the split bank
+queue, the two due buffers and their choice, so the slice no longer fits its
+5:1 outline at 48% utilization. The four-state simulation from power-up (``make xcheck``) passes: 6
+operations sent and completed, no control output unknown after reset.
+Neither the layout, equivalence nor the scan shift simulation was run on the
+new RTL.
