@@ -69,51 +69,22 @@ puts "gaps west to east (um): $widths"
 set spine_low [lindex $edges 8]
 set spine_high [lindex $edges 9]
 
-# every slice spans the die's height but for the rows of port buffers and
-# ties above and below it
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set edge_limit [expr { ($::env(TOP_EDGE_ROWS) + 1) * $row_height + round($::env(TOP_EDGE_GAP) * $dbu) }]
+# every slice spans the die's height but for the gaps at its edges
+set south_limit [expr { round(($::env(TOP_SOUTH_GAP) + 0.192) * $dbu) }]
+set north_limit [expr { round($::env(TOP_NORTH_GAP) * $dbu) }]
 foreach inst $slices {
   set box [$inst getBBox]
   set below [expr { [$box yMin] - [$die yMin] }]
   set above [expr { [$die yMax] - [$box yMax] }]
-  if { $below < 0 || $above < 0 || $below >= $edge_limit || $above >= $edge_limit } {
-    fail "[$inst getName] leaves [um $below] um below and [um $above] um above it, limit [um $edge_limit] um"
+  if { $below < 0 || $above < 0 || $below >= $south_limit || $above > $north_limit } {
+    fail "[$inst getName] leaves [um $below] um below and [um $above] um above it, limits [um $south_limit] and [um $north_limit] um"
   }
 }
+set box [[lindex $slices 0] getBBox]
+puts "slices from y [um [$box yMin]] to [um [$box yMax]] um in a die [um [$die dy]] um high"
 
-# pin sides; a port reaches its slice pin through its port buffer and any
-# hold buffers after it
-proc beyond_buffer { net } {
-  set nets [list $net]
-  for { set depth 0 } { $depth < 12 && [llength $nets] } { incr depth } {
-    set next {}
-    foreach candidate $nets {
-      foreach iterm [$candidate getITerms] {
-        set inst [$iterm getInst]
-        if { [[$inst getMaster] getType] eq "BLOCK" } {
-          return $candidate
-        }
-      }
-      foreach iterm [$candidate getITerms] {
-        set inst [$iterm getInst]
-        if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if { $other ne $iterm && [$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" } {
-            lappend next [$other getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $net
-}
-
+# pin sides
 proc slice_of { net } {
-  set net [beyond_buffer $net]
   # a constant reaches slice pins too, but owns no port
   foreach iterm [$net getITerms] {
     if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
@@ -135,6 +106,7 @@ foreach bterm [$block getBTerms] {
   dict lappend buses $name $bit
 }
 set slice_count [llength $slices]
+set on_slice_pins 0
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] in {POWER GROUND} } {
     continue
@@ -181,19 +153,26 @@ foreach bterm [$block getBTerms] {
   if { $side ne $expected || $x < $low || $x > $high } {
     fail "port $name is on the $side edge at x [um $x] um, expected the $expected edge of $where"
   }
+  # a slice's port stands straight over or under its pin, as wide and on the
+  # same layer, with nothing else on the net
   if { $owner ne "" } {
-    foreach iterm [[beyond_buffer [$bterm getNet]] getITerms] {
-      if { [$iterm getInst] eq $owner } {
-        set pin [$iterm getBBox]
-        set mpin [lindex [[$iterm getMTerm] getMPins] 0]
-        set pin_layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
-        if { ([$pin xMin] + [$pin xMax]) / 2 != $x || [[$box getTechLayer] getName] ne $pin_layer } {
-          fail "port $name is not straight above or below [$owner getName]/[[$iterm getMTerm] getName]"
-        }
-      }
+    set iterms [[$bterm getNet] getITerms]
+    if { [llength $iterms] != 1 || [[lindex $iterms 0] getInst] ne $owner } {
+      fail "port $name reaches [$owner getName] through [expr { [llength $iterms] - 1 }] other cells"
+      continue
     }
+    set iterm [lindex $iterms 0]
+    set pin [$iterm getBBox]
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    set pin_layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+    if { [$pin xMin] != [$box xMin] || [$pin xMax] != [$box xMax] || $layer ne $pin_layer } {
+      fail "port $name is not straight over or under [$owner getName]/[[$iterm getMTerm] getName]"
+    }
+    incr on_slice_pins
   }
 }
+
+puts "$on_slice_pins ports over or under their slice pins, without a buffer"
 
 # routing layers: signals up to M7, slices inside M1 to M6
 set tech [$block getTech]

@@ -38,7 +38,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile 
 TOP_FLOW += TOP_SLICE_GDS=$(TOP_SLICE_BUILD)/final.gds
 TOP_OPEN = $(TOP_FLOW) OPENROAD_EXE=$(shell command -v openroad) run
 
-.PHONY: eco-top report-top-budgets report-top-cells top-views floorplan-top place-top cts-top grt-top route-top final-top top-def check-top-floorplan image-top report-top-trunk report-top-endpoints
+.PHONY: eco-top top-bumps report-top-budgets report-top-cells top-views floorplan-top place-top cts-top grt-top route-top final-top top-def check-top-floorplan image-top report-top-trunk report-top-endpoints
 
 top-views:
 	mkdir -p $(TOP_VIEWS)
@@ -65,15 +65,22 @@ cts-top:
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-cts
 	$(MAKE) --no-print-directory -f flow/top.mk report-top-trunk TOP_STAGE=4_cts
 
-# global route alone, to judge congestion before the detailed router is started
+# Global route alone, to judge congestion and timing before the detailed
+# router is started; detailed routing starts from its database only when the
+# last global route, after the repairs, left no gcell edge over capacity.
+TOP_GRT_LOG = $(TOP_WORK)/logs/asap7/pulpit_vlsu/base/5_1_grt.log
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/pulpit_vlsu/base
+
 grt-top:
 	$(TOP_FLOW) clean_route
+	rm -f $(TOP_REPORTS)/congestion*.rpt
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-5_1_grt
 	$(MAKE) --no-print-directory -f flow/top.mk report-top-trunk TOP_STAGE=5_1_grt
+	$(call top_overflow_check,$(TOP_GRT_LOG),$(TOP_REPORTS))
 
 route-top:
-	$(TOP_FLOW) clean_route
-	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-route
+	$(call top_overflow_check,$(TOP_GRT_LOG),$(TOP_REPORTS))
+	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory -f flow/top.mk report-top-trunk TOP_STAGE=5_route
 
 final-top:
@@ -115,6 +122,10 @@ report-top-budgets:
 		RUN_LOG_NAME_STEM=$(TOP_STAGE)_budgets_slow TOP_STAGE=$(TOP_STAGE) TOP_TRUNK_CORNER=slow
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_budgets.tcl \
 		RUN_LOG_NAME_STEM=$(TOP_STAGE)_budgets_fast TOP_STAGE=$(TOP_STAGE) TOP_TRUNK_CORNER=fast
+
+# the supply bumps that the sign-off's drop analysis feeds, from the final DEF
+top-bumps:
+	python3 $(TOP_SCRIPTS)/bumps.py $(TOP_WORK)/final.def > signoff/pulpit_vlsu_sources.toml
 
 report-top-cells:
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) run RUN_SCRIPT=$(TOP_SCRIPTS)/report_cells.tcl RUN_LOG_NAME_STEM=$(TOP_STAGE)_cells TOP_STAGE=$(TOP_STAGE)

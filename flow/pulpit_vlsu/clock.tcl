@@ -61,10 +61,10 @@ set target_fast [expr { [mean_arrival $slice_pins min] + $insertion_fast }]
 # buffer while that brings their registers' mean arrival nearer to that of
 # the slices' registers at the worse of the two corners, so that ring hops
 # and port paths see little skew between the levels.
-proc mismatch { pins { bias 0.0 } } {
+proc mismatch { pins } {
   global target_slow target_fast
-  set slow [expr { [mean_arrival $pins max] + $bias - $target_slow }]
-  set fast [expr { [mean_arrival $pins min] + $bias - $target_fast }]
+  set slow [expr { [mean_arrival $pins max] - $target_slow }]
+  set fast [expr { [mean_arrival $pins min] - $target_fast }]
   return [list [expr { max(abs($slow), abs($fast)) }] $slow $fast]
 }
 
@@ -82,16 +82,11 @@ proc take_back { buffer } {
 }
 
 set step_cell [get_lib_cells */$::env(TOP_DELAY_BUFFER)]
-# The placement's estimate reads the spine's own branch, which spans the
-# spine's height, earlier than extraction does by about the same at both
-# corners, so that branch is balanced on the estimate plus that bias.
-set biases [dict create trunk_ring_west 0.0 trunk_ring_east 0.0 trunk_spine $::env(TOP_SPINE_BRANCH_BIAS)]
 foreach branch {trunk_ring_west trunk_ring_east trunk_spine} {
   set pins [registers_below $branch]
-  set bias [dict get $biases $branch]
   set added 0
   while { $added < 40 } {
-    lassign [mismatch $pins $bias] before
+    lassign [mismatch $pins] before
     set net [[[[ord::get_db_block] findInst $branch] findITerm Y] getNet]
     set box [[[ord::get_db_block] findInst $branch] getBBox]
     set location [list [expr { [$box xMin] / 1000.0 }] [expr { [$box yMin] / 1000.0 }]]
@@ -99,14 +94,14 @@ foreach branch {trunk_ring_west trunk_ring_east trunk_spine} {
     set buffer [insert_buffer -buffer_cell $step_cell -load_pins $loads -location $location \
       -buffer_name ${branch}_delay -net_name ${branch}_delay]
     estimate_parasitics -placement
-    if { [lindex [mismatch $pins $bias] 0] >= $before } {
+    if { [lindex [mismatch $pins] 0] >= $before } {
       take_back [[ord::get_db_block] findInst [get_name $buffer]]
       estimate_parasitics -placement
       break
     }
     incr added
   }
-  lassign [mismatch $pins $bias] worst slow fast
+  lassign [mismatch $pins] worst slow fast
   utl::report [format "%s: %d registers, %d delay buffers, against the slices' registers %+.1f ps slow, %+.1f ps fast" \
     $branch [llength $pins] $added $slow $fast]
 }

@@ -24,17 +24,23 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # floorplan
 export TOP_CHANNEL_WIDTH = 4.0
 export TOP_END_CHANNEL_WIDTH = 2.0
-export TOP_EDGE_ROWS = 6
-export TOP_EDGE_GAP = 0.2
+# The slices span the die's height but for two gaps. The south one, a step
+# of the slices' track grid, holds the wires from the channels to the
+# slice_id pins. The north one gives the clock, reset and scan_en pins an M6
+# track above the slice: a via from the corridor's last track inside the
+# slice reaches past the pin into the slice's M5.
+export TOP_SOUTH_GAP = 0.192
+export TOP_NORTH_GAP = 0.096
 export TOP_SPINE_STRAP_INSET = 3.0
+export TOP_SPINE_STRAP_PITCH = 8.64
 export TOP_SPINE_UTILIZATION = 0.40
 export MACRO_ROWS_HALO_X = 0.5
-export MACRO_ROWS_HALO_Y = $(TOP_EDGE_GAP)
+export MACRO_ROWS_HALO_Y = 0
 export MACRO_PLACE_HALO = 0.5 0
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/../scan/swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/place_slices.tcl
-export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -42,7 +48,6 @@ export MAX_ROUTING_LAYER = M7
 
 # port buffers, ties and scan
 export TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
-export TOP_SLICE_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export TOP_OUTPUT_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/ports.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan.tcl
@@ -72,12 +77,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
 export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_DELAY_STEP = 15
-export TOP_SPINE_BRANCH_BIAS = 35
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 20
 export SKIP_LAST_GASP = 1
 
-# routing
+# routing; global route goes on past overflow so that its congestion report
+# is written, and the make targets stop before detailed routing on any
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export TOP_TURNS_TCL = $(TOP_FLOW_DIR)/turns.tcl
 export TOP_ROUTING_ADJUSTMENT = 0.05

@@ -35,11 +35,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr { double([$site getWidth]) / $dbu }]
 
-# The slices fill the height between two strips of rows at the die's south and
-# north edges, which hold the port buffers and ties of the slice pins there,
-# since the slice abstract blocks M1 to M5 and all of M6 below its corridor.
-# A gap between a strip and the slice keeps the via stacks on the strip's
-# last rail off the slice pins.
+# The slices span the die's height, with the lane port on the north edge
+# and the bank port on the south edge, so that the top's ports stand right
+# over and under the slice pins. A gap at either edge is only for wires that
+# must reach a slice pin from outside the slice, since its abstract blocks
+# M1 to M5 over the whole slice and M6 below its corridor.
 # The slices sit on the common pitch of their horizontal pin layers, so that
 # those pins fall on the top's tracks.
 set pitches {}
@@ -62,12 +62,10 @@ foreach pitch [lsort -unique -integer $pitches] {
   }
   set grid [expr { $grid / $a * $pitch }]
 }
-set row_height [$site getHeight]
-set edge_rows $::env(TOP_EDGE_ROWS)
-set edge_gap [expr { round($::env(TOP_EDGE_GAP) * $dbu) }]
-set slice_y [expr { int(ceil(double($edge_rows * $row_height + $edge_gap) / $grid)) * $grid }]
-set slice_top [expr { $slice_y + [$slice_master getHeight] }]
-set die_high [expr { (int(ceil(double($slice_top + $edge_gap) / $row_height)) + $edge_rows) * $row_height }]
+set south_gap [expr { round($::env(TOP_SOUTH_GAP) * $dbu) }]
+set north_gap [expr { round($::env(TOP_NORTH_GAP) * $dbu) }]
+set slice_y [expr { int(ceil(double($south_gap) / $grid)) * $grid }]
+set die_high [expr { $slice_y + [$slice_master getHeight] + $north_gap }]
 
 # spine width from its cell area
 set halo $::env(MACRO_ROWS_HALO_X)

@@ -15,10 +15,8 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
-# M7 feeds the slices' M6 straps and the rails of the spine, the channels
-# and the edge rows; every slice, channel and the spine gets its own set.
-# The end channels get none, since the stacks down to M2 would crowd the
-# turns of the data ring there.
+# M7 feeds the slices' M6 straps and the rails of the spine and the
+# channels; every slice, channel and the spine gets its own set.
 set strap_width 0.544
 set strap_spacing 0.2
 set strap_pitch 4.32
@@ -31,7 +29,9 @@ foreach inst [$block getInsts] {
 }
 set slices [lsort -integer -index 0 $slices]
 # In the spine the straps keep clear of its edges, where the ring wires that
-# meet a strap's via stack on their track need room to step aside.
+# meet a strap's via stack on their track need room to step aside. They
+# stand twice as far apart as elsewhere: the spine draws about 4 mW, and the
+# stacks down to its rails took the tracks that its ring-stop logic needs.
 set inset [expr { round($::env(TOP_SPINE_STRAP_INSET) * $dbu) }]
 set merged {}
 set previous ""
@@ -39,36 +39,35 @@ foreach slice $slices {
   if { $previous ne "" } {
     set low [lindex $previous 1]
     set high [lindex $slice 0]
+    set pitch $strap_pitch
     if { $high - $low > 10 * $dbu } {
       set low [expr { $low + $inset }]
       set high [expr { $high - $inset }]
+      set pitch $::env(TOP_SPINE_STRAP_PITCH)
     }
-    lappend merged [list $low $high]
+    lappend merged [list $low $high $pitch]
   }
-  lappend merged $slice
+  lappend merged [list {*}$slice $strap_pitch]
   set previous $slice
 }
 set pair [expr { 2 * $strap_width + $strap_spacing }]
 foreach stretch $merged {
-  lassign $stretch low high
+  lassign $stretch low high pitch
   set width [um [expr { $high - $low }]]
-  set count [expr { max(1, int(($width - $pair) / $strap_pitch) + 1) }]
-  set offset [expr { [um [expr { $low - [$core xMin] }]] + ($width - ($count - 1) * $strap_pitch - $pair) / 2 }]
+  set count [expr { max(1, int(($width - $pair) / $pitch) + 1) }]
+  set offset [expr { [um [expr { $low - [$core xMin] }]] + ($width - ($count - 1) * $pitch - $pair) / 2 }]
   add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing \
-    -pitch $strap_pitch -offset [format %.3f $offset] -number_of_straps $count
+    -pitch $pitch -offset [format %.3f $offset] -number_of_straps $count
 }
 
-# the ties in the end channels draw no more than leakage, so a pair of M3
-# straps there joins their rails to the edge rows
-set end_width 0.090
+# The ties in the end channels draw no more than leakage. A narrow pair
+# along the die's edge joins their rails to M8, outside the reach of the
+# data-ring turns, which keep within 1.1 um of the slice.
+set end_width 0.160
 set end_spacing 0.2
-foreach {low high} [list [$core xMin] [lindex $slices 0 0] [lindex $slices end 1] [$core xMax]] {
-  set offset [expr { [um [expr { $low - [$core xMin] }]] + ([um [expr { $high - $low }]] - $::env(MACRO_ROWS_HALO_X)) / 2 \
-    - $end_width - $end_spacing / 2 }]
-  if { $low > [$core xMin] } {
-    set offset [expr { $offset + $::env(MACRO_ROWS_HALO_X) }]
-  }
-  add_pdn_stripe -grid top -layer M3 -width $end_width -spacing $end_spacing -pitch 1.0 \
+set end_inset 0.1
+foreach offset [list $end_inset [expr { [um [$core dx]] - $end_inset - 2 * $end_width - $end_spacing }]] {
+  add_pdn_stripe -grid top -layer M7 -width $end_width -spacing $end_spacing -pitch 1.0 \
     -offset [format %.3f $offset] -number_of_straps 1
 }
 
@@ -76,11 +75,12 @@ foreach {low high} [list [$core xMin] [lindex $slices 0 0] [lindex $slices end 1
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0 -extend_to_boundary
 
-# cut pitches keep V6 and V7 cuts 45 nm apart, in the stacks from the rails
-# too, and V8 cuts 57 nm apart
+# Cut pitches keep V6 and V7 cuts 45 nm apart, in the stacks from the rails
+# too, and V8 cuts 57 nm apart. A stack from a rail is two cuts wide: across
+# the whole strap its pads closed M3 and M5 under every strap, where global
+# routing overflowed, and the rails carry only the spine's own current.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M3}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.12 0.12}
 

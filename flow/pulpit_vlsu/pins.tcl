@@ -6,7 +6,11 @@ proc um { value } {
   return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
 
-# a port that drives or reads one slice pin sits straight above or below it
+# A port that drives or reads one slice pin alone is drawn at the die's
+# edge straight over or under that pin, on its layer and at its width and
+# depth, and the router joins the two across the edge gap. Sign-off's
+# extraction finds no wire on a port drawn on the pin itself, and fails the
+# net as open.
 proc slice_pin { bterm } {
   set net [$bterm getNet]
   if { $net eq "NULL" } {
@@ -25,7 +29,11 @@ proc slice_pin { bterm } {
 
 set spine_north {}
 set spine_south {}
+set drawn 0
 foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
   set iterm [slice_pin $bterm]
   if { $iterm eq "" } {
     if { [regexp {^scan_(in|out)\[} [$bterm getName]] } {
@@ -35,28 +43,25 @@ foreach bterm [$block getBTerms] {
     }
     continue
   }
-  set inst [$iterm getInst]
-  set box [$inst getBBox]
+  set pin [$iterm getBBox]
   set mpin [lindex [[$iterm getMTerm] getMPins] 0]
-  set shape [lindex [$mpin getGeometry] 0]
-  set layer [[$shape getTechLayer] getName]
-  if { [$inst getOrient] eq "MY" } {
-    set x [expr { [$box xMax] - ([$shape xMin] + [$shape xMax]) / 2 }]
+  set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+  set slice_box [[$iterm getInst] getBBox]
+  set depth [expr { [$pin yMax] - [$pin yMin] }]
+  if { [$pin yMin] - [$slice_box yMin] > [$slice_box yMax] - [$pin yMax] } {
+    set y [expr { [$die yMax] - $depth / 2.0 }]
   } else {
-    set x [expr { [$box xMin] + ([$shape xMin] + [$shape xMax]) / 2 }]
+    set y [expr { [$die yMin] + $depth / 2.0 }]
   }
-  set pin_width [expr { [$shape xMax] - [$shape xMin] }]
-  set pin_depth [expr { [$shape yMax] - [$shape yMin] }]
-  if { [$shape yMin] > [[$inst getMaster] getHeight] / 2 } {
-    set y [expr { [$die yMax] - $pin_depth / 2 }]
-  } else {
-    set y [expr { [$die yMin] + $pin_depth / 2 }]
-  }
-  place_pin -pin_name [$bterm getName] -layer $layer \
-    -location [list [um $x] [um $y]] -pin_size [list [um $pin_width] [um $pin_depth]]
+  set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  place_pin -pin_name [$bterm getName] -layer $layer -location [list [um $x] [um $y]] \
+    -pin_size [list [um [expr { [$pin xMax] - [$pin xMin] }]] [um $depth]]
+  incr drawn
 }
+puts "$drawn ports drawn over or under their slice pins"
 
-# spine ports on M5 tracks over the spine, clock in the middle
+# spine ports on M5 tracks over the spine, clock in the middle, clear of
+# the supply's via stacks
 set spine_west 0
 set spine_east [$die xMax]
 foreach inst [$block getInsts] {
@@ -94,15 +99,75 @@ proc interface_order { bterms } {
   return $order
 }
 
-proc place_row { bterms side span middle_track step pin_width pin_depth anchor } {
+# The rows' via stacks to the supply straps come within a pin's depth of
+# the die's edge, so ports keep clear of them.
+proc supply_spans { side reach clearance } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set spans {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set boxes [expr { [$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox] }]
+        foreach box $boxes {
+          if { [[$box getTechLayer] getName] ne "M5" } {
+            continue
+          }
+          if { ($side eq "north" && [$box yMax] > [$die yMax] - $reach) \
+               || ($side eq "south" && [$box yMin] < [$die yMin] + $reach) } {
+            lappend spans [list [expr { [$box xMin] - $clearance }] [expr { [$box xMax] + $clearance }]]
+          }
+        }
+      }
+    }
+  }
+  return $spans
+}
+
+proc is_clear { x spans } {
+  foreach span $spans {
+    if { $x >= [lindex $span 0] && $x <= [lindex $span 1] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# free tracks outward from the middle, every other track where they suffice
+proc free_tracks { low high middle_track step spans before after } {
+  foreach pitch [list [expr { 2 * $step }] $step] {
+    set west {}
+    for { set x [expr { $middle_track - $pitch }] } { $x >= $low && [llength $west] < $before } { incr x -$pitch } {
+      if { [is_clear $x $spans] } {
+        lappend west $x
+      }
+    }
+    set east {}
+    for { set x $middle_track } { $x <= $high && [llength $east] < $after } { incr x $pitch } {
+      if { [is_clear $x $spans] } {
+        lappend east $x
+      }
+    }
+    if { [llength $west] == $before && [llength $east] == $after } {
+      return [concat [lreverse $west] $east]
+    }
+  }
+  return ""
+}
+
+proc place_row { bterms side low high middle_track step pin_width pin_depth anchor } {
   set die [[ord::get_db_block] getDieArea]
   set anchor_at [lsearch -exact [lmap bterm $bterms { $bterm getName }] $anchor]
   if { $anchor_at < 0 } {
     set anchor_at [expr { [llength $bterms] / 2 }]
   }
-  set reach [expr { max($anchor_at, [llength $bterms] - $anchor_at) + 1 }]
-  set spacing [expr { min(2, $span / 2 / $step / $reach) * $step }]
-  if { $spacing < $step } {
+  set clearance [expr { 2 * $step }]
+  set spans [supply_spans $side [expr { $pin_depth + $clearance }] $clearance]
+  set tracks [free_tracks $low $high $middle_track $step $spans $anchor_at [expr { [llength $bterms] - $anchor_at }]]
+  if { $tracks eq "" } {
     utl::error FLW 2 "[llength $bterms] ports do not fit on the spine's $side edge"
   }
   if { $side eq "north" } {
@@ -110,15 +175,12 @@ proc place_row { bterms side span middle_track step pin_width pin_depth anchor }
   } else {
     set y [expr { [$die yMin] + $pin_depth / 2 }]
   }
-  set position 0
-  foreach bterm $bterms {
-    set x [expr { $middle_track + ($position - $anchor_at) * $spacing }]
+  foreach bterm $bterms x $tracks {
     place_pin -pin_name [$bterm getName] -layer M5 \
       -location [list [um $x] [um $y]] -pin_size [list [um $pin_width] [um $pin_depth]]
-    incr position
   }
 }
 
-place_row [interface_order $spine_north] north [expr { $spine_east - $spine_west }] $middle_track $step $pin_width $pin_depth clk
-place_row [interface_order $spine_south] south [expr { $spine_east - $spine_west }] $middle_track $step $pin_width $pin_depth ""
+place_row [interface_order $spine_north] north $spine_west $spine_east $middle_track $step $pin_width $pin_depth clk
+place_row [interface_order $spine_south] south $spine_west $spine_east $middle_track $step $pin_width $pin_depth ""
 puts "[llength $spine_north] spine ports on the north edge, [llength $spine_south] on the south edge"

@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set core [$block getCoreArea]
 
 # slices by index, west to east
 set slices {}
@@ -74,10 +73,12 @@ proc on_track_origin { block master orient nominal direction forward } {
   return $best
 }
 
-# west half mirrored, east half as drawn, above the south edge rows
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set gap [expr { round($::env(TOP_EDGE_GAP) * $dbu) }]
-set y [on_track_origin $block $master R0 [expr { [$core yMin] + $::env(TOP_EDGE_ROWS) * $row_height + $gap }] HORIZONTAL 1]
+# west half mirrored, east half as drawn, above the south gap
+set gap [expr { round($::env(TOP_SOUTH_GAP) * $dbu) }]
+set y [on_track_origin $block $master R0 [expr { [$die yMin] + $gap }] HORIZONTAL 1]
+if { $y + [$master getHeight] > [$die yMax] } {
+  utl::error FLW 4 "the slices at y [expr { double($y) / $dbu }] um reach above the die"
+}
 foreach entry $slices {
   lassign $entry index inst
   if { $index < 4 } {

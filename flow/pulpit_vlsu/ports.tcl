@@ -97,6 +97,7 @@ proc slice_iterms { net } {
 }
 
 set reach [expr { 40 * $row_height }]
+set channel_reach [expr { round(1.0 * $dbu) }]
 
 # one tie beside each tied slice pin
 set tie_count 0
@@ -132,7 +133,17 @@ foreach inst [$block getInsts] {
       $pin disconnect
       $pin connect $tie_net
     }
+    # a pin on the slice's north or south edge is reached from the channel
+    # beside the nearer side edge, since no row stands above or below a slice
     lassign [pin_centre $pin] x y
+    set slice_box [[$pin getInst] getBBox]
+    if { $x > [$slice_box xMin] && $x < [$slice_box xMax] } {
+      if { $x - [$slice_box xMin] < [$slice_box xMax] - $x } {
+        set x [expr { [$slice_box xMin] - $channel_reach }]
+      } else {
+        set x [expr { [$slice_box xMax] + $channel_reach }]
+      }
+    }
     place_near $tie $x $y $reach
     $tie setDoNotTouch 1
     incr tie_count
@@ -140,9 +151,10 @@ foreach inst [$block getInsts] {
 }
 utl::report "$tie_count slice pins tied by a cell of their own"
 
-# a buffer on every port that switches; clocks get theirs from the tree
+# A buffer on every port that switches; clocks get theirs from the tree.
+# A port that meets a slice pin alone has none, and its net is kept from
+# repair, since no row stands beside the pin.
 set input_buffer [$db findMaster $::env(TOP_PORT_BUFFER)]
-set slice_input_buffer [$db findMaster $::env(TOP_SLICE_PORT_BUFFER)]
 set output_buffer [$db findMaster $::env(TOP_OUTPUT_PORT_BUFFER)]
 set clock_ports {}
 foreach clock [get_clocks *] {
@@ -151,8 +163,7 @@ foreach clock [get_clocks *] {
   }
 }
 set buffered 0
-set beside_slices 0
-set turns [dict create]
+set on_slice_pins 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
@@ -168,19 +179,16 @@ foreach bterm [$block getBTerms] {
   if { $constant || [llength [$net getITerms]] == 0 } {
     continue
   }
+  if { [llength [$net getITerms]] == 1 && [llength [slice_iterms $net]] == 1 } {
+    $net setDoNotTouch 1
+    incr on_slice_pins
+    continue
+  }
   set base "port_[regsub -all {[][]} $name _]"
   regsub {_$} $base {} base
   set master $output_buffer
   if { [$bterm getIoType] eq "INPUT" } {
     set master $input_buffer
-    # An input that feeds a slice pin alone (lane, bank and the slices' scan
-    # inputs) takes the LVT buffer. A slice's lane and bank inputs ask about
-    # 250 ps of setup from its clock pin, so the buffer's own delay counts in
-    # full: the LVT buffer gives back about 9 ps at SS and leaves FF hold
-    # where it was.
-    if { [llength [slice_iterms $net]] == 1 && [llength [$net getITerms]] == 1 } {
-      set master $slice_input_buffer
-    }
   }
   set buffer [odb::dbInst_create $block $master $base]
 
@@ -198,29 +206,9 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $net
   }
-  # the buffers beside one edge of a slice take its edge rows in turn, so
-  # that their wires spread over the rows
-  set pins [slice_iterms $inner]
-  if { [llength $pins] == 1 } {
-    set pin [lindex $pins 0]
-    lassign [pin_centre $pin] x y
-    set slice_box [[$pin getInst] getBBox]
-    if { $y < ([$slice_box yMin] + [$slice_box yMax]) / 2 } {
-      set levels [lsort -integer -decreasing [lmap level $row_levels { expr { $level < [$slice_box yMin] ? $level : [continue] } }]]
-      set side south
-    } else {
-      set levels [lsort -integer [lmap level $row_levels { expr { $level >= [$slice_box yMax] ? $level : [continue] } }]]
-      set side north
-    }
-    set key "[[$pin getInst] getName] $side"
-    dict incr turns $key
-    set level [lindex $levels [expr { ([dict get $turns $key] - 1) % [llength $levels] }]]
-    place_near $buffer $x [expr { $level + $row_height / 2 }] $reach
-    incr beside_slices
-  }
   $buffer setDoNotTouch 1
   incr buffered
 }
-utl::report "$buffered ports buffered, $beside_slices of them in the edge rows beside their slice pin"
+utl::report "$buffered ports buffered, $on_slice_pins over or under a slice pin without a buffer"
 
 global_connect
