@@ -8,6 +8,10 @@ foreach library $libraries {
 }
 read_db $::env(RESULTS_DIR)/$::env(TOP_STAGE).odb
 source $::env(SET_RC_TCL)
+# the router's own settings, its estimates among them
+if { [info exists ::env(TOP_ROUTER_TCL)] && $::env(TOP_ROUTER_TCL) ne "" } {
+  source $::env(TOP_ROUTER_TCL)
+}
 if { [file exists $::env(RESULTS_DIR)/$::env(TOP_STAGE).spef] } {
   read_spef $::env(RESULTS_DIR)/$::env(TOP_STAGE).spef
 } elseif { [string match 5_* $::env(TOP_STAGE)] || [string match 6_* $::env(TOP_STAGE)] } {
