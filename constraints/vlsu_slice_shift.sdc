@@ -35,18 +35,18 @@ set_output_delay {*}$outside -min -40 [get_ports scan_out*]
 # lane port
 set lane_inputs [get_ports lane_* -filter "direction == input"]
 set lane_outputs [get_ports lane_* -filter "direction == output"]
-set_input_delay {*}$outside -max 420 $lane_inputs
-set_input_delay {*}$outside -min -40 $lane_inputs
-set_output_delay {*}$outside -max 420 $lane_outputs
-set_output_delay {*}$outside -min -40 $lane_outputs
+set_input_delay {*}$outside -max 425 $lane_inputs
+set_input_delay {*}$outside -min -45 $lane_inputs
+set_output_delay {*}$outside -max 415 $lane_outputs
+set_output_delay {*}$outside -min -10 $lane_outputs
 
 # bank port
 set bank_inputs [get_ports bank_* -filter "direction == input"]
 set bank_outputs [get_ports bank_* -filter "direction == output"]
-set_input_delay {*}$outside -max 515 $bank_inputs
-set_input_delay {*}$outside -min -40 $bank_inputs
-set_output_delay {*}$outside -max 515 $bank_outputs
-set_output_delay {*}$outside -min -40 $bank_outputs
+set_input_delay {*}$outside -max 520 $bank_inputs
+set_input_delay {*}$outside -min -45 $bank_inputs
+set_output_delay {*}$outside -max 510 $bank_outputs
+set_output_delay {*}$outside -min -10 $bank_outputs
 
 # ring hops to the neighbouring slices
 set ring_inputs [get_ports {aring_* dring_*} -filter "direction == input"]

@@ -34,14 +34,14 @@ load_ff = 4
 
 [[timing.port]]
 name = ["lane_*"]
-input_ns = [-0.040, 0.420]
-output_ns = [-0.040, 0.420]
+input_ns = [-0.045, 0.425]
+output_ns = [-0.010, 0.415]
 load_ff = 5
 
 [[timing.port]]
 name = ["bank_*"]
-input_ns = [-0.040, 0.515]
-output_ns = [-0.040, 0.515]
+input_ns = [-0.045, 0.520]
+output_ns = [-0.010, 0.510]
 load_ff = 5
 
 [[timing.port]]
