@@ -30,59 +30,160 @@ All figures below are in picoseconds.
      - within 40 of the mean arrival at the slices' sinks
    * - channel between neighbouring slices
      - at most 10 um (4.008 um as built, 3.960 um between slices 1 and 2)
+   * - gap between a slice and the die's edge
+     - 0.192 um at the south edge, 0.096 um at the north edge
 
 Lane and bank ports
 -------------------
 
-The top's lane and bank ports lie directly over or under the slice pins that
-they serve. The plan had the slice span the full height of the block, so that
-the top added only the pin stub and its vias, under 5 ps. As built, the slices
-stand 1.93 um below the north edge and 1.92 um above the south edge, and each
-port reaches its slice pin through a port buffer in the edge rows (Floorplan,
-section Edge rows). The larger term is the reference. The top's budgets count
-from the mean arrival at the top's own registers, which are spine sinks, while
-the slice counts from the mean at its own sinks. The clock plan holds the
-spine sinks within 40 ps of the slices' mean. Every lane and bank budget of
-the slice is therefore the top's budget plus 45 ps, and every ``-min`` figure
-is the top's less 40 ps.
+The top's lane and bank ports stand on the die's edge straight over or under
+the slice pins that they serve, on the same layer and as wide, and each is
+joined to its pin by a stub of wire across the gap between the slice and the
+edge (Floorplan, section Edge gaps and ports). No cell stands between a port
+and its pin, so the top adds only the edge of the port's driver and the stub.
+
+Each level counts its budgets from the mean clock arrival at its own
+registers, and sign-off times a port path against one register, the one
+nearest that mean. A slice's budget for a pin is therefore the top's budget
+moved by the difference between the two references, taken on the side that
+makes the path worse:
+
+* An input arrives after the late arrival at the top's reference register,
+  and the slice captures it on the early arrival at its clock pin plus its
+  own tree.
+* An output leaves the slice on the late arrival at its clock pin plus its
+  tree, and is captured on the early arrival at the top's reference register.
+* For hold at FF the early and late arrivals change places.
+
+Sign-off credits the common part of the two clock paths, the trunk's root,
+only on output paths (5.5 ps at SS, 2.7 ps at FF). The two means nearly
+coincide at SS and lie 17 ps apart at FF, so most of each term is the 5%
+derate on the two clock paths, which share nothing beyond the root. The
+figures were measured on the final stage of run ``top-full-height`` with the
+flow's own extraction:
+
+.. list-table:: Clock arrivals at the top's reference and the slice pins
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - mean over the top's registers
+     - 372.3
+     - 219.3
+   * - reference register, early and late
+     - 346.2 and 398.4
+     - 204.5 and 234.1
+   * - slice clock pins, early
+     - 153.7 to 155.8
+     - 102.9 to 105.4
+   * - slice clock pins, late
+     - 176.5 to 179.5
+     - 117.9 to 121.2
+   * - slice's own tree, by its timing view
+     - 206.4
+     - 124.6
+   * - mean over the slices' registers
+     - 372.8
+     - 236.4
+
+At SS a lane input thus reaches the slice 375 + 398.4 - 153.7 - 206.4 = 413.3
+ps after the slice's mean, plus 6 ps for the driver's edge. The worst of the
+2,456 lane and bank pins of the eight slices gives the figure that the top
+offers, and the budget adds at least 4 ps of margin, rounded to 5 ps:
 
 .. list-table:: Lane and bank budgets
    :header-rows: 1
 
-   * - interface
+   * - pins
      - top, ``-max``
+     - worst offered at SS
      - slice, ``-max``
      - top, ``-min``
+     - worst offered at FF
      - slice, ``-min``
      - left inside the slice
-   * - ``lane_``, in and out
+   * - ``lane_`` inputs
      - 375
-     - 420
+     - 419.8
+     - 425
      - 0
-     - -40
-     - 489
-   * - ``bank_``, in and out
+     - -40.6
+     - -45
+     - 484
+   * - ``lane_`` outputs
+     - 375
+     - 409.2
+     - 415
+     - 0
+     - -3.9
+     - -10
+     - 494
+   * - ``bank_`` inputs
      - 470
-     - 515
+     - 514.6
+     - 520
      - 0
-     - -40
-     - 394
+     - -40.7
+     - -45
+     - 389
+   * - ``bank_`` outputs
+     - 470
+     - 504.3
+     - 510
+     - 0
+     - -3.9
+     - -10
+     - 399
 
-The last column is the period less the uncertainty and the slice's budget,
-which is what a register path from or to the pin may take. The bank input has
-the least because the response is registered at the port and checked in the
-next cycle.
+The last column is the period less the setup uncertainty and the slice's
+``-max`` budget, which is what a register path from or to the pin may take.
+The bank input has the least because the response is registered at the port
+and checked in the next cycle. An output's ``-min`` figure of -10 lets the
+slice hold its outputs until 20 ps after its mean, counting its own hold
+uncertainty, where the top needs 13.9 ps.
 
-The 45 ps holds no port buffer. On the final top the inputs that feed only a
-slice pin take an LVT port buffer, and at SS they still reach the slice pins
-up to 1.4 ps (lane) and 0.9 ps (bank) after the slice's budgets of 420 and 515
-ps. At FF they change no earlier than 19 ps after the slice's ``-min`` figure
-of -40 ps. The outputs leave the slice 63.8 ps (lane) and 50.3 ps (bank) less
-than its 489 and 394 ps at SS. These figures come from the budgets report of
-the top's final stage on its own extraction (``top-outline-2-signoff-2``). The top's own
-timing on the slice's routed views passes at every corner (setup +7.1 ps at
-SS, hold +7.8 ps at FF, ``top-outline-2-signoff-2``). The miss is listed in
-``signoff/pending``.
+The budgets report (``report_budgets.tcl``, written for each corner at the
+final stage, with one row for each pin in a table beside it) reads every lane
+and bank pin of the eight placements against the slice's constraint files.
+Every pin meets its budget at both corners:
+
+.. list-table:: Least margin of each placement over its 307 lane and bank pins
+   :header-rows: 1
+
+   * - slice
+     - SS
+     - FF
+   * - ``u_slice_0`` (MY)
+     - 5.6
+     - 6.4
+   * - ``u_slice_1`` (MY)
+     - 5.6
+     - 6.3
+   * - ``u_slice_2`` (MY)
+     - 5.7
+     - 4.3
+   * - ``u_slice_3`` (MY)
+     - 6.2
+     - 4.8
+   * - ``u_slice_4`` (R0)
+     - 6.4
+     - 4.7
+   * - ``u_slice_5`` (R0)
+     - 6.5
+     - 4.8
+   * - ``u_slice_6`` (R0)
+     - 5.6
+     - 6.5
+   * - ``u_slice_7`` (R0)
+     - 5.2
+     - 6.1
+
+The inputs of the outer pairs (slices 0 and 1, 6 and 7) come latest at SS,
+and those of the inner pairs earliest at FF, since the inner pairs' clock
+pins are 1 to 3 ps later. The slice in the block has not yet been built against these
+budgets: its layout of run ``slice-tall-signoff-1`` was signed off against
+420 and 515 ps on every lane and bank pin and -40 ps for both directions.
 
 Ring pins
 ---------

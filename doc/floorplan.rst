@@ -1,23 +1,23 @@
 Floorplan
 =========
 
-Pulpit-VLSU is a strip 780.678 um wide and 149.850 um high, between the lane
+Pulpit-VLSU is a strip 780.678 um wide and 146.288 um high, between the lane
 array to the north and the L2 banks to the south. Eight copies of the hardened
 slice ``vlsu_slice`` stand in one row, four on each side of the spine. From
 west to east the row holds slices 0 to 3, the spine and slices 4 to 7. Slices
 0 to 3 are placed mirrored about the y axis (MY) and slices 4 to 7 unmirrored
 (R0), so the edge that faces the spine, called the near edge, carries the same
 pins in every copy. The edge away from the spine is the far edge. The slices
-stand between two strips of six cell rows along the block's south and north
-edges, which hold the buffers of the block's ports and the ties of the slice
-pins there.
+span the block's height but for a gap of 0.192 um at the south edge and
+0.096 um at the north edge, and the block's lane and bank ports stand on its
+edges straight over and under the slice pins that they serve.
 
 Coordinates of a slice are given in its own frame, as placed in R0, where the
 near edge is the west edge and the far edge the east edge. Block coordinates
 have their origin at the block's lower-left corner. This chapter describes
 the second outline of the slice, which is the layout of the block. Slice
 figures are measured on the final DEF of run ``slice-tall-signoff-1`` and
-top figures on the final DEF of run ``top-outline-2-signoff-2`` unless another run is
+top figures on the final DEF of run ``top-full-height`` unless another run is
 named. A name in parentheses is a run, or the record of several runs, and
 the records are kept in ``runs/``. The first outline is described at the end
 of the chapter.
@@ -99,13 +99,14 @@ Block outline
 The top's floorplan script derives the block from the slice's abstract and
 the top's synthesized netlist:
 
-* The slices stand above six rows and a gap of 0.2 um, rounded up to the
-  common pitch of M4 and M6 (0.192 um), so y = 1.920 um. Above them are a gap
-  of at least 0.2 um, rounded up to the row (0.310 um), and six rows, which
-  gives 555 rows and a height of 149.850 um.
-* The spine's width is its cell area with scan flops (2,217.6 um²) over the
+* The slices stand on the south gap, rounded up to the common pitch of M4
+  and M6 so that their ring pins fall on the top's tracks, which gives
+  y = 0.192 um. The north gap of 0.096 um above them gives a height of
+  0.192 + 146.000 + 0.096 = 146.288 um. The gaps are derived in section Edge
+  gaps and ports.
+* The spine's width is its cell area with scan flops (2,217.9 um²) over the
   slice height at 40%, plus the 0.5 um row halo on each side
-  (2,217.6 / (146 x 0.40) + 1.0 = 38.988 um).
+  (2,217.9 / (146 x 0.40) + 1.0 = 38.977 um, 38.988 um on the site grid).
 * The die's width is 2 x 2.0 + 8 x 89.208 + 6 x 4.0 + 38.988 = 780.652 um,
   rounded up to the site, 780.678 um.
 
@@ -123,19 +124,19 @@ gives the gaps below, from west to east, in um::
      - width (um)
      - orientation
    * - ``u_slice_0``
-     - (2.016, 1.920)
+     - (2.016, 0.192)
      - 89.208
      - MY
    * - ``u_slice_1``
-     - (95.232, 1.920)
+     - (95.232, 0.192)
      - 89.208
      - MY
    * - ``u_slice_2``
-     - (188.400, 1.920)
+     - (188.400, 0.192)
      - 89.208
      - MY
    * - ``u_slice_3``
-     - (281.616, 1.920)
+     - (281.616, 0.192)
      - 89.208
      - MY
    * - spine (flat)
@@ -143,19 +144,19 @@ gives the gaps below, from west to east, in um::
      - 39.000
      - R0
    * - ``u_slice_4``
-     - (409.824, 1.920)
+     - (409.824, 0.192)
      - 89.208
      - R0
    * - ``u_slice_5``
-     - (503.040, 1.920)
+     - (503.040, 0.192)
      - 89.208
      - R0
    * - ``u_slice_6``
-     - (596.256, 1.920)
+     - (596.256, 0.192)
      - 89.208
      - R0
    * - ``u_slice_7``
-     - (689.472, 1.920)
+     - (689.472, 0.192)
      - 89.208
      - R0
 
@@ -164,11 +165,12 @@ neighbouring slices are 4.008 um wide, and 3.960 um between slices 1 and 2,
 against the specification's limit of 10 um. The spine fills the whole gap
 between slices 3 and 4, so there is no channel on either side of it.
 
-The block's ratio is 5.21 to 1, against the specification's "about 5:1". The
-height is set by the slice (146 um) and the edge rows (3.85 um), and the
-slice's width by its cell area at 48%. An exact 5:1 at this height would need
-slices about 84 um wide, which at the same cell area would be about 51% full
-(``slice-outline-2``).
+The block's area is 114,204 um², against the goal of at most 117,000 um² at
+RTL freeze, and its ratio 5.34 to 1, against the specification's "about
+5:1". The height is set by the slice (146 um) and the two gaps (0.288 um), and
+the slice's width by its cell area at 48%. An exact 5:1 at this height would
+need slices about 84 um wide, which at the same cell area would be about 51%
+full (``slice-outline-2``).
 
 Departures from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,10 +184,10 @@ Departures from the plan
      - reason, run
    * - block outline
      - 625 x 125 um, about 5:1
-     - 780.678 x 149.850 um, 5.21:1
+     - 780.678 x 146.288 um, 5.34:1
      - the slices hold more cell area than the estimate, and the height is
-       the slice's 146 um at 48% plus the edge rows (``slice-outline-2``,
-       ``top-outline-2``)
+       the slice's 146 um at 48% plus the edge gaps (``slice-outline-2``,
+       ``top-full-height``)
    * - slice outline
      - 67.416 x 125.000 um
      - 89.208 x 146.000 um
@@ -194,12 +196,15 @@ Departures from the plan
        ``slice-outline-2``)
    * - slice height
      - the full height of the block
-     - 146 um, with 1.920 um below and 1.930 um above
-     - the slice abstract blocks M1 to M5 over the whole slice and M6 below
-       y = 144 um, so a south pin can only be reached from below the slice and
-       a lane pin only through the 31 M6 tracks of the corridor, against 133
-       lane pins. A slice at the die's edge leaves no room for the port
-       buffers and the ``slice_id`` ties (``top-place-4``).
+     - 146 um, with 0.192 um below and 0.096 um above
+     - the ``slice_id`` pins are tied from the channels and can be reached
+       only from below the slice, and the clock, reset and ``scan_en`` pins
+       need an M6 track above it (``top-full-height``)
+   * - lane and bank ports
+     - drawn on the slice pins
+     - at the die's edge over or under the slice pins, joined by a stub
+     - sign-off's extraction finds no wire on a port drawn on the pin and
+       fails the net as open (``top-full-height``)
    * - spine
      - about 55 um
      - 39.000 um, 40% at the floorplan
@@ -215,66 +220,67 @@ Departures from the plan
      - the logic at the SRAMs' pins did not fit between them
        (``slice-route-1``)
 
-Edge rows
-~~~~~~~~~
+Edge gaps and ports
+~~~~~~~~~~~~~~~~~~~
 
-Six rows (1.620 um) run along the whole south edge and six along the whole
-north edge. The slices stand 0.300 um above the south strip and 0.310 um below
-the north strip. The gap keeps the via stacks on the strip's last rail off the
-slice pins, which the router had found shut in by supply wires. No row stands
-in the south gap beside the slices, because the upper rail of such a row
-reached the grid through no stack (``top-signoff-1``).
+No row stands above or below a slice. The slice's abstract blocks M1 to M5
+over the whole slice and M6 below its corridor, so a pin on its north or
+south edge can be reached only from outside the slice or, for a pin under the
+corridor, by a via from M6. Each gap is the least that serves the wires that
+must come from outside:
 
-Every port of the block that switches gets a buffer, ``BUFx2_ASAP7_75t_R`` on
-an input and ``BUFx4_ASAP7_75t_R`` on an output. An input that feeds only a
-slice pin takes the LVT buffer ``BUFx2_ASAP7_75t_L`` instead (1,248 of them),
-which gave the lane inputs their setup margin at SS
-(``top-outline-2-signoff``). The buffers of the lane, bank and scan ports of
-the slices are placed fixed in the edge rows beside their slice pin, and the
-port stays straight above or below the pin.
+* The south gap holds the wires from the ties in the channels to the three
+  ``slice_id`` pins of each slice, on M4 and M6 under the slice. With the
+  slices on the die's edge these wires found no track at all. The gap is one
+  step of the slices' track grid (0.192 um).
+* The north gap holds one M6 track above the slices. The clock, reset and
+  ``scan_en`` pins of a slice are reached by vias from M6, and the corridor's
+  last track inside the slice lies 20 nm above a pin's inner end, so a via
+  there reaches past the pin into the slice's M5. The track on the slice's
+  edge serves one of the three nets of each slice. With no gap the router
+  left shorts at these pins, and with 0.032 um it still left three; with
+  0.096 um it ends clean.
 
-.. list-table:: Edge rows
-   :header-rows: 1
+Every lane, bank and scan port of a slice stands on the die's edge straight
+over or under its slice pin, on M5, 24 nm wide and 84 nm deep like the pin,
+and the router joins the two across the gap. The ports have no buffer and
+their nets are kept from repair, since no row stands beside them. A port
+drawn on the pin itself needs no wire, but sign-off's extraction then finds
+none on its net and fails it as open, so each port stands apart from its pin
+by the gap less its depth (0.108 um at the south edge and 0.012 um at the
+north).
 
-   * - strip
-     - y (um)
-     - contents
-     - cell area, fill
-   * - south
-     - 0 to 1.620
-     - 1,652 port buffers, the 24 ties of ``slice_id``, 36 hold buffers and
-       some of the spine's own logic
-     - 178.4 um², 14.1%
-   * - north
-     - 148.230 to 149.850
-     - 1,065 port buffers and the repeaters of the core reset and
-       ``scan_en``
-     - 94.9 um², 7.5%
+The spine's own ports stand on its north and south edges on M5 tracks, every
+other track from the clock outwards, and skip the tracks within two tracks of
+the supply's via stacks on the top row, whose M5 pads came within 7 nm of
+the ports' pins. Each has a buffer, ``BUFx2_ASAP7_75t_R`` on an input and
+``BUFx4_ASAP7_75t_R`` on an output, 153 in all.
 
-The 2,712 buffers of the slices' ports all stand in the edge rows. The block
-has 2,878 port buffers in all, and those of the spine's own ports stand in the
-spine or in the edge rows next to it.
+The 24 ``slice_id`` ties stand in the lowest rows of the channel beside the
+nearer side edge of their slice, or of the end channel for slices 0 and 7.
+The repeaters of the core reset and ``scan_en`` stand in the upper rows of
+the channels and the spine.
 
 Spine and channels
 ~~~~~~~~~~~~~~~~~~
 
-The spine's rows span x = 371.358 to 409.320 um and the height from the south
-strip to the north strip (y = 1.620 to 148.230 um). It holds 15,829 cells
-(2,446.1 um², 1,952 of them hold buffers) and 1,358 taps, 44.7% of its rows.
-The floorplan check read 41.8% after placement. The spine's 3,643 flops
+The spine's rows span x = 371.358 to 409.320 um and the block's height
+(y = 0 to 146.070 um, 541 rows). It holds 15,251 cells (2,449.1 um², 1,360 of
+them hold buffers) and 1,353 taps, 44.9% of its rows. The floorplan check read
+41.9% after placement. The spine's 3,643 flops
 include the two ring stops, whose registers spread over the whole width of
 the spine.
 
 A channel between two slices keeps rows only below the slices' ring pins
-(y = 1.620 to 2.430 um, three rows) and above them (y = 145.530 to
-148.230 um, ten rows), so that the ring wires run straight across it. The
+(y = 0 to 0.540 um, two rows) and above them (y = 143.640 to 146.070 um,
+nine rows), so that the ring wires run straight across it. The
 upper rows hold the pair buffers of the clock trunk (Clocking) and the
 ring-stop copies and their delay buffers in the channels beside the spine.
 No buffer stands on a ring bit in a channel. The rest is decap.
 
 The end channels keep full rows. Each holds the 52 ties of the inward
-address-ring inputs of its far slice and the 760 drawn turns of the data
-ring.
+address-ring inputs of its far slice, the ``slice_id`` ties of that slice and
+the 760 drawn turns of the data ring.
 
 Ring hops
 ~~~~~~~~~
@@ -298,12 +304,14 @@ input edge, across the slice and a channel, to the input logic of the next.
      - up to 39.0
 
 The long hop into the spine is the one that needs setup work, and the short
-hop out of it the one that needs hold work. On the final layout every one of
-the 18 hops meets setup and hold in flat timing across both levels, in both
-modes, with at least 157.6 ps of setup at SS (slice 1 into slice 2) and 39.1
-ps of hold at FF (the spine's east stop into slice 4). The flat run is the
-project's own (``make flat-timing``) on the netlists and parasitics of both
-levels' sign-off runs.
+hop out of it the one that needs hold work. On the layout before the slices
+took the full height, every one of the 18 hops met setup and hold in flat
+timing across both levels, in both modes, with at least 157.6 ps of setup at
+SS (slice 1 into slice 2) and 39.1 ps of hold at FF (the spine's east stop
+into slice 4, ``own-checks-2``). The flat run is the project's own
+(``make flat-timing``) on the netlists and parasitics of both levels'
+sign-off runs. It has not been run on the layout of ``top-full-height``,
+whose channels and slice edges are those of that layout.
 
 Data-ring turns
 ~~~~~~~~~~~~~~~
@@ -476,8 +484,8 @@ x = 24.828 to 59.244 um.
 
 The top's lane and bank ports lie on the block's north and south edges,
 directly over or under the slice pins that they serve, at the same x and on
-M5. Each is joined to its slice pin through its port buffer in the edge rows,
-over 1.93 um (north) or 1.92 um (south).
+M5. Each is joined to its slice pin by a stub of M5 across the gap between
+the slice and the die's edge (section Edge gaps and ports).
 
 Layers
 ------
@@ -493,28 +501,28 @@ Layers
      - M1, M2, M5 and M6, pins on M6
    * - top
      - M2 to M7
-     - M1, M2, M3 (end channels), M7, M8 and M9, pins on M9
+     - M1, M2, M7, M8 and M9, pins on M9
 
 M8 and M9 carry power only. The slice's abstract blocks M1 to M5 over the whole
 slice and M6 below y = 144.0 um, so over a slice the top can route signals
 only on M7 and on M6 within the corridor. As built, the top's wiring over the
-slices is 392 um of M6, all in the corridor, and no M7.
+slices is 3,166 um of M6, all in the corridor and on the track along the
+slices' north edge, and 13 um of M7.
 
 The corridor is the band along the north edge of every slice (y = 144.0 to
 146.0 um, 31 M6 tracks) in which the slice has no M6 wire, pin or strap. Cells
 of the slice may be placed under it. The top routes the clock trunk (see
-Clocking) in the corridor and in the band above the slices, over the north
-edge rows. Of the 392 um in the corridor, 388 um belong to the trunk and 4 um
-to ``scan_en``. The synchronized core reset and ``scan_en`` run above the
-slices on M4 and M6, and their repeaters stand in the north edge rows.
+Clocking) in the corridor, 1,249 um of the M6 over the slices. The
+synchronized core reset and ``scan_en`` take the other 1,917 um, on 28 nets
+between their repeaters in the channels and the spine and the slices' pins.
 
 Power grid
 ----------
 
 The slice's grid ends in M6 straps, which are its power pins. The top's grid
 runs on M7, M8 and M9 and feeds every slice from M7 down to its M6 straps. The
-top has no M5 or M6 straps of its own, and its rails in the spine, the
-channels and the edge rows reach M7 through via stacks.
+top has no M5 or M6 straps of its own, and its rails in the spine and the
+channels reach M7 through via stacks.
 
 .. list-table:: Power straps
    :header-rows: 1
@@ -543,17 +551,17 @@ channels and the edge rows reach M7 through via stacks.
      - VSS at y = 2.576 + 10.24k um, VDD at 7.696 + 10.24k um, k = 0 to 13,
        below the corridor
    * - top
-     - M3
-     - vertical
-     - 0.090
-     - one pair in each end channel, joining the ties' rails to the edge rows
-   * - top
      - M7
      - vertical
      - 0.544
-     - pairs 4.32 um apart with 0.2 um between VDD and VSS, laid out for
-       each stretch, 21 over every slice, one in every channel, eight in the
-       spine kept 3 um inside its edges and none in the end channels
+     - pairs with 0.2 um between VDD and VSS, laid out for each stretch: 21
+       over every slice and one in every channel, 4.32 um apart, and four in
+       the spine, 8.64 um apart and kept 3 um inside its edges
+   * - top
+     - M7
+     - vertical
+     - 0.160
+     - one pair in each end channel, 0.1 um from the die's edge
    * - top
      - M8
      - horizontal
@@ -575,10 +583,18 @@ step aside (``top-route-1``). The stacks from the rails to M7, from the
 slices' M6 straps to M7 and from M7 to M8 use a cut pitch of 80 nm, which
 keeps the V6 and V7 cuts 45 nm apart (``top-signoff-1``).
 
-The die's supply bumps stand in three rows about 50 um apart, 93 in all. The
-drop analysis feeds VDD at the 143 points where its bumps meet the M9 straps
-and VSS at 172 points, since the middle row's VDD bumps meet a single M8 strap
-each (``top-outline-2``).
+A stack from a rail to M7 is two cuts wide. Stacks as wide as the strap,
+seven cuts, closed M3 and M5 under every strap at each rail, and global
+routing overflowed in the columns under the spine's straps, where the
+ring-stop logic is densest. The spine draws about 4 mW, so its straps stand
+twice as far apart as those over the slices (``top-full-height``). The ties
+in the end channels draw only leakage, and their rails reach M8 through a
+narrow pair along the die's edge, outside the reach of the data-ring turns.
+
+The die's supply bumps stand in three rows about 50 um apart, 93 in all, as
+``flow/pulpit_vlsu/bumps.py`` places them (``make top-bumps``). The drop
+analysis feeds VDD at the 170 points where its bumps meet the M9 straps over
+its M8 straps and VSS at 172 points (``top-full-height``).
 
 IR drop
 ~~~~~~~
@@ -600,7 +616,7 @@ since a slice cell sees the top's drop at its slice pins plus the slice's own.
    * - at the top, anywhere (the spine's cells included)
      - 1.5%
      - 10.5 mV
-     - 0.90% on VDD, 0.88% on VSS (``top-outline-2-signoff-2``)
+     - 0.87% on VSS, 0.83% on VDD (``top-full-height-signoff``)
    * - at the top, on every slice's M6 pins
      - 1.2%
      - 8.4 mV
@@ -608,14 +624,16 @@ since a slice cell sees the top's drop at its slice pins plus the slice's own.
    * - worst slice cell, 1.2% + 1.0%
      - 2.2%
      - 15.4 mV
-     - 1.36% by addition, on VSS
+     - 1.35% by addition, on VSS
 
-The top's worst drop lies at slice pins, at slice 7 on VDD and at slice 4 on
-VSS. The project's own script reads the drop at every slice's M6 pins from
-the voltage files of ``top-outline-2-signoff-2``, 0.77% to 0.90% on VDD and 0.74% to
-0.88% on VSS (``make slice-ir-drop``). The voltage file holds one node for
-each slice, so the script reads one figure a slice and cannot show how the
-drop varies along its straps.
+The top's worst drop lies at slice pins, at slice 4 on VSS and at slice 7 on
+VDD (``top-full-height-signoff``). The project's own script reads the drop at
+every slice's M6 pins from the voltage files of a sign-off run, 0.77% to
+0.90% on VDD and 0.74% to 0.88% on VSS on ``top-outline-2-signoff-2``
+(``make slice-ir-drop``). It has not been run on the full-height top, whose
+worst drop, at slice pins, is the figure above. The voltage file holds one
+node for each slice, so the script reads one figure a slice and cannot show
+how the drop varies along its straps.
 
 Both levels are analysed with 1.5 mW added to every SRAM on top of the power
 that its view gives. The kit's SRAM view alone already gives more than that
@@ -627,9 +645,9 @@ typical one, so every SRAM power figure is an estimate.
 The top's analysis must carry each slice's full power on the top's workload,
 its cells and both SRAMs, drawn at that slice's M6 pins. The slices' cell
 current flows through M7 to M9 as well, and an analysis that leaves it out
-understates the drop at the slice pins. In ``top-outline-2-signoff-2`` every slice drew
-its own run's 21.25 mW (14.76 mW in its SRAMs), and the block 175.32 mW in
-all, of which 5.35 mW in the top's own cells. A run of the first outline that
+understates the drop at the slice pins. In ``top-full-height-signoff`` every
+slice drew its own run's 21.25 mW (14.76 mW in its SRAMs), and the block
+174.10 mW in all, of which 4.12 mW in the top's own cells. A run of the first outline that
 counted the slices at 0 W read 0.40% against 0.97%, so no figure smaller than
 the slice's own run may stand in for it (``top-signoff-1``).
 
@@ -661,7 +679,8 @@ at 48% on a height that brings the block near 5:1.
      - 47.8%
    * - block (um), ratio
      - 803.952 x 128.790, 6.24
-     - 780.678 x 149.850, 5.21
+     - 780.678 x 149.850, 5.21 between edge rows (``top-outline-2-signoff-2``),
+       780.678 x 146.288, 5.34 with the slices on the full height
    * - spine width (um)
      - 45.384
      - 39.000
@@ -679,4 +698,4 @@ at 48% on a height that brings the block near 5:1.
      - 10
    * - worst drop at the top, VDD and VSS
      - 0.80%, 0.97%
-     - 0.90%, 0.88%
+     - 0.90%, 0.88% between edge rows, 0.83%, 0.87% on the full height
