@@ -4,6 +4,7 @@ include flow/top.mk
 include tb/tb.mk
 -include model/model.mk
 -include scripts/scripts.mk
+include flow/views.mk
 
 .DEFAULT_GOAL := help
 .PHONY: help ci ci-function ci-layout ci-early signoff signoff-slice signoff-top own-checks views
@@ -66,21 +67,3 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# hand-off views, copied from the last layout and sign-off runs
-VIEWS_OUT := build/views
-
-views:
-	mkdir -p $(VIEWS_OUT)
-	cp $(TOP_WORK)/final.gds $(VIEWS_OUT)/pulpit_vlsu.gds
-	cp $(SLICE_BUILD)/final.gds $(VIEWS_OUT)/vlsu_slice.gds
-	cp $(SLICE_BUILD)/views/vlsu_slice.lef $(VIEWS_OUT)/
-	cp $(SLICE_BUILD)/views/vlsu_slice_SS.lib $(SLICE_BUILD)/views/vlsu_slice_TT.lib $(SLICE_BUILD)/views/vlsu_slice_FF.lib $(VIEWS_OUT)/
-	cp $(SIGNOFF_TOP_RUN)/layout/final.v $(VIEWS_OUT)/pulpit_vlsu.v
-	cp $(SIGNOFF_SLICE_RUN)/layout/final.v $(VIEWS_OUT)/vlsu_slice.v
-	for corner in SS TT FF; do \
-	  cp $(SIGNOFF_TOP_RUN)/parasitics/$$corner.spef $(VIEWS_OUT)/pulpit_vlsu_$$corner.spef; \
-	  cp $(SIGNOFF_SLICE_RUN)/parasitics/$$corner.spef $(VIEWS_OUT)/vlsu_slice_$$corner.spef; \
-	done
-	cp constraints/*.sdc $(VIEWS_OUT)/
-	ls -l $(VIEWS_OUT)
