@@ -77,10 +77,20 @@ views-block: $(VIEWS_BLOCK)
 
 .SECONDARY: $(VIEWS_CORNERS:%=$(VIEWS_WORK)/layout_%.tsv) $(VIEWS_CORNERS:%=$(VIEWS_WORK)/flat_%.tsv)
 
+# constraints as the sign-off run of their level read them
+VIEWS_SDC := $(foreach level,pulpit_vlsu vlsu_slice,$(foreach mode,func shift,$(VIEWS_OUT)/$(level)_$(mode).sdc))
+
+$(VIEWS_OUT)/%.sdc: flow/pulpit_vlsu/view_committed.py
+	@commit=$$(python3 flow/pulpit_vlsu/view_committed.py \
+	  $(if $(filter pulpit_vlsu_%,$*),$(VIEWS_TOP_RUN),$(VIEWS_SLICE_RUN))/report.json constraints/$*.sdc $@) \
+	  || { echo "FAIL $*.sdc: $$commit"; rm -f $@; exit 1; }; \
+	echo "$*.sdc: constraints/$*.sdc as committed in $$commit"; \
+	printf '%s\t%s\t%s\n' $*.sdc repository "constraints/$*.sdc as committed in $$commit" >> $(VIEWS_SOURCES)
+
 # write_timing_model counts an input's driving cell into every arc of that input, the clock's
 # included, so the views are written without drivers; the test inputs stay free, so that one view
 # serves both modes
-$(VIEWS_WORK)/views.sdc: constraints/pulpit_vlsu_func.sdc
+$(VIEWS_WORK)/views.sdc: $(VIEWS_OUT)/pulpit_vlsu_func.sdc
 	sed -e '/^ *set_driving_cell/d' -e '/^ *set_case_analysis/d' $< > $@
 	! grep -n 'set_driving_cell\|set_case_analysis' $@
 
@@ -130,7 +140,7 @@ $(VIEWS_OUT)/pulpit_vlsu.gds: flow/pulpit_vlsu/view_gds_check.py
 	  status=$$?; cat $(VIEWS_OUT)/checks/gds.txt; exit $$status
 	$(call copy_view,pulpit_vlsu.gds,top-layout,$(VIEWS_TOP_LAYOUT)/final.gds)
 
-# slice views, netlists, parasitics and constraints, each copied with its source
+# slice views, netlists and parasitics, each copied with its source
 define copy_views
 	@while read name run source; do \
 	  cp $$source $(VIEWS_OUT)/$$name || exit 1; \
@@ -140,7 +150,7 @@ endef
 
 VIEWS_COPIES := $(VIEWS_WORK)/copies.txt
 
-views-copies: $(VIEWS_OUT)/checks/lef_vlsu_slice.txt
+views-copies: $(VIEWS_OUT)/checks/lef_vlsu_slice.txt $(VIEWS_SDC)
 	@echo vlsu_slice.gds slice-layout $(SLICE_FINAL_GDS) > $(VIEWS_COPIES)
 	@for corner in $(VIEWS_CORNERS); do \
 	  echo vlsu_slice_$$corner.lib slice-layout $(SLICE_VIEWS_DIR)/vlsu_slice_$$corner.lib; \
@@ -149,9 +159,6 @@ views-copies: $(VIEWS_OUT)/checks/lef_vlsu_slice.txt
 	done >> $(VIEWS_COPIES)
 	@echo pulpit_vlsu.v top-signoff $(VIEWS_TOP_NETLIST) >> $(VIEWS_COPIES)
 	@echo vlsu_slice.v slice-signoff $(VIEWS_SLICE_NETLIST) >> $(VIEWS_COPIES)
-	@for level in pulpit_vlsu vlsu_slice; do for mode in func shift; do \
-	  echo $${level}_$$mode.sdc repository constraints/$${level}_$$mode.sdc; \
-	done; done >> $(VIEWS_COPIES)
 	$(call copy_views,$(VIEWS_COPIES))
 
 $(VIEWS_OUT)/vlsu_slice.lef:
@@ -175,8 +182,8 @@ views-reports:
 	cat $(VIEWS_OUT)/checks/reports.txt; exit $$status
 
 # Each check must fail on a broken copy of its input: the abstract without one pin, the fast view
-# taken for the slow one, the top's GDS with the slice's cell emptied, and the slice's DEF offered
-# as the top's.
+# taken for the slow one, the top's GDS with the slice's cell emptied, the slice's DEF offered as
+# the top's, and a netlist that the sign-off run read but that was never committed.
 VIEWS_FAULTS := $(VIEWS_WORK)/faults
 
 # $(1) fault, $(2) command, $(3) line that the failure must print
@@ -194,3 +201,5 @@ views-faults:
 	$(PYTHON_EXE) flow/pulpit_vlsu/view_fault.py gds-empty-slice $(VIEWS_TOP_LAYOUT)/final.gds $(VIEWS_FAULTS)/pulpit_vlsu.gds
 	$(call views_fault,gds,$(PYTHON_EXE) flow/pulpit_vlsu/view_gds_check.py $(VIEWS_FAULTS)/pulpit_vlsu.gds $(SLICE_FINAL_GDS),FAIL slice contents)
 	$(call views_fault,provenance,python3 flow/pulpit_vlsu/view_provenance.py $(VIEWS_TOP_RUN)/report.json $(SLICE_FINAL_DEF),FAIL $(SLICE_FINAL_DEF))
+	$(call views_fault,committed,python3 flow/pulpit_vlsu/view_committed.py $(VIEWS_TOP_RUN)/report.json \
+	  build/synth/pulpit_vlsu/synth.v $(VIEWS_FAULTS)/synth.v,no committed version)
