@@ -531,8 +531,10 @@ Bank port
   acknowledge, so the slice counts unreported acknowledges per operation id
   and reports one a cycle, taking the ids in turn. The read queue
   (``READ_QUEUE_DEPTH`` entries) holds the lane, tag, id and due count of each
-  read at the bank. Each response is taken into the response register, and
-  the check and correction run in the next cycle. A checked word that is due
+  read at the bank. Each response is taken into the response register
+  together with the first levels of its check, the syndrome and parity terms
+  of each group of 16 data bits, which are formed from the bank's input. The
+  rest of the check and the correction run in the next cycle. A checked word that is due
   can be inserted in that cycle. Otherwise it goes into the response buffer
   (``RESPONSE_BUFFER_DEPTH`` entries, written into any free entry), where it
   waits until it is due and then until it is inserted (see Equal path

@@ -103,4 +103,42 @@ package vlsu_pkg;
   localparam int ELEMENT_ADDRESS_BITS = 32 - 3;
   localparam int OPERATION_QUEUE_DEPTH = 4;
 
+  // SEC-DED check terms, each over one group of 16 data bits, formed ahead of the response
+  // register: a syndrome term per group and a parity term per group, the last over the check bits
+  localparam int SECDED_CHECK_BITS = CODE_BITS - ELEMENT_BITS - 1;
+  localparam int SECDED_GROUPS = 4;
+  localparam int SECDED_GROUP_BITS = ELEMENT_BITS / SECDED_GROUPS;
+  localparam int SECDED_TERM_BITS = SECDED_GROUPS * SECDED_CHECK_BITS + SECDED_GROUPS + 1;
+
+  // data bit j sits at the j-th position from 3 upwards that is not a power of two
+  function automatic logic [SECDED_CHECK_BITS-1:0] secded_position(input int bit_index);
+    int found;
+    logic [SECDED_CHECK_BITS-1:0] result;
+    found = 0;
+    result = '0;
+    for (int number = 3; number < CODE_BITS; number++) begin
+      if ((number & (number - 1)) != 0) begin
+        if (found == bit_index) begin
+          result = SECDED_CHECK_BITS'(number);
+        end
+        found = found + 1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [SECDED_TERM_BITS-1:0] secded_terms(input logic [CODE_BITS-1:0] code);
+    logic [SECDED_GROUPS-1:0][SECDED_CHECK_BITS-1:0] syndrome;
+    logic [SECDED_GROUPS:0] parity;
+    syndrome = '0;
+    parity = '0;
+    for (int bit_index = 0; bit_index < ELEMENT_BITS; bit_index++) begin
+      syndrome[bit_index / SECDED_GROUP_BITS] = syndrome[bit_index / SECDED_GROUP_BITS]
+          ^ (secded_position(bit_index) & {SECDED_CHECK_BITS{code[bit_index]}});
+      parity[bit_index / SECDED_GROUP_BITS] = parity[bit_index / SECDED_GROUP_BITS] ^ code[bit_index];
+    end
+    parity[SECDED_GROUPS] = ^code[CODE_BITS-1:ELEMENT_BITS];
+    return {parity, syndrome};
+  endfunction
+
 endpackage

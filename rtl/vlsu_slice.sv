@@ -56,15 +56,17 @@ module vlsu_slice
     return slice[2] ? slice[1:0] : ~slice[1:0];
   endfunction
 
+  // The place and the holds below are decoded from the tie inputs into registers, so that the
+  // decode is off the insertion paths. The ties are steady long before the reset ends.
   logic [LANES-1:0] own_slot;
   logic [LANES-1:0] outward_reach;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int destination = 0; destination < LANES; destination++) begin
       logic [2:0] other;
       other = 3'(destination);
-      own_slot[destination] = slice_id == other;
-      outward_reach[destination] = slice_id[2] == other[2] && rank_of(other) > rank_of(slice_id);
+      own_slot[destination] <= slice_id == other;
+      outward_reach[destination] <= slice_id[2] == other[2] && rank_of(other) > rank_of(slice_id);
     end
   end
 
@@ -73,7 +75,7 @@ module vlsu_slice
   // The local register counts as one hop.
   logic [LANES-1:0][DUE_BITS-1:0] due_start;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int destination = 0; destination < LANES; destination++) begin
       logic [2:0] other;
       int source_rank;
@@ -82,7 +84,7 @@ module vlsu_slice
       other = 3'(destination);
       source_rank = int'(rank_of(slice_id));
       destination_rank = int'(rank_of(other));
-      if (own_slot[destination]) begin
+      if (slice_id == other) begin
         hops = 1;
       end else if (slice_id[2] != other[2]) begin
         hops = source_rank + 2 + destination_rank;
@@ -91,7 +93,7 @@ module vlsu_slice
       end else begin
         hops = source_rank - destination_rank;
       end
-      due_start[destination] = DUE_BITS'(6 + 8 + destination_rank - source_rank - hops);
+      due_start[destination] <= DUE_BITS'(6 + 8 + destination_rank - source_rank - hops);
     end
   end
 

@@ -177,6 +177,7 @@ module vlsu_bank_port
   logic response_valid;
   logic response_clk;
   logic [CODE_BITS-1:0] response_code;
+  logic [SECDED_TERM_BITS-1:0] response_terms;
   logic [READ_BITS-1:0] response_read;
   logic [DUE_BITS-1:0] checked_due;
 
@@ -193,8 +194,11 @@ module vlsu_bank_port
     .gated_clk   (response_clk)
   );
 
+  // the first levels of the check are formed ahead of the register, where the bank input's
+  // budget leaves room, so that the checked word reaches the ring slots in the next cycle
   always_ff @(posedge response_clk) begin
     response_code <= bank_rsp_data;
+    response_terms <= secded_terms(bank_rsp_data);
   end
 
   // check and correction
@@ -205,6 +209,7 @@ module vlsu_bank_port
 
   vlsu_secded_decoder u_decoder (
     .code           (response_code),
+    .terms          (response_terms),
     .correct_enable (correct_enable),
     .data           (checked_data),
     .error          (checked_error),

@@ -1,7 +1,8 @@
 module vlsu_secded_decoder
   import vlsu_pkg::*;
 (
-  input  logic [CODE_BITS-1:0]    code,
+  input  logic [CODE_BITS-1:0]        code,
+  input  logic [SECDED_TERM_BITS-1:0] terms,
   input  logic                    correct_enable,
   output logic [ELEMENT_BITS-1:0] data,
   output logic                    error,
@@ -9,23 +10,7 @@ module vlsu_secded_decoder
   output logic                    uncorrectable
 );
 
-  localparam int CHECK_BITS = CODE_BITS - ELEMENT_BITS - 1;
-
-  function automatic logic [CHECK_BITS-1:0] position(input int bit_index);
-    int found;
-    logic [CHECK_BITS-1:0] result;
-    found = 0;
-    result = '0;
-    for (int number = 3; number < CODE_BITS; number++) begin
-      if ((number & (number - 1)) != 0) begin
-        if (found == bit_index) begin
-          result = CHECK_BITS'(number);
-        end
-        found = found + 1;
-      end
-    end
-    return result;
-  endfunction
+  localparam int CHECK_BITS = SECDED_CHECK_BITS;
 
   logic [ELEMENT_BITS-1:0] received;
   logic [CHECK_BITS-1:0] received_check;
@@ -35,23 +20,27 @@ module vlsu_secded_decoder
   logic syndrome_zero;
   logic syndrome_check_bit;
   logic single;
+  logic [SECDED_GROUPS-1:0][CHECK_BITS-1:0] syndrome_terms;
+  logic [SECDED_GROUPS:0] parity_terms;
 
   assign received = code[ELEMENT_BITS-1:0];
   assign received_check = code[ELEMENT_BITS +: CHECK_BITS];
 
+  assign {parity_terms, syndrome_terms} = terms;
+
   always_comb begin
     syndrome = received_check;
-    for (int bit_index = 0; bit_index < ELEMENT_BITS; bit_index++) begin
-      syndrome = syndrome ^ (position(bit_index) & {CHECK_BITS{received[bit_index]}});
+    for (int group = 0; group < SECDED_GROUPS; group++) begin
+      syndrome = syndrome ^ syndrome_terms[group];
     end
   end
 
-  assign parity = ^code;
+  assign parity = ^parity_terms;
 
   // syndrome decode
   always_comb begin
     for (int bit_index = 0; bit_index < ELEMENT_BITS; bit_index++) begin
-      flip[bit_index] = syndrome == position(bit_index);
+      flip[bit_index] = syndrome == secded_position(bit_index);
     end
   end
 
