@@ -50,6 +50,10 @@ module vlsu_landing_buffer
   logic local_valid;
   logic [COUNT_BITS-1:0] count;
   logic [ROOM_BITS-1:0] room;
+  logic room_one;
+  logic room_two;
+  logic room_three;
+  logic [COUNT_BITS-1:0] drained;
   logic outward_behind;
   logic inward_behind;
   logic [PORTS-1:0] write_valid;
@@ -74,9 +78,15 @@ module vlsu_landing_buffer
   // bounced elements first, then ring elements, then the own bank
   assign outward_behind = inward_valid && inward_arrival.bounce && !outward_arrival.bounce;
   assign inward_behind = outward_valid && (outward_arrival.bounce || !inward_arrival.bounce);
-  assign outward_taken = outward_valid && room > ROOM_BITS'(outward_behind);
-  assign inward_taken = inward_valid && room > ROOM_BITS'(inward_behind);
-  assign local_taken = local_valid && room > ROOM_BITS'(outward_valid) + ROOM_BITS'(inward_valid);
+  // the room is compared before the ring's arrivals come in, which then only pick a result
+  assign room_one = room > ROOM_BITS'(0);
+  assign room_two = room > ROOM_BITS'(1);
+  assign room_three = room > ROOM_BITS'(2);
+
+  assign outward_taken = outward_valid && (outward_behind ? room_two : room_one);
+  assign inward_taken = inward_valid && (inward_behind ? room_two : room_one);
+  assign local_taken = local_valid && (outward_valid && inward_valid ? room_three
+                                       : outward_valid || inward_valid ? room_two : room_one);
 
   assign write_valid = {local_taken, inward_taken, outward_taken};
   assign write_entry = {entry_of(local_arrival), entry_of(inward_arrival), entry_of(outward_arrival)};
@@ -89,6 +99,8 @@ module vlsu_landing_buffer
     end
   end
 
+  assign drained = count - COUNT_BITS'(head_valid) - COUNT_BITS'(drain_second);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= DEPTH'(1);
@@ -97,7 +109,7 @@ module vlsu_landing_buffer
     end else begin
       write_pointer <= rotate(write_pointer, AMOUNT_BITS'(written));
       read_pointer <= rotate(read_pointer, AMOUNT_BITS'(head_valid) + AMOUNT_BITS'(drain_second));
-      count <= count + written - COUNT_BITS'(head_valid) - COUNT_BITS'(drain_second);
+      count <= drained + written;
     end
   end
 
