@@ -123,7 +123,11 @@ module vlsu_due_buffer
     end
   end
 
-  assign due_left = |(ready & remote & ~taken);
+  // formed from the words not offered and the two offered words, so that the ring's answer
+  // only passes the last gates
+  assign due_left = |(ready & remote & ~first_select & ~second_select)
+                    || (first_valid && !own_slot[first_destination] && !first_taken)
+                    || (second_valid && !own_slot[second_destination] && !second_taken);
 
   // the incoming word is written into the lowest free entry whether it leaves or not, so that
   // the clock gates do not wait for the ring; it stays only if it did not leave
