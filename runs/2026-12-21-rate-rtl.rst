@@ -185,3 +185,73 @@ queue, the two due buffers and their choice, so the slice no longer fits its
 operations sent and completed, no control output unknown after reset.
 Neither the layout, equivalence nor the scan shift simulation was run on the
 new RTL.
+
+Slice timing
+------------
+
+The estimate's latest paths ran from the response register through the
+SEC-DED check and the choice of due words into the slot registers of both
+data stops and the local register (-261.7 ps at ``u_inward_stop.g_slot[1]``
+in ``paths.rpt``, of which the check took about 740 ps), from ``slice_id``
+through the own-slot decode to the landing buffer's count, and from the
+ring inputs through the taken flags to the count and the waiting counter.
+Three changes were made, none of which moves a cycle:
+
+* The place on the rings (own slot, outward reach) and the due starts are
+  decoded from ``slice_id`` into registers. The syndrome and parity terms of
+  each group of 16 data bits are formed from the bank input and registered
+  with the response, so three XOR levels leave the ring's cycle
+  (Specification, Lane slice). The bank input path to these registers keeps
+  67.9 ps at SS before wires, against 359.7 ps before.
+* The landing buffer compares its room with one, two and three entries
+  before the arrivals come in, and adds the written entries to the drained
+  count.
+* ``due_left`` is formed from the due words not offered and the two offered
+  words, so the taken flags pass only its last gates.
+
+Synthesis (``make synth-slice``) after each change::
+
+   8a84142  Note: [FLOW-040] 31823 cells, 10323 of them registers, area 6188.0; the clock of 937 ps is missed by 167 ps
+   c308d49  Note: [FLOW-040] 32171 cells, 10323 of them registers, area 6215.9; the clock of 937 ps is missed by 111 ps
+   4e45934  Note: [FLOW-040] 31677 cells, 10323 of them registers, area 6197.1; the clock of 937 ps is missed by 59 ps
+
+.. list-table:: Slice timing, before and after
+   :header-rows: 1
+
+   * - figure
+     - 3d3dde6
+     - 4e45934
+   * - synthesis estimate against 937 ps
+     - missed by 228 ps
+     - missed by 59 ps
+   * - cells (registers)
+     - 31,714 (10,243)
+     - 31,677 (10,323)
+   * - cell area, um2
+     - 6,150.3
+     - 6,197.1
+   * - load and store elements per cycle, workload run
+     - 8.000, 8.000
+     - 8.000, 8.000
+   * - load latency, farthest pair; credit return
+     - 24; 6
+     - 24; 6
+
+The bench in the tree was built from 4e45934 (``make sim-build``, 4
+threads). Workload, ordering, ecc, strides, backpressure, register_reset,
+random seed 1 and the three review runs pass, with the figures above, 0
+bounces, and C2 and C3 with no stall or wait event. ``make xcheck`` passes (6
+operations sent and completed). The other bench runs were not run on this
+RTL, and neither were the layout, equivalence or the scan shift simulation.
+
+The clock is still missed. The latest paths of 4e45934 run from the
+store-data buffer's due counts through the choice of both buffers and the
+slot check to the response buffer's valid bits (-58.6 ps), and from the data
+ring's inward input to a landing buffer entry's clock gate (-55.0 ps). Behind
+them, by a timing of the netlist without wires, come the path from the
+address ring input to the bank queue's counts of older store data and the
+path from the read index through the same-word check to the read queue's
+ages. A flag of a due count at 0, set a cycle ahead in the due buffers, took
+the first of these off the list but gave a miss of 83 ps, led by the read
+queue's ages, and was left out. Choosing the offered words a cycle ahead and
+taking the same-word check off the read pop are the next steps.
