@@ -183,12 +183,6 @@ module vlsu_slice
   logic local_taken;
   logic outward_bounced;
   logic inward_bounced;
-  logic first_inserted_out;
-  logic first_inserted_in;
-  logic second_inserted_out;
-  logic second_inserted_in;
-  logic first_inserted;
-  logic second_inserted;
 
   vlsu_data_stop u_outward_stop (
     .clk                (clk),
@@ -202,10 +196,8 @@ module vlsu_slice
     .bounced            (outward_bounced),
     .first              (first_out),
     .first_destination  (first_destination),
-    .first_inserted     (first_inserted_out),
     .second             (second_out),
-    .second_destination (second_destination),
-    .second_inserted    (second_inserted_out)
+    .second_destination (second_destination)
   );
 
   vlsu_data_stop u_inward_stop (
@@ -220,10 +212,8 @@ module vlsu_slice
     .bounced            (inward_bounced),
     .first              (first_in),
     .first_destination  (first_destination),
-    .first_inserted     (first_inserted_in),
     .second             (second_in),
-    .second_destination (second_destination),
-    .second_inserted    (second_inserted_in)
+    .second_destination (second_destination)
   );
 
   // local register: the own lane's or bank's word waits here a cycle, as on a ring hop, and a
@@ -242,8 +232,32 @@ module vlsu_slice
 
   assign local_slot = {local_payload, local_valid};
 
-  assign first_inserted = first_inserted_out || first_inserted_in || (first_local && local_free);
-  assign second_inserted = second_inserted_out || second_inserted_in || (second_local && local_free);
+  // A word leaves when the slot of its destination is free on its leg, or the local register is.
+  // The buffers read this from the ring inputs by their own destinations, so that the choice
+  // between load and store words is off the path to their valid bits. The two offered words
+  // never share a destination, so they never compete for a slot.
+  logic [LANES-1:0] room;
+  logic load_first_taken;
+  logic load_second_taken;
+  logic store_first_taken;
+  logic store_second_taken;
+
+  always_comb begin
+    for (int slot = 0; slot < LANES; slot++) begin
+      if (outward_reach[slot]) begin
+        room[slot] = !dring_outward_in[slot*DRING_SLOT_BITS];
+      end else if (own_slot[slot]) begin
+        room[slot] = local_free;
+      end else begin
+        room[slot] = !dring_inward_in[slot*DRING_SLOT_BITS];
+      end
+    end
+  end
+
+  assign load_first_taken = room[load_first_lane];
+  assign load_second_taken = room[load_second_lane];
+  assign store_first_taken = !load_first.valid && room[store_first_bank];
+  assign store_second_taken = !load_second.valid && room[store_second_bank];
 
   // bank side
   logic read_valid;
@@ -325,10 +339,10 @@ module vlsu_slice
     .exclude           ('0),
     .first             (load_first),
     .first_lane        (load_first_lane),
-    .first_taken       (first_inserted),
+    .first_taken       (load_first_taken),
     .second            (load_second),
     .second_lane       (load_second_lane),
-    .second_taken      (second_inserted),
+    .second_taken      (load_second_taken),
     .due_left          (load_due_left)
   );
 
@@ -414,10 +428,10 @@ module vlsu_slice
     .exclude          (load_first_lane),
     .first            (store_first),
     .first_bank       (store_first_bank),
-    .first_taken      (!load_first.valid && first_inserted),
+    .first_taken      (store_first_taken),
     .second           (store_second),
     .second_bank      (store_second_bank),
-    .second_taken     (!load_second.valid && second_inserted),
+    .second_taken     (store_second_taken),
     .due_left         (store_due_left)
   );
 
@@ -439,5 +453,7 @@ module vlsu_slice
     .due_left          (load_due_left || store_due_left),
     .status            (status)
   );
+
+  distinct_destinations : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (!(first.valid && second.valid && first_index == second_index)));
 
 endmodule

@@ -17,10 +17,8 @@ module vlsu_data_stop
   // due words joining this leg, for different destinations
   input  dring_slot_t           first,
   input  logic [LANES-1:0]      first_destination,
-  output logic                  first_inserted,
   input  dring_slot_t           second,
-  input  logic [LANES-1:0]      second_destination,
-  output logic                  second_inserted
+  input  logic [LANES-1:0]      second_destination
 );
 
   localparam int SLOT_BITS = DRING_SLOT_BITS;
@@ -93,8 +91,5 @@ module vlsu_data_stop
 
     assign ring_out[slot*SLOT_BITS +: SLOT_BITS] = {payload, valid};
   end
-
-  assign first_inserted = |first_here;
-  assign second_inserted = |second_here;
 
 endmodule

@@ -61,7 +61,8 @@ module vlsu_landing_buffer
   logic [PORTS-1:0][DEPTH-1:0] position;
   logic [COUNT_BITS-1:0] written;
   logic [DEPTH-1:0] write_pointer;
-  logic [PORTS-1:0] filled;
+  logic arriving;
+  logic [PORTS-1:0] free_ahead;
   logic [DEPTH-1:0] load;
   logic [DEPTH-1:0] read_pointer;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entries;
@@ -113,14 +114,16 @@ module vlsu_landing_buffer
     end
   end
 
-  // entries loaded this cycle, kept apart from the wide data selects
+  // The gates open for every free entry that an arrival of this cycle could fill, whether it is
+  // written or not, so that their enables do not wait for the taken flags. An entry left unwritten
+  // is free and takes a cleared value.
+  assign arriving = outward_arrival.valid || inward_arrival.valid || local_arrival.valid;
+  assign free_ahead = {room_three, room_two, room_one};
+
   always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      filled[port] = written > COUNT_BITS'(port);
-    end
     load = '0;
     for (int port = 0; port < PORTS; port++) begin
-      load = load | (rotate(write_pointer, AMOUNT_BITS'(port)) & {DEPTH{filled[port]}});
+      load = load | (rotate(write_pointer, AMOUNT_BITS'(port)) & {DEPTH{free_ahead[port] && arriving}});
     end
   end
 
