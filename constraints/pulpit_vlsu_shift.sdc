@@ -28,7 +28,7 @@ set outside_register [at_mean_arrival reg_clk]
 # scan chains, the last one on reg_clk
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 140} {incr chain} {
+for {set chain 0} {$chain < 204} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -36,10 +36,10 @@ set_input_delay {*}$outside -max 2000 $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
 set_output_delay {*}$outside -max 2000 $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
-set_input_delay {*}$outside_register -max 2000 [get_ports {scan_in[140]}]
-set_input_delay {*}$outside_register -min 0 [get_ports {scan_in[140]}]
-set_output_delay {*}$outside_register -max 2000 [get_ports {scan_out[140]}]
-set_output_delay {*}$outside_register -min 0 [get_ports {scan_out[140]}]
+set_input_delay {*}$outside_register -max 2000 [get_ports {scan_in[204]}]
+set_input_delay {*}$outside_register -min 0 [get_ports {scan_in[204]}]
+set_output_delay {*}$outside_register -max 2000 [get_ports {scan_out[204]}]
+set_output_delay {*}$outside_register -min 0 [get_ports {scan_out[204]}]
 
 # sequencer link
 set seq_inputs [get_ports seq_* -filter "direction == input"]

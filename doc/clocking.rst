@@ -567,18 +567,18 @@ RTL and keep their names through synthesis.
      - flops
    * - slice ``k``
      - ``clk``
-     - 16
-     - ``[k*16 +: 16]``
-     - 7,408, 463 a chain
+     - 24
+     - ``[k*24 +: 24]``
+     - 10,323 in synthesis, up to 431 a chain
    * - spine
      - ``clk``
      - 12
-     - ``[128 +: 12]``
+     - ``[192 +: 12]``
      - 3,594, 299 or 300 a chain
    * - spine
      - ``reg_clk``
      - 1
-     - ``[140]``
+     - ``[204]``
      - 49
 
 In ``shift`` both clocks run at 10 ns and every clock gate is open, since

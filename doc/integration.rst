@@ -129,7 +129,7 @@ must provide is summarized here.
 Scan
 ----
 
-The block has 141 scan chains, 16 per slice and 13 in the spine. In
+The block has 205 scan chains, 24 per slice and 13 in the spine. In
 functional mode ``scan_en`` must be held at 0, and ``scan_out`` is then 0. In
 shift mode ``scan_en`` is 1, both clocks run at 10 ns and every clock gate is
 open. No chain is longer than 500 flops, so 500 shift cycles load every chain.

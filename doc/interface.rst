@@ -49,12 +49,12 @@ Packed per-lane vectors hold slice ``k`` (which serves lane ``k`` and bank
      - scan shift enable; 0 in functional mode
    * - ``scan_in``
      - in
-     - 141
-     - scan chain inputs: slice ``k`` uses ``[k*16 +: 16]``, the spine
-       ``[128 +: 12]`` on ``clk`` and ``[140]`` on ``reg_clk``
+     - 205
+     - scan chain inputs: slice ``k`` uses ``[k*24 +: 24]``, the spine
+       ``[192 +: 12]`` on ``clk`` and ``[204]`` on ``reg_clk``
    * - ``scan_out``
      - out
-     - 141
+     - 205
      - scan chain outputs, same order; 0 while ``scan_en`` is 0
 
 .. list-table:: Sequencer link

@@ -32,7 +32,7 @@ package vlsu_pkg;
   localparam int DUE_BITS = 4;
 
   // scan chains
-  localparam int SLICE_SCAN_CHAINS = 16;
+  localparam int SLICE_SCAN_CHAINS = 24;
   localparam int SPINE_CORE_SCAN_CHAINS = 12;
   localparam int SPINE_REGISTER_SCAN_CHAINS = 1;
   localparam int SPINE_SCAN_CHAINS = SPINE_CORE_SCAN_CHAINS + SPINE_REGISTER_SCAN_CHAINS;

@@ -9,8 +9,8 @@ module pulpit_vlsu_tb;
   logic rst_n;
   logic reg_rst_n;
   logic scan_en = 0;
-  logic [140:0] scan_in;
-  logic [140:0] scan_out;
+  logic [204:0] scan_in;
+  logic [204:0] scan_out;
 
   logic seq_valid;
   logic seq_ready;
@@ -75,7 +75,7 @@ module pulpit_vlsu_tb;
 
   // scan inputs are ignored in functional mode, so they toggle
   always @(negedge clk) begin
-    scan_in <= {$urandom, $urandom, $urandom, $urandom, $urandom};
+    scan_in <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   end
 
   pulpit_vlsu dut (

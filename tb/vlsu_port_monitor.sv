@@ -14,7 +14,7 @@ module vlsu_port_monitor
   input  logic [7:0]   bank_req_write,
   input  logic [207:0] bank_req_addr,
   input  logic [575:0] bank_req_data,
-  input  logic [140:0] scan_out
+  input  logic [204:0] scan_out
 );
 
   localparam int SPINE_RESET_DROP_CYCLES = 4;

@@ -2,7 +2,7 @@
 
 module vlsu_scan_shift_tb;
 
-  localparam int CHAINS = 16;
+  localparam int CHAINS = 24;
 
   logic clk = 0;
   logic rst_n;

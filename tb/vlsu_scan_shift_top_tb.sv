@@ -2,7 +2,7 @@
 
 module vlsu_scan_shift_top_tb;
 
-  localparam int CHAINS = 141;
+  localparam int CHAINS = 205;
 
   logic clk = 0;
   logic reg_clk;

@@ -16,8 +16,8 @@ module vlsu_xcheck_tb;
   logic rst_n = 0;
   logic reg_rst_n = 0;
   logic scan_en = 0;
-  logic [140:0] scan_in = '0;
-  logic [140:0] scan_out;
+  logic [204:0] scan_in = '0;
+  logic [204:0] scan_out;
 
   logic seq_valid = 0;
   logic seq_ready;
