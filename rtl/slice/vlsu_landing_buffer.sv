@@ -100,7 +100,16 @@ module vlsu_landing_buffer
     end
   end
 
+  // the sums with every number of writes are formed ahead, and the written count picks one
+  logic [PORTS:0][COUNT_BITS-1:0] drained_plus;
+
   assign drained = count - COUNT_BITS'(head_valid) - COUNT_BITS'(drain_second);
+
+  always_comb begin
+    for (int amount = 0; amount <= PORTS; amount++) begin
+      drained_plus[amount] = drained + COUNT_BITS'(amount);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -110,7 +119,7 @@ module vlsu_landing_buffer
     end else begin
       write_pointer <= rotate(write_pointer, AMOUNT_BITS'(written));
       read_pointer <= rotate(read_pointer, AMOUNT_BITS'(head_valid) + AMOUNT_BITS'(drain_second));
-      count <= drained + written;
+      count <= drained_plus[AMOUNT_BITS'(written)];
     end
   end
 

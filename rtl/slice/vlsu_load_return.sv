@@ -155,12 +155,31 @@ module vlsu_load_return
     end
   end
 
+  // The entry that a parked element fills is decoded for the head and for the entry behind it
+  // before the straight decision, which then only picks one of the two.
+  logic [INDEX_WIDTH-1:0] head_index;
+  logic [INDEX_WIDTH-1:0] second_index;
+  logic [ENTRIES-1:0] park;
+
+  assign head_index = index_of(head_tag);
+  assign second_index = index_of(second_tag);
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      logic head_park;
+      logic second_park;
+      head_park = head_valid && head_index == INDEX_WIDTH'(index);
+      second_park = second_valid && second_tag != following_tag && second_index == INDEX_WIDTH'(index);
+      park[index] = head_straight ? second_park : head_park;
+    end
+  end
+
   // group table
   always_ff @(posedge clk) begin
     for (int index = 0; index < ENTRIES; index++) begin
       if (!reset_n) begin
         arrival[index] <= 1'b0;
-      end else if (parked && parked_index == INDEX_WIDTH'(index)) begin
+      end else if (park[index]) begin
         arrival[index] <= 1'b1;
       end else if (read && read_index == INDEX_WIDTH'(index)) begin
         arrival[index] <= 1'b0;
@@ -177,14 +196,14 @@ module vlsu_load_return
 
     vlsu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (parked && int'(parked_index) >= FIRST && int'(parked_index) < FIRST + SIZE),
+      .enable      (|park[FIRST +: SIZE]),
       .test_enable (scan_en),
       .gated_clk   (bank_clk)
     );
 
     always_ff @(posedge bank_clk) begin
       for (int index = 0; index < SIZE; index++) begin
-        if (parked_index == INDEX_WIDTH'(FIRST + index)) begin
+        if (park[FIRST + index]) begin
           bank_error[index] <= parked_error;
           bank_id[index] <= parked_id;
         end
