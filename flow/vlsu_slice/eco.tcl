@@ -22,9 +22,56 @@ extract_and_report "routed database"
 # repairs on extracted wires; the routes of the nets that they touch are redone incrementally
 remove_fillers
 global_route -start_incremental
+
+# The tree balances each SRAM clock pin with the registers. On the extracted wires each SRAM's
+# clock buffer then stays on the net that the tree gave it or moves to the net one level up, in
+# whichever size brings its pin nearest to the registers' mean less the settings' lead. The store
+# buffer's write data needs 50 ps of hold, and an earlier SRAM clock takes hold delay off those
+# paths at the fast corner, which costs about twice as much at the slow one. The nets that move
+# have no routes yet, so the choice is made on estimated wires, the registers' mean too.
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set aim [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(SLICE_SRAM_CLOCK_LEAD)}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sram_clock_buffer_* [$inst getName]]} {
+    continue
+  }
+  set sram_pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"]
+  set input [$inst findITerm A]
+  set feeds [list [$input getNet]]
+  set leaf [[lindex $feeds 0] getFirstOutput]
+  if {$leaf ne "NULL" && [regexp {^BUFx} [[[$leaf getInst] getMaster] getName]]} {
+    lappend feeds [[[$leaf getInst] findITerm A] getNet]
+  }
+  set best ""
+  foreach feed $feeds {
+    $input disconnect
+    $input connect $feed
+    foreach size $::env(SLICE_SRAM_CLOCK_BUFFERS) {
+      replace_cell [get_cells [$inst getName]] [get_lib_cells */$size]
+      estimate_parasitics -placement
+      set error [expr {abs([get_property $sram_pin arrival_max_rise] - $aim)}]
+      if {$best eq "" || $error < [lindex $best 2]} {
+        set best [list $feed $size $error]
+      }
+    }
+  }
+  lassign $best feed size error
+  $input disconnect
+  $input connect $feed
+  replace_cell [get_cells [$inst getName]] [get_lib_cells */$size]
+  puts [format "eco: %s from %s behind %s, %.1f ps from the aim" [get_full_name $sram_pin] [$feed getName] $size $error]
+}
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+
 repair_design_helper
 repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN) -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt

@@ -56,12 +56,26 @@ foreach flavour {R L SL} {
 }
 puts [format "hold buffers %d, %.1f um2, %.2f%% of the cell area" $hold_cells $hold_area [expr {100.0 * $hold_area / $area}]]
 
-# clock arrival at every register and SRAM clock pin, from the slice clock pin
+# clock arrival at every register and SRAM clock pin, from the slice clock pin; all_registers
+# names one clock pin of each SRAM, so the SRAMs' pins are added by name
 if {$tree} {
   set source [get_property [get_ports clk] arrival_max_rise]
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_clock]} {
+          dict set clock_pins [get_full_name $pin] $pin
+        }
+      }
+    }
+  }
   set latencies {}
   set slews {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [dict values $clock_pins] {
     lappend latencies [expr {[get_property $pin arrival_max_rise] - $source}]
     lappend slews [get_property $pin slew_max_rise]
   }
