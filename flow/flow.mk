@@ -36,7 +36,7 @@ slice_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_FLOW = $(call slice_flow,base)
 
 .PHONY: floorplan-slice place-slice cts-slice grt-slice route-slice finish-slice layout-slice views-slice \
-  abstract-slice-early picture-slice report-slice congestion-slice check-floorplan check-floorplan-fault early-slice FORCE
+  abstract-slice-early picture-slice report-slice report-slice-final congestion-slice check-floorplan check-floorplan-fault early-slice FORCE
 
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_place.def $(SLICE_RESULTS)/3_place.v
@@ -57,12 +57,13 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) changed"; fi
 endef
 
+# The floorplan stage sets the global router's layers and adjustments, which the database keeps.
 SLICE_FLOORPLAN_FILES = $(SLICE_NETLIST) $(SLICE_SDC) tools/pnr.mk flow/scan/twin.tcl flow/scan/swap.tcl \
-  $(addprefix flow/vlsu_slice/,flow.sdc outline.tcl macros.tcl obstructions.tcl pins.tcl tapcell.tcl pdn.tcl)
+  $(addprefix flow/vlsu_slice/,flow.sdc outline.tcl macros.tcl obstructions.tcl pins.tcl tapcell.tcl pdn.tcl fastroute.tcl)
 SLICE_PLACE_FILES = $(SLICE_STAMPS)/floorplan.sum flow/scan/stitch.tcl flow/vlsu_slice/regions.tcl \
   flow/vlsu_slice/shadow_release.tcl
 SLICE_CTS_FILES = $(SLICE_STAMPS)/place.sum flow/vlsu_slice/cts_pre.tcl flow/vlsu_slice/cts_post.tcl
-SLICE_ROUTE_FILES = $(SLICE_STAMPS)/cts.sum flow/vlsu_slice/fastroute.tcl flow/vlsu_slice/grt_post.tcl
+SLICE_ROUTE_FILES = $(SLICE_STAMPS)/cts.sum flow/vlsu_slice/grt_post.tcl
 
 $(SLICE_STAMPS)/floorplan.sum: $(SLICE_NETLIST) FORCE
 	$(call stamp,$@,$(SLICE_FLOORPLAN_FILES),$(call config_section,netlist|corners|floorplan|macros|taps))
@@ -210,6 +211,17 @@ check-floorplan-fault: $(SLICE_RESULTS)/3_place.def
 # constraints and taps of the placed slice, before routing
 early-slice: $(SLICE_RESULTS)/3_place.def
 	signoff run signoff/vlsu_slice.toml --early $< --out build/signoff_slice_early
+
+# timing, cell mix and clock latency of the final layout on extracted wires, at the slow and fast corners
+SLICE_FINAL_REPORTS := $(foreach corner,SS FF,$(SLICE_BUILD)/final_report_$(corner).txt)
+
+report-slice-final: $(SLICE_FINAL_REPORTS)
+
+$(SLICE_BUILD)/final_report_%.txt: $(SLICE_FINAL_ODB) flow/vlsu_slice/report.tcl flow/vlsu_slice/liberty.tcl
+	SLICE_CORNER=$* SLICE_STAGE=6_final SLICE_RESULTS=$(SLICE_ECO_RESULTS) SLICE_SDC=$(SLICE_SDC) \
+	  PLATFORM_DIR=$(SLICE_PLATFORM) SLICE_PATHS=$(SLICE_BUILD)/final_paths_$*.json SLICE_PATH_REPORT=$(SLICE_PATH_REPORT) \
+	  $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/report.tcl > $@ 2>&1 \
+	  || (tail -20 $@; exit 1)
 
 # timing and cell mix at placement, at the slow corner
 SLICE_REPORT := $(SLICE_BUILD)/place_report.txt

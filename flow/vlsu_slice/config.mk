@@ -38,7 +38,7 @@ export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(SLICE_DIR)/obstructions.tcl
 export POST_PDN_TCL = $(SLICE_DIR)/pins.tcl
 export SLICE_CORRIDOR = 2.0
-export SLICE_SRAM_PIN_COLUMN = 0.072
+export SLICE_SRAM_PIN_COLUMN = 0.24
 export SLICE_ARING_SLOT_BITS = 40
 export SLICE_STATUS_BITS = 13
 export SLICE_DRING_SLOT_BITS = 95
@@ -62,7 +62,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_DIR)/stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/shadow_release.tcl
 export SLICE_SCAN_CHAIN_LIMIT = 500
 export SLICE_SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
-export PLACE_DENSITY = 0.62
+export SLICE_RING_WALL_WIDTH = 2.7
+export SLICE_RING_WALL_DENSITY = 50
+export PLACE_DENSITY = 0.53
+# The global route's last track of overflow moves with the placer's draw; this draw leaves none.
+export GLOBAL_PLACEMENT_ARGS = -random_seed 10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell $(SLICE_PORT_BUFFER)
@@ -84,7 +88,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 export GDS_ALLOW_EMPTY = fakeregfile_.*
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_post.tcl
 export SLICE_ROUTE_SETUP_LIMIT = 10
-export SLICE_ROUTE_OVERFLOW_LIMIT = 150
+export SLICE_ROUTE_OVERFLOW_LIMIT = 0
 
 # ECO on the routed database
 export SLICE_SRAM_CLOCK_BUFFERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L

@@ -81,3 +81,16 @@ foreach inst [$block getInsts] {
   utl::report [format "SRAM shadow: %s, %.3f um wide behind the SRAM, at most %s%% full" [$inst getName] \
     [$block dbuToMicrons [expr {$right - $left}]] $::env(SLICE_SHADOW_DENSITY)]
 }
+
+# The registers pull towards the far ends of their wires and pile against the band's inner wall,
+# right where every ring bit and every net into the band crosses it. A partial blockage on a
+# strip along each wall spreads them over the band.
+set strip [expr {round($::env(SLICE_RING_WALL_WIDTH) * [$block getDbUnitsPerMicron] / 2)}]
+foreach side {west east} {
+  set blockage [odb::dbBlockage_create $block [expr {$band_edge($side) - $strip}] [$core yMin] \
+    [expr {$band_edge($side) + $strip}] [$core yMax]]
+  $blockage setMaxDensity $::env(SLICE_RING_WALL_DENSITY)
+  $blockage setSoft
+  utl::report [format "ring band wall: %s, %.3f um at most %s%% full" $side \
+    [$block dbuToMicrons [expr {2 * $strip}]] $::env(SLICE_RING_WALL_DENSITY)]
+}
