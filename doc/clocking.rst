@@ -524,14 +524,22 @@ SRAM clock pins
 ~~~~~~~~~~~~~~~
 
 The SRAM clock pins hang on their slice's register tree, not on a separate
-macro tree. They are taken off the clock net before the tree is built, and
-each then gets a buffer beside it, fed by the net that feeds the nearest leaf
-buffer or by the one a level above, whichever brings the pin nearest to 10 ps
-ahead of the registers' mean (``slice-cts-1``). The lead is set at the tree
-stage from estimated wires. Routing delays the registers' leaves by about
-15 ps and the SRAM's own buffer by about 1 ps, so by the router's extraction
-the store buffer's clock pins arrive 24 ps before the registers' mean at SS
-(``slice-tall-signoff-1``).
+macro tree. Before the tree is built, each pin gets a buffer of its own
+(``BUFx8_ASAP7_75t_L``) beside it, on the side that the pins face, and the
+buffer's input takes the pin's place on the clock net. The tree builder counts
+that input as one more sink and the buffer's delay as its insertion delay, so
+it balances the SRAM pins with the registers and taps each buffer off the
+tree near its SRAM.
+
+On the routed slice the ECO then gives each SRAM pin a lead over the
+registers' mean. Each SRAM's buffer stays on the net that the tree gave it or
+moves to the net one level up, in one of four sizes (``BUFx6f`` to
+``BUFx16f``), whichever brings the pin nearest to 12 ps ahead of the mean on
+estimated wires. The store buffer's write data comes from the lane port with
+45 ps of hold budget and needs 50 ps of hold at the SRAM, and each picosecond
+of lead saves hold delay at FF that would cost about two at SS. With sizing
+alone, which gave about 5 ps of lead, the sign-off's timing missed setup on
+those paths by 1.1 ps.
 
 Each SRAM has two clock pins, both on ``clk``, and each presents 25 fF, about
 55 times the clock pin of a scan flop (0.45 fF). The SRAM view gives a fixed
@@ -539,15 +547,37 @@ clock-to-output of 218 ps and 50 ps of setup and hold at every corner. It is a
 single typical view, so timing into and out of the SRAMs is an estimate.
 
 The slice's tree is built from LVT buffers, with its wires estimated on M5,
-skew bounded at 30 ps and 60 ps of slew at SS. It has 474 buffers in five
-levels. The sign-off run puts its mean arrival at 230.7 ps at SS, 166.2 ps at
-TT and 131.7 ps at FF, with 34.5 ps of skew and a largest clock-pin slew of
-43.2 ps at TT (``slice-tall-signoff-1``). By the router's extraction the
-registers' window at SS is 230.9 to 272.9 ps, 42.1 ps wide, which is 2.1 ps
-over the plan's 40 ps. The late end is the clock-gated ring registers in the
-west band and the early end the store buffer's clock pins and 20 flops on one
-leaf. The slice's timing view used by the top gives 206.4 ps at SS and
-124.6 ps at FF.
+skew bounded at 30 ps and 60 ps of slew at SS. It has 455 buffers in six
+levels (``slice-clock-route``). By the router's extraction of the routed
+slice the window over every flop and SRAM clock pin is 32.4 ps at SS and
+28.0 ps at FF, inside the 40 ps that the ring budgets assume.
+
+.. list-table:: Latency from the slice clock pin, router's extraction (``slice-clock-route``)
+   :header-rows: 1
+
+   * - pins
+     - SS min / mean / max (ps)
+     - FF min / mean / max (ps)
+   * - 7,408 flops
+     - 235.4 / 250.9 / 263.8
+     - 128.0 / 142.3 / 155.9
+   * - skew buffer, ``wclk`` and ``rclk``
+     - 245.9, 246.3
+     - 145.5, 145.8
+   * - store buffer, ``wclk`` and ``rclk``
+     - 231.3, 231.5
+     - 137.1, 137.2
+   * - window, flops and SRAM pins
+     - 32.4
+     - 28.0
+
+The early end is the store buffer, whose buffer moved one level up in the
+ECO, and the late end the clock-gated registers of the bank queue. The block's
+figures above still come from the slice of ``slice-tall-signoff-1``, whose
+SRAM pins were hung on the tree after it was built, from the net of the
+nearest register leaf. Those wires slowed the gated branches beside them and
+left the store buffer's pins early, so its window was 42.8 ps at SS over all
+four SRAM pins and 26.6 ps at FF.
 
 Scan
 ----

@@ -374,16 +374,30 @@ pin column. Three measures keep the area round the SRAMs routable:
   SRAMs, and every one of its nets crossed an SRAM on M6 (``slice-route-1``).
 * A partial placement blockage (at most 30% full) covers each SRAM's back
   during global placement only.
-* M5 is blocked over each SRAM's pin column (72 nm wide), so the pins are
-  reached on M4 from the side that they face. A via dropped onto a pin came
-  within 13 nm of the SRAM's M4 supply rail (``slice-route-2``).
+* M5 is blocked over a strip 0.24 um wide along each SRAM's pin side, short
+  of the first strap of the SRAM's grid, so the pins are reached on M4 from
+  the side that they face. A via dropped onto a pin came within 13 nm of the
+  SRAM's M4 supply rail (``slice-route-2``), and with the strip only 72 nm
+  wide global routing ran the pins' nets down over the SRAM's edge, where no
+  wire can reach a pin (``slice-clock-route``).
 
 The outward-leg stop registers stand in a band along the near edge
 (x = 0.432 to 5.130 um) and the inward-leg registers in a band along the far
 edge (x = 84.672 to 88.776 um). Each band is as wide as its registers' area
 at half fill over the height of the core. Without them the placer drew each
 register towards the far end of its wire (``slice-place-1``,
-``slice-place-2``).
+``slice-place-2``). Within a band the registers still pile against its inner
+wall, 91% full over the inner 1.3 um, where every ring bit and every net into
+the band crosses the wall. A partial blockage, at most 50% full, on a strip
+2.7 um wide along each wall spreads them during global placement. After
+global placement the buffers of the ring ports go beside their pins, since
+the placer had left many of them outside the band, so that a ring bit crossed
+the wall to its buffer and back (``slice-clock-route``).
+
+Global placement aims at a density of 0.53. The tree, the hold cells and
+repair add about 14% to the cells after placement, so logic placed at 0.62
+ended near 0.70 in the densest places, where the ring leaves the logic 58% of
+the M4 and M6 tracks.
 
 Pins
 ----
@@ -465,10 +479,15 @@ sparse (``slice-place-3``, ``slice-route-1``).
 
 Every ring bit runs straight across the slice on the track of its pin, so
 the ring takes its share of the M4 and M6 tracks through the whole slice, and
-the slice's own logic routes in the rest and on the lower layers. The groups
-stand 23% further apart than on the first outline (3.44 tracks), and the
-global route of the slice overflows by 10 tracks after repair, against 76
-before (``slice-outline-2``). Detailed routing clears it.
+the slice's own logic routes in the rest and on the lower layers. Below the
+SRAMs that share is 42% of both layers. The global router keeps back a
+quarter of each layer for the vias and bends of detailed routing, but the
+ring bits have none between the edges, so on M4 and M6 it keeps back a
+quarter of the remaining 58%, 0.15 of the layer. The groups stand 23% further
+apart than on the first outline (3.44 tracks). The flow stops before detailed
+routing if the global route leaves any edge over its adjusted capacity. The
+slice's global route leaves none with the placer's draw that the flow keeps,
+and one or two tracks with most other draws (``slice-clock-route``).
 
 North and south pins
 ~~~~~~~~~~~~~~~~~~~~
