@@ -181,9 +181,10 @@ Every pin meets its budget at both corners:
 
 The inputs of the outer pairs (slices 0 and 1, 6 and 7) come latest at SS,
 and those of the inner pairs earliest at FF, since the inner pairs' clock
-pins are 1 to 3 ps later. The slice in the block has not yet been built against these
-budgets: its layout of run ``slice-tall-signoff-1`` was signed off against
-420 and 515 ps on every lane and bank pin and -40 ps for both directions.
+pins are 1 to 3 ps later. The slice in the block has not yet been built
+against these budgets. Its layout of run ``slice-tall-signoff-1`` was signed
+off against 420 and 515 ps on every lane and bank pin and -40 ps in both
+directions.
 
 Ring pins
 ---------

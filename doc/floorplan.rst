@@ -666,9 +666,9 @@ its cells and both SRAMs, drawn at that slice's M6 pins. The slices' cell
 current flows through M7 to M9 as well, and an analysis that leaves it out
 understates the drop at the slice pins. In ``top-full-height-signoff`` every
 slice drew its own run's 21.25 mW (14.76 mW in its SRAMs), and the block
-174.10 mW in all, of which 4.12 mW in the top's own cells. A run of the first outline that
-counted the slices at 0 W read 0.40% against 0.97%, so no figure smaller than
-the slice's own run may stand in for it (``top-signoff-1``).
+174.10 mW in all, of which 4.12 mW in the top's own cells. A run of the first
+outline that counted the slices at 0 W read 0.40% against 0.97%, so no figure
+smaller than the slice's own run may stand in for it (``top-signoff-1``).
 
 First outline
 -------------
