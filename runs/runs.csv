@@ -29,3 +29,8 @@ top-outline-2-eco,pulpit_vlsu,detailed route and ECO on the second outline timed
 top-outline-2-signoff-1,pulpit_vlsu,whole sign-off on the second outline (SIGNOFF FAIL on the record check alone),10.40,0.00,6.88,8,0,2808.3,2026-12-20-top-outline-2-signoff.rst
 top-outline-2-signoff-2,pulpit_vlsu,whole sign-off with --record of the clean rebuild on the second outline (SIGNOFF OPEN on the rate goals),7.08,0.00,7.76,6,0,2726.3,2026-12-20-top-outline-2-signoff.rst
 own-checks-2,pulpit_vlsu,flat timing and own targets on the 5:1 outline,7.92,0.00,6.81,,,,2026-12-21-own-checks-2.rst
+top-full-height-flush,pulpit_vlsu,detailed route with the slices on both die edges and the ports drawn on their pins (slice_id ties not reachable),,,,1401,138,,2026-12-21-top-full-height.rst
+top-full-height-grt-1,pulpit_vlsu,global route with the edge gaps before the grid change (rail stacks seven cuts wide),,,,10,,,2026-12-21-top-full-height.rst
+top-full-height-grt,pulpit_vlsu,global route judged before detailed routing (one corner a session),31.52,0.00,7.95,0,,,2026-12-21-top-full-height.rst
+top-full-height,pulpit_vlsu,detailed route and ECO with the slices on the full height (one corner a session),35.37,0.00,8.58,0,0,2461.0,2026-12-21-top-full-height.rst
+top-full-height-signoff,pulpit_vlsu,sign-off by groups on a scratch configuration (timing and layout and lvs and drc; electrical fails on the ports' buffers),35.57,0.00,8.53,,0,2461.0,2026-12-21-top-full-height.rst
