@@ -267,7 +267,7 @@ module vlsu_slice
   logic [INDEX_BITS-1:0] read_lane;
   logic [TAG_BITS-1:0] read_tag;
   logic [ID_BITS-1:0] read_id;
-  logic [DUE_BITS-1:0] read_age;
+  logic [DUE_BITS-1:0] read_due;
   logic read_pop;
   logic write_valid;
   logic [WORD_ADDRESS_BITS-1:0] write_address;
@@ -283,6 +283,7 @@ module vlsu_slice
     .clk           (clk),
     .reset_n       (reset_n),
     .scan_en       (scan_en),
+    .due_start     (due_start),
     .request       (request),
     .outward_store (outward_arrival),
     .inward_store  (inward_arrival),
@@ -294,7 +295,7 @@ module vlsu_slice
     .read_lane     (read_lane),
     .read_tag      (read_tag),
     .read_id       (read_id),
-    .read_age      (read_age),
+    .read_due      (read_due),
     .read_pop      (read_pop),
     .write_valid   (write_valid),
     .write_address (write_address),
@@ -311,7 +312,6 @@ module vlsu_slice
     .scan_en           (scan_en),
     .correct_enable    (configuration.correct_enable),
     .own_slot          (own_slot),
-    .due_start         (due_start),
     .read_valid        (read_valid),
     .read_blocked      (read_blocked),
     .read_oldest       (read_oldest),
@@ -319,7 +319,7 @@ module vlsu_slice
     .read_lane         (read_lane),
     .read_tag          (read_tag),
     .read_id           (read_id),
-    .read_age          (read_age),
+    .read_due          (read_due),
     .read_pop          (read_pop),
     .write_valid       (write_valid),
     .write_address     (write_address),

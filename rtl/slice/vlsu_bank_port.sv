@@ -7,9 +7,6 @@ module vlsu_bank_port
   input  logic                         correct_enable,
   input  logic [LANES-1:0]             own_slot,
 
-  // due count of a request for each lane in the cycle after it is written
-  input  logic [LANES-1:0][DUE_BITS-1:0] due_start,
-
   // bank queue
   input  logic                         read_valid,
   input  logic                         read_blocked,
@@ -18,7 +15,7 @@ module vlsu_bank_port
   input  logic [INDEX_BITS-1:0]        read_lane,
   input  logic [TAG_BITS-1:0]          read_tag,
   input  logic [ID_BITS-1:0]           read_id,
-  input  logic [DUE_BITS-1:0]          read_age,
+  input  logic [DUE_BITS-1:0]          read_due,
   output logic                         read_pop,
   input  logic                         write_valid,
   input  logic [WORD_ADDRESS_BITS-1:0] write_address,
@@ -124,12 +121,8 @@ module vlsu_bank_port
 
   assign response_arrived = bank_rsp_valid && reset_n;
 
-  // the count in the cycle after the pop; a request of age a at the pop has 6 + hold - a left
-  always_comb begin
-    logic [DUE_BITS:0] remaining;
-    remaining = {1'b0, due_start[read_lane]} - {1'b0, read_age};
-    popped_due = remaining[DUE_BITS] ? '0 : step(remaining[DUE_BITS-1:0]);
-  end
+  // the count in the cycle after the pop
+  assign popped_due = step(read_due);
 
   vlsu_slice_fifo #(
     .WIDTH    (READ_BITS + DUE_BITS),

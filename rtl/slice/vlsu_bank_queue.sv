@@ -5,6 +5,9 @@ module vlsu_bank_queue
   input  logic                         reset_n,
   input  logic                         scan_en,
 
+  // due count of a request for each lane in the cycle after it is written
+  input  logic [LANES-1:0][DUE_BITS-1:0] due_start,
+
   // writers; store data written in the cycle of a request counts as later
   input  aring_slot_t                  request,
   input  dring_slot_t                  outward_store,
@@ -19,7 +22,7 @@ module vlsu_bank_queue
   output logic [INDEX_BITS-1:0]        read_lane,
   output logic [TAG_BITS-1:0]          read_tag,
   output logic [ID_BITS-1:0]           read_id,
-  output logic [DUE_BITS-1:0]          read_age,
+  output logic [DUE_BITS-1:0]          read_due,
   input  logic                         read_pop,
 
   // oldest store data
@@ -157,7 +160,7 @@ module vlsu_bank_queue
   logic [INDEX_WIDTH-1:0] read_read_index;
   logic [COUNT_BITS-1:0] read_count;
   logic [DEPTH-1:0][READ_BITS-1:0] read_entries;
-  logic [DEPTH-1:0][DUE_BITS-1:0] age;
+  logic [DEPTH-1:0][DUE_BITS-1:0] due;
   logic [DEPTH-1:0][COUNT_BITS-1:0] ahead;
   logic popped;
   logic [READ_BITS-1:0] read_head;
@@ -178,9 +181,9 @@ module vlsu_bank_queue
     end
   end
 
-  // each request keeps its age and the number of older store data entries still queued. The count
-  // takes each write pop a cycle late, to keep the pop off its inputs, so a count in the queue is
-  // one too high for a cycle after a pop.
+  // each request keeps the cycles left to its due cycle, 6 + hold when written, and the number of
+  // older store data entries still queued. The count takes each write pop a cycle late, to keep
+  // the pop off its inputs, so a count in the queue is one too high for a cycle after a pop.
   always_ff @(posedge clk) begin
     popped <= write_pop;
   end
@@ -207,11 +210,11 @@ module vlsu_bank_queue
 
     always_ff @(posedge clk) begin
       if (write_here) begin
-        age[index] <= '0;
+        due[index] <= due_start[request.index];
         ahead[index] <= write_count;
       end else begin
-        if (age[index] != '1) begin
-          age[index] <= age[index] + 1'b1;
+        if (due[index] != '0) begin
+          due[index] <= due[index] - 1'b1;
         end
         if (popped && ahead[index] != '0) begin
           ahead[index] <= ahead[index] - 1'b1;
@@ -222,18 +225,51 @@ module vlsu_bank_queue
 
   always_comb begin
     read_head = '0;
-    read_age = '0;
-    head_count = '0;
+    read_due = '0;
     for (int index = 0; index < DEPTH; index++) begin
       read_head = read_head | (read_entries[index] & {READ_BITS{read_read_index == INDEX_WIDTH'(index)}});
-      read_age = read_age | (age[index] & {DUE_BITS{read_read_index == INDEX_WIDTH'(index)}});
-      head_count = head_count | (ahead[index] & {COUNT_BITS{read_read_index == INDEX_WIDTH'(index)}});
+      read_due = read_due | (due[index] & {DUE_BITS{read_read_index == INDEX_WIDTH'(index)}});
     end
     head_ahead = head_count > COUNT_BITS'(popped) ? head_count - COUNT_BITS'(popped) : '0;
   end
 
+  // The address and older-write count of the oldest request are kept in registers, loaded with
+  // those of the entry behind it on a pop, so that the same-word check below does not wait for
+  // the selection by the read index. The head entry is written only into an empty queue.
+  logic [INDEX_WIDTH-1:0] following_index;
+  logic [WORD_ADDRESS_BITS-1:0] following_address;
+  logic [COUNT_BITS-1:0] following_count;
+  logic head_written;
+  logic following_written;
+  logic [WORD_ADDRESS_BITS-1:0] head_address;
+
+  assign following_index = next_of(read_read_index);
+  assign head_written = request_valid && read_write_index == read_read_index;
+  assign following_written = request_valid && read_write_index == following_index;
+
+  always_comb begin
+    following_address = '0;
+    following_count = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      following_address = following_address | (read_entries[index][READ_BITS-1 -: WORD_ADDRESS_BITS] & {WORD_ADDRESS_BITS{following_index == INDEX_WIDTH'(index)}});
+      following_count = following_count | (ahead[index] & {COUNT_BITS{following_index == INDEX_WIDTH'(index)}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pop) begin
+      head_address <= following_written ? request.address : following_address;
+      head_count <= following_written ? write_count
+                    : following_count > COUNT_BITS'(popped) ? following_count - COUNT_BITS'(popped) : '0;
+    end else begin
+      head_address <= head_written ? request.address : head_address;
+      head_count <= head_written ? write_count : head_ahead;
+    end
+  end
+
   assign read_valid = read_count != '0;
-  assign {read_address, read_lane, read_tag, read_id} = read_head;
+  assign read_address = head_address;
+  assign {read_lane, read_tag, read_id} = read_head[READ_BITS-WORD_ADDRESS_BITS-1:0];
 
   // store data for the same word among the entries older than the oldest request
   logic [DEPTH-1:0] older_linear;
