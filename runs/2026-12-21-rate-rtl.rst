@@ -255,3 +255,81 @@ ages. A flag of a due count at 0, set a cycle ahead in the due buffers, took
 the first of these off the list but gave a miss of 83 ps, led by the read
 queue's ages, and was left out. Choosing the offered words a cycle ahead and
 taking the same-word check off the read pop are the next steps.
+
+A second pass made three more changes, none of which moves a cycle:
+
+* The due buffers learn that a word left from the valid bits of the ring
+  inputs (or the local register's room), looked up by the word's own
+  destination, instead of from the data stops' slot check on the word that
+  the load and store choice put forward. The store-data buffer's choice is
+  then off the path to the response buffer's valid bits. The two offered
+  words never share a destination, so they never compete for one slot; an
+  assertion in the slice (``distinct_destinations``) holds this. The landing
+  buffer opens the gates of every free entry that an arrival could fill, so
+  its gate enables no longer wait for the taken flags. An entry that opens
+  but is not written is free and takes a cleared value.
+* The load return decodes the group-table entry of the landing head and of
+  the entry behind it before the straight decision, which then picks one.
+  The landing buffer forms its next count for each number of writes ahead of
+  the taken flags.
+* Each request in the bank queue counts down the cycles to its due cycle
+  from ``6 + hold``, as the specification's Due cycle section describes,
+  instead of counting its age. The oldest request's address and older-write
+  count are held in registers that take those of the entry behind it on a
+  pop, so the same-word check, the read pop and the read queue's due counts
+  no longer wait for the selection by the read index.
+
+Synthesis (``make synth-slice``) after each change::
+
+   793d4fe  Note: [FLOW-040] 32312 cells, 10323 of them registers, area 6223.9; the clock of 937 ps is missed by 54 ps
+   c5af1fb  Note: [FLOW-040] 32353 cells, 10323 of them registers, area 6227.6; the clock of 937 ps is missed by 36 ps
+   2c3b4fd  Note: [FLOW-040] 32087 cells, 10354 of them registers, area 6234.9; the clock of 937 ps is missed by 6 ps
+
+.. list-table:: Slice timing, second pass
+   :header-rows: 1
+
+   * - figure
+     - 4e45934
+     - 2c3b4fd
+   * - synthesis estimate against 937 ps
+     - missed by 59 ps
+     - missed by 6 ps
+   * - cells (registers)
+     - 31,677 (10,323)
+     - 32,087 (10,354)
+   * - cell area, um2
+     - 6,197.1
+     - 6,234.9
+   * - load and store elements per cycle, workload run
+     - 8.000, 8.000
+     - 8.000, 8.000
+   * - load latency, farthest pair; credit return
+     - 24; 6
+     - 24; 6
+
+Every landed step was run on a private build of the bench as it stood in
+the tree (the simulator command of ``make sim``, 4 threads, outside the
+repository, since the bench was being changed). Workload, ordering, ecc,
+strides, backpressure, register_reset, random seed 1 and the three review
+runs pass on each, with the figures above, 0 bounces in the workload run
+and no stall or wait event in C2 and C3. ``make xcheck`` passes on 2c3b4fd
+(6 operations sent and completed). Lengths, core_reset, registers,
+starvation and random seed 2 were not run, nor were the layout, equivalence
+or the scan shift simulation. The ring ports are unchanged.
+
+Two further changes were tried and left out. Looking up the room of every
+candidate beside the due buffers' choice gave a miss of 58 ps on c5af1fb and
+of 30 ps with the bank queue change, against 6 ps without it, for 415 more
+cells. Decoding the landing buffer's write places from the taken flags gave
+a miss of 77 ps, with paths that it does not touch among the latest. Both
+fall within the estimate's spread between nearly equal sources, which was
+again about 50 ps.
+
+The clock is still missed by 6 ps, short of the 40 ps of margin that the
+spread calls for. With four paths of each kind, the latest run from the
+data ring inputs through the landing buffer's taken flags to its entries'
+data (-5.8 ps) and through the due words' taken flags to the waiting
+counter (-5.7 ps), then from the store command queue's read pointer to its
+count (+5.6 ps) and from the landing read pointer to the group table's
+clock gates (+6.8 ps). Registering the offered words' choice a cycle ahead
+has not been made.
