@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import sys
 
@@ -10,6 +11,16 @@ COLUMNS = [
     ("shift", "SS", "hold"),
     ("shift", "FF", "hold"),
 ]
+
+
+INPUTS = {}
+INPUT_NAMES = {
+    "FLAT_TOP_NETLIST": "top netlist",
+    "FLAT_SLICE_NETLIST": "slice netlist",
+    "FLAT_TOP_SPEF": "top parasitics",
+    "FLAT_SLICE_SPEF": "slice parasitics",
+    "FLAT_SDC": "constraints",
+}
 
 
 def ring_order():
@@ -45,7 +56,13 @@ def read_session(path, problems):
         problems.append(f"{path} is incomplete, the timing session stopped early")
         return None
     rows = []
-    for line in lines[2:-1]:
+    for line in lines[1:-1]:
+        if line.startswith("# input "):
+            name, _, value = line[len("# input "):].partition(" ")
+            INPUTS.setdefault(name, {}).setdefault(value, []).append(f"{header.group(1)} {header.group(2)}")
+            continue
+        if line.startswith("kind\t"):
+            continue
         fields = line.split("\t")
         if len(fields) != 8:
             problems.append(f"{path}: unreadable line '{line}'")
@@ -54,7 +71,7 @@ def read_session(path, problems):
     return header.group(1), header.group(2), rows
 
 
-def main(paths):
+def main(paths, report):
     problems = []
     failures = []
     block = {}
@@ -101,26 +118,24 @@ def main(paths):
     for column in missing:
         problems.append("no session gave {} {} at {}".format(column[2], column[0], column[1]))
 
-    print("Parasitics: loaded nets without any, and drivers annotated in part")
-    print(f"  {'mode':6} {'corner':6} {'missing':>10} {'partial':>10}")
-    for line in annotations:
-        print(line)
+    tables = ["Parasitics: loaded nets without any, and drivers annotated in part",
+              f"  {'mode':6} {'corner':6} {'missing':>10} {'partial':>10}"]
+    tables += annotations
 
-    print()
-    print("Whole block, flat")
-    print(f"  {'mode':6} {'corner':6} {'check':6} {'slack ps':>10} {'failing':>8}  worst endpoint")
+    tables += ["", "Whole block, flat",
+               f"  {'mode':6} {'corner':6} {'check':6} {'slack ps':>10} {'failing':>8}  worst path"]
     for column in present:
         row = block[column]
-        print(f"  {column[0]:6} {column[1]:6} {column[2]:6} {row['slack']:>10} {row['failing']:>8}  {row['end']}")
+        tables.append(f"  {column[0]:6} {column[1]:6} {column[2]:6} {row['slack']:>10} {row['failing']:>8}  "
+                      f"{row['start']} -> {row['end']}")
         if row["slack"] != "none" and float(row["slack"]) < 0:
             failures.append(f"block {column[2]} in {column[0]} at {column[1]}: {row['slack']} ps")
 
-    print()
-    print("Ring hops, worst slack in ps (failing endpoints)")
+    tables += ["", "Ring hops, worst slack in ps (failing endpoints)"]
     heading = "  {:24}".format("launch -> capture")
     for mode, corner, check in present:
         heading += " {:>16}".format(f"{check} {mode} {corner}")
-    print(heading)
+    tables.append(heading)
     order = ring_order()
     for pair in order + sorted(set(hops) - set(order)):
         if pair not in hops:
@@ -136,23 +151,75 @@ def main(paths):
             line += " {:>16}".format(f"{row['slack']} ({row['failing']})")
             if float(row["slack"]) < 0:
                 failures.append(f"hop {launch} -> {capture}: {column[2]} {row['slack']} ps in {column[0]} at {column[1]}")
-        print(line)
+        tables.append(line)
 
-    print()
-    for problem in problems:
-        print(f"FAIL {problem}")
-    for failure in failures:
-        print(f"FAIL {failure}")
-    setup = [float(block[c]["slack"]) for c in present if c[2] == "setup" and block[c]["slack"] != "none"]
-    hold = [float(block[c]["slack"]) for c in present if c[2] == "hold" and block[c]["slack"] != "none"]
+    verdicts = [f"FAIL {problem}" for problem in problems] + [f"FAIL {failure}" for failure in failures]
+    timed = [c for c in present if block[c]["slack"] != "none"]
+    setup = [c for c in timed if c[2] == "setup"]
+    hold = [c for c in timed if c[2] == "hold"]
+    worst_setup = min(setup, key=lambda c: float(block[c]["slack"]), default=None)
+    worst_hold = min(hold, key=lambda c: float(block[c]["slack"]), default=None)
     figure = "worst setup {}, worst hold {}".format(
-        f"{min(setup):.2f} ps" if setup else "none", f"{min(hold):.2f} ps" if hold else "none")
-    if problems or failures:
-        print(f"FAIL flat timing: {figure}")
+        f"{block[worst_setup]['slack']} ps" if worst_setup else "none",
+        f"{block[worst_hold]['slack']} ps" if worst_hold else "none")
+    verdict = 1 if problems or failures else 0
+    verdicts.append(f"{'FAIL' if verdict else 'PASS'} flat timing: {figure}")
+
+    print("\n".join(tables + [""] + verdicts))
+    if report and not write_report(report, tables, verdicts, [worst_setup, worst_hold], paths):
+        print(f"FAIL the report {report} lacks a worst path")
         return 1
-    print(f"PASS flat timing: {figure}")
-    return 0
+    return verdict
+
+
+# the worst path of one check in one session, as the session wrote it out
+def path_listing(column, paths):
+    mode, corner, check = column
+    for path in paths:
+        listing = re.sub(r"\.tsv$", ".paths", path)
+        if listing == path or not path.endswith(f"{mode}_{corner}.tsv"):
+            continue
+        try:
+            with open(listing) as file:
+                text = file.read()
+        except OSError as error:
+            return None, f"cannot read {listing}: {error.strerror}"
+        sections = re.split(r"^# (setup|hold)$", text, flags=re.MULTILINE)
+        for name, body in zip(sections[1::2], sections[2::2]):
+            if name == check and body.strip():
+                return ["  " + line if line else "" for line in body.strip("\n").splitlines()], None
+    return None, f"no path listing of {check} in {mode} at {corner}"
+
+
+def write_report(target, tables, verdicts, worst, paths):
+    lines = ["Flat timing of pulpit_vlsu across both levels", "",
+             "Setup at SS and hold at SS and FF, in func and shift, with the extracted parasitics of both",
+             "levels, 5% on-chip variation and 10% on the SRAM's typical view.", "", "Inputs"]
+    for name, label in INPUT_NAMES.items():
+        values = INPUTS.get(name, {})
+        text = ", ".join(value + ("" if len(values) == 1 else f" ({', '.join(sessions)})")
+                         for value, sessions in values.items())
+        lines.append(f"  {label:17} {text or 'none'}")
+    lines += ["", verdicts[-1], ""] + tables + [""]
+    lines += verdicts[:-1] + ([""] if len(verdicts) > 1 else [])
+    complete = True
+    for column in worst:
+        if column is None:
+            continue
+        mode, corner, check = column
+        listing, problem = path_listing(column, paths)
+        if problem:
+            complete = False
+            listing = [f"  FAIL {problem}"]
+        lines += [f"Worst {check} path, {mode} at {corner}", ""] + listing + [""]
+    with open(target, "w") as file:
+        file.write("\n".join(lines).rstrip("\n") + "\n")
+    return complete
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1:]))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", help="hand-off report to write")
+    parser.add_argument("sessions", nargs="+")
+    arguments = parser.parse_args()
+    sys.exit(main(arguments.sessions, arguments.report))

@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 set report [open $::env(FLAT_REPORT) w]
 puts $report "# mode $mode, corner $corner"
+foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_SDC} {
+  puts $report "# input $name $::env($name)"
+}
 puts $report [join {kind launch capture check slack failing startpoint endpoint} \t]
 
 # drivers of loaded nets that neither SPEF annotates, and those annotated in part
@@ -61,10 +64,19 @@ proc worst {check through} {
   return [linsert $result 1 $failing]
 }
 
-# whole block
+# whole block, with the worst path of each check written out for the hand-off report
+suppress_msg 1010
+sta::set_report_path_format full_clock
+sta::set_report_path_digits 2
+set paths [open $::env(FLAT_PATHS) w]
 foreach check $checks {
   puts $report [join [list block - - $check {*}[worst $check ""]] \t]
+  set ends [find_timing_paths -path_delay [dict get $path_types $check] -group_path_count 1 -sort_by_slack]
+  sta::redirect_string_begin
+  sta::report_path_ends [lrange $ends 0 0]
+  puts $paths "# $check\n[sta::redirect_string_end]"
 }
+close $paths
 
 # Ring hops, by the unit that launches and the one that captures. A hop into a slice is found through
 # the slice's input pins of the leg, and a hop into a spine stop through the output pins of slice 3 or 4.

@@ -1,4 +1,5 @@
 SCRIPTS_OUT := build/scripts
+REPORTS_OUT := $(SCRIPTS_OUT)/reports
 
 # inputs: the final netlists, DEFs, parasitics and voltage files of each level's sign-off run
 SIGNOFF_RUNS ?= build/signoff
@@ -37,7 +38,7 @@ FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 define flat_session
 $(FLAT_ENV) FLAT_MODE=$(firstword $(subst _, ,$(1))) FLAT_CORNER=$(lastword $(subst _, ,$(1))) \
   FLAT_SDC=constraints/pulpit_vlsu_$(firstword $(subst _, ,$(1))).sdc \
-  FLAT_TOP_SPEF=$(2) FLAT_SLICE_SPEF=$(3) FLAT_REPORT=$(4) $(SCRIPTS_STA) scripts/flat_timing.tcl
+  FLAT_TOP_SPEF=$(2) FLAT_SLICE_SPEF=$(3) FLAT_REPORT=$(4) FLAT_PATHS=$(4:.tsv=.paths) $(SCRIPTS_STA) scripts/flat_timing.tcl
 endef
 
 flat-timing:
@@ -46,8 +47,9 @@ flat-timing:
 	  rm -f $(FLAT_OUT)/$(session).tsv; \
 	  $(call flat_session,$(session),$(FLAT_TOP_PARASITICS)/$(lastword $(subst _, ,$(session))).spef,$(FLAT_SLICE_PARASITICS)/$(lastword $(subst _, ,$(session))).spef,$(FLAT_OUT)/$(session).tsv) \
 	    > $(FLAT_OUT)/$(session).log 2>&1 || echo "flat timing: the $(session) session failed";)
-	@python3 scripts/flat_summary.py $(FLAT_SESSIONS:%=$(FLAT_OUT)/%.tsv) > $(FLAT_OUT)/summary.txt; \
-	  status=$$?; cat $(FLAT_OUT)/summary.txt; exit $$status
+	@mkdir -p $(REPORTS_OUT)
+	@python3 scripts/flat_summary.py --report $(REPORTS_OUT)/flat_timing.txt $(FLAT_SESSIONS:%=$(FLAT_OUT)/%.tsv) \
+	  > $(FLAT_OUT)/summary.txt; status=$$?; cat $(FLAT_OUT)/summary.txt; exit $$status
 
 # targets of the specification that the sign-off command does not measure
 TARGETS_OUT := $(SCRIPTS_OUT)/targets
