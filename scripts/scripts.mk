@@ -28,7 +28,7 @@ FLAT_ENV = PLATFORM_DIR=$(TARGETS_PLATFORM) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST)
 TARGETS_ENV = TARGETS_LEFS="$(TARGETS_LEFS)" TARGETS_SLICE_DEF=$(TARGETS_SLICE_DEF) TARGETS_TOP_DEF=$(TARGETS_TOP_DEF) \
   TARGETS_UTILIZATION_TOLERANCE=$(TARGETS_UTILIZATION_TOLERANCE) TARGETS_HOLD_PATTERN='$(TARGETS_HOLD_PATTERN)'
 
-.PHONY: flat-timing targets targets-faults slice-utilization channels cell-mix clock-tree slice-ir-drop
+.PHONY: flat-timing budget-check targets targets-faults slice-utilization channels cell-mix clock-tree slice-ir-drop
 
 # flat timing, one session for each mode and corner
 FLAT_OUT := $(SCRIPTS_OUT)/flat
@@ -50,6 +50,46 @@ flat-timing:
 	@mkdir -p $(REPORTS_OUT)
 	@python3 scripts/flat_summary.py --report $(REPORTS_OUT)/flat_timing.txt $(FLAT_SESSIONS:%=$(FLAT_OUT)/%.tsv) \
 	  > $(FLAT_OUT)/summary.txt; status=$$?; cat $(FLAT_OUT)/summary.txt; exit $$status
+
+# slice pin budgets in all eight placements, timed flat, against the slice's own constraints of each mode
+BUDGET_TOP_RUN ?= $(TARGETS_TOP_RUN)
+BUDGET_SLICE_RUN ?= $(TARGETS_SLICE_RUN)
+BUDGET_TOP_NETLIST ?= $(BUDGET_TOP_RUN)/layout/final.v
+BUDGET_TOP_PARASITICS ?= $(BUDGET_TOP_RUN)/parasitics
+BUDGET_SLICE_NETLIST ?= $(BUDGET_SLICE_RUN)/layout/final.v
+BUDGET_SLICE_PARASITICS ?= $(BUDGET_SLICE_RUN)/parasitics
+BUDGET_OUT := $(SCRIPTS_OUT)/budgets
+BUDGET_MODES := func shift
+BUDGET_SESSIONS := func_SS func_FF shift_SS shift_FF
+
+# $(1) mode, $(2) budgets written out port by port
+define budget_limits
+PLATFORM_DIR=$(TARGETS_PLATFORM) FLAT_SLICE_NETLIST=$(BUDGET_SLICE_NETLIST) \
+  BUDGET_SLICE_SDC=constraints/vlsu_slice_$(1).sdc BUDGET_LIMITS=$(2) $(SCRIPTS_STA) scripts/budget_limits.tcl
+endef
+
+# $(1) session, $(2) top SPEF, $(3) table
+define budget_session
+PLATFORM_DIR=$(TARGETS_PLATFORM) FLAT_TOP_NETLIST=$(BUDGET_TOP_NETLIST) FLAT_SLICE_NETLIST=$(BUDGET_SLICE_NETLIST) \
+  FLAT_MODE=$(firstword $(subst _, ,$(1))) FLAT_CORNER=$(lastword $(subst _, ,$(1))) \
+  FLAT_SDC=constraints/pulpit_vlsu_$(firstword $(subst _, ,$(1))).sdc FLAT_TOP_SPEF=$(2) \
+  FLAT_SLICE_SPEF=$(BUDGET_SLICE_PARASITICS)/$(lastword $(subst _, ,$(1))).spef BUDGET_REPORT=$(3) \
+  $(SCRIPTS_STA) scripts/budget_check.tcl
+endef
+
+budget-check:
+	@mkdir -p $(BUDGET_OUT)
+	@$(foreach mode,$(BUDGET_MODES),rm -f $(BUDGET_OUT)/limits_$(mode).sdc; \
+	  $(call budget_limits,$(mode),$(BUDGET_OUT)/limits_$(mode).sdc) > $(BUDGET_OUT)/limits_$(mode).log 2>&1 \
+	    || echo "budget check: the slice's $(mode) constraints could not be read";)
+	@$(foreach session,$(BUDGET_SESSIONS),echo "budget check: $(session), log in $(BUDGET_OUT)/$(session).log"; \
+	  rm -f $(BUDGET_OUT)/$(session).tsv; \
+	  $(call budget_session,$(session),$(BUDGET_TOP_PARASITICS)/$(lastword $(subst _, ,$(session))).spef,$(BUDGET_OUT)/$(session).tsv) \
+	    > $(BUDGET_OUT)/$(session).log 2>&1 || echo "budget check: the $(session) session failed";)
+	@mkdir -p $(REPORTS_OUT)
+	@python3 scripts/budget_summary.py $(foreach mode,$(BUDGET_MODES),--limits $(mode)=$(BUDGET_OUT)/limits_$(mode).sdc) \
+	  --details $(BUDGET_OUT)/pins.tsv $(BUDGET_SESSIONS:%=$(BUDGET_OUT)/%.tsv) > $(REPORTS_OUT)/budget_check.txt; \
+	  status=$$?; cat $(REPORTS_OUT)/budget_check.txt; exit $$status
 
 # targets of the specification that the sign-off command does not measure
 TARGETS_OUT := $(SCRIPTS_OUT)/targets
@@ -118,7 +158,8 @@ targets:
 # Each script must fail on a copy of its input with one value broken, and name that value.
 FAULTS_OUT := $(SCRIPTS_OUT)/faults
 FAULTS := fault-utilization fault-channels fault-slvt fault-hold fault-clock-tree fault-clock-latency fault-ring-stops \
-  fault-ir-drop fault-flat-timing
+  fault-ir-drop fault-flat-timing \
+  fault-budget-check
 .PHONY: $(FAULTS)
 
 # $(1) fault, $(2) command, $(3) line that the failure must print
@@ -180,6 +221,15 @@ fault-flat-timing:
 	python3 scripts/broken_copy.py spef-net $(FLAT_TOP_PARASITICS)/SS.spef $(FAULTS_OUT)/ring_wire.spef 'u_slice_5:dring_outward_in[100]' 200
 	$(call expect_failure,$@,$(call flat_session,func_SS,$(FAULTS_OUT)/ring_wire.spef,$(FLAT_SLICE_PARASITICS)/SS.spef,$(FAULTS_OUT)/func_SS.tsv) \
 	  && python3 scripts/flat_summary.py $(FAULTS_OUT)/func_SS.tsv,FAIL hop 4 -> 5: setup)
+
+# one data-ring wire into the mirrored slice 2 two hundred times as heavy, timed in func at SS alone
+fault-budget-check:
+	@mkdir -p $(FAULTS_OUT)/budgets
+	python3 scripts/broken_copy.py spef-net $(BUDGET_TOP_PARASITICS)/SS.spef $(FAULTS_OUT)/budgets/ring_wire.spef 'u_slice_2:dring_outward_in[100]' 200
+	$(call budget_limits,func,$(FAULTS_OUT)/budgets/limits_func.sdc) > $(FAULTS_OUT)/budgets/limits_func.log 2>&1
+	$(call expect_failure,$@,$(call budget_session,func_SS,$(FAULTS_OUT)/budgets/ring_wire.spef,$(FAULTS_OUT)/budgets/func_SS.tsv) \
+	  && python3 scripts/budget_summary.py --limits func=$(FAULTS_OUT)/budgets/limits_func.sdc \
+	    --details $(FAULTS_OUT)/budgets/pins.tsv $(FAULTS_OUT)/budgets/func_SS.tsv,ps at u_slice_2/dring_outward_in[100])
 
 targets-faults:
 	@passed=0; failed=0; \
