@@ -245,8 +245,18 @@ package vlsu_reference_pkg;
 
     // a store lost in a core reset may have written any part of its words
     function void abandon(store_journal journal);
+      word_index_t all[$];
+      foreach (journal.index[i]) all.push_back(journal.index[i]);
+      abandon_words(journal, all);
+    endfunction
+
+    // or only some of them, when the rest were written before the reset
+    function void abandon_words(store_journal journal, word_index_t dropped[$]);
+      bit lost[word_index_t];
+      foreach (dropped[i]) lost[dropped[i]] = 1;
       foreach (journal.index[i]) begin
         memory_word word;
+        if (!lost.exists(journal.index[i])) continue;
         word = word_at(journal.index[i]);
         for (int k = 0; k < journal.previous[i].values.size(); k++) begin
           word.add(journal.previous[i].values[k]);

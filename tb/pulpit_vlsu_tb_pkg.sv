@@ -23,6 +23,17 @@ package pulpit_vlsu_tb_pkg;
     return (slice < 4) ? 3 - slice : slice - 4;
   endfunction
 
+  // cycles for which a source holds a word for a destination, so that every path is as long as the
+  // farthest pair's
+  function automatic int hold(int source, int destination);
+    int hops;
+    if (source == destination) hops = 1;
+    else if ((source < 4) != (destination < 4)) hops = rank(source) + 2 + rank(destination);
+    else if (rank(destination) > rank(source)) hops = rank(destination) - rank(source);
+    else hops = rank(source) - rank(destination);
+    return 8 + rank(destination) - rank(source) - hops;
+  endfunction
+
   class bench_random;
     bit [63:0] state;
 
@@ -63,6 +74,11 @@ package pulpit_vlsu_tb_pkg;
     int transferred;
     int last_cycle;
     bit abandoned;
+    bit completed;
+
+    // a store's elements as the lanes handed them over
+    int lane_taken;
+    int last_lane_cycle;
     store_journal journal;
     int lane_base[LANES];
 
@@ -75,6 +91,9 @@ package pulpit_vlsu_tb_pkg;
       last_cycle = -1;
       transferred = 0;
       abandoned = 0;
+      completed = 0;
+      lane_taken = 0;
+      last_lane_cycle = -1;
       pending_count = 0;
     endfunction
 
@@ -162,6 +181,11 @@ package pulpit_vlsu_tb_pkg;
     int first_valid[LANES];
     int last_transfer[LANES];
 
+    // store elements of each lane by owner: stores whose elements the lane has yet to hand over, and
+    // handshakes of elements offered ahead of their store
+    operation_record store_owner[LANES][$];
+    int taken_ahead[LANES][$];
+
     // l2 image as the banks hold it
     codeword_t l2[word_index_t];
 
@@ -182,12 +206,21 @@ package pulpit_vlsu_tb_pkg;
     int gap_last[LANES];
     int gaps[LANES];
 
-    // latency of isolated groups, lowest and highest
+    // latency of isolated groups less the destination's rank, lowest and highest
     bit group_latency_check;
     int remote_load_latency[2];
     int local_load_latency[2];
     int remote_store_latency[2];
     int local_store_latency[2];
+
+    // elements of a logged stream of operations, at the cycle of their issue as their arrival
+    // shows it: a load element's lane handshake less 21 + rank, a store element's bank write
+    // less store_offset + rank
+    bit issue_logging;
+    int store_offset;
+    int issue_numbers[$];
+    int issue_cycles[$];
+    int issue_groups[$];
 
     // resets
     int epoch;
@@ -197,6 +230,13 @@ package pulpit_vlsu_tb_pkg;
     int core_reset_rise;
     int core_reset_planned_rise;
     int reads_at_reset;
+    int dropped_complete_writes;
+
+    // banks that answer at their own pace through a reset, which lasts until they have answered
+    bit answer_through_reset;
+    int reads_in_reset;
+    int bank_reads[LANES];
+    bit bank_requesting[LANES];
     realtime core_rise_time;
     int first_seq_ready;
     int first_store_ready;
@@ -244,11 +284,9 @@ package pulpit_vlsu_tb_pkg;
       handshakes = 0;
       done_pulses = 0;
       measuring = 0;
-      group_latency_check = 0;
-      remote_load_latency = '{1000, 0};
-      local_load_latency = '{1000, 0};
-      remote_store_latency = '{1000, 0};
-      local_store_latency = '{1000, 0};
+      clear_latency();
+      issue_logging = 0;
+      store_offset = 0;
       epoch = 0;
       core_reset_active = 0;
       core_reset_pin_low = 0;
@@ -256,6 +294,9 @@ package pulpit_vlsu_tb_pkg;
       core_reset_rise = -100;
       core_reset_planned_rise = -100;
       reads_at_reset = 0;
+      dropped_complete_writes = 0;
+      answer_through_reset = 0;
+      reads_in_reset = 0;
       core_rise_time = 0;
       first_seq_ready = -1;
       first_store_ready = -1;
@@ -330,6 +371,14 @@ package pulpit_vlsu_tb_pkg;
           element_t value;
           word_index_t index;
           lane = e % LANES;
+          if (taken_ahead[lane].size() > 0) begin
+            int taken_at;
+            taken_at = taken_ahead[lane].pop_front();
+            record.lane_taken++;
+            if (taken_at > record.last_lane_cycle) record.last_lane_cycle = taken_at;
+          end else begin
+            store_owner[lane].push_back(record);
+          end
           if (unused_offers[lane].size() > 0) begin
             value = unused_offers[lane].pop_front();
           end else begin
@@ -425,9 +474,25 @@ package pulpit_vlsu_tb_pkg;
       delivery.record.transferred++;
       delivery.record.last_cycle = at;
       if (group_latency_check) begin
-        if (delivery.element.address[5:3] == 3'(lane)) widen(local_load_latency, at - delivery.record.handshake_cycle);
-        else widen(remote_load_latency, at - delivery.record.handshake_cycle);
+        if (delivery.element.address[5:3] == 3'(lane)) begin
+          widen(local_load_latency, at - delivery.record.handshake_cycle - rank(lane));
+        end else begin
+          widen(remote_load_latency, at - delivery.record.handshake_cycle - rank(lane));
+        end
       end
+      if (issue_logging) begin
+        issue_numbers.push_back(delivery.record.number);
+        issue_cycles.push_back(at - 21 - rank(lane));
+        issue_groups.push_back(delivery.element.element / LANES);
+      end
+    endfunction
+
+    function void clear_latency();
+      group_latency_check = 0;
+      remote_load_latency = '{1000, -1000};
+      local_load_latency = '{1000, -1000};
+      remote_store_latency = '{1000, -1000};
+      local_store_latency = '{1000, -1000};
     endfunction
 
     function void widen(ref int bounds[2], input int value);
@@ -438,6 +503,14 @@ package pulpit_vlsu_tb_pkg;
     function void lane_store_transfer(int lane, int at);
       last_progress = at;
       stores_taken[lane]++;
+      if (store_owner[lane].size() > 0) begin
+        operation_record owner;
+        owner = store_owner[lane].pop_front();
+        owner.lane_taken++;
+        owner.last_lane_cycle = at;
+      end else begin
+        taken_ahead[lane].push_back(at);
+      end
       accepted_waiting[lane].push_back(at);
       if (lane == 0 && first_store_transfer < 0 && at > core_reset_rise) first_store_transfer = at;
       if (measuring) store_cycles.push_back(at);
@@ -505,9 +578,17 @@ package pulpit_vlsu_tb_pkg;
             if (group_latency_check) begin
               int lane;
               lane = int'(({index, 3'b000} - {stores[i].op.base[31:3], 3'b000}) >> 3) % LANES;
-              if (lane == bank) widen(local_store_latency, at - stores[i].handshake_cycle);
-              else widen(remote_store_latency, at - stores[i].handshake_cycle);
+              if (lane == bank) widen(local_store_latency, at - stores[i].handshake_cycle - rank(bank));
+              else widen(remote_store_latency, at - stores[i].handshake_cycle - rank(bank));
             end
+            if (issue_logging) begin
+              issue_numbers.push_back(stores[i].number);
+              issue_cycles.push_back(at - store_offset - rank(bank));
+              issue_groups.push_back(int'(({index, 3'b000} - {stores[i].op.base[31:3], 3'b000}) >> 6));
+            end
+
+            // a completed store is kept until its last write
+            if (stores[i].completed && stores[i].pending_count == 0) stores.delete(i);
           end
         end
       end
@@ -539,13 +620,30 @@ package pulpit_vlsu_tb_pkg;
       end
       record = in_flight[id].pop_front();
       done_pulses++;
+      record.completed = 1;
+
+      // A store is complete once its data is queued for the banks, so its pulse follows the last lane
+      // handshake and may come before the last bank write, but no more than 8 cycles after it.
       if (record.op.store) begin
+        if (record.lane_taken < record.elements) begin
+          fail($sformatf("seq_done[%0d] for %s when the lanes had handed over only %0d of its elements", id,
+                         record.describe(), record.lane_taken));
+        end else if (at <= record.last_lane_cycle) begin
+          fail($sformatf("seq_done[%0d] for %s in cycle %0d, not after its last lane handshake in cycle %0d", id,
+                         record.describe(), at, record.last_lane_cycle));
+        end
+        if (record.pending_count > 0) return;
         foreach (stores[i]) begin
           if (stores[i] == record) begin
             stores.delete(i);
             break;
           end
         end
+        if (at - record.last_cycle > 8) begin
+          fail($sformatf("seq_done[%0d] for %s came %0d cycles after its last bank write (at most 8)",
+                         id, record.describe(), at - record.last_cycle));
+        end
+        return;
       end
       if (record.transferred < record.elements) begin
         fail($sformatf("seq_done[%0d] for %s after only %0d of its elements", id, record.describe(),
@@ -634,6 +732,16 @@ package pulpit_vlsu_tb_pkg;
         if (sequencer_queue[waiting].op.store) model.abandon(sequencer_queue[waiting].journal);
       end
       sequencer_queue.delete();
+
+      // the reset drops data still queued for a bank, also of a store already complete
+      foreach (stores[i]) begin
+        if (stores[i].completed) begin
+          word_index_t dropped[$];
+          foreach (stores[i].pending[index]) dropped.push_back(index);
+          model.abandon_words(stores[i].journal, dropped);
+          dropped_complete_writes += stores[i].pending_count;
+        end
+      end
       stores.delete();
       for (int lane = 0; lane < LANES; lane++) begin
         expected[lane].delete();
@@ -641,6 +749,8 @@ package pulpit_vlsu_tb_pkg;
         unused_offers[lane].delete();
         delivered_waiting[lane].delete();
         accepted_waiting[lane].delete();
+        store_owner[lane].delete();
+        taken_ahead[lane].delete();
         expected_total[lane] = 0;
         loads_received[lane] = 0;
       end
@@ -656,10 +766,21 @@ package pulpit_vlsu_tb_pkg;
       first_store_transfer = -1;
     endfunction
 
+    // every read that the banks took has been answered, and no bank sees a request
+    function bit banks_answered();
+      for (int bank = 0; bank < LANES; bank++) begin
+        if (bank_reads[bank] > 0 || bank_requesting[bank]) return 0;
+      end
+      return 1;
+    endfunction
+
     function bit quiet();
       if (sequencer_queue.size() > 0) return 0;
       for (int id = 0; id < IDS; id++) begin
         if (in_flight[id].size() > 0) return 0;
+      end
+      foreach (stores[i]) begin
+        if (stores[i].pending_count > 0) return 0;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (expected[lane].size() > 0) return 0;
@@ -679,6 +800,12 @@ package pulpit_vlsu_tb_pkg;
         end
       end
       $display("STATE [%s] cycle %0d: %s", test, cycle, text);
+      foreach (stores[i]) begin
+        if (stores[i].completed) begin
+          $display("STATE [%s] %s complete, %0d bank writes to come", test, stores[i].describe(),
+                   stores[i].pending_count);
+        end
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         $display("STATE [%s] lane %0d: %0d loads due, %0d store elements to offer, %0d received, %0d taken",
                  test, lane, expected[lane].size(), offers[lane].size(), loads_received[lane], stores_taken[lane]);
@@ -790,6 +917,35 @@ package pulpit_vlsu_tb_pkg;
       end
       $display("RATE %s all %0d boundaries: %0d cycles with fewer than 8 elements, %0d element slots lost",
                what, offsets.size() - 1, total_cycles, total_lost);
+    endfunction
+
+    // Elements per cycle of back-to-back operations, from the first issue cycle of the first to the
+    // last of the last, as the logged arrivals show them. Only the last operation's elements must
+    // be on time for this to hold, since nothing follows them.
+    function real stream_rate(operation_record records[$]);
+      int first;
+      int last;
+      int elements;
+      int first_number;
+      int last_number;
+      first = 1 << 30;
+      last = -(1 << 30);
+      elements = 0;
+      first_number = records[0].number;
+      last_number = records[records.size() - 1].number;
+      foreach (records[r]) elements += records[r].elements;
+      foreach (issue_numbers[i]) begin
+        if (issue_numbers[i] == first_number && issue_cycles[i] < first) first = issue_cycles[i];
+        if (issue_numbers[i] == last_number && issue_cycles[i] > last) last = issue_cycles[i];
+      end
+      if (last < first) return 0.0;
+      return real'(elements) / real'(last - first + 1);
+    endfunction
+
+    function void clear_issue_log();
+      issue_numbers.delete();
+      issue_cycles.delete();
+      issue_groups.delete();
     endfunction
 
     // elements per cycle over the part of a stream between skip_head and skip_tail elements from its ends

@@ -41,15 +41,18 @@ module vlsu_bank_model
       bit ready;
       if (random == null) random = new(64'(bench.seed) + 64'd307 + 64'(BANK) * 64'd53);
 
-      // a core reset finds reads outstanding: answer them late, but before the reset ends
+      // a core reset finds reads outstanding: answer them late, but before the reset ends, unless
+      // the reset waits for the answers
       if (epoch != bench.epoch) begin
         epoch = bench.epoch;
         held_valid = 0;
         bench.reads_at_reset += responses.size();
-        last_due = bench.core_reset_planned_rise - 14;
-        foreach (responses[i]) begin
-          responses[i].due = last_due;
-          last_due++;
+        if (!bench.answer_through_reset) begin
+          last_due = bench.core_reset_planned_rise - 14;
+          foreach (responses[i]) begin
+            responses[i].due = last_due;
+            last_due++;
+          end
         end
       end
 
@@ -76,6 +79,7 @@ module vlsu_bank_model
       // no request is taken while the bench holds a reset, so a random start
       // state's requests before the reset has acted change no memory
       ready = !bench.stimulus_hold && !bench.bank_hold[BANK] && random.chance(bench.bank_ready_percent[BANK]);
+      bench.bank_requesting[BANK] = req_valid === 1'b1;
       req_ready = ready;
       if (ready && req_valid === 1'b1) begin
         if (req_write === 1'b1) begin
@@ -88,7 +92,9 @@ module vlsu_bank_model
           end
           response.word = bench.read_word({req_address, 3'(BANK)});
           response.due = bench.cycle + ACCESS_CYCLES + bench.bank_delay[BANK] + random.range(0, bench.bank_extra_latency);
-          if (bench.core_reset_active && response.due < bench.core_reset_planned_rise - 14) begin
+          if (bench.core_reset_pin_low) bench.reads_in_reset++;
+          if (bench.core_reset_active && !bench.answer_through_reset
+              && response.due < bench.core_reset_planned_rise - 14) begin
             response.due = bench.core_reset_planned_rise - 14;
           end
           if (response.due <= last_due) response.due = last_due + 1;
@@ -103,6 +109,7 @@ module vlsu_bank_model
         held_valid = req_valid === 1'b1;
       end
       held_request = {req_write, req_address, req_data};
+      bench.bank_reads[BANK] = responses.size();
 
     end
   end

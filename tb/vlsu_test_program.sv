@@ -11,6 +11,7 @@ module vlsu_test_program
   localparam int POWER_UP_RESET_CYCLES = 12;
   localparam int STARVED_LOAD_LIMIT = 300;
   localparam int LOAD_LATENCY_LIMIT = 26;
+  localparam int LATE_ANSWER = 12;
 
   string test = "workload";
   int seed = 1;
@@ -216,6 +217,32 @@ module vlsu_test_program
     bench.core_reset_active = 0;
   endtask
 
+  // A core reset that lasts until the banks, which go on taking reads until bank_req_valid falls, have
+  // answered every read at their own pace. rst_n rises a cycle after the last answer.
+  task automatic core_reset_answered(int minimum, output int length);
+    int start;
+    int answered;
+    @(negedge clk);
+    rst_n = 0;
+    bench.answer_through_reset = 1;
+    bench.core_reset_begin(bench.cycle, minimum);
+    start = bench.cycle;
+    answered = 0;
+    while (bench.cycle < start + minimum || answered < 2) begin
+      @(negedge clk);
+      answered = bench.banks_answered() ? answered + 1 : 0;
+      if (bench.cycle - start > 200) begin
+        bench.fail("the banks still held reads 200 cycles into the core reset");
+        break;
+      end
+    end
+    rst_n = 1;
+    length = bench.cycle - start;
+    bench.core_reset_end(bench.cycle, $realtime);
+    bench.core_reset_active = 0;
+    bench.answer_through_reset = 0;
+  endtask
+
   // end of every run
   task automatic finish_run(bit check_counters = 1);
     bit [31:0] value;
@@ -411,24 +438,31 @@ module vlsu_test_program
     set_control(CONTROL_RESET);
   endtask
 
-  // a short load behind a full-rate stream of stores that fills the data ring
+  // A short load ahead of a full-rate stream of stores that fills the data ring. On time, its elements
+  // never meet the store data in a slot. A bank that answers the load late makes its words late, and
+  // they then wait for slots that the store data fills.
   task automatic starvation_pattern(int first_region, int stores, output int load_cycles,
-                                    input int probe_offset = 2, int probe_length = 8, int store_offset = 5);
+                                    input int probe_offset = 2, int probe_length = 8, int store_offset = 5,
+                                    int late_bank = -1, int late_cycles = 0);
     operation_record probe;
     bench.all_ready();
+    if (late_bank >= 0) bench.bank_delay[late_bank] = late_cycles;
     probe = load(region(first_region) + 32'(probe_offset * 8), 8, probe_length);
     for (int i = 0; i < stores; i++) begin
       void'(store(region(first_region + 1 + i) + 32'(store_offset * 8), 8, 1024));
     end
     wait_quiet();
+    bench.all_ready();
     load_cycles = probe.last_cycle - probe.handshake_cycle;
   endtask
 
-  // Isolated groups on an idle unit: every remote bank and lane pair takes as long as the farthest,
-  // 24 cycles for a load, and every remote store element reaches its bank after one common delay.
-  // Three rounds of the eight alignments use every bank-queue and command-queue entry in turn.
+  // Isolated groups on an idle unit: a lane of rank r receives from every bank, its own included,
+  // 21 + r cycles after the handshake, and store data reaches a bank of rank r after one common
+  // delay plus r, from every lane. Three rounds of the eight alignments use every bank-queue and
+  // command-queue entry in turn.
   task automatic isolated_groups(int first_region);
     bench.all_ready();
+    bench.clear_latency();
     bench.group_latency_check = 1;
     for (int round = 0; round < 3; round++) begin
       for (int offset = 0; offset < LANES; offset++) begin
@@ -447,25 +481,24 @@ module vlsu_test_program
       end
     end
     bench.group_latency_check = 0;
-    $display("NOTE [%s] isolated groups: remote loads %0d to %0d cycles, local loads %0d to %0d; remote stores reach the bank after %0d to %0d cycles, local stores %0d to %0d",
+    $display("NOTE [%s] isolated groups, cycles less the destination's rank: remote loads %0d to %0d, local loads %0d to %0d; remote stores reach the bank after %0d to %0d, local stores %0d to %0d",
              test, bench.remote_load_latency[0], bench.remote_load_latency[1], bench.local_load_latency[0],
              bench.local_load_latency[1], bench.remote_store_latency[0], bench.remote_store_latency[1],
              bench.local_store_latency[0], bench.local_store_latency[1]);
-    if (bench.remote_load_latency[0] != 24 || bench.remote_load_latency[1] != 24) begin
-      bench.fail($sformatf("remote load elements took %0d to %0d cycles, not the farthest pair's 24",
+    if (bench.remote_load_latency[0] != 21 || bench.remote_load_latency[1] != 21) begin
+      bench.fail($sformatf("remote load elements took %0d to %0d cycles beyond the lane's rank, not 21",
                            bench.remote_load_latency[0], bench.remote_load_latency[1]));
     end
-    if (bench.local_load_latency[1] > 24) begin
-      bench.fail($sformatf("local load elements took up to %0d cycles, more than a remote pair's 24",
-                           bench.local_load_latency[1]));
+    if (bench.local_load_latency[0] != 21 || bench.local_load_latency[1] != 21) begin
+      bench.fail($sformatf("local load elements took %0d to %0d cycles beyond the lane's rank, not 21",
+                           bench.local_load_latency[0], bench.local_load_latency[1]));
     end
-    if (bench.remote_store_latency[0] != bench.remote_store_latency[1]) begin
-      bench.fail($sformatf("remote store elements reached their banks after %0d to %0d cycles, not one common delay",
-                           bench.remote_store_latency[0], bench.remote_store_latency[1]));
-    end
-    if (bench.local_store_latency[1] > bench.remote_store_latency[0]) begin
-      bench.fail($sformatf("local store elements took up to %0d cycles, more than a remote pair's %0d",
-                           bench.local_store_latency[1], bench.remote_store_latency[0]));
+    if (bench.remote_store_latency[0] != bench.remote_store_latency[1]
+        || bench.local_store_latency[0] != bench.local_store_latency[1]
+        || bench.local_store_latency[0] != bench.remote_store_latency[0]) begin
+      bench.fail($sformatf("store elements reached their banks %0d to %0d cycles (remote) and %0d to %0d (local) beyond the bank's rank, not one common delay",
+                           bench.remote_store_latency[0], bench.remote_store_latency[1],
+                           bench.local_store_latency[0], bench.local_store_latency[1]));
     end
   endtask
 
@@ -661,6 +694,7 @@ module vlsu_test_program
     bit [31:0] base;
     bit [31:0] value;
     int offsets[16] = '{1, 0, 0, 1, 7, 0, 0, 7, 3, 4, 4, 3, 2, 6, 6, 2};
+    int slow_banks[2] = '{0, 5};
     bench.all_ready();
 
     // load, dependent store, load of the stored range, and a second store behind the first
@@ -688,6 +722,20 @@ module vlsu_test_program
       void'(load(base, 64, 8));
     end
     wait_quiet();
+
+    // The message model's case: a load of a word whose request waits at a slow bank behind eight reads
+    // outstanding, then a store to that word, whose data reaches the bank queue behind the request.
+    // The data must not leave ahead of the request, so the load returns the old value.
+    foreach (slow_banks[i]) begin
+      bench.all_ready();
+      bench.bank_delay[slow_banks[i]] = 40;
+      base = region(70 + i) + 32'(8 * slow_banks[i]);
+      void'(load(base, 64, 2 * LANES));
+      void'(store(base + 32'(15 * 64), 64, 1));
+      void'(load(base + 32'(15 * 64), 64, 1));
+      wait_quiet();
+    end
+    bench.all_ready();
 
     // ids used again while an operation of that id is in flight
     void'(load(region(21), 8, 1024, 1));
@@ -781,10 +829,53 @@ module vlsu_test_program
     finish_run();
   endtask
 
+  // review case R2: a load at word offset 1, then a store at offset 7, each of 32 groups, with every
+  // bank busy for 12 cycles during the load. At slice s the load's late words for lane s - 1 and the
+  // store's on-time words for bank s - 1 fall due together, and none may be lost. Each round starts
+  // the busy cycles later; the count is of load elements that became due with the store's.
+  task automatic late_load_meets_store(int first_region, output int met);
+    met = 0;
+    for (int round = 0; round < 4; round++) begin
+      operation_record first;
+      int base_cycle;
+      int latest;
+      bench.all_ready();
+      bench.clear_issue_log();
+      bench.issue_logging = 1;
+      first = load(region(first_region) + 32'(round * 'h4000 + 8), 8, 32 * LANES);
+      void'(store(region(first_region + 1) + 32'(round * 'h4000 + 7 * 8), 8, 32 * LANES));
+      while (first.handshake_cycle < 0) @(negedge clk);
+      while (bench.cycle < first.handshake_cycle + 12 + 6 * round) @(negedge clk);
+      for (int bank = 0; bank < LANES; bank++) bench.bank_hold[bank] = 1;
+      cycles(12);
+      for (int bank = 0; bank < LANES; bank++) bench.bank_hold[bank] = 0;
+      wait_quiet();
+      bench.issue_logging = 0;
+
+      // lateness against the load's first group
+      base_cycle = 1 << 30;
+      foreach (bench.issue_numbers[i]) begin
+        if (bench.issue_numbers[i] == first.number && bench.issue_cycles[i] < base_cycle) base_cycle = bench.issue_cycles[i];
+      end
+      latest = 0;
+      foreach (bench.issue_numbers[i]) begin
+        if (bench.issue_numbers[i] == first.number) begin
+          int late;
+          late = bench.issue_cycles[i] - base_cycle - bench.issue_groups[i];
+          if (late > latest) latest = late;
+          if (late > 0 && bench.issue_groups[i] + late >= 32) met++;
+        end
+      end
+      $display("NOTE [%s] R2 round %0d: load elements up to %0d cycles late, %0d in all due with the store's words",
+               test, round, latest, met);
+    end
+  endtask
+
   // run 5: back-pressure from banks and lanes
   task automatic test_backpressure();
     operation_record previous;
     int bounced;
+    int met;
     command_queue_fill(70);
     bench.back_pressure(70, 70, 70, 5, 20);
     for (int i = 0; i < 40; i++) begin
@@ -817,6 +908,10 @@ module vlsu_test_program
 
     // each round leaves two local words waiting, so four take the bank port's buffer all round
     for (int round = 0; round < 4; round++) bounce_pattern(32 + 3 * round, bounced, 0, 3, 0, 3, 3);
+
+    late_load_meets_store(50, met);
+    $display("FIGURE r2_load_elements_due_with_store %0d", met);
+    if (met == 0) bench.fail("no late load element fell due with the store's words (review case R2 not reached)");
     finish_run();
   endtask
 
@@ -883,6 +978,8 @@ module vlsu_test_program
     register_access write_during;
     operation_record first_operation;
     operation_record previous;
+    operation_record complete;
+    int dropped;
 
     // first reset: loads and stores in flight, a register read in progress, fresh stimulus at the end
     set_control(32'h41);
@@ -894,14 +991,15 @@ module vlsu_test_program
     void'(load(region(1) + 32'h100, 8, 200));
     wait_sent();
 
-    // lanes 3 and 5 stall, so their skew buffers hold elements that the reset must forget
-    bench.lane_load_hold[3] = 1;
-    bench.lane_load_hold[5] = 1;
-    cycles(40);
-    if (bench.quiet()) bench.fail("nothing was in flight at the first core reset");
+    // Lanes 3 and 5 stall a reg_clk cycle before the reset, so their skew buffers hold elements that
+    // the reset must forget, while the banks are still answering reads. Issue stops for their
+    // credits only about 20 groups later.
     in_progress = queue_access(0, CONTROL, 0);
     while (in_progress.start_cycle == 0 && !in_progress.done) @(negedge reg_clk);
+    bench.lane_load_hold[3] = 1;
+    bench.lane_load_hold[5] = 1;
     @(negedge reg_clk);
+    if (bench.quiet()) bench.fail("nothing was in flight at the first core reset");
     fork
       core_reset(120, 4);
       begin
@@ -1000,6 +1098,71 @@ module vlsu_test_program
                       $sformatf("after a write performed %0d cycles before a core reset", performed_delays[i]));
       cycles(40);
     end
+
+    // A store completes while its data for bank 2 waits at the held bank. The core reset drops that
+    // data, so the bank never writes those words, and a load after the reset finds the old values.
+    bench.all_ready();
+    bench.bank_hold[2] = 1;
+    complete = store(region(50), 8, 2 * LANES);
+    wait_sent();
+    cycles(100);
+    if (!complete.completed || complete.pending_count != 2) begin
+      bench.fail($sformatf("the store whose bank 2 data was held completed: %0d, with %0d writes to come (expected 1 and 2)",
+                           complete.completed, complete.pending_count));
+    end
+    cycles(4);
+    dropped = bench.dropped_complete_writes;
+    core_reset(8, 0);
+    bench.bank_hold[2] = 0;
+    dropped = bench.dropped_complete_writes - dropped;
+    void'(load(region(50), 8, 2 * LANES));
+    wait_quiet();
+    for (int e = 0; e < 2 * LANES; e++) begin
+      word_index_t index;
+      index = word_index(region(50) + 32'(8 * e));
+      if (index[2:0] == 3'd2 && bench.read_word(index) != bench.model.initial_word(index)) begin
+        bench.fail($sformatf("bank 2 word at byte %08h was written after the core reset dropped its data",
+                             {index, 3'b000}));
+      end
+    end
+    $display("NOTE [%s] core reset after a complete store: %0d of its writes dropped", test, dropped);
+    if (dropped != 2) bench.fail($sformatf("the core reset dropped %0d writes of the complete store, not 2", dropped));
+
+    // Core resets in a load stream whose banks answer 8 to 10 cycles after the request and go on
+    // taking reads until bank_req_valid falls. Each reset lasts until the last answer, and the load
+    // sent in its first cycle out of reset must take no answer to a read from before it.
+    for (int round = 0; round < 3; round++) begin
+      operation_record stream;
+      operation_record after;
+      int length;
+      int reads;
+      bench.all_ready();
+      for (int bank = 0; bank < LANES; bank++) bench.bank_delay[bank] = 4;
+      bench.bank_extra_latency = 2;
+      stream = load(region(60 + round) + 32'(8 * round), 8, 1024);
+      while (stream.handshake_cycle < 0) @(negedge clk);
+      cycles(30 + 5 * round);
+      reads = bench.reads_in_reset;
+      fork
+        core_reset_answered(4, length);
+        begin
+          // an operation handed over before seq_ready falls would be lost with the reset
+          @(negedge clk);
+          while (bench.seq_ready_seen !== 1'b0) @(negedge clk);
+          after = load(region(64 + round) + 32'(8 * (7 - round)), 8, 8 * LANES);
+        end
+      join
+      reads = bench.reads_in_reset - reads;
+      wait_quiet();
+      $display("NOTE [%s] core reset %0d in a load stream: %0d reads taken after rst_n fell, rst_n low for %0d cycles, load after it handed over in cycle %0d, seq_ready high in %0d",
+               test, round, reads, length, after.handshake_cycle, bench.first_seq_ready);
+      if (reads == 0) bench.fail($sformatf("no bank took a read after rst_n fell in core reset %0d", round));
+      if (after.handshake_cycle != bench.first_seq_ready) begin
+        bench.fail($sformatf("sequencer transfer at cycle %0d after core reset %0d, seq_ready first high at %0d",
+                             after.handshake_cycle, round, bench.first_seq_ready));
+      end
+    end
+    bench.all_ready();
     finish_run();
   endtask
 
@@ -1112,12 +1275,12 @@ module vlsu_test_program
     void'(load(region(3) + 32'h08, 0, 3));
     wait_quiet();
     check_ecc_counters("after faulty words");
-    starvation_pattern(10, 3, load_cycles);
+    starvation_pattern(10, 3, load_cycles, 1, 1, 1, 1, LATE_ANSWER);
     bounce_pattern(20, bounced);
     cycles(20);
     read_register(WAIT_EVENTS, value);
     $display("NOTE [%s] WAIT_EVENTS %0d before clearing", test, value);
-    if (value == 0) bench.fail("WAIT_EVENTS did not count behind the store stream");
+    if (value == 0) bench.fail("WAIT_EVENTS did not count while a late element waited behind the store stream");
     read_register(BOUNCES, value);
     $display("NOTE [%s] BOUNCES %0d before clearing", test, value);
     if (value == 0 || bounced == 0) bench.fail("BOUNCES did not count while two legs fed a stalled lane");
@@ -1147,44 +1310,53 @@ module vlsu_test_program
     finish_run();
   endtask
 
-  // run 12: a load kept off the data ring by a full-rate store stream
+  // run 12: a load ahead of a full-rate store stream, on time and made late by its bank
   task automatic test_starvation();
     int round_lanes[2] = '{2, 3};
     int round_banks[2] = '{1, 0};
     int round_release[2] = '{16, 14};
     int load_cycles;
+    int waited;
     bit [31:0] value;
+
+    // on time: every element of the load reaches its lane 21 + rank cycles after the handshake, and
+    // nothing waits
+    bench.clear_latency();
+    bench.group_latency_check = 1;
     starvation_pattern(1, 6, load_cycles);
+    bench.group_latency_check = 0;
     cycles(20);
     read_register(WAIT_EVENTS, value);
     $display("FIGURE starved_load_cycles %0d", load_cycles);
-    $display("NOTE [%s] WAIT_EVENTS %0d with wait_limit 8", test, value);
-    if (load_cycles > STARVED_LOAD_LIMIT) begin
-      bench.fail($sformatf("the load behind the store stream took %0d cycles (limit %0d)",
-                           load_cycles, STARVED_LOAD_LIMIT));
+    $display("NOTE [%s] load ahead of the store stream: %0d to %0d cycles beyond the lane's rank, WAIT_EVENTS %0d",
+             test, bench.remote_load_latency[0], bench.remote_load_latency[1], value);
+    if (bench.remote_load_latency[0] != 21 || bench.remote_load_latency[1] != 21 || load_cycles != 24) begin
+      bench.fail($sformatf("the load ahead of the store stream took %0d to %0d cycles beyond the lane's rank and %0d in all, not 21 and 24",
+                           bench.remote_load_latency[0], bench.remote_load_latency[1], load_cycles));
     end
-    if (value == 0) bench.fail("WAIT_EVENTS did not count while the load waited for a ring slot");
+    if (value != 0) bench.fail($sformatf("WAIT_EVENTS counted %0d with every element on time", value));
 
-    // Lane 0's single element from bank b waits behind lane 7's stores into bank 0, whose data passes
-    // the stop of bank b in slot 0 on both legs. Only that slice can ask for the pause, which banks 1
-    // to 6 must each do; the far-end slices are never passed by store data.
+    // Lane 0's single element from bank b, answered LATE_ANSWER cycles late, meets lane 7's stores
+    // into bank 0, whose data passes the stop of bank b in slot 0 on both legs. Only that slice can
+    // ask for the pause, which banks 1 to 6 must each do.
     for (int bank = 1; bank <= 6; bank++) begin
       write_register(WAIT_EVENTS, 0);
-      starvation_pattern(30 + 6 * bank, 4, load_cycles, bank, 1, 1);
+      starvation_pattern(30 + 6 * bank, 4, load_cycles, bank, 1, 1, bank, LATE_ANSWER);
       cycles(20);
       read_register(WAIT_EVENTS, value);
-      $display("NOTE [%s] lane 0 from bank %0d behind the stores: %0d cycles, WAIT_EVENTS %0d", test, bank,
-               load_cycles, value);
+      $display("NOTE [%s] lane 0 from bank %0d, answered %0d cycles late, behind the stores: %0d cycles, WAIT_EVENTS %0d",
+               test, bank, LATE_ANSWER, load_cycles, value);
       if (load_cycles > STARVED_LOAD_LIMIT || value == 0) begin
-        bench.fail($sformatf("lane 0's element from bank %0d behind the store stream took %0d cycles (limit %0d) with %0d wait events",
+        bench.fail($sformatf("lane 0's late element from bank %0d behind the store stream took %0d cycles (limit %0d) with %0d wait events",
                              bank, load_cycles, STARVED_LOAD_LIMIT, value));
       end
 
-      // the element was held at its bank for all it took beyond the 24 cycles of every remote pair,
-      // and only its last cycles past wait_limit count
-      if (value != load_cycles - 24 - 8) begin
-        bench.fail($sformatf("lane 0's element from bank %0d waited %0d cycles beyond 24, but WAIT_EVENTS is %0d, not %0d",
-                             bank, load_cycles - 24, value, load_cycles - 24 - 8));
+      // The hold absorbs that much of the late answer, and the word waits in its buffer for the rest
+      // of what it took beyond 24 cycles. Only the cycles from the eighth of that wait count.
+      waited = load_cycles - 24 - (LATE_ANSWER - hold(bank, 0));
+      if (value != waited - 7) begin
+        bench.fail($sformatf("lane 0's element from bank %0d waited %0d cycles for a slot, but WAIT_EVENTS is %0d, not %0d",
+                             bank, waited, value, waited - 7));
       end
     end
 
@@ -1239,21 +1411,21 @@ module vlsu_test_program
   endtask
 
   // Store elements of the given stores, in sequence order, as their banks took them. On time, every
-  // remote element of a group reaches its bank in one cycle, so an element later than the first of
-  // its group waited on the way, and a group whose first remote element comes more than a cycle
+  // element of a group, the local one included, reaches bank b 16 + rank(b) cycles after issue, so
+  // its write cycle less the bank's rank is the same for the whole group. An element later than
+  // its group's earliest waited on the way, and a group whose earliest comes more than a cycle
   // after the previous group's was issued that much later.
-  task automatic store_timing(operation_record records[$], input string name);
+  task automatic store_timing(operation_record records[$], input string name, output int late_elements,
+                             output int stall_cycles);
     int first_write[$];
-    int late_elements;
     int late_cycles;
     int latest;
-    int stall_cycles;
     int groups;
     groups = 0;
     foreach (records[r]) groups += (records[r].elements + LANES - 1) / LANES;
     for (int g = 0; g < groups; g++) first_write.push_back(-1);
 
-    // first remote write of each group, then the elements behind it
+    // earliest write of each group, then the elements behind it
     for (int pass = 0; pass < 2; pass++) begin
       late_elements = 0;
       late_cycles = 0;
@@ -1262,21 +1434,19 @@ module vlsu_test_program
         int base_group;
         int element;
         int group;
+        int at;
         base_group = 0;
+        at = bench.write_log[i].at - rank(bench.write_log[i].bank);
         foreach (records[r]) begin
           if (records[r].number == bench.write_log[i].number) begin
             element = int'((bench.write_log[i].address - {records[r].op.base[31:3], 3'b000}) >> 3);
             group = base_group + element / LANES;
-            if (element % LANES != bench.write_log[i].bank) begin
-              if (pass == 0) begin
-                if (first_write[group] < 0 || bench.write_log[i].at < first_write[group]) begin
-                  first_write[group] = bench.write_log[i].at;
-                end
-              end else if (bench.write_log[i].at > first_write[group]) begin
-                late_elements++;
-                late_cycles += bench.write_log[i].at - first_write[group];
-                if (bench.write_log[i].at - first_write[group] > latest) latest = bench.write_log[i].at - first_write[group];
-              end
+            if (pass == 0) begin
+              if (first_write[group] < 0 || at < first_write[group]) first_write[group] = at;
+            end else if (at > first_write[group]) begin
+              late_elements++;
+              late_cycles += at - first_write[group];
+              if (at - first_write[group] > latest) latest = at - first_write[group];
             end
           end
           base_group += (records[r].elements + LANES - 1) / LANES;
@@ -1297,11 +1467,20 @@ module vlsu_test_program
     $display("FIGURE %s_issue_stall_cycles %0d", name, stall_cycles);
   endtask
 
-  // review case C2: a load at word offset 5, then a store at offset 1, whose store data for bank 7
-  // meets the load's elements for lane 7 in slot 7
+  task automatic check_store_timing(string name, int late, int stalls, bit [31:0] waits);
+    if (late != 0 || stalls != 0 || waits != 0) begin
+      bench.fail($sformatf("review case %s: %0d store elements late, issue stalled %0d cycles, WAIT_EVENTS %0d (all 0 on time)",
+                           name, late, stalls, waits));
+    end
+  endtask
+
+  // review case C2: a load at word offset 5, then a store at offset 1, whose data for bank 7 passes
+  // the stops where the load's elements for lane 7 go into slot 7; the two kinds never meet on time
   task automatic test_review_c2();
     operation_record stores[$];
     bit [31:0] waits;
+    int late;
+    int stalls;
     bench.all_ready();
     for (int lane = 0; lane < LANES; lane++) bench.offer_ahead(lane, STORE_BUFFER_ELEMENTS);
     cycles(200);
@@ -1310,17 +1489,20 @@ module vlsu_test_program
     stores.push_back(store(region(2) + 32'h08, 8, 1024));
     wait_quiet();
     bench.write_logging = 0;
-    store_timing(stores, "c2");
+    store_timing(stores, "c2", late, stalls);
     read_register(WAIT_EVENTS, waits);
     $display("FIGURE c2_wait_events %0d", waits);
+    check_store_timing("C2", late, stalls, waits);
     finish_run();
   endtask
 
-  // review case C3: a store at word offset 7, then one at offset 1, whose commands for bank 0 queue
-  // behind the first store's held commands for bank 6 in lane 7
+  // review case C3: a store at word offset 7, then one at offset 1; lane 7's commands for bank 0 leave
+  // the command queue on time behind the first store's commands for bank 6
   task automatic test_review_c3();
     operation_record stores[$];
     bit [31:0] waits;
+    int late;
+    int stalls;
     bench.all_ready();
     for (int lane = 0; lane < LANES; lane++) bench.offer_ahead(lane, STORE_BUFFER_ELEMENTS);
     cycles(200);
@@ -1329,14 +1511,16 @@ module vlsu_test_program
     stores.push_back(store(region(2) + 32'h08, 8, 1024));
     wait_quiet();
     bench.write_logging = 0;
-    store_timing(stores, "c3");
+    store_timing(stores, "c3", late, stalls);
     read_register(WAIT_EVENTS, waits);
     $display("FIGURE c3_wait_events %0d", waits);
+    check_store_timing("C3", late, stalls, waits);
     finish_run();
   endtask
 
-  // review case C4: one group at word offset 1, then one at offset 7 in the next cycle, whose
-  // request from bank 7 to lane 0 waits behind the first group's held request for lane 6
+  // review case C4: one group at word offset 1, then one at offset 7 in the next cycle, whose request
+  // from bank 7 to lane 0 follows the first group's request for lane 6 in the bank queue. Both
+  // farthest pairs take 24 cycles, as on an idle unit.
   task automatic test_review_c4();
     operation_record first;
     operation_record second;
@@ -1355,10 +1539,116 @@ module vlsu_test_program
     second_latency = bench.last_transfer[0] - second.handshake_cycle;
     $display("FIGURE c4_first_load_latency_cycles %0d", first_latency);
     $display("FIGURE c4_second_load_latency_cycles %0d", second_latency);
-    if (first_latency > LOAD_LATENCY_LIMIT || second_latency > LOAD_LATENCY_LIMIT) begin
-      bench.fail($sformatf("bank 0 to lane 7 took %0d cycles and bank 7 to lane 0 behind it %0d, above the limit of %0d",
+    if (first_latency != 24 || second_latency != 24) begin
+      bench.fail($sformatf("bank 0 to lane 7 took %0d cycles and bank 7 to lane 0 behind it %0d, not 24 (limit %0d)",
                            first_latency, second_latency, LOAD_LATENCY_LIMIT));
     end
+    finish_run();
+  endtask
+
+  // The common delay from the handshake to a bank write, less the bank's rank, of an isolated store
+  // group at each alignment, which turns the bank writes of a stream into issue cycles.
+  task automatic calibrate_store_offset(int first_region);
+    bench.all_ready();
+    bench.clear_latency();
+    bench.group_latency_check = 1;
+    for (int offset = 0; offset < LANES; offset++) begin
+      for (int lane = 0; lane < LANES; lane++) bench.offer_ahead(lane, 1);
+      cycles(12);
+      void'(store(region(first_region) + 32'(offset * 'h100 + offset * 8), 8, LANES));
+      wait_quiet();
+    end
+    bench.group_latency_check = 0;
+    if (bench.remote_store_latency[0] != bench.remote_store_latency[1]
+        || bench.local_store_latency[0] != bench.remote_store_latency[0]
+        || bench.local_store_latency[1] != bench.remote_store_latency[0]) begin
+      bench.fail($sformatf("isolated store elements reached their banks %0d to %0d cycles (remote) and %0d to %0d (local) beyond the bank's rank, not one common delay",
+                           bench.remote_store_latency[0], bench.remote_store_latency[1],
+                           bench.local_store_latency[0], bench.local_store_latency[1]));
+    end
+    bench.store_offset = bench.remote_store_latency[0];
+    $display("NOTE [%s] an isolated store element reaches bank b %0d + rank(b) cycles after its handshake", test,
+             bench.store_offset);
+  endtask
+
+  // Back-to-back unit-stride operations of the given kinds, word offsets and groups, sent at once
+  // on an idle unit; gives their elements per cycle and the wait events they caused. The lanes hand
+  // over the store data beforehand, since a store that issues with its data arriving starts each
+  // group with the lanes whose credits come back first.
+  task automatic stream(string name, bit kinds[$], int offsets[$], int groups, int first_region,
+                        output real elements_per_cycle, output int waits);
+    operation_record records[$];
+    bit [31:0] value;
+    int store_groups;
+    bench.all_ready();
+    store_groups = 0;
+    foreach (kinds[i]) store_groups += kinds[i] ? groups : 0;
+    for (int lane = 0; lane < LANES; lane++) bench.offer_ahead(lane, store_groups);
+    cycles(store_groups + 20);
+    write_register(WAIT_EVENTS, 0);
+    bench.clear_issue_log();
+    bench.issue_logging = 1;
+    foreach (kinds[i]) begin
+      bit [31:0] base;
+      base = region(first_region) + 32'(i * 'h4000 + offsets[i] * 8);
+      if (kinds[i]) records.push_back(store(base, 8, groups * LANES));
+      else records.push_back(load(base, 8, groups * LANES));
+    end
+    wait_quiet();
+    bench.issue_logging = 0;
+    cycles(20);
+    read_register(WAIT_EVENTS, value);
+    waits = int'(value);
+    elements_per_cycle = bench.stream_rate(records);
+    $display("FIGURE %s_elements_per_cycle %0.3f", name, elements_per_cycle);
+    $display("FIGURE %s_wait_events %0d", name, waits);
+  endtask
+
+  // review case R1: store, load, store at rotations 3, 1, 3, and mixes of stores and loads at
+  // changing rotation, all at eight elements a cycle with nothing waiting
+  task automatic test_review_r1();
+    real rate;
+    int waits;
+    calibrate_store_offset(90);
+    stream("r1_sls", '{1, 0, 1}, '{3, 1, 3}, 32, 1, rate, waits);
+    check_stream("R1 store, load, store at rotations 3, 1, 3", rate, waits);
+    stream("r1_slll", '{1, 0, 0, 0}, '{0, 1, 7, 2}, 32, 2, rate, waits);
+    check_stream("R1 a store and three loads at rotations 0, 1, 7, 2", rate, waits);
+    stream("r1_alternating", '{1, 0, 1, 0, 1, 0, 1, 0}, '{5, 2, 7, 0, 3, 6, 1, 4}, 16, 3, rate, waits);
+    check_stream("R1 eight alternating stores and loads of 16 groups", rate, waits);
+    stream("r1_lsls", '{0, 1, 0, 1, 0}, '{1, 3, 7, 2, 4}, 32, 4, rate, waits);
+    check_stream("R1 loads and stores in turn at rotations 1, 3, 7, 2, 4", rate, waits);
+
+    // with wait_limit 1 a single cycle in which a due word stays behind raises waiting
+    set_control(32'h11);
+    stream("r1_alternating_limit_1", '{1, 0, 1, 0, 1, 0, 1, 0}, '{5, 2, 7, 0, 3, 6, 1, 4}, 16, 5, rate, waits);
+    check_stream("R1 eight alternating stores and loads of 16 groups with wait_limit 1", rate, waits);
+    set_control(CONTROL_RESET);
+    finish_run();
+  endtask
+
+  task automatic check_stream(string what, real rate, int waits);
+    if (rate < 8.0) bench.fail($sformatf("%s: %0.3f elements per cycle, not 8", what, rate));
+    if (waits != 0) bench.fail($sformatf("%s: WAIT_EVENTS %0d with every element on time", what, waits));
+  endtask
+
+  // review case R4: twelve back-to-back loads of 10 groups keep the rate, and of 8 groups, whose ids
+  // are not free again in time, fall below it
+  task automatic test_review_r4();
+    real rate;
+    int waits;
+    bit kinds[$];
+    int offsets[$];
+    for (int i = 0; i < 12; i++) begin
+      kinds.push_back(0);
+      offsets.push_back((3 * i + 1) % LANES);
+    end
+    stream("r4_groups_10", kinds, offsets, 10, 1, rate, waits);
+    check_stream("R4 loads of 10 groups", rate, waits);
+    stream("r4_groups_8", kinds, offsets, 8, 2, rate, waits);
+    if (rate >= 8.0) bench.fail($sformatf("R4 loads of 8 groups ran at %0.3f elements per cycle, though their ids are busy too long for 8",
+                                           rate));
+    if (waits != 0) bench.fail($sformatf("R4 loads of 8 groups: WAIT_EVENTS %0d with every element on time", waits));
     finish_run();
   endtask
 
@@ -1401,6 +1691,8 @@ module vlsu_test_program
       "review_c2": test_review_c2();
       "review_c3": test_review_c3();
       "review_c4": test_review_c4();
+      "review_r1": test_review_r1();
+      "review_r4": test_review_r4();
       default: begin
         bench.fail($sformatf("no test named %s", test));
         bench.end_run();
