@@ -1,4 +1,4 @@
-# the sustained-rate report from the log of the bench's workload run
+# the sustained-rate report from the logs of the bench's workload run and the review runs R1 and R4
 
 function figure(name) {
   if (!(name in figures)) {
@@ -7,6 +7,8 @@ function figure(name) {
   }
   return figures[name]
 }
+
+FNR == 1 { logs[FILENAME] = "no verdict" }
 
 /^FIGURE / { figures[$2] = $3 }
 
@@ -22,10 +24,11 @@ function figure(name) {
   totals[$2] = sprintf("  %-9s %-11s %-13s %12s %11s\n", "all", "", "", $6, $13)
 }
 
-/^BENCH PASS/ { passed = 1 }
+/^BENCH PASS/ { logs[FILENAME] = "passed" }
+/^BENCH FAIL/ { logs[FILENAME] = "failed" }
 
 END {
-  printf "Sustained rate, from the bench's workload run (%s)\n\n", run
+  printf "Sustained rate, from the bench's workload run (+test=workload, %s)\n\n", run
   printf "  load rate            %s elements per cycle (target 8), operations 9 to 15 of 16\n", figure("load_elements_per_cycle")
   printf "  store rate           %s elements per cycle (target 8), operations 5 to 11 of 12,\n", figure("store_elements_per_cycle")
   printf "                       the lower of %s at the lane ports and %s as bank writes\n", \
@@ -38,13 +41,30 @@ END {
   printf "as bank writes.\n\n"
   header = sprintf("  %-9s %-11s %-13s %12s %11s\n", "boundary", "operations", "word offsets", "short cycles", "slots lost")
   printf "Loads\n%s%s%s\n", header, rows["load"], totals["load"]
-  printf "Stores\n%s%s%s", header, rows["store"], totals["store"]
-  if (!passed) {
-    print "the workload run did not pass" > "/dev/stderr"
+  printf "Stores\n%s%s%s\n", header, rows["store"], totals["store"]
+  printf "Mixed and short unit-stride operations, back to back from an idle unit (+test=review_r1 and\n"
+  printf "+test=review_r4), elements per cycle from the first issue to the last and the wait events counted:\n\n"
+  printf "  %-52s %9s %6s\n", "operations", "rate", "waits"
+  printf "  %-52s %9s %6s\n", "store, load, store at rotations 3, 1, 3, 32 groups", figure("r1_sls_elements_per_cycle"), figure("r1_sls_wait_events")
+  printf "  %-52s %9s %6s\n", "store, three loads at rotations 0, 1, 7, 2, 32 groups", figure("r1_slll_elements_per_cycle"), figure("r1_slll_wait_events")
+  printf "  %-52s %9s %6s\n", "four stores and four loads in turn, 16 groups", figure("r1_alternating_elements_per_cycle"), figure("r1_alternating_wait_events")
+  printf "  %-52s %9s %6s\n", "loads and stores in turn at rotations 1, 3, 7, 2, 4", figure("r1_lsls_elements_per_cycle"), figure("r1_lsls_wait_events")
+  printf "  %-52s %9s %6s\n", "the same four and four with wait_limit 1", figure("r1_alternating_limit_1_elements_per_cycle"), figure("r1_alternating_limit_1_wait_events")
+  printf "  %-52s %9s %6s\n", "twelve loads of 10 groups", figure("r4_groups_10_elements_per_cycle"), figure("r4_groups_10_wait_events")
+  printf "  %-52s %9s %6s\n", "twelve loads of 8 groups (full rate needs 10)", figure("r4_groups_8_elements_per_cycle"), figure("r4_groups_8_wait_events")
+  printf "\n"
+  for (file in logs) {
+    if (logs[file] != "passed") printf "The run of %s %s; its checks are listed in that log.\n", file, logs[file]
+    if (logs[file] == "no verdict" || (file ~ /workload/ && logs[file] != "passed")) broken = broken " " file
+  }
+
+  # the rate misses are the report's content, but a run that stopped or a workload run that failed is not
+  if (broken != "") {
+    print "no verdict, or a failed workload run, in" broken > "/dev/stderr"
     exit 1
   }
   if (missing != "" || rows["load"] == "" || rows["store"] == "" || totals["load"] == "" || totals["store"] == "") {
-    print "the workload log lacks" (missing == "" ? " boundary lines" : missing) > "/dev/stderr"
+    print "the logs lack" (missing == "" ? " boundary lines" : missing) > "/dev/stderr"
     exit 1
   }
 }

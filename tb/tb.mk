@@ -10,7 +10,7 @@ TB_RUNS := test=workload test=strides test=lengths test=ordering test=backpressu
 
 # runs of the design review's cases (doc/design_review.rst); a run that misses a target stays
 # in and is listed with the open items, so these are kept out of the sign-off's plusargs
-TB_REVIEW_RUNS := test=review_c2 test=review_c3 test=review_c4
+TB_REVIEW_RUNS := test=review_c2 test=review_c3 test=review_c4 test=review_r1 test=review_r4
 
 # design sources in the order of the design description, then the bench
 TB_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pulpit_vlsu.json"))["files"]))' 2>/dev/null)
@@ -62,18 +62,19 @@ sim-$(SIM_TOOL): $(TB_BUILD)/files.f $(TB_VECTORS)
 tb-vectors:
 	python3 tests/cases/secded_vectors.py
 
-# sustained-rate report from the bench's workload run
+# sustained-rate report from the bench's workload run and the review runs of mixed and short operations
 RATE_BUILD := build/verif/rate
 RATE_REPORT := build/verif/rate_report.txt
+RATE_RUNS := test=workload test=review_r1 test=review_r4
 
 .PHONY: rate-report
 
 rate-report: $(TB_BINARY) $(TB_VECTORS)
 	mkdir -p $(RATE_BUILD)
-	tb/run_bench.sh $(RATE_BUILD) $(TB_PERIOD_NS) test=workload $(TB_BINARY) +verilator+seed+1
-	awk -v run="+test=workload, Verilator, period $(TB_PERIOD_NS) ns" -f tb/rate_report.awk \
-	  $(RATE_BUILD)/test_workload.log > $(RATE_REPORT)
-	cat $(RATE_REPORT)
+	tb/run_bench.sh $(RATE_BUILD) $(TB_PERIOD_NS) "$(RATE_RUNS)" $(TB_BINARY) +verilator+seed+1 || true
+	awk -v run="Verilator, period $(TB_PERIOD_NS) ns" -f tb/rate_report.awk \
+	  $(RATE_BUILD)/test_workload.log $(RATE_BUILD)/test_review_r1.log $(RATE_BUILD)/test_review_r4.log \
+	  > $(RATE_REPORT); status=$$?; cat $(RATE_REPORT); exit $$status
 
 # four-state run from power-up: no control output may be unknown once reset has acted
 XCHECK_BUILD := build/verif/xcheck
