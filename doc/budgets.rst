@@ -184,7 +184,9 @@ and those of the inner pairs earliest at FF, since the inner pairs' clock
 pins are 1 to 3 ps later. The slice in the block has not yet been built
 against these budgets. Its layout of run ``slice-tall-signoff-1`` was signed
 off against 420 and 515 ps on every lane and bank pin and -40 ps in both
-directions.
+directions, and sign-off's timing of that layout on the new figures still
+passes, with 2.6 ps of setup at SS and 4.0 ps of hold at FF
+(``slice-budgets-check``).
 
 Ring pins
 ---------

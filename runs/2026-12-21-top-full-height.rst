@@ -171,7 +171,15 @@ for each of the 2,456 lane and bank pins at each corner::
 Every pin of the eight placements meets the new budgets at SS and FF, the
 least margin being 4.3 ps (a bank input of slice 2 at FF). The slice's
 constraint files and its sign-off configuration carry them. The slice itself
-was built and signed off against the old figures and has not been rebuilt.
+was built against the old figures and has not been rebuilt. Its layout of
+``slice-tall-signoff-1``, timed by sign-off on the new constraint files
+(``slice-budgets-check``, slack and sdc groups only), still meets them::
+
+   PASS  slack        36 of 36 items passed, 240 s
+   PASS  sdc          20 of 20 items passed, 3215 s
+   figures: period_ns=0.937 setup_slack_ns=0.00261 hold_slack_ns=0.004041
+
+against +7.6 ps of setup and +6.8 ps of hold on the old figures.
 
 Sign-off
 --------
@@ -267,8 +275,11 @@ What failed or was not checked
   rebuilt and record checks were not run on this layout.
 * Flat timing across both levels, the ring hops and the project's own scripts
   (clock tree, slice-pin drop, cell mix) were not run on this layout.
-* The slice has not been rebuilt against the re-derived budgets, and its
-  sign-off on the new constraint files was not run.
+* The slice has not been rebuilt against the re-derived budgets, and of its
+  sign-off on the new constraint files only the slack and sdc groups ran.
+* The default work folder (``build/flow/pulpit_vlsu``) and the sign-off
+  outputs that the own scripts read still hold the top of
+  ``top-outline-2-signoff-2``.
 * The zero overflow holds in the last three builds. One build in between,
   with the old spine-branch bias, had one edge over capacity in its main
   route, which the repairs' routes cleared.

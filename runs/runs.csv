@@ -34,3 +34,4 @@ top-full-height-grt-1,pulpit_vlsu,global route with the edge gaps before the gri
 top-full-height-grt,pulpit_vlsu,global route judged before detailed routing (one corner a session),31.52,0.00,7.95,0,,,2026-12-21-top-full-height.rst
 top-full-height,pulpit_vlsu,detailed route and ECO with the slices on the full height (one corner a session),35.37,0.00,8.58,0,0,2461.0,2026-12-21-top-full-height.rst
 top-full-height-signoff,pulpit_vlsu,sign-off by groups on a scratch configuration (timing and layout and lvs and drc; electrical fails on the ports' buffers),35.57,0.00,8.53,,0,2461.0,2026-12-21-top-full-height.rst
+slice-budgets-check,vlsu_slice,sign-off slack and sdc of the layout of slice-tall-signoff-1 on the re-derived lane and bank budgets,2.61,0.00,4.04,,,5489.1,2026-12-21-top-full-height.rst
