@@ -66,8 +66,9 @@ cts-top:
 	$(MAKE) --no-print-directory -f flow/top.mk report-top-trunk TOP_STAGE=4_cts
 
 # Global route alone, to judge congestion and timing before the detailed
-# router is started; detailed routing starts from its database only when the
-# last global route, after the repairs, left no gcell edge over capacity.
+# router is started; detailed routing starts from its database, made afresh
+# when the clock tree is newer, only when no global route of the stage left
+# a gcell edge over capacity.
 TOP_GRT_LOG = $(TOP_WORK)/logs/asap7/pulpit_vlsu/base/5_1_grt.log
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/pulpit_vlsu/base
 
@@ -79,6 +80,7 @@ grt-top:
 	$(call top_overflow_check,$(TOP_GRT_LOG),$(TOP_REPORTS))
 
 route-top:
+	test $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/4_cts.odb || $(MAKE) --no-print-directory -f flow/top.mk grt-top
 	$(call top_overflow_check,$(TOP_GRT_LOG),$(TOP_REPORTS))
 	$(TOP_FLOW) $(TOP_FLOW_TOOL_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory -f flow/top.mk report-top-trunk TOP_STAGE=5_route
