@@ -353,6 +353,166 @@ optimistic by the excess. The second outline's slice window is 42.1 ps at SS
 by the router's extraction (``slice-tall-signoff-1``), so the ring budgets are
 optimistic there by about 2 ps.
 
+Slice pin budgets
+-----------------
+
+Every pin of the slice has the budget below, in picoseconds from the mean
+clock arrival at the slice's registers. A figure holds in both modes and at
+every corner unless the last column says otherwise. The slice's constraint
+files (``constraints/vlsu_slice_func.sdc`` and
+``constraints/vlsu_slice_shift.sdc``) are the machine-readable form, and its
+sign-off configuration holds the same figures as limits.
+
+.. list-table:: Slice pin budgets
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - ``-max``
+     - ``-min``
+     - remarks
+   * - ``lane_`` inputs (``lane_load_ready``, ``lane_store_valid``,
+       ``lane_store_data``)
+     - north
+     - 425
+     - -45
+     -
+   * - ``lane_`` outputs (``lane_load_valid``, ``lane_load_data``,
+       ``lane_load_error``, ``lane_store_ready``)
+     - north
+     - 415
+     - -10
+     -
+   * - ``bank_`` inputs (``bank_req_ready``, ``bank_rsp_valid``,
+       ``bank_rsp_data``)
+     - south
+     - 520
+     - -45
+     -
+   * - ``bank_`` outputs (``bank_req_valid``, ``bank_req_write``,
+       ``bank_req_addr``, ``bank_req_data``)
+     - south
+     - 510
+     - -10
+     -
+   * - ``aring_outward_in``, ``dring_outward_in``
+     - near
+     - 355
+     - 0
+     -
+   * - ``aring_inward_in``, ``dring_inward_in``
+     - far
+     - 355
+     - 0
+     - tied to 0 at slices 0 and 7 for the address ring, which does not turn
+   * - ``aring_outward_out``, ``dring_outward_out``
+     - far
+     - 600
+     - -20
+     - the address ring's outputs of slices 0 and 7 are left open
+   * - ``aring_inward_out``, ``dring_inward_out``
+     - near
+     - 600
+     - -20
+     -
+   * - ``scan_in``
+     - south
+     - 2,045
+     - -40
+     - ``shift`` only, held at 0 in ``func``
+   * - ``scan_out``
+     - south
+     - 2,045
+     - -40
+     - ``shift`` only, no budget in ``func``
+   * - ``scan_en``
+     - north
+     -
+     -
+     - held at 0 in ``func`` and at 1 in ``shift``
+   * - ``clk``
+     - north
+     -
+     -
+     - 220 after the top's ``clk`` port at SS, the eight pins within 15 at SS
+       and FF
+   * - ``rst_n``
+     - north
+     - 400
+     - 0
+     -
+   * - ``slice_id``
+     - south
+     - 100
+     - 0
+     - tied at the top
+
+``make budget-check`` holds every pin of all eight slices to these budgets,
+the mirrored copies included. It times the block flat across both levels on
+the final netlists and extracted parasitics, in both modes at SS and at FF,
+and takes the figures from the slice's constraint files, which the timer
+writes out port by port. Only paths of ``clk`` count, so the raw resets and
+the register port are left out.
+
+The check asks that every copy keep in the block at least the slack of its
+own sign-off, in which its clock pin was ideal. Each level's figures count
+from its register nearest the mean clock arrival at its registers, as the
+constraints pick it, on the late arrival for ``-max`` and the early arrival
+for ``-min``. An input is read at the cells that it drives inside the slice.
+Its latest arrival must come no later than the ``-max`` figure after the
+late arrival at the copy's reference register, less the spread between the
+late and early arrival at the copy's clock pin, because the block launches
+it against the late arrival there and captures it on the early one. Its
+earliest arrival must come no earlier than the ``-min`` figure after the
+early arrival at the reference register, plus the same spread. An output is
+read at its driver inside the slice. The latest change that still meets
+setup at every load in the top or the neighbour must come no earlier than
+the period less 28 ps and the ``-max`` figure after the late arrival at the
+reference register. The earliest change that meets hold must come no later
+than 10 ps less the ``-min`` figure after its early arrival. Reading at the
+cells beside the pin puts their few micrometres of wire on the top's side,
+and no credit is taken for the root of the tree that both ends share, so the
+check errs on the safe side.
+
+The top's constraints count its port delays from the register nearest the
+mean of all registers, which in the flat design is a slice register. The
+script moves the times at every slice pin that is wired to a port of the top
+through buffers alone to the top's own reference register, as in the top's
+sign-off.
+
+Pins without a timed path are listed with their count and reason, and are not
+failed. They are the tied pins, which must carry a constant, ``scan_en`` and
+``scan_in`` in ``func``, which must carry the value that the constraints
+hold, the open outputs, and ``scan_out`` in ``func`` and ``clk``, which have
+no port delay. The clock pins are held to their latency by the clock-tree
+script (Sign-off scripts, section Insertion delay, skew and slice clock pins).
+A slice never forwards the payload of the address-ring slot that it owns,
+because the tied ``slice_id`` holds the clock gate of those registers shut,
+and it puts its own status into its field of the inward leg. Between two
+neighbours, the 39 payload bits of the slot owned by the slice nearer the
+spine are therefore never launched, and the 13 bits of its status field are
+never sampled. The check fails on any missed budget, on a pin whose value is
+not the held one, on a pin that it cannot read and on a session that did not
+finish. Its fault run makes one data-ring wire into slice 2 two hundred times
+as heavy and expects a miss at that pin.
+
+The top of ``top-outline-2-signoff-2`` was built against the earlier lane and
+bank figures (420 and 515 ps, and -40 ps), and on it the check fails
+(``budget-check-1``). The lane, bank and scan pins miss at SS in every copy,
+the lane outputs by up to 44.2 ps, and ``rst_n`` arrives up to 150.1 ps after
+its figure in six copies. The spine's stops need the inward ring outputs of
+slices 3 and 4 to hold up to 29.9 ps longer than the ``-min`` figure of
+those pins promises. The flat timing of that layout meets, because the
+slices use less of the cycle than their budgets allow. On the top of
+``top-full-height`` (``budget-check-2``) the lane, bank and scan pins meet
+with at least 3.4 ps, except ``lane_load_error`` of slices 2 and 5, which
+misses by up to 0.2 ps at FF. ``rst_n`` of slice 2 arrives 64.2 ps after its
+figure at SS, and the spine's stops need the inward ring outputs of slices 3
+and 4 to hold up to 34.6 ps longer at SS and 3.9 ps at FF. Every other ring
+pin meets. The budget report of section Lane and bank ports
+reads the slice's registers through its clock pins and timing view, and gives
+4.3 ps or more for the lane and bank pins of that layout.
+
 What checks them
 ----------------
 
