@@ -280,6 +280,11 @@ What failed or was not checked
 * The default work folder (``build/flow/pulpit_vlsu``) and the sign-off
   outputs that the own scripts read still hold the top of
   ``top-outline-2-signoff-2``.
+* The layout was built from the top's netlist and the slice's views with 16
+  scan chains a slice. The block now has 24 a slice, and the top has not been
+  built on that netlist, so its port placement, budgets and timing are to be
+  read again once it is. A rebuild of the committed flow on the same inputs
+  (scan chains given on the command line) gave the same figures.
 * The zero overflow holds in the last three builds. One build in between,
   with the old spine-branch bias, had one edge over capacity in its main
   route, which the repairs' routes cleared.
