@@ -17,7 +17,9 @@ elif kind == 'gds-empty-slice':
     import klayout.db as db
     layout = db.Layout()
     layout.read(source)
-    layout.cell('vlsu_slice').clear()
+    cell = layout.cell('vlsu_slice')
+    cell.prune_subcells()
+    cell.clear_shapes()
     layout.write(target)
 
 else:

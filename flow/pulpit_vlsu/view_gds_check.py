@@ -81,8 +81,8 @@ doubled = [name for name in merged_contents if merged_contents[name][1] == 2 * s
 if doubled:
     lines.append('note: %d library cells hold each shape twice, as the merge adds the slice GDS\'s copy to the top\'s'
                  % len(doubled))
-for name, (geometry, shapes, children) in sorted(merged_contents.items()):
-    if not shapes and not children:
+for name in sorted(set(merged_contents) & set(slice_contents)):
+    if not any(entry[1] or entry[2] for entry in (merged_contents[name], slice_contents[name])):
         lines.append('note: %s has no shapes in either GDS' % name)
 
 print('\n'.join(lines))
