@@ -37,3 +37,4 @@ top-full-height-signoff,pulpit_vlsu,sign-off by groups on a scratch configuratio
 slice-budgets-check,vlsu_slice,sign-off slack and sdc of the layout of slice-tall-signoff-1 on the re-derived lane and bank budgets,2.61,0.00,4.04,,,5489.1,2026-12-21-top-full-height.rst
 slice-clock-route,vlsu_slice,detailed route and ECO with the SRAM clock pins in the tree and no global-route overflow (router's extraction),0.00,0.00,7.81,0,0,5461.1,2026-12-21-slice-clock-route.rst
 slice-clock-route-signoff,vlsu_slice,whole sign-off of slice-clock-route on the tree of its netlist (SIGNOFF FAIL on the record check alone),4.15,0.00,4.31,0,0,5461.1,2026-12-21-slice-clock-route.rst
+rate-layout-probe,vlsu_slice,sign-off slack of the response-buffer slice routed with the gate at one track for the probe alone,1.70,0.00,-45.06,1,0,,2026-12-21-rate-layout-probe.rst
