@@ -152,37 +152,105 @@ SRAM figure rests on the kit's single typical view and is an estimate.
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed databases and collects them
-in ``build/views/``. Every figure that depends on the SRAMs rests on the kit's
-single typical SRAM view and is an estimate.
+``make views`` collects the views of both levels in ``build/views/`` from the
+last layout and sign-off run of each level. It empties the folder first and
+takes a layout only if a whole sign-off run read that same file, by checksum,
+so a view that cannot be written is missing rather than old. The constraints
+are taken from the commit that holds the version the sign-off run read,
+which can be older than the checked-out files. ``MANIFEST.txt`` lists every
+file with its source run and checksum, and marks the estimates.
 
 .. list-table:: Views
    :header-rows: 1
 
    * - view
-     - file
-     - contents
+     - files
+     - source
    * - layout
-     - ``pulpit_vlsu.gds``
-     - the whole block, slices and SRAMs merged
+     - ``pulpit_vlsu.gds``, ``vlsu_slice.gds``
+     - the top's GDS, into which the layout flow merges the slice's, and the
+       slice's own
    * - abstract
-     - ``pulpit_vlsu.lef``
-     - outline, pins, obstructions on M1 to M9
+     - ``pulpit_vlsu.lef``, ``vlsu_slice.lef``
+     - written from the routed block, and the slice's as its flow writes it
    * - timing
-     - ``pulpit_vlsu_ss.lib``, ``pulpit_vlsu_ff.lib``
-     - timing model of the routed block at SS and FF
+     - ``pulpit_vlsu_<corner>.lib``, ``vlsu_slice_<corner>.lib``
+     - SS, TT and FF, each written in a session of its own
    * - netlist
      - ``pulpit_vlsu.v``, ``vlsu_slice.v``
-     - routed netlists of the top and the slice
+     - the routed netlists that the sign-off runs read
    * - parasitics
      - ``pulpit_vlsu_<corner>.spef``, ``vlsu_slice_<corner>.spef``
-     - extracted parasitics of both levels, at each corner
+     - the sign-off runs' extraction, which has one RC corner, so the three
+       files of a level are equal
    * - constraints
      - ``pulpit_vlsu_func.sdc``, ``pulpit_vlsu_shift.sdc``
-     - clocks, port budgets and exceptions by mode
+     - the block's constraints by mode, as the top's sign-off run read them
+   * - budgets
+     - ``vlsu_slice_func.sdc``, ``vlsu_slice_shift.sdc``
+     - the slice's port budgets by mode (Budgets chapter), as the slice's
+       sign-off run read them
    * - reports
-     - flat skew, insertion delay, sustained rate
-     - figures of the last sign-off run
+     - ``reports/``
+     - flat timing, clock tree, budget check and sustained rate, each written
+       by its own make target in the same run
+   * - checks
+     - ``checks/``
+     - the checks below
+
+The block's Liberty is written from the top's DEF, the sign-off parasitics
+and the slice's view of the same corner. Its constraints are the functional
+SDC without ``set_driving_cell``, whose cell would otherwise enter every arc
+including the clock's, and without the case analysis of the test inputs, so
+one view serves both modes. Every arc counts from the ``clk`` pin and
+contains the block's insertion delay. The setup and hold arcs contain the
+block's 5% derate and the clock-to-output arcs contain none, so the chip
+derates the view as it derates its own cells. The register port's crossing
+exceptions stay inside the block and are not in the view.
+
+The block's abstract obstructs M1 to M9 over the whole outline and 27 nm
+beyond its north and south edges, where the rails end. The pins lie under
+the obstruction, as they do in the slice's abstract to which the top routes.
+The register files (``fakeregfile_128x64``) are empty cells in both GDS
+files, since the kit has no layout for them. In the block's GDS every
+standard cell that both levels use holds each shape twice, with the same
+geometry. The constraints take the mean clock arrival from the sign-off
+command's helper (``at_mean_arrival``), which the chip must provide or
+replace with a plain ``-clock`` reference.
+
+The kit's SRAM has a typical view only. The slice's views at SS and FF, the
+block's views derived from them, the flat timing, clock tree and budget
+reports and the timing checks at SS and FF rest on it and are estimates.
+
+.. list-table:: Checks of the views
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - provenance
+     - the DEF and GDS of both levels and the slice's views are files that a
+       whole sign-off run read, and the slice's views are newer than its
+       final database
+   * - abstract
+     - the size, pin names, pin layers and every pin shape of each LEF equal
+       those of its level's DEF
+   * - layout
+     - the block's GDS places ``vlsu_slice`` eight times, and every cell below
+       it has the geometry and labels of the slice's GDS
+   * - timing
+     - at the worst port of each group (lane, bank and sequencer, inputs and
+       outputs, for setup and for hold) the view, read alone by the open
+       timer, gives the setup and hold slack of the top's own timing within
+       2 ps, and is no more than 10 ps (the hold uncertainty) more optimistic
+       than flat timing of both netlists
+
+``make views-faults`` shows each check failing on a broken input. In run
+``views-1`` every check passed but one. At SS the hold slack of
+``bank_req_write[1]`` is 10.2 ps more optimistic in the view than in flat
+timing. The view gives the top's own timing there within 0.1 ps, so the
+difference comes from the slice's clock-to-output view, which the top's own
+timing reads as well. The target also fails while a report target fails, and
+in that run the clock tree and budget checks did.
 
 Limits for the integrator
 -------------------------
