@@ -9,7 +9,10 @@ found the five cases of the second table, which were fixed in the
 specification and the interface, except the last, which concerns the layout.
 The third table reviews the two changes to the architecture that were made
 during implementation. The fixes of C1 to C4 changed the architecture again,
-and the fourth table reviews that change.
+and the fourth table reviews that change. The fifth table lists what a review
+of the landed block (documents, pending list, run records, pictures,
+constraints and flow scripts, with no flow run) found at the end of
+implementation, and the run that covers each item.
 
 A covering run named below is a run of the top-level testbench, a Murphi model
 (see Models) or one of the project's timing and layout scripts. Where the run
@@ -511,3 +514,85 @@ data count 10, command queue 18, read queue 8, skew-buffer loop 28 of 48,
 bank credits 27 of 28 across a change from stores to loads, due counts within
 four bits. Credit return takes 3 to 6 cycles, the ring carries 1,737 pins per
 slice edge, and a bounced element keeps its slot.
+
+Review of the landed block
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - finding
+     - fix
+     - covered by
+   * - K1
+     - high
+     - The sustained rate was 7.374 load and 7.894 store elements a cycle
+       against 8, and review case C4 took 31 cycles against 26. The hold for
+       equal path length stood ahead of a read that serves one request a
+       cycle, so a bank stayed late once a change of rotation shortened its
+       hold.
+     - The response-buffer scheme (Specification, Equal path length),
+       reviewed in the fourth table. The slice misses hold by 45 ps at FF on
+       one input path in layout and has not been signed off.
+     - workload run and ``make sim-review`` (run rate-rtl); run
+       rate-layout-probe
+   * - K2
+     - medium
+     - The slices stood between six edge rows of port buffers and ties,
+       and the top missed the slices' lane and bank budgets at their pins by
+       up to 63.8 ps.
+     - Slices on the full height but for gaps of 0.192 and 0.096 um, ports
+       over the slice pins without buffers, ties in the channels, budgets
+       re-derived. The sign-off's port-buffer check fails on these ports
+       (pending, a fault of the check).
+     - run top-full-height; ``make budget-check`` (run budget-check)
+   * - K3
+     - medium
+     - The plan put the spine's ring-stop registers in the 15 ps window of
+       the slice clock pins, although they exchange data with the slice stop
+       registers, a slice tree later.
+     - The clock script holds the slice pins to 15 ps and a latency budget,
+       and each ring-stop register to 20 ps of the slice registers that it
+       exchanges data with. The ring stops arrive up to 33.5 ps early and the
+       check fails (pending).
+     - ``make clock-tree`` (run clock-checks)
+   * - K4
+     - low
+     - The slice tree's window was 42.1 ps at SS against the 40 ps that the
+       ring budgets assume.
+     - The SRAM clock pins get their buffers before the tree is built: 32.4
+       ps at SS, 28.0 ps at FF.
+     - run slice-clock-route
+   * - K5
+     - medium
+     - The gate before detailed routing allowed 150 tracks of overflow, and
+       detailed routing started from 10 tracks over in the slice and 6 edges
+       at the top.
+     - Both gates stop on any overflow. The top's cause (via stacks under
+       the spine's straps) is removed. The slice's zero rests on its
+       placement seed, and the response-buffer slice still leaves 1 to 61
+       edges by setting.
+     - runs top-full-height, slice-clock-route, rate-layout-probe
+   * - K6
+     - low
+     - The flow kept two outlines, and the top's sign-off name carried a
+       suffix.
+     - One outline under the level names.
+     - every run of this session
+   * - K7
+     - medium
+     - Mutant survivors (slice 8 and 108, top 99), and a scan shift through
+       the slices' chains only.
+     - Slice 108 is caught by a full command queue, top 99 is proved equal
+       by equivalence, slice 8 still survives. The scan shift flushes every
+       chain of the block.
+     - run tests; ``make scan-shift``
+   * - K8
+     - high
+     - No single ``make signoff`` from a clean checkout had given the
+       block's verdicts.
+     - Open: the response-buffer slice does not yet pass its gates.
+     - planned
