@@ -57,7 +57,7 @@ signoff-top:
 	signoff run signoff/pulpit_vlsu.toml --out $(SIGNOFF_TOP_RUN)
 
 own-checks:
-	$(MAKE) --no-print-directory flat-timing targets xcheck scan-shift
+	$(MAKE) --no-print-directory flat-timing targets budget-check xcheck scan-shift
 
 signoff:
 	@passed=0; failed=0; \
