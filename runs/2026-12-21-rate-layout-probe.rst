@@ -4,9 +4,9 @@ Rate layout probe: the slice of the response-buffer scheme through layout
 The response-buffer scheme (run rate-rtl) reaches 8.000 load and store
 elements a cycle at RTL, and synthesis estimates that its slice misses the
 937 ps clock by 6 ps. This run took that slice through the committed flow to
-find out whether it closes in layout, before the top is rebuilt on it. It
-started from commit 04059db with the 24 scan chains of 6d3f160, in a clean
-clone with its own build folder, at 4 threads. The top was not built.
+find out whether it closes in layout. It started from commit 04059db with
+the 24 scan chains of 6d3f160, in a clean clone with its own build folder, at
+4 threads.
 
 Outline and scan
 ----------------
@@ -116,8 +116,35 @@ share of 9.05% of cell area, so the hold-buffer target is at risk too.
      - +6.8 ps
      - -45.1 ps (61 endpoints)
 
-Not run: DRC, LVS, power and IR drop of this slice, its whole sign-off, the
-top on it and flat timing. What is needed next: a register or a delay on the
+Top on the probe slice
+----------------------
+
+The top was then synthesized on the current RTL and built through detailed
+routing and the final stage on this slice's views, in a work folder of its
+own and without the ECO stage::
+
+   slice 121.176 x 146.000 um at y 0.192 um, die 1036.476 x 146.288 um, aspect 7.09
+   global route overflow: none
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max 24.72
+
+The die is 151,624 um2, over the goal of 117,000 um2 by 30%. The slice clock
+pins lie at 210.5 to 219.1 ps at SS and 146.5 to 154.7 ps at FF (late
+arrivals), within 8.6 and 8.2 ps, and the hold buffers are 3.5% of the top's
+cell area. The lane and bank budgets, derived on the earlier slice, no longer
+hold at the slice pins of this one, whose tree by its view is 215.6 ps at SS
+and 132.1 ps at FF::
+
+   corner slow: top registers' mean 397.8 ps, ... slice registers' mean 417.4 ps
+   all          lane  output       432.5      415    -17.5  lane_load_data[255]
+   all          bank  output       527.6      510    -17.6  bank_req_addr[103]
+   corner fast: top registers' mean 239.0 ps, ... slice registers' mean 273.7 ps
+   all          lane  input        -63.4      -45    -18.4  lane_store_data[308]
+   all          bank  input        -63.2      -45    -18.2  bank_rsp_data[293]
+
+Not run: DRC, LVS, power and IR drop of this slice and of the top, the whole
+sign-off of either, and flat timing. What is needed next: a register or a delay on the
 ``bank_req_ready`` path inside the bank port, a hold-buffer count within the
 target, a global route with no overflow from a setting whose cause is known,
-and the top on the wider slice, whose die exceeds the area goal.
+budgets derived again on the wider slice, and a decision on the die, which
+exceeds the area goal.

@@ -38,3 +38,4 @@ slice-budgets-check,vlsu_slice,sign-off slack and sdc of the layout of slice-tal
 slice-clock-route,vlsu_slice,detailed route and ECO with the SRAM clock pins in the tree and no global-route overflow (router's extraction),0.00,0.00,7.81,0,0,5461.1,2026-12-21-slice-clock-route.rst
 slice-clock-route-signoff,vlsu_slice,whole sign-off of slice-clock-route on the tree of its netlist (SIGNOFF FAIL on the record check alone),4.15,0.00,4.31,0,0,5461.1,2026-12-21-slice-clock-route.rst
 rate-layout-probe,vlsu_slice,sign-off slack of the response-buffer slice routed with the gate at one track for the probe alone,1.70,0.00,-45.06,1,0,,2026-12-21-rate-layout-probe.rst
+rate-layout-probe-top,pulpit_vlsu,final stage on the probe slice without the ECO (router's extraction),24.72,0.00,,0,0,2448.1,2026-12-21-rate-layout-probe.rst

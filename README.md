@@ -16,8 +16,8 @@ two 128x64 SRAMs. The specification is in [doc/](doc/index.rst).
 of eight elements a cycle on the bench's workload run. Its slice has been
 through layout once (run `rate-layout-probe`) and is not closed: hold misses
 by 45 ps at FF on one input path, global routing leaves one edge over the
-gate, and the wider slice (121.176 x 146.000 um) makes a die of about
-151,600 um2 against the goal of 117,000. The last whole sign-off runs belong
+gate, and the wider slice (121.176 x 146.000 um) makes a die of 1,036.476
+x 146.288 um (151,624 um2) against the goal of 117,000. The last whole sign-off runs belong
 to the RTL before that change: the slice gives `SIGNOFF PASS`
 (`slice-tall-signoff-1`) and the top `SIGNOFF OPEN` on the rate goals alone
 (`top-outline-2-signoff-2`). The top with its slices on the full height
@@ -40,8 +40,8 @@ belong to the RTL before the response-buffer scheme unless the run is
 | flat timing | setup at SS, hold at SS and FF, both modes, every ring hop | setup +7.92 ps, hold +6.81 ps, every ring hop 39 ps or more | `make flat-timing`, `own-checks-2` (edge-row top) | met; not run on the full-height top |
 | port budgets | lane 375 ps, bank 470 ps, seq 515 ps, reg 4 ns | in the SDC at both levels; slice budgets re-derived (lane 425/415 ps, bank 520/510 ps) | `top-full-height`, `budget-check` | lane and bank met at every slice pin by the top's report; the flat check finds `rst_n` and the ring into the spine's stops short (open items) |
 | slice utilization | 48% | 47.6%; 47% on the current RTL | `slice-clock-route`; `rate-layout-probe` | met |
-| outline | about 5:1 | 780.678 x 146.288 um, 5.34:1; about 1,036 x 146.3 um (7.1:1) on the current RTL, computed | `top-full-height`; `rate-layout-probe` | met on the earlier slice |
-| die area (goal) | at most 117,000 um2 | 114,204 um2; about 151,600 um2 on the current RTL, computed | `top-full-height`; `rate-layout-probe` | met on the earlier slice, missed by the current one |
+| outline | about 5:1 | 780.678 x 146.288 um, 5.34:1; 1,036.476 x 146.288 um (7.09:1) on the current RTL | `top-full-height`; `rate-layout-probe` | met on the earlier slice |
+| die area (goal) | at most 117,000 um2 | 114,204 um2; 151,624 um2 on the current RTL | `top-full-height`; `rate-layout-probe` | met on the earlier slice, missed by the current one |
 | channels between slices | at most 10 um | 3.960 to 4.008 um | `make targets`, `own-checks-2` | met |
 | SLVT share | at most 32% of cells | 14.3% | `make targets`, `own-checks-2` | met |
 | insertion delay, flat | at most 600 ps | 423.4 ps at SS, 262.0 ps at FF | `make clock-tree`, `clock-checks` | met |
@@ -110,9 +110,11 @@ miss also stands in `signoff/pending` with its figure.
   from it. The repairs added about 6,300 hold buffers, so the hold-buffer
   target is at risk. Global routing leaves 1 to 61 edges over the gate,
   depending on the setting, and no setting with a known cause reaches zero.
-  The top has not been built on this slice. Its die would be about 1,036.4 x
-  146.288 um (151,600 um2), over the goal of 117,000 um2, since the slice
-  grew from 89.208 to 121.176 um at 48%.
+  The top built on this slice through detailed routing (setup +24.7 ps by
+  the router's extraction, no overflow, no routing violation) has a die of
+  1,036.476 x 146.288 um (151,624 um2), over the goal of 117,000 um2, since
+  the slice grew from 89.208 to 121.176 um at 48%, and misses the lane and
+  bank budgets that were derived on the earlier slice by up to 18.4 ps.
 - **No clean `make signoff`.** No single run from a clean checkout has given
   the verdicts of both levels on the current RTL.
 - **Port buffers at the top.** The sign-off's electrical check wants a
