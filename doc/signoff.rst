@@ -5,8 +5,10 @@ Pulpit-VLSU is signed off level by level by the sign-off command, which
 times the slice alone against its port budgets and the top against the
 slice's timing views. What neither level can see, and the targets that the
 command does not measure, are checked by the project's own scripts in
-``scripts/``. They read the results of each level's sign-off run: the final
-netlist (``layout/final.v``), the final DEF (``layout/final.def``), the
+``scripts/``, with the simulations in ``tb/`` and the view checks in
+``flow/``. The timing and layout scripts read the results of each level's
+sign-off run: the final netlist (``layout/final.v``), the final DEF
+(``layout/final.def``), the
 extracted parasitics of each corner (``parasitics/SS.spef`` and
 ``parasitics/FF.spef``) and, at the top, the voltage files of the drop
 analysis (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``). The runs are
@@ -26,6 +28,11 @@ Another run is named with ``SIGNOFF_RUNS``, or with the single variables in
        ``func`` and ``shift``
      - both final netlists and SPEF files, the top's constraints
      - ``flat-timing``
+   * - slice pin budgets in all eight placements
+     - every pin of every copy keeps in the block at least the slack of the
+       slice's own sign-off, in ``func`` and ``shift`` at SS and FF
+     - both final netlists and SPEF files, the constraints of both levels
+     - ``budget-check``
    * - slice utilization
      - 48%, within 3 points
      - slice DEF
@@ -51,23 +58,54 @@ Another run is named with ``SIGNOFF_RUNS``, or with the single variables in
      - both final netlists and SPEF files
      - ``clock-tree``
    * - latency at the slice clock pins
-     - 220 ps at SS, all pins within 15 ps at SS and FF
+     - 180 to 220 ps at SS and 110 to 150 ps at FF, the eight pins within
+       15 ps at each corner
+     - both final netlists and SPEF files
+     - ``clock-tree``
+   * - ring-stop registers of the spine
+     - within 20 ps of the mean arrival of the slice registers at the other
+       end of their hops, at SS and FF
      - both final netlists and SPEF files
      - ``clock-tree``
    * - static drop at the slice pins
      - at most 1.2% of 0.70 V on VDD and VSS
      - the top's voltage files
      - ``slice-ir-drop``
+   * - scan shift through every chain of the block
+     - every chain returns its pattern after as many shifts as it has flops,
+       and ``scan_out`` is 0 once ``scan_en`` falls
+     - both final netlists, the stitch logs of both levels
+     - ``scan-shift``
+   * - four-state simulation from power-up
+     - no control output unknown once reset has acted
+     - the RTL
+     - ``xcheck``
+   * - sustained-rate report
+     - the workload and review runs finish and give every figure
+     - the testbench on the RTL
+     - ``rate-report``
+   * - hand-off views
+     - each view equals the layout that it describes (Integration notes,
+       section Hand-off views)
+     - both levels' layouts, views and sign-off runs
+     - ``views``
 
-``make flat-timing`` runs the first row, ``make targets`` the others, and
-``make targets-faults`` shows that each script fails on a broken input. Each
-script prints its figure with a PASS or FAIL line and ends with a non-zero
-status on a miss, and also on any input that it cannot read. Logs and tables
-are written to ``build/scripts/``. Tool runs take four threads.
+``make own-checks`` runs flat timing, ``make targets`` (utilization,
+channels, cell mix, clock tree and the drop at the slice pins), the slice pin
+budgets, the four-state simulation and the scan shift. ``make views`` runs
+the flat timing, clock tree, budget and rate targets again for the reports
+that it hands on, and fails when one of them fails. ``make targets-faults``,
+``make scan-shift-fault``, ``make xcheck-fault`` and ``make views-faults``
+show that each check fails on a broken input. Each script prints its figure
+with a PASS or FAIL line and ends with a non-zero status on a miss, and also
+on any input that it cannot read. Logs and tables are written to
+``build/scripts/``, and the reports handed on to ``build/scripts/reports/``.
+Tool runs take four threads.
 
-The load latency (at most 26 cycles) and the credit return (within 6 cycles)
-are goals of the top's sign-off limits, read from the testbench's figures, so
-the sign-off command judges them and no own script repeats them.
+The load latency (at most 26 cycles), the credit return (within 6 cycles)
+and the sustained rates are goals of the top's sign-off limits, read from
+the testbench's figures, so the sign-off command judges them. The rate
+report shows where the streams lose their cycles and judges no target.
 
 Flat timing
 -----------
@@ -107,7 +145,10 @@ hold path through those pins and counts the failing endpoints. The summary
 (``build/scripts/flat/summary.txt``) is a table of the 18 hops in ring order
 against every mode, check and corner. It fails on a negative slack, on a hop
 whose worst path starts or ends outside the two units of the hop, on a hop
-that has no path in ``func``, and on a session that did not finish.
+that has no path in ``func``, and on a session that did not finish. The
+hand-off report (``build/scripts/reports/flat_timing.txt``) adds the inputs of
+every session, the start and end of each worst path and the full listing of
+the worst setup and hold path, and fails when a listing is missing.
 
 Timing into and out of the SRAMs rests on their typical-only view, so those
 figures are estimates.
@@ -166,10 +207,21 @@ skew target and its limit is the plan's allowance for on-chip variation.
   small tree of its own, so it has no skew limit.
 * Slice clock pins: the arrival at the cells that each slice clock pin drives
   inside the slice (the timer keeps no arrival at a hierarchical pin, and these
-  cells lie a few micrometres behind the pin in every copy), and at the loads
-  of the trunk's leaf copies that clock the spine's ring stops
-  (``trunk_ring_*``). All of them must lie within 15 ps at SS and at FF, and
-  the latest must be at most 220 ps at SS.
+  cells lie a few micrometres behind the pin in every copy). The eight pins
+  must lie within 15 ps of each other and inside 180 to 220 ps at SS and 110
+  to 150 ps at FF.
+* Ring-stop registers: each register of the spine's two stops against the
+  mean arrival of its partners, the slice registers at the other end of its
+  hops. The partners are found bit by bit in the timing graph through the
+  near-edge pins of slices 3 and 4, in ``func``, and both sides are late
+  arrivals. Each register must lie within 20 ps of that mean. The 39 payload
+  registers of each slice's address stop whose clock gates constants hold
+  shut in ``func`` receive no edge and are counted, not checked.
+
+With both corners the target also writes the hand-off report of insertion
+delay and skew by slice and spine (``build/scripts/reports/clock_tree.txt``).
+The budget and the windows are derived in the Clocking chapter, section
+Latency budget.
 
 Static drop at the slice pins
 -----------------------------
@@ -181,6 +233,51 @@ analysis corner (0.70 V) for VDD and against 0 V for VSS. The limit is the
 plan's 1.2% (8.4 mV), the part of the top's 1.5% that the grid may spend
 before the slice pins. A file without the eight slices, or whose slice pins
 read exactly the rail, fails, because the analysis then drew no slice current.
+
+Slice pin budgets
+-----------------
+
+The block is timed flat as for flat timing, and every pin of every slice
+copy is held to the figures of the slice's own constraint files, which the
+timer writes out port by port. Inputs are read at the cells beside the pin
+and outputs at their driver, against every load in the top or the
+neighbour. The rules, the pins without a timed path and their reasons are
+given in the Budgets chapter, section Slice pin budgets. The report goes to
+``build/scripts/reports/budget_check.txt``, and ``BUDGET_TOP_RUN`` and
+``BUDGET_SLICE_RUN`` name other runs.
+
+Scan shift
+----------
+
+``make scan-shift`` simulates the top's final netlist with the eight slices
+as the slice's final netlist and the kit's cell models, without timing, at
+10 ns with ``clk`` and ``reg_clk`` in phase. A random pattern is shifted into
+every chain while the functional inputs change at random, and each chain
+must return it after as many shifts as the stitch logs give it flops,
+inverted where the count is odd. ``scan_out`` must read 0 once ``scan_en``
+falls. The target takes 16 chains a slice from the slice's stitch log and
+stops on any other count, so it must follow the RTL's 24 chains a slice
+before it can run on a layout of the present RTL. ``make scan-shift-slice``
+runs the slice's placed netlist alone.
+
+Four-state simulation
+---------------------
+
+``make xcheck`` simulates the RTL in four states from power-up, holds both
+resets for a few cycles, releases them and then sends a few operations. It
+fails when a control output is unknown once reset has acted, or when the
+operations do not complete. Its fault run plants a register that nothing
+resets in the path of ``seq_ready``.
+
+Sustained-rate report
+---------------------
+
+``make rate-report`` runs the testbench's workload and the review runs of
+mixed and short operations, and writes ``build/verif/rate_report.txt``: the
+load and store rates, the load latency, the credit return, and for each
+boundary between back-to-back operations the cycles in which fewer than
+eight elements moved and the element slots lost. It fails when a run fails
+or its log lacks a figure or a table.
 
 Faults
 ------
@@ -209,10 +306,21 @@ run of ``make targets`` on the same inputs.
    * - hold buffers
      - slice netlist with every standard cell named as a hold buffer
      - hold buffers of the slice
-   * - clock tree
+   * - clock tree, pin window
      - top SPEF at SS with the leaf wire to slices 4 and 5 fifty times as
        heavy
      - slice clock pin window
+   * - clock tree, pin latency
+     - top SPEF at SS with the root's wire three times as heavy
+     - slice clock pin latency
+   * - clock tree, ring stops
+     - top SPEF at SS with the leaf wire of one east ring-stop register fifty
+       times as heavy
+     - that register's leg into slice 4
+   * - slice pin budgets
+     - top SPEF at SS with one data-ring wire into slice 2 two hundred times
+       as heavy, timed in ``func``
+     - that pin of slice 2
    * - drop at the slice pins
      - VDD voltage file with the pins of ``u_slice_5`` 20 mV lower
      - drop at the slice pins
@@ -220,3 +328,68 @@ run of ``make targets`` on the same inputs.
      - top SPEF at SS with one data-ring wire from slice 4 to 5 two hundred
        times as heavy, timed in ``func``
      - setup of the hop from slice 4 to 5
+
+The other faults are the cut chain of ``make scan-shift-fault`` (the
+1,000th scan input of the top netlist tied to 0), the unreset register of
+``make xcheck-fault``, and the broken views of ``make views-faults``
+(Integration notes, section Hand-off views).
+
+Results
+-------
+
+The scripts have not yet run together on one pair of layouts. Each row
+names the run that made its figures.
+
+.. list-table:: Last results
+   :header-rows: 1
+
+   * - check
+     - layouts
+     - result
+     - run
+   * - flat timing
+     - ``top-outline-2-signoff-2``, ``slice-tall-signoff-1``
+     - pass, setup +7.9 ps at SS, hold +6.8 ps at FF, every hop with 39.1 ps
+       or more
+     - ``own-checks-2``
+   * - utilization, channels, cell mix, drop at the slice pins
+     - the same
+     - pass
+     - ``own-checks-2``
+   * - clock tree
+     - the same
+     - fail: the slice clock pins pass (183.9 to 189.3 ps at SS, 128.8 to
+       134.4 ps at FF, within 5.6 ps), the ring-stop registers lie -33.5 to
+       +3.3 ps at SS and -26.9 to -2.7 ps at FF from their partners
+     - ``clock-checks``
+   * - slice pin budgets
+     - the same
+     - fail, worst -150.1 ps (``rst_n``)
+     - ``budget-check-1``
+   * - slice pin budgets
+     - ``top-full-height``, ``slice-tall-signoff-1``
+     - fail, worst -64.2 ps (``rst_n`` of slice 2), the inward ring outputs
+       into the spine's stops -34.6 ps at SS
+     - ``budget-check-2``
+   * - scan shift
+     - the earlier netlists, 141 chains of 16 a slice
+     - pass, 62,907 flops
+     - ``tests``
+   * - four-state simulation
+     - RTL of commit 2c3b4fd
+     - pass
+     - ``rate-rtl``
+   * - sustained-rate report
+     - the RTL before the response-buffer scheme
+     - pass (load 7.374, store 7.894 elements a cycle)
+     - ``tests``
+   * - hand-off views
+     - ``top-outline-2-signoff-2``, ``slice-tall-signoff-1``
+     - fail on one hold figure at SS (10.2 ps against 10 ps) and on the clock
+       tree and budget targets
+     - ``views-1``
+
+The flat timing, clock tree, drop and cell-mix scripts have not been run on
+the top of ``top-full-height``, and none of the scripts on a layout of the
+present RTL, with its 24 chains a slice, whose slice and top went through
+layout only once (``rate-layout-probe``).
