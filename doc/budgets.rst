@@ -23,7 +23,7 @@ All figures below are in picoseconds.
    * - on-chip variation, cells and nets, early and late
      - 5%, and 10% on the SRAM, which has only a typical view
    * - ``clk`` port to every slice clock pin
-     - 220 at SS, all pins within 15 at SS and at FF
+     - 180 to 220 at SS and 110 to 150 at FF, all pins within 15
    * - slice clock pin to every flop and SRAM clock pin
      - 230 at SS, within a window of 40
    * - spine sinks other than the ring stops
@@ -188,6 +188,15 @@ directions, and sign-off's timing of that layout on the new figures still
 passes, with 2.6 ps of setup at SS and 4.0 ps of hold at FF
 (``slice-budgets-check``).
 
+These budgets belong to the slice of the earlier RTL. The slice of the
+response-buffer scheme is 121.176 um wide, and its own tree reaches its
+registers later, 215.6 ps at SS and 132.1 ps at FF by its timing view. On
+the top built on that slice the budget report gives the lane and bank
+outputs 17.5 and 17.6 ps beyond their ``-max`` figures at SS, and the lane
+and bank inputs 18.4 and 18.2 ps beyond their ``-min`` figures at FF
+(``rate-layout-probe``). The budgets must be derived again on that slice's
+own top before it is built against them.
+
 Ring pins
 ---------
 
@@ -206,9 +215,9 @@ Each slice's own run charges the full uncertainty and measures its registers
 against its own mean, so the two budgets must leave room for what only the
 flat design sees: the channel, the 15 ps between two slice clock pins, and
 the derate on the part of the top's clock tree that the two pins do not share.
-Two neighbours share at least the root, so that part is at most the 220 ps to
-a pin, and a 5% derate at each end makes 22 ps at SS. At FF, where the tree is
-faster, it is 13 ps.
+Two neighbours share at least the root, so that part is at most the latency
+to a pin, 220 ps at SS and 150 ps at FF by the clock budget, and a 5% derate
+at each end makes 22 ps at SS and 15 ps at FF.
 
 Setup at SS requires
 
@@ -220,7 +229,9 @@ which the launching slice guarantees by its ``-min`` output figure and its
 hold uncertainty, less the pin mismatch and the FF derate, is no earlier than
 the input ``-min`` figure of the neighbour:
 
-   20 + 10 - 15 - 13 = 2 >= 0
+   20 + 10 - 15 - 15 = 0 >= 0
+
+which holds with no margin at the upper end of the FF latency.
 
 .. list-table:: Ring budgets, all ``aring_`` and ``dring_`` pins
    :header-rows: 1
@@ -274,10 +285,11 @@ Other inputs
      - 400
      - 0
      - the spine's synchronized reset, a register in the spine, up to about
-       375 um along the slices' north edge with five or six repeaters, and
-       the 40 ps between a spine sink and the slices' mean. The plan's
-       estimate of 330 ps at SS was made for 280 um and three repeaters, and
-       the path was not reported alone on the final layout.
+       375 um to the slices' north edge with its repeaters in the upper rows
+       of the spine and the channels, and the 40 ps between a spine sink and
+       the slices' mean. The plan's estimate of 330 ps at SS was made for
+       280 um and three repeaters. The figure is missed (section Slice pin
+       budgets).
    * - ``slice_id``
      - 100
      - 0
@@ -286,7 +298,8 @@ Other inputs
      - 2,045
      - -40
      - the top's scan budget of 2,000 ps (a fifth of the 10 ns shift period)
-       plus the same 45 ps as the lane and bank ports
+       plus the 45 ps and -40 ps that the lane and bank ports had before
+       their budgets were derived again
    * - ``scan_in`` in ``func``
      - held at 0
      -
@@ -331,13 +344,19 @@ at 375 ps.
 Clock latency at the slice clock pin
 ------------------------------------
 
-The top delivers ``clk`` to every slice clock pin 220 ps after the ``clk``
-port at SS, all eight pins within 15 ps of each other at SS and at FF, and the
-slice's own tree reaches every flop and SRAM clock pin 230 ps after its clock
-pin, within 40 ps. The mean insertion delay is therefore 450 ps at SS. As
-built, the pins see 183.9 to 189.3 ps at SS and 128.8 to 134.4 ps at FF, and
-the slice's tree 230.7 ps with 34.5 ps of skew (Clocking, section Latency
-budget). The budget holds in all eight placements because every path from the
+The top delivers ``clk`` to every slice clock pin 180 to 220 ps after the
+``clk`` port at SS and 110 to 150 ps after it at FF, all eight pins within
+15 ps of each other at each corner, and the slice's own tree reaches every
+flop and SRAM clock pin 230 ps after its clock pin, within 40 ps. The mean
+insertion delay is therefore at most 450 ps at SS. On the top of
+``top-outline-2-signoff-2`` the clock-tree script reads the pins at 183.9 to
+189.3 ps at SS and 128.8 to 134.4 ps at FF (``clock-checks``), and the
+slice's sign-off reads its tree at 230.7 ps with 34.5 ps of skew
+(``slice-tall-signoff-1``). The script has not been run on the top of
+``top-full-height``, whose flow reads the pins at 176.5 to 179.5 ps at SS on
+its own extraction, below the lower end of the range. That extraction read
+the earlier top's pins 4 to 6 ps earlier than the sign-off parasitics did
+(Clocking, section Latency budget). The budget holds in all eight placements because every path from the
 root to a slice pin passes the same buffers and nearly the same wire, and
 mirroring changes nothing inside the slice (Clocking, section Why the budget
 holds in every placement).
@@ -349,9 +368,12 @@ ring figures above assume the 15 ps between pins and a slice window of 40 ps
 (a register up to 20 ps on either side of the mean), and the lane and bank
 figures assume the 40 ps between the spine's sinks and the slices' mean. A
 slice tree or a top trunk that misses these windows makes the budgets
-optimistic by the excess. The second outline's slice window is 42.1 ps at SS
-by the router's extraction (``slice-tall-signoff-1``), so the ring budgets are
-optimistic there by about 2 ps.
+optimistic by the excess. The window of the slice in the block is 42.8 ps at
+SS over every flop and all four SRAM clock pins by the router's extraction
+(``slice-tall-signoff-1``), so the ring budgets are optimistic there by about
+3 ps. With the SRAM clock pins balanced in the tree the window is 32.4 ps at
+SS and 28.0 ps at FF (``slice-clock-route``), a layout that the top has not
+yet been built on.
 
 Slice pin budgets
 -----------------
@@ -434,8 +456,8 @@ sign-off configuration holds the same figures as limits.
      - north
      -
      -
-     - 220 after the top's ``clk`` port at SS, the eight pins within 15 at SS
-       and FF
+     - 180 to 220 after the top's ``clk`` port at SS and 110 to 150 at FF,
+       the eight pins within 15
    * - ``rst_n``
      - north
      - 400
@@ -520,9 +542,11 @@ The slice's sign-off run holds its constraint files to the figures of this
 chapter, and times each level against them. Neither level's run sees the
 channel, the pin mismatch or the derate on the top's tree, so the ring hops
 and the lane and bank paths are also timed flat across both levels by the
-project's own script, for setup at SS and hold at SS and FF. On the final
-layouts the flat run meets in both modes. Its worst setup path (+7.9 ps at SS)
-runs from ``bank_rsp_valid`` through the port buffer into slice 7, so the miss
-at the slice pins above costs no flat slack. Its worst hold (+6.8 ps at FF)
-lies inside slice 7, the same figure as the slice's own sign-off, and every
-ring hop meets with at least 157.6 ps of setup and 39.1 ps of hold.
+project's own script, for setup at SS and hold at SS and FF. On the layouts
+of ``top-outline-2-signoff-2`` and ``slice-tall-signoff-1`` the flat run
+meets in both modes (``own-checks-2``). Its worst setup path (+7.9 ps at SS)
+runs from ``bank_rsp_valid`` through the port buffer into slice 7, so the
+miss at the slice pins above costs no flat slack. Its worst hold (+6.8 ps at
+FF) lies inside slice 7, the same figure as the slice's own sign-off, and
+every ring hop meets with at least 157.6 ps of setup and 39.1 ps of hold.
+Flat timing has not been run on the top of ``top-full-height``.
