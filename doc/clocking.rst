@@ -63,10 +63,10 @@ reset of their own, so the clocks must run while a reset is asserted.
      - the ``reg_clk`` side of the register port
 
 The synchronized core reset runs from the synchronizer in the spine's north
-part to the ``rst_n`` pin of every slice, up to about 375 um, on M4 and M6
-above the slices, over the north edge rows. It is timed as an ordinary
-``clk`` path and repeated by five or six buffers and inverters in the spine
-and the north edge rows. Each slice registers it twice more before its own
+part to the ``rst_n`` pin of every slice, up to about 375 um, on M6 in the
+slices' corridor. It is timed as an ordinary ``clk`` path and repeated by
+buffers and inverters in the upper rows of the spine and the channels
+(``top-full-height``). Each slice registers it twice more before its own
 fan-out, so the slice's reset tree has a full cycle. A slice therefore enters
 and leaves reset two cycles after the spine, and the spine keeps
 ``seq_ready`` low until the slices are out of reset.
@@ -130,7 +130,9 @@ clock pin of each slice beside it. The slice clock pin is on the slice's
 centre line, which a mirrored slice keeps in place.
 
 Figures of the trunk are measured on the final DEF of
-``top-outline-2-signoff-2``.
+``top-outline-2-signoff-2``. The top of ``top-full-height`` keeps the same
+buffers, places and wire lengths between them, and routes the trunk in the
+slices' corridor alone (section Trunk routing).
 
 .. list-table:: Trunk buffers
    :header-rows: 1
@@ -193,10 +195,16 @@ cannot hold (``top-cts-1``). At this width 191 um of the root's wire took
 trunk buffer is of the LVT threshold. The tree below the trunk uses LVT
 buffers too, so that both scale alike between the corners.
 
-The trunk is routed on M6, in the slices' corridor and in the band above the
-slices over the north edge rows (y = 148.0 to 149.8 um). Of its 1,157 um of
-M6, 275 um lie at the height of the corridor and 882 um above the slices. The
-slice clock pins are on the slices' north edge, so either band reaches them.
+Trunk routing
+~~~~~~~~~~~~~
+
+The trunk is routed on M6 in the slices' corridor, the band along the north
+edge of every slice that the slice leaves free of M6 (Floorplan, section
+Layers), and reaches the slice clock pins by vias from there. With the slices
+on the full height no band is left above them. The top of
+``top-outline-2-signoff-2``, whose slices stood between six rows of port
+buffers at each of the die's north and south edges, ran 882 um of its
+1,157 um of M6 in the band above the slices, over the north rows.
 
 Spine branches
 ~~~~~~~~~~~~~~
@@ -211,10 +219,14 @@ hangs on its own branch from the root, behind four delay buffers.
 After the clock tree a script puts delay buffers behind each of the three
 spine branches while that brings the mean arrival of its registers nearer to
 the mean arrival at the slices' registers (clock pin plus the slice's own tree
-by its timing view) at the worse corner. The placement estimate reads the
-spine's own branch about 35 ps early, so that branch is balanced on the
-estimate plus 35 ps (``top-cts-1``). The ring-stop branches are balanced
-without such a bias. A bias of 30 ps there left their registers 34 ps before
+by its timing view) at the worse corner. The branches are balanced on the
+router's estimate without a bias. The estimate follows the router's
+extraction rules and reads the spine's registers within 7 ps of extraction at
+both corners (``top-full-height``). The estimate from the platform's layer
+values, used before, priced the trunk's wire at 0.28 fF/um against 0.11 fF/um
+extracted and read the spine's own branch about 35 ps early, so that branch
+was balanced with a bias of 35 ps (``top-cts-1``), which is now taken out. A
+bias of 30 ps on the ring-stop branches left their registers 34 ps before
 the slices' at SS on the extracted layout (``top-outline-2-signoff``).
 
 A ring-stop register exchanges data over one hop with registers of slice 3
@@ -278,8 +290,8 @@ a pin, and take 10% of it for the 5% derate at each end. At SS the ring's setup
 requirement counts 22 ps for it, 10% of 220 ps, and the planned mean insertion
 delay of 450 ps counts from the same 220 ps. At FF the hold requirement of a
 hop, 20 + 10 - 15 - 0.1 L >= 0, holds for a latency L up to 150 ps. The Budgets
-chapter counts 13 ps at FF, for about 130 ps, which leaves that requirement
-2 ps of margin. The lower ends lie 40 ps below the upper ones, the allowance
+chapter counts 15 ps at FF, for the upper end, where the requirement holds
+with no margin. The lower ends lie 40 ps below the upper ones, the allowance
 that the lane and bank budgets give between the spine's sinks and the slices'
 mean. No port budget needs them, but they bound the block's insertion delay
 that the chip is given (Integration notes, section Clocks), since every
@@ -371,7 +383,16 @@ its buffers are of the LVT threshold (an RVT trunk gave 225.8 to 230.2 ps on
 the first outline, ``top-cts-1``). The inner pairs (slices 2 and 3, 4 and 5)
 arrive 1 to 4 ps later than the outer ones at both corners. The flow's own
 extraction reads the pins at 179.5 to 183.2 ps at SS (3.6 ps) and 120.2 to
-124.0 ps at FF (3.9 ps).
+124.0 ps at FF (3.9 ps), 4 to 6 ps earlier than the sign-off parasitics.
+
+The clock-tree script has not been run on the top of ``top-full-height``.
+The flow's trunk report reads its pins at 176.5 to 179.5 ps at SS and 117.9
+to 121.2 ps at FF on the flow's own extraction, the SS figures below the
+lower end of 180 ps, so that end is still to be read on the sign-off
+parasitics. On the top built on the slice of the response-buffer scheme the
+flow reads the pins at 210.5 to 219.1 ps at SS and 146.5 to 154.7 ps at FF,
+within 8.6 and 8.2 ps, the latest FF pins over the upper end of 150 ps
+(``rate-layout-probe``). Neither top was checked by the script.
 
 Ring-stop registers
 ~~~~~~~~~~~~~~~~~~~
@@ -495,7 +516,7 @@ between SS and FF, whatever the share of wire and cell delay, and the near and
 far pairs stay matched at every corner. What remains of the 15 ps is on-chip
 variation and local differences in routing, coupling and vias, which the
 final layout keeps to 5.4 ps at SS and 5.6 ps at FF by the sign-off
-parasitics.
+parasitics (``clock-checks``).
 
 The spine's stops would break this if they were clocked like the rest of the
 spine. Their hops into slices 3 and 4 are the shortest of the ring, and a
@@ -509,16 +530,17 @@ at FF (section Ring-stop registers).
 The worst clock difference between the two ends of a ring hop between slices
 is thus 15 ps from the top plus 40 ps within the slices. Every ring hop is
 timed flat across both levels by the project's own script, for setup at SS
-and for hold at SS and at FF. On the final layout every hop meets in both
-modes, the worst with 157.6 ps of setup at SS and 39.1 ps of hold at FF, and
+and for hold at SS and at FF. On the layouts of ``top-outline-2-signoff-2``
+and ``slice-tall-signoff-1`` every hop meets in both modes
+(``own-checks-2``), the worst with 157.6 ps of setup at SS and 39.1 ps of hold at FF, and
 the whole block meets setup by 7.9 ps at SS and hold by 6.8 ps at FF.
 
 The top is balanced against the latency of the routed slice. A slice abstract
 written before routing can differ from the routed one by more than the 15 ps
 window. With the placement-stage views the slice clock pin carried every flop
 of the slice (466 fF), and only a routed slice with its own tree presents a
-small pin (``top-place-3``, ``top-cts-1``). The second outline's top was
-built on the routed slice's own views (``top-outline-2``).
+small pin (``top-place-3``, ``top-cts-1``). The top of ``top-full-height``
+was built on the own views of the routed slice of ``slice-tall-signoff-1``.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -587,7 +609,7 @@ spine, and in one clock domain, and holds at most 500 flops. Chains are
 stitched by location after the first global placement. Scan ports are in the
 RTL and keep their names through synthesis.
 
-.. list-table:: Scan chains, as built
+.. list-table:: Scan chains of the RTL
    :header-rows: 1
 
    * - partition
@@ -611,10 +633,19 @@ RTL and keep their names through synthesis.
      - ``[204]``
      - 49
 
+The table gives the chains of the RTL, 205 in the block. The slice of
+10,323 flops would need chains of 646 with 16, over the 500 of the
+specification. Every layout of the block built so far holds the earlier
+netlist with 16 chains a slice (463 flops each) and the spine's on bits 128
+to 140, 141 chains in all, and the scan shift through the whole block was
+simulated on those (``tests``). The slice with 24 chains went through layout
+once (``rate-layout-probe``), and its chains have not been simulated.
+
 In ``shift`` both clocks run at 10 ns and every clock gate is open, since
 ``scan_en`` drives the test enable of every gate. ``scan_en`` enters at the
-spine's north edge and is buffered from there to every slice, on M4 and M6
-above the slices, with its repeaters in the spine and the north edge rows. In
+spine's north edge and is buffered from there to every slice, on M6 in the
+slices' corridor, with its repeaters in the upper rows of the spine and the
+channels. In
 each slice a tree of its own reaches every scan flop and clock gate. It is
 timed in ``shift`` only and is held at 0 in ``func``.
 
