@@ -14,13 +14,15 @@ edges straight over and under the slice pins that they serve.
 
 Coordinates of a slice are given in its own frame, as placed in R0, where the
 near edge is the west edge and the far edge the east edge. Block coordinates
-have their origin at the block's lower-left corner. This chapter describes
-the second outline of the slice, which is the layout of the block. Slice
-figures are measured on the final DEF of run ``slice-tall-signoff-1`` and
-top figures on the final DEF of run ``top-full-height`` unless another run is
-named. A name in parentheses is a run, or the record of several runs, and
-the records are kept in ``runs/``. The first outline is described at the end
-of the chapter.
+have their origin at the block's lower-left corner. Slice figures are
+measured on the final DEF of run ``slice-tall-signoff-1`` and top figures on
+the final DEF of run ``top-full-height`` unless another run is named. Both
+layouts hold the netlists of the RTL before the response-buffer scheme, with
+16 scan chains a slice. The slice of the present RTL went through layout once
+(section Slice of the response-buffer scheme). A name in parentheses is a
+run, or the record of several runs, and the records are kept in ``runs/``.
+The block was first built on a lower slice outline, which is described at the
+end of the chapter.
 
 Slice outline
 -------------
@@ -41,7 +43,7 @@ odd multiple of 24 nm (half the M5 pitch) wide, so that the centre line
 (x = 44.604 um) is an M5 track and a mirrored slice keeps its M5 tracks where
 an unmirrored one has them.
 
-.. list-table:: Slice outline (22,705 cells synthesized, the netlist of the first outline)
+.. list-table:: Slice outline (22,705 cells synthesized, RTL before the response-buffer scheme)
    :header-rows: 1
 
    * - item
@@ -92,6 +94,9 @@ The outline followed the netlist through the runs:
    * - ``slice-tall-signoff-1``
      - the same
      - 89.208 x 146.000
+   * - ``rate-layout-probe``
+     - 32,087 cells (response-buffer scheme, 24 scan chains)
+     - 121.176 x 146.000
 
 Block outline
 -------------
@@ -438,6 +443,10 @@ bits, so the outward leg carries 4 x 40 + 5 = 165 bits, the inward leg
      -
      - 3,819
 
+The table counts the pins of the layout. The present RTL has 24 bits of
+``scan_in`` and of ``scan_out``, which makes 225 pins on the south edge and
+3,835 in all.
+
 Ring pins
 ~~~~~~~~~
 
@@ -670,6 +679,53 @@ slice drew its own run's 21.25 mW (14.76 mW in its SRAMs), and the block
 outline that counted the slices at 0 W read 0.40% against 0.97%, so no figure
 smaller than the slice's own run may stand in for it (``top-signoff-1``).
 
+Slice of the response-buffer scheme
+-----------------------------------
+
+The present RTL's slice holds 32,087 cells, 10,354 of them registers, against
+22,705 before, and its 10,323 scan flops need 24 chains. The outline script
+sizes it at the same height, 121.176 x 146.000 um with a core of
+120.312 x 144.720 um. It was taken through layout once, with settings that
+were tried for that run alone and not committed (``rate-layout-probe``).
+
+.. list-table:: Slice of the response-buffer scheme against the block's slice
+   :header-rows: 1
+
+   * - figure
+     - ``slice-tall-signoff-1``
+     - ``rate-layout-probe``
+   * - cells synthesized
+     - 22,705
+     - 32,087
+   * - outline (um)
+     - 89.208 x 146.000
+     - 121.176 x 146.000
+   * - global-route overflow after the repairs (edges)
+     - 10 (0 in ``slice-clock-route``)
+     - 14 with the committed settings, 1 to 61 in the variants
+   * - setup at SS, sign-off's timing
+     - +7.6 ps
+     - +1.7 ps
+   * - hold at FF, sign-off's timing
+     - +6.8 ps
+     - -45.1 ps, 61 endpoints
+   * - die of the block (um), area
+     - 780.678 x 146.288, 114,204 um²
+     - 1,036.476 x 146.288, 151,624 um², ratio 7.09
+
+With the committed settings the global route stops at the gate with 14
+edges over capacity, most of them over the skew buffer's pin side. A halo of
+2.16 um beside the SRAMs and an adjustment of 0.10 on M4 and M6 left one
+edge, which moves about the die from one variant to the next, so the count
+is not yet under control. That variant was routed with the gate at one track
+for the probe alone. Hold misses at FF from ``bank_req_ready`` into the bank
+queue's pop register, which the new bank port drives straight from that
+input. The top built on that slice routes with no overflow and no router
+violation, but its die exceeds the area goal of 117,000 um² by 30%, and the
+lane and bank budgets of the earlier slice no longer hold at its pins
+(Budgets, section Lane and bank ports). DRC, LVS, power, drop, flat timing
+and a whole sign-off were not run on either level.
+
 First outline
 -------------
 
@@ -681,15 +737,16 @@ specification's 48%. Its block was 803.952 x 128.790 um, 6.24 to 1 against
 about 5:1, with a spine of 45.384 um. Both levels gave the sign-off command's
 pass, and flat timing met everywhere (setup +13.9 ps, hold +2.9 ps,
 ``own-checks-1``), but neither the utilization nor the ratio could be reached
-on that height. The second outline was sized for the slice's final cell area
-at 48% on a height that brings the block near 5:1.
+on that height. The present outline was sized for the slice's final cell area
+at 48% on a height that brings the block near 5:1. The flow keeps the present
+outline alone, under the names ``vlsu_slice`` and ``pulpit_vlsu``.
 
-.. list-table:: First and second outline
+.. list-table:: First and present outline
    :header-rows: 1
 
    * - figure
      - first outline (``slice-signoff-3``, ``top-signoff-1``)
-     - second outline
+     - present outline
    * - slice (um)
      - 91.320 x 125.000
      - 89.208 x 146.000
