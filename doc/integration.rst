@@ -2,7 +2,8 @@ Integration notes
 =================
 
 Pulpit-VLSU is delivered as one hard block, ``pulpit_vlsu``, of
-780.678 x 149.850 um. It is placed with its north edge towards the core's
+780.678 x 146.288 um as built on the RTL before the response-buffer scheme
+(``top-full-height``). It is placed with its north edge towards the core's
 lane array and its south edge towards the L2 banks. Lane ``k`` connects above
 slice ``k`` and bank ``k`` below it, slice 0 being the westmost. The
 sequencer link, the register port, both clocks, both resets and ``scan_en``
@@ -23,24 +24,32 @@ has no pins on its east and west edges.
        ``reg_rst_n``, ``scan_en``
      - 175
    * - south, under each slice
-     - ``bank_*`` of that slice (174), its 16 bits of ``scan_in`` and of
+     - ``bank_*`` of that slice (174), its 24 bits of ``scan_in`` and of
        ``scan_out``
-     - 1,648
+     - 1,776
    * - south, under the spine
      - the spine's 13 bits of ``scan_in`` and of ``scan_out``
      - 26
    * - total
      -
-     - 2,913
+     - 3,041
+
+The table gives the ports of the present RTL. The layouts built so far carry
+16 bits of each a slice, 1,648 pins under the slices and 2,913 in all.
 
 Signal pins are on M5. VDD and VSS are the block's M9 straps. The block uses
 every layer from M1 to M9 over its whole outline, so nothing of the chip may
 be placed or routed inside it.
 
 The block was first built at 803.952 x 128.790 um, on slices of 91.320 um
-(Floorplan, section First outline). That outline is replaced by this one. The
+(Floorplan, section First outline), and then at 780.678 x 149.850 um with
+rows of port buffers above and below the slices (``top-outline-2-signoff-2``).
+The hand-off views of run ``views-1`` are of that second top, and none have
+been written from the full-height one. The slice of the present RTL is
+121.176 um wide, which would make the block 1,036.476 x 146.288 um
+(``rate-layout-probe``), over the area goal, so the width is not final. The
 pins keep their edges, order and layers, but every slice's pins move with
-the slice, so a chip floorplan drawn for the first outline must be redrawn.
+the slice, so a chip floorplan must be redrawn for each of these outlines.
 
 Clocks
 ------
@@ -51,8 +60,10 @@ assumption about their phase. In scan shift both run at 10 ns. Both clocks
 must run whenever either reset is asserted.
 
 The block's insertion delay from its ``clk`` pin to every flop and SRAM clock
-pin, read flat across both levels on the sign-off parasitics, is given below
-(run ``clock-checks``). The limit is 600 ps at every corner.
+pin, read flat across both levels on the sign-off parasitics of
+``top-outline-2-signoff-2`` and ``slice-tall-signoff-1``, is given below
+(run ``clock-checks``). It has not been read on the full-height top. The
+limit is 600 ps at every corner.
 
 .. list-table:: Insertion delay at ``clk``, flat
    :header-rows: 1
@@ -84,8 +95,12 @@ Inside the block, ``clk`` reaches every slice clock pin 180 to 220 ps after
 the ``clk`` pin at SS and 110 to 150 ps after it at FF, with the eight pins
 within 15 ps of each other at each corner. The slice's timing views and port
 budgets assume this budget (Clocking, section Latency budget), and a slice
-placed in another top must be given the same. As built the pins lie at 183.9
-to 189.3 ps at SS and 128.8 to 134.4 ps at FF.
+placed in another top must be given the same. On the top of
+``top-outline-2-signoff-2`` the pins lie at 183.9 to 189.3 ps at SS and 128.8
+to 134.4 ps at FF (``clock-checks``). The full-height top's flow reads them
+at 176.5 to 179.5 ps at SS on its own extraction, which has not been checked
+against the budget on the sign-off parasitics (Clocking, section Latency
+budget).
 
 No path runs from an input to an output inside the block, apart from the
 gating of ``scan_out`` by ``scan_en``.
@@ -129,8 +144,9 @@ must provide is summarized here.
 Scan
 ----
 
-The block has 205 scan chains, 24 per slice and 13 in the spine. In
-functional mode ``scan_en`` must be held at 0, and ``scan_out`` is then 0. In
+The block has 205 scan chains, 24 per slice and 13 in the spine. The
+layouts built so far hold 141, with 16 per slice, and the scan shift through
+the whole block was simulated on those (``tests``). In functional mode ``scan_en`` must be held at 0, and ``scan_out`` is then 0. In
 shift mode ``scan_en`` is 1, both clocks run at 10 ns and every clock gate is
 open. No chain is longer than 500 flops, so 500 shift cycles load every chain.
 The chain map is in the Clocking chapter, section Scan.
@@ -141,13 +157,15 @@ Power
 The block takes VDD and VSS on its M9 straps, 90 of VDD and 91 of VSS, each
 net 8.64 um apart. Its static drop limit of 2.5% per rail is counted from
 those straps, so the chip grid's own drop up to the straps comes on top of it
-and is the chip's to budget. The analysis holds VDD ideal at 143 points and
+and is the chip's to budget. The analysis holds VDD ideal at 170 points and
 VSS at 172 points on the straps, where three rows of bumps about 50 um apart
 meet them (Floorplan, section Power grid), and a chip grid that feeds the
 block more sparsely must be analysed with it. The block is analysed on its
 workload with 1.5 mW added to each of its 16 SRAMs. On that workload it draws
-175.3 mW at TT, of which 170.0 mW in the slices (``top-outline-2-signoff-2``). Every
-SRAM figure rests on the kit's single typical view and is an estimate.
+174.1 mW at TT, of which 170.0 mW in the slices, and its worst drop is 0.83%
+on VDD and 0.87% on VSS (``top-full-height-signoff``). Power and drop have
+not been analysed on the present RTL. Every SRAM figure rests on the kit's
+single typical view and is an estimate.
 
 Hand-off views
 --------------
@@ -208,8 +226,8 @@ block's 5% derate and the clock-to-output arcs contain none, so the chip
 derates the view as it derates its own cells. The register port's crossing
 exceptions stay inside the block and are not in the view.
 
-The block's abstract obstructs M1 to M9 over the whole outline and 27 nm
-beyond its north and south edges, where the rails end. The pins lie under
+The block's abstract of run ``views-1`` obstructs M1 to M9 over the whole
+outline and 27 nm beyond its north and south edges, where the rails end. The pins lie under
 the obstruction, as they do in the slice's abstract to which the top routes.
 The register files (``fakeregfile_128x64``) are empty cells in both GDS
 files, since the kit has no layout for them. In the block's GDS every
