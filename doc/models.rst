@@ -188,9 +188,8 @@ of two elements whose first is for word 0. The store's data reached bank 0
 after the load's request and left first, and the load returned the store's
 value (write after read broken). The Bank port section now lets store data
 leave only when no load request was written before it, and both models pass
-with that rule. The case, a load of a word followed by a store to it while
-the load's request waits at the bank, is to be a run of the testbench
-(planned).
+with that rule. The testbench holds the case as a directed run: a load of a
+word whose request waits at a slow bank while a store to that word arrives.
 
 ``make model-faults`` runs each model with one rule replaced by the faulty
 rule of a review finding, and expects the violation in the table.
