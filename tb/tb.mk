@@ -117,6 +117,7 @@ SCAN_STITCH_LOG ?= $(SLICE_BUILD)/logs/asap7/vlsu_slice/base/3_1_place_gp_skip_i
 SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_MODELS = $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*.v) $(SCAN_CELLS)/empty.v rtl/macro/fakeregfile_128x64.sv
 SCAN_CHECKER := tb/vlsu_scan_checker.sv
+SCAN_SLICE_CHAINS := $(shell sed -n 's/.*localparam int SLICE_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/vlsu_pkg.sv)
 
 # The kit has models of its RVT cells only, whose function the LVT and SLVT cells share, so the
 # simulated copy of a netlist names the RVT cells.
@@ -132,7 +133,7 @@ scan-netlist-slice:
 	mkdir -p $(SCAN_BUILD)
 	$(SCAN_RVT) $(SCAN_NETLIST) > $(SCAN_BUILD)/vlsu_slice.v
 	$(SCAN_LENGTHS) $(SCAN_STITCH_LOG) | xargs printf '%x\n' > $(SCAN_BUILD)/lengths.hex
-	@test $$(wc -l < $(SCAN_BUILD)/lengths.hex) -eq 16 || { echo "the stitch log does not give 16 chain lengths"; exit 1; }
+	@test $$(wc -l < $(SCAN_BUILD)/lengths.hex) -eq $(SCAN_SLICE_CHAINS) || { echo "the stitch log does not give $(SCAN_SLICE_CHAINS) chain lengths"; exit 1; }
 
 scan-shift-slice: SCAN_LIST = $(SCAN_BUILD)/files.f
 scan-shift-slice: SCAN_TOP = vlsu_scan_shift_tb
@@ -156,8 +157,8 @@ scan-shift-slice-fault: scan-netlist-slice
 	@echo "scan shift failed on the cut chain, as it must"
 
 # Scan shift through every chain of the block: the top's final netlist with the eight slices as the
-# slice's final netlist, which the top's layout placed. Top chains 16s to 16s+15 run through slice s,
-# and chains 128 to 140 through the spine.
+# slice's final netlist, which the top's layout placed. Top chains 24s to 24s+23 run through slice s,
+# and chains 192 to 204 through the spine.
 SCAN_TOP_BUILD := build/verif/scan_top
 SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 SCAN_TOP_STITCH_LOG ?= $(TOP_WORK)/logs/asap7/pulpit_vlsu/base/3_1_place_gp_skip_io.log
@@ -171,7 +172,7 @@ scan-netlist-top:
 	$(SCAN_RVT) $(SCAN_TOP_NETLIST) > $(SCAN_TOP_BUILD)/pulpit_vlsu.v
 	$(SCAN_RVT) $(SCAN_SLICE_FINAL_NETLIST) > $(SCAN_TOP_BUILD)/vlsu_slice.v
 	$(SCAN_LENGTHS) $(SCAN_STITCH_LOG) > $(SCAN_TOP_BUILD)/slice_lengths.txt
-	@test $$(wc -l < $(SCAN_TOP_BUILD)/slice_lengths.txt) -eq 16 || { echo "the slice's stitch log does not give 16 chain lengths"; exit 1; }
+	@test $$(wc -l < $(SCAN_TOP_BUILD)/slice_lengths.txt) -eq $(SCAN_SLICE_CHAINS) || { echo "the slice's stitch log does not give $(SCAN_SLICE_CHAINS) chain lengths"; exit 1; }
 	$(SCAN_LENGTHS) $(SCAN_TOP_STITCH_LOG) > $(SCAN_TOP_BUILD)/spine_lengths.txt
 	@test $$(wc -l < $(SCAN_TOP_BUILD)/spine_lengths.txt) -eq 13 || { echo "the top's stitch log does not give 13 chain lengths"; exit 1; }
 	for slice in 0 1 2 3 4 5 6 7; do cat $(SCAN_TOP_BUILD)/slice_lengths.txt; done \
