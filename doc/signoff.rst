@@ -255,9 +255,8 @@ as the slice's final netlist and the kit's cell models, without timing, at
 every chain while the functional inputs change at random, and each chain
 must return it after as many shifts as the stitch logs give it flops,
 inverted where the count is odd. ``scan_out`` must read 0 once ``scan_en``
-falls. The target takes 16 chains a slice from the slice's stitch log and
-stops on any other count, so it must follow the RTL's 24 chains a slice
-before it can run on a layout of the present RTL. ``make scan-shift-slice``
+falls. The target takes the count of chains a slice from the RTL's package
+(24) and stops if the stitch log gives another. ``make scan-shift-slice``
 runs the slice's placed netlist alone.
 
 Four-state simulation
@@ -372,9 +371,10 @@ names the run that made its figures.
        into the spine's stops -34.6 ps at SS
      - ``budget-check-2``
    * - scan shift
-     - the earlier netlists, 141 chains of 16 a slice
-     - pass, 62,907 flops
-     - ``tests``
+     - the earlier netlists, 141 chains of 16 a slice; the probe's netlists
+       of the present RTL, 205 chains of 24 a slice
+     - pass, 62,907 flops; pass, 86,475 flops
+     - ``tests``; ``rate-layout-probe``
    * - four-state simulation
      - RTL of commit 2c3b4fd
      - pass

@@ -142,6 +142,15 @@ and 132.1 ps at FF::
    all          lane  input        -63.4      -45    -18.4  lane_store_data[308]
    all          bank  input        -63.2      -45    -18.2  bank_rsp_data[293]
 
+The scan shift through every chain of the block ran on these two netlists
+(``make scan-shift`` with the probe's work folders)::
+
+   SCAN 205 chains, 86475 flops
+   SCAN PASS
+
+and its fault run, with one scan input tied in a copy, fails on chain 201 as
+it must.
+
 Not run: DRC, LVS, power and IR drop of this slice and of the top, the whole
 sign-off of either, and flat timing. What is needed next: a register or a delay on the
 ``bank_req_ready`` path inside the bank port, a hold-buffer count within the
