@@ -2,11 +2,15 @@
 set target_utilization 48.0
 # placement adds repair buffers to the 48% that the outline is sized for
 set utilization_tolerance 3.0
-set target_chains 16
 set chain_limit 500
 set target_corridor 2.0
 set top_layer M6
 set sram_master fakeregfile_128x64
+
+# the chain count is the RTL's
+set package [open [file join [file dirname [info script]] .. rtl vlsu_pkg.sv]]
+regexp {SLICE_SCAN_CHAINS = ([0-9]+);} [read $package] -> target_chains
+close $package
 
 set failures 0
 proc fail {message} {
