@@ -154,6 +154,7 @@ package pulpit_vlsu_tb_pkg;
     int bank_delay[LANES];
     int sequencer_gap_percent;
     bit bank_hold[LANES];
+    int bank_pause[LANES];
     bit lane_load_hold[LANES];
     bit lane_store_hold[LANES];
     bit stimulus_hold;
@@ -221,6 +222,8 @@ package pulpit_vlsu_tb_pkg;
     int issue_numbers[$];
     int issue_cycles[$];
     int issue_groups[$];
+    int issue_sources[$];
+    int issue_destinations[$];
 
     // resets
     int epoch;
@@ -264,6 +267,7 @@ package pulpit_vlsu_tb_pkg;
         store_valid_percent[lane] = 100;
         bank_ready_percent[lane] = 100;
         bank_hold[lane] = 0;
+        bank_pause[lane] = 0;
         bank_delay[lane] = 0;
         lane_load_hold[lane] = 0;
         lane_store_hold[lane] = 0;
@@ -332,6 +336,7 @@ package pulpit_vlsu_tb_pkg;
         store_valid_percent[lane] = 100;
         bank_ready_percent[lane] = 100;
         bank_hold[lane] = 0;
+        bank_pause[lane] = 0;
         bank_delay[lane] = 0;
         lane_load_hold[lane] = 0;
         lane_store_hold[lane] = 0;
@@ -461,10 +466,11 @@ package pulpit_vlsu_tb_pkg;
       seen.data = data;
       seen.error = error;
       if (!delivery.element.accepts(seen)) begin
+        string others;
+        others = delivery.element.values.size() > 1 ? " (or another written value)" : "";
         fail($sformatf("lane %0d element %0d of %s at %08h: expected %h error %b%s, seen %h error %b",
                        lane, delivery.element.element, delivery.record.describe(), delivery.element.address,
-                       delivery.element.values[0].data, delivery.element.values[0].error,
-                       delivery.element.values.size() > 1 ? " (or another written value)" : "",
+                       delivery.element.values[0].data, delivery.element.values[0].error, others,
                        data, error));
       end
       if (delivery.record.handshake_cycle < 0) begin
@@ -484,6 +490,8 @@ package pulpit_vlsu_tb_pkg;
         issue_numbers.push_back(delivery.record.number);
         issue_cycles.push_back(at - 21 - rank(lane));
         issue_groups.push_back(delivery.element.element / LANES);
+        issue_sources.push_back(int'(delivery.element.address[5:3]));
+        issue_destinations.push_back(lane);
       end
     endfunction
 
@@ -585,6 +593,8 @@ package pulpit_vlsu_tb_pkg;
               issue_numbers.push_back(stores[i].number);
               issue_cycles.push_back(at - store_offset - rank(bank));
               issue_groups.push_back(int'(({index, 3'b000} - {stores[i].op.base[31:3], 3'b000}) >> 6));
+              issue_sources.push_back(int'(({index, 3'b000} - {stores[i].op.base[31:3], 3'b000}) >> 3) % LANES);
+              issue_destinations.push_back(bank);
             end
 
             // a completed store is kept until its last write
@@ -824,9 +834,10 @@ package pulpit_vlsu_tb_pkg;
         if (!model.holds(indexes[i], held)) begin
           mismatches++;
           if (mismatches <= 10) begin
+            string others;
+            others = model.memory[indexes[i]].values.size() > 1 ? " or another candidate" : "";
             fail($sformatf("memory word at byte %08h (bank %0d) holds %h, expected %h%s",
-                           {indexes[i], 3'b000}, indexes[i][2:0], held, model.memory[indexes[i]].values[0],
-                           model.memory[indexes[i]].values.size() > 1 ? " or another candidate" : ""));
+                           {indexes[i], 3'b000}, indexes[i][2:0], held, model.memory[indexes[i]].values[0], others));
           end
         end
       end
@@ -942,10 +953,47 @@ package pulpit_vlsu_tb_pkg;
       return real'(elements) / real'(last - first + 1);
     endfunction
 
+    // Elements of back-to-back operations, the first sent to an idle unit, that did not arrive in
+    // their group's cycle, counting one group a cycle from the first operation's handshake. Gives
+    // their count and the lowest and highest lateness.
+    function void stream_lateness(operation_record records[$], output int late, output int bounds[2]);
+      int lateness[$];
+      element_lateness(records, lateness);
+      late = 0;
+      bounds = '{0, 0};
+      foreach (lateness[i]) begin
+        if (lateness[i] != 0 && lateness[i] != 1 << 20) late++;
+        if (lateness[i] != 1 << 20) widen(bounds, lateness[i]);
+      end
+    endfunction
+
+    // the lateness of each logged element, in log order, or 1 << 20 for one of another operation
+    function void element_lateness(operation_record records[$], output int lateness[$]);
+      int first;
+      int group_base[int];
+      int groups;
+      first = records[0].handshake_cycle;
+      groups = 0;
+      foreach (records[r]) begin
+        group_base[records[r].number] = groups;
+        groups += (records[r].elements + LANES - 1) / LANES;
+      end
+      lateness.delete();
+      foreach (issue_numbers[i]) begin
+        if (group_base.exists(issue_numbers[i])) begin
+          lateness.push_back(issue_cycles[i] - first - group_base[issue_numbers[i]] - issue_groups[i]);
+        end else begin
+          lateness.push_back(1 << 20);
+        end
+      end
+    endfunction
+
     function void clear_issue_log();
       issue_numbers.delete();
       issue_cycles.delete();
       issue_groups.delete();
+      issue_sources.delete();
+      issue_destinations.delete();
     endfunction
 
     // elements per cycle over the part of a stream between skip_head and skip_tail elements from its ends

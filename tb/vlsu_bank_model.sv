@@ -80,6 +80,12 @@ module vlsu_bank_model
       // state's requests before the reset has acted change no memory
       ready = !bench.stimulus_hold && !bench.bank_hold[BANK] && random.chance(bench.bank_ready_percent[BANK]);
       bench.bank_requesting[BANK] = req_valid === 1'b1;
+
+      // a pause that starts with the next request
+      if (req_valid === 1'b1 && bench.bank_pause[BANK] > 0) begin
+        ready = 0;
+        bench.bank_pause[BANK]--;
+      end
       req_ready = ready;
       if (ready && req_valid === 1'b1) begin
         if (req_write === 1'b1) begin

@@ -12,6 +12,7 @@ module vlsu_test_program
   localparam int STARVED_LOAD_LIMIT = 300;
   localparam int LOAD_LATENCY_LIMIT = 26;
   localparam int LATE_ANSWER = 12;
+  localparam int BANK_PAUSE = 4;
 
   string test = "workload";
   int seed = 1;
@@ -502,6 +503,110 @@ module vlsu_test_program
     end
   endtask
 
+  // Back-to-back stores and then loads of 10 groups, the shortest at full rate, through every change
+  // of word offset. No word is due with more than one other at a slice, so every element arrives
+  // in its group's cycle, one group a cycle from the first.
+  task automatic every_rotation_change(int first_region);
+    int order[57] = '{0, 1, 0, 2, 0, 3, 0, 4, 0, 5, 0, 6, 0, 7, 1, 2, 1, 3, 1, 4, 1, 5, 1, 6, 1, 7, 2, 3, 2, 4,
+                      2, 5, 2, 6, 2, 7, 3, 4, 3, 5, 3, 6, 3, 7, 4, 5, 4, 6, 4, 7, 5, 6, 5, 7, 6, 7, 0};
+    calibrate_store_offset(first_region + 2);
+    for (int lane = 0; lane < LANES; lane++) bench.offer_ahead(lane, STORE_BUFFER_ELEMENTS);
+    cycles(STORE_BUFFER_ELEMENTS + 20);
+    for (int kind = 1; kind >= 0; kind--) begin
+      operation_record records[$];
+      int late;
+      int bounds[2];
+      string kinds;
+      kinds = kind ? "stores" : "loads";
+      bench.all_ready();
+      bench.clear_issue_log();
+      bench.issue_logging = 1;
+      foreach (order[i]) begin
+        bit [31:0] base;
+        base = region(first_region + kind) + 32'(i * 'h1000 + order[i] * 8);
+        if (kind) records.push_back(store(base, 8, 10 * LANES));
+        else records.push_back(load(base, 8, 10 * LANES));
+      end
+      wait_quiet();
+      bench.issue_logging = 0;
+      bench.stream_lateness(records, late, bounds);
+      $display("NOTE [%s] %0d %s of 10 groups through every change of word offset: %0d elements off their group's cycle, by %0d to %0d",
+               test, records.size(), kinds, late, bounds[0], bounds[1]);
+      if (late != 0) begin
+        bench.fail($sformatf("%0d elements of back-to-back %s of 10 groups arrived off their group's cycle, by %0d to %0d cycles",
+                             late, kinds, bounds[0], bounds[1]));
+      end
+    end
+  endtask
+
+  // Every bank keeps its first request of a load waiting for BANK_PAUSE cycles, at each word offset.
+  // The requests behind it wait as long in the bank queue, and the due counts fall meanwhile, so
+  // the hold absorbs the wait: each element arrives max(0, BANK_PAUSE - hold) cycles after its
+  // cycle on an idle unit, 21 + rank after the handshake for the first group.
+  task automatic bank_pause_absorbed(int first_region);
+    for (int offset = 0; offset < LANES; offset++) begin
+      operation_record records[$];
+      int lateness[$];
+      int late;
+      bench.all_ready();
+      for (int bank = 0; bank < LANES; bank++) bench.bank_pause[bank] = BANK_PAUSE;
+      bench.clear_issue_log();
+      bench.issue_logging = 1;
+      records.push_back(load(region(first_region) + 32'(offset * 'h1000 + offset * 8), 8, 16 * LANES));
+      wait_quiet();
+      bench.issue_logging = 0;
+      bench.element_lateness(records, lateness);
+      late = 0;
+      foreach (lateness[i]) begin
+        int expected;
+        expected = BANK_PAUSE - hold(bench.issue_sources[i], bench.issue_destinations[i]);
+        if (expected < 0) expected = 0;
+        if (lateness[i] != 0) late++;
+        if (lateness[i] != expected) begin
+          bench.fail($sformatf("word offset %0d: element of group %0d from bank %0d to lane %0d came %0d cycles late after its bank's pause of %0d, not %0d",
+                               offset, bench.issue_groups[i], bench.issue_sources[i], bench.issue_destinations[i],
+                               lateness[i], BANK_PAUSE, expected));
+        end
+      end
+      $display("NOTE [%s] word offset %0d, every bank paused %0d cycles at its first request: %0d of %0d elements late",
+               test, offset, BANK_PAUSE, late, records[0].elements);
+    end
+
+    // In a unit-stride stream a word that left its buffer early still waits for the lane's earlier
+    // elements. Elements that meet on one bank leave one a cycle in element order, and a lane's two
+    // elements of such a load are eight cycles apart, so here every element shows its own time.
+    // None may come early. Where the pause makes more than two of the bank's words due in a cycle,
+    // the slice sends two a cycle, so the words may take up to three cycles more. Lengths of 9 to
+    // 16 take each entry of every bank queue through requests for different lanes.
+    for (int round = 0; round < 3 * LANES; round++) begin
+      operation_record records[$];
+      int lateness[$];
+      int bank;
+      bank = round % LANES;
+      bench.all_ready();
+      bench.bank_pause[bank] = BANK_PAUSE;
+      bench.clear_issue_log();
+      bench.issue_logging = 1;
+      records.push_back(load(region(first_region + 1) + 32'(round * 'h1000 + bank * 8), 64, bench.random.range(9, 16)));
+      wait_quiet();
+      bench.issue_logging = 0;
+      bench.element_lateness(records, lateness);
+      foreach (lateness[i]) begin
+        int expected;
+        int element;
+        expected = BANK_PAUSE - hold(bank, bench.issue_destinations[i]);
+        if (expected < 0) expected = 0;
+        element = LANES * bench.issue_groups[i] + bench.issue_destinations[i];
+        if (lateness[i] + bench.issue_groups[i] - element < expected
+            || lateness[i] + bench.issue_groups[i] - element > expected + 3) begin
+          bench.fail($sformatf("bank %0d, paused %0d cycles, element %0d to lane %0d of a load that meets on the bank: %0d cycles late, not %0d to %0d",
+                               bank, BANK_PAUSE, element, bench.issue_destinations[i],
+                               lateness[i] + bench.issue_groups[i] - element, expected, expected + 3));
+        end
+      end
+    end
+  endtask
+
   // run 1: sustained rate, latency and credit return
   task automatic test_workload();
     int load_offsets[16] = '{0, 1, 2, 3, 4, 5, 6, 7, 1, 0, 3, 2, 5, 4, 7, 6};
@@ -684,6 +789,8 @@ module vlsu_test_program
     end
     wait_quiet();
     isolated_groups(60);
+    every_rotation_change(64);
+    bank_pause_absorbed(68);
     finish_run();
   endtask
 
@@ -735,7 +842,41 @@ module vlsu_test_program
       void'(load(base + 32'(15 * 64), 64, 1));
       wait_quiet();
     end
+
+    // The same at every bank at once, with store data of another word queued ahead of the load's
+    // request and another load's request between them. The data leaves while that request waits
+    // for the read limits, and then no data ahead of the load's request is left, so the store to
+    // its word that arrives next must still wait for it. The first load of 16 groups keeps the read
+    // limits full until then, and a load of one to seven groups before each round takes the
+    // requests through different bank-queue entries.
+    for (int round = 0; round < 7; round++) begin
+      bench.all_ready();
+      void'(load(region(76) + 32'(round * 'h8000 + 'h4000), 8, (round + 1) * LANES));
+      wait_quiet();
+      for (int bank = 0; bank < LANES; bank++) bench.bank_delay[bank] = 40;
+      base = region(76) + 32'(round * 'h8000);
+      void'(load(base, 8, 16 * LANES, 0));
+      void'(store(base + 32'h1000, 8, LANES, 1));
+      wait_sent();
+      cycles(40);
+
+      // the second store takes the first's id, which is free once its data is queued, and not the
+      // id of the slow load, which would hold it until every read has returned
+      void'(load(base + 32'h3000, 8, LANES, 2));
+      void'(load(base + 32'h2000, 8, LANES, 3));
+      void'(store(base + 32'h2000, 8, LANES, 1));
+      void'(load(base + 32'h2000, 8, LANES, 2));
+      wait_quiet();
+    end
     bench.all_ready();
+
+    // A load of a store's last groups while their data still waits in the bank queues behind another
+    // load's requests. Each request waits for the older data of its word, so the load returns the
+    // store's values.
+    void'(store(region(74) + 32'h18, 8, 32 * LANES));
+    void'(load(region(75) + 32'h08, 8, 32 * LANES));
+    void'(load(region(74) + 32'h18 + 32'(16 * LANES * 8), 8, 16 * LANES));
+    wait_quiet();
 
     // ids used again while an operation of that id is in flight
     void'(load(region(21), 8, 1024, 1));
@@ -815,10 +956,14 @@ module vlsu_test_program
     // Four loads of twelve elements a lane under the four ids fill every lane's group table while the
     // lanes are held, so that a table bank of eight entries holds the elements of two operations. A
     // load of six elements a lane between two such rounds moves the boundaries by six entries, and
-    // every table bank then meets one.
+    // every table bank then meets one. Half the words are uncorrectable and some corrected, so the
+    // table's error bits differ from entry to entry.
     for (int round = 0; round < 2; round++) begin
       for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 1;
-      for (int id = 0; id < IDS; id++) void'(load(region(60 + round) + 32'(id * 'h400), 8, 12 * LANES, id));
+      for (int id = 0; id < IDS; id++) begin
+        plant_mixed_errors(region(60 + round) + 32'(id * 'h400), 12 * LANES);
+        void'(load(region(60 + round) + 32'(id * 'h400), 8, 12 * LANES, id));
+      end
       wait_sent();
       cycles(60);
       for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 0;
@@ -871,6 +1016,18 @@ module vlsu_test_program
     end
   endtask
 
+  task automatic response_buffer_fill(int first_region);
+    bench.all_ready();
+    set_control(32'h01);
+    bench.bank_hold[4] = 1;
+    void'(load(region(first_region) + 32'(5 * 8), 8, 64 * LANES));
+    void'(store(region(first_region + 1) + 32'(4 * 8), 8, 1024));
+    cycles(60);
+    bench.bank_hold[4] = 0;
+    wait_quiet();
+    set_control(CONTROL_RESET);
+  endtask
+
   // run 5: back-pressure from banks and lanes
   task automatic test_backpressure();
     operation_record previous;
@@ -906,8 +1063,26 @@ module vlsu_test_program
     $display("FIGURE bounces %0d", bounced);
     if (bounced == 0) bench.fail("BOUNCES did not count while two legs fed a stalled lane");
 
+    // lane 1 fed from bank 0 on the inward leg, whose bounced elements pass slice 2 in slot 1
+    bounce_pattern(44, bounced, 1, 0, 2);
+    if (bounced == 0) bench.fail("BOUNCES did not count while banks 0 and 2 fed stalled lane 1");
+
     // each round leaves two local words waiting, so four take the bank port's buffer all round
     for (int round = 0; round < 4; round++) bounce_pattern(32 + 3 * round, bounced, 0, 3, 0, 3, 3);
+
+    // One bank takes a request in only 40% of the cycles while loads of 10 groups at changing word
+    // offsets run back to back with every lane ready. Its late elements for a lane arrive alongside
+    // the next operation's on-time ones for that lane, so the landing buffer sends the expected
+    // element straight and parks one far ahead of it in the same cycle.
+    bench.all_ready();
+    bench.bank_ready_percent[3] = 40;
+    for (int i = 0; i < 16; i++) void'(load(region(56) + 32'(i * 'h1000 + ((5 * i) % LANES) * 8), 8, 10 * LANES));
+    wait_quiet();
+
+    // With wait_limit 0 nothing pauses issue. Bank 4, let go after a hold, answers lane 7's load late
+    // while lane 3's stores into bank 7 fill slot 7 past its stop, so its response buffer fills to
+    // every entry and empties entry by entry once the stores have passed.
+    response_buffer_fill(57);
 
     late_load_meets_store(50, met);
     $display("FIGURE r2_load_elements_due_with_store %0d", met);
