@@ -57,8 +57,8 @@ belong to the RTL before the response-buffer scheme unless the run is
 | sustained store rate | 8 elements per cycle | 8.000 (7.894 before the scheme) | bench workload run, `rate-rtl` | met at RTL |
 | slice cells | about 21,000 | 32,087 synthesized (22,705 before the scheme) | `make synth-slice`, `rate-layout-probe` | estimate |
 | spine cells | about 17,000 | 12,949 synthesized with the slice as a black box | `top-outline-2-signoff-2` | estimate |
-| coverage | 90% of lines and branches | passed at both levels | CI (`make ci`) | met |
-| mutants | 26 of 30, 14 of 20 in control logic | top 30 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | `signoff --only bench,coverage,mutants` at both levels, record `2026-12-21-tests` | met; survivors listed below |
+| coverage | 90% of lines and branches | passed at both levels on the earlier RTL | CI (`make ci`), `tests` | not judged on the current RTL (open items) |
+| mutants | 26 of 30, 14 of 20 in control logic | top 30 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 on the earlier RTL | `signoff --only bench,coverage,mutants` at both levels, record `2026-12-21-tests` | not judged on the current RTL; survivors listed below |
 
 ## Using it
 
@@ -72,7 +72,7 @@ Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: lock, design, bench, coverage and mutants at both levels, the slice through placement with its floorplan and scan checks and the equivalence of its placed netlist, the top's synthesis, and the early sign-off of both levels |
-| `make sim` | the bench's twelve sign-off runs under Verilator, then the three runs of the design review's cases (`make sim-review`), whose C4 run fails as a listed miss |
+| `make sim` | the bench's sign-off runs under Verilator, then the runs of the design review's cases C2, C3, C4, R1 and R4 (`make sim-review`); the starvation run fails as a listed miss |
 | `make model` | the two Murphi models of the ordering rules (outside CI, about 10 minutes) |
 | `make signoff` | every level from a clean checkout to GDS, ECOs included, the sign-off command on both levels, the own scripts (flat timing, targets, clock tree, slice pin budgets, four-state check, scan shift through every chain) |
 | `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC and budgets of both levels, the flat timing, clock-tree, budget and sustained-rate reports, and a manifest), with their checks |
@@ -115,6 +115,14 @@ miss also stands in `signoff/pending` with its figure.
   1,036.476 x 146.288 um (151,624 um2), over the goal of 117,000 um2, since
   the slice grew from 89.208 to 121.176 um at 48%, and misses the lane and
   bank budgets that were derived on the earlier slice by up to 18.4 ps.
+- **Bench on the current RTL.** The starvation run fails: `WAIT_EVENTS`
+  reads one cycle more than the bench expects (19 against 18 for an element
+  that waited 25 cycles for a slot), because the slice's waiting flag now
+  looks at the previous `wait_limit` cycles and the bench counts from the
+  eighth cycle of the wait. Which count the specification's Waiting flag
+  means is not settled. While the run fails, the sign-off's coverage and
+  mutant checks cannot be judged at either level; the figures in the table
+  are of the earlier RTL.
 - **No clean `make signoff`.** No single run from a clean checkout has given
   the verdicts of both levels on the current RTL.
 - **Port buffers at the top.** The sign-off's electrical check wants a
