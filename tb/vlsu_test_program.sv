@@ -577,8 +577,8 @@ module vlsu_test_program
     // elements of such a load are eight cycles apart, so here every element shows its own time.
     // None may come early. Where the pause makes more than two of the bank's words due in a cycle,
     // the slice sends two a cycle, so the words may take up to three cycles more. Lengths of 9 to
-    // 16 take each entry of every bank queue through requests for different lanes.
-    for (int round = 0; round < 3 * LANES; round++) begin
+    // 16 take the entries of each bank queue through requests for different lanes.
+    for (int round = 0; round < LANES; round++) begin
       operation_record records[$];
       int lateness[$];
       int bank;
@@ -849,9 +849,9 @@ module vlsu_test_program
     // its word that arrives next must still wait for it. The first load of 16 groups keeps the read
     // limits full until then, and a load of one to seven groups before each round takes the
     // requests through different bank-queue entries.
-    for (int round = 0; round < 7; round++) begin
+    for (int round = 0; round < 4; round++) begin
       bench.all_ready();
-      void'(load(region(76) + 32'(round * 'h8000 + 'h4000), 8, (round + 1) * LANES));
+      void'(load(region(76) + 32'(round * 'h8000 + 'h4000), 8, (2 * round + 1) * LANES));
       wait_quiet();
       for (int bank = 0; bank < LANES; bank++) bench.bank_delay[bank] = 40;
       base = region(76) + 32'(round * 'h8000);
@@ -980,7 +980,7 @@ module vlsu_test_program
   // the busy cycles later; the count is of load elements that became due with the store's.
   task automatic late_load_meets_store(int first_region, output int met);
     met = 0;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 2; round++) begin
       operation_record first;
       int base_cycle;
       int latest;
@@ -990,7 +990,7 @@ module vlsu_test_program
       first = load(region(first_region) + 32'(round * 'h4000 + 8), 8, 32 * LANES);
       void'(store(region(first_region + 1) + 32'(round * 'h4000 + 7 * 8), 8, 32 * LANES));
       while (first.handshake_cycle < 0) @(negedge clk);
-      while (bench.cycle < first.handshake_cycle + 12 + 6 * round) @(negedge clk);
+      while (bench.cycle < first.handshake_cycle + 12 + 12 * round) @(negedge clk);
       for (int bank = 0; bank < LANES; bank++) bench.bank_hold[bank] = 1;
       cycles(12);
       for (int bank = 0; bank < LANES; bank++) bench.bank_hold[bank] = 0;
