@@ -39,3 +39,5 @@ slice-clock-route,vlsu_slice,detailed route and ECO with the SRAM clock pins in 
 slice-clock-route-signoff,vlsu_slice,whole sign-off of slice-clock-route on the tree of its netlist (SIGNOFF FAIL on the record check alone),4.15,0.00,4.31,0,0,5461.1,2026-12-21-slice-clock-route.rst
 rate-layout-probe,vlsu_slice,sign-off slack of the response-buffer slice routed with the gate at one track for the probe alone,1.70,0.00,-45.06,1,0,,2026-12-21-rate-layout-probe.rst
 rate-layout-probe-top,pulpit_vlsu,final stage on the probe slice without the ECO (router's extraction),24.72,0.00,,0,0,2448.1,2026-12-21-rate-layout-probe.rst
+function-due-left,vlsu_slice,bench coverage and mutants with the due_left change (15 of 15 runs; mutants 29 of 30 and control 18 of 20),,,,,,,2026-12-21-bench-update.rst
+function-due-left-top,pulpit_vlsu,bench coverage and mutants with the due_left change (16 of 16 runs; control mutants 12 of 20 under the bar),,,,,,,2026-12-21-bench-update.rst

@@ -971,6 +971,22 @@ module vlsu_test_program
       if (round == 0) void'(load(region(62), 8, 6 * LANES));
       wait_quiet();
     end
+
+    // A full group table drains slowly while the next load's elements park into the entries it
+    // frees, so each table bank is written while some of its entries still wait to be handed over.
+    for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 1;
+    plant_mixed_errors(region(63), 48 * LANES);
+    plant_mixed_errors(region(64), 24 * LANES);
+    void'(load(region(63) + 32'h18, 8, 48 * LANES, 0));
+    void'(load(region(64) + 32'h28, 8, 24 * LANES, 1));
+    wait_sent();
+    cycles(60);
+    for (int lane = 0; lane < LANES; lane++) begin
+      bench.lane_load_hold[lane] = 0;
+      bench.load_ready_percent[lane] = 10;
+    end
+    wait_quiet();
+    bench.all_ready();
     finish_run();
   endtask
 

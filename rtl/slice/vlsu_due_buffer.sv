@@ -125,8 +125,11 @@ module vlsu_due_buffer
 
   // formed from the words not offered and the two offered words, so that the ring's answer
   // only passes the last gates
+  // the first word also leaves when it is offered as the second word too (another buffer's word
+  // went first) and is taken there
   assign due_left = |(ready & remote & ~first_select & ~second_select)
-                    || (first_valid && !own_slot[first_destination] && !first_taken)
+                    || (first_valid && !own_slot[first_destination] && !first_taken
+                        && !(second_taken && first_select == second_select))
                     || (second_valid && !own_slot[second_destination] && !second_taken);
 
   // the incoming word is written into the lowest free entry whether it leaves or not, so that
