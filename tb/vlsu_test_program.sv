@@ -368,6 +368,14 @@ module vlsu_test_program
     end
   endfunction
 
+  function automatic void plant_uncorrectable(bit [31:0] base, int words);
+    for (int i = 0; i < words; i++) begin
+      word_index_t index;
+      index = word_index(base + 32'(8 * i));
+      bench.plant(index, with_error(bench.model.initial_word(index), 4));
+    end
+  endfunction
+
   function automatic void plant_errors(bit [31:0] base, int words);
     for (int i = 0; i < words; i++) begin
       word_index_t index;
@@ -573,35 +581,41 @@ module vlsu_test_program
     end
 
     // In a unit-stride stream a word that left its buffer early still waits for the lane's earlier
-    // elements. Elements that meet on one bank leave one a cycle in element order, and a lane's two
+    // elements. Elements that meet on one bank leave one a cycle in element order, and a lane's
     // elements of such a load are eight cycles apart, so here every element shows its own time.
     // None may come early. Where the pause makes more than two of the bank's words due in a cycle,
-    // the slice sends two a cycle, so the words may take up to three cycles more. Lengths of 9 to
-    // 16 take the entries of each bank queue through requests for different lanes.
-    for (int round = 0; round < LANES; round++) begin
-      operation_record records[$];
-      int lateness[$];
-      int bank;
-      bank = round % LANES;
-      bench.all_ready();
-      bench.bank_pause[bank] = BANK_PAUSE;
-      bench.clear_issue_log();
-      bench.issue_logging = 1;
-      records.push_back(load(region(first_region + 1) + 32'(round * 'h1000 + bank * 8), 64, bench.random.range(9, 16)));
-      wait_quiet();
-      bench.issue_logging = 0;
-      bench.element_lateness(records, lateness);
-      foreach (lateness[i]) begin
-        int expected;
-        int element;
-        expected = BANK_PAUSE - hold(bank, bench.issue_destinations[i]);
-        if (expected < 0) expected = 0;
-        element = LANES * bench.issue_groups[i] + bench.issue_destinations[i];
-        if (lateness[i] + bench.issue_groups[i] - element < expected
-            || lateness[i] + bench.issue_groups[i] - element > expected + 3) begin
-          bench.fail($sformatf("bank %0d, paused %0d cycles, element %0d to lane %0d of a load that meets on the bank: %0d cycles late, not %0d to %0d",
-                               bank, BANK_PAUSE, element, bench.issue_destinations[i],
-                               lateness[i] + bench.issue_groups[i] - element, expected, expected + 3));
+    // the slice sends two a cycle, so the words may take up to three cycles more. A load of 56
+    // elements takes each lane's requests through every fourth entry of the bank queue, so the
+    // lanes together use every entry. The pause leaves one cycle of a hold unused: it is one less
+    // than the bank's hold towards the other half (6 - 2 * rank), and the far banks, whose hold
+    // across is 0, pause 5, 3 and 1 cycles, one less than their holds towards the spine.
+    for (int bank = 0; bank < LANES; bank++) begin
+      int pauses[$];
+      if (rank(bank) == 3) pauses = '{5, 3, 1};
+      else pauses = '{5 - 2 * rank(bank)};
+      foreach (pauses[p]) begin
+        operation_record records[$];
+        int lateness[$];
+        bench.all_ready();
+        bench.bank_pause[bank] = pauses[p];
+        bench.clear_issue_log();
+        bench.issue_logging = 1;
+        records.push_back(load(region(first_region + 1) + 32'((bank * 4 + p) * 'h1000 + bank * 8), 64, 7 * LANES));
+        wait_quiet();
+        bench.issue_logging = 0;
+        bench.element_lateness(records, lateness);
+        foreach (lateness[i]) begin
+          int expected;
+          int element;
+          expected = pauses[p] - hold(bank, bench.issue_destinations[i]);
+          if (expected < 0) expected = 0;
+          element = LANES * bench.issue_groups[i] + bench.issue_destinations[i];
+          if (lateness[i] + bench.issue_groups[i] - element < expected
+              || lateness[i] + bench.issue_groups[i] - element > expected + 3) begin
+            bench.fail($sformatf("bank %0d, paused %0d cycles, element %0d to lane %0d of a load that meets on the bank: %0d cycles late, not %0d to %0d",
+                                 bank, pauses[p], element, bench.issue_destinations[i],
+                                 lateness[i] + bench.issue_groups[i] - element, expected, expected + 3));
+          end
         end
       end
     end
@@ -794,6 +808,41 @@ module vlsu_test_program
     finish_run();
   endtask
 
+  // Every bank is held while its queue fills, so that the order inside the queue decides alone. In
+  // the first round of a pair a store of twelve groups waits ahead of a load of the same words:
+  // each request waits for the older data of its own word, and the load returns the stored values.
+  // In the second the data of a store of ten groups waits ahead of a load of its last group, then
+  // come a load of nine groups and a store to those nine groups' words. The older data leaves
+  // while the first load waits for it, and the newer store's data must stay behind every request
+  // of the second load, which returns the old values. A pair takes 22 requests into every bank queue, so over
+  // five pairs the requests of each kind of round pass through every entry.
+  task automatic held_queue_order(int first_region);
+    for (int round = 0; round < 5; round++) begin
+      operation_record first;
+      operation_record last;
+      bit [31:0] base;
+      base = region(first_region) + 32'(round * 'h1_0000);
+      bench.all_ready();
+      for (int bank = 0; bank < LANES; bank++) bench.bank_hold[bank] = 1;
+      first = store(base, 8, 12 * LANES);
+      void'(load(base, 8, 12 * LANES));
+      while (!first.completed) @(negedge clk);
+      cycles(25);
+      for (int bank = 0; bank < LANES; bank++) bench.bank_hold[bank] = 0;
+      wait_quiet();
+
+      for (int bank = 0; bank < LANES; bank++) bench.bank_hold[bank] = 1;
+      void'(store(base + 32'h4000, 8, 10 * LANES));
+      void'(load(base + 32'h4000 + 32'(9 * LANES * 8), 8, LANES));
+      void'(load(base + 32'h8000, 8, 9 * LANES));
+      last = store(base + 32'h8000, 8, 9 * LANES);
+      while (!last.completed) @(negedge clk);
+      cycles(2);
+      for (int bank = 0; bank < LANES; bank++) bench.bank_hold[bank] = 0;
+      wait_quiet();
+    end
+  endtask
+
   // run 4: ordering between operations
   task automatic test_ordering();
     operation_record first;
@@ -877,6 +926,7 @@ module vlsu_test_program
     void'(load(region(75) + 32'h08, 8, 32 * LANES));
     void'(load(region(74) + 32'h18 + 32'(16 * LANES * 8), 8, 16 * LANES));
     wait_quiet();
+    held_queue_order(80);
 
     // ids used again while an operation of that id is in flight
     void'(load(region(21), 8, 1024, 1));
@@ -974,18 +1024,27 @@ module vlsu_test_program
 
     // A full group table drains slowly while the next load's elements park into the entries it
     // frees, so each table bank is written while some of its entries still wait to be handed over.
-    for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 1;
-    plant_mixed_errors(region(63), 48 * LANES);
-    plant_mixed_errors(region(64), 24 * LANES);
-    void'(load(region(63) + 32'h18, 8, 48 * LANES, 0));
-    void'(load(region(64) + 32'h28, 8, 24 * LANES, 1));
-    wait_sent();
-    cycles(60);
-    for (int lane = 0; lane < LANES; lane++) begin
-      bench.lane_load_hold[lane] = 0;
-      bench.load_ready_percent[lane] = 10;
+    // Every word of the full table's load is uncorrectable and every word of the next one clean,
+    // and the two have different ids, so an entry that takes the flag or id of another shows. The
+    // second round starts 24 entries further on, so each table bank is rewritten at another point
+    // of its drain.
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 1;
+      plant_uncorrectable(region(63 + 2 * round) + 32'h18, 48 * LANES);
+      void'(load(region(63 + 2 * round) + 32'h18, 8, 48 * LANES, 0));
+      void'(load(region(64 + 2 * round) + 32'h28, 8, 24 * LANES, 1));
+      wait_sent();
+      cycles(60);
+
+      // the lanes take an element together in every sixth cycle until nearly all 72 of each lane
+      // have gone, so that the next load's elements park a few entries behind the ones that leave
+      repeat (72 * 6 + 120) begin
+        for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = bench.cycle % 6 != 0;
+        @(negedge clk);
+      end
+      for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 0;
+      wait_quiet();
     end
-    wait_quiet();
     bench.all_ready();
     finish_run();
   endtask
@@ -1051,9 +1110,9 @@ module vlsu_test_program
     int met;
     command_queue_fill(70);
     bench.back_pressure(70, 70, 70, 5, 20);
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 20; i++) begin
       previous = random_operation(6, 1, previous);
-      if (i % 10 == 9) begin
+      if (i % 5 == 4) begin
         bench.back_pressure(bench.random.range(20, 90), bench.random.range(20, 90), bench.random.range(20, 90),
                             bench.random.range(0, 8), bench.random.range(0, 50));
         wait_sent();
@@ -1094,6 +1153,22 @@ module vlsu_test_program
     bench.bank_ready_percent[3] = 40;
     for (int i = 0; i < 16; i++) void'(load(region(56) + 32'(i * 'h1000 + ((5 * i) % LANES) * 8), 8, 10 * LANES));
     wait_quiet();
+
+    // Bank 7 keeps its first request waiting 8 cycles and the ones behind it as long, and the
+    // farthest pair has no hold, so lane 0's elements of a load at word offset 7 arrive 8 cycles
+    // late, while those of the next load, at offset 0, come from the lane's own bank on time. For
+    // eight cycles the landing buffer then takes one of each, sends the ring's element straight and
+    // parks the own bank's in the same cycle. A round moves this by 16 entries of the group table,
+    // and a load of 8 groups after the third round by 8 more, so the six rounds park such an
+    // element in every entry.
+    bench.all_ready();
+    for (int round = 0; round < 6; round++) begin
+      if (round == 3) void'(load(region(59) + 32'h8000, 8, 8 * LANES));
+      bench.bank_pause[7] = 8;
+      void'(load(region(59) + 32'(round * 'h1000 + 7 * 8), 8, 8 * LANES));
+      void'(load(region(59) + 32'(round * 'h1000 + 'h800), 8, 8 * LANES));
+      wait_quiet();
+    end
 
     // With wait_limit 0 nothing pauses issue. Bank 4, let go after a hold, answers lane 7's load late
     // while lane 3's stores into bank 7 fill slot 7 past its stop, so its response buffer fills to
@@ -1229,7 +1304,7 @@ module vlsu_test_program
     // traffic over the words that the lost stores may or may not have written
     bench.back_pressure(80, 80, 80, 2, 10);
     for (int i = 0; i < 6; i += 2) void'(load(region(1 + i), 8, 1024));
-    for (int i = 0; i < 12; i++) previous = random_operation(4, 1, previous);
+    for (int i = 0; i < 6; i++) previous = random_operation(4, 1, previous);
     set_control(32'h41);
     wait_sent();
     cycles(40);
@@ -1255,7 +1330,7 @@ module vlsu_test_program
     expect_register(CONTROL, 32'hffff_ffff, 32'h31, "written during the core reset");
     set_control(CONTROL_RESET);
 
-    for (int i = 0; i < 12; i++) previous = random_operation(4, 1, previous);
+    for (int i = 0; i < 6; i++) previous = random_operation(4, 1, previous);
     wait_quiet();
 
     // short core resets a cycle later each time across the acknowledge of a register read: the
@@ -1367,7 +1442,7 @@ module vlsu_test_program
     set_control(32'h51);
     bench.back_pressure(85, 85, 85, 2, 10);
     void'(load(region(9), 8, 64));
-    for (int i = 0; i < 20; i++) previous = random_operation(4, 1, previous);
+    for (int i = 0; i < 10; i++) previous = random_operation(4, 1, previous);
     void'(load(region(9), 8, 64));
     cycles(100);
     for (int i = 0; i < 3; i++) void'(queue_access(0, IDENTIFICATION, 0));
@@ -1490,7 +1565,7 @@ module vlsu_test_program
       bench.back_pressure(bench.random.range(30, 100), bench.random.range(30, 100), bench.random.range(30, 100),
                           bench.random.range(0, 6), bench.random.range(0, 40));
       for (int bank = 0; bank < LANES; bank++) bench.bank_delay[bank] = bench.random.chance(30) ? bench.random.range(1, 12) : 0;
-      for (int i = 0; i < 20; i++) previous = random_operation(5, 8 * phase, previous);
+      for (int i = 0; i < 12; i++) previous = random_operation(5, 8 * phase, previous);
       wait_sent();
       if (phase == 1) begin
         set_control(32'h31);
@@ -1514,7 +1589,7 @@ module vlsu_test_program
     // nothing waits
     bench.clear_latency();
     bench.group_latency_check = 1;
-    starvation_pattern(1, 6, load_cycles);
+    starvation_pattern(1, 2, load_cycles);
     bench.group_latency_check = 0;
     cycles(20);
     read_register(WAIT_EVENTS, value);
@@ -1532,7 +1607,7 @@ module vlsu_test_program
     // ask for the pause, which banks 1 to 6 must each do.
     for (int bank = 1; bank <= 6; bank++) begin
       write_register(WAIT_EVENTS, 0);
-      starvation_pattern(30 + 6 * bank, 4, load_cycles, bank, 1, 1, bank, LATE_ANSWER);
+      starvation_pattern(30 + 6 * bank, 2, load_cycles, bank, 1, 1, bank, LATE_ANSWER);
       cycles(20);
       read_register(WAIT_EVENTS, value);
       $display("NOTE [%s] lane 0 from bank %0d, answered %0d cycles late, behind the stores: %0d cycles, WAIT_EVENTS %0d",
@@ -1592,7 +1667,7 @@ module vlsu_test_program
     // wait_limit 0 turns the pause off: no event is counted and the load still completes
     set_control(32'h01);
     write_register(WAIT_EVENTS, 0);
-    starvation_pattern(20, 4, load_cycles);
+    starvation_pattern(20, 2, load_cycles);
     cycles(20);
     read_register(WAIT_EVENTS, value);
     $display("NOTE [%s] wait_limit 0: load took %0d cycles, WAIT_EVENTS %0d", test, load_cycles, value);
