@@ -234,3 +234,210 @@ record. The R2 count of load elements
 falling due with store words is read from the lane ports, not from the
 slices; the planted fault shows that the collision happens. The stimulus
 changes were not run through the team's four-state simulator.
+
+Top survivors
+-------------
+
+In run function-due-left-top the top's mutant check failed on its control
+share, 12 of 20 caught against at least 14. Seven of the eight control
+survivors change a single entry of one slice: an older-write count of the
+bank queue in slices 7 and 3 (91, 107), a bank-queue due count in slice 0
+(103), the error and id bits of a group-table entry in slice 5 (101), a park
+condition of the group table in slice 0 (104), an age bit of the store-command
+queue in slice 4 (92) and a store-data due count in slice 2 (108). The bench
+reached the same logic, but which entry a case used was left to the traffic
+before it, and no case used these entries with the timing that they need.
+
+The new cases put their requests or elements through every entry, and each
+checks a rule of the documents. Each was seen to fail on planted faults in a
+copy of the RTL, where a fault is chosen at run time for one entry, in every
+slice or in one; the table gives the entries whose fault fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - rule (document, section)
+     - run
+     - planted fault, entries that fail the run
+     - catches
+   * - loads of 56 elements that meet on one bank, at every bank, whose
+       first request waits one cycle less than a hold (5, 3 and 1 at the far
+       banks, ``5 - 2 * rank`` at the others); each element
+       ``max(0, pause - hold)`` to 3 cycles more late, never early
+     - the due count falls by one in every cycle wherever the element is
+       kept (Specification, Equal path length)
+     - lengths
+     - a due count that loses 4 in one step: 28 of 28 entries with the
+       fault in every slice, 27 of 28 in slice 0 alone
+     - top 103
+   * - every bank held while a store of 12 groups and a load of its words
+       fill the queue; the load returns the stored values
+     - a load returns the last earlier store's word (Interface, Operations);
+       a request waits for older data of its word (Specification, Bank port)
+     - ordering
+     - an older-write count that loses 3 in one step: 28 of 28, also in
+       slice 3 alone
+     - top 107
+   * - every bank held while a store of 10 groups, a load of its last
+       group, a load of 9 groups and a store to those words fill the queue;
+       the second load returns the old values
+     - a store is never seen by an earlier load (Interface, Operations);
+       store data never leaves ahead of a request written before it
+       (Specification, Bank port)
+     - ordering
+     - an older-write count that never falls: 28 of 28, also in slice 7
+       alone
+     - top 91
+   * - two rounds of a full group table of uncorrectable words (id 0),
+       drained by all lanes together in every sixth cycle while a load of
+       clean words (id 1) parks into the freed entries
+     - ``lane_load_error`` of an uncorrectable word (Interface, SEC-DED
+       code); ``seq_done`` per id (Interface, Completion and counts)
+     - ordering
+     - an entry whose error and id bits take every park of its table bank:
+       43 of 48 in every slice, 31 of 48 in slice 5 alone
+     - top 101
+   * - bank 7 keeps its requests waiting 8 cycles, so lane 0's elements
+       from it arrive beside the own bank's on-time elements of the next
+       load, in six rounds that reach every group-table entry
+     - the next element goes straight and another into the skew buffer
+       (Specification, Landing buffer); each lane receives its elements in
+       element order (Interface, Operations)
+     - backpressure
+     - the park of the second element lost in one entry: 48 of 48 in
+       slice 0
+     - slice 99, and slice 104 (see below)
+
+The held-queue rounds come in pairs that take 22 requests into every bank
+queue, so over five pairs the waiting requests of both kinds pass through
+every entry. In the first kind a count that reaches 0 early lets a request
+past the older data of its own word, and in the second a count that stays up
+lets the newer store's data past the request.
+
+The new rounds add about 2,500 cycles at the top, so the random traffic of four
+runs and the store streams of the starvation run were shortened: 40 to 20
+random operations in the back-pressure run, 20 to 12 a phase in the random
+runs, 12 to 6 on each side of the second core reset, 20 to 10 around the
+register reset, and the starvation run's streams from six, four and four
+stores of 1,024 elements to two each. Every drawn mutant of both levels was
+run against every bench run on the sign-off's mutated netlists, before and
+after: each one that some run caught before is still caught. Slice mutant
+104, which the bank at 40% in the back-pressure run had caught, is now caught
+by the new landing-buffer case, because that bank's random readiness falls
+on other cycles in the shorter run. Top mutant 3 is now caught by the
+ordering run alone.
+
+.. list-table:: Bench cycles by run
+   :header-rows: 1
+
+   * - run
+     - function-due-left-top
+     - function-survivors-top
+   * - workload
+     - 5,053
+     - 5,053
+   * - strides
+     - 7,080
+     - 7,080
+   * - lengths
+     - 6,920
+     - 7,646
+   * - ordering
+     - 6,664
+     - 8,062
+   * - backpressure
+     - 16,301
+     - 8,382
+   * - ecc
+     - 2,651
+     - 2,651
+   * - core_reset
+     - 9,652
+     - 6,141
+   * - register_reset
+     - 4,775
+     - 3,014
+   * - registers
+     - 5,789
+     - 5,789
+   * - random, seed 1
+     - 6,675
+     - 6,205
+   * - random, seed 2
+     - 8,372
+     - 3,751
+   * - starvation
+     - 7,753
+     - 5,447
+   * - all
+     - 87,705
+     - 69,221
+
+Runs function-survivors (slice) and function-survivors-top ran the function
+checks of both levels on commit ``38babae``, which carries the bench of this
+section. The top's lines::
+
+   PASS  bench        16 of 16 items passed, 154 s
+   PASS  coverage     3 of 3 items passed, 177 s
+   FAIL  mutants      2 of 3 items passed, 974 s
+           fail pending/*: nothing fails under the pending row pulpit_vlsu:mutants: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - function-due-left
+     - function-survivors
+   * - bench, slice
+     - 15 of 15
+     - 15 of 15, runs 33.4 s together
+   * - bench, top
+     - 16 of 16, runs 44 s together
+     - 16 of 16, runs 29.3 s together
+   * - coverage, slice
+     - lines 602 of 602, branches 227 of 227
+     - unchanged
+   * - coverage, top
+     - lines 975 of 977, branches 381 of 382
+     - unchanged
+   * - mutants, slice
+     - 29 of 30, control 18 of 20: pass
+     - 29 of 30, control 19 of 20: pass
+   * - mutants, top
+     - 28 of 30, control 12 of 20: fail
+     - 28 of 30, control 16 of 20: bars met; the check fails only on its
+       pending row, which now covers nothing
+   * - bench figures
+     - load and store 8, latency 24, credit return 6
+     - unchanged
+
+The run times are sums of the runs' wall times, which follow the machine's
+load: a repeat of function-due-left-top on ``2a19345`` took 36.8 s. The
+cycle counts do not vary.
+
+Left at the top:
+
+* 92, bit 3 of an age in slice 4's command queue: it matters only for a
+  command that waits at the head 8 cycles or more past its fixed wait, and
+  then delays its read by up to 5 cycles and its word's due cycle. The word
+  still reaches its bank, and the documents give no time by which a late
+  command's word must arrive.
+* 104, the park condition of one group-table entry in slice 0 forced for the
+  entry behind a straight element: it needs lane 0 to take two consecutive
+  elements at that entry in one cycle and to wait there later with nothing
+  due. A case that meets every entry so would take about 1,500 cycles by
+  estimate, which the 40 s budget did not leave.
+* 108, a store-data due count in slice 2 that passes 0: a due word left
+  behind in that entry waits 16 cycles more. Store words of slice 2 wait
+  behind late load words in the review case R2, but the documents bound
+  neither the store words' lateness nor the wait events there.
+* 109, the BOUNCES counter's clock gate open during reset: no effect at any
+  port. ``make equiv-counter-gate`` proves it equal on this RTL
+  (``Verdict: EQUIVALENT (exit 0)``), which the draw does not count.
+* 13 and 20 of the whole draw, and slice mutants 10 and 90, as listed above.
+
+The row ``pulpit_vlsu:mutants`` in ``signoff/pending`` must go, so that the
+top's mutant check passes. No gate-level run, no four-state simulation of the
+new stimulus and no layout was made. The review runs C2, C3, C4, R1 and R4
+pass on the new bench in Verilator.
