@@ -34,7 +34,8 @@ set outside [at_mean_arrival clk]
 # lane port
 set lane_inputs [get_ports lane_* -filter "direction == input"]
 set lane_outputs [get_ports lane_* -filter "direction == output"]
-set_input_delay {*}$outside -max 425 $lane_inputs
+set lane_input_max 425
+set_input_delay {*}$outside -max $lane_input_max $lane_inputs
 set_input_delay {*}$outside -min -45 $lane_inputs
 set_output_delay {*}$outside -max 415 $lane_outputs
 set_output_delay {*}$outside -min -10 $lane_outputs
@@ -42,7 +43,8 @@ set_output_delay {*}$outside -min -10 $lane_outputs
 # bank port
 set bank_inputs [get_ports bank_* -filter "direction == input"]
 set bank_outputs [get_ports bank_* -filter "direction == output"]
-set_input_delay {*}$outside -max 520 $bank_inputs
+set bank_input_max 520
+set_input_delay {*}$outside -max $bank_input_max $bank_inputs
 set_input_delay {*}$outside -min -45 $bank_inputs
 set_output_delay {*}$outside -max 510 $bank_outputs
 set_output_delay {*}$outside -min -10 $bank_outputs

@@ -62,7 +62,8 @@ SLICE_FLOORPLAN_FILES = $(SLICE_NETLIST) $(SLICE_SDC) tools/pnr.mk flow/scan/twi
   $(addprefix flow/vlsu_slice/,flow.sdc outline.tcl macros.tcl obstructions.tcl pins.tcl tapcell.tcl pdn.tcl fastroute.tcl)
 SLICE_PLACE_FILES = $(SLICE_STAMPS)/floorplan.sum flow/scan/stitch.tcl flow/vlsu_slice/regions.tcl \
   flow/vlsu_slice/shadow_release.tcl
-SLICE_CTS_FILES = $(SLICE_STAMPS)/place.sum flow/vlsu_slice/cts_pre.tcl flow/vlsu_slice/cts_post.tcl
+SLICE_CTS_FILES = $(SLICE_STAMPS)/place.sum flow/vlsu_slice/cts_pre.tcl flow/vlsu_slice/cts_post.tcl \
+  flow/vlsu_slice/branch_hold.tcl
 SLICE_ROUTE_FILES = $(SLICE_STAMPS)/cts.sum flow/vlsu_slice/grt_post.tcl
 
 $(SLICE_STAMPS)/floorplan.sum: $(SLICE_NETLIST) FORCE

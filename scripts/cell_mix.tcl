@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] flat_netlist.tcl]
 # limits of the specification
 set slvt_limit 32.0
 set hold_limit 10.0
-# the repair step names each hold buffer that it inserts with this prefix
+# the repair step and the branch hold step name each hold buffer that they insert with this prefix
 set hold_pattern $::env(TARGETS_HOLD_PATTERN)
 
 # clocks, so that delay cells of the clock tree can be told from those on data paths

@@ -20,7 +20,7 @@ TARGETS_LEFS = $(addprefix $(TARGETS_PLATFORM)/lef/,asap7_tech_1x_201209.lef asa
   fakeregfile_128x64.lef) $(TARGETS_SLICE_LEF)
 # placement, the tree and repair add cells to the 48% at which the outline is sized (see doc/signoff.rst)
 TARGETS_UTILIZATION_TOLERANCE := 3.0
-TARGETS_HOLD_PATTERN ?= hold[0-9]*
+TARGETS_HOLD_PATTERN ?= hold*
 
 SCRIPTS_STA := sta -no_init -no_splash -threads 4 -exit
 SCRIPTS_OPENROAD := openroad -no_init -threads 4 -exit

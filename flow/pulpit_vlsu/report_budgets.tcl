@@ -27,6 +27,8 @@ set file [open [file join [file dirname [info script]] .. .. constraints vlsu_sl
 foreach line [split [read $file] \n] {
   if { [regexp {set_(input|output)_delay \{\*\}\$outside -(max|min) (-?[0-9.]+) \$(lane|bank)_} $line -> direction kind value interface] } {
     dict set budgets "$interface $direction $kind" $value
+  } elseif { [regexp {^set (lane|bank)_(input|output)_(max|min) (-?[0-9.]+)} $line -> interface direction kind value] } {
+    dict set budgets "$interface $direction $kind" $value
   } elseif { [regexp {set_clock_uncertainty -(setup|hold) ([0-9.]+)} $line -> kind value] } {
     dict set budgets $kind $value
   }
