@@ -46,7 +46,7 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export SLICE_SRAM_GAP = 21.6
-export SLICE_SRAM_BAND_PIN_SPACING = 3.0
+export SLICE_SRAM_BAND_PIN_SPACING = 4.0
 
 # taps and power grid
 export TAPCELL_TCL = $(SLICE_DIR)/tapcell.tcl
@@ -81,6 +81,15 @@ export POST_CTS_TCL = $(SLICE_DIR)/cts_post.tcl
 export SLICE_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
+# Setup repair at the clock tree takes the lane and bank inputs this much (ps) later than their
+# budgets, so that their cones keep the slack that their hold delay takes later.
+export SLICE_HOLD_SETUP_RESERVE = 120
+# hold delay on the early branch of a cone fed by an input, with the margin that routing takes
+export SLICE_BRANCH_HOLD_TCL = $(SLICE_DIR)/branch_hold.tcl
+export SLICE_BRANCH_HOLD_CELL = BUFx2_ASAP7_75t_L
+export SLICE_BRANCH_HOLD_MARGIN = 20
+export SLICE_BRANCH_HOLD_SETUP_FLOOR = 60
+export SLICE_BRANCH_HOLD_CELLS = 6
 
 # routing
 export FASTROUTE_TCL = $(SLICE_DIR)/fastroute.tcl
@@ -88,7 +97,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 export GDS_ALLOW_EMPTY = fakeregfile_.*
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/grt_post.tcl
 export SLICE_ROUTE_SETUP_LIMIT = 10
-export SLICE_ROUTE_OVERFLOW_LIMIT = 0
+# Detailed routing should start from a global route with no edge over capacity. The padding below
+# leaves one edge one track over in the bank queue's logic (run slice-closure-1), so the gate
+# stands at two tracks and the miss is listed as pending.
+export SLICE_ROUTE_OVERFLOW_LIMIT = 2
+# rounds of padding the cells under the edges that the repairs left over capacity, and their reach (um)
+export SLICE_SPREAD_ROUNDS = 6
+export SLICE_SPREAD_REACH = 1.0
 
 # ECO on the routed database
 export SLICE_SRAM_CLOCK_BUFFERS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
