@@ -61,7 +61,7 @@ endef
 SLICE_FLOORPLAN_FILES = $(SLICE_NETLIST) $(SLICE_SDC) tools/pnr.mk flow/scan/twin.tcl flow/scan/swap.tcl \
   $(addprefix flow/vlsu_slice/,flow.sdc outline.tcl macros.tcl obstructions.tcl pins.tcl tapcell.tcl pdn.tcl fastroute.tcl)
 SLICE_PLACE_FILES = $(SLICE_STAMPS)/floorplan.sum flow/scan/stitch.tcl flow/vlsu_slice/regions.tcl \
-  flow/vlsu_slice/shadow_release.tcl
+  flow/vlsu_slice/shadow_release.tcl flow/vlsu_slice/port_buffers.tcl
 SLICE_CTS_FILES = $(SLICE_STAMPS)/place.sum flow/vlsu_slice/cts_pre.tcl flow/vlsu_slice/cts_post.tcl \
   flow/vlsu_slice/branch_hold.tcl
 SLICE_ROUTE_FILES = $(SLICE_STAMPS)/cts.sum flow/vlsu_slice/grt_post.tcl
@@ -115,7 +115,7 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
 
 # ECO on the routed database: repairs on extracted wires, then incremental routing and fill
 $(SLICE_STAMPS)/eco.sum: FORCE
-	$(call stamp,$@,flow/vlsu_slice/eco.tcl,$(call config_section,ECO))
+	$(call stamp,$@,flow/vlsu_slice/eco.tcl flow/vlsu_slice/port_buffers.tcl,$(call config_section,ECO))
 
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/eco.sum
 	$(call slice_flow,eco) run RUN_SCRIPT=$(abspath flow/vlsu_slice/eco.tcl) \

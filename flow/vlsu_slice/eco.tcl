@@ -72,6 +72,19 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 repair_design_helper
 repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN) -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -verbose
+
+# The repairs at the clock tree may take a port's buffer out again. It goes back, the net from the
+# port is kept, and setup repair sizes the buffer for its loads.
+source [file join [file dirname [info script]] port_buffers.tcl]
+if {$restored} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set load [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    if {[string match port_buffer_* [$load getName]]} {
+      set_dont_touch [get_nets [[$bterm getNet] getName]]
+    }
+  }
+  repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -verbose
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
