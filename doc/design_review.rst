@@ -535,10 +535,11 @@ Review of the landed block
        cycle, so a bank stayed late once a change of rotation shortened its
        hold.
      - The response-buffer scheme (Specification, Equal path length),
-       reviewed in the fourth table. The slice misses hold by 45 ps at FF on
-       one input path in layout and has not been signed off.
-     - workload run and ``make sim-review`` (run rate-rtl); run
-       rate-layout-probe
+       reviewed in the fourth table. In layout the slice meets setup and
+       misses hold at FF by about 13 ps into the bank response's check
+       terms (listed as pending).
+     - workload run and ``make sim-review`` (run rate-rtl); runs
+       slice-closure-1 and top-closure-1
    * - K2
      - medium
      - The slices stood between six edge rows of port buffers and ties,
@@ -571,11 +572,12 @@ Review of the landed block
      - The gate before detailed routing allowed 150 tracks of overflow, and
        detailed routing started from 10 tracks over in the slice and 6 edges
        at the top.
-     - Both gates stop on any overflow. The top's cause (via stacks under
-       the spine's straps) is removed. The slice's zero rests on its
-       placement seed, and the response-buffer slice still leaves 1 to 61
-       edges by setting.
-     - runs top-full-height, slice-clock-route, rate-layout-probe
+     - The top's gate stops on any overflow, and its cause (via stacks
+       under the spine's straps) is removed. In the response-buffer slice
+       sparser ring pins beside the SRAMs clear the SRAM crossings and the
+       cells under the last edges are padded and placed again, which leaves
+       one edge one track over; its gate stands at two tracks (pending).
+     - runs top-full-height, top-closure-1, slice-closure-1
    * - K6
      - low
      - The flow kept two outlines, and the top's sign-off name carried a
@@ -588,11 +590,15 @@ Review of the landed block
        the slices' chains only.
      - Slice 108 is caught by a full command queue, top 99 is proved equal
        by equivalence, slice 8 still survives. The scan shift flushes every
-       chain of the block.
-     - run tests; ``make scan-shift``
+       chain of the block. On the response-buffer RTL the draw leaves slice
+       control 19 of 20 and top control 16 of 20.
+     - run tests; ``make scan-shift``; runs function-due-left and
+       function-survivors
    * - K8
      - high
      - No single ``make signoff`` from a clean checkout had given the
        block's verdicts.
-     - Open: the response-buffer slice does not yet pass its gates.
-     - planned
+     - Open: both levels are built from one checkout by ``make``, and the
+       sign-off of each ran on them, but misses stay listed (slice hold,
+       the slice's global-route gate, the die area and the slice budgets).
+     - runs slice-closure-1 and top-closure-1

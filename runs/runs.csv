@@ -41,3 +41,5 @@ rate-layout-probe,vlsu_slice,sign-off slack of the response-buffer slice routed 
 rate-layout-probe-top,pulpit_vlsu,final stage on the probe slice without the ECO (router's extraction),24.72,0.00,,0,0,2448.1,2026-12-21-rate-layout-probe.rst
 function-due-left,vlsu_slice,bench coverage and mutants with the due_left change (15 of 15 runs; mutants 29 of 30 and control 18 of 20),,,,,,,2026-12-21-bench-update.rst
 function-due-left-top,pulpit_vlsu,bench coverage and mutants with the due_left change (16 of 16 runs; control mutants 12 of 20 under the bar),,,,,,,2026-12-21-bench-update.rst
+function-survivors,vlsu_slice,bench coverage and mutants with the directed cases for the survivors (mutants 29 of 30 and control 19 of 20),,,,,,,2026-12-21-bench-update.rst
+function-survivors-top,pulpit_vlsu,bench coverage and mutants with the directed cases for the survivors (mutants 28 of 30 and control 16 of 20),,,,,,,2026-12-21-bench-update.rst
