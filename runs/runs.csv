@@ -43,3 +43,7 @@ function-due-left,vlsu_slice,bench coverage and mutants with the due_left change
 function-due-left-top,pulpit_vlsu,bench coverage and mutants with the due_left change (16 of 16 runs; control mutants 12 of 20 under the bar),,,,,,,2026-12-21-bench-update.rst
 function-survivors,vlsu_slice,bench coverage and mutants with the directed cases for the survivors (mutants 29 of 30 and control 19 of 20),,,,,,,2026-12-21-bench-update.rst
 function-survivors-top,pulpit_vlsu,bench coverage and mutants with the directed cases for the survivors (mutants 28 of 30 and control 16 of 20),,,,,,,2026-12-21-bench-update.rst
+slice-closure-1,vlsu_slice,detailed route and ECO of the response-buffer RTL by the committed flow (router extraction; global route gate at two tracks),5.35,0.00,-12.70,1,0,7848.2,2026-12-21-slice-closure.rst
+slice-closure-signoff-1,vlsu_slice,whole sign-off of slice-closure-1 (SIGNOFF FAIL: hold open and the constraint audit timed out),6.2,0.00,-11.69,1,0,7848.2,2026-12-21-slice-closure.rst
+top-closure-1,pulpit_vlsu,detailed route and ECO on the slice of slice-closure-1 (router extraction),20.03,0.00,0.97,0,0,2478.9,2026-12-21-slice-closure.rst
+top-closure-groups,pulpit_vlsu,sign-off layout and timing groups of top-closure-1 (hold fails at the slices bank_rsp_data pins),25.9,0.00,-7.92,0,,2478.9,2026-12-21-slice-closure.rst

@@ -45,25 +45,23 @@ pulpit_vlsu_tall,timed_endpoints,47644
 pulpit_vlsu_tall,wire_length_um,200657
 vlsu_slice,bench_bounces,0
 vlsu_slice,bench_credit_return_cycles,6
-vlsu_slice,bench_cycles,5191
-vlsu_slice,bench_load_elements_per_cycle,7.374
+vlsu_slice,bench_cycles,5053
+vlsu_slice,bench_load_elements_per_cycle,8
 vlsu_slice,bench_load_latency_cycles,24
-vlsu_slice,bench_starved_load_cycles,46
-vlsu_slice,bench_store_bank_elements_per_cycle,7.894
-vlsu_slice,bench_store_elements_per_cycle,7.894
+vlsu_slice,bench_r2_load_elements_due_with_store,96
+vlsu_slice,bench_starved_load_cycles,24
+vlsu_slice,bench_store_bank_elements_per_cycle,8
+vlsu_slice,bench_store_elements_per_cycle,8
 vlsu_slice,bench_store_lane_elements_per_cycle,8
-vlsu_slice,cell_area_um2,5426.84
-vlsu_slice,core_area_um2,11185
-vlsu_slice,die_area_um2,11415
-vlsu_slice,excepted_endpoints,0
-vlsu_slice,exceptions,3
-vlsu_slice,hold_slack_ns,0.002859
+vlsu_slice,cell_area_um2,7848.15
+vlsu_slice,core_area_um2,17466.3
+vlsu_slice,die_area_um2,17747.8
+vlsu_slice,hold_slack_ns,-0.011689
 vlsu_slice,period_ns,0.937
-vlsu_slice,power_mw,21.4287
-vlsu_slice,setup_slack_ns,0.029814
-vlsu_slice,synth_cells,22705
-vlsu_slice,timed_endpoints,33956
-vlsu_slice,wire_length_um,437453
+vlsu_slice,power_mw,23.2809
+vlsu_slice,setup_slack_ns,0.006166
+vlsu_slice,synth_cells,32159
+vlsu_slice,wire_length_um,587369
 vlsu_slice_tall,bench_bounces,0
 vlsu_slice_tall,bench_credit_return_cycles,6
 vlsu_slice_tall,bench_cycles,5191

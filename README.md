@@ -9,56 +9,58 @@ port) and eight copies of one hardened lane slice, `vlsu_slice`, each with a
 stop on an address ring and a data ring, a SEC-DED bank port, a lane port and
 two 128x64 SRAMs. The specification is in [doc/](doc/index.rst).
 
-![Routed top level with the slices on the full height: slices 0 to 3 (mirrored), the spine, slices 4 to 7 (run top-full-height)](runs/images/pulpit_vlsu_full_height_routed.png)
+![Routed top level on the response-buffer slice: slices 0 to 3 (mirrored), the spine, slices 4 to 7 (run top-closure-1)](runs/images/pulpit_vlsu_closure_routed.png)
 
-**Status: not signed off.** The RTL now carries the response-buffer scheme
+**Status: not signed off.** The RTL carries the response-buffer scheme
 (specification, section Equal path length), which reaches the sustained rate
-of eight elements a cycle on the bench's workload run. Its slice has been
-through layout once (run `rate-layout-probe`) and is not closed: hold misses
-by 45 ps at FF on one input path, global routing leaves one edge over the
-gate, and the wider slice (121.176 x 146.000 um) makes a die of 1,036.476
-x 146.288 um (151,624 um2) against the goal of 117,000. The last whole sign-off runs belong
-to the RTL before that change: the slice gives `SIGNOFF PASS`
-(`slice-tall-signoff-1`) and the top `SIGNOFF OPEN` on the rate goals alone
-(`top-outline-2-signoff-2`). The top with its slices on the full height
-(`top-full-height`, on the earlier slice) meets timing and the slice budgets
-and fails only the sign-off's port-buffer check, which takes a slice pin for
-logic. Every miss stands in `signoff/pending` and below.
+of eight elements a cycle on the bench's workload run, and every bench run,
+coverage and mutant check passes at both levels. Both levels are built by
+`make` from one checkout (runs `slice-closure-1` and `top-closure-1`). The
+slice misses hold at FF by 11.7 ps into its bank response's check-term
+registers, its global route leaves one edge one track over, the die of the
+wider slice is 152,075 um2 against the goal of 117,000, and the top offers
+the slices' lane and bank inputs up to 20.6 ps outside their budgets. The
+slice's whole sign-off gives `SIGNOFF FAIL` (`slice-closure-signoff-1`): hold is
+open, and the constraint audit behind the sdc, exceptions, clocks and
+constrained groups did not finish within the command's 60 minutes on a
+loaded machine. No whole sign-off of the top ran on `top-closure-1`; its
+layout and timing groups fail on hold at FF at the slices' pins
+(`top-closure-groups`). Every miss
+stands in `signoff/pending` and below.
 
 ## Targets
 
 Figures name the run that made them: a sign-off run (`signoff`), a record
 under `runs/`, the bench (`make sim`) or an own script (`make targets`,
-`make flat-timing`, `make clock-tree`, `make budget-check`). Layout figures
-belong to the RTL before the response-buffer scheme unless the run is
-`rate-layout-probe`.
+`make flat-timing`, `make clock-tree`, `make budget-check`). The layout runs
+of the response-buffer RTL are `slice-closure-1` (slice, whole sign-off
+`slice-closure-signoff-1`) and `top-closure-1` (top, sign-off groups
+`top-closure-groups`), both from commit `ed8f377`; figures of older runs
+belong to the RTL before the response-buffer scheme.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| clock, slice | 0.937 ns, setup and hold slack >= 0 in func and shift at SS, TT, FF | setup +7.6 ps, hold +6.8 ps (FF); on the current RTL setup +1.7 ps, hold -45.1 ps (FF) | `slice-tall-signoff-1`; `rate-layout-probe` | met on the earlier RTL, missed on the current one |
-| clock, top | same | setup +35.6 ps, hold +8.5 ps (FF) | `top-full-height` (sign-off groups) | met at the top's own level |
-| flat timing | setup at SS, hold at SS and FF, both modes, every ring hop | setup +7.92 ps, hold +6.81 ps, every ring hop 39 ps or more | `make flat-timing`, `own-checks-2` (edge-row top) | met; not run on the full-height top |
-| port budgets | lane 375 ps, bank 470 ps, seq 515 ps, reg 4 ns | in the SDC at both levels; slice budgets re-derived (lane 425/415 ps, bank 520/510 ps) | `top-full-height`, `budget-check` | lane and bank met at every slice pin by the top's report; the flat check finds `rst_n` and the ring into the spine's stops short (open items) |
-| slice utilization | 48% | 47.6%; 47% on the current RTL | `slice-clock-route`; `rate-layout-probe` | met |
-| outline | about 5:1 | 780.678 x 146.288 um, 5.34:1; 1,036.476 x 146.288 um (7.09:1) on the current RTL | `top-full-height`; `rate-layout-probe` | met on the earlier slice |
-| die area (goal) | at most 117,000 um2 | 114,204 um2; 151,624 um2 on the current RTL | `top-full-height`; `rate-layout-probe` | met on the earlier slice, missed by the current one |
-| channels between slices | at most 10 um | 3.960 to 4.008 um | `make targets`, `own-checks-2` | met |
-| SLVT share | at most 32% of cells | 14.3% | `make targets`, `own-checks-2` | met |
-| insertion delay, flat | at most 600 ps | 423.4 ps at SS, 262.0 ps at FF | `make clock-tree`, `clock-checks` | met |
-| skew, flat | at most 100 ps | 76.4 ps at SS, 53.9 ps at FF | `make clock-tree`, `clock-checks` | met |
-| clock latency at slice pins | one budget in all eight placements | 183.9 to 189.3 ps at SS, 128.8 to 134.4 ps at FF, within the budget of 180 to 220 and 110 to 150 ps and 15 ps | `make clock-tree`, `clock-checks` | met; the ring-stop registers arrive up to 33.5 ps early (open items) |
-| slice clock window | 40 ps that the ring budgets assume | 32.4 ps at SS, 28.0 ps at FF | `slice-clock-route` | met |
-| hold buffers | under 10% of standard-cell area | top 3.5%; slice 9.05% | `top-full-height`; `own-checks-2` | met on the earlier RTL; at risk on the current one (6,317 hold buffers in `rate-layout-probe`) |
-| static IR drop | 2.5% per rail: 1.0% in a slice, 1.5% at the top | slice 0.49% (VDD), 0.63% (VSS); top 0.87% | `slice-clock-route`; `top-full-height` | met |
-| global-route overflow before detailed routing | none | top 0; slice 0 (placement seed chosen); 1 to 61 by setting on the current RTL | `top-full-height`; `slice-clock-route`; `rate-layout-probe` | met on the earlier RTL, missed on the current one |
+| clock, slice | 0.937 ns, setup and hold slack >= 0 in func and shift at SS, TT, FF | setup +6.2 ps at SS, hold -11.7 ps at FF on eight check-term registers | `slice-closure-signoff-1` | missed (hold) |
+| clock, top | same | setup +25.9 ps at SS, hold -7.9 ps at FF into 22 slice pins (the slice's own hold miss seen through its view) | `top-closure-groups` | missed (hold) |
+| flat timing | setup at SS, hold at SS and FF, both modes, every ring hop | func at SS: setup +30.4 ps, hold +19.3 ps, every ring hop met by 92 ps or more; the FF and shift sessions had not finished when these figures were taken | `make flat-timing` on the two runs above | met at SS; FF not judged |
+| port budgets | lane 375 ps, bank 470 ps, seq 515 ps, reg 4 ns | in the SDC at both levels; slice lane and bank inputs offered up to 12.7 and 20.6 ps late at SS, 9.6 ps early at FF | `top-closure-1` (report_budgets.tcl) | missed at the slice inputs |
+| slice utilization | 48% | 48.6% | `make targets` | met |
+| outline | about 5:1 | 1,039.554 x 146.288 um, 7.11:1 | `top-closure-1` | missed with the wider slice |
+| die area (goal) | at most 117,000 um2 | 152,075 um2 | `top-closure-1` | missed |
+| channels between slices | at most 10 um | 3.960 to 4.008 um | `make targets` | met |
+| SLVT share | at most 32% of cells | 19.4% of the block's cells | `make targets` | met |
+| hold buffers | under 10% of standard-cell area | slice 8.80%, top 5.43%, block 8.67% | `make targets` | met |
+| static IR drop | 2.5% per rail: 1.0% in a slice, 1.5% at the top | slice 0.60% (VDD), 0.78% (VSS); top 0.59% (VDD), 0.69% (VSS) | `slice-closure-signoff-1`; `top-closure-groups` | met |
+| global-route overflow before detailed routing | none | top none; slice one edge one track over (gate at two tracks) | `top-closure-1`; `slice-closure-1` | missed in the slice |
+| insertion delay, skew and the slice clock pins | at most 600 ps and 100 ps flat; slice pins 180 to 220 ps at SS, 110 to 150 ps at FF, within 15 ps | slice clock pins 214.5 to 219.4 ps at SS and 148.7 to 153.9 ps at FF (late), within 4.9 and 5.2 ps | `top-closure-1` (trunk report); `make clock-tree` not run on it | pins within the budget by the flow's report |
 | load latency | at most 26 cycles, farthest pair | 24, also behind another operation's request (C4) | bench workload run and `review_c4`, `rate-rtl` | met at RTL |
-| credit return | within 6 cycles | 6 | bench workload run, `rate-rtl` | met at RTL |
-| sustained load rate | 8 elements per cycle | 8.000 (7.374 before the scheme) | bench workload run, `rate-rtl` | met at RTL |
-| sustained store rate | 8 elements per cycle | 8.000 (7.894 before the scheme) | bench workload run, `rate-rtl` | met at RTL |
-| slice cells | about 21,000 | 32,087 synthesized (22,705 before the scheme) | `make synth-slice`, `rate-layout-probe` | estimate |
-| spine cells | about 17,000 | 12,949 synthesized with the slice as a black box | `top-outline-2-signoff-2` | estimate |
-| coverage | 90% of lines and branches | passed at both levels on the earlier RTL | CI (`make ci`), `tests` | not judged on the current RTL (open items) |
-| mutants | 26 of 30, 14 of 20 in control logic | top 30 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 on the earlier RTL | `signoff --only bench,coverage,mutants` at both levels, record `2026-12-21-tests` | not judged on the current RTL; survivors listed below |
+| credit return | within 6 cycles | 6 | bench workload run | met at RTL |
+| sustained load rate | 8 elements per cycle | 8.000 (7.374 before the scheme) | bench workload run, `function-survivors-top` | met at RTL |
+| sustained store rate | 8 elements per cycle | 8.000 (7.894 before the scheme) | bench workload run, `function-survivors-top` | met at RTL |
+| slice cells | about 21,000 | 32,161 synthesized (22,705 before the scheme) | `make synth-slice` | estimate |
+| spine cells | about 17,000 | 13,021 synthesized with the slice as a black box | `make synth-top` | estimate |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.8% and 99.7% | `slice-closure-signoff-1`; `function-survivors-top` | met |
+| mutants | 26 of 30, 14 of 20 in control logic | slice 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | `slice-closure-signoff-1`; `function-survivors-top` | met; survivors listed below |
 
 ## Using it
 
@@ -72,7 +74,7 @@ Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by `.ci/run`: lock, design, bench, coverage and mutants at both levels, the slice through placement with its floorplan and scan checks and the equivalence of its placed netlist, the top's synthesis, and the early sign-off of both levels |
-| `make sim` | the bench's sign-off runs under Verilator, then the runs of the design review's cases C2, C3, C4, R1 and R4 (`make sim-review`); the starvation run fails as a listed miss |
+| `make sim` | the bench's sign-off runs under Verilator, then the runs of the design review's cases C2, C3, C4, R1 and R4 (`make sim-review`) |
 | `make model` | the two Murphi models of the ordering rules (outside CI, about 10 minutes) |
 | `make signoff` | every level from a clean checkout to GDS, ECOs included, the sign-off command on both levels, the own scripts (flat timing, targets, clock tree, slice pin budgets, four-state check, scan shift through every chain) |
 | `make views` | the hand-off views under `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC and budgets of both levels, the flat timing, clock-tree, budget and sustained-rate reports, and a manifest), with their checks |
@@ -100,57 +102,47 @@ something.
 
 The RTL was changed after freeze for the sustained rate and review case C4
 (specification, section Equal path length; design review, fourth and fifth
-tables), and for 24 scan chains a slice, which its flop count needs. Every
-miss also stands in `signoff/pending` with its figure.
+tables), for 24 scan chains a slice, and for the waiting count of the due
+buffer (run record `2026-12-21-bench-update`). Every miss also stands in
+`signoff/pending` with its figure.
 
-- **The current RTL is not through layout.** Its slice (32,087 cells)
-  routes with setup +1.7 ps at SS, but hold from `bank_req_ready` into the
-  bank queue's pop register misses by 45 ps at FF, since the input's `-min`
-  budget is now -45 ps and the new bank port drives that register straight
-  from it. The repairs added about 6,300 hold buffers, so the hold-buffer
-  target is at risk. Global routing leaves 1 to 61 edges over the gate,
-  depending on the setting, and no setting with a known cause reaches zero.
-  The top built on this slice through detailed routing (setup +24.7 ps by
-  the router's extraction, no overflow, no routing violation) has a die of
-  1,036.476 x 146.288 um (151,624 um2), over the goal of 117,000 um2, since
-  the slice grew from 89.208 to 121.176 um at 48%, and misses the lane and
-  bank budgets that were derived on the earlier slice by up to 18.4 ps.
-- **Bench on the current RTL.** The starvation run fails: `WAIT_EVENTS`
-  reads one cycle more than the bench expects (19 against 18 for an element
-  that waited 25 cycles for a slot), because the slice's waiting flag now
-  looks at the previous `wait_limit` cycles and the bench counts from the
-  eighth cycle of the wait. Which count the specification's Waiting flag
-  means is not settled. While the run fails, the sign-off's coverage and
-  mutant checks cannot be judged at either level; the figures in the table
-  are of the earlier RTL.
-- **No clean `make signoff`.** No single run from a clean checkout has given
-  the verdicts of both levels on the current RTL.
+- **Slice hold at the bank response.** The check terms of the bank response
+  are registered straight from `bank_rsp_data`, whose `-min` budget is
+  -45 ps, through XOR trees in which early and late bits share cells, and
+  their registers are clocked about 27 ps after the registers' mean. The
+  flow closes hold there on its estimates (setup repair with the inputs
+  120 ps late, then delay on the early branches), but routing takes it
+  back: sign-off finds -11.7 ps at FF on eight registers
+  (`slice-closure-1`).
+- **Slice global route.** One gcell edge in the bank queue's logic stays one
+  track over capacity after the repairs, so the gate before detailed
+  routing stands at two tracks instead of zero. Sparser ring pins beside
+  the SRAMs cleared the SRAM crossings, and padding the cells under the
+  last edges brought 24 edges to one.
+- **Die area.** The response-buffer slice has 32,161 cells and is 121.560 um
+  wide at 48%, so the die is 1,039.554 x 146.288 um (152,075 um2) against
+  the goal of 117,000 um2.
+- **Slice budgets.** The top on this slice offers the lane and bank inputs
+  up to 12.7 and 20.6 ps later than their budgets at SS and 9.6 ps earlier
+  at FF. The spine's registers arrive after the slices' at SS and before
+  them at FF, so one balance of the spine's branches cannot meet both
+  corners. The budgets were derived on the earlier slice and not again.
 - **Port buffers at the top.** The sign-off's electrical check wants a
-  buffer at each top port, but the 2,712 lane, bank and scan ports of the
-  slices stand over their slice pins without one, as the floorplan has it.
-  Each meets only its slice pin (floorplan check), and the slice's own port
+  buffer at each top port, but the lane, bank and scan ports of the slices
+  stand over their slice pins without one, as the floorplan has it. Each
+  meets only its slice pin (floorplan check), and the slice's own port
   buffer stands behind it. The row is marked as a fault of the check.
-- **Slice pin budgets, flat.** On the full-height top `make budget-check`
-  finds `rst_n` of slice 2 short by 64.2 ps at SS, the inward ring outputs
-  of slices 3 and 4 into the spine's stops short of their `-min` figure by
-  34.6 ps at SS, and `lane_load_error` of slices 2 and 5 by 0.24 ps at FF.
-  The top's own budget report meets every lane and bank pin by 4.3 ps.
-- **Ring-stop clock window.** The spine's ring-stop registers arrive 1.7 to
-  33.5 ps (SS) and 2.7 to 26.9 ps (FF) before the slice registers that they
-  exchange data with, against 20 ps either side, because the flow balances
-  their branches on its own estimate (run `clock-checks`, on the edge-row
-  top). Flat timing meets every ring hop.
-- **Block Liberty against flat timing.** The block's SS view is 10.23 ps
-  optimistic for hold at `bank_req_write[1]`, against the 10 ps that the
-  views check allows (run `views-1`).
-- **Zero overflow of the slice rests on a seed.** On the earlier RTL the same
-  settings left 0 to 13 edges over capacity across 14 placement seeds, and
-  the committed seed is the one that gave zero.
-- **Mutants.** The slice's landing buffer count (bit 3) survives: it only
-  delays a lane's elements by a cycle or two while the landing buffer is
-  full, which the specification does not bound. The top's clock-gate enable
-  of the BOUNCES counter during reset is proved equal to the RTL
-  (`make equiv-counter-gate`), though the draw still counts it.
+- **Clock checks and views.** The ring-stop window, the flat pin budgets and
+  the block Liberty against flat timing were last measured on the earlier
+  slice (runs `clock-checks`, `budget-check-2`, `views-1`) and are listed
+  with those figures. On the new layouts the utilization, channel, SLVT,
+  hold-buffer and slice-pin IR checks pass (`make targets` parts), flat
+  timing at SS meets every path, and the clock-tree script, the flat budget
+  check, the X-check and the scan shift were not run.
+- **Mutants.** Survivors: slice 10 and 90, top 13, 20, 92, 104, 108 and 109
+  (run record `2026-12-21-bench-update`). Top 109, a clock-gate enable of a
+  counter during reset, is proved equal to the RTL by `make
+  equiv-counter-gate`, which the draw does not count.
 - **Layout departures.** The slices stand 0.192 um above the south edge and
   0.096 um below the north edge, the smallest gaps at which the `slice_id`
   ties and the north pins route. The ring turns at slices 0 and 7 are drawn
