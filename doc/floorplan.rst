@@ -459,8 +459,10 @@ Groups are spaced by a count of tracks of their own layer, so that M4, with its
 finer pitch (48 nm), takes more groups per micron than M6 (64 nm). M4 and M6
 sites alternate. M4 is used only below the SRAMs, which cover it across the
 slice, and M6 only below the corridor. Over the SRAMs M6 is the only horizontal
-layer left to the slice's own wiring, so the groups there are three times as
-sparse (``slice-place-3``, ``slice-route-1``).
+layer left to the slice's own wiring, so the groups there are four times as
+sparse (``slice-closure-1``; three times before, ``slice-place-3``). The ring
+bits there cross both SRAMs on M6, and with the response-buffer slice three
+times left the edges over the skew buffer over capacity.
 
 .. list-table:: Ring pins on one side edge
    :header-rows: 1
@@ -495,8 +497,12 @@ ring bits have none between the edges, so on M4 and M6 it keeps back a
 quarter of the remaining 58%, 0.15 of the layer. The groups stand 23% further
 apart than on the first outline (3.44 tracks). The flow stops before detailed
 routing if the global route leaves any edge over its adjusted capacity. The
-slice's global route leaves none with the placer's draw that the flow keeps,
-and one or two tracks with most other draws (``slice-clock-route``).
+slice's global route on the earlier RTL left none with the placer's draw
+that the flow keeps, and one or two tracks with most other draws
+(``slice-clock-route``). The table gives the pins of that slice. On the
+response-buffer slice the groups below the SRAMs come one every 4.20 tracks,
+and after the repairs one edge in the bank queue's logic stays one track
+over, so the gate stands at two tracks (``slice-closure-1``, a listed miss).
 
 North and south pins
 ~~~~~~~~~~~~~~~~~~~~
