@@ -248,10 +248,38 @@ No whole sign-off of the top ran on this layout: the function checks at the
 top ran on the same RTL and bench in run function-survivors-top (bench 16 of
 16, coverage, mutants 28 of 30 and 16 of 20).
 
+Own checks
+----------
+
+On the outputs of slice-closure-signoff-1 and top-closure-groups
+(``make ... TARGETS_TOP_RUN=build/so/top_groups``)::
+
+   PASS slice utilization 48.6%, target 48% within 3.0
+   PASS channels between slices 3.960 to 4.008 um, limit 10 um
+   PASS SLVT share 19.4% (80822 of 415561 cells, whole block), limit 32%
+   PASS hold buffers top 5.43% (134.6 of 2478.9 um2), limit 10%
+   PASS hold buffers slice 8.80% (690.8 of 7848.2 um2), limit 10%
+   PASS hold buffers block 8.67% (5661.1 of 65264.1 um2), limit 10%
+   PASS static IR drop at the slice pins: 0.00% of 0.70 V on VDD at u_slice_4, limit 1.2%
+
+The slice-pin IR check read one node at each slice's pins in the top's
+voltage file, which is thin evidence; the slice's own drop is 0.60% and
+0.78% (sign-off). Flat timing across both levels with the sign-off
+parasitics (``make flat-timing``)::
+
+   block   setup  +30.39 ps (func, SS)    hold +19.28 ps (func, SS)
+   block   hold    +5.15 ps (func, FF)    every ring hop at SS and FF met
+
+Flat timing meets hold at FF, where the top's timing through the slice's
+view misses by 7.9 ps at the slices' ``bank_rsp_data`` pins, and the slice's
+own sign-off against its -45 ps budget misses by 11.7 ps. The FF figures were
+read from the session's table while it still wrote its ring hops, and the
+shift sessions had not finished when this record was written.
+
 Not run
 -------
 
-Flat timing, the own target checks and the budget check are taken from the
-sign-off runs' outputs and are recorded with them. No three-way
-comparison of seeds was made, and the ring-stop clock window was not
-worked on.
+The clock-tree script (ring-stop window, slice pin budget), the flat budget
+check, the X-check and the scan shift were not run on these layouts, and no
+whole sign-off of the top ran. The ring-stop clock window and the budgets
+were not worked on.

@@ -42,7 +42,7 @@ belong to the RTL before the response-buffer scheme.
 |---|---|---|---|---|
 | clock, slice | 0.937 ns, setup and hold slack >= 0 in func and shift at SS, TT, FF | setup +6.2 ps at SS, hold -11.7 ps at FF on eight check-term registers | `slice-closure-signoff-1` | missed (hold) |
 | clock, top | same | setup +25.9 ps at SS, hold -7.9 ps at FF into 22 slice pins (the slice's own hold miss seen through its view) | `top-closure-groups` | missed (hold) |
-| flat timing | setup at SS, hold at SS and FF, both modes, every ring hop | func at SS: setup +30.4 ps, hold +19.3 ps, every ring hop met by 92 ps or more; the FF and shift sessions had not finished when these figures were taken | `make flat-timing` on the two runs above | met at SS; FF not judged |
+| flat timing | setup at SS, hold at SS and FF, both modes, every ring hop | func at SS: setup +30.4 ps, hold +19.3 ps, every ring hop met; func at FF: hold +5.15 ps over the whole block, where the top's view-based timing finds -7.9 ps at the slice pins; the shift sessions and the FF ring hops had not finished when these figures were taken | `make flat-timing` on the two runs above | met where run |
 | port budgets | lane 375 ps, bank 470 ps, seq 515 ps, reg 4 ns | in the SDC at both levels; slice lane and bank inputs offered up to 12.7 and 20.6 ps late at SS, 9.6 ps early at FF | `top-closure-1` (report_budgets.tcl) | missed at the slice inputs |
 | slice utilization | 48% | 48.6% | `make targets` | met |
 | outline | about 5:1 | 1,039.554 x 146.288 um, 7.11:1 | `top-closure-1` | missed with the wider slice |
