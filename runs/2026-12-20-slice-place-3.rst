@@ -7,7 +7,10 @@ of 0.25 that routing will use, overflowed on the horizontal layers::
    M4   253871   176625   69.57%   2 /  0 /  299
    M6   174048   130658   75.07%   2 /  0 /  986
    Total          1241010  633820   51.07%   6 /  3 / 1519
-   Tightest area (34.2, 118.6) (36.5, 120.8) um: 110% of what detailed routing can fill; 2.7% of the die is above 100%.
+
+The tightest area, from (34.2, 118.6) to (36.5, 120.8) um, asked for 110% of
+the capacity that detailed routing can use, and 2.7% of the die was above
+100%.
 
 Of the 1,519 tracks of overflow, 1,298 lay north of y = 80 um and most of them
 between x = 20 and 60 um, over and between the SRAMs. The SRAMs cover M1 to M4,

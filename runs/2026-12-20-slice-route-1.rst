@@ -9,7 +9,9 @@ trial route with the layer adjustment of 0.25 that routing used::
 
    M4   275547   192379   69.82%   2 /  0 / 225
    M6   188256   139654   74.18%   2 /  0 / 370
-   Tightest area (37.6, 122.0) (39.9, 124.3) um: 109% of what detailed routing can fill
+
+The tightest area, from (37.6, 122.0) to (39.9, 124.3) um, asked for 109% of
+the capacity that detailed routing can use.
 
 Binned by 10 um, the overflow stood in two columns over the SRAMs, from
 y = 80 um to the north edge, 100 to 180 tracks a bin over the skew buffer and

@@ -3,11 +3,34 @@ Slice route 2: violations at the store buffer's pins
 
 The first detailed routes of the slice left violations at one place only,
 the pin column of the store buffer (x = 55 to 60 um, y = 85 to 125 um), and
-none at the skew buffer, which is its mirror image::
+none at the skew buffer, which is its mirror image. Detailed routing
+stopped after 4 rounds with 169 violations, so the layout did not close. The
+router listed these kinds first, and others after them:
 
-   Violations left: 58 Metal Spacing on M4, 43 Lef58SpacingEndOfLine on M4, 28 Short on M4,
-   14 Lef58EolKeepOut on M4, 6 Cut Spacing on V5, 4 Cut Spacing on V4, ...
-   169 violations are left after 4 rounds; this layout does not close.
+.. list-table:: Violations left after 4 rounds
+   :header-rows: 1
+
+   * - kind
+     - layer
+     - count
+   * - Metal Spacing
+     - M4
+     - 58
+   * - Lef58SpacingEndOfLine
+     - M4
+     - 43
+   * - Short
+     - M4
+     - 28
+   * - Lef58EolKeepOut
+     - M4
+     - 14
+   * - Cut Spacing
+     - V5
+     - 6
+   * - Cut Spacing
+     - V4
+     - 4
 
 The extraction of the final report then stopped on 31 nets that touched
 another net's metal. The SRAM's signal pins are M4 stubs 24 nm wide on its

@@ -433,8 +433,8 @@ Left at the top:
   behind late load words in the review case R2, but the documents bound
   neither the store words' lateness nor the wait events there.
 * 109, the BOUNCES counter's clock gate open during reset: no effect at any
-  port. ``make equiv-counter-gate`` proves it equal on this RTL
-  (``Verdict: EQUIVALENT (exit 0)``), which the draw does not count.
+  port. ``make equiv-counter-gate`` proves it equal on this RTL (exit 0),
+  which the draw does not count.
 * 13 and 20 of the whole draw, and slice mutants 10 and 90, as listed above.
 
 The row ``pulpit_vlsu:mutants`` in ``signoff/pending`` must go, so that the

@@ -36,10 +36,8 @@ passes and prints::
    NOTE [workload] WAIT_EVENTS 0
 
 Slice synthesis (``make synth-slice``, the registers kept) of the last
-commit reports::
-
-   Note: [FLOW-040] 31714 cells, 10243 of them registers, area 6150.3; the
-   clock of 937 ps is missed by 228 ps, by an estimate of the layout
+commit gives 31,714 cells, 10,243 of them registers, in 6,150.3 um2, and by
+its estimate of the layout misses the 937 ps clock by 228 ps.
 
 The build before the last change of the bank port, with the same registers,
 gave 31,982 cells and a miss of 112 ps. The estimate moves by about 100 ps
@@ -209,11 +207,31 @@ Three changes were made, none of which moves a cycle:
 * ``due_left`` is formed from the due words not offered and the two offered
   words, so the taken flags pass only its last gates.
 
-Synthesis (``make synth-slice``) after each change::
+Synthesis (``make synth-slice``) after each change estimates these misses:
 
-   8a84142  Note: [FLOW-040] 31823 cells, 10323 of them registers, area 6188.0; the clock of 937 ps is missed by 167 ps
-   c308d49  Note: [FLOW-040] 32171 cells, 10323 of them registers, area 6215.9; the clock of 937 ps is missed by 111 ps
-   4e45934  Note: [FLOW-040] 31677 cells, 10323 of them registers, area 6197.1; the clock of 937 ps is missed by 59 ps
+.. list-table:: Synthesis after each change
+   :header-rows: 1
+
+   * - commit
+     - cells
+     - registers
+     - area, um2
+     - 937 ps clock missed by
+   * - 8a84142
+     - 31,823
+     - 10,323
+     - 6,188.0
+     - 167 ps
+   * - c308d49
+     - 32,171
+     - 10,323
+     - 6,215.9
+     - 111 ps
+   * - 4e45934
+     - 31,677
+     - 10,323
+     - 6,197.1
+     - 59 ps
 
 .. list-table:: Slice timing, before and after
    :header-rows: 1
@@ -279,11 +297,32 @@ A second pass made three more changes, none of which moves a cycle:
   pop, so the same-word check, the read pop and the read queue's due counts
   no longer wait for the selection by the read index.
 
-Synthesis (``make synth-slice``) after each change::
+Synthesis (``make synth-slice``) after each change of the second pass
+estimates these misses:
 
-   793d4fe  Note: [FLOW-040] 32312 cells, 10323 of them registers, area 6223.9; the clock of 937 ps is missed by 54 ps
-   c5af1fb  Note: [FLOW-040] 32353 cells, 10323 of them registers, area 6227.6; the clock of 937 ps is missed by 36 ps
-   2c3b4fd  Note: [FLOW-040] 32087 cells, 10354 of them registers, area 6234.9; the clock of 937 ps is missed by 6 ps
+.. list-table:: Synthesis after each change, second pass
+   :header-rows: 1
+
+   * - commit
+     - cells
+     - registers
+     - area, um2
+     - 937 ps clock missed by
+   * - 793d4fe
+     - 32,312
+     - 10,323
+     - 6,223.9
+     - 54 ps
+   * - c5af1fb
+     - 32,353
+     - 10,323
+     - 6,227.6
+     - 36 ps
+   * - 2c3b4fd
+     - 32,087
+     - 10,354
+     - 6,234.9
+     - 6 ps
 
 .. list-table:: Slice timing, second pass
    :header-rows: 1

@@ -120,10 +120,12 @@ over six with the present budgets 4, 0, 1, 2, 2 and 1. The leftover edges
 stood at the west band's wall, over the SRAMs' pin side and among the bank
 queue. The flow keeps the draw that leaves none (seed 10).
 
-::
+The router's log of this run reports an overflow of 1 track on 1 gcell edge,
+with no edge short of tracks, and an incremental route of 0 nets that left an
+overflow of 249, after which the router took those nets up again with the
+nets around the congestion, in up to 50 passes. The gate before detailed
+routing reads::
 
-   [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 249. Rerouting them with the nets around the congestion, in up to 50 passes.
    global route overflow: 0 tracks
 
 .. list-table:: Global route after repair
@@ -142,13 +144,14 @@ queue. The flow keeps the draw that leaves none (seed 10).
      - 0
      -
 
-The gate's check read the last GRT-9010 line after the last global route.
-An incremental route that changes nothing prints none, and one trial that
-left 2 tracks passed as 0. The check now reads the congestion report that the
-log says the stage's last route wrote, with its checksum, and takes no report
-as no marker. It failed on that trial (2 tracks), on a copy whose report was
-edited after the log named it, on a log whose GRT-9010 names edges short of
-raw tracks, and on a missing log, and it reads 10 tracks on the log of a
+The gate's check read the router's last report of edges over the adjusted
+capacity after the last global route. An incremental route that changes
+nothing prints none, and one trial that left 2 tracks passed as 0. The check
+now reads the congestion report that the log says the stage's last route
+wrote, with its checksum, and takes no report as no marker. It failed on that
+trial (2 tracks), on a copy whose report was edited after the log named it,
+on a log whose last such report names edges short of raw tracks, and on a
+missing log, and it reads 10 tracks on the log of a
 rebuild of ``slice-tall-signoff-1``'s layout, which came out byte for byte the
 same.
 

@@ -149,8 +149,8 @@ mean, and routing moves both the clock and the data of these short paths.
 The ECO's hold repair gives up on them again (RSZ-0064), since the late bits
 of the same cones keep too little setup slack. Running the branch step in
 the ECO as well, on the extracted wires, left hold at -14.0 ps and setup at
--9.8 ps after the incremental routing, and was taken out. A tree with
-``-max_skew 15`` built the same tree (skew 13 ps) and changed nothing.
+-9.8 ps after the incremental routing, and was taken out. A tree built with
+a 15 ps skew bound came out the same (skew 13 ps) and changed nothing.
 
 .. list-table:: Slice before and after this record
    :header-rows: 1

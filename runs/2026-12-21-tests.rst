@@ -76,14 +76,14 @@ cycle, and the counter loads ``value + 0`` when no event came, which is its own
 value, so nothing changes at any port. The sign-off's own proof did not decide
 it within its minute. ``make equiv-counter-gate`` synthesizes a copy of the
 register unit with that change and proves it equal to the unit's RTL with the
-equivalence checker (``scan_en`` held at 0), in about a second::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+equivalence checker (``scan_en`` held at 0), in about a second. The checker
+ends with exit 0, and a separate checker in Lean accepts the certificate of
+its proof.
 
 ``make equiv-counter-gate-fault`` takes the reset out of the same enable
 instead, which leaves the counter uncleared, and the checker finds it
-unequal (``Verdict: NOT-EQUIVALENT (exit 1)``). The proof covers the register
-unit at its ports, so the top with the mutant equals the top without it.
+unequal (exit 1). The proof covers the register unit at its ports, so the
+top with the mutant equals the top without it.
 The draw still counts the mutant as a survivor.
 
 **Top mutant 95** (``u_slice_0.u_load_return.g_table_bank[0].bank_id``

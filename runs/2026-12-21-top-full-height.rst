@@ -27,9 +27,12 @@ them::
    violation type: Horizontal congestion
      srcs: net:tie_u_slice_0_slice_id_1__net
      comment: capacity:0 usage:1 congestion:1
-   [WARNING GRT-9014] 1401 gcell edges have more wires than free tracks.
-   [WARNING DRT-9910] 138 violations are left after 15 rounds; this layout does not close.
-     5 at ( 34.94 0.00 ) - ( 35.39 0.36 ): pins or wires hemmed in by obstructions or supply wires
+
+In that build global routing left 1,401 gcell edges with more wires than
+free tracks, and detailed routing stopped after 15 rounds with 138
+violations, so the layout did not close. Of these, 5 lay between
+(34.94, 0.00) and (35.39, 0.36) um, at pins or wires that obstructions or
+supply wires enclose.
 
 A gap of one step of the slices' track grid (0.192 um) at the south edge
 gave those wires an M4 and an M6 track under the slices. The clock, reset
@@ -80,10 +83,10 @@ Congestion
 
 The gate before detailed routing now stops the flow on any gcell edge over
 capacity after the global route or any repair that follows it. It failed as
-it should on the first database that it read, and on a congestion report
-planted beside a clean one::
+it should on the first database that it read, where the router reported 2
+gcell edges over the adjusted capacity by 2 tracks, each of them with free
+tracks left, and on a congestion report planted beside a clean one::
 
-   global route overflow: [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
    global route overflow in build/top_d/gate_test/congestion.rpt
 
 The congestion report placed every overflowing edge in one gcell column under
