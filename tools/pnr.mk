@@ -2,15 +2,17 @@
 PNR_EXE := $(shell command -v laypnr)
 SLICE_PATH_REPORT := tools/slice_paths.tcl
 
+# laypnr's placer draws from a seed. The global route's last track of overflow moves with the
+# draw, and this one leaves the least.
 # laypnr's tree builder spends skew on timing unless a limit bounds it. The slice's tree, SRAM
 # clock pins included, keeps within 30 ps, so that routing leaves it inside the 40 ps window,
 # with 60 ps of slew at the register pins at the slow corner.
 SLICE_PNR_SETTINGS = CTS_ARGS='-buf_list {$$(CTS_BUF_LIST)} -max_skew 30 -max_slew 60' \
-  SLICE_TRIAL_TCL=$(abspath tools/trial.tcl)
+  GLOBAL_PLACEMENT_ARGS='-random_seed 10' SLICE_HOOKS_TCL=$(abspath $(SLICE_HOOKS_FILE))
 
-# the steps that try a change and take it back (hold delay on early branches, padding of
-# congested cells) open and close their trials through these
-SLICE_TRIAL_FILE := tools/trial.tcl
+# The slice's scripts reach laypnr's trials (the hold step on early branches, the padding of
+# congested cells) and its extraction for the timer through these procedures.
+SLICE_HOOKS_FILE := tools/hooks.tcl
 
 # laypnr ends global routing once every gcell edge over its adjusted capacity still has free raw
 # tracks (GRT-9010), and leaves that overflow. Its congestion markers are the overflow that
