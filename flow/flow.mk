@@ -63,8 +63,8 @@ SLICE_FLOORPLAN_FILES = $(SLICE_NETLIST) $(SLICE_SDC) tools/pnr.mk flow/scan/twi
 SLICE_PLACE_FILES = $(SLICE_STAMPS)/floorplan.sum flow/scan/stitch.tcl flow/vlsu_slice/regions.tcl \
   flow/vlsu_slice/shadow_release.tcl flow/vlsu_slice/port_buffers.tcl
 SLICE_CTS_FILES = $(SLICE_STAMPS)/place.sum flow/vlsu_slice/cts_pre.tcl flow/vlsu_slice/cts_post.tcl \
-  flow/vlsu_slice/branch_hold.tcl
-SLICE_ROUTE_FILES = $(SLICE_STAMPS)/cts.sum flow/vlsu_slice/grt_post.tcl
+  flow/vlsu_slice/branch_hold.tcl $(SLICE_HOOKS_FILE)
+SLICE_ROUTE_FILES = $(SLICE_STAMPS)/cts.sum flow/vlsu_slice/grt_post.tcl $(SLICE_HOOKS_FILE)
 
 $(SLICE_STAMPS)/floorplan.sum: $(SLICE_NETLIST) FORCE
 	$(call stamp,$@,$(SLICE_FLOORPLAN_FILES),$(call config_section,netlist|corners|floorplan|macros|taps))
@@ -115,7 +115,8 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
 
 # ECO on the routed database: repairs on extracted wires, then incremental routing and fill
 $(SLICE_STAMPS)/eco.sum: FORCE
-	$(call stamp,$@,flow/vlsu_slice/eco.tcl flow/vlsu_slice/port_buffers.tcl,$(call config_section,ECO))
+	$(call stamp,$@,flow/vlsu_slice/eco.tcl flow/vlsu_slice/port_buffers.tcl flow/vlsu_slice/branch_hold.tcl \
+	  $(SLICE_HOOKS_FILE),$(call config_section,ECO))
 
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/eco.sum
 	$(call slice_flow,eco) run RUN_SCRIPT=$(abspath flow/vlsu_slice/eco.tcl) \
@@ -151,9 +152,10 @@ views-slice: $(SLICE_VIEW_FILES)
 $(SLICE_VIEWS_DIR)/vlsu_slice.lef: $(SLICE_VIEWS_DIR)/vlsu_slice_SS.lib
 
 $(SLICE_VIEWS_DIR)/vlsu_slice_%.lib: $(SLICE_FINAL_ODB) flow/vlsu_slice/views.tcl flow/vlsu_slice/abstract.tcl \
-  flow/vlsu_slice/liberty.tcl $(SLICE_SDC)
+  flow/vlsu_slice/liberty.tcl $(SLICE_SDC) $(SLICE_HOOKS_FILE)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	SLICE_VIEWS=1 SLICE_CORNER=$* PLATFORM_DIR=$(SLICE_PLATFORM) SLICE_VIEW_DB=$(SLICE_FINAL_ODB) SLICE_SDC=$(SLICE_SDC) \
+	  SLICE_HOOKS_TCL=$(abspath $(SLICE_HOOKS_FILE)) \
 	  SLICE_VIEWS_DIR=$(SLICE_VIEWS_DIR) SLICE_CORRIDOR=$(call slice_setting,SLICE_CORRIDOR) \
 	  $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/views.tcl \
 	  > $(SLICE_BUILD)/views_$*.log 2>&1 || (tail -20 $(SLICE_BUILD)/views_$*.log; exit 1)
@@ -220,6 +222,7 @@ report-slice-final: $(SLICE_FINAL_REPORTS)
 
 $(SLICE_BUILD)/final_report_%.txt: $(SLICE_FINAL_ODB) flow/vlsu_slice/report.tcl flow/vlsu_slice/liberty.tcl
 	SLICE_CORNER=$* SLICE_STAGE=6_final SLICE_RESULTS=$(SLICE_ECO_RESULTS) SLICE_SDC=$(SLICE_SDC) \
+	  SLICE_HOOKS_TCL=$(abspath $(SLICE_HOOKS_FILE)) \
 	  PLATFORM_DIR=$(SLICE_PLATFORM) SLICE_PATHS=$(SLICE_BUILD)/final_paths_$*.json SLICE_PATH_REPORT=$(SLICE_PATH_REPORT) \
 	  $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/report.tcl > $@ 2>&1 \
 	  || (tail -20 $@; exit 1)
@@ -231,6 +234,7 @@ report-slice: $(SLICE_REPORT)
 
 $(SLICE_REPORT): $(SLICE_RESULTS)/3_place.odb flow/vlsu_slice/report.tcl flow/vlsu_slice/liberty.tcl
 	SLICE_CORNER=SS SLICE_RESULTS=$(SLICE_RESULTS) SLICE_SDC=$(SLICE_SDC) PLATFORM_DIR=$(SLICE_PLATFORM) \
+	  SLICE_HOOKS_TCL=$(abspath $(SLICE_HOOKS_FILE)) \
 	  SLICE_PATHS=$(SLICE_BUILD)/place_paths.json SLICE_PATH_REPORT=$(SLICE_PATH_REPORT) \
 	  $(PNR_EXE) -no_init -exit -threads $(FLOW_THREADS) flow/vlsu_slice/report.tcl > $@ 2>&1 \
 	  || (tail -20 $@; exit 1)

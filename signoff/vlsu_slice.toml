@@ -1,6 +1,9 @@
 include = "signoff/vlsu_slice.limits.toml"
 design = "designs/vlsu_slice.json"
 name = "vlsu_slice"
+# the constraint audit of the slice ran past the command's time-out on a loaded machine
+# (run slice-closure-signoff-1); this doubles every tool's time-out
+patience = 2
 
 [files]
 synth = "build/flow/vlsu_slice/synth.v"

@@ -65,8 +65,9 @@ export SLICE_SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 export SLICE_RING_WALL_WIDTH = 2.7
 export SLICE_RING_WALL_DENSITY = 50
 export PLACE_DENSITY = 0.53
-# The global route's last track of overflow moves with the placer's draw; this draw leaves none.
-export GLOBAL_PLACEMENT_ARGS = -random_seed 10
+# the 8-input multiplexer cells of the bank queue's entries, padded by a site on either side
+export SLICE_DENSE_MASTERS = AO332x1_ASAP7_75t_* OA332x1_ASAP7_75t_* OA331x1_ASAP7_75t_*
+export SLICE_DENSE_PADDING = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell $(SLICE_PORT_BUFFER)
@@ -111,3 +112,7 @@ export SLICE_SRAM_CLOCK_LEAD = 12
 # The router's extraction reads setup about 4 ps better than the sign-off's.
 export SLICE_ECO_SETUP_MARGIN = 5
 export SLICE_ECO_HOLD_MARGIN = 8
+# Paths from the inputs that the hold repair leaves under this margin (ps) take delay on their
+# early branch, in front of an input that keeps this much setup slack (ps) on estimated wires
+export SLICE_ECO_BRANCH_HOLD_MARGIN = 20
+export SLICE_ECO_BRANCH_HOLD_SETUP_FLOOR = 60

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SLICE_HOOKS_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SLICE_ECO_INPUT)
 set ::clock_tree_built 1
@@ -8,7 +9,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc extract_and_report {title} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  flow_extract_for_timing $::env(RCX_RULES)
   puts "eco: $title"
   report_worst_slack -max
   report_tns -max
@@ -67,10 +68,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   replace_cell [get_cells [$inst getName]] [get_lib_cells */$size]
   puts [format "eco: %s from %s behind %s, %.1f ps from the aim" [get_full_name $sram_pin] [$feed getName] $size $error]
 }
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+flow_extract_for_timing $::env(RCX_RULES)
 
 repair_design_helper
 repair_timing -setup -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -verbose
+
+# The hold repair delays a register's data pin, and so the late bits of a cone with it. The paths
+# from the inputs (the bank response's check terms, whose early bits enter the last cells of
+# their XOR trees) take their delay on the early branch alone first, as at the clock tree. The
+# step judges its passes on estimated wires, since extraction reads the nets that it has just cut
+# as open and took good passes back; the repair then works on extracted wires again.
+set ::branch_hold_phases {2}
+set ::branch_hold_tag eco_
+set ::branch_hold_margin $::env(SLICE_ECO_BRANCH_HOLD_MARGIN)
+set ::branch_hold_setup_floor $::env(SLICE_ECO_BRANCH_HOLD_SETUP_FLOOR)
+source $::env(SLICE_BRANCH_HOLD_TCL)
+flow_extract_for_timing $::env(RCX_RULES)
 repair_timing -hold -hold_margin $::env(SLICE_ECO_HOLD_MARGIN) -setup_margin $::env(SLICE_ECO_SETUP_MARGIN) -verbose
 
 # The repairs at the clock tree may take a port's buffer out again. It goes back, the net from the

@@ -16,6 +16,7 @@ proc congested_boxes {report} {
   return $boxes
 }
 
+source $::env(SLICE_HOOKS_TCL)
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set report $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
@@ -42,17 +43,17 @@ for {set round 1} {$round <= $::env(SLICE_SPREAD_ROUNDS)} {incr round} {
   }
   utl::report [format "spread: round %d, %d edges over capacity, %d cells padded" $round [llength $boxes] \
     [llength $crowded]]
-  begin_trial
+  flow_trial_begin
   set_placement_padding -instances [get_cells $crowded] -left $round -right $round
   global_route -start_incremental
   detailed_placement
   set trial $::env(REPORTS_DIR)/congestion_spread_$round.rpt
   global_route -end_incremental -congestion_report_file $trial
   if {[llength [congested_boxes $trial]] > [llength $boxes]} {
-    end_trial -undo
+    flow_trial_end undo
     utl::report [format "spread: round %d taken back" $round]
   } else {
-    end_trial -keep
+    flow_trial_end keep
     set report $trial
   }
 }

@@ -94,3 +94,12 @@ foreach side {west east} {
   utl::report [format "ring band wall: %s, %.3f um at most %s%% full" $side \
     [$block dbuToMicrons [expr {2 * $strip}]] $::env(SLICE_RING_WALL_DENSITY)]
 }
+
+# Where the 8-input multiplexer cells (AO332, OA332, OA331) of the bank queue's entries cluster,
+# they bring more pins to a gcell than its tracks carry, and the global route's last edges over
+# capacity lie on them. Padding on either side of those cells spreads them.
+if {$::env(SLICE_DENSE_PADDING) > 0} {
+  set dense [get_lib_cells $::env(SLICE_DENSE_MASTERS)]
+  set_placement_padding -masters $dense -left $::env(SLICE_DENSE_PADDING) -right $::env(SLICE_DENSE_PADDING)
+  utl::report [format "dense cells: %d masters padded by %s sites a side" [llength $dense] $::env(SLICE_DENSE_PADDING)]
+}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] liberty.tcl]
+source $::env(SLICE_HOOKS_TCL)
 set stage [expr {[info exists ::env(SLICE_STAGE)] ? $::env(SLICE_STAGE) : "3_place"}]
 read_db $::env(SLICE_RESULTS)/$stage.odb
 
@@ -21,7 +22,7 @@ if {$tree} {
   set_propagated_clock [all_clocks]
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  flow_extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -1,12 +1,13 @@
 # one corner per session, so that each view keeps its own clock-to-output
 set corner $::env(SLICE_CORNER)
 source [file join [file dirname [info script]] liberty.tcl]
+source $::env(SLICE_HOOKS_TCL)
 read_db $::env(SLICE_VIEW_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+flow_extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # the top adds its own clock latency
 set_clock_latency -source 0 [all_clocks]
