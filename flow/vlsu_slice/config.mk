@@ -112,7 +112,8 @@ export SLICE_SRAM_CLOCK_LEAD = 12
 # The router's extraction reads setup about 4 ps better than the sign-off's.
 export SLICE_ECO_SETUP_MARGIN = 5
 export SLICE_ECO_HOLD_MARGIN = 8
-# Paths from the inputs that the hold repair leaves under this margin (ps) take delay on their
-# early branch, in front of an input that keeps this much setup slack (ps) on estimated wires
+# Paths from the inputs take delay on their early branch up to this margin (ps), in front of an
+# input that keeps this much setup slack (ps) on estimated wires. On the routed slice the early
+# inputs of the check-term cones keep 40 to 66 ps at SS, and a delay cell takes about 25 ps.
 export SLICE_ECO_BRANCH_HOLD_MARGIN = 20
-export SLICE_ECO_BRANCH_HOLD_SETUP_FLOOR = 60
+export SLICE_ECO_BRANCH_HOLD_SETUP_FLOOR = 45
