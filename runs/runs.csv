@@ -47,3 +47,16 @@ slice-closure-1,vlsu_slice,detailed route and ECO of the response-buffer RTL by 
 slice-closure-signoff-1,vlsu_slice,whole sign-off of slice-closure-1 (SIGNOFF FAIL: hold open and the constraint audit timed out),6.2,0.00,-11.69,1,0,7848.2,2026-12-21-slice-closure.rst
 top-closure-1,pulpit_vlsu,detailed route and ECO on the slice of slice-closure-1 (router extraction),20.03,0.00,0.97,0,0,2478.9,2026-12-21-slice-closure.rst
 top-closure-groups,pulpit_vlsu,sign-off layout and timing groups of top-closure-1 (hold fails at the slices bank_rsp_data pins),25.9,0.00,-7.92,0,,2478.9,2026-12-21-slice-closure.rst
+slice-hold-branch-1,vlsu_slice,global route with the early-branch hold step fixed (stopped at the gate: 3 tracks over),,,,3,,,2026-12-21-slice-hold-branch.rst
+slice-hold-branch-gate3,vlsu_slice,detailed route and ECO (trial gate at three tracks; branch step after the ECO's hold repair on extracted wires),-4.86,-6.79,-3.36,3,0,7863.9,2026-12-21-slice-hold-branch.rst
+slice-hold-branch-pad,vlsu_slice,detailed route and ECO with the multiplexer cells padded (the ECO's branch pass taken back),6.05,0.00,-11.80,1,0,7814.4,2026-12-21-slice-hold-branch.rst
+slice-hold-branch-pad2,vlsu_slice,ECO with the branch step on estimated wires after the hold repair (floor 60 ps),-4.94,-8.77,-5.64,1,0,7802.7,2026-12-21-slice-hold-branch.rst
+slice-hold-branch-pad3,vlsu_slice,global route with the branch step ahead of the hold repair at the clock tree (stopped at the gate: 14 tracks over),,,,14,,,2026-12-21-slice-hold-branch.rst
+slice-hold-branch-pad4,vlsu_slice,ECO with the branch step ahead of the hold repair (floor 60 ps; commit e868c24),-0.92,-0.92,-3.89,1,0,7816.5,2026-12-21-slice-hold-branch.rst
+slice-hold-branch-e60,vlsu_slice,as pad4 with a branch margin of 30 ps,-0.92,-0.92,-3.89,1,0,7816.5,2026-12-21-slice-hold-branch.rst
+slice-hold-branch-e80,vlsu_slice,as e60 with a floor of 80 ps,4.39,0.00,-10.11,1,0,7815.4,2026-12-21-slice-hold-branch.rst
+slice-hold-branch-f45,vlsu_slice,as pad4 with a floor of 45 ps (commit 891d946; the committed flow repeats it),-0.71,-0.71,-0.54,1,0,7818.7,2026-12-21-slice-hold-branch.rst
+slice-hold-branch-f35,vlsu_slice,as pad4 with a floor of 35 ps,-27.35,-52.76,3.31,1,0,7820.7,2026-12-21-slice-hold-branch.rst
+slice-hold-branch-m0,vlsu_slice,as f45 with the ECO's setup margin at 0 ps,-0.71,-0.71,-0.55,1,0,7818.8,2026-12-21-slice-hold-branch.rst
+slice-hold-branch-signoff,vlsu_slice,whole sign-off of slice-hold-branch-f45 (SIGNOFF OPEN: hold at FF on five check-term registers),3.8,0.00,-2.73,1,0,7818.7,2026-12-21-slice-hold-branch.rst
+top-hold-branch,pulpit_vlsu,detailed route and ECO on the slice of slice-hold-branch-f45 (router extraction),24.98,0.00,6.79,0,0,2460.3,2026-12-21-slice-hold-branch.rst

@@ -53,15 +53,18 @@ vlsu_slice,bench_starved_load_cycles,24
 vlsu_slice,bench_store_bank_elements_per_cycle,8
 vlsu_slice,bench_store_elements_per_cycle,8
 vlsu_slice,bench_store_lane_elements_per_cycle,8
-vlsu_slice,cell_area_um2,7848.15
+vlsu_slice,cell_area_um2,7818.7
 vlsu_slice,core_area_um2,17466.3
 vlsu_slice,die_area_um2,17747.8
-vlsu_slice,hold_slack_ns,-0.011689
+vlsu_slice,excepted_endpoints,0
+vlsu_slice,exceptions,3
+vlsu_slice,hold_slack_ns,-0.002727
 vlsu_slice,period_ns,0.937
-vlsu_slice,power_mw,23.2809
-vlsu_slice,setup_slack_ns,0.006166
+vlsu_slice,power_mw,23.6828
+vlsu_slice,setup_slack_ns,0.003764
 vlsu_slice,synth_cells,32159
-vlsu_slice,wire_length_um,587369
+vlsu_slice,timed_endpoints,45826
+vlsu_slice,wire_length_um,586636
 vlsu_slice_tall,bench_bounces,0
 vlsu_slice_tall,bench_credit_return_cycles,6
 vlsu_slice_tall,bench_cycles,5191
