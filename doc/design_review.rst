@@ -536,10 +536,11 @@ Review of the landed block
        hold.
      - The response-buffer scheme (Specification, Equal path length),
        reviewed in the fourth table. In layout the slice meets setup and
-       misses hold at FF by about 13 ps into the bank response's check
-       terms (listed as pending).
+       misses hold at FF by 2.7 ps on five of the bank response's check-term
+       registers, after delay on the early bits of their cones took the
+       miss from 11.7 ps (listed as pending).
      - workload run and ``make sim-review`` (run rate-rtl); runs
-       slice-closure-1 and top-closure-1
+       slice-closure-1, slice-hold-branch-signoff and top-hold-branch
    * - K2
      - medium
      - The slices stood between six edge rows of port buffers and ties,
@@ -574,10 +575,13 @@ Review of the landed block
        at the top.
      - The top's gate stops on any overflow, and its cause (via stacks
        under the spine's straps) is removed. In the response-buffer slice
-       sparser ring pins beside the SRAMs clear the SRAM crossings and the
-       cells under the last edges are padded and placed again, which leaves
-       one edge one track over; its gate stands at two tracks (pending).
-     - runs top-full-height, top-closure-1, slice-closure-1
+       sparser ring pins beside the SRAMs clear the SRAM crossings, the
+       bank queue's 8-input multiplexer cells are padded in placement, and
+       the cells under the last edges are padded and placed again, which
+       leaves one edge one track over; its gate stands at two tracks
+       (pending).
+     - runs top-full-height, top-closure-1, slice-closure-1,
+       slice-hold-branch-f45
    * - K6
      - low
      - The flow kept two outlines, and the top's sign-off name carried a

@@ -225,6 +225,62 @@ router's extraction on this layout (-0.71 and -0.54 ps).
 .. image:: images/vlsu_slice_hold_branch_routed.png
    :alt: routed slice of run slice-hold-branch-f45
 
+Top on this slice
+-----------------
+
+The top was built again by the committed flow on the slice's new views, from
+placement through the ECO (run top-hold-branch, 4 threads). The die is
+unchanged at 1,039.554 x 146.288 um. Global routing left no overflow and
+detailed routing no violation, with setup +25.0 ps and hold +6.8 ps by the
+router after the ECO. The slice clock pins arrive at 210.0 to 217.6 ps at SS
+and 145.6 to 153.0 ps at FF (late, derated). Against the slice budgets
+(report_budgets.tcl)::
+
+   corner slow: top registers' mean 471.4 ps, ... slice registers' mean 467.8 ps
+   all          lane  input        432.7      425     -7.7  lane_store_data[67]
+   all          lane  output       416.0      415     -1.0  lane_load_data[315]
+   all          bank  input        536.1      520    -16.1  bank_rsp_data[94]
+   all          bank  output       511.0      510     -1.0  bank_req_addr[129]
+   corner fast: top registers' mean 280.0 ps, ... slice registers' mean 302.3 ps
+   all          lane  input        -52.9      -45     -7.9  lane_store_data[309]
+   all          bank  input        -52.8      -45     -7.8  bank_rsp_data[298]
+
+The top's whole sign-off on these layouts (run top-hold-branch-signoff,
+``--record``, right after the slice's) took 37 minutes, 35 of them in DRC::
+
+   OPEN  electrical   12 of 13 items passed, 100 s
+           fail port_buffers: 2840 ports meet logic with no buffer or pad between: bank_req_addr[0], ... and 2835 more [open: tool: ...]
+   OPEN  slack        34 of 36 items passed, 102 s
+           fail hold/func/FF: -0.009037 ns (at least 0), bank_rsp_data[354] to u_slice_4/bank_rsp_data[66]; 197 of 22223 endpoints miss, by 0.5859 ns in all
+   PASS  drc          3 of 3 items passed, 2098 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail vlsu_slice: build/signoff/vlsu_slice/report.json says OPEN [open: listed at the block's level]
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail die_area_um2: 1.5207e+05 (at most 1.17e+05)
+   SIGNOFF OPEN pulpit_vlsu (not signed off): 25 passed; open: slack, electrical, levels, goals
+
+Setup is +24.1 ps at SS (func) and hold +28.3 ps at SS. The hold misses at FF
+lie at slice pins, timed through the slice's view::
+
+   u_slice_2/bank_rsp_data   24 pins, worst -6.38 ps      u_slice_2/lane_store_data   2, -0.33 ps
+   u_slice_3/bank_rsp_data   18 pins, worst -5.49 ps
+   u_slice_4/bank_rsp_data   31 pins, worst -9.04 ps      u_slice_4/lane_store_data  17, -2.98 ps
+   u_slice_5/bank_rsp_data   31 pins, worst -8.91 ps      u_slice_5/lane_store_data  16, -2.86 ps
+   u_slice_6/bank_rsp_data   25 pins, worst -7.48 ps      u_slice_6/lane_store_data   7, -1.43 ps
+   u_slice_7/bank_rsp_data   24 pins, worst -6.39 ps      u_slice_7/lane_store_data   2, -0.34 ps
+
+(one timer session at FF on the sign-off's database, parasitics and SDC,
+grouping the failing endpoints). The top's ports stand on these pins, and the
+top offers the inputs 7.8 ps earlier than the slices' budget at FF, so the
+slice's own margin at these inputs (its check terms at -2.7 ps, others
+between 0 and 8 ps) shows as a miss; slices 0 and 1, whose clock pins arrive
+earliest, meet. IR drop is 1.25% (VDD) and 1.10% (VSS) of the 1.5% at the
+top; LVS, routing, power, clocks, the constraint audit, bench, coverage,
+mutants and equivalence pass.
+
+.. image:: images/pulpit_vlsu_hold_branch_routed.png
+   :alt: routed top of run top-hold-branch
+
 Open
 ----
 

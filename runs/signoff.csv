@@ -1,26 +1,27 @@
 name,figure,value
 pulpit_vlsu,bench_bounces,0
 pulpit_vlsu,bench_credit_return_cycles,6
-pulpit_vlsu,bench_cycles,5191
-pulpit_vlsu,bench_load_elements_per_cycle,7.374
+pulpit_vlsu,bench_cycles,5053
+pulpit_vlsu,bench_load_elements_per_cycle,8
 pulpit_vlsu,bench_load_latency_cycles,24
-pulpit_vlsu,bench_starved_load_cycles,46
-pulpit_vlsu,bench_store_bank_elements_per_cycle,7.894
-pulpit_vlsu,bench_store_elements_per_cycle,7.894
+pulpit_vlsu,bench_r2_load_elements_due_with_store,96
+pulpit_vlsu,bench_starved_load_cycles,24
+pulpit_vlsu,bench_store_bank_elements_per_cycle,8
+pulpit_vlsu,bench_store_elements_per_cycle,8
 pulpit_vlsu,bench_store_lane_elements_per_cycle,8
-pulpit_vlsu,cell_area_um2,2810.98
-pulpit_vlsu,core_area_um2,103541
-pulpit_vlsu,die_area_um2,103541
+pulpit_vlsu,cell_area_um2,2460.33
+pulpit_vlsu,core_area_um2,151848
+pulpit_vlsu,die_area_um2,152074
 pulpit_vlsu,excepted_endpoints,820
 pulpit_vlsu,exceptions,15
-pulpit_vlsu,hold_slack_ns,0.006633
+pulpit_vlsu,hold_slack_ns,-0.009037
 pulpit_vlsu,max_delays_ns,0.937
 pulpit_vlsu,period_ns,0.937
-pulpit_vlsu,power_mw,176.854
-pulpit_vlsu,setup_slack_ns,0.025424
-pulpit_vlsu,synth_cells,12991
-pulpit_vlsu,timed_endpoints,47644
-pulpit_vlsu,wire_length_um,213462
+pulpit_vlsu,power_mw,193.656
+pulpit_vlsu,setup_slack_ns,0.024094
+pulpit_vlsu,synth_cells,13013
+pulpit_vlsu,timed_endpoints,47836
+pulpit_vlsu,wire_length_um,196533
 pulpit_vlsu_tall,bench_bounces,0
 pulpit_vlsu_tall,bench_credit_return_cycles,6
 pulpit_vlsu_tall,bench_cycles,5191

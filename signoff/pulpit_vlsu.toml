@@ -1,6 +1,9 @@
 include = ["signoff/pulpit_vlsu.limits.toml", "signoff/pulpit_vlsu_sources.toml"]
 design = "designs/pulpit_vlsu.json"
 name = "pulpit_vlsu"
+# the top's DRC took 49 minutes of the command's 60 in run top-full-height-signoff;
+# this doubles every tool's time-out
+patience = 2
 
 # A diagnostic run may point at another set of the slice's views with
 # -D views=DIR.
