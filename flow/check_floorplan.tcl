@@ -431,11 +431,12 @@ if {$too_high > 0} {
 }
 
 # scan chains
+# the repairs also take the clock inverters (CKINVDC) for data
 proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|HB[0-9])x} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINVDC|HB[0-9])x} [[$inst getMaster] getName]]
 }
 proc is_inverter {inst} {
-  return [regexp {^INVx} [[$inst getMaster] getName]]
+  return [regexp {^(INV|CKINVDC)x} [[$inst getMaster] getName]]
 }
 
 # input pins fed by a net through buffers and inverters, each with the number of inversions on the way

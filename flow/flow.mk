@@ -209,6 +209,8 @@ check-floorplan-fault: $(SLICE_RESULTS)/3_place.def
 	awk '/^ +- VSS /{supply = 1} /^ +- VDD /{supply = 0} supply && /NEW M5 .*STRIPE/ && !/;$$/{next} {print}' $< \
 	  > $(SLICE_BUILD)/fault_supply.def
 	$(call expect_fault,fault_supply,^FAIL supply net VSS)
+	perl -pe 'if (!$$cut && s/\( \S+ SI \)//) { $$cut = 1 }' $< > $(SLICE_BUILD)/fault_chain.def
+	$(call expect_fault,fault_chain,^FAIL ([0-9]+ scan flops on no chain|chain [0-9]+ does not end))
 	@echo "check-floorplan failed on each faulty layout, as it must"
 
 # constraints and taps of the placed slice, before routing
