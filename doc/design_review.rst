@@ -558,9 +558,10 @@ Review of the landed block
        registers, a slice tree later.
      - The clock script holds the slice pins to 15 ps and a latency budget,
        and each ring-stop register to 20 ps of the slice registers that it
-       exchanges data with. The ring stops arrive up to 33.5 ps early and the
-       check fails (pending).
-     - ``make clock-tree`` (run clock-checks)
+       exchanges data with. On the present layouts the ring stops miss that
+       window on five of eight legs at SS and six at FF (up to 35.4 ps
+       early), and the check fails (pending).
+     - ``make clock-tree`` (runs clock-checks and own-checks-hold-branch)
    * - K4
      - low
      - The slice tree's window was 42.1 ps at SS against the 40 ps that the
@@ -603,6 +604,11 @@ Review of the landed block
      - No single ``make signoff`` from a clean checkout had given the
        block's verdicts.
      - Open: both levels are built from one checkout by ``make``, and the
-       sign-off of each ran on them, but misses stay listed (slice hold,
-       the slice's global-route gate, the die area and the slice budgets).
-     - runs slice-closure-1 and top-closure-1
+       whole sign-off of each gives SIGNOFF OPEN on them, with every miss
+       listed (slice hold, the top's hold at the slice pins through the
+       slice's view, the port-buffer check, the die area); flat timing
+       meets every path, and the own clock, IR and pin-budget checks fail
+       as listed. No single ``make signoff`` from an empty build folder
+       has run yet.
+     - runs slice-hold-branch-signoff, top-hold-branch-signoff and
+       own-checks-hold-branch

@@ -281,6 +281,61 @@ mutants and equivalence pass.
 .. image:: images/pulpit_vlsu_hold_branch_routed.png
    :alt: routed top of run top-hold-branch
 
+Own checks
+----------
+
+The project's own scripts ran on the outputs of the two whole sign-off runs
+(run own-checks-hold-branch): ``make targets``, ``make flat-timing``,
+``make budget-check``, ``make xcheck`` and ``make scan-shift``. The four flat
+sessions were started side by side; the func session at SS was killed for
+memory with CI running beside them and ran again alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slice utilization
+     - 48.4% against 48% within 3: pass
+   * - channels between slices
+     - 3.960 to 4.008 um against 10 um: pass
+   * - SLVT share
+     - 20.3% of the block's cells against 32%: pass
+   * - hold buffers
+     - slice 8.61%, top 4.08%, block 8.44% of cell area against 10%: pass
+   * - flat insertion delay and skew on ``clk``
+     - 505.2 and 70.8 ps at SS, 330.0 and 83.3 ps at FF, against 600 and
+       100 ps: pass
+   * - slice clock pins
+     - within 13.8 ps at SS and 12.3 ps at FF (window 15 ps): pass; latency
+       207.2 to 221.0 ps at SS and 149.7 to 162.0 ps at FF against 180 to 220
+       and 110 to 150 ps: fail
+   * - ring-stop registers against their slice registers
+     - outside the 40 ps window on five of eight legs at SS (-31.0 to
+       +25.6 ps) and six at FF (down to -35.4 ps): fail
+   * - static IR drop at the slice pins
+     - 1.25% of VDD at slice 6 against 1.2%: fail (one node a slice pin)
+   * - four-state reset check
+     - pass (6 operations, 125 load and 1,108 store elements)
+   * - scan shift through every chain of the block
+     - pass, 205 chains and 86,475 flops, on the final netlists of both
+       levels
+   * - flat timing
+     - pass: func setup +19.99 ps and hold +20.39 ps at SS, hold +6.09 ps at
+       FF; shift setup +227.94 ps; every ring hop met, hold at FF +41.30 ps
+       or more
+   * - slice pin budgets in all eight placements
+     - fail: at FF lane and bank inputs of six slices up to 8.9 ps early and
+       outputs up to 6.3 ps late; at SS ``rst_n`` up to 116.8 ps late in
+       three slices, the inward ring outputs of slices 3 and 4 up to 54.1 ps
+       early into the spine's stops; ``scan_in`` in shift mode up to 20.4 ps
+
+The flat hold at FF is met over the whole block (+6.09 ps, at the register
+port), so the slices' check-term registers and the 197 slice pins that the
+top's view-based timing fails meet hold when both levels are timed
+together; the misses at the budgets are those of the split between the
+levels.
+
 Open
 ----
 

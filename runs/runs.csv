@@ -61,3 +61,4 @@ slice-hold-branch-m0,vlsu_slice,as f45 with the ECO's setup margin at 0 ps,-0.71
 slice-hold-branch-signoff,vlsu_slice,whole sign-off of slice-hold-branch-f45 (SIGNOFF OPEN: hold at FF on five check-term registers),3.8,0.00,-2.73,1,0,7818.7,2026-12-21-slice-hold-branch.rst
 top-hold-branch,pulpit_vlsu,detailed route and ECO on the slice of slice-hold-branch-f45 (router extraction),24.98,0.00,6.79,0,0,2460.3,2026-12-21-slice-hold-branch.rst
 top-hold-branch-signoff,pulpit_vlsu,whole sign-off of top-hold-branch (SIGNOFF OPEN: hold at FF at 197 slice pins, port buffers as a fault of the check, the slice's verdict and the die area),24.1,0.00,-9.04,0,0,2460.3,2026-12-21-slice-hold-branch.rst
+own-checks-hold-branch,pulpit_vlsu,own scripts on slice-hold-branch-signoff and top-hold-branch-signoff (flat timing met: setup +19.99 ps and hold +6.09 ps; clock pins and ring-stop window and slice-pin IR and pin budgets missed),19.99,0.00,6.09,,,,2026-12-21-slice-hold-branch.rst
