@@ -115,7 +115,7 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
 
 # ECO on the routed database: repairs on extracted wires, then incremental routing and fill
 $(SLICE_STAMPS)/eco.sum: FORCE
-	$(call stamp,$@,flow/vlsu_slice/eco.tcl flow/vlsu_slice/port_buffers.tcl flow/vlsu_slice/branch_hold.tcl \
+	$(call stamp,$@,flow/vlsu_slice/eco.tcl flow/vlsu_slice/port_buffers.tcl flow/vlsu_slice/branch_hold.tcl flow/vlsu_slice/threshold_hold.tcl \
 	  $(SLICE_HOOKS_FILE),$(call config_section,ECO))
 
 $(SLICE_ECO_RESULTS)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/eco.sum

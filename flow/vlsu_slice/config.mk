@@ -117,3 +117,9 @@ export SLICE_ECO_HOLD_MARGIN = 8
 # inputs of the check-term cones keep 40 to 66 ps at SS, and a delay cell takes about 25 ps.
 export SLICE_ECO_BRANCH_HOLD_MARGIN = 20
 export SLICE_ECO_BRANCH_HOLD_SETUP_FLOOR = 45
+# Threshold swaps on the routed slice (ps). The sign-off reads hold about 2 ps worse than the
+# router's extraction. The inputs get more, since the top offers them up to 8 ps earlier than
+# their budget at FF.
+export SLICE_ECO_SWAP_HOLD_MARGIN = 5
+export SLICE_ECO_SWAP_PORT_HOLD_MARGIN = 10
+export SLICE_ECO_SWAP_SETUP_FLOOR = 3

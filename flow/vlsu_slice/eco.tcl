@@ -108,6 +108,9 @@ global_connect
 check_placement -verbose
 extract_and_report "after the ECO"
 
+source [file join [file dirname [info script]] threshold_hold.tcl]
+extract_and_report "after the threshold swaps"
+
 # the final stage of the flow takes the design from here
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
