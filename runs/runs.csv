@@ -62,3 +62,7 @@ slice-hold-branch-signoff,vlsu_slice,whole sign-off of slice-hold-branch-f45 (SI
 top-hold-branch,pulpit_vlsu,detailed route and ECO on the slice of slice-hold-branch-f45 (router extraction),24.98,0.00,6.79,0,0,2460.3,2026-12-21-slice-hold-branch.rst
 top-hold-branch-signoff,pulpit_vlsu,whole sign-off of top-hold-branch (SIGNOFF OPEN: hold at FF at 197 slice pins, port buffers as a fault of the check, the slice's verdict and the die area),24.1,0.00,-9.04,0,0,2460.3,2026-12-21-slice-hold-branch.rst
 own-checks-hold-branch,pulpit_vlsu,own scripts on slice-hold-branch-signoff and top-hold-branch-signoff (flat timing met: setup +19.99 ps and hold +6.09 ps; clock pins and ring-stop window and slice-pin IR and pin budgets missed),19.99,0.00,6.09,,,,2026-12-21-slice-hold-branch.rst
+slice-threshold-hold,vlsu_slice,ECO with threshold swaps on the database of slice-hold-branch-f45 (router extraction),-0.71,-0.71,5.43,1,0,7818.7,2026-12-22-slice-threshold-hold.rst
+slice-threshold-hold-slack,vlsu_slice,sign-off slack group alone on slice-threshold-hold (passes),3.76,0.00,2.27,,,,2026-12-22-slice-threshold-hold.rst
+top-threshold-hold,pulpit_vlsu,detailed route and ECO on the slice of slice-threshold-hold (router extraction),13.98,0.00,6.56,0,0,2475.0,2026-12-22-slice-threshold-hold.rst
+top-threshold-hold-slack,pulpit_vlsu,sign-off slack group alone on top-threshold-hold (passes),33.56,0.00,6.23,,,,2026-12-22-slice-threshold-hold.rst
