@@ -13,6 +13,7 @@ module vlsu_test_program
   localparam int LOAD_LATENCY_LIMIT = 26;
   localparam int LATE_ANSWER = 12;
   localparam int BANK_PAUSE = 4;
+  localparam int STORE_DATA_ENTRIES = 10;
 
   string test = "workload";
   int seed = 1;
@@ -994,6 +995,43 @@ module vlsu_test_program
       end
     end
 
+    // The same change at the farthest pair, whose bank answers 2 cycles late and has no hold to
+    // spend: the lane's first two elements come late, the own bank's first one lands beside the
+    // first of them and waits in the skew buffer, and the lane still takes one element a cycle.
+    for (int side = 0; side < 2; side++) begin
+      int lane;
+      int bank;
+      lane = side == 0 ? 0 : LANES - 1;
+      bank = LANES - 1 - lane;
+      bench.bank_delay[bank] = 2;
+      bench.watch_gaps();
+      void'(load(region(40 + side) + 32'h4000 + 32'(((bank - lane + LANES) % LANES) * 8), 8, 2 * LANES));
+      void'(load(region(48 + side) + 32'h4000, 8, 2 * LANES));
+      wait_quiet();
+      bench.gap_watching = 0;
+      bench.bank_delay[bank] = 0;
+      for (int other = 0; other < LANES; other++) begin
+        if (bench.gaps[other] != 0) begin
+          bench.fail($sformatf("lane %0d missed %0d cycles at the change from word offset %0d, bank %0d late, to the own banks",
+                               other, bench.gaps[other], (bank - lane + LANES) % LANES, bank));
+        end
+      end
+    end
+
+    // Lane 0's element of a one-group load at word offset 7 comes from bank 7, which answers a cycle
+    // late with no hold to spend, in the same cycle as the next load's element from the lane's own
+    // bank. The landing buffer then holds two elements in order, sends the first straight and keeps
+    // the second for the next cycle, which must not mark its group-table entry as parked. The pairs
+    // walk through every entry, a two-group load halfway moving them by one tag, and the loads after
+    // them meet each entry again with the lane ready.
+    bench.bank_delay[7] = 1;
+    for (int pair = 0; pair < 48; pair++) begin
+      void'(load(region(42) + 32'(pair * 'h100 + 7 * 8), 8, pair == 24 ? 2 * LANES : LANES));
+      void'(load(region(43) + 32'(pair * 'h100), 8, LANES));
+    end
+    wait_quiet();
+    bench.bank_delay[7] = 0;
+
     // alternating alignments back to back meet no bounce
     write_register(BOUNCES, 0);
     foreach (offsets[i]) void'(load(region(30) + 32'(i * 'h1000 + offsets[i] * 8), 8, 256));
@@ -1576,6 +1614,43 @@ module vlsu_test_program
     finish_run();
   endtask
 
+  // Lane 2's store word for bank 4 falls due while lane 4's late words from bank 0, let go after a
+  // hold, pass slice 2's inward stop in slot 4, so it waits in the store-data buffer for its slot.
+  // A store of the given groups from lane 2 to bank 0 goes ahead of it, and as these words wait out
+  // their hold of 8, it puts the waiting word into the entry of that number. Bank 0 is let go 24
+  // cycles after the load's handshake, one more for each group ahead, which makes the word wait 15
+  // cycles on this RTL. Gives the cycles that the word came after the earliest of its group, less
+  // the banks' ranks, which is its wait.
+  task automatic store_word_waits(int first_region, int ahead, output int waited);
+    operation_record train;
+    operation_record word;
+    int earliest;
+    int written;
+    bench.all_ready();
+    bench.bank_hold[0] = 1;
+    bench.write_log.delete();
+    bench.write_logging = 1;
+    train = load(region(first_region) + 32'(4 * 8), 8, 16 * LANES);
+    if (ahead > 0) void'(store(region(first_region + 1) + 32'(6 * 8), 8, ahead * LANES));
+    word = store(region(first_region + 2) + 32'(2 * 8), 8, LANES);
+    while (train.handshake_cycle < 0) @(negedge clk);
+    while (bench.cycle < train.handshake_cycle + 24 + ahead) @(negedge clk);
+    bench.bank_hold[0] = 0;
+    wait_quiet();
+    bench.write_logging = 0;
+    earliest = 1 << 30;
+    written = -1;
+    foreach (bench.write_log[i]) begin
+      if (bench.write_log[i].number == word.number) begin
+        int at;
+        at = bench.write_log[i].at - rank(bench.write_log[i].bank);
+        if (at < earliest) earliest = at;
+        if (bench.write_log[i].bank == 4) written = at;
+      end
+    end
+    waited = written - earliest;
+  endtask
+
   // run 12: a load ahead of a full-rate store stream, on time and made late by its bank
   task automatic test_starvation();
     int round_lanes[2] = '{2, 3};
@@ -1583,6 +1658,7 @@ module vlsu_test_program
     int round_release[2] = '{16, 14};
     int load_cycles;
     int waited;
+    int expected_events;
     bit [31:0] value;
 
     // on time: every element of the load reaches its lane 21 + rank cycles after the handshake, and
@@ -1626,6 +1702,24 @@ module vlsu_test_program
       end
     end
 
+    // A store word waits for its slot as a load word does, whichever entry of the store-data buffer
+    // holds it, and every cycle of its wait from the eighth on counts.
+    write_register(WAIT_EVENTS, 0);
+    expected_events = 0;
+    for (int ahead = 0; ahead < STORE_DATA_ENTRIES; ahead++) begin
+      store_word_waits(100 + 3 * ahead, ahead, waited);
+      if (waited < 8) bench.fail($sformatf("lane 2's store word for bank 4 in entry %0d waited only %0d cycles", ahead, waited));
+      expected_events += waited - 7;
+    end
+    cycles(20);
+    read_register(WAIT_EVENTS, value);
+    $display("NOTE [%s] lane 2's store words for bank 4 behind lane 4's late words: WAIT_EVENTS %0d, waits less 7 add up to %0d",
+             test, value, expected_events);
+    if (value != expected_events) begin
+      bench.fail($sformatf("lane 2's store words waited %0d cycles beyond the seventh in all, but WAIT_EVENTS is %0d",
+                           expected_events, value));
+    end
+
     // No store data passes slice 7's inward stop either, only load elements that lost at a west lane
     // on the inward leg and went round through the east half. The stalled lane is fed by a bank of
     // higher rank on the inward leg and by bank 7 on the outward leg, whose elements win, and the
@@ -1664,14 +1758,18 @@ module vlsu_test_program
     end
     set_control(CONTROL_RESET);
 
-    // wait_limit 0 turns the pause off: no event is counted and the load still completes
+    // wait_limit 0 turns the pause off: no event is counted and the load still completes, although
+    // lane 0's late element from bank 1 waits behind the stores longer than the reset limit of 8
     set_control(32'h01);
     write_register(WAIT_EVENTS, 0);
-    starvation_pattern(20, 2, load_cycles);
+    starvation_pattern(20, 2, load_cycles, 1, 1, 1, 1, LATE_ANSWER);
     cycles(20);
     read_register(WAIT_EVENTS, value);
-    $display("NOTE [%s] wait_limit 0: load took %0d cycles, WAIT_EVENTS %0d", test, load_cycles, value);
+    waited = load_cycles - 24 - (LATE_ANSWER - hold(1, 0));
+    $display("NOTE [%s] wait_limit 0: lane 0's late element from bank 1 waited %0d cycles for a slot, WAIT_EVENTS %0d",
+             test, waited, value);
     if (value != 0) bench.fail($sformatf("WAIT_EVENTS counted %0d with wait_limit 0", value));
+    if (waited < 8) bench.fail($sformatf("lane 0's late element from bank 1 waited only %0d cycles with wait_limit 0", waited));
     set_control(CONTROL_RESET);
     finish_run();
   endtask
