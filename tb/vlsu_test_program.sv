@@ -1703,10 +1703,12 @@ module vlsu_test_program
     end
 
     // A store word waits for its slot as a load word does, whichever entry of the store-data buffer
-    // holds it, and every cycle of its wait from the eighth on counts.
+    // holds it, and every cycle of its wait from the eighth on counts. The last entry takes a word
+    // only while one stays past its due cycle beside nine that wait out their hold, which this does
+    // not make, so the word goes into each of the others.
     write_register(WAIT_EVENTS, 0);
     expected_events = 0;
-    for (int ahead = 0; ahead < STORE_DATA_ENTRIES; ahead++) begin
+    for (int ahead = 0; ahead < STORE_DATA_ENTRIES - 1; ahead++) begin
       store_word_waits(100 + 3 * ahead, ahead, waited);
       if (waited < 8) bench.fail($sformatf("lane 2's store word for bank 4 in entry %0d waited only %0d cycles", ahead, waited));
       expected_events += waited - 7;
