@@ -66,3 +66,7 @@ slice-threshold-hold,vlsu_slice,ECO with threshold swaps on the database of slic
 slice-threshold-hold-slack,vlsu_slice,sign-off slack group alone on slice-threshold-hold (passes),3.76,0.00,2.27,,,,2026-12-22-slice-threshold-hold.rst
 top-threshold-hold,pulpit_vlsu,detailed route and ECO on the slice of slice-threshold-hold (router extraction),13.98,0.00,6.56,0,0,2475.0,2026-12-22-slice-threshold-hold.rst
 top-threshold-hold-slack,pulpit_vlsu,sign-off slack group alone on top-threshold-hold (passes),33.56,0.00,6.23,,,,2026-12-22-slice-threshold-hold.rst
+mutant-survivors-base,vlsu_slice,bench coverage and mutants on c80842f before the new cases (15 of 15 runs; mutants 29 of 30 and control 19 of 20; survivors 10 and 90),,,,,,,2026-12-22-mutant-survivors.rst
+mutant-survivors-base-top,pulpit_vlsu,bench coverage and mutants on c80842f before the new cases (16 of 16 runs; mutants 28 of 30 and control 16 of 20; survivors 13 20 92 104 108 109),,,,,,,2026-12-22-mutant-survivors.rst
+mutant-survivors,vlsu_slice,bench coverage and mutants with the directed cases for the survivors (15 of 15 runs; mutants 29 of 30 and control 20 of 20; survivor 10),,,,,,,2026-12-22-mutant-survivors.rst
+mutant-survivors-top,pulpit_vlsu,bench coverage and mutants with the directed cases for the survivors (16 of 16 runs; mutants 29 of 30 and control 18 of 20; survivors 13 92 109),,,,,,,2026-12-22-mutant-survivors.rst
