@@ -70,3 +70,5 @@ mutant-survivors-base,vlsu_slice,bench coverage and mutants on c80842f before th
 mutant-survivors-base-top,pulpit_vlsu,bench coverage and mutants on c80842f before the new cases (16 of 16 runs; mutants 28 of 30 and control 16 of 20; survivors 13 20 92 104 108 109),,,,,,,2026-12-22-mutant-survivors.rst
 mutant-survivors,vlsu_slice,bench coverage and mutants with the directed cases for the survivors (15 of 15 runs; mutants 29 of 30 and control 20 of 20; survivor 10),,,,,,,2026-12-22-mutant-survivors.rst
 mutant-survivors-top,pulpit_vlsu,bench coverage and mutants with the directed cases for the survivors (16 of 16 runs; mutants 29 of 30 and control 18 of 20; survivors 13 92 109),,,,,,,2026-12-22-mutant-survivors.rst
+top-trunk-repeater,pulpit_vlsu,trial: a repeater on each root wire of the trunk (slack group alone; clock script fails at both corners; not taken),24.29,0.00,8.96,0,0,,2026-12-22-top-clock-trials.rst
+top-trunk-slvt,pulpit_vlsu,trial: trunk buffers of the SLVT threshold (slack group alone; clock script fails at both corners; not taken),31.87,0.00,0.84,0,0,,2026-12-22-top-clock-trials.rst
