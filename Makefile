@@ -56,8 +56,15 @@ signoff-top:
 	$(MAKE) --no-print-directory place-top cts-top route-top final-top eco-top
 	signoff run signoff/pulpit_vlsu.toml --out $(SIGNOFF_TOP_RUN)
 
+# a failing script does not stop the others
 own-checks:
-	$(MAKE) --no-print-directory flat-timing targets budget-check xcheck scan-shift
+	@passed=0; failed=0; \
+	for step in flat-timing targets budget-check xcheck scan-shift; do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "own-checks: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "own-checks: $$step FAILED"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 signoff:
 	@passed=0; failed=0; \
