@@ -535,12 +535,13 @@ Review of the landed block
        cycle, so a bank stayed late once a change of rotation shortened its
        hold.
      - The response-buffer scheme (Specification, Equal path length),
-       reviewed in the fourth table. In layout the slice meets setup and
-       misses hold at FF by 2.7 ps on five of the bank response's check-term
-       registers, after delay on the early bits of their cones took the
-       miss from 11.7 ps (listed as pending).
+       reviewed in the fourth table. In layout its check-term registers
+       missed hold at FF, by 11.7 ps and then 2.7 ps; delay on the early
+       bits of their cones and threshold swaps on the routed database close
+       it, and the slice signs off.
      - workload run and ``make sim-review`` (run rate-rtl); runs
-       slice-closure-1, slice-hold-branch-signoff and top-hold-branch
+       slice-closure-1, slice-hold-branch-signoff, slice-threshold-hold and
+       the release run
    * - K2
      - medium
      - The slices stood between six edge rows of port buffers and ties,
@@ -558,10 +559,11 @@ Review of the landed block
        registers, a slice tree later.
      - The clock script holds the slice pins to 15 ps and a latency budget,
        and each ring-stop register to 20 ps of the slice registers that it
-       exchanges data with. On the present layouts the ring stops miss that
-       window on five of eight legs at SS and six at FF (up to 35.4 ps
-       early), and the check fails (pending).
-     - ``make clock-tree`` (runs clock-checks and own-checks-hold-branch)
+       exchanges data with. On the layouts of release 1.0 the ring stops
+       meet that window on every leg at SS and miss it on five of eight at
+       FF (up to 24.2 ps early), and the check fails (pending).
+     - ``make clock-tree`` (runs clock-checks, own-checks-hold-branch,
+       top-clock-trials and release-1.0-signoff)
    * - K4
      - low
      - The slice tree's window was 42.1 ps at SS against the 40 ps that the
@@ -595,20 +597,20 @@ Review of the landed block
        the slices' chains only.
      - Slice 108 is caught by a full command queue, top 99 is proved equal
        by equivalence, slice 8 still survives. The scan shift flushes every
-       chain of the block. On the response-buffer RTL the draw leaves slice
-       control 19 of 20 and top control 16 of 20.
-     - run tests; ``make scan-shift``; runs function-due-left and
-       function-survivors
+       chain of the block. On the response-buffer RTL the draw left new
+       survivors; directed cases catch slice 90 and top 20, 104 and 108, so
+       that slice control is 20 of 20 and top control 18 of 20. Slice 10
+       and top 13 and 92 survive, and top 109 is proved equal.
+     - run tests; ``make scan-shift``; runs function-due-left,
+       function-survivors and mutant-survivors
    * - K8
      - high
      - No single ``make signoff`` from a clean checkout had given the
        block's verdicts.
-     - Open: both levels are built from one checkout by ``make``, and the
-       whole sign-off of each gives SIGNOFF OPEN on them, with every miss
-       listed (slice hold, the top's hold at the slice pins through the
-       slice's view, the port-buffer check, the die area); flat timing
-       meets every path, and the own clock, IR and pin-budget checks fail
-       as listed. No single ``make signoff`` from an empty build folder
-       has run yet.
-     - runs slice-hold-branch-signoff, top-hold-branch-signoff and
-       own-checks-hold-branch
+     - One ``make signoff`` of release 1.0 from an empty build folder gives
+       SIGNOFF PASS for the slice and SIGNOFF OPEN for the top, on the
+       port-buffer check (a fault of the check) and the die area; flat
+       timing, the four-state check and the scan shift pass, and the own
+       clock, IR and pin-budget checks fail as listed (pending). The target
+       stopped at its first failing script, which is mended.
+     - runs release-1.0-signoff and release-1.0-own-rest

@@ -2,15 +2,16 @@ Integration notes
 =================
 
 Pulpit-VLSU is delivered as one hard block, ``pulpit_vlsu``, of
-1,039.554 x 146.288 um (152,075 um²) as built in run ``top-hold-branch`` on
-the slice of run ``slice-hold-branch-f45``. It is placed with its north edge
+1,039.554 x 146.288 um (152,075 um²) as released in 1.0 (run
+``release-1.0-signoff``, whose slice and top equal those of runs
+``slice-threshold-hold`` and ``top-threshold-hold``). It is placed with its north edge
 towards the core's lane array and its south edge towards the L2 banks. Lane
 ``k`` connects above slice ``k`` and bank ``k`` below it, slice 0 being the
 westmost. The sequencer link, the register port, both clocks, both resets and
 ``scan_en`` enter at the north edge of the spine, in the middle of the block.
 The block has no pins on its east and west edges.
 
-The table counts the pins of the final DEF of ``top-hold-branch`` by edge.
+The table counts the pins of the final DEF of ``release-1.0-signoff`` by edge.
 
 .. list-table:: Block pins
    :header-rows: 1
@@ -96,79 +97,54 @@ pins within 15 ps of each other at each corner. The slice's timing views and
 port budgets assume this budget (Clocking, section Latency budget), and a
 slice placed in another top must be given the same.
 
-On ``top-hold-branch`` the flow's trunk report, on the final stage with the
-flow's own extraction and the 5% derate of the constraints, gives the slice
-clock pins below.
+The clock-tree script (``make clock-tree``) reads the block flat on the
+sign-off parasitics of both levels of ``release-1.0-signoff``, with nominal
+arrivals, and writes the figures for each slice and for the spine to
+``build/scripts/reports/clock_tree.txt``. The limit is 600 ps to every flop
+and SRAM clock pin at every corner, with at most 100 ps of skew.
 
-.. list-table:: Slice clock pins, ``top-hold-branch``, flow's extraction
+.. list-table:: Insertion delay at ``clk``, flat (``release-1.0-signoff``)
    :header-rows: 1
 
    * - corner
-     - late arrival (ps)
-     - spread (ps)
-     - early arrival (ps)
-     - budget (ps)
-   * - SS
-     - 210.0 to 217.6
-     - 7.6
-     - 184.0 to 190.1
-     - 180 to 220
-   * - FF
-     - 145.6 to 153.0
-     - 7.3
-     - 127.8 to 133.9
-     - 110 to 150
-
-The pins of the inner pairs (slices 2 and 3, 4 and 5) come latest, and
-those of slices 0 and 1 earliest. At SS every pin lies inside the budget. At FF the
-late arrivals of slices 2 to 5 lie up to 3.0 ps above its upper end. The
-clock-tree script (``make clock-tree``), which holds the pins to the budget
-on nominal arrivals, has not yet been run on these layouts, and the flat
-insertion delay and skew have not been read on them. The same report gives
-the slice's own tree 267.5 ps at SS and 162.3 ps at FF by its timing view,
-and the mean arrival at the slices' registers 481.2 ps at SS and 311.5 ps at
-FF.
-
-The flat figures below come from earlier layouts. They were read by the
-clock-tree script across both levels on the sign-off parasitics of
-``top-outline-2-signoff-2`` and ``slice-tall-signoff-1``, a top and slice of
-the RTL before the response-buffer scheme (run ``clock-checks``). The limit
-is 600 ps to every flop and SRAM clock pin at every corner, with at most
-100 ps of skew.
-
-.. list-table:: Insertion delay at ``clk``, flat (``clock-checks``)
-   :header-rows: 1
-
-   * - corner
+     - slice clock pins (ps)
      - earliest (ps)
      - mean (ps)
      - latest (ps)
      - skew (ps)
    * - SS
-     - 346.9
-     - 389.9
-     - 423.4
-     - 76.4
+     - 210.9 to 215.9
+     - 434.4
+     - 480.7
+     - 494.8
+     - 60.4
    * - FF
-     - 208.1
-     - 247.0
-     - 262.0
-     - 53.9
+     - 152.5 to 157.9
+     - 247.4
+     - 313.0
+     - 325.9
+     - 78.4
 
-In the same run the slice clock pins lay at 183.9 to 189.3 ps at SS and 128.8
-to 134.4 ps at FF. ``make clock-tree`` writes these figures for each slice
-and for the spine to ``build/scripts/reports/clock_tree.txt``.
+Insertion delay and skew meet their limits. The slice clock pins lie within
+5.0 ps of each other at SS and 5.4 ps at FF. At SS they lie inside the
+budget, and at FF all eight lie 2.5 to 7.9 ps above its upper end (pending).
+The slices of the west half (0 to 3) come about 2 to 5 ps later than those
+of the east half at both corners. Each slice's own tree spans 43.3 to
+44.6 ps at SS and 34.2 to 35.0 ps at FF, and the spine's 57.3 and 62.2 ps.
+The flow's own trunk report on the final stage, with the flow's extraction
+and the 5% derate of the constraints, reads the pins 1 to 7 ps earlier
+(209.3 to 214.7 ps late at SS, 145.0 to 151.0 ps late at FF).
 
 Slice budgets in the block
 --------------------------
 
 The slice is built against the budgets of the Budgets chapter (section Slice
 pin budgets). The flow's budget report on the final stage of
-``top-hold-branch`` reads every lane and bank pin of the eight placements
-against them, with the flow's extraction. The lane and bank inputs miss at
-both corners, and the outputs miss at SS by up to 1.0 ps in slices 4 and 5.
+``release-1.0-signoff`` reads every lane and bank pin of the eight placements
+against them, with the flow's extraction. The inputs miss at SS in every
+slice and at FF in six, and the outputs of slices 0 to 3 miss at SS.
 
-.. list-table:: Worst offered at the slice pins, ``top-hold-branch`` (ps)
+.. list-table:: Worst offered at the slice pins, ``release-1.0-signoff`` (ps)
    :header-rows: 1
 
    * - pins
@@ -179,33 +155,45 @@ both corners, and the outputs miss at SS by up to 1.0 ps in slices 4 and 5.
      - result
    * - ``lane_`` inputs
      - 425
-     - 432.7 (slice 1)
+     - 432.5 (slice 7)
      - -45
-     - -52.9 (slice 4)
-     - missed in every slice at both corners
+     - -47.0 (slice 2)
+     - missed in every slice at SS (3.3 to 7.5 ps) and in slices 0 to 4 at
+       FF (up to 2.0 ps)
    * - ``lane_`` outputs
      - 415
-     - 416.0 (slice 4)
+     - 419.8 (slice 2)
      - -10
-     - -5.0 (slice 1)
-     - missed at SS by 1.0 and 0.4 ps in slices 4 and 5, met at FF
+     - -9.0 (slice 1)
+     - missed at SS by 3.6 to 4.8 ps in slices 0 to 3, met at FF
    * - ``bank_`` inputs
      - 520
-     - 536.1 (slice 1)
+     - 535.9 (slice 7)
      - -45
-     - -52.8 (slice 4)
-     - missed in every slice at both corners
+     - -46.8 (slice 2)
+     - missed in every slice at SS (11.6 to 15.9 ps) and in slices 0, 2
+       and 3 at FF (up to 1.8 ps)
    * - ``bank_`` outputs
      - 510
-     - 511.0 (slice 4)
+     - 514.8 (slice 2)
      - -10
-     - -5.0 (slice 1)
-     - missed at SS by 1.0 and 0.4 ps in slices 4 and 5, met at FF
+     - -9.0 (slice 1)
+     - missed at SS by 3.6 to 4.8 ps in slices 0 to 3, met at FF
 
 The budgets were derived on the top of ``top-full-height`` and the earlier
-slice, and have not been derived again for the wider slice. The slice
-budget check (``make budget-check``) and flat timing have not been run on
-these layouts.
+slice, and have not been derived again for the wider slice. Both levels meet
+timing all the same: the slice's last hold step aims at 10 ps of hold at FF
+on the paths from its inputs, where setup leaves room (run record
+``2026-12-22-slice-threshold-hold``), the top meets setup and hold at the
+slice pins through the slices' views, and flat timing is the measure across
+the two levels. The slice pin budget check (``make budget-check``,
+run ``release-1.0-own-rest``), which times the block flat in all eight
+placements against the slice's own constraints, finds every lane and bank
+pin within its budget at SS and FF by 7.6 ps or more. It fails on ``rst_n``,
+which reaches six slices up to 242.7 ps after its 400 ps budget at SS, on the
+near-edge inward ring outputs of slices 3 and 4, which reach the spine's
+stops up to 47.8 ps earlier than their ``-min`` figure allows at SS, and on
+``scan_in`` in shift mode (up to 10.5 ps late). These are listed as pending.
 
 Resets
 ------
@@ -264,11 +252,10 @@ Scan
 The block has 205 scan chains. Each slice holds 24 on ``clk``, on bits
 ``[k*24 +: 24]`` of ``scan_in`` and ``scan_out``, and the spine holds 12 on
 ``clk`` on bits 192 to 203 and one on ``reg_clk`` on bit 204. The layouts of
-``slice-hold-branch-f45`` and ``top-hold-branch`` hold all 205, with 86,475
-flops. A slice chain holds 431 or 432 flops, a spine chain on ``clk`` 299 or
-300, and the ``reg_clk`` chain 49, so 432 shift cycles load every chain. The
-scan shift through every chain passes on the netlists of these two layouts
-(``make scan-shift``).
+``release-1.0-signoff`` hold all 205, with 86,475 flops. A slice chain
+holds 431 or 432 flops, a spine chain on ``clk`` 299 or 300, and the
+``reg_clk`` chain 49, so 432 shift cycles load every chain. The scan shift through every chain passes on the
+netlists of these layouts (``make scan-shift``, run ``release-1.0-own-rest``).
 
 In functional mode ``scan_en`` must be held at 0, and ``scan_out`` is then 0.
 In shift mode ``scan_en`` is 1, both clocks run at 10 ns and every clock gate
@@ -278,7 +265,7 @@ Power
 -----
 
 The block takes VDD and VSS on its M9 straps, 120 of each net, each net
-8.64 um apart (``top-hold-branch``). Its static drop limit of 2.5% per rail
+8.64 um apart (``release-1.0-signoff``). Its static drop limit of 2.5% per rail
 is counted from those straps, so the chip grid's own drop up to the straps
 comes on top of it and is the chip's to budget. The block is analysed with
 VDD and VSS held ideal where three rows of bumps about 50 um apart meet the
@@ -286,12 +273,13 @@ straps (Floorplan, section Power grid), and a chip grid that feeds the block
 more sparsely must be analysed with it. The analysis takes the block's
 workload and adds 1.5 mW to each of its 16 SRAMs.
 
-The last analysis was made on the 780.678 um block of the earlier RTL, with
-ideal points at 170 places on VDD and 172 on VSS (``top-full-height-signoff``).
-On that workload it drew 174.1 mW at TT, of which 170.0 mW in the slices, and
-its worst drop was 0.83% on VDD and 0.87% on VSS. Power and drop have not
-been analysed on the present layouts. Every SRAM figure rests on the kit's
-single typical view and is an estimate.
+The sign-off analysis of ``release-1.0-signoff`` holds VDD ideal at 230
+points and VSS at 224. On the workload run the block draws 193.5 mW at TT,
+with each slice counted at the 23.68 mW of its own run, and its worst drop is
+1.25% on VDD (at slice 6) and 1.10% on VSS (at slice 0), against the 1.5% of
+the top level. A slice's own drop is 0.76% on VDD and 0.63% on VSS, against
+its 1.0%. Every SRAM figure rests on the kit's single typical view and is an
+estimate.
 
 Hand-off views
 --------------
@@ -304,12 +292,15 @@ are taken from the commit that holds the version the sign-off run read,
 which can be older than the checked-out files. ``MANIFEST.txt`` lists every
 file with its source run and checksum, and marks the estimates.
 
-The only views written so far are those of run ``views-1``, made on the top
-of ``top-outline-2-signoff-2`` and the slice of ``slice-tall-signoff-1``, an
-older top on the slice of the RTL before the response-buffer scheme.
-``make views`` has not yet been run on the layouts of ``slice-hold-branch-f45``
-and ``top-hold-branch``. No whole sign-off run has finished on either of them,
-so it could not yet take them.
+The views of release 1.0 come from run ``release-1.0-views``, on the
+layouts and sign-off runs of ``release-1.0-signoff``. Every file was written.
+The target fails on the clock-tree and budget reports, whose own checks fail
+(Clock latency and Slice budgets in the block above), and on the block's SS
+Liberty, which reads hold at ``bank_req_addr[13]`` 12.25 ps more optimistic
+than flat timing against the 10 ps that its check allows. The TT and FF views
+keep within the check. Hold at the block's bank outputs should therefore be
+taken from flat timing, or with 12.3 ps of margin at SS, until this is
+closed.
 
 .. list-table:: Views
    :header-rows: 1
@@ -363,8 +354,8 @@ The register files (``fakeregfile_128x64``) are empty cells in both GDS
 files, since the kit has no layout for them. The constraints take the mean
 clock arrival from the sign-off command's helper (``at_mean_arrival``), which
 the chip must provide or replace with a plain ``-clock`` reference. In the
-views of ``views-1`` the block's abstract obstructs M1 to M9 over the whole
-outline and 27 nm beyond its north and south edges, where the rails end, and
+views of ``views-1``, the last whose abstract and GDS were examined beyond
+these checks, the block's abstract obstructs M1 to M9 over the whole outline and 27 nm beyond its north and south edges, where the rails end, and
 its pins lie under the obstruction, as they do in the slice's abstract to
 which the top routes. In that run's block GDS every standard cell that both
 levels use holds each shape twice, with the same geometry.
@@ -396,12 +387,9 @@ reports and the timing checks at SS and FF rest on it and are estimates.
        than flat timing of both netlists
 
 ``make views-faults`` shows each check failing on a broken input. In run
-``views-1`` every check passed but one. At SS the hold slack of
-``bank_req_write[1]`` is 10.2 ps more optimistic in the view than in flat
-timing. The view gives the top's own timing there within 0.1 ps, so the
-difference comes from the slice's clock-to-output view, which the top's own
-timing reads as well. The target also fails while a report target fails, and
-in that run the clock tree and budget checks did.
+``release-1.0-views`` every check of the views passed but one, the SS hold
+figure at ``bank_req_addr[13]`` given above. The target also fails while a
+report target fails, as the clock tree and budget checks do.
 
 Open items
 ----------
@@ -416,36 +404,34 @@ The block is not signed off. The misses below stand in ``signoff/pending``.
      - run
    * - die area
      - 152,075 um² against at most 117,000 um²
-     - ``top-closure-1``, unchanged in ``top-hold-branch``
-   * - slice hold at FF, both modes
-     - 2.7 ps short on five check-term registers of the bank response
-     - ``slice-hold-branch-signoff``
-   * - block hold at FF, both modes
-     - 7.9 ps short on 22 ``bank_rsp_data`` pins of the slices
-     - ``top-closure-groups``
+     - ``release-1.0-signoff``
+   * - port buffers at the block's ports
+     - a fault of the check, which takes a slice pin for logic (2,840 ports)
+     - ``release-1.0-signoff``
    * - slice global route
      - one gcell edge one track over capacity, the gate before detailed
        routing at two tracks
-     - ``slice-hold-branch-f45``
-   * - slice budgets in the block
-     - lane and bank inputs late at SS and early at FF (section Slice budgets
-       in the block), budgets not derived again
-     - ``top-closure-1``, and ``top-hold-branch`` above
-   * - slice pin budget check
-     - ``rst_n`` of slice 2 64.2 ps late at SS, inward ring outputs of slices
-       3 and 4 up to 34.6 ps early for the spine's stops
-     - ``budget-check-2``, on ``top-full-height``
-   * - ring-stop clock window
-     - the spine's ring stops up to 33.5 ps early at SS and 26.9 ps at FF
-       against a window of 20 ps
-     - ``clock-checks``, on ``top-outline-2-signoff-2``
+     - ``release-1.0-signoff``
+   * - slice clock pins and ring-stop window at FF
+     - pins 152.5 to 157.9 ps against at most 150 ps, five ring-stop legs up
+       to 24.2 ps early against a window of 20 ps
+     - ``release-1.0-signoff``
+   * - slice pin budgets, flat
+     - ``rst_n`` up to 242.7 ps late at SS, the near-edge inward ring outputs
+       of slices 3 and 4 up to 47.8 ps early, ``scan_in`` up to 10.5 ps late
+       in shift
+     - ``release-1.0-own-rest``
+   * - slice budgets not derived again
+     - lane and bank inputs offered up to 15.9 ps late at SS by the flow's
+       budget report
+     - ``release-1.0-signoff``
+   * - IR drop at the slice pins
+     - 1.25% of VDD at slice 6 against the plan's 1.2%
+     - ``release-1.0-signoff``
    * - timing view against flat timing
-     - 10.2 ps more optimistic for hold at ``bank_req_write[1]`` at SS, 10 ps
-       allowed
-     - ``views-1``
-   * - port buffers at the block's ports
-     - a fault of the check, which takes a slice pin for logic (2,840 ports)
-     - ``top-closure-groups``
+     - 12.25 ps more optimistic for hold at ``bank_req_addr[13]`` at SS,
+       10 ps allowed
+     - ``release-1.0-views``
 
 Limits for the integrator
 -------------------------

@@ -72,3 +72,10 @@ mutant-survivors,vlsu_slice,bench coverage and mutants with the directed cases f
 mutant-survivors-top,pulpit_vlsu,bench coverage and mutants with the directed cases for the survivors (16 of 16 runs; mutants 29 of 30 and control 18 of 20; survivors 13 92 109),,,,,,,2026-12-22-mutant-survivors.rst
 top-trunk-repeater,pulpit_vlsu,trial: a repeater on each root wire of the trunk (slack group alone; clock script fails at both corners; not taken),24.29,0.00,8.96,0,0,,2026-12-22-top-clock-trials.rst
 top-trunk-slvt,pulpit_vlsu,trial: trunk buffers of the SLVT threshold (slack group alone; clock script fails at both corners; not taken),31.87,0.00,0.84,0,0,,2026-12-22-top-clock-trials.rst
+release-1.0-signoff,vlsu_slice,make signoff of commit 3c6d950 from an empty build folder: whole sign-off (SIGNOFF PASS),3.76,0.00,2.27,1,0,7818.7,2026-12-22-release-1.0.rst
+release-1.0-signoff,pulpit_vlsu,make signoff of commit 3c6d950 from an empty build folder: whole sign-off (SIGNOFF OPEN: port buffers as a fault of the check and the die area),33.56,0.00,6.23,0,0,2475.0,2026-12-22-release-1.0.rst
+release-1.0-signoff,pulpit_vlsu,own scripts in the same make signoff (flat timing met: setup +19.99 ps and hold +6.23 ps; clock budget at FF and slice-pin IR missed; the target stopped there),19.99,0.00,6.23,,,,2026-12-22-release-1.0.rst
+release-1.0-own-rest,pulpit_vlsu,slice pin budget check (fails on rst_n and two ring edges and scan_in) and four-state check and scan shift (pass) on the release build,,,,,,,2026-12-22-release-1.0.rst
+release-1.0-views,pulpit_vlsu,make views on the release (every view written; fails on the clock and budget reports and the SS view's hold figure at bank_req_addr[13]),,,,,,,2026-12-22-release-1.0.rst
+release-1.0-release,vlsu_slice,whole sign-off with the release bars (SIGNOFF PASS),3.76,0.00,2.27,1,0,7818.7,2026-12-22-release-1.0.rst
+release-1.0-release,pulpit_vlsu,whole sign-off with the release bars (SIGNOFF FAIL on the port buffers and the die area),33.56,0.00,6.23,0,0,2475.0,2026-12-22-release-1.0.rst
