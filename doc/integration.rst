@@ -64,7 +64,9 @@ Clocks
 100 MHz. The two are asynchronous to each other, and the block makes no
 assumption about their phase. In scan shift both run at 10 ns. Both clocks
 must run whenever either reset is asserted, because the resets act through
-synchronizers.
+synchronizers. Outside a reset, ``reg_clk`` may stop between register
+accesses, and ``clk`` while ``STATUS.idle`` is 1, no register access is in
+progress and no bank read is outstanding.
 
 The port budgets of the block are counted from the mean clock arrival at the
 block's own registers, those of ``clk`` for the sequencer, lane, bank and

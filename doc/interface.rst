@@ -248,10 +248,10 @@ A store takes its elements from the lanes: lane ``l`` offers the store
 elements of lane ``l`` in element order, operation after operation in
 sequence order. The unit holds up to 128 elements per lane that no store
 command has used yet. ``lane_store_ready`` is low while that buffer is full
-and while the core is in reset. A lane may offer data before its store
-operation has been sent, or after. Data that a lane offers beyond the store
-operations that follow stays buffered until later stores use it.
-Operations issue strictly in sequence order, so a store whose elements a
+and while the core is in reset, and is otherwise high. A lane may offer data
+before its store operation has been sent, or after. Data that a lane offers
+beyond the store operations that follow stays buffered until later stores use
+it. Operations issue strictly in sequence order, so a store whose elements a
 lane does not offer holds up every later operation, loads included. A lane
 may therefore hold back a store element only until it has received the
 load elements of earlier loads that the element depends on.
@@ -292,10 +292,10 @@ waits at the head of the queue until that one is complete, so ``seq_done``
 pulses once for each operation, in sequence order for operations of one id.
 
 ``seq_load_delivered[l]`` pulses once for every handshake on lane ``l``'s
-load port, 3 cycles later for slices 3 and 4 and up to 6 cycles later for
-slices 0 and 7. ``seq_store_accepted[l]`` does the same for lane ``l``'s
-store port. They reach the spine at the same time as the credits that they
-return.
+load port, 3 + rank cycles later (3 for slices 3 and 4, 6 for slices 0 and
+7), where the rank of slice ``l`` is the number of slices between it and the
+spine. ``seq_store_accepted[l]`` does the same for lane ``l``'s store port.
+They reach the spine at the same time as the credits that they return.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -396,7 +396,7 @@ may keep ``reg_req`` high after it to start the next access. For a read,
 ``reg_rdata`` holds the value in the ``reg_ack`` cycle of a read and is 0 at other
 times. The registers live in the core clock domain, so an access takes
 several ``reg_clk`` cycles; it completes at most 10 ``reg_clk`` cycles after
-it starts while the core is out of reset.
+it starts, or after ``rst_n`` rises if that is later.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -416,7 +416,10 @@ it starts while the core is out of reset.
      - read
      - bits 3:0 ``busy``: id ``i`` has an operation that is not complete;
        bit 4 ``idle``: no operation is queued or incomplete (store data of a
-       complete store may still be queued for its bank)
+       complete store may still be queued for its bank); other bits read 0.
+       Once ``idle`` is 1, queued store data reaches its bank within 29
+       cycles in which that bank is ready; a core reset asserted earlier may
+       drop it. A write is acknowledged and ignored.
    * - 2
      - ``ECC_CORRECTED``
      - read, write clears
@@ -438,29 +441,35 @@ it starts while the core is out of reset.
    * - 6
      - ``IDENTIFICATION``
      - read
-     - bits 31:16 ``0x5653``, bits 7:0 ``OUTSTANDING_GROUPS`` (48)
+     - bits 31:16 ``0x5653``, bits 7:0 ``OUTSTANDING_GROUPS`` (48); other
+       bits read 0. A write is acknowledged and ignored.
    * - 7 to 15
      - reserved
      - read
      - 0; writes are ignored
 
-A write to a counter clears it whatever the data. Events of the core clock
-cycle before the clearing write takes effect are lost with it. ``wait_limit`` is the number of
+A read word is counted at most 8 cycles after its response. A write to a
+counter clears it whatever the data. Events of the core clock cycle before the
+clearing write takes effect are lost with it. ``wait_limit`` is the number of
 cycles that an element may wait to leave its slice after its due cycle
 (Specification, section Equal path length) before the slice asks the spine
-to pause issue; 0 turns the pause off.
+to pause issue; 0 turns the pause and its count in ``WAIT_EVENTS`` off. A
+write to ``CONTROL`` applies to every operation taken after its ``reg_ack``;
+operations in flight may see the old or the new value.
 
 Resets
 ------
 
 Each reset input is synchronized in its own domain and acts synchronously
 from there. ``rst_n`` and ``reg_rst_n`` must each be held low for at least 4
-cycles of their own clock, and both clocks must run during a reset. At power-up
-``rst_n`` must stay low until ``reg_rst_n`` has been low for 4 ``reg_clk``
-cycles, so that the register port's request is cleared before the core can
-perform an access. A core reset returns ``CONTROL`` to its reset value, so the
-register's owner writes it again after every core reset, including a write
-that was acknowledged during the reset.
+cycles of their own clock, and both clocks must run during a reset. Outside a
+reset, ``reg_clk`` may stop between register accesses, and ``clk`` while
+``STATUS.idle`` is 1, no register access is in progress and no bank read is
+outstanding. At power-up ``rst_n`` must stay low until ``reg_rst_n`` has been
+low for 4 ``reg_clk`` cycles, so that the register port's request is cleared
+before the core can perform an access. A core reset returns ``CONTROL`` to its
+reset value, so the register's owner writes it again after every core reset,
+including a write that was acknowledged during the reset.
 
 Core reset (``rst_n`` low) alone:
 
@@ -481,7 +490,9 @@ Core reset (``rst_n`` low) alone:
 * leaves the register port working: an access whose core-side half has not
   been performed when the reset begins waits, and completes once the core is
   out of reset; one whose core-side half was performed before the reset
-  completes with that result, during the reset or after it.
+  completes with that result, during the reset or after it. The core-side
+  half of an access is performed within 3 ``reg_clk`` cycles of its start; a
+  core reset that begins earlier may find it performed or not.
 
 ``seq_ready`` and ``lane_store_ready`` rise at most 5 cycles after ``rst_n``
 rises, and a transfer in the first cycle in which they are high is taken.
