@@ -112,9 +112,10 @@ Review of the plan
      - medium
      - The range (stride times length, 32 by 10 bits) and the compares against
        every outstanding store shared one 937 ps stage.
-     - Range and hazard check are separate stages. The range is a bound
-       formed with a shift, without a multiplier.
-     - placed timing of the top (top-place-3)
+     - Range and hazard check are separate stages. The far end of the range,
+       ``base + stride * last_index``, is formed from the offer register
+       ahead of the range stage, which only selects the low and high ends.
+     - placed timing of the top (top-place-3), and of the far end (planned)
    * - R10
      - medium
      - The bank response register, SEC-DED check and ring insertion shared one

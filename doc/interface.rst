@@ -270,11 +270,11 @@ another in sequence order:
 * A stride of 0 is legal for loads and stores.
 
 Operations that touch no common word may overlap in time, and their requests
-may reach a bank in any order. A load or a store waits while its range may
-overlap an outstanding store. The range is a conservative bound that can be
-up to twice the real one, so unrelated operations near each other can wait
-for one another. A range that wraps past 2^32 is taken as the whole address
-space.
+may reach a bank in any order. A load or a store waits while its range, the
+span of its words from the first element to the last, overlaps the range of
+an outstanding store. Strided operations whose ranges interleave without
+sharing a word can therefore wait for one another. A range that wraps past
+2^32 is taken as the whole address space.
 
 Completion and counts
 ~~~~~~~~~~~~~~~~~~~~~
@@ -302,11 +302,13 @@ Throughput and latency
 
 With every lane ready and every bank ready, back-to-back unit-stride loads
 and stores of at least 80 elements each, in any order and at any alignment,
-move eight elements per cycle without a gap between operations: a load
-delivers eight elements per cycle to the lanes, and a store, with every lane
-offering data, takes eight. Shorter operations leave gaps, because an id is
-free again only about 30 cycles after its operation's last group issues. Strides of an even number of words meet on banks and run
-slower. No target is set for them.
+move eight elements per cycle without a gap between operations as long as
+none shares a word with an outstanding store. Consecutive strips of one
+vector at contiguous addresses are such operations. A load delivers eight
+elements per cycle to the lanes, and a store, with every lane offering data,
+takes eight. Shorter operations leave gaps, because an id is free again only
+about 30 cycles after its operation's last group issues. Strides of an even
+number of words meet on banks and run slower. No target is set for them.
 
 When nothing else is in flight and the bank answers 4 cycles after the
 request transfer, a load element reaches its lane after the same number of

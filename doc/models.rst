@@ -237,8 +237,10 @@ What the models leave out
 -------------------------
 
 * SEC-DED, error flags, ECC and bounce counters, the register port and scan.
-* The range bound: hazards are checked on exact words, which waits less
-  than the bound and so is the harder case.
+* The range: hazards are checked on the words that two operations share,
+  where the unit checks the span from the first word to the last. The
+  models therefore wait less where strided ranges interleave, which is the
+  harder case.
 * The lane port register and the straight path past the skew buffer. An
   element is handed to the lane from the group table.
 * The full ring of 18 stops and ranks 2 and 3. The holds are computed for

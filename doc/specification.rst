@@ -403,10 +403,12 @@ The spine is the flat logic of the top level. Its pipeline is:
      - operation queue head
      - sequencer inputs straight into an offer register, which is the queue
        head when the queue is empty and counts as one of its four entries;
-       an operation leaves the head when its id is free
+       the far end of the range is formed from the offer register and kept
+       in each entry; an operation leaves the head when its id is free
    * - 2
      - range register
-     - byte range ``[lo, hi]`` of the operation, by the bound below
+     - word range ``[low, high]`` of the operation, from its base and far
+       end
    * - 3
      - hazard register
      - compare with the four entries of the hazard table; a store enters the
@@ -416,11 +418,15 @@ The spine is the flat logic of the top level. Its pipeline is:
      - address generation for one group, credit check, requests into the
        address ring
 
-The range bound: let ``k`` be the number of bits of ``last_index`` (0 for 0),
-so ``last_index < 2^k``. The span is ``|stride| * 2^k``, a shift, which is at
-least ``|stride| * last_index``. For a positive stride the range is
-``[base, base + span + 7]``, for a negative one ``[base - span, base + 7]``.
-A range that leaves ``[0, 2^32 - 1]`` covers the whole address space.
+The range of an operation is the span of its words, on word addresses (byte
+address bits 31:3). The operation queue forms the far end, the word of the
+last element, ``base + stride * last_index`` with a signed stride, from the
+offer register in one sum, and keeps it in each entry. The range stage takes
+``low`` and ``high`` from the base and the far end by the sign of the stride.
+A range whose far end lies below 0 or above the top word leaves the address
+space and covers the whole address space. Operations whose ranges are
+disjoint never wait for each other, while strided operations whose ranges
+interleave without sharing a word can.
 
 The address generator holds the running group base and the multiples 0 to 7
 of the stride, computed once per operation, and adds them for the eight
@@ -463,9 +469,9 @@ a group can send one element to each address-ring slot, that is one load
 request per bank or one store command per lane, and at most one element per
 bank, so stores whose elements meet on a bank also leave over several
 cycles. A returned credit can be used in the cycle after its counter
-updates. The range bound is computed on word addresses. Elements that meet on a slot
-leave in element order over later cycles. The next group, of this operation
-or the next, starts only after the last element of the group has left.
+updates. Elements that meet on a slot leave in element order over later
+cycles. The next group, of this operation or the next, starts only after the
+last element of the group has left.
 There is no idle cycle between groups or operations while credits are held.
 An operation id becomes free about 30 cycles after the last group of its
 operation issues: the last load elements reach lanes 0 and 7 21 cycles after
