@@ -116,7 +116,7 @@ module pulpit_vlsu
   logic [ELEMENT_ADDRESS_BITS-1:0] head_base;
   logic [ELEMENT_ADDRESS_BITS-1:0] head_stride;
   logic [LAST_INDEX_BITS-1:0]      head_last_index;
-  logic [3:0]                      head_exponent;
+  logic [ELEMENT_ADDRESS_BITS+LAST_INDEX_BITS+1:0] head_far;
   logic                            range_ready;
 
   vlsu_operation_queue u_operation_queue (
@@ -138,7 +138,7 @@ module pulpit_vlsu
     .head_base        (head_base),
     .head_stride      (head_stride),
     .head_last_index  (head_last_index),
-    .head_exponent    (head_exponent),
+    .head_far         (head_far),
     .queued_ids       (queued_ids),
     .empty            (queue_empty)
   );
@@ -166,7 +166,7 @@ module pulpit_vlsu
     .head_base        (head_base),
     .head_stride      (head_stride),
     .head_last_index  (head_last_index),
-    .head_exponent    (head_exponent),
+    .head_far         (head_far),
     .range_ready      (range_ready),
     .hazard_clear     (hazard_clear),
     .issue_ready      (issue_ready),

@@ -21,7 +21,7 @@ module vlsu_operation_queue
   output logic [ELEMENT_ADDRESS_BITS-1:0] head_base,
   output logic [ELEMENT_ADDRESS_BITS-1:0] head_stride,
   output logic [LAST_INDEX_BITS-1:0]      head_last_index,
-  output logic [3:0]                      head_exponent,
+  output logic [ELEMENT_ADDRESS_BITS+LAST_INDEX_BITS+1:0] head_far,
 
   output logic [IDS-1:0]                  queued_ids,
   output logic                            empty
@@ -87,20 +87,16 @@ module vlsu_operation_queue
 
   assign accepted = offer_seen && ready_seen;
 
-  // bound exponent, the number of bits of last_index, ahead of the range stage
-  logic [3:0] offer_exponent;
+  // word of the last element, base + stride * last_index, formed from the
+  // offer register in one sum so that the range stage only compares it
+  localparam int FAR_BITS = ELEMENT_ADDRESS_BITS + LAST_INDEX_BITS + 2;
 
-  always_comb begin
-    offer_exponent = '0;
-    for (int bit_index = 0; bit_index < LAST_INDEX_BITS; bit_index++) begin
-      if (offer_last_index[bit_index]) begin
-        offer_exponent = 4'(bit_index + 1);
-      end
-    end
-  end
+  logic [FAR_BITS-1:0] offer_far;
+
+  assign offer_far = $signed({1'b0, offer_base}) + $signed(offer_stride) * $signed({1'b0, offer_last_index});
 
   // entries
-  localparam int ENTRY_BITS = 1 + ID_BITS + 2 * ELEMENT_ADDRESS_BITS + LAST_INDEX_BITS + 4;
+  localparam int ENTRY_BITS = 1 + ID_BITS + 2 * ELEMENT_ADDRESS_BITS + LAST_INDEX_BITS + FAR_BITS;
 
   logic [ENTRY_BITS-1:0]            offer;
   logic [ENTRY_BITS-1:0]            entry [OPERATION_QUEUE_DEPTH];
@@ -109,7 +105,7 @@ module vlsu_operation_queue
   logic [POINTER_BITS-1:0]          read_pointer;
   logic [COUNT_BITS-1:0]            stored;
 
-  assign offer = {offer_store, offer_id, offer_base, offer_stride, offer_last_index, offer_exponent};
+  assign offer = {offer_store, offer_id, offer_base, offer_stride, offer_last_index, offer_far};
 
   // an accepted offer is written at the write pointer even when it leaves at
   // once, which keeps the late head_take out of the gate enables
@@ -154,7 +150,7 @@ module vlsu_operation_queue
     end
   end
 
-  assign {head_store, head_id, head_base, head_stride, head_last_index, head_exponent} = head;
+  assign {head_store, head_id, head_base, head_stride, head_last_index, head_far} = head;
   assign stored_any = !head_select[OPERATION_QUEUE_DEPTH];
   assign head_valid = stored_any || accepted;
 

@@ -11,7 +11,7 @@ module vlsu_range_unit
   input  logic [ELEMENT_ADDRESS_BITS-1:0] head_base,
   input  logic [ELEMENT_ADDRESS_BITS-1:0] head_stride,
   input  logic [LAST_INDEX_BITS-1:0]      head_last_index,
-  input  logic [3:0]                      head_exponent,
+  input  logic [ELEMENT_ADDRESS_BITS+LAST_INDEX_BITS+1:0] head_far,
   output logic                            range_ready,
 
   input  logic                            hazard_clear,
@@ -27,29 +27,19 @@ module vlsu_range_unit
   output logic                            range_whole
 );
 
-  localparam int SPAN_BITS = ELEMENT_ADDRESS_BITS + LAST_INDEX_BITS + 1;
-  localparam int FAR_BITS = SPAN_BITS + 1;
-
-  // shift bound: the stride times the power of two above last_index
-  logic [SPAN_BITS-1:0]            stride_wide;
-  logic [SPAN_BITS-1:0]            span;
-  logic [FAR_BITS-1:0]             far;
+  // exact bound: the far end is the word of the last element
   logic                            descending;
   logic [ELEMENT_ADDRESS_BITS-1:0] low;
   logic [ELEMENT_ADDRESS_BITS-1:0] high;
   logic                            whole;
 
-  assign stride_wide = {{(SPAN_BITS - ELEMENT_ADDRESS_BITS){head_stride[ELEMENT_ADDRESS_BITS-1]}}, head_stride};
-  assign span = stride_wide << head_exponent;
-  assign far = {{(FAR_BITS - ELEMENT_ADDRESS_BITS){1'b0}}, head_base} + {span[SPAN_BITS-1], span};
-
   // word addresses keep bits 2:0 of the byte range implicit, so the range
   // leaves the address space exactly when a bit above the word address of
   // the far end is set, for either sign of the stride
   assign descending = head_stride[ELEMENT_ADDRESS_BITS-1];
-  assign low = descending ? far[ELEMENT_ADDRESS_BITS-1:0] : head_base;
-  assign high = descending ? head_base : far[ELEMENT_ADDRESS_BITS-1:0];
-  assign whole = |far[FAR_BITS-1:ELEMENT_ADDRESS_BITS];
+  assign low = descending ? head_far[ELEMENT_ADDRESS_BITS-1:0] : head_base;
+  assign high = descending ? head_base : head_far[ELEMENT_ADDRESS_BITS-1:0];
+  assign whole = |head_far[$high(head_far):ELEMENT_ADDRESS_BITS];
 
   // range register
   logic range_valid;
