@@ -58,6 +58,18 @@ foreach stretch $merged {
   set offset [expr { [um [expr { $low - [$core xMin] }]] + ($width - ($count - 1) * $pitch - $pair) / 2 }]
   add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing \
     -pitch $pitch -offset [format %.3f $offset] -number_of_straps $count
+
+  # The stacks under a spine strap take M4 and M6 tracks at every rail, and
+  # the ring wires cross the spine on those layers, so global placement keeps
+  # the spine's cells out from under its straps.
+  if { $pitch != $strap_pitch } {
+    for { set index 0 } { $index < $count } { incr index } {
+      set left [expr { [um [$core xMin]] + $offset + $index * $pitch - $::env(TOP_SPINE_STRAP_CLEARANCE) }]
+      set right [expr { $left + $pair + 2 * $::env(TOP_SPINE_STRAP_CLEARANCE) }]
+      create_blockage -region [list $left [um [$core yMin]] $right [um [$core yMax]]] \
+        -soft
+    }
+  }
 }
 
 # The ties in the end channels draw no more than leakage. A narrow pair
