@@ -8,6 +8,11 @@ function figure(name) {
   return figures[name]
 }
 
+function strip_row(what, name) {
+  printf "  %-44s %9s %6s %6s\n", what, figure(name "_elements_per_cycle"), figure(name "_idle_cycles"), \
+    figure(name "_wait_events")
+}
+
 FNR == 1 { logs[FILENAME] = "no verdict" }
 
 /^FIGURE / { figures[$2] = $3 }
@@ -29,16 +34,31 @@ FNR == 1 { logs[FILENAME] = "no verdict" }
 
 END {
   printf "Sustained rate, from the bench's workload run (+test=workload, %s)\n\n", run
-  printf "  load rate            %s elements per cycle (target 8), operations 9 to 15 of 16\n", figure("load_elements_per_cycle")
-  printf "  store rate           %s elements per cycle (target 8), operations 5 to 11 of 12,\n", figure("store_elements_per_cycle")
-  printf "                       the lower of %s at the lane ports and %s as bank writes\n", \
-    figure("store_lane_elements_per_cycle"), figure("store_bank_elements_per_cycle")
+  printf "  load rate            %s elements per cycle (target 8), the lowest of the load streams below\n", figure("load_elements_per_cycle")
+  printf "  store rate           %s elements per cycle (target 8), the lowest of the store streams below\n", figure("store_elements_per_cycle")
   printf "  load latency         %s cycles for the farthest pair on an idle unit (limit 26)\n", figure("load_latency_cycles")
   printf "  credit return        %s cycles (limit 6)\n", figure("credit_return_cycles")
   printf "\n"
-  printf "Cycles in which fewer than eight elements moved, by operation boundary. A cycle belongs to the\n"
-  printf "boundary whose two operations' middle cycles enclose it. Loads count at the lane ports, stores\n"
-  printf "as bank writes.\n\n"
+  printf "Unit-stride streams with every lane and bank ready. Operations 16 KB apart count over the\n"
+  printf "middle of the stream (loads at the lane ports; stores at the lane ports and as bank writes,\n"
+  printf "the lower of the two). Contiguous strips count from the first issue to the last, with the\n"
+  printf "cycles in between that issued no group; the strip loop y = a * x + y (load x, load y, store y)\n"
+  printf "counts for both figures.\n\n"
+  printf "  %-44s %9s %6s %6s\n", "stream", "rate", "idle", "waits"
+  printf "  %-44s %9s\n", "16 loads of 1024, 16 KB apart, 9 to 15", figure("spaced_load_elements_per_cycle")
+  printf "  %-44s %9s\n", "12 stores of 1024, 16 KB apart, 5 to 11", figure("spaced_store_elements_per_cycle")
+  printf "  %-44s %9s\n", "  at the lane ports", figure("store_lane_elements_per_cycle")
+  printf "  %-44s %9s\n", "  as bank writes", figure("store_bank_elements_per_cycle")
+  strip_row("12 contiguous loads of 80", "strips_load_80")
+  strip_row("2 contiguous loads of 1024", "strips_load_1024")
+  strip_row("12 contiguous stores of 80", "strips_store_80")
+  strip_row("2 contiguous stores of 1024", "strips_store_1024")
+  strip_row("y = a * x + y in 12 strips of 80", "strips_axpy_80")
+  strip_row("y = a * x + y in 2 strips of 1024", "strips_axpy_1024")
+  printf "\n"
+  printf "Cycles of the streams 16 KB apart in which fewer than eight elements moved, by operation\n"
+  printf "boundary. A cycle belongs to the boundary whose two operations' middle cycles enclose it. Loads\n"
+  printf "count at the lane ports, stores as bank writes.\n\n"
   header = sprintf("  %-9s %-11s %-13s %12s %11s\n", "boundary", "operations", "word offsets", "short cycles", "slots lost")
   printf "Loads\n%s%s%s\n", header, rows["load"], totals["load"]
   printf "Stores\n%s%s%s\n", header, rows["store"], totals["store"]

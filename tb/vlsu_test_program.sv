@@ -622,14 +622,92 @@ module vlsu_test_program
     end
   endtask
 
+  // Back-to-back unit-stride strips at contiguous addresses, every lane and bank ready. Each strip
+  // sends one operation of each entry of kinds on the array that arrays names, and array a starts at
+  // word offset offsets[a] of region first_region + a. The lanes fill their store buffers with the
+  // store data beforehand. Gives the elements per cycle from the first issue to the last, the cycles
+  // in that window that issued no group, and the wait events counted.
+  task automatic strips(string name, bit kinds[$], int arrays[$], int offsets[$], int count, int length,
+                        int first_region, output real elements_per_cycle, output int idle, output int waits);
+    operation_record records[$];
+    int first_issue[int];
+    int last_issue[int];
+    bit [31:0] value;
+    int store_elements;
+    int first;
+    int last;
+    bench.all_ready();
+    store_elements = 0;
+    foreach (kinds[k]) store_elements += kinds[k] ? count * length : 0;
+    for (int lane = 0; lane < LANES; lane++) bench.offer_ahead(lane, store_elements / LANES);
+    cycles(store_elements > 0 ? 200 : 20);
+    write_register(WAIT_EVENTS, 0);
+    bench.clear_issue_log();
+    bench.issue_logging = 1;
+    for (int strip = 0; strip < count; strip++) begin
+      foreach (kinds[k]) begin
+        bit [31:0] base;
+        base = region(first_region + arrays[k]) + 32'(8 * offsets[arrays[k]] + 8 * strip * length);
+        if (kinds[k]) records.push_back(store(base, 8, length));
+        else records.push_back(load(base, 8, length));
+      end
+    end
+    wait_quiet();
+    bench.issue_logging = 0;
+    cycles(20);
+    read_register(WAIT_EVENTS, value);
+    waits = int'(value);
+    elements_per_cycle = bench.stream_rate(records);
+
+    // Issue window of each operation as the arrivals show it. A store's window also holds the wait
+    // of its data in the bank queues behind the reads of the loads after it, so only the first and
+    // the last operation's ends count for the stream.
+    foreach (bench.issue_numbers[i]) begin
+      int number;
+      number = bench.issue_numbers[i];
+      if (!first_issue.exists(number) || bench.issue_cycles[i] < first_issue[number]) first_issue[number] = bench.issue_cycles[i];
+      if (!last_issue.exists(number) || bench.issue_cycles[i] > last_issue[number]) last_issue[number] = bench.issue_cycles[i];
+    end
+    if (bench.trace) begin
+      foreach (records[r]) begin
+        $display("TRACE %s %s issued in cycles %0d to %0d", name, records[r].describe(),
+                 first_issue.exists(records[r].number) ? first_issue[records[r].number] : -1,
+                 last_issue.exists(records[r].number) ? last_issue[records[r].number] : -1);
+      end
+    end
+    first = records[0].number;
+    last = records[records.size() - 1].number;
+    idle = -1;
+    if (first_issue.exists(first) && last_issue.exists(last)) begin
+      idle = last_issue[last] - first_issue[first] + 1 - count * kinds.size() * length / LANES;
+    end
+    $display("FIGURE %s_elements_per_cycle %0.3f", name, elements_per_cycle);
+    $display("FIGURE %s_idle_cycles %0d", name, idle);
+    $display("FIGURE %s_wait_events %0d", name, waits);
+  endtask
+
+  task automatic check_strips(string what, real rate, int idle, int waits);
+    if (rate != 8.0 || idle != 0) begin
+      bench.fail($sformatf("%s: %0.3f elements per cycle, %0d cycles without an issue between the first group and the last, not 8 without a gap",
+                           what, rate, idle));
+    end
+    if (waits != 0) bench.fail($sformatf("%s: WAIT_EVENTS %0d with every element on time", what, waits));
+  endtask
+
   // run 1: sustained rate, latency and credit return
   task automatic test_workload();
     int load_offsets[16] = '{0, 1, 2, 3, 4, 5, 6, 7, 1, 0, 3, 2, 5, 4, 7, 6};
     int store_offsets[12] = '{3, 5, 0, 7, 2, 6, 1, 4, 0, 1, 7, 0};
+    real spaced_load_rate;
+    real spaced_store_rate;
     real load_rate;
     real store_rate;
     real lane_store_rate;
     real write_rate;
+    real rate;
+    int idle;
+    int waits;
+    int lengths[2] = '{80, 1024};
     int latency[2];
     int worst_latency;
     int credit_return;
@@ -648,7 +726,7 @@ module vlsu_test_program
     end
     wait_quiet();
     // every lane has met its farthest bank in the first eight loads, so the window starts after them
-    load_rate = bench.rate(bench.load_cycles, 8 * 1024, 1024);
+    spaced_load_rate = bench.rate(bench.load_cycles, 8 * 1024, 1024);
     if (bench.trace) bench.list_gaps(bench.load_cycles, 8 * 1024, 1024, "load handshakes");
 
     foreach (store_offsets[i]) begin
@@ -661,7 +739,7 @@ module vlsu_test_program
     // the lower of the lane-port rate and the rate of writes into the banks
     lane_store_rate = bench.rate(bench.store_cycles, 4 * 1024, 1024);
     write_rate = bench.rate(bench.write_cycles, 4 * 1024, 1024);
-    store_rate = (write_rate < lane_store_rate) ? write_rate : lane_store_rate;
+    spaced_store_rate = (write_rate < lane_store_rate) ? write_rate : lane_store_rate;
     if (bench.trace) bench.list_gaps(bench.write_cycles, 4 * 1024, 1024, "bank writes");
     bench.measuring = 0;
 
@@ -678,6 +756,27 @@ module vlsu_test_program
     void'(store(32'h0200_0000 + 32'(5 * 'h4000 + 6 * 8), 8, 1024));
     void'(load(32'h0200_0000 + 32'(5 * 'h4000 + 6 * 8), 8, 1024));
     wait_quiet();
+
+    // Contiguous strips of 80 and 1024 elements: loads alone, stores alone, and y = a * x + y (load
+    // x, load y, store y). Each rate figure is the lowest over the streams of its kind. The strip
+    // loop moves loads and stores in one stream, so its rate counts in both.
+    calibrate_store_offset(60);
+    load_rate = spaced_load_rate;
+    store_rate = spaced_store_rate;
+    strips("strips_load_80", '{0}, '{0}, '{1}, 12, 80, 61, rate, idle, waits);
+    if (rate < load_rate) load_rate = rate;
+    strips("strips_load_1024", '{0}, '{0}, '{6}, 2, 1024, 62, rate, idle, waits);
+    if (rate < load_rate) load_rate = rate;
+    strips("strips_store_80", '{1}, '{0}, '{0}, 12, 80, 63, rate, idle, waits);
+    if (rate < store_rate) store_rate = rate;
+    strips("strips_store_1024", '{1}, '{0}, '{5}, 2, 1024, 64, rate, idle, waits);
+    if (rate < store_rate) store_rate = rate;
+    foreach (lengths[i]) begin
+      strips($sformatf("strips_axpy_%0d", lengths[i]), '{0, 0, 1}, '{0, 1, 1}, '{2, 7}, lengths[i] == 80 ? 12 : 2,
+             lengths[i], 65 + 2 * i, rate, idle, waits);
+      if (rate < load_rate) load_rate = rate;
+      if (rate < store_rate) store_rate = rate;
+    end
 
     // idle unit: bank 0 to lane 7, then bank 7 to lane 0
     cycles(20);
@@ -700,6 +799,8 @@ module vlsu_test_program
              test, latency[0], latency[1]);
     $display("FIGURE load_elements_per_cycle %0.3f", load_rate);
     $display("FIGURE store_elements_per_cycle %0.3f", store_rate);
+    $display("FIGURE spaced_load_elements_per_cycle %0.3f", spaced_load_rate);
+    $display("FIGURE spaced_store_elements_per_cycle %0.3f", spaced_store_rate);
     $display("FIGURE store_lane_elements_per_cycle %0.3f", lane_store_rate);
     $display("FIGURE store_bank_elements_per_cycle %0.3f", write_rate);
     $display("FIGURE load_latency_cycles %0d", worst_latency);
@@ -852,6 +953,9 @@ module vlsu_test_program
     bit [31:0] value;
     int offsets[16] = '{1, 0, 0, 1, 7, 0, 0, 7, 3, 4, 4, 3, 2, 6, 6, 2};
     int slow_banks[2] = '{0, 5};
+    real rate;
+    int idle;
+    int waits;
     bench.all_ready();
 
     // load, dependent store, load of the stored range, and a second store behind the first
@@ -1083,6 +1187,19 @@ module vlsu_test_program
       for (int lane = 0; lane < LANES; lane++) bench.lane_load_hold[lane] = 0;
       wait_quiet();
     end
+
+    // Contiguous strips share no word, so none waits for another: stores alone of 80, 128 and 1024
+    // elements, and y = a * x + y in strips of 80 (load x, load y, store y), each at eight elements
+    // a cycle with no gap between operations.
+    calibrate_store_offset(100);
+    strips("ordering_strips_store_80", '{1}, '{0}, '{0}, 24, 80, 101, rate, idle, waits);
+    check_strips("24 contiguous stores of 80 elements", rate, idle, waits);
+    strips("ordering_strips_store_128", '{1}, '{0}, '{3}, 12, 128, 102, rate, idle, waits);
+    check_strips("12 contiguous stores of 128 elements", rate, idle, waits);
+    strips("ordering_strips_store_1024", '{1}, '{0}, '{5}, 3, 1024, 103, rate, idle, waits);
+    check_strips("3 contiguous stores of 1024 elements", rate, idle, waits);
+    strips("ordering_strips_axpy_80", '{0, 0, 1}, '{0, 1, 1}, '{2, 7}, 12, 80, 104, rate, idle, waits);
+    check_strips("y = a * x + y in 12 strips of 80 elements", rate, idle, waits);
     bench.all_ready();
     finish_run();
   endtask
