@@ -12,7 +12,8 @@ during implementation. The fixes of C1 to C4 changed the architecture again,
 and the fourth table reviews that change. The fifth table lists what a review
 of the landed block (documents, pending list, run records, pictures,
 constraints and flow scripts, with no flow run) found at the end of
-implementation, and the run that covers each item.
+implementation, and the run that covers each item. The sixth table reviews
+the exact range, which replaced the shift bound after release 1.0.
 
 A covering run named below is a run of the top-level testbench, a Murphi model
 (see Models) or one of the project's timing and layout scripts. Where the run
@@ -115,7 +116,8 @@ Review of the plan
      - Range and hazard check are separate stages. The far end of the range,
        ``base + stride * last_index``, is formed from the offer register
        ahead of the range stage, which only selects the low and high ends.
-     - placed timing of the top (top-place-3), and of the far end (planned)
+     - placed timing of the top (top-place-3), and of the far end (runs
+       top-exact-range and exact-range-top)
    * - R10
      - medium
      - The bank response register, SEC-DED check and ring insertion shared one
@@ -615,3 +617,33 @@ Review of the landed block
        clock, IR and pin-budget checks fail as listed (pending). The target
        stopped at its first failing script, which is mended.
      - runs release-1.0-signoff and release-1.0-own-rest
+
+Review of the exact range
+-------------------------
+
+The range of an operation is the exact span of its words, with the far end
+formed from the offer register (Specification, the spine's pipeline). Its
+review worked the range stage alone against a model of exact word sets over
+23,386 operations (bases at both ends of the space, strides of every sign
+and size, last indices 0 to 1023, queued and bypassed), cases of the whole
+top at every relation of two ranges, the widths of the signed sum, and the
+stage's timing and area by synthesis. It found one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - X1
+     - low
+     - A unit-stride store of 80 elements at ``0xFFFF_FEC0`` wraps past
+       2^32, so its range is the whole address space, and three loads of 80
+       that share no word with it wait 36 cycles for it, where the
+       throughput promise said they move without a gap.
+     - The promise (Interface, Throughput and latency) excludes a store
+       whose range wraps past 2^32.
+     - directed run of the review (whole top, 66 against 39 cycles)

@@ -303,8 +303,9 @@ Throughput and latency
 With every lane ready and every bank ready, back-to-back unit-stride loads
 and stores of at least 80 elements each, in any order and at any alignment,
 move eight elements per cycle without a gap between operations as long as
-none shares a word with an outstanding store. Consecutive strips of one
-vector at contiguous addresses are such operations. A load delivers eight
+none shares a word with an outstanding store and no store's range wraps past
+2^32. Consecutive strips of one vector at contiguous addresses are such
+operations. A load delivers eight
 elements per cycle to the lanes, and a store, with every lane offering data,
 takes eight. Shorter operations leave gaps, because an id is free again only
 about 30 cycles after its operation's last group issues. Strides of an even
