@@ -70,4 +70,46 @@ equiv-counter-gate-fault:
 	  || { echo "the check did not find the counter without its reset"; exit 1; }
 	@echo "the counter without its reset was found unequal, as it must"
 
+# The far end of the range is a 29 by 10 bit multiply-add, whose netlist the sign-off's comparison with
+# the RTL leaves partly to random cycles, so the operation queue is synthesized alone and proved equal to
+# its RTL. The fault target turns the sum into a difference in the copy that is synthesized, which must be
+# found unequal.
+EQUIV_QUEUE_SOURCES := rtl/vlsu_pkg.sv rtl/vlsu_clock_gate.sv
+EQUIV_QUEUE_UNIT := rtl/spine/vlsu_operation_queue.sv
+EQUIV_QUEUE_FAULT := s/offer_base}) + /offer_base}) - /
+
+.PHONY: equiv-operation-queue equiv-operation-queue-fault
+
+# words: folder, the sed script that makes the copy to synthesize
+define equiv_queue
+	rm -rf $(EQUIV_OUT)/$(1)
+	mkdir -p $(EQUIV_OUT)/$(1)/in $(EQUIV_OUT)/$(1)/changed
+	sed '$(2)' $(EQUIV_QUEUE_UNIT) > $(EQUIV_OUT)/$(1)/changed/vlsu_operation_queue.sv
+	echo 'create_clock -name clk -period 937 [get_ports clk]' > $(EQUIV_OUT)/$(1)/clock.sdc
+	TMPDIR=/tmp $(SYNTH_TOOL) $(SYNTH_SCRIPT) vlsu_operation_queue $(EQUIV_OUT)/$(1)/synth $(EQUIV_OUT)/$(1)/clock.sdc \
+	  $(EQUIV_QUEUE_SOURCES) $(EQUIV_OUT)/$(1)/changed/vlsu_operation_queue.sv > $(EQUIV_OUT)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(EQUIV_OUT)/$(1)/synth.log; exit 1; }
+	$(SYNTH_TOOL) ref --top vlsu_operation_queue $$(sed 's/^/--lib /' $(EQUIV_OUT)/$(1)/synth/libraries.txt) \
+	  -o $(EQUIV_OUT)/$(1)/in/ref.v --findings $(EQUIV_OUT)/$(1)/ref.findings \
+	  $(EQUIV_QUEUE_SOURCES) $(EQUIV_QUEUE_UNIT) > $(EQUIV_OUT)/$(1)/ref.log 2>&1
+	cp $(EQUIV_OUT)/$(1)/synth/synth.v $(EQUIV_OUT)/$(1)/in/net.v
+	cp -r $(EQUIV_OUT)/$(1)/synth/stages $(EQUIV_OUT)/$(1)/in/stages
+	sed -e 's|@TOP@|vlsu_operation_queue|' \
+	  -e "s|@GOLDEN_X@|$$(grep -q '^x ' $(EQUIV_OUT)/$(1)/ref.findings && echo dont_care || echo free)|" \
+	  -e "s|@LIBRARIES@|$$(sed "s/.*/'&'/" $(EQUIV_OUT)/$(1)/synth/libraries.txt | paste -sd, - | sed 's/,/, /g')|" \
+	  tools/equiv.job > $(EQUIV_OUT)/$(1)/job.yaml
+	cd $(EQUIV_OUT)/$(1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1; \
+	  echo $$? > $(EQUIV_OUT)/$(1)/status; grep 'Verdict' $(EQUIV_OUT)/$(1)/eqcheck.out
+endef
+
+equiv-operation-queue:
+	$(call equiv_queue,operation_queue,)
+	@test $$(cat $(EQUIV_OUT)/operation_queue/status) -eq 0
+
+equiv-operation-queue-fault:
+	$(call equiv_queue,operation_queue_fault,$(EQUIV_QUEUE_FAULT))
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_OUT)/operation_queue_fault/eqcheck.out \
+	  || { echo "the check did not find the far end formed as a difference"; exit 1; }
+	@echo "the far end formed as a difference was found unequal, as it must"
+
 .DEFAULT_GOAL := $(saved_goal)
