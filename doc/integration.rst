@@ -4,7 +4,11 @@ Integration notes
 Pulpit-VLSU is delivered as one hard block, ``pulpit_vlsu``, of
 1,039.554 x 146.288 um (152,075 um²) as released in 1.0 (run
 ``release-1.0-signoff``, whose slice and top equal those of runs
-``slice-threshold-hold`` and ``top-threshold-hold``). It is placed with its north edge
+``slice-threshold-hold`` and ``top-threshold-hold``). The figures of these
+notes are those of release 1.0 and its views. The layout with the exact range
+(run ``exact-range-top``) is 1,041.444 x 146.288 um (152,350 um²), with the
+spine 1.9 um wider, so every pin east of the spine stands 1.89 um further
+east; its views have not been written, and it is not handed off. It is placed with its north edge
 towards the core's lane array and its south edge towards the L2 banks. Lane
 ``k`` connects above slice ``k`` and bank ``k`` below it, slice 0 being the
 westmost. The sequencer link, the register port, both clocks, both resets and

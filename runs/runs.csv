@@ -79,3 +79,14 @@ release-1.0-own-rest,pulpit_vlsu,slice pin budget check (fails on rst_n and two 
 release-1.0-views,pulpit_vlsu,make views on the release (every view written; fails on the clock and budget reports and the SS view's hold figure at bank_req_addr[13]),,,,,,,2026-12-22-release-1.0.rst
 release-1.0-release,vlsu_slice,whole sign-off with the release bars (SIGNOFF PASS),3.76,0.00,2.27,1,0,7818.7,2026-12-22-release-1.0.rst
 release-1.0-release,pulpit_vlsu,whole sign-off with the release bars (SIGNOFF FAIL on the port buffers and the die area),33.56,0.00,6.23,0,0,2475.0,2026-12-22-release-1.0.rst
+top-exact-range-d60,pulpit_vlsu,trial: exact-range RTL at placement density 0.60 to global route (one edge one track over; not taken),24.58,0.00,7.41,1,,,2026-12-22-exact-range.rst
+top-exact-range-d55,pulpit_vlsu,trial: placement density 0.55 to global route (one edge over; not taken),25.36,0.00,6.33,1,,,2026-12-22-exact-range.rst
+top-exact-range-d50,pulpit_vlsu,trial: placement density 0.50 to global route (no overflow; setup and hold short; not taken),-5.06,-34.30,-2.16,0,,,2026-12-22-exact-range.rst
+top-exact-range-v1,pulpit_vlsu,trial: product formed after the queue head to global route (one edge over after the first route; not taken),26.22,0.00,5.27,1,,,2026-12-22-exact-range.rst
+top-exact-range-c1,pulpit_vlsu,trial: rail stacks one cut wide to global route (one edge over; not taken),36.55,0.00,5.92,1,,,2026-12-22-exact-range.rst
+top-exact-range,pulpit_vlsu,layout with no cells under the spine straps: global route 93% at the tightest; routed and ECO (router setup +20.87 ps and hold -0.10 ps; sign-off slack group +31.7 and +4.0 ps),31.70,0.00,4.03,0,,2616.1,2026-12-22-exact-range.rst
+exact-range-slice,vlsu_slice,whole sign-off with --record on the rebuilt slice (SIGNOFF PASS),3.76,0.00,2.27,1,0,7818.7,2026-12-22-exact-range.rst
+exact-range-top,pulpit_vlsu,whole sign-off with --record (SIGNOFF OPEN: port buffers as a fault of the check and the die area),31.70,0.00,4.03,0,0,2616.1,2026-12-22-exact-range.rst
+exact-range-signoff,vlsu_slice,make signoff of commit 2a8174c from an empty build folder: whole sign-off (SIGNOFF PASS; same DEF),3.76,0.00,2.27,1,0,7818.7,2026-12-22-exact-range.rst
+exact-range-signoff,pulpit_vlsu,same make signoff: whole sign-off (SIGNOFF OPEN on the same two items; same DEF); own scripts stopped,31.70,0.00,4.03,0,0,2616.1,2026-12-22-exact-range.rst
+exact-range-own,pulpit_vlsu,own scripts on the exact-range runs (flat timing met: setup +19.99 and hold +6.29 ps; IR share at the slice pins met; clock script fails),19.99,0.00,6.29,,,,2026-12-22-exact-range.rst
