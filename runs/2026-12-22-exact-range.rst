@@ -251,7 +251,7 @@ Own scripts
    FAIL ring stop u_spine_east on leg u_slice_4 dring_outward_in from -35.4 to -1.3 ps of the mean of its slice registers, window 40 ps at SS
    FAIL ring stop u_spine_east on leg u_slice_3 dring_inward_out from -40.9 to -2.2 ps of the mean of its slice registers, window 40 ps at FF
    PASS static IR drop at the slice pins: 1.12% of 0.70 V on VDD at u_slice_7, limit 1.2%
-   budget check, four-state check and scan shift: not finished when this record was written
+   budget check, four-state check and scan shift: no result kept; the session ended during the budget check (results below, run exact-range-rebuild)
 
 Flat timing meets every path and ring hop in both modes (shift setup
 +252.0 ps, hold at FF +6.29 ps). The IR drop at the slice pins now meets the
@@ -263,6 +263,51 @@ five of eight legs at SS and all eight at FF, by up to 15.4 and 20.9 ps
 pins at FF 148.7 to 156.5 ps (152.5 to 157.9). The spine is 1.9 um wider and
 its cells keep out from under the straps; the legs' balance was not tried
 again on it.
+
+Rebuild on another machine
+--------------------------
+
+Run exact-range-rebuild: one ``make signoff`` of commit ``55d1436`` from an
+empty build folder on a new machine, 4 threads (21:55 to 01:21 UTC; layouts
+and the slice's sign-off by 22:53, the top's by 23:22, then the own
+scripts). Its DEF files are the same as those of the runs above, checksum
+for checksum (slice ``b39b2d457977ca5b``, top ``437e38ef7bc9f36c``), and its
+verdicts and figures are the same::
+
+   SIGNOFF PASS vlsu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN pulpit_vlsu (not signed off): 28 passed; open: electrical, goals; not applicable: frozen, antenna, rebuilt, faults
+
+Its own scripts ended with ``own-checks: 3 passed, 2 failed`` (the targets
+script and the budget check), and ``make signoff`` therefore with an error.
+The port-buffer check, whose row is marked as a fault of the check, was
+tried again with the same command and failed on the same 2,840 ports.
+Flat timing (setup +19.99 ps, hold +6.29 ps), the targets script (the same
+clock-tree failures, 13 ring-stop lines) and the IR drop at the slice pins
+(1.12%) repeat the figures of run exact-range-own. The rest::
+
+   XCHECK 6 operations sent, 6 completed, 125 load and 1108 store elements at the lanes
+   XCHECK PASS
+   SCAN 205 chains, 86623 flops
+   SCAN PASS
+   FAIL func SS rst_n, late: 3 pins in 3 copies, worst -152.9 ps at u_slice_7/rst_n
+   FAIL func SS dring_inward_out (near), early: 1493 pins in 2 copies, worst -36.4 ps at u_slice_3/dring_inward_out[35]
+   FAIL func SS aring_inward_out (near), early: 4 pins in 1 copies, worst -5.0 ps at u_slice_3/aring_inward_out[48]
+   FAIL func FF dring_inward_out (near), early: 4 pins in 1 copies, worst -1.8 ps at u_slice_3/dring_inward_out[693]
+   FAIL func FF lane_ inputs, early: 53 pins in 1 copies, worst -1.0 ps at u_slice_3/lane_store_data[53]
+   FAIL func FF bank_ inputs, early: 43 pins in 1 copies, worst -0.8 ps at u_slice_3/bank_rsp_data[10]
+   FAIL shift SS scan_in, late: 29 pins in 8 copies, worst -12.5 ps at u_slice_1/scan_in[22]
+   FAIL shift FF scan_in, early: 83 pins in 6 copies, worst -6.1 ps at u_slice_3/scan_in[5]
+   FAIL slice pin budgets: worst margin -152.9 ps
+
+(shift mode repeats the func misses; ``make budget-check``). Against release
+1.0 (run release-1.0-own-rest), ``rst_n`` misses at three slices instead of
+six and by 152.9 ps instead of 242.7, and the near ring edges by 36.4 and
+5.0 ps instead of 47.8 and 21.4; ``scan_in`` misses by 12.5 ps (10.5). New
+are the lane and bank inputs of slice 3 at FF, up to 1.0 ps early, where
+release 1.0 met every lane and bank pin by 7.6 ps or more. Slice 3's clock
+pin arrives latest at FF (164.3 ps, against 156.1 to 162.9 ps at the
+others), which would explain why its inputs alone arrive early; this was not
+traced further. Flat timing meets every path of the block. These misses stand in ``signoff/pending`` (budget_check).
 
 Not run
 -------

@@ -90,3 +90,5 @@ exact-range-top,pulpit_vlsu,whole sign-off with --record (SIGNOFF OPEN: port buf
 exact-range-signoff,vlsu_slice,make signoff of commit 2a8174c from an empty build folder: whole sign-off (SIGNOFF PASS; same DEF),3.76,0.00,2.27,1,0,7818.7,2026-12-22-exact-range.rst
 exact-range-signoff,pulpit_vlsu,same make signoff: whole sign-off (SIGNOFF OPEN on the same two items; same DEF); own scripts stopped,31.70,0.00,4.03,0,0,2616.1,2026-12-22-exact-range.rst
 exact-range-own,pulpit_vlsu,own scripts on the exact-range runs (flat timing met: setup +19.99 and hold +6.29 ps; IR share at the slice pins met; clock script fails),19.99,0.00,6.29,,,,2026-12-22-exact-range.rst
+exact-range-rebuild,vlsu_slice,make signoff of commit 55d1436 from an empty build folder on another machine: whole sign-off (SIGNOFF PASS; same DEF),3.76,0.00,2.27,1,0,7818.7,2026-12-22-exact-range.rst
+exact-range-rebuild,pulpit_vlsu,same make signoff: whole sign-off (SIGNOFF OPEN on the same two items; same DEF; port buffers tried again); own scripts: flat timing met (setup +19.99 and hold +6.29 ps); clock script and slice pin budget check fail; four-state check and scan shift pass,31.70,0.00,4.03,0,0,2616.1,2026-12-22-exact-range.rst

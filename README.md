@@ -24,8 +24,14 @@ the goal of 117,000. Setup and hold are met at both levels in both modes and
 at every corner. Of the own scripts on the same layouts (run
 `exact-range-own`), flat timing, utilization, channels, SLVT share, hold
 buffers and the IR drop at the slice pins pass; the clock script fails on
-the slice pin latency at FF and the ring-stop window at both corners. The flat slice pin budget check, the four-state check and the scan shift of this layout had not finished when the records were written. Every miss stands in `signoff/pending`
-and below.
+the slice pin latency at FF and the ring-stop window at both corners. One
+`make signoff` of commit `55d1436` from an empty build folder on another
+machine (run `exact-range-rebuild`) made the same DEF files, the same two
+verdicts and the same figures, and ran the rest of the own scripts: the
+four-state check and the scan shift pass, and the flat slice pin budget
+check fails on `rst_n`, the near ring edges of slices 3 and 4, `scan_in`
+and, by 1.0 ps at FF, the lane and bank inputs of slice 3. Every miss
+stands in `signoff/pending` and below.
 
 ## Targets
 
@@ -37,14 +43,16 @@ says otherwise, the figures come from the whole sign-off runs
 own scripts on the same layouts (`exact-range-own`, `make own-checks`), run
 record `2026-12-22-exact-range`. One `make signoff` of that commit from an
 empty build folder (`exact-range-signoff`) made the same DEF files, checksum
-for checksum.
+for checksum, as did one of commit `55d1436` on another machine
+(`exact-range-rebuild`), whose own scripts give the flat slice pin budget
+check, the four-state check and the scan shift.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | clock, slice | 0.937 ns, setup and hold slack >= 0 in func and shift at SS, TT, FF | setup +3.8 ps at SS, hold +2.3 ps at FF | `exact-range-slice` | met |
 | clock, top | same | setup +31.7 ps at SS, hold +4.0 ps at FF, the slices timed through their views | `exact-range-top` | met |
 | flat timing | setup at SS, hold at SS and FF, both modes, every ring hop | func at SS: setup +20.0 ps, hold +20.4 ps; func at FF: hold +6.3 ps; shift: setup +252.0 ps, hold +20.4 and +6.3 ps; every ring hop met (hold at FF +35.6 ps or more); no failing path | `exact-range-own` (`make flat-timing`) | met |
-| port budgets | lane 375 ps, bank 470 ps, seq 515 ps, reg 4 ns | in the SDC at both levels; by the flow's own budget report the top offers the lane and bank inputs up to 5.2 and 13.6 ps late at SS and 7.1 and 6.9 ps early at FF, and the outputs of slices 4 and 5 0.4 ps late at SS; the flat slice pin budget check of this layout had not finished when the records were written (release 1.0: `rst_n`, two ring edges and `scan_in` missed) | `top-exact-range` (report_budgets.tcl); `exact-range-own` (`make budget-check`) | open at the slice pins by the flow's report; flat check not finished |
+| port budgets | lane 375 ps, bank 470 ps, seq 515 ps, reg 4 ns | in the SDC at both levels; by the flow's own budget report the top offers the lane and bank inputs up to 5.2 and 13.6 ps late at SS and 7.1 and 6.9 ps early at FF, and the outputs of slices 4 and 5 0.4 ps late at SS; flat, in all eight placements: the lane and bank inputs of slice 3 up to 1.0 and 0.8 ps early at FF (96 pins), every other lane and bank pin met; `rst_n` up to 152.9 ps late at SS (slices 0, 6, 7); the near inward ring outputs of slices 3 and 4 up to 36.4 ps early at SS (1,493 data and 4 address ring pins); `scan_in` up to 12.5 ps late and 6.1 ps early in shift | `top-exact-range` (report_budgets.tcl); `exact-range-rebuild` (`make budget-check`) | missed |
 | slice utilization | 48% | 48.4% | `make targets` | met |
 | outline | about 5:1 | 1,041.444 x 146.288 um, 7.12:1 | `exact-range-top` | missed with the wider slice |
 | die area (goal) | at most 117,000 um2 | 152,350 um2 | `exact-range-top` | missed |
@@ -66,15 +74,15 @@ for checksum.
 
 ## Verdicts
 
-| level | whole runs `exact-range-slice` and `exact-range-top` (`--record`) | `make signoff` from an empty build folder (`exact-range-signoff`) |
+| level | whole runs `exact-range-slice` and `exact-range-top` (`--record`) | `make signoff` from an empty build folder (`exact-range-signoff`, `exact-range-rebuild`) |
 |---|---|---|
-| `vlsu_slice` | `SIGNOFF PASS` | `SIGNOFF PASS` |
-| `pulpit_vlsu` | `SIGNOFF OPEN` on the port-buffer check (a fault of the check) and the die area | `SIGNOFF OPEN` on the same two items |
+| `vlsu_slice` | `SIGNOFF PASS` | `SIGNOFF PASS` in both |
+| `pulpit_vlsu` | `SIGNOFF OPEN` on the port-buffer check (a fault of the check) and the die area | `SIGNOFF OPEN` on the same two items in both |
 
 Release 1.0 (commit `3c6d950`, tag `v1.0`, run record
 `2026-12-22-release-1.0`) holds the shift bound. Its slice is the same as
-today's; its top is 1.9 um narrower. No ECO script or patch of release 1.0
-went out of use with the new layout: the ECO stages of both levels run in
+the current one; its top is 1.9 um narrower. No ECO script or patch of
+release 1.0 went out of use with the new layout: the ECO stages of both levels run in
 the flow. The release bars (`--release`) and `make views` were not run on
 this layout; the views of release 1.0 belong to its own top.
 
@@ -128,7 +136,9 @@ record `2026-12-22-exact-range`). Every miss also stands in
   stand over their slice pins without one, as the floorplan has it. Each
   meets only its slice pin (floorplan check), and the slice's own port
   buffer stands behind it. The row is marked as a fault of the check, and
-  the top's `SIGNOFF OPEN` rests on it and on the die area.
+  the top's `SIGNOFF OPEN` rests on it and on the die area. Tried again
+  with the same sign-off command in run `exact-range-rebuild`: the same
+  2,840 ports fail.
 - **Die area.** The response-buffer slice has 32,159 cells and is 121.560 um
   wide at 48%, and the far end of the exact range in the queue entries
   widened the spine by 1.9 um, so the die is 1,041.444 x 146.288 um
@@ -147,7 +157,16 @@ record `2026-12-22-exact-range`). Every miss also stands in
   so one balance of the spine's branches cannot meet both corners (run
   record `2026-12-22-top-clock-trials`). The budgets were derived on an
   earlier slice and not again; the slice keeps the hold margin at its inputs
-  that the top needs, and both levels meet timing. The flat pin budget check (`make budget-check`) of this layout had not finished when the records were written; on release 1.0 it failed on `rst_n`, two ring edges and `scan_in`.
+  that the top needs, and both levels meet timing. The flat pin budget
+  check (`make budget-check`, run `exact-range-rebuild`) fails on `rst_n` at slices 0, 6 and 7 (up to
+  152.9 ps late at SS; release 1.0: six slices, 242.7 ps), on the near
+  inward ring outputs of slices 3 and 4, which reach the spine's stops up
+  to 36.4 ps earlier than their -min figure allows at SS (release 1.0:
+  47.8 ps) and 1.8 ps at FF, on `scan_in` in shift (12.5 ps late at SS,
+  6.1 ps early at FF), and on 53 lane and 43 bank inputs of slice 3, up to
+  1.0 ps early at FF, where release 1.0 met every lane and bank pin by
+  7.6 ps or more; flat timing meets every path of the block in both
+  modes.
 - **Clock checks.** Insertion delay and skew meet their limits, and the
   slice clock pins meet their budget at SS (206.4 to 214.6 ps). At FF the
   pins arrive at 148.7 to 156.5 ps against 150 ps. The spine's ring-stop
