@@ -1246,6 +1246,65 @@ module vlsu_test_program
     end
   endtask
 
+  // A slice reports one store acknowledge a cycle and takes the ids with unreported acknowledges in
+  // turn (specification, Lane slice, Bank port). With wait_limit 0 issue does not pause, so store
+  // words that a late load word keeps out of their slot stay late to the end of their store. A load
+  // at word offset 1, whose banks are held for 12 cycles 36 cycles after its handshake, makes the
+  // words of the store behind it, at offset 7, late in this way. The next store, at offset 0 and
+  // under another id, sends each bank its words from another lane on time, so the first store's
+  // last words reach their bank queues with the second's, and the second keeps writing a word a
+  // cycle into every bank queue for 128 cycles. The first store's seq_done pulse must still come
+  // within 8 cycles of its last bank write (interface, Completion and counts): its acknowledges
+  // must get their turn beside the second store's. The rounds take the ids 0 then 1, 1 then 2,
+  // 2 then 3 and 3 then 0, so under any fixed order of the ids some round's second id comes first.
+  // A round in which no bank takes a word of the first store after one of the second fails, since
+  // it would not test the turns.
+  task automatic acknowledges_in_turn(int first_region);
+    set_control(32'h01);
+    for (int round = 0; round < IDS; round++) begin
+      operation_record first;
+      operation_record late;
+      operation_record next;
+      int late_last[LANES];
+      int next_first[LANES];
+      int banks;
+      bench.all_ready();
+      bench.write_log.delete();
+      bench.write_logging = 1;
+      first = load(region(first_region + 3 * round) + 32'(1 * 8), 8, 32 * LANES, (round + 2) % IDS);
+      late = store(region(first_region + 3 * round + 1) + 32'(7 * 8), 8, 32 * LANES, round);
+      next = store(region(first_region + 3 * round + 2), 8, 128 * LANES, (round + 1) % IDS);
+      while (first.handshake_cycle < 0) @(negedge clk);
+      while (bench.cycle < first.handshake_cycle + 36) @(negedge clk);
+      for (int bank = 0; bank < LANES; bank++) bench.bank_hold[bank] = 1;
+      cycles(12);
+      for (int bank = 0; bank < LANES; bank++) bench.bank_hold[bank] = 0;
+      wait_quiet();
+      bench.write_logging = 0;
+      for (int bank = 0; bank < LANES; bank++) begin
+        late_last[bank] = -1;
+        next_first[bank] = 1 << 30;
+      end
+      foreach (bench.write_log[i]) begin
+        if (bench.write_log[i].number == late.number && bench.write_log[i].at > late_last[bench.write_log[i].bank]) begin
+          late_last[bench.write_log[i].bank] = bench.write_log[i].at;
+        end
+        if (bench.write_log[i].number == next.number && bench.write_log[i].at < next_first[bench.write_log[i].bank]) begin
+          next_first[bench.write_log[i].bank] = bench.write_log[i].at;
+        end
+      end
+      banks = 0;
+      for (int bank = 0; bank < LANES; bank++) banks += late_last[bank] > next_first[bank];
+      $display("NOTE [%s] ids %0d then %0d: %0d banks took words of the first store after the second's first word",
+               test, round, (round + 1) % IDS, banks);
+      if (banks == 0) begin
+        bench.fail($sformatf("ids %0d then %0d: no bank took a word of the first store after one of the second",
+                             round, (round + 1) % IDS));
+      end
+    end
+    set_control(CONTROL_RESET);
+  endtask
+
   task automatic response_buffer_fill(int first_region);
     bench.all_ready();
     set_control(32'h01);
@@ -1333,6 +1392,7 @@ module vlsu_test_program
     late_load_meets_store(50, met);
     $display("FIGURE r2_load_elements_due_with_store %0d", met);
     if (met == 0) bench.fail("no late load element fell due with the store's words (review case R2 not reached)");
+    acknowledges_in_turn(120);
     finish_run();
   endtask
 
