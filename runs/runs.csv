@@ -92,3 +92,9 @@ exact-range-signoff,pulpit_vlsu,same make signoff: whole sign-off (SIGNOFF OPEN 
 exact-range-own,pulpit_vlsu,own scripts on the exact-range runs (flat timing met: setup +19.99 and hold +6.29 ps; IR share at the slice pins met; clock script fails),19.99,0.00,6.29,,,,2026-12-22-exact-range.rst
 exact-range-rebuild,vlsu_slice,make signoff of commit 55d1436 from an empty build folder on another machine: whole sign-off (SIGNOFF PASS; same DEF),3.76,0.00,2.27,1,0,7818.7,2026-12-22-exact-range.rst
 exact-range-rebuild,pulpit_vlsu,same make signoff: whole sign-off (SIGNOFF OPEN on the same two items; same DEF; port buffers tried again); own scripts: flat timing met (setup +19.99 and hold +6.29 ps); clock script and slice pin budget check fail; four-state check and scan shift pass,31.70,0.00,4.03,0,0,2616.1,2026-12-22-exact-range.rst
+ack-turns-before,pulpit_vlsu,bench on de8b0f0 with the acknowledge-turn fault in every slice (12 of 12 runs pass: the fault survives),,,,,,,2026-12-23-acknowledge-turns.rst
+ack-turns-fault,pulpit_vlsu,bench with the acknowledge-turn case and the fault in every slice and in slice 0 alone (backpressure fails in both),,,,,,,2026-12-23-acknowledge-turns.rst
+ack-turns-premise,pulpit_vlsu,bench with the case's wait_limit left at 8 (backpressure fails on the case's own check in all four rounds),,,,,,,2026-12-23-acknowledge-turns.rst
+ack-turns-bench,pulpit_vlsu,bench with the acknowledge-turn case (12 of 12 runs pass; 78848 cycles),,,,,,,2026-12-23-acknowledge-turns.rst
+ack-turns-ci,vlsu_slice,bench coverage and mutants with the acknowledge-turn case (15 of 15 runs; mutants 29 of 30 and control 20 of 20; survivor 10),,,,,,,2026-12-23-acknowledge-turns.rst
+ack-turns-ci-top,pulpit_vlsu,bench coverage and mutants with the acknowledge-turn case (16 of 16 runs; mutants 29 of 30 and control 18 of 20; survivors 13 92 109),,,,,,,2026-12-23-acknowledge-turns.rst
